@@ -1,0 +1,84 @@
+# Girvan-ZC sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 50,000 cells
+cells = 100000
+
+# main clock 1.125 GHz, ring clock 200 MHz, scan shift 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# west request
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# east read data
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# north memory side
+[[timing.port]]
+name = "mem_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# south register ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# signals on M1 to M7, power alone on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# static drop per rail, macros at full load
+[limits]
+ir_drop_pct = 3
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_32x46 = 1.0
+
+# hits move four sectors a cycle
+[[goal]]
+figure = "bench_hit_sectors_per_kcycle"
+min = 3960
