@@ -1,0 +1,204 @@
+=========================
+Girvan-ZC design review
+=========================
+
+The plan was checked against its requirements before design work started, by working concrete cases
+through it and recomputing its budgets. Only faults that could be shown with a failing case were kept.
+Every serious finding was fixed in the plan, and the specification describes the fixed design. The last
+column names the test or run that covers each finding. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A recompressing write hit writes its tag from S2 three cycles after acceptance, so a hit accepted two
+       cycles after it loses its tag read and leaves after seven cycles. A miss that finds no free fill entry
+       and holds S2 delays the next hit by a memory round trip. Neither is a bank conflict.
+     - Serious
+     - No accepted request waits for anything but a bank conflict. Tag writes go through a tag write buffer
+       with forwarding and drain in a slot that ``req_ready`` refused a cycle ahead. A shortage of fill
+       entries or waiter slots is refused at the port. Misses and writes to pending tiles park in fill
+       entries.
+     - Latency assertion in every bench run, ``test=races`` (recompressing writes before hits, exhausted fill
+       entries)
+   * - 2
+     - A read of a missing tile parks, and a write of the same tile waits at S2 for the read's replay. The
+       replay enters ahead of the tag lookup, behind the write, and neither moves. A fifth read of the tile
+       that finds no free waiter slot closes the same loop.
+     - Serious
+     - Nothing waits at S2. The write parks in the tile's fill entry, and replays enter at S0 in slots that
+       the port refused. A parked read may return writes accepted after it, as the interface states.
+     - ``test=races`` (read then write, many reads of one missing tile), pipeline model deadlock check (``make
+       model``)
+   * - 3
+     - A read one cycle behind a read that allocates a fill entry at S2 was matched before the entry existed,
+       so it takes a second entry or a second way. The second fill overwrites writes parked in the first. A
+       request one cycle behind an entry that S2 frees parks on a dead entry.
+     - Serious
+     - A second bypass completes the S1 lookup with the entry that S2 allocates or frees, compared on the
+       whole tile address.
+     - ``test=random`` (back-to-back requests to one tile in every order), pipeline model (``make model``)
+   * - 4
+     - The writeback reads sector 0 of a victim and ``mem_wr_ready`` stays low. A write of sector 0 passes S2
+       and is merged, the old copy is sent, the line is handed over and the write is lost. A write past S2
+       also lands at E4 after a writeback read that outranks it.
+     - Serious
+     - The first sector read of the writeback is the cut-off. It waits until no write to the line is between
+       S2 and E4 (later widened to S1, finding P1) and fixes the set to send. A later write of the tile parks
+       in a new fill entry that waits until the writeback is accepted.
+     - ``test=races`` (recompression before and after the cut-off with ``mem_wr_ready`` held low), message
+       model (``make model``)
+   * - 5
+     - A read of a victim decides on its way one cycle before the writeback is accepted. The new tile's merges
+       start at once, and the read returns the new tile's data. A write waiting for acceptance resumes on its
+       old lookup and writes into the new tile's line.
+     - Serious
+     - The handover is an internal operation through the pipeline that retags the line from S2 with the
+       bypass. The new tile's merges start only after it passes E4.
+     - ``test=races`` (reads and writes of the victim around acceptance), pipeline model (``make model``)
+   * - 6
+     - With ``mem_wr_ready`` registered, the output register is reloaded before the block knows whether the
+       transfer happened. A sector is sent twice or lost, or the port runs at half rate (18 GB/s instead of 36
+       GB/s).
+     - Serious
+     - ``mem_rd_req_ready`` and ``mem_wr_ready`` go unregistered into the enables of their output registers,
+       with 382 ps inside the block.
+     - ``test=random`` and ``test=workload`` (random ready inputs, every sector checked once), sign-off timing
+       of the north port budget
+   * - 7
+     - A fill entry requests tile A, ``rst_n`` pulses, the entry is reused for tile B, and the sectors of A
+       arrive with the same id and merge as B.
+     - Serious
+     - ``rst_n`` also resets the memory controller's side of the channel, so no return or writeback transfer
+       from before a reset crosses the ports after it.
+     - ``test=reset_clk`` (memory model keeps the rule, assertion that no return arrives for an id not
+       requested since reset)
+   * - 8
+     - ``rst_n`` falls between edges while ``req_ready`` and ``req_valid`` are 1. The depth-test unit counts
+       the request as accepted while S0 is cleared, and the request is never answered.
+     - Serious
+     - Every valid and ready output is ANDed after its register with the synchronized reset of its domain,
+       which asserts without a clock.
+     - ``test=reset_clk`` and ``test=reset_ring`` (reset between edges with traffic pending, assertion that no
+       valid or ready output is 1 during reset)
+   * - 9
+     - About 1,124 nets cross each column boundary. M6, the only horizontal signal layer over the macro row,
+       has 1,312 tracks, 984 after the stock reserve of 0.25, and fewer with straps.
+     - Serious
+     - No M6 strap crosses the macro row, the M6 reserve there is near 0.1, and a 20 um south band adds M4 and
+       M6 tracks for part of the read bus.
+     - Global-route overflow at each boundary in the first routed run's record (``runs/``)
+   * - 10
+     - 16,384 scan flops of line buffer and 1,700 um2 of other fill and writeback cells in a north band of 235
+       x 48 um reach 68% before clock, hold and repair cells.
+     - Serious
+     - The die is sized with scan flops (finding 11), which gives a band of about 52 um. The line buffers of
+       P0 and P3 may spill into the west and east zones. Local density stays under 65% at placement.
+     - Floorplan check in CI, placement density in the first placed run's record (``runs/``)
+   * - 11
+     - 21,237 um2 at 48% gives a core of 297 x 149 um, and the scan swap then adds 2,005 um2, which puts
+       placement at 52.5%.
+     - Serious
+     - Utilization is counted at the start of placement, with scan flops, taps and macros, which gives about
+       311 x 156 um for eight entries.
+     - Floorplan check in CI (48% within one point at the start of placement)
+   * - 12
+     - Each pair column draws 1.78 W/mm2 of macro power. With each bump feeding one point, the static drop
+       comes to about 3.4% with the logic, above the 3% limit.
+     - Serious (estimate)
+     - Each bump is modelled as the points where M9 straps pass under its 16 um pad, and the straps start at
+       0.544 um on M7 and 1.6 um on M8 and M9.
+     - Sign-off IR check
+   * - 13
+     - The second beat of an eight-sector read left seven cycles after acceptance.
+     - Minor
+     - The extra capture stage after the east crossbar was removed. The first beat leaves at five cycles and
+       the second at six, and ``req_ready`` falls for the one cycle in which the second beat needs the pairs.
+     - ``test=full_read`` and the latency assertion of finding 1
+   * - 14
+     - The unit table did not add up.
+     - Minor
+     - The table was recounted. It now points at nine fill entries, which the first synthesis decides.
+     - Cell count of the first synthesis, recorded in ``runs/``
+
+
+Protocol model findings
+=======================
+
+The fill, writeback, eviction and replay rules are model-checked by two protocol models (``make model``). Both models keep data as small version numbers, and a read must return at least the version
+of the last write accepted before it, exactly that version for a hit.
+
+=====================  ==================================================================  ==========  =======
+Model                  Size                                                                States      Run
+=====================  ==================================================================  ==========  =======
+``zc_messages.m``      1 set, 2 ways, 3 tiles of 2 sectors, 2 fill entries, 2 waiter        3,942,933   79 s
+                       slots, 2 operations from S2 to E4, 4 requests
+``zc_pipeline.m``      1 set, 1 way, 2 tiles of 2 sectors (one in each half), 2 fill        4,574,413   159 s
+                       entries, 3 waiter slots, 4 requests, stepped one edge at a time
+=====================  ==================================================================  ==========  =======
+
+The message model reduces the pipeline to an in-order queue from S2 to E4. The pipeline model holds the tag
+macro, the tag write buffer, the fill-entry table and the writeback state, and checks that the S1 view built
+from the macro read and the bypasses always equals the tag state. The models leave out bank conflicts (the
+pair ranking is kept only as the order of accesses at one edge), the later arbiter change, more than one set,
+the timing of the memory, resets, the ring node and the counters, runs of more than four requests, and writes
+of several sectors in one half. Livelock is checked only in the pipeline model, which must drain within 48
+cycles after the last request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Tiles A and B are resident and clean, and an entry for tile C holds a returned sector. A read of A
+       decides at S2 on way 0 as a hit. The entry for C then takes way 0, which is clean, retags it and merges
+       its sector, and the read of A returns the sector of C as the data of A.
+     - Serious
+     - Every retag, of a clean victim as well as after a writeback, is a handover operation through the
+       pipeline, and merges start only after it has passed E4.
+     - Protocol models (``make model``), directed run of the trace in ``test=races``
+   * - M2
+     - Clean tile A in way 0 is chosen as the victim for C, and its writeback counts as accepted at once. A
+       read of A then misses, its entry is past the writeback and takes way 1, and the handover of way 1
+       retags it to A while way 0 still holds A. The tag compare then matches two ways.
+     - Serious
+     - A fill entry for a tile that still has an old copy waits until that copy has been retagged, not only
+       until its writeback is accepted. The race-stall counter counts these cycles too.
+     - Protocol models (``make model``), directed run with ``mem_wr_ready`` held low in ``test=races``
+   * - P1
+     - Dirty tile A is chosen as a victim while a write of A sector 1 is in S1. The writeback sees nothing
+       between S2 and E4, reads sector 0 and fixes the set to sector 0. The write then passes S2 as a hit on a
+       victim before its cut-off, reaches E4 while the writeback is sending, and is lost at the handover.
+     - Serious
+     - The cut-off also waits while a write to the tile of the victim is in S1, so the window is S1 to E4.
+       The S1 check compares the tile only, to stay off the tag-compare path, and its cycles count as race
+       stalls.
+     - Pipeline model (``make model``), directed sweep of a write around a miss in ``test=races``
+   * - P2
+     - A finished entry sends its tag update through the pipeline. A read of the tile passes S2 while the
+       update is in S0 or S1, parks in the entry and adds a sector to its fill request. The update then frees
+       the entry with that sector outstanding, and its return reaches a free or reused entry.
+     - Serious
+     - The tag update checks the entry again at S2. If a request has parked since the update was issued, the
+       update does nothing and is issued again later.
+     - Pipeline model (``make model``), directed reads in the three cycles after a return in ``test=races``
+   * - P3
+     - More tiles miss in a set than it has ways. A filled line becomes a victim again before the read that
+       waited for it has replayed, the replay misses and evicts the other tile's line, and the two reads evict
+       each other without end.
+     - Serious
+     - A line stays pinned until every read released by its fill has passed S2 on replay. The entry itself is
+       free at the tag update.
+     - Pipeline model drain bound (``make model``), five one-sector reads into a full set in ``test=races``
+       with a limit of 1,000 cycles for every answer

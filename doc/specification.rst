@@ -1,0 +1,596 @@
+=========================
+Girvan-ZC specification
+=========================
+
+Girvan-ZC is one slice of the depth-tile cache in the render back end of a desktop GPU. Each slice serves one
+32-bit GDDR6 channel, and the GPU carries twelve of them. A slice holds 128 compressed depth tiles in eight
+data macros, finds them through four tag macros, and fills and writes back tiles over its memory side.
+Requests arrive from the depth-test unit on the west edge, read data returns to the depth-test unit on the
+east edge, the memory controller sits on the north edge, and a register ring node on the south edge reads the
+counters. The block is built in ASAP7 as one flat hardened block, ``girvan_zc``, of about 50,000 standard
+cells and 12 SRAM macros.
+
+The main clock runs at 1.125 GHz (888.889 ps). A channel of 72 GB/s carries 36 GB/s in each direction under an
+even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side therefore moves one
+sector per cycle in each direction, and a hit moves up to four sectors per cycle.
+
+The block is not partitioned. A flat layout of this size takes minutes, and any partition boundary would cut
+across the two 1,024-bit buses that carry the write and read data, which are the main congestion risk.
+
+The ports, the register map and the rules that are visible at the ports are given in the interface description
+(``doc/interface.rst``). This document gives the design behind them.
+
+
+Tiles, lines and sectors
+========================
+
+A depth tile is an 8x8-pixel block of 256 bytes, stored as eight sectors of 32 bytes. A request names a tile
+by a 41-bit tile address, which is a 49-bit byte address without its eight low bits. The low five bits of the
+tile address select the set and the upper 36 bits form the tag. The compression code comes with each request
+from the depth-test unit's metadata store and gives the live sectors, which are always the lowest ones.
+
+====  ==============  ============
+Code  Live sectors    Live count
+====  ==============  ============
+0     0               1
+1     0 and 1         2
+2     0 to 3          4
+3     0 to 7          8
+====  ==============  ============
+
+The cache has 32 sets of four ways, one line per tile, and the line index is ``{way, set}`` (7 bits). Sector
+``s`` of a line in set ``set`` is stored in bank pair ``(s + set) mod 4``, at row ``{way, set, s[2]}`` of both
+macros of that pair. Each macro holds 128 of the 256 bits of the sector. Sectors 0 to 3 of a line therefore
+sit in four different pairs, and so do sectors 4 to 7, which lets a hit move four sectors in one cycle.
+Because the rotation uses only the set, the crossbar selects are known when a request is accepted, and only
+the way bits of the row wait for the tag compare.
+
+A write carries at most four sectors, all in one half of the tile. A read may name sectors in both halves, and
+is then answered in two beats, the lower half first. An uncompressed tile therefore takes two cycles.
+
+
+Units
+=====
+
+The flop and cell counts below are estimates for eight fill entries. They include the scan flops but not the
+clock tree, hold buffers or repair.
+
+=================  ======================================  ======================================  ======  ======
+Unit               Modules                                 Contents                                Flops   Cells
+=================  ======================================  ======================================  ======  ======
+Request pipeline   ``zc_request``                          Port registers, skid buffer, S0 to S2   4,400   6,000
+                                                           control, write data stages, write
+                                                           crossbar, slot scheduling
+Tags               ``zc_tags``                             Four ``zc_tag_ram``, tag write buffer,  1,400   3,500
+                                                           compare, line valid, pinned and dirty
+                                                           bits, pseudo-LRU, victim choice
+Data banks         ``zc_bank_pair`` (four)                 Two ``zc_data_ram``, pair arbiter, S3   1,100   2,000
+                                                           registers, write mux
+Read crossbar      ``zc_read_xbar``                        Read crossbar, east port registers      1,100   3,000
+Fill engine        ``zc_fill``                             ``FILL_ENTRIES`` entries with tile,     17,600  29,000
+                                                           masks and an eight-sector line buffer
+                                                           held by pair, shared waiter slots,
+                                                           tile match, request issue, merges
+Writeback          ``zc_writeback``                        Victim queue, sector reads, memory      600     1,500
+                                                           write port
+Ring node          ``zc_ring_node``, ``zc_counters``       Flit handling, enable register, four    500     1,200
+                                                           32-bit counters with snapshot,
+                                                           handshake between the clocks
+Wrappers           ``zc_tag_ram``, ``zc_data_ram``,        Macros, clock gates, synchronizers              300
+                   ``zc_clock_gate``, ``zc_sync``,
+                   ``zc_reset_sync``
+Total              ``girvan_zc``                                                                   26,700  46,500
+=================  ======================================  ======================================  ======  ======
+
+Dirty and pinned bits, line valid bits and the pseudo-LRU state are flops. A reset therefore clears them
+without a sweep of the tag macros. The tag macro word is ``{tag[35:0], code[1:0], sector_valid[7:0]}``.
+
+The fill engine sets the size of the block. Each entry holds a 2,048-bit line buffer and costs about 2,200
+flops and 3,600 cells. ``FILL_ENTRIES`` is 8 in the RTL and may be set from 4 to 12. The first synthesis sets
+it to the value whose cell count comes nearest 50,000. At 46,500 cells for eight entries, the table points at
+nine. Each entry keeps one tile fill in flight, and miss bandwidth grows with the entry count. With eight
+entries and uncompressed tiles, 64 sectors are in flight, which keeps the return path busy only while the
+memory round trip stays under 64 cycles (57 ns).
+
+
+Hit pipeline
+============
+
+A request is accepted at edge E0 and its read data leaves from the east port registers at E5.
+
+====  ===========================================  ===================================================
+Edge  Register or macro                            Work in the cycle before the edge
+====  ===========================================  ===================================================
+E0    S0 port registers (west)                     Request arrives
+E1    Tag macros sample the set, S1 holds the      Write crossbar rotates write data into pair order,
+      tile match results                           tile compared with the fill entries
+E2    S2 decision registers                        Tag compare with both bypasses, sector check, hit
+                                                   or park, victim, pair rows and enables
+E3    S3 registers in each pair channel            Transport from the west zone to the pair
+E4    Data macros sample                           Pair arbitration, settled one cycle ahead
+E5    East port registers                          Macro read, read crossbar, transport to the east
+====  ===========================================  ===================================================
+
+The first beat of a hit leaves five cycles after acceptance and the second beat six, which meets the bound of
+six cycles that the fixed-length fragment delay line of the depth-test unit sets. The data path cannot be
+deepened for the same reason. The tag compare drives the bank enables in the cycle before E2, which is
+possible because the tag macros and S2 stand side by side in the west zone. After a read that names both
+halves is accepted, ``req_ready`` is 0 for one cycle to leave the pairs free for its second beat. Write data
+is held in pair order from S1 and written at E4.
+
+Throughput is measured by the workload run as the figure ``hit_sectors_per_kcycle``, which counts the sectors
+read and written at the west and east ports per 1,000 cycles of a resident, even read-write stream of
+four-sector tiles. The stream can move four sectors each cycle, and the figure must be at least 3,960.
+
+
+Request slots
+=============
+
+No accepted request waits for anything but a bank conflict. The block needs pipeline slots of its own to drain
+the tag write buffer, to update the tags of a finished fill, to hand a line over and to replay a parked read.
+These internal operations enter at S0 in a cycle in which ``req_ready`` was 0 and pass through the pipeline
+like requests.
+
+``req_ready`` comes from a register and is decided one cycle ahead. It is 0 in these cases:
+
+* the cycle after a read that names both halves was accepted,
+* a cycle that an internal operation has claimed,
+* while the free fill entries or waiter slots do not exceed the requests that may still claim them,
+* while a refused write holds the pipeline,
+* while ``rst_n`` or its synchronized release holds the clk domain in reset.
+
+Up to three requests can still claim a fill entry or a waiter slot after ``req_ready`` was decided: the
+requests in S0 and S1 and the one accepted at that edge. The port counts them exactly, so it refuses at most
+as often as a fixed threshold of three free entries and slots, and each accepted request finds room at S2
+without waiting.
+
+
+Arbitration
+===========
+
+Each pair serves one sector access per cycle. Its arbiter grants in this order:
+
+#. hit read,
+#. writeback read,
+#. depth-test write,
+#. fill merge.
+
+A refused depth-test write holds S3 and the stages behind it for that cycle, and the delay counts as a bank
+conflict. Two hit reads do not meet on a pair, because only one request enters per cycle and the second beat
+of a read has the pairs to itself. The later change alters this order (see `Later change`_).
+
+
+Fills
+=====
+
+A read parks in a fill entry when any live sector that it names is not valid, or when its tile already has a
+fill entry. A read that names no live sector never parks. A write parks its sectors in the line buffer of a
+fill entry when its tile has no line, or when the tile already has a fill entry, and the pipeline does not
+wait for a victim. A miss takes the least recently used way of its set that is not pinned, and its entry waits
+while all four ways are pinned.
+
+An entry requests only the missing live sectors that its parked reads need, so an entry that holds only writes
+fetches nothing. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
+writes. A return for a sector already written by a parked write is dropped. Once the line belongs to the
+entry, the line buffer merges into its pairs at the lowest priority. The entry then updates the sector-valid
+bits through the tag write buffer and replays its waiting reads.
+
+
+Writeback
+=========
+
+A victim with dirty live sectors stays in its line, pinned, while its writeback runs. The first sector read of
+the writeback is the cut-off. That read waits while a write to the tile is in S1 or a write to the line is
+between S2 and E4, and it fixes the set of dirty live sectors to send. A recompression before the cut-off
+therefore changes the set. The check of S1 compares the tile only, which keeps it off the tag-compare path. A
+write to the tile after the cut-off, or to a clean victim, parks in a new fill entry. That entry waits until
+the writeback is accepted and the old line has been retagged before it takes a line or fetches anything. The
+memory controller orders a read after an accepted write of the same tile, and the refetch therefore returns
+the data just written back.
+
+Every retag is a handover operation that passes through the pipeline, for a clean victim at once and for a
+dirty one after acceptance. The new tile's merges start once the handover has passed E4, by which time all
+requests that saw the old tag have finished with the line. A writeback whose set is empty at the cut-off sends
+nothing and counts as accepted there. The waits for the cut-off, for acceptance and for the retag of an old
+copy are the race stalls that the race-stall counter counts.
+
+
+Tag state and bypasses
+======================
+
+Tag state is read at S1 and written from S2 through a one-entry tag write buffer. Two bypasses complete the S1
+lookup. The first forwards the tag word in S2 or in the buffer to a request of the same set. The second
+forwards the fill entry that S2 allocates or frees, compared on the whole tile address. These are the only
+stalls and bypasses of the pipeline, and with them a request sees all changes made by the requests ahead of
+it, however close they follow each other.
+
+
+Clocks, resets and modes
+========================
+
+==========  ==============  ==========  ===============  =============================
+Clock       Port            Functional  Shift            Domain
+==========  ==============  ==========  ===============  =============================
+clk         ``clk``         888.889 ps  10 ns (100 MHz)  Everything but the ring node
+ring_clk    ``ring_clk``    5 ns        10 ns (100 MHz)  Ring node
+==========  ==============  ==========  ===============  =============================
+
+The two clocks are asynchronous in both modes. Every crossing ends in a two-flop synchronizer (``zc_sync``) or
+in data that is read only while a synchronized qualifier says it is stable. The counter enables and the
+snapshot request cross from ``ring_clk`` to ``clk`` as levels, and the snapshot acknowledge crosses back as a
+level.
+
+Each reset asserts asynchronously and is released through a two-stage synchronizer (``zc_reset_sync``) in its
+own domain. Only those synchronizers have asynchronous-reset flops, because the ASAP7 scan flops have no
+reset. Control registers reset synchronously from the synchronized reset, and data registers are not reset.
+Each valid and ready output is ANDed after its register with the synchronized reset of its domain, so it drops
+as soon as the reset asserts. A reset of ``clk`` alone empties the cache and all fills and clears the
+counters. A reset of ``ring_clk`` alone clears the ring node and its enables, and the cache goes on. The
+interface description gives the outcome at the ports.
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives both clock ports at 100 MHz, ``scan_en``
+and ``test_mode`` are 1, all clock gates are open, and the reset ports drive the logic directly in place of
+the synchronized resets. There is no scan clock port and no clock mux.
+
+
+Timing budgets
+==============
+
+Timing closes at SS (0.63 V, 100 C) and at FF, with a setup uncertainty of 27 ps, a hold uncertainty of 8 ps
+and a 5% derate on cells and nets. A register-to-register path at SS therefore has 861.9 ps, which a path of
+about 820 ps fills once it is derated. The macro model has a typical view only, used at both corners, and its
+delays, setup and hold are derated by 10% instead of 5%. Every figure below that rests on the macro model is
+an estimate.
+
+Ports
+-----
+
+The budget inside the block is the period less the delay outside and the setup uncertainty.
+
+================  ==============  ===============  ================================================
+Ports             Outside         Inside           Notes
+================  ==============  ===============  ================================================
+West requests     360 ps          502 ps           Inputs registered at the pins, ``req_ready``
+                                                   from a register
+East read data    400 ps          462 ps           Outputs from the east port registers
+North memory      480 ps          382 ps           Includes the two ready inputs, which go straight
+side                                               into the enables of their output registers
+Ring              2.0 ns          2.97 ns          Timed against ``ring_clk``
+================  ==============  ===============  ================================================
+
+Read stage E4 to E5
+-------------------
+
+The longest planned stage runs from a macro output of pair P0 across about 235 um and the read crossbar into
+the east port registers. Wire is counted at 0.9 ps/um with repeaters. The data macros' clock is about 70 ps
+ahead of the other registers at SS (see `Macro clock skew`_), which moves the launch earlier.
+
+==============================================================  ==========
+Item                                                            ps
+==============================================================  ==========
+Clock period                                                    888.9
+Setup uncertainty                                               -27
+Macro clock ahead of the east port registers                    +70
+Time available                                                  931.9
+Macro clock-to-output, 218 ps raised by 10% (estimate)          240
+Wire, 235 um at 0.9 ps/um                                       212
+Read crossbar, last repeaters and register setup                about 60
+Path with the 5% derate on wire and cells                       about 525
+Margin (estimate)                                               about 405
+==============================================================  ==========
+
+The margin covers detours around the pair channels and the uneven spread of repeaters along the macro row. The
+tag path from E1 to E2 starts at the same macro delay of 240 ps and has about 620 ps for the compare, the
+bypasses and the pair enables, all within the west zone.
+
+Macro clock skew
+----------------
+
+The data macro inputs need 50 ps of hold (55 ps after derating), which the S3 flops beside them cannot give at
+FF. The eight data macros have 1,104 inputs (128 data, 8 address, write enable and chip enable each), and
+padding each of them would take about 1,100 hold buffer chains in the pair channels. Instead, the macros'
+clock pins are fed from an earlier point of the clock tree, about 70 ps ahead of the pair's flops at SS and
+about 36 ps at FF.
+
+================================================================  ==============
+Hold at FF (estimate)                                             ps
+================================================================  ==============
+Macro hold, 50 ps raised by 10%                                   55
+Hold uncertainty                                                  8
+Needed after the macro clock edge                                 63
+Macro clock ahead of the S3 flops                                 36
+S3 flop clock-to-output, 35 to 45 ps less 5%                      33 to 43
+Data arrives after the macro clock edge                           69 to 79
+Margin without hold buffers                                       6 to 16
+================================================================  ==============
+
+At SS the same skew costs the S3 to macro paths 70 ps of setup, which leaves about 737 ps for a path that
+stays inside one pair channel. The tag macros are not given an early clock, and their 212 inputs are left to
+hold repair.
+
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is a rectangle of about 2:1 with its long axis east-west. It is sized for 48% utilization at the start
+of placement, counting netlist cells with their scan flops, taps and macros over the core. Sizing from the
+netlist before the scan swap would put placement at 52.5%.
+
+==================================================  ==============
+Item (eight entries, estimate)                      Area (um2)
+==================================================  ==============
+Data macros, 8 at 16.72 x 84 um                     11,236
+Tag macros, 4 at 6.08 x 11.2 um                     272
+Standard cells and taps before the scan swap        9,729
+Scan swap, 0.0729 um2 more for each flop            2,005
+Total                                               23,242
+Core at 48%                                         48,421
+Core at 2:1                                         311 x 156 um
+==================================================  ==============
+
+Nine entries make the core about 317 x 159 um. The core margin of the layout flow lies around it.
+
+Zones
+-----
+
+==============  ===================  ===========================================================
+Zone            Place                Contents
+==============  ===================  ===========================================================
+West            x 0 to 55            Request port registers at the pins, skid buffer, S1 and S2,
+                                     write crossbar, tag macros in a column with pins facing
+                                     east, tag logic
+Pair columns    x 55 to 290          Four columns P0 to P3, each a mirrored macro (pins east), a
+                                     20 um pair channel and an unmirrored macro (pins west)
+North band      y 104 to 156         Above each pair column, that pair's share of the line
+                                     buffers and its merge mux, then fill control, writeback and
+                                     the memory port registers along the north edge
+East            x 290 to 311         Read crossbar and east port registers at the pins
+South band      y 0 to 20            Part of the read bus, ring node, reset synchronizers, test
+                                     logic, clock entry
+==============  ===================  ===========================================================
+
+The data macros stand in one row from y 20 to y 104, with their M4 pins facing the pair channels. A column is
+53.44 um wide (two macros of 16.72 um and a 20 um channel). Four columns with 4 um between them take 225.8 um
+of the 235 um zone, which leaves about 4.6 um at each end for the macro halos. The north band is the core
+height less the macro row and the south band, 156 - 84 - 20 = 52 um. Each pair channel keeps about 10% free
+area near its arbiter, on a clock leaf with load to spare, for the later change.
+
+Routing at the column boundaries
+--------------------------------
+
+Each sector lane must reach all four pairs. The write bus therefore runs east over the macro row and the read
+bus runs east from the pairs to the east zone. At each column boundary the nets of both buses add up to 1,024.
+
+=============================  ===========  ==========  =======
+Boundary                       Write nets   Read nets   Total
+=============================  ===========  ==========  =======
+West zone to P0                1,024        0           1,024
+P0 to P1                       768          256         1,024
+P1 to P2                       512          512         1,024
+P2 to P3                       256          768         1,024
+P3 to east zone                0            1,024       1,024
+=============================  ===========  ==========  =======
+
+About 100 control nets cross with them, about 1,124 nets in all. Because the macros block M1 to M4, M6 is the
+only horizontal signal layer over the macro row. At its 64 nm pitch the 84 um row holds 1,312 M6 tracks, which
+is 984 after the stock routing reserve of 0.25, and fewer again with power straps. The fix is in three parts.
+No M6 strap crosses the macro row, the M6 reserve over the row is kept near 0.1 (1,181 tracks), and the 20 um
+south band adds 416 M4 tracks (48 nm pitch) and 312 M6 tracks. That gives about 1,900 tracks for 1,124 nets.
+The write data runs over the macro row on M6 and drops into the pair channels on M5 and M7. The read data
+leaves by the south band and by M6. The global-route overflow at each boundary is recorded with the first
+routed run.
+
+North band density
+------------------
+
+The line buffers take 16,384 scan flops at eight entries (5,972 um2), and the other fill and writeback cells
+take about 1,700 um2, about 7,700 um2 in all. Over the 235 um of the pair columns the 52 um band has 12,220
+um2, which puts the band at 63% before clock, hold and repair cells. The local density must stay under 65% at
+placement. At nine entries the band grows to about 8,600 um2 in a 55 um band (67%), and the line buffers of P0
+and P3 then spill into the north ends of the west and east zones.
+
+Pins
+----
+
+========  ======  ===========  =================================================
+Edge      Pins    Layers       Ports
+========  ======  ===========  =================================================
+West      1,078   M4 and M6    ``req_``
+East      1,074   M4 and M6    ``rsp_``
+North     622     M5 and M7    ``mem_``
+South     164     M5 and M7    ``ring_``, clocks, resets, test controls, scan
+========  ======  ===========  =================================================
+
+Layers alternate from pin to pin. The west edge has room for 3,250 M4 tracks and 2,437 M6 tracks, and the
+request pins take about a fifth of it.
+
+Power grid
+----------
+
+Signals are routed on M2 to M7, M1 is used only inside the cells, and M8 and M9 carry only power.
+
+=============  ===============================================================================
+Layer          Use
+=============  ===============================================================================
+M1, M2         Followpins along the rows
+M5, M7         Straps (0.544 um on M7), joined by via stacks over the macros
+M5             Macro grid that reaches the M4 supply pins of the macros
+M6             Straps in the north and south bands only
+M8, M9         Meshes of 1.6 um straps
+=============  ===============================================================================
+
+Static drop is judged with each rail fed from bumps on a 50 um pitch, each bump modelled as the points where
+M9 straps pass under its 16 um pad. The data macros draw 4 mW each and the tag macros 1 mW under full load.
+Each pair column draws 8 mW of macro power over 53.44 x 84 um, which is 1.78 W/mm2. For the simpler model in
+which each bump feeds one point, a drop of 2.7% at 1.6 W/mm2 scales to 3.0% for the macros alone, and to about
+3.4% with the channel logic added, above the limit of 3% per rail. This estimate is the reason for the feed
+points under the pad and for the strap widths. The sign-off IR check gives the figure.
+
+Clock tree and scan
+-------------------
+
+The clock enters at the middle of the south edge. A trunk on M7 reaches the centre of the die, and the tree is
+built on M5 and M6 with double width and spacing on the trunk. Register groups load through clock gates behind
+``zc_clock_gate``, whose test enable is ``scan_en``.
+
+There are 32 scan chains. Chains 0 to 30 hold the ``clk`` registers and are balanced within 1%, at about 870
+flops each, so one load takes about 8.7 us at 100 MHz. Chain 31 holds the ring node. The chains are stitched
+by location after global placement, and no chain ends on the first stage of a synchronizer.
+
+
+Later change
+============
+
+After the base is routed, the pair arbiter changes so that a fill merge refused twice in a row on a pair takes
+that pair ahead of a depth-test write. Hit reads keep priority. The order becomes:
+
+#. hit read,
+#. writeback read,
+#. fill merge refused in the two cycles before,
+#. depth-test write,
+#. fill merge.
+
+Each pair counts the consecutive refusals of its waiting merge in two bits, which are the eight new flops. The
+change adds under 80 gates. Because it alters the write backpressure seen by the depth-test unit, both
+revisions are delivered.
+
+The base RTL and scripts stay as they are, so that the base database can always be rebuilt. The change is a
+patch in ``eco/`` that make applies to a copy of the RTL, and an ECO script on the routed base database. The
+macros and the clock tree are frozen, at most 500 cells may be added or moved, and the new flops join existing
+clock leaves and scan chains. The equivalence checker proves the changed layout equal to the changed RTL. The
+revision has its own sign-off configuration, ``signoff/girvan_zc_eco.toml``, with the same limits.
+
+
+Verification
+============
+
+The self-checking testbench is written from the interface description and checks the block against the
+reference model in ``tb/zc_model.sv``. Its runs are selected with ``+test=``.
+
+===============  ===========================================================================
+Run              Purpose
+===============  ===========================================================================
+workload         Resident even read-write stream for throughput, and misses at the memory
+                 side's rate for power activity
+random           Random traffic, back-to-back requests to one tile in all orders, random
+                 ready inputs on the memory side
+races            Recompressing writes followed by hits, exhausted fill entries, reads and
+                 writes of a missing tile, evictions with recompression around the cut-off
+                 and acceptance
+full_read        Eight-sector reads and the latency of both beats
+reset_clk        ``rst_n`` alone in mid-traffic, and a request in the first cycle after it
+reset_ring       ``ring_rst_n`` alone in mid-traffic, and a ring access in the first cycle
+                 after it
+ring             Register ring accesses against counting
+===============  ===========================================================================
+
+The protocol models in ``model/`` (run by ``make model``) check the message protocol of fill, writeback and
+refetch, and the pipeline with its tables, stalls and bypasses.
+
+Sign-off runs on the level ``girvan_zc`` in the modes ``func`` and ``shift``, with ``signoff/girvan_zc.toml``
+for the base and ``signoff/girvan_zc_eco.toml`` for the later change. Both include the limits in
+``signoff/girvan_zc.limits.toml``.
+
+
+Decisions beyond the plan
+=========================
+
+These rules were settled during the design, beyond the plan above.
+
+Interface semantics
+-------------------
+
+* A write names sectors of one half only. Only the named sectors that are live under its code are written, and
+  the write sets the stored code of the tile to its own code. When the new code has fewer live sectors than
+  the old one, the sectors above the new live count are dropped, which makes them invalid and clean, and they
+  are not written back. A write whose effective mask is empty still updates the code.
+* A read returns one beat for each half it names, and a beat carries the named sectors of that half that are
+  live under the code of the read. A read that names no sector returns no beat.
+* A read returns all writes to its tile accepted before it. A read that parked on a fill may also return
+  writes accepted after it and before its replay. Responses may leave out of acceptance order, and the
+  depth-test unit matches them by tile.
+* ``rst_n`` also resets the memory controller's side of the channel. Nothing from before a reset therefore
+  crosses the memory ports after it.
+* A write goes straight into the line when its tile has a line and no fill entry, whether or not the sectors
+  it names are valid, because it replaces whole sectors. It counts as a hit only when those sectors were
+  valid. A read that names no live sector never parks and is answered at hit latency.
+* A fill request names the missing sectors that the reads parked in its entry need and that the entry has not
+  requested before. An entry that holds only writes fetches nothing.
+* The transfers of one writeback are not interleaved with those of another tile, and the order of the sectors
+  within a tile is free.
+* A request that has not been accepted may change or be withdrawn. The memory-side valid outputs hold their
+  payload until the transfer.
+* Each reset must stay low for three cycles of its clock. The logic leaves reset at the third rising edge
+  after the reset port rises. ``req_ready`` can first be 1 after that edge, and the ring node takes its first
+  flit at it.
+* In the later change, each pair counts the consecutive refusals of its waiting fill merge in two bits, and a
+  merge refused twice ranks between the writeback read and the depth-test write.
+
+Counters and register ring
+--------------------------
+
+* The hit counter counts requests that hit, and the miss counter requests that parked in a fill entry. The
+  sector counter counts sectors moved on the memory side, each return and each writeback transfer. The
+  race-stall counter counts ``clk`` cycles in which a cut-off waits for writes between S1 and E4, or a fill
+  entry waits for the acceptance of a writeback or for the retag of an old copy of its tile.
+* The ring flit has 44 bits: kind, node id, register index and 32 bits of data. A request for the node is
+  replaced in its own slot by the response, and all other flits pass unchanged, two ``ring_clk`` cycles after
+  they entered.
+* The counters are read through a snapshot that the ring side requests with a toggled level and the ``clk``
+  side acknowledges with a level. The snapshot registers are in the ``clk`` domain and are reset by ``rst_n``.
+  A snapshot write that finds the previous snapshot still open is held and starts when the acknowledge is
+  back. Counter reads return 0 while a snapshot is open.
+* Each counter event is registered once before it is added, and a snapshot with clear loads the counters with
+  the events of the clearing edge, so no event is lost or counted twice.
+* The acknowledge follows the synchronized request in each cycle, reset or not. A reset of either domain
+  therefore cannot leave the handshake waiting.
+
+Protocol models
+---------------
+
+The protocol models found five faults in the plan, which the design review lists with their traces. Their
+fixes are part of the text above or of the rules below. The models also settled the rules that the plan left
+open.
+
+* Every retag is a handover through the pipeline, and a refetch also waits for the retag of the old copy of
+  its tile.
+* A request to a tile that has a fill entry parks in that entry, even when the tile is resident and the
+  sectors it names are valid.
+* A read that misses on a resident tile takes a fill entry on its own line. The entry pins the line at
+  allocation and fetches only the live sectors that are neither valid in the line nor held in its buffer. A
+  fill for a tile whose own line is a victim waits as a refetch and then takes another way.
+* A return is dropped when a parked write has written its sector, or has recompressed the tile so that the
+  sector is no longer live. A parked write that drops sectors clears them in the entry, and the line keeps
+  none of them at the tag update unless a later parked write wrote them again.
+* Parked writes reach the line buffer at E4 in request order, so a hit write decided earlier is always in the
+  line before a parked write merges over it.
+* The tag update of a finished entry checks the entry again at S2, and does nothing if a request has parked
+  since it was issued. The entry frees its match at the tag update, and its waiters then replay. A line stays
+  pinned until every read released by its fill has passed S2 on replay.
+* A waiter keeps its slot until its replay hits at S2. A replay that finds a new fill entry for its tile parks
+  there again, and one that misses for lack of a free entry waits in its slot until one is free.
+* A fresh read checks every sector that is live under its own code. A replay checks only the sectors that are
+  live under both its own code and the current code of the tile, and a sector dropped by a write accepted
+  after the read returns undefined data. A fill allocated by a replay takes the code of the replay, so the
+  stored code can lag the metadata of the depth-test unit until the next write to the tile.
+* A tag write decided at edge k enters the tag write buffer at edge k+1, and the slot refused at edge k+1
+  drains it into the macro at edge k+2. Back-to-back tag writes therefore need one refused slot each.
+* An entry that finds every way pinned takes its victim later without a pipeline slot, because the choice
+  changes only the pinned and replacement flops. The retag still passes through the pipeline.
+* Internal operations take refused slots in this order: drain of the tag write buffer, tag update, handover,
+  replay.
+
+Macros and wrappers
+-------------------
+
+* The data macro wrapper ``zc_data_ram`` and the tag macro wrapper ``zc_tag_ram`` hold one macro each. The
+  simulation models in ``tb/models/`` replace the word on a write and give read data only in the cycle after a
+  read, and the design uses the read data in no other cycle.
+* ``zc_clock_gate`` instantiates the kit's integrated clock gate directly, with ``scan_en`` as its test
+  enable, and the simulation has a model of that cell.
+* ``zc_reset_sync`` passes the reset port straight to its output while ``test_mode`` is 1.
+* ``scan_out`` is tied low and ``scan_in`` is unused in the RTL. The chains exist only after stitching, so the
+  scan ports are excluded from the comparison of RTL and netlist.
