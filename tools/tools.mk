@@ -1,0 +1,120 @@
+SYNTH_EXE ?= gatesyn
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+LAYOUT_EXE ?= $(shell command -v laypnr)
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# design
+# the fill entry count defaults to the top's own parameter, so that netlists and RTL runs agree
+FILL_ENTRIES ?= $(shell sed -n 's/^ *parameter int FILL_ENTRIES = \([0-9]*\).*/\1/p' rtl/girvan_zc.sv)
+RTL_FILES ?= rtl/zc_pkg.sv $(filter-out rtl/zc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/girvan_zc_func.sdc
+
+# libraries
+# slow corner in three thresholds, and the macros' typical views last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+SYNTH_VT ?= R L SL
+SLOW_CELL_LIBS := $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_32x46.lib
+SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(ASAP7_LEF_DIR)/fakeram_32x46.lef
+# the platform's list, with scan flops kept for the swap after the floorplan and DFFHQx4 barred for lack of a scan twin
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# synthesis
+SYNTH_DIR := build/synth
+NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
+
+$(SYNTH_DIR)/fill_entries: tools-always
+	@mkdir -p $(@D)
+	@echo $(FILL_ENTRIES) | cmp -s - $@ || echo $(FILL_ENTRIES) > $@
+
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_RTL = $(RTL_FILES)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_LIBS = $(SLOW_CELL_LIBS)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_LEFS := $(SYNTH_LEFS)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_WIRE_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_SDC = $(FUNC_SDC)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_DIR := $(SYNTH_DIR)
+$(SYNTH_DIR)/girvan_zc.v: export FILL_ENTRIES := $(FILL_ENTRIES)
+$(SYNTH_DIR)/girvan_zc.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
+$(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/fill_entries
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@awk '$$3 ~ /_ASAP7_75t_/ { split($$3, name, "_ASAP7_75t_"); count[name[2]] += $$1; total += $$1 } \
+	  END { for (vt in count) printf "%s %d %.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+	  $(SYNTH_DIR)/girvan_zc.cells.txt | sort > $(SYNTH_DIR)/girvan_zc.vt.txt
+
+# equivalence
+# the checker refuses inputs in its working folder and paths through links, so it runs in the real
+# folder with its inputs one level down. Scan outputs are compared on neither side, because the chains
+# are stitched only after placement.
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_BUDGET_S ?= 3600
+EQUIV_THREADS ?= 1
+quote_list = $(subst $() ,$(comma) ,$(foreach item,$(1),'$(item)'))
+comma := ,
+
+EQUIV_JOB = \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'girvan_zc'" \
+  "verilog_design2_top: 'girvan_zc'" \
+  "liberty_files: [$(call quote_list,$(SLOW_CELL_LIBS) $(MACRO_LIBS))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'ring_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+  "threads: $(EQUIV_THREADS)" \
+  "report_json: report.json" \
+  "log_file: equiv.log"
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top girvan_zc -G FILL_ENTRIES=$(FILL_ENTRIES) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	sed -e '/^module girvan_zc/,/);/s/\<scan_out\>, *//' \
+	  -e 's/^\( *\)output \(\[31:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	printf '%s\n' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; \
+	  status=$$?; tail -3 result.txt; exit $$status
+
+# simulation
+BENCH_TOP ?= girvan_zc_tb
+BENCH_MODELS ?= tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
+BENCH_FILES ?= tb/zc_model.sv tb/zc_memory.sv tb/girvan_zc_tb.sv
+TEST ?= random
+SEED ?= 1
+SIM_THREADS ?= 1
+
+sim:
+	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
+	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
+
+# the cell models carry no clock gate, so the bench's own model of the kit gate stands in
+$(SYNTH_DIR)/cell_models.v: $(SLOW_CELL_LIBS)
+	@mkdir -p $(@D)
+	$(SYNTH_EXE) models $(addprefix --lib ,$(SLOW_CELL_LIBS)) -o $@
+
+sim-netlist: $(NETLIST) $(SYNTH_DIR)/cell_models.v
+	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) -nospecify \
+	  $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v $(NETLIST) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
+
+.PHONY: synth equiv sim sim-netlist tools-always
+synth: $(NETLIST)
+tools-always:
