@@ -1,0 +1,60 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = girvan_zc
+export DESIGN_NICKNAME = girvan_zc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/girvan_zc.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/girvan_zc_func.sdc
+
+# threads
+export NUM_CORES = 8
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# the platform sets this list with '=', so only an override keeps DFFHQx4 out
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
+
+# synthesis buffers are dropped here, since timing-driven placement removes and rebuilds them anyway
+export REMOVE_ABC_BUFFERS = 1
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# taps and power grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
