@@ -1,0 +1,1817 @@
+`timescale 1ns/1ps
+
+module girvan_zc_tb;
+  import zc_model_pkg::*;
+
+  localparam logic [3:0] NODE_ID = 4'd9;
+  localparam real RING_PERIOD_NS = 5.0;
+
+  // clocks and resets
+  real period_ns = 0.888889;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // west
+  logic req_valid = 0;
+  logic req_ready;
+  logic req_write = 0;
+  logic [40:0] req_tile = 0;
+  logic [1:0] req_code = 0;
+  logic [7:0] req_mask = 0;
+  logic [1023:0] req_wdata = 0;
+
+  // east
+  logic rsp_valid;
+  logic [40:0] rsp_tile;
+  logic [7:0] rsp_mask;
+  logic [1023:0] rsp_data;
+
+  // north
+  logic mem_rd_req_valid;
+  logic mem_rd_req_ready;
+  logic [40:0] mem_rd_req_tile;
+  logic [7:0] mem_rd_req_mask;
+  logic [3:0] mem_rd_req_id;
+  logic mem_rd_valid;
+  logic [3:0] mem_rd_id;
+  logic [2:0] mem_rd_sector;
+  logic [255:0] mem_rd_data;
+  logic mem_wr_valid;
+  logic mem_wr_ready;
+  logic [40:0] mem_wr_tile;
+  logic [2:0] mem_wr_sector;
+  logic mem_wr_last;
+  logic [255:0] mem_wr_data;
+
+  // south
+  logic ring_in_valid = 0;
+  logic [43:0] ring_in_flit = 0;
+  logic ring_out_valid;
+  logic [43:0] ring_out_flit;
+  logic [31:0] scan_out;
+
+  girvan_zc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (32'd0),
+    .scan_out         (scan_out),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_write        (req_write),
+    .req_tile         (req_tile),
+    .req_code         (req_code),
+    .req_mask         (req_mask),
+    .req_wdata        (req_wdata),
+    .rsp_valid        (rsp_valid),
+    .rsp_tile         (rsp_tile),
+    .rsp_mask         (rsp_mask),
+    .rsp_data         (rsp_data),
+    .mem_rd_req_valid (mem_rd_req_valid),
+    .mem_rd_req_ready (mem_rd_req_ready),
+    .mem_rd_req_tile  (mem_rd_req_tile),
+    .mem_rd_req_mask  (mem_rd_req_mask),
+    .mem_rd_req_id    (mem_rd_req_id),
+    .mem_rd_valid     (mem_rd_valid),
+    .mem_rd_id        (mem_rd_id),
+    .mem_rd_sector    (mem_rd_sector),
+    .mem_rd_data      (mem_rd_data),
+    .mem_wr_valid     (mem_wr_valid),
+    .mem_wr_ready     (mem_wr_ready),
+    .mem_wr_tile      (mem_wr_tile),
+    .mem_wr_sector    (mem_wr_sector),
+    .mem_wr_last      (mem_wr_last),
+    .mem_wr_data      (mem_wr_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_flit     (ring_in_flit),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_flit    (ring_out_flit),
+    .ring_node_id     (NODE_ID)
+  );
+
+  zc_memory u_memory (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rd_req_valid (mem_rd_req_valid),
+    .rd_req_ready (mem_rd_req_ready),
+    .rd_req_tile  (mem_rd_req_tile),
+    .rd_req_mask  (mem_rd_req_mask),
+    .rd_req_id    (mem_rd_req_id),
+    .rd_valid     (mem_rd_valid),
+    .rd_id        (mem_rd_id),
+    .rd_sector    (mem_rd_sector),
+    .rd_data      (mem_rd_data),
+    .wr_valid     (mem_wr_valid),
+    .wr_ready     (mem_wr_ready),
+    .wr_tile      (mem_wr_tile),
+    .wr_sector    (mem_wr_sector),
+    .wr_last      (mem_wr_last),
+    .wr_data      (mem_wr_data)
+  );
+
+  string test_name = "random";
+  int seed = 1;
+  bit trace = 0;
+  zc_random random;
+  zc_model model;
+  zc_residency residency;
+
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int live_edges = 0;
+  bit checks_armed = 0;
+  bit ring_checks_armed = 0;
+
+  // statistics
+  longint accepted_reads = 0;
+  longint accepted_writes = 0;
+  longint beats = 0;
+  longint sure_beats = 0;
+  longint late_sure_beats = 0;
+  longint returned_sectors = 0;
+  longint writeback_transfers = 0;
+  longint accepted_writebacks = 0;
+  longint fill_requests = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    random = new(seed);
+    model = new();
+    residency = new();
+  end
+
+  // clocks
+  initial begin
+    #0.01;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // west driver state
+  typedef struct {
+    bit write;
+    tile_t tile;
+    int code;
+    int mask_kind;
+    bit [7:0] mask;
+    int gap;
+  } request_t;
+
+  localparam int MASK_GIVEN = 0;
+  localparam int MASK_SOME_LIVE = 1;
+  localparam int MASK_ALL_LIVE = 2;
+
+  request_t requests [$];
+  bit presenting = 0;
+  longint presented_since = 0;
+  longint ready_low_due = -1;
+  bit touched [tile_t];
+  bit ready_seen = 0;
+  bit first_ready_took = 0;
+  longint sectors_at_reset = 0;
+  longint requests_at_reset = 0;
+
+  // sector events and writes per cycle
+  int events [4096] = '{default: 0};
+  bit write_at [4096] = '{default: 0};
+
+  // north observation
+  bit writeback_open = 0;
+  tile_t writeback_tile = 0;
+  longint writeback_first_offer = 0;
+  bit [7:0] writeback_sent = 0;
+  sector_t writeback_data [8] = '{default: 0};
+  int writeback_count = 0;
+  bit last_wr_valid = 0;
+  bit last_wr_transfer = 0;
+  realtime sector_times [$];
+
+  // figures
+  bit hit_window = 0;
+  longint hit_window_sectors = 0;
+  bit mem_window = 0;
+  longint mem_window_sectors = 0;
+
+  typedef struct {
+    zc_read entry;
+    int half;
+    longint beat;
+    longint late;
+  } late_t;
+  late_t late_beats [$];
+  late_t judged [$];
+
+  function automatic void note_event(longint at, int count);
+    events[at % 4096] += count;
+  endfunction
+
+  function automatic bit write_between(longint first, longint last);
+    if (first < 0)
+      first = 0;
+    for (longint at = first; at <= last; at++)
+      if (write_at[at % 4096])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int events_between(longint first, longint last);
+    int total = 0;
+    if (first < 0)
+      first = 0;
+    for (longint at = first; at <= last; at++)
+      total += events[at % 4096];
+    return total;
+  endfunction
+
+  function automatic void finish_run();
+    $display("summary: %0d reads, %0d writes, %0d beats (%0d of sure hits, %0d of them late), %0d fills, %0d sectors returned, %0d writebacks of %0d sectors",
+             accepted_reads, accepted_writes, beats, sure_beats, late_sure_beats, fill_requests,
+             returned_sectors, accepted_writebacks, writeback_transfers);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endfunction
+
+  // beat at the east port
+  function automatic void take_beat();
+    zc_read entry;
+    int half;
+    string why;
+    longint beat = cycle - 1;
+    longint due;
+
+    if ($isunknown({rsp_tile, rsp_mask})) begin
+      fail("rsp_tile or rsp_mask unknown with rsp_valid");
+      return;
+    end
+    entry = model.match_beat(rsp_tile, rsp_mask, rsp_data, beat, half, why);
+    if (entry == null) begin
+      fail(why);
+      return;
+    end
+    beats++;
+    if (trace)
+      $display("%0d beat %h mask %h for read %0d%s", beat, rsp_tile, rsp_mask, entry.serial, entry.sure ? " sure" : "");
+    entry.done[half] = 1;
+    entry.beat_cycle[half] = beat;
+    if (hit_window_covers(entry.accepted))
+      hit_window_sectors += count_ones(rsp_mask);
+
+    due = entry.due_cycle(half);
+    if (beat < due)
+      fail($sformatf("read %0d of tile %h accepted at cycle %0d answers half %0d at cycle %0d, before cycle %0d",
+                     entry.serial, entry.tile, entry.accepted, half, beat, due));
+    if (entry.sure) begin
+      late_t item;
+      sure_beats++;
+      if (beat > due) begin
+        late_sure_beats++;
+        item.entry = entry;
+        item.half = half;
+        item.beat = beat;
+        item.late = beat - due;
+        late_beats.push_back(item);
+      end
+    end
+    if (entry.finished()) begin
+      bit on_time = 1;
+      for (int index = 0; index < 2; index++)
+        if (entry.named[index] && entry.beat_cycle[index] != entry.due_cycle(index))
+          on_time = 0;
+      model.retire(entry);
+      residency.on_read_done(entry, on_time);
+    end
+  endfunction
+
+  longint hit_window_from = 0;
+  longint hit_window_to = -1;
+
+  function automatic bit hit_window_covers(longint at);
+    return at >= hit_window_from && (hit_window_to < 0 || at < hit_window_to) && hit_window;
+  endfunction
+
+  // a hit beat is due five cycles after acceptance (the second half six), and only a bank conflict may
+  // delay it. That needs a depth-test write ahead of the read, accepted at most four cycles plus the delays
+  // before it, and a writeback read or fill merge that refuses the write. So the delay may not exceed the
+  // sector events that could compete (sectors offered on mem_wr, returned on mem_rd, or written by writes
+  // that may have parked), counted from 256 cycles before acceptance, because merges wait for their line,
+  // to 16 cycles after the beat, because a writeback reads a few cycles before it offers.
+  function automatic void judge_late_beats();
+    while (late_beats.size() > 0 && late_beats[0].beat + 16 <= cycle) begin
+      late_t item = late_beats.pop_front();
+      int allowed = events_between(item.entry.accepted - 256, item.beat + 16);
+      longint held = 2;
+      bit write_ahead;
+
+      // a write that was itself held stays in the pipeline longer, as earlier late hits show
+      foreach (judged[index])
+        if (judged[index].entry.accepted >= item.entry.accepted - 16 && judged[index].late + 2 > held)
+          held = judged[index].late + 2;
+      write_ahead = write_between(item.entry.accepted - 4 - item.late - held, item.entry.accepted - 1);
+      judged.push_back(item);
+      while (judged.size() > 0 && judged[0].entry.accepted < item.entry.accepted - 64)
+        void'(judged.pop_front());
+      if (trace)
+        $display("%0d late hit read %0d by %0d, %0d sector events, %0s write ahead", item.beat, item.entry.serial,
+                 item.late, allowed, write_ahead ? "a" : "no");
+      if (item.late > allowed || !write_ahead)
+        fail($sformatf("hit read %0d of tile %h accepted at cycle %0d: half %0d left %0d cycles late with %0d competing sector events and %0s write ahead",
+                       item.entry.serial, item.entry.tile, item.entry.accepted, item.half, item.late, allowed,
+                       write_ahead ? "a" : "no"));
+    end
+  endfunction
+
+  // west acceptance
+  request_t current = '{default: 0};
+  bit [1:0] current_code = 0;
+  bit [7:0] current_mask = 0;
+  bit [1023:0] current_data = 0;
+
+  function automatic void take_request();
+    touched[current.tile] = 1;
+    if (current.write) begin
+      bit [7:0] written = current_mask & live_sectors(current_code);
+      bit sure;
+      accepted_writes++;
+      write_at[cycle % 4096] = 1;
+      model.write(current.tile, current_code, current_mask, current_data, cycle);
+      sure = residency.on_write(current.tile, current_code, written, cycle);
+      if (trace)
+        $display("%0d write %h code %0d mask %h%s", cycle, current.tile, current_code, current_mask,
+                 sure ? " sure" : "");
+      if (!sure)
+        note_event(cycle, count_ones(written));
+      if (hit_window_covers(cycle))
+        hit_window_sectors += count_ones(written);
+    end else begin
+      zc_read entry = model.read(current.tile, current_code, current_mask, cycle);
+      accepted_reads++;
+      residency.on_read(entry);
+      if (trace)
+        $display("%0d read %0d %h code %0d mask %h%s", cycle, entry.serial, current.tile, current_code,
+                 current_mask, entry.sure ? " sure" : "");
+      if (current_mask[3:0] != 0 && current_mask[7:4] != 0)
+        ready_low_due = cycle + 1;
+    end
+  endfunction
+
+  function automatic void choose_fields();
+    current_code = current.code < 0 || !current.write ? model.code_of(current.tile) : current.code[1:0];
+    current_data = random.lanes();
+    current_mask = current.mask;
+    if (current.mask_kind != MASK_GIVEN) begin
+      bit [7:0] live = live_sectors(current_code);
+      if (current.write) begin
+        int half = current_code == 3 ? random.below(2) : 0;
+        bit [7:0] pick = live & (half == 0 ? 8'h0f : 8'hf0);
+        if (current.mask_kind == MASK_SOME_LIVE)
+          pick = pick & (random.next() | (8'h01 << (4 * half)));
+        current_mask = pick;
+      end else if (current.mask_kind == MASK_ALL_LIVE)
+        current_mask = live;
+      else begin
+        bit [7:0] pick = live & random.next();
+        current_mask = pick != 0 ? pick : live & (8'h01 << random.below(count_ones(live)));
+      end
+    end
+  endfunction
+
+  // one clk edge
+  always @(posedge clk) begin
+    cycle++;
+    now_cycle = cycle;
+    live_edges = rst_n ? live_edges + 1 : 0;
+
+    // synchronizer release
+    if (checks_armed && rst_n && live_edges <= 3 && (req_ready || rsp_valid || mem_rd_req_valid || mem_wr_valid))
+      fail($sformatf("a valid or ready output is 1 at edge %0d after rst_n rose", live_edges));
+    events[(cycle + 2048) % 4096] = 0;
+    write_at[(cycle + 2048) % 4096] = 0;
+
+    if (rst_n && checks_armed) begin
+
+      // east
+      if ($isunknown(rsp_valid))
+        fail("rsp_valid unknown");
+      else if (rsp_valid)
+        take_beat();
+
+      // north
+      if ($isunknown({mem_wr_valid, mem_rd_req_valid, req_ready}))
+        fail("a valid or ready output is unknown");
+      if (mem_rd_valid && u_memory.return_genuine) begin
+        returned_sectors++;
+        if (trace)
+          $display("%0d return entry %0d sector %0d", cycle, mem_rd_id, mem_rd_sector);
+        note_event(cycle, 1);
+        sector_times.push_back($realtime);
+        if (mem_window)
+          mem_window_sectors++;
+      end
+      if (mem_rd_req_valid && mem_rd_req_ready) begin
+        fill_requests++;
+        if (trace)
+          $display("%0d fill request %h mask %h entry %0d", cycle, mem_rd_req_tile, mem_rd_req_mask, mem_rd_req_id);
+        if (!touched.exists(mem_rd_req_tile))
+          fail($sformatf("fill request for tile %h, which was not requested since reset", mem_rd_req_tile));
+      end
+      if (mem_wr_valid && (!last_wr_valid || last_wr_transfer))
+        note_event(cycle, 1);
+      if (mem_wr_valid && !writeback_open) begin
+        writeback_open = 1;
+        writeback_tile = mem_wr_tile;
+        writeback_first_offer = cycle - 1;
+        writeback_sent = 0;
+        writeback_count = 0;
+      end
+      last_wr_valid = mem_wr_valid;
+      last_wr_transfer = mem_wr_valid && mem_wr_ready;
+      if (mem_wr_valid && mem_wr_ready) begin
+        writeback_transfers++;
+        writeback_count++;
+        sector_times.push_back($realtime);
+        if (mem_window)
+          mem_window_sectors++;
+        if (mem_wr_tile == writeback_tile && !writeback_sent[mem_wr_sector]) begin
+          writeback_sent[mem_wr_sector] = 1;
+          writeback_data[mem_wr_sector] = mem_wr_data;
+        end
+        if (trace && mem_wr_last)
+          $display("%0d writeback of %h accepted, offered from %0d", cycle, writeback_tile, writeback_first_offer);
+        if (mem_wr_last) begin
+          string why;
+          why = model.writeback(writeback_tile, writeback_sent, writeback_data, writeback_first_offer);
+          if (why != "")
+            fail(why);
+          accepted_writebacks++;
+          writeback_open = 0;
+        end
+      end
+
+      // west
+      if (ready_low_due == cycle) begin
+        if (req_ready)
+          fail("req_ready is 1 in the cycle after a read of both halves was accepted");
+        ready_low_due = -1;
+      end
+      if (req_ready && !ready_seen) begin
+        ready_seen = 1;
+        first_ready_took = presenting;
+      end
+      if (presenting && req_ready) begin
+        take_request();
+        presenting = 0;
+      end
+      if (presenting && cycle - presented_since > 4000) begin
+        fail($sformatf("request for tile %h offered since cycle %0d and never accepted", current.tile,
+                       presented_since));
+        finish_run();
+      end
+
+      judge_late_beats();
+      if (model.reads.size() > 0 && cycle - model.reads[0].accepted > 1500) begin
+        fail($sformatf("read %0d of tile %h accepted at cycle %0d has no answer", model.reads[0].serial,
+                       model.reads[0].tile, model.reads[0].accepted));
+        model.retire(model.reads[0]);
+      end
+    end
+
+    // next request
+    if (!presenting && requests.size() > 0) begin
+      if (requests[0].gap > 0)
+        requests[0].gap--;
+      else begin
+        current = requests.pop_front();
+        choose_fields();
+        presenting = 1;
+        presented_since = cycle;
+      end
+    end
+    req_valid <= presenting;
+    if (presenting) begin
+      req_write <= current.write;
+      req_tile <= current.tile;
+      req_code <= current_code;
+      req_mask <= current_mask;
+      req_wdata <= current_data;
+    end else begin
+      req_write <= random.chance(50);
+      req_tile <= {random.next(), random.next()};
+      req_code <= random.below(4);
+      req_mask <= random.next();
+    end
+
+    if (failures > failure_limit) begin
+      $display("too many failures");
+      finish_run();
+    end
+  end
+
+  // resets of the clk domain
+  task automatic check_clk_outputs_low(string when);
+    if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || mem_rd_req_valid !== 1'b0 || mem_wr_valid !== 1'b0)
+      fail($sformatf("a valid or ready output of the clk domain is not 0 while rst_n is low (%s)", when));
+  endtask
+
+  always @(negedge rst_n) begin
+    model.reset();
+    residency.reset();
+    touched.delete();
+    late_beats.delete();
+    judged.delete();
+    writeback_open = 0;
+    last_wr_valid = 0;
+    last_wr_transfer = 0;
+    ready_low_due = -1;
+    ready_seen = 0;
+    first_ready_took = 0;
+    sectors_at_reset = returned_sectors + writeback_transfers;
+    requests_at_reset = accepted_reads + accepted_writes;
+    sector_times.delete();
+    #0.001;
+    if (checks_armed)
+      check_clk_outputs_low("just after it fell");
+  end
+
+  always @(clk)
+    if (!rst_n && checks_armed) begin
+      #0.001;
+      check_clk_outputs_low("at a clock edge");
+    end
+
+  // ring
+  typedef struct {
+    bit [43:0] flit;
+    int gap;
+  } flit_t;
+
+  typedef struct {
+    bit valid;
+    bit [43:0] flit;
+    bit ours;
+    bit data_known;
+  } ring_expect_t;
+
+  flit_t ring_queue [$];
+  ring_expect_t ring_expected [longint];
+  bit [43:0] ring_answers [$];
+  bit [3:0] control_shadow = 0;
+  int ring_live_edges = 0;
+  bit ring_background = 0;
+  bit ring_presenting = 0;
+  bit [43:0] ring_current = 0;
+
+  function automatic bit [43:0] make_flit(bit [1:0] kind, bit [3:0] node, bit [5:0] index, bit [31:0] data);
+    return {kind, node, index, data};
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_expect_t expected;
+    ring_cycle++;
+    if (ring_rst_n)
+      ring_live_edges++;
+    else
+      ring_live_edges = 0;
+
+    // output check
+    expected.valid = 0;
+    expected.ours = 0;
+    if (ring_expected.exists(ring_cycle)) begin
+      expected = ring_expected[ring_cycle];
+      ring_expected.delete(ring_cycle);
+    end
+    if (ring_rst_n && ring_checks_armed) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid unknown");
+      else if (ring_out_valid != expected.valid)
+        fail($sformatf("ring_out_valid is %0d at ring cycle %0d, expected %0d", ring_out_valid, ring_cycle,
+                       expected.valid));
+      else if (expected.valid) begin
+        bit [43:0] care;
+        care = expected.data_known ? {44{1'b1}} : {12'hfff, 32'h0};
+        if (((ring_out_flit ^ expected.flit) & care) != 0 || $isunknown(ring_out_flit))
+          fail($sformatf("ring flit %h at ring cycle %0d, expected %h", ring_out_flit, ring_cycle, expected.flit));
+        else if (expected.ours)
+          ring_answers.push_back(ring_out_flit);
+      end
+    end
+
+    // next flit
+    ring_presenting = 0;
+    if (ring_queue.size() > 0) begin
+      if (ring_queue[0].gap > 0)
+        ring_queue[0].gap--;
+      else begin
+        ring_current = ring_queue.pop_front().flit;
+        ring_presenting = 1;
+      end
+    end else if (ring_background && random.chance(30)) begin
+      bit [3:0] node;
+      bit [1:0] kind;
+      node = random.below(16);
+      kind = random.below(4);
+      if (node == NODE_ID && kind < 2)
+        kind = kind + 2;
+      ring_current = make_flit(kind, node, random.below(64), random.next());
+      ring_presenting = 1;
+    end
+    ring_in_valid <= ring_presenting;
+    ring_in_flit <= ring_presenting ? ring_current : {random.next(), random.next()};
+
+    // expected output
+    if (ring_live_edges >= 2) begin
+      ring_expect_t item;
+      item.valid = ring_presenting;
+      item.flit = ring_current;
+      item.ours = 0;
+      item.data_known = 1;
+      if (ring_presenting && ring_current[43:42] < 2 && ring_current[41:38] == NODE_ID) begin
+        bit [5:0] index;
+        index = ring_current[37:32];
+        item.ours = 1;
+        item.flit[43:42] = ring_current[43:42] + 2;
+        if (ring_current[43:42] == 1) begin
+          if (index == 0)
+            control_shadow = ring_current[3:0];
+        end else if (index == 0)
+          item.flit[31:0] = {28'd0, control_shadow};
+        else if (index >= 6)
+          item.flit[31:0] = 0;
+        else
+          item.data_known = 0;
+      end
+      ring_expected[ring_cycle + 3] = item;
+    end
+  end
+
+  task automatic check_ring_output_low(string when);
+    if (ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid is not 0 while ring_rst_n is low (%s)", when));
+  endtask
+
+  always @(negedge ring_rst_n) begin
+    ring_expected.delete();
+    ring_answers.delete();
+    control_shadow = 0;
+    #0.001;
+    if (ring_checks_armed)
+      check_ring_output_low("just after it fell");
+  end
+
+  always @(ring_clk)
+    if (!ring_rst_n && ring_checks_armed) begin
+      #0.001;
+      check_ring_output_low("at a ring clock edge");
+    end
+
+  // test steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic send(bit write, tile_t tile, int code, int mask_kind, bit [7:0] mask, int gap);
+    request_t item;
+    item.write = write;
+    item.tile = tile;
+    item.code = code;
+    item.mask_kind = mask_kind;
+    item.mask = mask;
+    item.gap = gap;
+    requests.push_back(item);
+  endtask
+
+  task automatic read_tile(tile_t tile, bit [7:0] mask, int gap = 0);
+    send(0, tile, -1, MASK_GIVEN, mask, gap);
+  endtask
+
+  task automatic write_tile(tile_t tile, int code, bit [7:0] mask, int gap = 0);
+    send(1, tile, code, MASK_GIVEN, mask, gap);
+  endtask
+
+  task automatic wait_sent();
+    while (requests.size() > 0 || presenting)
+      @(negedge clk);
+  endtask
+
+  function automatic bit memory_quiet();
+    return u_memory.returns.size() == 0 && !mem_wr_valid && !mem_rd_req_valid && !mem_rd_valid;
+  endfunction
+
+  // quiet point
+  task automatic drain(int limit = 20000);
+    int quiet = 0;
+    longint start = cycle;
+    while (quiet < 48) begin
+      @(negedge clk);
+      if (requests.size() == 0 && !presenting && model.reads.size() == 0 && memory_quiet())
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("no drain after %0d cycles: %0d requests queued, %0d reads open, memory %0s",
+                       limit, requests.size(), model.reads.size(), memory_quiet() ? "quiet" : "busy"));
+        finish_run();
+      end
+    end
+  endtask
+
+  // short queue, so choices follow the state
+  task automatic wait_room();
+    while (requests.size() > 1)
+      @(negedge clk);
+  endtask
+
+  task automatic ring_post(bit [43:0] flit, int gap = 0);
+    flit_t item;
+    item.flit = flit;
+    item.gap = gap;
+    ring_queue.push_back(item);
+  endtask
+
+  // answers of earlier flits are skipped by kind and index
+  task automatic ring_access(bit write, bit [5:0] index, bit [31:0] data, output bit [31:0] answer);
+    int waited = 0;
+    bit found = 0;
+    ring_answers.delete();
+    ring_post(make_flit({1'b0, write}, NODE_ID, index, data));
+    while (!found) begin
+      while (ring_answers.size() > 0 && !found) begin
+        bit [43:0] flit = ring_answers.pop_front();
+        if (flit[43:42] == {1'b1, write} && flit[37:32] == index) begin
+          found = 1;
+          answer = flit[31:0];
+        end
+      end
+      if (!found) begin
+        @(negedge ring_clk);
+        waited++;
+        if (waited > 40) begin
+          fail($sformatf("no ring answer for register %0d", index));
+          answer = 0;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_read(bit [5:0] index, output bit [31:0] value);
+    ring_access(0, index, 0, value);
+  endtask
+
+  task automatic ring_write(bit [5:0] index, bit [31:0] value);
+    bit [31:0] answer;
+    ring_access(1, index, value, answer);
+    if (answer != value)
+      fail($sformatf("ring write of register %0d echoed %h, expected %h", index, answer, value));
+  endtask
+
+  task automatic expect_register(bit [5:0] index, bit [31:0] value);
+    bit [31:0] seen;
+    ring_read(index, seen);
+    if (seen != value)
+      fail($sformatf("register %0d reads %h, expected %h", index, seen, value));
+  endtask
+
+  // snapshot
+  task automatic snapshot(bit clear);
+    ring_write(1, {30'd0, clear, 1'b1});
+    snapshot_wait();
+  endtask
+
+  task automatic snapshot_wait();
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      ring_read(1, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    if (status != 0)
+      fail($sformatf("SNAPSHOT reads %h after 40 reads", status));
+  endtask
+
+  task automatic read_counters(output bit [31:0] values [4]);
+    for (int index = 0; index < 4; index++)
+      ring_read(2 + index, values[index]);
+  endtask
+
+  function automatic tile_t tile_at(int set, int tag);
+    return {mix({32'h7ac3, tag[31:0]})[35:0], set[4:0]};
+  endfunction
+
+  // clk reset between edges
+  // the reset falls in a cycle in which the chosen output is 1 (0 rsp_valid, 1 mem_wr_valid, 2 req_ready)
+  task automatic pulse_rst_n(int length, real phase, int output_high);
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      #0.001;
+      waited++;
+    end while (waited < 3000 && !(output_high == 0 ? rsp_valid : (output_high == 1 ? mem_wr_valid : req_ready)));
+    #(period_ns * phase);
+    rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(period_ns * (1.0 - phase) * 0.7);
+    rst_n = 1;
+  endtask
+
+  task automatic start_resets();
+    rst_n = 1;
+    ring_rst_n = 1;
+    #0.2;
+    rst_n = 0;
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    repeat (2) @(posedge clk);
+    checks_armed = 1;
+    ring_checks_armed = 1;
+    #(period_ns * 0.4);
+    rst_n = 1;
+    ring_rst_n = 1;
+    wait_cycles(4);
+    wait_ring_cycles(3);
+  endtask
+
+  // random traffic
+  tile_t pool [$];
+  tile_t hot [$];
+
+  task automatic build_pools();
+    pool.delete();
+    hot.delete();
+    for (int set = 0; set < 32; set++)
+      for (int way = 0; way < (set % 3 == 0 ? 2 : 1); way++)
+        pool.push_back(tile_at(set, 1000 + 40 * set + way));
+    for (int index = 0; index < 18; index++)
+      hot.push_back(tile_at(index % 3 == 0 ? 3 : (index % 3 == 1 ? 7 : 21), 5000 + index));
+  endtask
+
+  tile_t previous_tile = 0;
+
+  task automatic random_request(int gap_percent);
+    tile_t tile;
+    int pick = random.below(100);
+    int gap = 0;
+    if (random.chance(gap_percent))
+      gap = random.chance(80) ? random.between(1, 3) : random.between(4, 20);
+    if (pick < 25)
+      tile = previous_tile;
+    else if (pick < 60)
+      tile = hot[random.below(hot.size())];
+    else
+      tile = pool[random.below(pool.size())];
+    previous_tile = tile;
+
+    // back-to-back pairs
+    if (random.chance(10)) begin
+      bit first_write = random.chance(50);
+      bit second_write = random.chance(50);
+      send(first_write, tile, random.chance(20) ? random.below(4) : -1, MASK_SOME_LIVE, 0, gap);
+      send(second_write, tile, random.chance(20) ? random.below(4) : -1, MASK_SOME_LIVE, 0, random.below(3));
+      return;
+    end
+
+    if (random.chance(50)) begin
+      int code = random.chance(25) ? random.below(4) : -1;
+      if (random.chance(8))
+        send(1, tile, code, MASK_GIVEN, random.chance(50) ? 8'h00 : 8'hf0, gap);
+      else
+        send(1, tile, code, MASK_SOME_LIVE, 0, gap);
+    end else begin
+      int kind = random.below(100);
+      if (kind < 3)
+        read_tile(tile, 8'h00, gap);
+      else if (kind < 10)
+        read_tile(tile, random.next(), gap);
+      else if (kind < 40)
+        send(0, tile, -1, MASK_ALL_LIVE, 0, gap);
+      else
+        send(0, tile, -1, MASK_SOME_LIVE, 0, gap);
+    end
+  endtask
+
+  task automatic random_traffic(int length, int gap_percent);
+    longint stop = cycle + length;
+    while (cycle < stop) begin
+      wait_room();
+      random_request(gap_percent);
+    end
+  endtask
+
+  task automatic random_memory();
+    u_memory.read_ready_percent = random.between(60, 100);
+    u_memory.write_ready_percent = random.between(30, 100);
+    u_memory.delay_min = random.between(1, 6);
+    u_memory.delay_max = u_memory.delay_min + random.between(4, 60);
+  endtask
+
+  // known resident tiles
+  task automatic settle_tiles(tile_t tiles [$], bit [7:0] mask);
+    foreach (tiles[index])
+      read_tile(tiles[index], mask);
+    drain();
+    foreach (tiles[index])
+      read_tile(tiles[index], mask, 8);
+    drain();
+  endtask
+
+  // runs
+  task automatic run_random();
+    build_pools();
+    random_memory();
+    for (int phase = 0; phase < 8; phase++) begin
+      int hold = random.below(100);
+      int length = random.between(40, 160);
+      if (hold < 25) begin
+        u_memory.hold_write_ready_low = 1;
+        fork
+          begin
+            wait_cycles(length);
+            u_memory.hold_write_ready_low = 0;
+          end
+        join_none
+      end else if (hold < 40) begin
+        u_memory.read_ready_percent = 0;
+        fork
+          begin
+            wait_cycles(length);
+            u_memory.read_ready_percent = 90;
+          end
+        join_none
+      end else if (hold < 55) begin
+        u_memory.hold_returns = 1;
+        fork
+          begin
+            wait_cycles(length);
+            u_memory.hold_returns = 0;
+          end
+        join_none
+      end
+      random_traffic(1400, random.between(5, 60));
+      if (phase == 3) begin
+        drain();
+        random_memory();
+      end
+    end
+    u_memory.hold_write_ready_low = 0;
+    u_memory.hold_returns = 0;
+    drain();
+  endtask
+
+  task automatic run_workload();
+    tile_t tiles [$];
+    longint start;
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.delay_min = 20;
+    u_memory.delay_max = 40;
+    for (int index = 0; index < 128; index++) begin
+      tile_t tile = tile_at(index % 32, 200 + index / 32);
+      model.set_code(tile, 2);
+      tiles.push_back(tile);
+    end
+
+    // warm and dirty
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'h0f);
+    drain();
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'h0f);
+    drain();
+    foreach (tiles[index])
+      write_tile(tiles[index], 2, 8'h0f);
+    drain();
+
+    // resident stream
+    hit_window_from = cycle + 1;
+    hit_window_to = -1;
+    hit_window_sectors = 0;
+    hit_window = 1;
+    $display("FIGURE workload_hit_from_ns %0d", longint'($realtime));
+    for (int index = 0; index < 4000; index++) begin
+      tile_t tile = tiles[random.below(128)];
+      if (index % 2 == 0)
+        read_tile(tile, 8'h0f);
+      else
+        write_tile(tile, 2, 8'h0f);
+      if (requests.size() > 8)
+        wait_room();
+    end
+    wait_sent();
+    hit_window_to = cycle;
+    drain();
+    hit_window = 0;
+    $display("FIGURE workload_hit_to_ns %0d", longint'($realtime));
+    $display("FIGURE hit_sectors_per_kcycle %0d", hit_window_sectors * 1000 / (hit_window_to - hit_window_from));
+
+    // miss stream
+    start = cycle;
+    mem_window_sectors = 0;
+    mem_window = 1;
+    u_memory.busy_entry_cycles = 0;
+    $display("FIGURE workload_miss_from_ns %0d", longint'($realtime));
+    u_memory.delay_min = 16;
+    u_memory.delay_max = 32;
+    for (int index = 0; index < 240; index++) begin
+      tile_t tile = tile_at(random.below(32), 20000 + index);
+      model.set_code(tile, 3);
+      read_tile(tile, 8'hff);
+      write_tile(tile, 3, 8'h0f);
+      write_tile(tile, 3, random.chance(80) ? 8'hf0 : 8'h70);
+      wait_room();
+    end
+    wait_sent();
+    mem_window = 0;
+    $display("FIGURE workload_miss_to_ns %0d", longint'($realtime));
+    $display("FIGURE mem_sectors_per_kcycle %0d", mem_window_sectors * 1000 / (cycle - start));
+    $display("miss stream: %0d.%02d fill entries fetching on average", u_memory.busy_entry_cycles / (cycle - start),
+             u_memory.busy_entry_cycles * 100 / (cycle - start) % 100);
+    drain();
+  endtask
+
+  task automatic run_full_read();
+    tile_t tiles [$];
+    tile_t short_tiles [$];
+    u_memory.delay_min = 3;
+    u_memory.delay_max = 25;
+    for (int index = 0; index < 8; index++) begin
+      tile_t tile = tile_at(16 + index, 300 + index);
+      model.set_code(tile, 3);
+      tiles.push_back(tile);
+    end
+    for (int index = 0; index < 4; index++) begin
+      tile_t tile = tile_at(8 + index, 400 + index);
+      model.set_code(tile, 2);
+      short_tiles.push_back(tile);
+    end
+    settle_tiles(tiles, 8'hff);
+    settle_tiles(short_tiles, 8'h0f);
+
+    // eight-sector hits
+    for (int index = 0; index < 64; index++)
+      read_tile(tiles[index % 8], 8'hff);
+    drain();
+
+    // writes and partial masks
+    for (int index = 0; index < 200; index++) begin
+      tile_t tile = tiles[random.below(8)];
+      case (random.below(6))
+        0: write_tile(tile, 3, random.chance(50) ? 8'h0f : 8'hf0, random.below(2));
+        1: read_tile(tile, 8'h81, random.below(2));
+        2: read_tile(tile, 8'hf0, random.below(2));
+        3: read_tile(tile, 8'h18, random.below(2));
+        default: read_tile(tile, 8'hff, random.below(2));
+      endcase
+      wait_room();
+    end
+    drain();
+
+    // upper half not live
+    foreach (short_tiles[index]) begin
+      read_tile(short_tiles[index], 8'hff);
+      read_tile(short_tiles[index], 8'h31);
+    end
+    drain();
+
+    // misses and dropped halves
+    for (int index = 0; index < 6; index++) begin
+      tile_t tile = tile_at(24 + index, 600 + index);
+      model.set_code(tile, 3);
+      read_tile(tile, 8'hff);
+      read_tile(tile, 8'hff);
+    end
+    write_tile(tiles[0], 1, 8'h03);
+    write_tile(tiles[0], 3, 8'h0f);
+    read_tile(tiles[0], 8'hff);
+    read_tile(tiles[1], 8'hff);
+    drain();
+  endtask
+
+  task automatic run_races();
+    tile_t set_five [$];
+    tile_t cold [$];
+    tile_t hits [$];
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 30;
+
+    // recompression, then hits
+    for (int index = 0; index < 3; index++) begin
+      tile_t tile = tile_at(5, 700 + index);
+      model.set_code(tile, 2);
+      set_five.push_back(tile);
+    end
+    settle_tiles(set_five, 8'h0f);
+    for (int distance = 0; distance < 4; distance++) begin
+      write_tile(set_five[0], 3, 8'h0f);
+      read_tile(set_five[1], 8'h0f, distance);
+      read_tile(set_five[0], 8'h0f);
+      read_tile(set_five[2], 8'h0f);
+      write_tile(set_five[0], 1, 8'h03, distance);
+      read_tile(set_five[0], 8'h03);
+      read_tile(set_five[1], 8'h0f, distance);
+      read_tile(set_five[0], 8'hff);
+      write_tile(set_five[0], 2, 8'h0c);
+      read_tile(set_five[2], 8'h0f, distance);
+      read_tile(set_five[0], 8'h0c);
+      drain();
+      read_tile(set_five[0], 8'h0f);
+      drain();
+    end
+
+    // fill entries used up
+    for (int index = 0; index < 4; index++) begin
+      tile_t tile = tile_at(index, 800 + index);
+      model.set_code(tile, 2);
+      hits.push_back(tile);
+    end
+    settle_tiles(hits, 8'h0f);
+    for (int round = 0; round < 2; round++) begin
+      cold.delete();
+      for (int index = 0; index < 14; index++) begin
+        tile_t tile = tile_at(10 + index, 900 + 20 * round + index);
+        model.set_code(tile, random.below(4));
+        cold.push_back(tile);
+      end
+      u_memory.hold_returns = 1;
+      foreach (cold[index]) begin
+        if (round == 0)
+          read_tile(cold[index], 8'h01);
+        else
+          write_tile(cold[index], 0, 8'h01);
+        read_tile(hits[index % 4], 8'h0f);
+      end
+      wait_cycles(300);
+      for (int index = 0; index < 8; index++)
+        read_tile(hits[index % 4], 8'h0f);
+      wait_cycles(40);
+      u_memory.hold_returns = 0;
+      drain();
+    end
+
+    // many requests on one missing tile
+    for (int round = 0; round < 3; round++) begin
+      tile_t tile = tile_at(13, 1100 + round);
+      model.set_code(tile, 2);
+      read_tile(tile, 8'h0f);
+      write_tile(tile, 2, 8'h05);
+      for (int index = 0; index < 12; index++)
+        read_tile(tile, index % 3 == 0 ? 8'h0a : 8'h0f);
+      write_tile(tile, round == 1 ? 1 : 2, 8'h0a);
+      read_tile(tile, 8'h0f);
+      read_tile(hits[round], 8'h0f);
+      drain();
+    end
+
+    // one tile in every order
+    for (int order = 0; order < 4; order++)
+      for (int state = 0; state < 2; state++) begin
+        tile_t tile = tile_at(14, 1200 + 2 * order + state);
+        model.set_code(tile, 1);
+        if (state == 1) begin
+          read_tile(tile, 8'h03);
+          drain();
+        end
+        send(order[1], tile, -1, MASK_SOME_LIVE, 0, 0);
+        send(order[0], tile, -1, MASK_SOME_LIVE, 0, 0);
+        send(order[0], tile, -1, MASK_ALL_LIVE, 0, 1);
+        drain();
+      end
+
+    // request as the entry frees
+    u_memory.delay_min = 12;
+    u_memory.delay_max = 12;
+    for (int offset = 8; offset < 30; offset++) begin
+      tile_t tile = tile_at(15, 1300 + offset);
+      model.set_code(tile, offset % 2 == 0 ? 0 : 1);
+      read_tile(tile, 8'h03);
+      if (offset % 3 == 0)
+        write_tile(tile, 1, 8'h02, offset);
+      else
+        read_tile(tile, 8'h03, offset);
+      drain();
+    end
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 30;
+
+    // eviction races
+    for (int round = 0; round < 10; round++)
+      eviction_race(round);
+  endtask
+
+  // four dirty tiles fill set 12 and a fifth evicts one, while writes of the victim land around the cut-off
+  // or, with mem_wr_ready held low, around the acceptance
+  task automatic eviction_race(int round);
+    tile_t tiles [$];
+    tile_t newcomer = tile_at(12, 1500 + 10 * round + 9);
+    tile_t victim;
+    int offset = round % 5;
+    longint waited;
+
+    for (int index = 0; index < 4; index++) begin
+      tile_t tile = tile_at(12, 1500 + 10 * round + index);
+      model.set_code(tile, 3);
+      tiles.push_back(tile);
+      write_tile(tile, 3, 8'h0f);
+      write_tile(tile, 3, 8'hf0);
+    end
+    model.set_code(newcomer, 2);
+    drain();
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'hff);
+    drain();
+
+    u_memory.write_ready_percent = 100;
+    u_memory.hold_write_ready_low = 1;
+    read_tile(newcomer, 8'h0f);
+    if (round < 5) begin
+
+      // recompression near the cut-off
+      foreach (tiles[index])
+        write_tile(tiles[index], index % 2 == 0 ? 1 : 2, index % 2 == 0 ? 8'h01 : 8'h0c, index == 0 ? offset : 0);
+    end
+    waited = 0;
+    while (!mem_wr_valid && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!mem_wr_valid) begin
+      fail($sformatf("no writeback within 400 cycles after a miss in a set of four dirty tiles (round %0d)", round));
+      u_memory.hold_write_ready_low = 0;
+      drain();
+      return;
+    end
+    victim = mem_wr_tile;
+
+    if (round >= 5) begin
+
+      // victim requests after the cut-off
+      write_tile(victim, round % 2 == 0 ? 1 : 3, round % 2 == 0 ? 8'h02 : 8'h30);
+      read_tile(victim, 8'hff);
+      read_tile(newcomer, 8'h0f);
+      wait_cycles(60);
+
+      // requests around the acceptance
+      u_memory.hold_write_ready_low = 0;
+      u_memory.write_budget = 0;
+      while (writeback_open && writeback_count < 7) begin
+        if (u_memory.write_budget == 0)
+          u_memory.write_budget = 1;
+        @(negedge clk);
+      end
+      for (int step = 0; step < 9; step++) begin
+        if (step == 4)
+          u_memory.write_budget = 8;
+        if (step == offset + 2)
+          read_tile(victim, 8'hff);
+        if (step == offset + 3)
+          write_tile(victim, 3, 8'h0f);
+        if (step == 6 - offset)
+          read_tile(newcomer, 8'h0f);
+        @(negedge clk);
+      end
+      u_memory.write_budget = -1;
+    end else begin
+      wait_cycles(30 + 10 * offset);
+      u_memory.hold_write_ready_low = 0;
+    end
+    drain();
+    read_tile(victim, 8'hff);
+    read_tile(newcomer, 8'h0f);
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'hff);
+    drain();
+  endtask
+
+  // protocol model cases
+  task automatic run_protocol();
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+
+    // clean victim retag
+    u_memory.delay_min = 8;
+    u_memory.delay_max = 8;
+    for (int offset = 0; offset < 24; offset++) begin
+      tile_t tiles [$];
+      tile_t newcomer = tile_at(offset % 8, 3000 + 10 * offset + 9);
+      for (int index = 0; index < 4; index++) begin
+        tile_t tile = tile_at(offset % 8, 3000 + 10 * offset + index);
+        model.set_code(tile, offset % 2 == 0 ? 3 : 2);
+        tiles.push_back(tile);
+        read_tile(tile, 8'hff);
+      end
+      model.set_code(newcomer, 1);
+      drain();
+      if (offset >= 12) begin
+
+        // all ways pinned
+        u_memory.hold_returns = 1;
+        for (int index = 0; index < 4; index++) begin
+          tile_t other = tile_at(offset % 8, 3000 + 10 * offset + 5 + index % 3);
+          model.set_code(other, 0);
+          read_tile(other, 8'h01);
+        end
+        read_tile(newcomer, 8'h03);
+        wait_sent();
+        u_memory.hold_returns = 0;
+      end else
+        read_tile(newcomer, 8'h03);
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'hff, index == 0 ? offset % 12 : 0);
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'h0f, 1);
+      drain();
+    end
+
+    // victim refetch
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 20;
+    for (int round = 0; round < 4; round++) begin
+      tile_t tiles [$];
+      tile_t newcomer = tile_at(20 + round, 3500 + 10 * round + 9);
+      tile_t victim;
+      for (int index = 0; index < 4; index++) begin
+        tile_t tile = tile_at(20 + round, 3500 + 10 * round + index);
+        model.set_code(tile, 2);
+        tiles.push_back(tile);
+        write_tile(tile, 2, 8'h0f);
+      end
+      drain();
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'h0f);
+      drain();
+      model.set_code(newcomer, 2);
+      u_memory.hold_write_ready_low = 1;
+      read_tile(newcomer, 8'h0f);
+      while (!mem_wr_valid)
+        @(negedge clk);
+      victim = mem_wr_tile;
+      write_tile(victim, 0, 8'h01);
+      read_tile(victim, 8'h03);
+      read_tile(victim, 8'h01, 3);
+      wait_cycles(40);
+      u_memory.hold_write_ready_low = 0;
+      u_memory.write_budget = 0;
+      while (writeback_open) begin
+        u_memory.write_budget = 1;
+        wait_cycles(6 + round);
+      end
+      u_memory.write_budget = -1;
+      drain();
+      read_tile(victim, 8'h01);
+      read_tile(newcomer, 8'h0f);
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'h0f);
+      drain();
+    end
+
+    // write at the cut-off
+    for (int offset = -2; offset <= 4; offset++) begin
+      tile_t tiles [$];
+      tile_t newcomer = tile_at(24 + (offset + 2) % 4, 4000 + 10 * offset + 109);
+      for (int index = 0; index < 4; index++) begin
+        tile_t tile = tile_at(24 + (offset + 2) % 4, 4000 + 10 * offset + 100 + index);
+        model.set_code(tile, 3);
+        tiles.push_back(tile);
+        write_tile(tile, 3, 8'h01);
+      end
+      drain();
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'hff);
+      drain();
+      model.set_code(newcomer, 3);
+      if (offset < 0) begin
+        foreach (tiles[index])
+          write_tile(tiles[index], 3, 8'h10);
+        read_tile(newcomer, 8'h01, -offset - 1);
+      end else begin
+        read_tile(newcomer, 8'h01);
+        foreach (tiles[index])
+          write_tile(tiles[index], 3, 8'h10, index == 0 ? offset : 0);
+      end
+      drain();
+      foreach (tiles[index])
+        read_tile(tiles[index], 8'hff);
+      drain();
+    end
+
+    // read behind a tag update
+    for (int offset = 1; offset <= 3; offset++) begin
+      tile_t tile = tile_at(28, 4500 + offset);
+      longint returned_at;
+      model.set_code(tile, 1);
+      u_memory.slow_sectors = 8'h02;
+      u_memory.slow_delay = 80;
+      read_tile(tile, 8'h01);
+      while (!(mem_rd_valid && u_memory.return_genuine))
+        @(negedge clk);
+      returned_at = cycle;
+      wait_cycles(offset);
+      read_tile(tile, 8'h03);
+      drain();
+      u_memory.slow_sectors = 0;
+    end
+
+    // five misses in four ways
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 4; index++) begin
+        tile_t tile = tile_at(30, 5000 + 20 * round + index);
+        model.set_code(tile, 1);
+        read_tile(tile, 8'h03);
+      end
+      drain();
+      u_memory.hold_returns = 1;
+      for (int index = 0; index < 5; index++) begin
+        tile_t tile = tile_at(30, 5000 + 20 * round + 10 + index);
+        model.set_code(tile, 0);
+        read_tile(tile, 8'h01);
+      end
+      wait_sent();
+      wait_cycles(10 + 20 * round);
+      u_memory.hold_returns = 0;
+      drain();
+    end
+  endtask
+
+  // ring runs
+  task automatic run_ring();
+    bit [31:0] values [4];
+    tile_t tiles [$];
+    tile_t set_nine [$];
+    tile_t newcomer;
+    tile_t victim;
+    longint sectors_before;
+    longint requests_before;
+    longint stall_from;
+    longint stall_to;
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.delay_min = 5;
+    u_memory.delay_max = 20;
+    ring_background = 1;
+
+    // after reset
+    for (int index = 0; index < 8; index++)
+      expect_register(index, 0);
+    expect_register(63, 0);
+    expect_register(37, 0);
+
+    // enables and ignored writes
+    ring_write(0, 32'hffff_ffff);
+    expect_register(0, 32'h0000_000f);
+    ring_write(0, 32'h0000_000a);
+    expect_register(0, 32'h0000_000a);
+    ring_write(0, 32'h0000_0000);
+    expect_register(0, 0);
+    for (int index = 2; index < 8; index++)
+      ring_write(index, 32'h5a5a_0000 + index);
+    ring_write(63, 32'h1234_5678);
+    for (int index = 2; index < 8; index++)
+      expect_register(index, 0);
+    expect_register(1, 0);
+
+    // counted traffic
+    ring_write(0, 32'h0000_000f);
+    wait_ring_cycles(3);
+    for (int index = 0; index < 4; index++) begin
+      tile_t tile = tile_at(2 * index + 1, 2000 + index);
+      model.set_code(tile, 2);
+      tiles.push_back(tile);
+    end
+    sectors_before = returned_sectors + writeback_transfers;
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'h0f);
+    drain();
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'h07);
+    foreach (tiles[index])
+      write_tile(tiles[index], 2, 8'h0f);
+    drain();
+    snapshot(0);
+    read_counters(values);
+    expect_counters(values, 8, 4, returned_sectors + writeback_transfers - sectors_before, 0);
+
+    // open and held snapshots
+    ring_answers.delete();
+    ring_post(make_flit(2'd1, NODE_ID, 6'd1, 32'h0000_0001));
+    ring_post(make_flit(2'd0, NODE_ID, 6'd2, 32'h0));
+    ring_post(make_flit(2'd1, NODE_ID, 6'd1, 32'h0000_0003));
+    wait_ring_cycles(8);
+    if (ring_answers.size() != 3)
+      fail($sformatf("%0d ring answers to three back-to-back flits", ring_answers.size()));
+    else if (ring_answers[1][31:0] != 0)
+      fail($sformatf("HIT reads %0d while a snapshot is open", ring_answers[1][31:0]));
+    snapshot_wait();
+    read_counters(values);
+    expect_counters(values, 8, 4, returned_sectors + writeback_transfers - sectors_before, 0);
+    snapshot(0);
+    read_counters(values);
+    expect_counters(values, 0, 0, 0, 0);
+    sectors_before = returned_sectors + writeback_transfers;
+    read_tile(tiles[3], 8'h0f);
+    drain();
+    snapshot(0);
+    read_counters(values);
+    expect_counters(values, 1, 0, 0, 0);
+
+    // partial enables and clear
+    ring_write(0, 32'h0000_0005);
+    wait_ring_cycles(3);
+    read_tile(tiles[0], 8'h0f);
+    read_tile(tile_at(20, 2100), 8'h0f);
+    drain();
+    snapshot(1);
+    read_counters(values);
+    expect_counters(values, 2, 0, returned_sectors + writeback_transfers - sectors_before, 0);
+    snapshot(0);
+    read_counters(values);
+    expect_counters(values, 0, 0, 0, 0);
+
+    // counting after the clear
+    ring_write(0, 32'h0000_000f);
+    wait_ring_cycles(3);
+    sectors_before = returned_sectors + writeback_transfers;
+    read_tile(tiles[1], 8'h0f);
+    write_tile(tiles[2], 2, 8'h03);
+    drain();
+    ring_write(1, 32'h0000_0002);
+    expect_register(1, 0);
+    read_tile(tile_at(22, 2200), 8'h01);
+    drain();
+    snapshot(0);
+    read_counters(values);
+    expect_counters(values, 2, 1, returned_sectors + writeback_transfers - sectors_before, 0);
+
+    // race stalls
+    snapshot(1);
+    sectors_before = returned_sectors + writeback_transfers;
+    requests_before = accepted_reads + accepted_writes;
+    for (int index = 0; index < 4; index++) begin
+      tile_t tile = tile_at(9, 2300 + index);
+      model.set_code(tile, 2);
+      set_nine.push_back(tile);
+      write_tile(tile, 2, 8'h0f);
+    end
+    drain();
+    foreach (set_nine[index])
+      read_tile(set_nine[index], 8'h0f);
+    drain();
+    newcomer = tile_at(9, 2399);
+    model.set_code(newcomer, 2);
+    u_memory.hold_write_ready_low = 1;
+    read_tile(newcomer, 8'h0f);
+    while (!mem_wr_valid)
+      @(negedge clk);
+    victim = mem_wr_tile;
+    write_tile(victim, 2, 8'h01);
+    wait_sent();
+    stall_from = cycle;
+    wait_cycles(80);
+    stall_to = cycle;
+    u_memory.hold_write_ready_low = 0;
+    read_tile(victim, 8'h0f);
+    drain();
+    snapshot(0);
+    read_counters(values);
+    if (values[2] != returned_sectors + writeback_transfers - sectors_before)
+      fail($sformatf("sector counter %0d, expected %0d", values[2], returned_sectors + writeback_transfers - sectors_before));
+    if (values[3] < stall_to - stall_from - 8 || values[3] > cycle - stall_from + 40)
+      fail($sformatf("race-stall counter %0d, expected about %0d", values[3], stall_to - stall_from));
+    if (values[0] + values[1] > accepted_reads + accepted_writes - requests_before)
+      fail($sformatf("hit and miss counters %0d and %0d exceed the %0d requests", values[0], values[1],
+                     accepted_reads + accepted_writes - requests_before));
+    $display("race phase: hit %0d miss %0d sector %0d race-stall %0d", values[0], values[1], values[2], values[3]);
+  endtask
+
+  task automatic expect_counters(bit [31:0] values [4], longint hit, longint miss, longint sector, longint race);
+    if (values[0] != hit || values[1] != miss || values[2] != sector || values[3] != race)
+      fail($sformatf("counters hit %0d miss %0d sector %0d race-stall %0d, expected %0d %0d %0d %0d",
+                     values[0], values[1], values[2], values[3], hit, miss, sector, race));
+  endtask
+
+  task automatic run_reset_clk();
+    bit [31:0] values [4];
+    longint sectors_before;
+    longint requests_before;
+    build_pools();
+    random_memory();
+    ring_background = 1;
+    ring_write(0, 32'h0000_000f);
+
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(700, 30);
+      u_memory.noise_in_reset = round != 1;
+      wait_sent();
+      if (round == 0)
+        read_tile(pool[1], 8'hff);
+      if (round == 1) begin
+
+        // writeback waiting and snapshot open across the reset
+        u_memory.hold_write_ready_low = 1;
+        while (!mem_wr_valid) begin
+          wait_room();
+          random_request(30);
+        end
+        wait_sent();
+        ring_post(make_flit(2'd1, NODE_ID, 6'd1, 32'h0000_0001));
+        wait_ring_cycles(3);
+      end
+      fork
+        begin
+          pulse_rst_n(round == 2 ? 4 : 7, round == 0 ? 0.2 : (round == 1 ? 0.35 : 0.7), round);
+        end
+        begin
+          while (rst_n)
+            @(negedge clk);
+          read_tile(pool[3 * round + 1], 8'h01);
+        end
+        begin
+          expect_register(0, 32'h0000_000f);
+          ring_post(make_flit(2'd0, NODE_ID ^ 4'd3, 6'd1, 32'h0));
+        end
+      join
+      u_memory.noise_in_reset = 0;
+      u_memory.hold_write_ready_low = 0;
+      sectors_before = sectors_at_reset;
+      requests_before = requests_at_reset;
+
+      // first request and cleared counters
+      while (!ready_seen)
+        @(negedge clk);
+      if (!first_ready_took)
+        fail("the request offered through rst_n was not taken in the first cycle of req_ready");
+      send(0, pool[round], -1, MASK_ALL_LIVE, 0, 0);
+      if (round == 1) begin
+        snapshot_wait();
+        read_counters(values);
+        if (values[2] > returned_sectors + writeback_transfers - sectors_before ||
+            values[0] + values[1] > accepted_reads + accepted_writes - requests_before || values[3] > cycle)
+          fail($sformatf("snapshot open across rst_n gives %0d %0d %0d %0d, more than counted since the reset",
+                         values[0], values[1], values[2], values[3]));
+      end else begin
+        read_counters(values);
+        expect_counters(values, 0, 0, 0, 0);
+      end
+      random_traffic(600, 30);
+      drain();
+      snapshot(0);
+      read_counters(values);
+      if (values[2] != returned_sectors + writeback_transfers - sectors_before)
+        fail($sformatf("sector counter %0d after a clk reset, expected %0d", values[2],
+                       returned_sectors + writeback_transfers - sectors_before));
+      if (values[0] + values[1] > accepted_reads + accepted_writes - requests_before)
+        fail($sformatf("hit and miss counters %0d and %0d exceed the %0d requests since the reset", values[0],
+                       values[1], accepted_reads + accepted_writes - requests_before));
+    end
+  endtask
+
+  // sectors in a time window
+  function automatic longint sectors_within(realtime from, realtime to);
+    longint total = 0;
+    foreach (sector_times[index])
+      if (sector_times[index] >= from && sector_times[index] <= to)
+        total++;
+    return total;
+  endfunction
+
+  bit traffic_running = 0;
+
+  task automatic run_reset_ring();
+    bit [31:0] values [4];
+    bit [31:0] earlier [4];
+    bit [31:0] seen;
+    realtime enabled_at;
+    realtime reset_at;
+    build_pools();
+    random_memory();
+    ring_background = 1;
+    traffic_running = 1;
+    fork
+      while (traffic_running) begin
+        wait_room();
+        random_request(30);
+      end
+    join_none
+
+    for (int round = 0; round < 2; round++) begin
+      ring_write(0, 32'h0000_000f);
+      enabled_at = $realtime;
+      wait_cycles(400);
+      snapshot(0);
+      if (round == 0)
+        snapshot(0);
+      read_counters(earlier);
+
+      // reset with flits in flight
+      ring_post(make_flit(2'd0, NODE_ID, 6'd0, 32'h0));
+      ring_post(make_flit(2'd1, NODE_ID ^ 4'd5, 6'd2, 32'hdead_beef));
+      do begin
+        @(posedge ring_clk);
+        #0.001;
+      end while (!ring_out_valid);
+      #(RING_PERIOD_NS * 0.35);
+      reset_at = $realtime;
+      ring_rst_n = 0;
+      repeat (3) @(posedge ring_clk);
+      #(RING_PERIOD_NS * 0.4);
+      ring_queue.delete();
+      ring_rst_n = 1;
+
+      // the flit at the second edge is dropped and the one at the third answered
+      ring_answers.delete();
+      ring_post(make_flit(2'd0, NODE_ID, 6'd0, 32'h0));
+      ring_post(make_flit(2'd0, NODE_ID, 6'd0, 32'h0));
+      wait_ring_cycles(8);
+      if (ring_answers.size() != 1)
+        fail($sformatf("%0d answers to reads presented at the second and third ring edges after ring_rst_n",
+                       ring_answers.size()));
+      else if (ring_answers.pop_front()[31:0] != 0)
+        fail("CONTROL is not 0 after ring_rst_n");
+
+      if (round == 0) begin
+
+        // no snapshot left open
+        read_counters(values);
+        for (int index = 0; index < 4; index++)
+          if (values[index] != earlier[index])
+            fail($sformatf("counter %0d reads %0d after ring_rst_n, %0d before", index, values[index],
+                           earlier[index]));
+      end else begin
+        int polls = 0;
+        do begin
+          ring_read(1, seen);
+          polls++;
+        end while (seen[0] && polls < 20);
+        if (seen[0])
+          fail("snapshot still open after ring_rst_n");
+      end
+
+      // counting stopped
+      wait_cycles(200);
+      snapshot(0);
+      read_counters(values);
+      begin
+        longint low = sectors_within(enabled_at + 10.0 * period_ns, reset_at);
+        longint high = sectors_within(0, reset_at + RING_PERIOD_NS + 8.0 * period_ns);
+        if (values[2] < low || values[2] > high)
+          fail($sformatf("sector counter %0d after ring_rst_n, expected between %0d and %0d", values[2], low, high));
+      end
+      expect_register(0, 0);
+    end
+    traffic_running = 0;
+    drain();
+  endtask
+
+  // top sequence
+  initial begin
+    #0.001;
+    u_memory.reseed(mix(seed + 17));
+    start_resets();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "races": run_races();
+      "full_read": run_full_read();
+      "protocol": run_protocol();
+      "ring": run_ring();
+      "reset_clk": run_reset_clk();
+      "reset_ring": run_reset_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    ring_background = 0;
+    wait_ring_cycles(4);
+    if (model.reads.size() != 0)
+      fail($sformatf("%0d reads never answered", model.reads.size()));
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+  // watchdog
+  longint cycle_limit = 200000;
+
+  always @(negedge clk)
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+
+endmodule
