@@ -87,8 +87,8 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top girvan_zc -G FILL_ENTRIES=$(FILL_ENTRIES) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	sed -e '/^module girvan_zc/,/);/s/\<scan_out\>, *//' \
-	  -e 's/^\( *\)output \(\[31:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	perl -0pe 's/(module girvan_zc\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/(module girvan_zc\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/^(\s*)output\s+(\[31:0\]\s+)?scan_out;/$$1wire $$2scan_out;/m' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	printf '%s\n' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; \
@@ -118,3 +118,10 @@ sim-netlist: $(NETLIST) $(SYNTH_DIR)/cell_models.v
 .PHONY: synth equiv sim sim-netlist tools-always
 synth: $(NETLIST)
 tools-always:
+
+# the team's tools must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(EQUIV_EXE) $(SIM_EXE) laypnr; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
