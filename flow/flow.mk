@@ -3,6 +3,7 @@ NETLIST ?= build/synth/girvan_zc.v
 FUNC_SDC ?= constraints/girvan_zc_func.sdc
 SHIFT_SDC ?= constraints/girvan_zc_shift.sdc
 PICTURE_EXE ?= openroad
+PICTURE_WIDTH ?= 1600
 
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/base
@@ -17,7 +18,8 @@ RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(@F)) RUN_SCRIPT=$(CURDIR)/$(str
 
 # content hashes
 # a stage reruns when the hash of its inputs changes. the hash file is rewritten only then, so its date
-# moves only with the content. settings in flow/config.mk from its placement section on belong to placement.
+# moves only with the content. each stage owns the settings of flow/config.mk from its section's label
+# to the next stage's label.
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(2); } > $@.new
@@ -26,13 +28,14 @@ endef
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/report_stage.tcl
-PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl
+PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/scan_stitch.tcl
+config_section = awk '/^\# $(1)$$$$/ {p = 1} /^\# $(2)$$$$/ {p = 0} p' flow/config.mk
 
 $(HASHES)/floorplan.sha: $(NETLIST) FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),awk '/^# placement/ {exit} 1' flow/config.mk; echo $(LAYOUT_EXE))
 
 $(HASHES)/place.sha: FORCE
-	$(call hash_inputs,$(PLACE_INPUTS),awk '/^# placement/ {p = 1} p' flow/config.mk)
+	$(call hash_inputs,$(PLACE_INPUTS),$(call config_section,placement,clock tree))
 
 .PHONY: FORCE
 FORCE:
@@ -74,24 +77,42 @@ $(REPORTS)/%.floorplan_check.txt: $(RESULTS)/%.odb scripts/check_floorplan.tcl f
 	  CHECK_START=$(if $(filter 2_floorplan,$*),1,0))
 	@touch $@
 
+# scan chains
+# the chains are traced from the stage's netlist, with their order and inversions for the shift simulation
+$(REPORTS)/%.scan_chains.txt: $(RESULTS)/%.odb flow/scan_chains.tcl
+	$(call RUN, flow/scan_chains.tcl, FLOW_STAGE=$* FLOW_SCAN_CHAINS=$@)
+
 # picture
 $(FLOW_WORK)/girvan_zc_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call RUN, flow/picture.tcl, OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
-	  FLOW_STAGE=3_place FLOW_PICTURE=$@)
+	  FLOW_STAGE=3_place FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH))
 
 STAGE_REPORTS = $(foreach mode,func shift,$(REPORTS)/$(1).$(mode).figures.txt) $(REPORTS)/$(1).layout.txt
 
 .PHONY: floorplan global-place place picture ci-flow
 floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.layout.txt $(REPORTS)/2_floorplan.floorplan_check.txt
-global-place: $(RESULTS)/3_3_place_gp.odb $(call STAGE_REPORTS,3_3_place_gp)
+global-place: $(RESULTS)/3_3_place_gp.odb $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.scan_chains.txt
 place: $(RESULTS)/3_place.odb $(call STAGE_REPORTS,3_place) $(REPORTS)/3_place.floorplan_check.txt
-picture: $(FLOW_WORK)/girvan_zc_place.png
+picture: doc/layout.png
+
+# the small picture of the README; it needs the imaging module of the system's Python (python3-pil)
+doc/layout.png: $(FLOW_WORK)/girvan_zc_place.png scripts/shrink_picture.py
+	/usr/bin/python3 scripts/shrink_picture.py $< $@ 800
 
 # the flow that CI runs
 # it stops after global placement and fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply or a miss of the floorplan targets.
 ci-flow: floorplan $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.floorplan_check.txt \
+  $(REPORTS)/3_3_place_gp.scan_chains.txt \
   $(FLOW_WORK)/girvan_zc.placed.def
 
 $(FLOW_WORK)/girvan_zc.placed.def: $(RESULTS)/3_3_place_gp.odb
 	cp $(RESULTS)/3_3_place_gp.def $@
+
+# the netlist of the placed design, with scan flops, for the equivalence proof against the RTL
+$(FLOW_WORK)/girvan_zc.placed.v: $(RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
+	$(call RUN, flow/write_netlist.tcl, FLOW_STAGE=3_3_place_gp FLOW_NETLIST=$@)
+
+.PHONY: ci-equiv
+ci-equiv: $(FLOW_WORK)/girvan_zc.placed.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_WORK)/girvan_zc.placed.v

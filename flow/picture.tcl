@@ -4,7 +4,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(RESULTS_DIR)/$::env(FLOW_STAGE).def
 
 # cells, macros and pins, without the supply straps
-save_image -width 1600 \
+save_image -width $::env(FLOW_PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
