@@ -4,7 +4,19 @@ include tools/tools.mk
 include flow/flow.mk
 include model/Makefile.inc
 
+SIGNOFF_CONFIG := signoff/girvan_zc.toml
+SIGNOFF_JOBS ?= 8
+
 # early sign-off of the placed design
 .PHONY: early
 early: ci-flow
-	signoff run signoff/girvan_zc.toml --early build/flow/girvan_zc.placed.def
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/girvan_zc.placed.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# checks of every landing
+# the function group needs only the sources; the flow then runs through global placement, the placed
+# netlist is proved equal to the RTL, and the placed design's constraints and taps are judged early.
+.PHONY: ci ci-function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+ci: ci-function ci-flow ci-equiv early
