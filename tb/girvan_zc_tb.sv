@@ -709,9 +709,12 @@ module girvan_zc_tb;
     send(1, tile, code, MASK_GIVEN, mask, gap);
   endtask
 
-  task automatic wait_sent();
-    while (requests.size() > 0 || presenting)
+  task automatic wait_sent(int limit = 0);
+    int waited = 0;
+    while ((requests.size() > 0 || presenting) && (limit == 0 || waited < limit)) begin
       @(negedge clk);
+      waited++;
+    end
   endtask
 
   function automatic bit memory_quiet();
@@ -1445,7 +1448,9 @@ module girvan_zc_tb;
         model.set_code(tile, 0);
         read_tile(tile, 8'h01);
       end
-      wait_sent();
+      // a block with fewer than five entries refuses the fifth read until a fill completes,
+      // so the returns are let go after a bounded wait
+      wait_sent(300);
       wait_cycles(10 + 20 * round);
       u_memory.hold_returns = 0;
       drain();
