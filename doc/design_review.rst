@@ -93,21 +93,24 @@ column names the test or run that covers each finding. Bench runs are named by t
      - Serious
      - No M6 strap crosses the macro row, the M6 reserve there is near 0.1, and a 20 um south band adds M4 and
        M6 tracks for part of the read bus.
-     - Global-route overflow at each boundary in the first routed run's record (``runs/``)
+     - Global-route overflow at each boundary in the first routed run's record (``runs/``). The estimate at
+       placement has 13 edges over by one track (run place-2).
    * - 10
      - 16,384 scan flops of line buffer and 1,700 um2 of other fill and writeback cells in a north band of 235
        x 48 um reach 68% before clock, hold and repair cells.
      - Serious
      - The die is sized with scan flops (finding 11), which gives a band of about 52 um. The line buffers of
        P0 and P3 may spill into the west and east zones. Local density stays under 65% at placement.
-     - Floorplan check in CI, placement density in the first placed run's record (``runs/``)
+     - Floorplan check in CI, placement density in the run records (``runs/``). At four entries the band
+       measured 41% (run place-2).
    * - 11
      - 21,237 um2 at 48% gives a core of 297 x 149 um, and the scan swap then adds 2,005 um2, which puts
        placement at 52.5%.
      - Serious
      - Utilization is counted at the start of placement, with scan flops, taps and macros, which gives about
        311 x 156 um for eight entries.
-     - Floorplan check in CI (48% within one point at the start of placement)
+     - Floorplan check in CI (48% within one point at the start of placement). At four entries the die is
+       308.6 x 155.5 um at 47.9% (run place-2).
    * - 12
      - Each pair column draws 1.78 W/mm2 of macro power. With each bump feeding one point, the static drop
        comes to about 3.4% with the logic, above the 3% limit.
@@ -125,7 +128,8 @@ column names the test or run that covers each finding. Bench runs are named by t
      - The unit table did not add up.
      - Minor
      - The table was recounted. It now points at nine fill entries, which the first synthesis decides.
-     - Cell count of the first synthesis, recorded in ``runs/``
+     - First synthesis (runs synth-8 and synth-4), which measured 83,140 cells at eight entries and 57,886 at
+       four, and set ``FILL_ENTRIES`` to 4
 
 
 Protocol model findings
@@ -167,7 +171,7 @@ cycles after the last request.
      - Serious
      - Every retag, of a clean victim as well as after a writeback, is a handover operation through the
        pipeline, and merges start only after it has passed E4.
-     - Protocol models (``make model``), directed run of the trace in ``test=races``
+     - Protocol models (``make model``), directed test M1 in ``test=protocol``
    * - M2
      - Clean tile A in way 0 is chosen as the victim for C, and its writeback counts as accepted at once. A
        read of A then misses, its entry is past the writeback and takes way 1, and the handover of way 1
@@ -175,16 +179,16 @@ cycles after the last request.
      - Serious
      - A fill entry for a tile that still has an old copy waits until that copy has been retagged, not only
        until its writeback is accepted. The race-stall counter counts these cycles too.
-     - Protocol models (``make model``), directed run with ``mem_wr_ready`` held low in ``test=races``
+     - Protocol models (``make model``), directed test M2 in ``test=protocol``
    * - P1
      - Dirty tile A is chosen as a victim while a write of A sector 1 is in S1. The writeback sees nothing
        between S2 and E4, reads sector 0 and fixes the set to sector 0. The write then passes S2 as a hit on a
        victim before its cut-off, reaches E4 while the writeback is sending, and is lost at the handover.
      - Serious
      - The cut-off also waits while a write to the tile of the victim is in S1, so the window is S1 to E4.
-       The S1 check compares the tile only, to stay off the tag-compare path, and its cycles count as race
+       The S1 check compares the set only, to stay off the tag-compare path, and its cycles count as race
        stalls.
-     - Pipeline model (``make model``), directed sweep of a write around a miss in ``test=races``
+     - Pipeline model (``make model``), directed test P1 in ``test=protocol``
    * - P2
      - A finished entry sends its tag update through the pipeline. A read of the tile passes S2 while the
        update is in S0 or S1, parks in the entry and adds a sector to its fill request. The update then frees
@@ -192,7 +196,7 @@ cycles after the last request.
      - Serious
      - The tag update checks the entry again at S2. If a request has parked since the update was issued, the
        update does nothing and is issued again later.
-     - Pipeline model (``make model``), directed reads in the three cycles after a return in ``test=races``
+     - Pipeline model (``make model``), directed test P2 in ``test=protocol``
    * - P3
      - More tiles miss in a set than it has ways. A filled line becomes a victim again before the read that
        waited for it has replayed, the replay misses and evicts the other tile's line, and the two reads evict
@@ -200,5 +204,5 @@ cycles after the last request.
      - Serious
      - A line stays pinned until every read released by its fill has passed S2 on replay. The entry itself is
        free at the tag update.
-     - Pipeline model drain bound (``make model``), five one-sector reads into a full set in ``test=races``
-       with a limit of 1,000 cycles for every answer
+     - Pipeline model drain bound (``make model``), directed test P3 in ``test=protocol`` (five one-sector
+       reads into a full set, each answered before the run ends)

@@ -4,10 +4,10 @@ Girvan-ZC integration notes
 
 ``girvan_zc`` is a flat hard block in ASAP7, placed twelve times on the GPU, once for each 32-bit GDDR6
 channel. Each instance sits between the depth-test unit on its west and east edges and the memory controller
-of its channel on its north edge, with the register ring and test access on its south edge. The outline is
-fixed once the first synthesis has set the number of fill entries, and the plan estimates a core of about 311
-x 156 um for eight. Two revisions are delivered, the base and the revision with the later change to the bank
-arbiter, and they share the outline, the pins and the macros.
+of its channel on its north edge, with the register ring and test access on its south edge. The first
+synthesis set four fill entries, and the die is 308.6 x 155.5 um with a core of 306.45 x 153.36 um (run
+place-2). Two revisions are delivered, the base and the revision with the later change to the bank arbiter,
+and they share the outline, the pins and the macros.
 
 
 Clocks
@@ -59,6 +59,8 @@ Ports             Clock              Outside      Inside     Notes
 ``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the enables of the output
 registers of their handshakes, and the controller must present them within the 480 ps budget like any other
 north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
+Fill requests carry the ids 0 to 3, one for each fill entry. The block offers at most one writeback sector
+every two cycles, so it uses the write direction of the channel at no more than half rate.
 
 
 Pins
@@ -94,7 +96,7 @@ Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1% at about 870 flops, so one load takes about 8.7 us at 100 MHz. Chain 31
+registers and are balanced within 1% at about 605 flops, so one load takes about 6.1 us at 100 MHz. Chain 31
 holds the ring node. In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz, all clock
 gates are open, and the reset ports drive the logic directly. The chains are stitched during the layout. The
 synthesized netlist therefore has none and the RTL ties ``scan_out`` low. The routed netlist has them all.

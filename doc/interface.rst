@@ -50,7 +50,7 @@ Port                     Dir  Width  Pin register  Meaning
 ``mem_rd_req_ready``     in   1      no            The controller takes the fill request
 ``mem_rd_req_tile``      out  41     yes           Tile to fetch
 ``mem_rd_req_mask``      out  8      yes           Sectors to fetch
-``mem_rd_req_id``        out  4      yes           Fill entry, below ``FILL_ENTRIES``
+``mem_rd_req_id``        out  4      yes           Fill entry, 0 to ``FILL_ENTRIES`` - 1 (0 to 3)
 ``mem_rd_valid``         in   1      yes           One returned sector
 ``mem_rd_id``            in   4      yes           Fill entry of the returned sector
 ``mem_rd_sector``        in   3      yes           Sector number
@@ -90,8 +90,8 @@ Port                 Dir  Width  Pin register  Meaning
 Requests
 ========
 
-``req_ready`` comes from a register and does not depend on ``req_valid``. The block places no rule on a
-request that has not been accepted, which may change or be withdrawn.
+``req_ready`` comes from a register and does not depend on ``req_valid`` in the same cycle. The block places
+no rule on a request that has not been accepted, which may change or be withdrawn.
 
 Writes
 ------
@@ -99,9 +99,13 @@ Writes
 A write names sectors of one half only (``req_mask[7:4]`` or ``req_mask[3:0]`` is 0). A write that names both
 halves must not be sent, and its outcome is undefined. Lane ``k`` carries sector ``4h + k`` of half ``h``. The
 effective mask is ``req_mask`` restricted to the live sectors of ``req_code``, and only those sectors are
-written. Every write, including one with an empty effective mask, sets the stored code of the tile to
-``req_code``. When the new code has fewer live sectors than the stored one, the sectors above the new live
-count are dropped. They become invalid and clean and are not written back. A write gets no response.
+written. A write sets the stored code of the tile to ``req_code``. A write that goes into the line sets it at
+once, and a write that parks in a fill entry sets it through that entry (see `Hits and latency`_). When the
+new code has fewer live sectors than the stored one, the sectors above the new live count are dropped. They
+become invalid and clean and are not written back. A write gets no response.
+
+A write with an empty effective mask follows the same rule, with one exception. To a tile that has neither a
+line nor a fill entry it has no effect, and no fill entry is taken for it.
 
 Reads
 -----
@@ -120,8 +124,8 @@ A read hits when its tile has a line, every live sector it names is valid in the
 fill entry. A write hits under the same condition when its line has also not passed a writeback cut-off. A
 write that finds a line, no fill entry and no cut-off goes straight into the line even when the sectors it
 names are not valid, because it replaces whole sectors and needs no old data. A read that names no live sector
-never parks and is answered like a hit. A write with an empty effective mask to a tile without a line has no
-effect. Every other request parks in a fill entry and is a miss.
+never parks and is answered like a hit. A write with an empty effective mask to a tile that has neither a
+line nor a fill entry has no effect (see `Writes`_). Every other request parks in a fill entry and is a miss.
 
 For a read answered like a hit and accepted at rising edge ``t``, the first beat is driven from edge ``t + 5``
 and the second beat from edge ``t + 6``. The only exception is a bank conflict. In each cycle in which a
@@ -133,12 +137,20 @@ returns what is requested and, in the base revision, depth-test writes leave the
 cycle on their pairs.
 
 After a read that names both halves is accepted, ``req_ready`` is 0 for the next cycle. In a stream of hits
-with no writeback, no fill merge and no tag update pending, ``req_ready`` stays 1 apart from those cycles,
-which gives four sectors per cycle.
+that change no code or valid bit, with no writeback and no fill pending, ``req_ready`` stays 1 apart from
+those cycles, which gives four sectors per cycle.
 
-``req_ready`` may also be 0 when the block uses the slot for an internal operation (a drain of the tag write
-buffer, a tag update, a handover or a replay), while fewer than three fill entries or three waiter slots are
-free, while a refused write holds the pipeline, and during reset.
+``req_ready`` may also be 0 in these cases:
+
+* when the block uses the slot for an internal operation (a claim, a completion, a handover or a replay),
+* in the slot after an operation that may write the tag word (a request that misses the tag, a write that
+  changes the code or the valid bits, or an internal operation other than a replay), in which the tag write
+  buffer drains,
+* while the free fill entries, or the free waiter slots, do not exceed the requests that may still claim one,
+* while a refused write holds the pipeline, and for one cycle after it when a request was accepted at the
+  stalled edge,
+* while a fill completion is retried, and while a writeback cut-off has waited more than eight cycles,
+* during reset.
 
 
 Memory side
@@ -169,7 +181,8 @@ Writebacks
 A writeback sends one sector per transfer on ``mem_wr``. The transfers of one tile follow each other with no
 transfer of another tile between them, and the last one carries ``mem_wr_last``. A writeback is accepted when
 its last transfer completes. It sends each sector in its set exactly once, in any order. A victim with no
-dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback.
+dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. The block offers at
+most one writeback sector every two cycles.
 
 Rules for the memory controller
 -------------------------------
@@ -196,9 +209,11 @@ Bits     Field           Values
 
 The node registers ``ring_in`` at the pins. A request flit whose node id equals ``ring_node_id`` is consumed
 and replaced in the same slot by its response. The response has the kind of the request plus 2, the same node
-id and index, and as data the register value for a read or the written data for a write. Every other flit,
-responses and requests for other nodes, passes unchanged, and an empty slot stays empty. A flit sampled at one
-rising edge of ``ring_clk`` leaves from the next, two cycles after it was presented.
+id and index, and as data the register value for a read or all 32 bits of the written data for a write.
+Every other flit, responses and requests for other nodes, passes unchanged. An empty slot stays empty, and
+``ring_out_flit`` then holds stale data. A flit sampled at one rising edge of ``ring_clk`` leaves from the
+next, two cycles after it was presented. ``ring_node_id`` is registered at the pin without reset and must be
+static.
 
 Registers
 ---------
@@ -211,7 +226,8 @@ Index  Name          Access  Reset       Fields
                                          enable. Other bits read 0.
 1      SNAPSHOT      RW      0           Write bit 0 = 1 to request a snapshot, and bit 1 = 1
                                          with it to clear the counters at the snapshot. Read
-                                         bit 0 is 1 while a snapshot is open. Other bits read 0.
+                                         bit 0 is 1 while a snapshot is open or held. Other
+                                         bits read 0.
 2      HIT           RO      0 (rst_n)   Snapshot of the hit counter
 3      MISS          RO      0 (rst_n)   Snapshot of the miss counter
 4      SECTOR        RO      0 (rst_n)   Snapshot of the sector counter
@@ -235,9 +251,10 @@ hit           Accepted requests that hit                                        
 miss          Accepted requests that parked in a fill entry                           0 or 1
 sector        Sectors taken on ``mem_rd``, dropped ones included, and ``mem_wr``      0 to 2
               transfers
-race stall    ``clk`` cycles in which a writeback cut-off waits for writes between    0 or 1
-              S1 and E4, or a fill entry waits for a writeback to be accepted or
-              for the old line of its tile to be retagged
+race stall    ``clk`` cycles in which a writeback cut-off waits for writes from S1    0 or 1
+              to E4 (see `Writeback and refetch`_), or a fill entry waits for a
+              writeback to be accepted or for the old line of its tile to be
+              retagged
 ============  ======================================================================  ==========
 
 A request counts once at most. A write into sectors of its line that were not valid, and a read that names no
@@ -249,10 +266,10 @@ Snapshots
 
 A write of SNAPSHOT with bit 0 set opens a snapshot, and a write with bit 0 clear has no effect. The ``clk``
 side copies the four counters at one edge, as they stood before that edge's events, and with the clear bit it
-restarts them from that edge's events, so no event is lost or counted twice. SNAPSHOT bit 0 reads 1 until the
+restarts them from that edge's events, so no event is lost or counted twice. A snapshot is open until the
 acknowledge is back in the ring domain. Reads of indexes 2 to 5 return 0 while a snapshot is open and the
-copied values after it. A snapshot write that finds a snapshot open is held, and its snapshot starts when the
-open one closes. The clear bits of held writes combine.
+copied values after it. A snapshot write that finds a snapshot open is held, one deep, and its snapshot starts
+when the open one closes. Further writes join the held one, and their clear bits are ORed.
 
 
 Where requests meet
@@ -320,12 +337,12 @@ Return of a sector written by a parked write  The return is dropped and the writ
 Return of a sector that a parked write        The return is dropped, and the sector holds what the memory
 dropped by recompression                      returns at a later fill.
 Parked write of a sector already returned     The write replaces the returned data.
-Reads waiting on the entry                    They are replayed after the line is merged and the
-                                              sector-valid bits are updated.
+Reads waiting on the entry                    They are replayed after the returns and parked writes
+                                              have merged into the line, oldest first.
 Parked writes                                 They are merged in acceptance order, before the waiting reads
                                               are replayed.
-Replay that finds a new fill entry for its    It parks in that entry again.
-tile
+Request while the waiting reads replay        It parks in the same entry, which the tile keeps until all
+                                              replays are done and the entry's tag update has passed S1.
 Replay of a sector that a later write         The sector returns undefined data.
 dropped
 ============================================  ==============================================================
@@ -333,9 +350,10 @@ dropped
 Writeback and refetch
 ---------------------
 
-The cut-off of a writeback is its first sector read. It waits while a write to the tile is in S1 or a write to
-the line is between S2 and E4, and it fixes the set to send, which holds the sectors that are dirty and live
-at that moment, with their values.
+The cut-off of a writeback is its first sector read. It waits while a write to the set of the victim is in S1
+or a write to the line is between S2 and E4, and it fixes the set to send, which holds the sectors that are
+dirty and live at that moment, with their values. The check at S1 compares the set only, so a write to
+another tile of the same set also delays the cut-off and counts as a race stall.
 
 =============================================  ==============================================================
 Case                                           Outcome
@@ -395,10 +413,12 @@ Reset of clk alone
 ------------------
 
 ``rst_n`` empties the cache and all fill entries. All lines become invalid and clean, dirty data is lost
-without a writeback, and accepted requests that have not been answered get no response. The counters and the
-snapshot registers are cleared, and the counter registers read 0 until the next snapshot. The ring node goes
-on forwarding and answering. A snapshot that is open across the reset closes, with values of 0 or with the
-counts made since the reset.
+without a writeback, and accepted requests that have not been answered get no response. The counters, their
+event registers and the snapshot registers are cleared, and the counter registers read 0 until the next
+snapshot. Counting resumes in the first cycle after the reset. The ring node goes on forwarding and
+answering, and CONTROL keeps its value. A snapshot that is open while the reset is asserted is answered with
+zeros. A counter read that the ring node forms in the cycle in which ``rst_n`` asserts can return a mix of
+old bits and zeros.
 
 ``req_ready`` is 1 from the third rising edge of ``clk`` after ``rst_n`` rises, and the first request can be
 accepted at the fourth. That request is served normally and finds the cache empty. ``mem_rd_valid`` is taken
@@ -408,9 +428,12 @@ Reset of ring_clk alone
 -----------------------
 
 ``ring_rst_n`` clears CONTROL, after which the counters stop within three ``clk`` cycles and keep their
-values. It drops any flit inside the node. A held snapshot write is cancelled. The cache and the memory side
-go on. If the acknowledge differs from the reset request level, the ``clk`` side takes one more snapshot
-without clearing, and SNAPSHOT bit 0 reads 1 until that snapshot closes.
+values. It drops any flit inside the node. A held snapshot write is cancelled, and the clear bit of an open
+one is reset. The cache and the memory side go on. If the snapshot request level was 1 when the reset
+asserted, the ``clk`` side takes one more snapshot without clearing. After the release the node starts no
+snapshot until the acknowledge equals its reset request level, and SNAPSHOT bit 0 reads 1 until then. This
+relies on the ``clk`` side answering a request within one ``ring_clk`` period, which holds at the specified
+clocks (888.9 ps against 5 ns).
 
 The first flit that the node takes is the one presented at the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises. Its response, or the forwarded flit, leaves from the fourth edge.

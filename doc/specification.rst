@@ -7,18 +7,19 @@ Girvan-ZC is one slice of the depth-tile cache in the render back end of a deskt
 data macros, finds them through four tag macros, and fills and writes back tiles over its memory side.
 Requests arrive from the depth-test unit on the west edge, read data returns to the depth-test unit on the
 east edge, the memory controller sits on the north edge, and a register ring node on the south edge reads the
-counters. The block is built in ASAP7 as one flat hardened block, ``girvan_zc``, of about 50,000 standard
-cells and 12 SRAM macros.
+counters. The block is built in ASAP7 as one flat hardened block, ``girvan_zc``, with 12 SRAM macros and,
+at four fill entries, 57,886 standard cells after synthesis (run synth-4).
 
 The main clock runs at 1.125 GHz (888.889 ps). A channel of 72 GB/s carries 36 GB/s in each direction under an
-even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side therefore moves one
-sector per cycle in each direction, and a hit moves up to four sectors per cycle.
+even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side is therefore built
+for one sector per cycle in each direction, and a hit moves up to four sectors per cycle. The writeback
+reaches only half that rate (see `Writeback`_).
 
 The block is not partitioned. A flat layout of this size takes minutes, and any partition boundary would cut
 across the two 1,024-bit buses that carry the write and read data, which are the main congestion risk.
 
 The ports, the register map and the rules that are visible at the ports are given in the interface description
-(``doc/interface.rst``). This document gives the design behind them.
+(Girvan-ZC interface). This document gives the design behind them.
 
 
 Tiles, lines and sectors
@@ -52,8 +53,9 @@ is then answered in two beats, the lower half first. An uncompressed tile theref
 Units
 =====
 
-The flop and cell counts below are estimates for eight fill entries. They include the scan flops but not the
-clock tree, hold buffers or repair.
+The flop and cell counts of the units are the plan's estimates for eight fill entries. They include the scan
+flops but not the clock tree, hold buffers or repair. The last two rows are the totals that synthesis
+measured (runs synth-8 and synth-4).
 
 =================  ======================================  ======================================  ======  ======
 Unit               Modules                                 Contents                                Flops   Cells
@@ -79,18 +81,29 @@ Ring node          ``zc_ring_node``, ``zc_counters``       Flit handling, enable
 Wrappers           ``zc_tag_ram``, ``zc_data_ram``,        Macros, clock gates, synchronizers              300
                    ``zc_clock_gate``, ``zc_sync``,
                    ``zc_reset_sync``
-Total              ``girvan_zc``                                                                   26,700  46,500
+Total, plan        ``girvan_zc``                           Eight fill entries, estimate            26,700  46,500
+Total, measured    ``girvan_zc``                           Eight fill entries (synth-8)            28,008  83,140
+Total, measured    ``girvan_zc``                           Four fill entries (synth-4)             18,852  57,886
 =================  ======================================  ======================================  ======  ======
 
 Dirty and pinned bits, line valid bits and the pseudo-LRU state are flops. A reset therefore clears them
 without a sweep of the tag macros. The tag macro word is ``{tag[35:0], code[1:0], sector_valid[7:0]}``.
 
-The fill engine sets the size of the block. Each entry holds a 2,048-bit line buffer and costs about 2,200
-flops and 3,600 cells. ``FILL_ENTRIES`` is 8 in the RTL and may be set from 4 to 12. The first synthesis sets
-it to the value whose cell count comes nearest 50,000. At 46,500 cells for eight entries, the table points at
-nine. Each entry keeps one tile fill in flight, and miss bandwidth grows with the entry count. With eight
-entries and uncompressed tiles, 64 sectors are in flight, which keeps the return path busy only while the
-memory round trip stays under 64 cycles (57 ns).
+The fill engine sets the size of the block. ``FILL_ENTRIES`` may be set from 4 to 12, and the first synthesis
+sets it to the value whose cell count comes nearest 50,000. The plan estimated an entry at 2,200 flops and
+3,600 cells, which pointed at nine entries. The two measured totals differ by 25,254 cells and 9,156 flops, so
+an entry costs about 6,300 cells and 2,300 flops. Each of its 2,048 line-buffer bits has a two-way input
+select (parked write or memory return) ahead of its flop, and the merge path selects across every entry and
+half for each pair. The rest of the block comes to about 32,600 cells. A count of 50,000 would need three
+entries, which is below the accepted range, so ``FILL_ENTRIES`` is 4, the legal value nearest 50,000.
+
+Each entry keeps one tile fill in flight. Four entries hold at most 32 sectors of uncompressed tiles, which
+keeps the return path busy only while the memory round trip stays under 32 cycles (28.4 ns). The port also
+refuses requests while the free entries do not cover the requests that may still claim one (see `Request
+slots`_), so a stream of misses keeps fewer fills in flight than that. Fewer entries therefore lower the miss
+bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 674
+sectors per 1,000 cycles on the memory side, returns and writeback transfers together (run
+``test=workload``). The hit throughput does not depend on the entry count (see `Hit pipeline`_).
 
 
 Hit pipeline
@@ -120,29 +133,44 @@ is held in pair order from S1 and written at E4.
 
 Throughput is measured by the workload run as the figure ``hit_sectors_per_kcycle``, which counts the sectors
 read and written at the west and east ports per 1,000 cycles of a resident, even read-write stream of
-four-sector tiles. The stream can move four sectors each cycle, and the figure must be at least 3,960.
+four-sector tiles. The stream can move four sectors each cycle, and the figure must be at least 3,960. The
+workload run measures 4,000 (run ``test=workload``).
+
+After a read that names both halves, S2 reloads itself with the upper half for the second beat, and the
+empty slot behind it is dropped.
 
 
 Request slots
 =============
 
 No accepted request waits for anything but a bank conflict. The block needs pipeline slots of its own to drain
-the tag write buffer, to update the tags of a finished fill, to hand a line over and to replay a parked read.
-These internal operations enter at S0 in a cycle in which ``req_ready`` was 0 and pass through the pipeline
-like requests.
+the tag write buffer, to claim a line, to complete a finished fill, to hand a line over and to replay a
+parked read. These internal operations enter at S0 in a cycle in which ``req_ready`` was 0 and pass through the pipeline like
+requests.
 
-``req_ready`` comes from a register and is decided one cycle ahead. It is 0 in these cases:
+``req_ready`` comes from a register and is decided one cycle ahead. Its next value takes a little logic from
+``req_valid``, ``req_write`` and ``req_mask``, so that it can fall in the cycle right after a read of both
+halves is accepted. It is 0 in these cases:
 
-* the cycle after a read that names both halves was accepted,
+* the cycle after a read that names both halves enters S0,
+* an empty slot that the tag write buffer drains in,
 * a cycle that an internal operation has claimed,
-* while the free fill entries or waiter slots do not exceed the requests that may still claim them,
-* while a refused write holds the pipeline,
+* while the free fill entries do not exceed the requests that may still claim one,
+* while the free waiter slots do not exceed those requests plus a read that is parking in S2,
+* while a refused write holds the pipeline, and for one cycle after it when a request was accepted at the
+  stalled edge,
+* while a fill completion that was aborted is retried,
+* while a writeback cut-off has waited more than eight cycles,
 * while ``rst_n`` or its synchronized release holds the clk domain in reset.
 
-Up to three requests can still claim a fill entry or a waiter slot after ``req_ready`` was decided: the
-requests in S0 and S1 and the one accepted at that edge. The port counts them exactly, so it refuses at most
-as often as a fixed threshold of three free entries and slots, and each accepted request finds room at S2
-without waiting.
+Up to four requests can still claim a fill entry or a waiter slot after ``req_ready`` was decided: the
+requests in S0, in the skid buffer and in S1, and the one accepted at that edge. The port counts them exactly
+instead of keeping the plan's fixed reserve of three entries and slots, and each accepted request finds room
+at S2 without waiting.
+
+The tag write buffer drains in an empty slot. The next slot into S0 is left empty after any operation that
+may write the tag word leaves S1. These are requests that miss the tag, writes that change the code or the
+valid bits, and every internal operation except a replay.
 
 
 Arbitration
@@ -155,9 +183,12 @@ Each pair serves one sector access per cycle. Its arbiter grants in this order:
 #. depth-test write,
 #. fill merge.
 
-A refused depth-test write holds S3 and the stages behind it for that cycle, and the delay counts as a bank
-conflict. Two hit reads do not meet on a pair, because only one request enters per cycle and the second beat
-of a read has the pairs to itself. The later change alters this order (see `Later change`_).
+In the base revision only a writeback read can refuse a depth-test write. The refusal sets a flop of that
+pair, and the OR of the four flops holds S3, S2, S1 and S0 for one cycle. Only the refusing pairs retry the
+write, and the tag macros read the set of S1 again. S0 never loads at a stalled edge, so a request accepted
+at that edge goes into the skid buffer. The delay counts as a bank conflict. Two hit reads do not meet on a
+pair, because only one request enters per cycle and the second beat of a read has the pairs to itself. The
+later change alters this order (see `Later change`_).
 
 
 Fills
@@ -171,28 +202,72 @@ while all four ways are pinned.
 
 An entry requests only the missing live sectors that its parked reads need, so an entry that holds only writes
 fetches nothing. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
-writes. A return for a sector already written by a parked write is dropped. Once the line belongs to the
-entry, the line buffer merges into its pairs at the lowest priority. The entry then updates the sector-valid
-bits through the tag write buffer and replays its waiting reads.
+writes. A return for a sector already written by a parked write is dropped. A parked write that lowers the
+code drops the sectors above the new live count from the entry, with their dirty bits. Once the line belongs
+to the entry, the line buffer merges into its pairs at the lowest priority.
+
+When the entry is finished, its waiting reads are replayed first, and its completion operation comes last.
+The completion installs the sector-valid bits, the code and the dirty bits through the tag write buffer,
+unpins the line and ends the tile match at S1. It aborts if the entry is not finished or a park is in S2,
+and the port is then held until a retried completion succeeds. A tile keeps its fill entry until the
+completion has passed S1, after all replays, and a read or write that arrives in that window parks in it.
+
+Fill entry states
+-----------------
+
+============  ==================================================================================
+State         Meaning and next state
+============  ==================================================================================
+FREE          No tile. A park at S2 allocates the entry. A read that misses on a resident tile
+              takes the tile's own line (OWN_WAIT), and any other park goes to NEED_LINE.
+NEED_LINE     The entry has no line. A claim operation through the pipeline retags a clean or
+              invalid way (OWN_WAIT) or queues a dirty victim (EVICT). When all four ways are
+              pinned the claim fails and is retried on an eight-cycle tick.
+EVICT         The claimed way holds a dirty victim, queued for writeback. The entry goes to
+              HANDOVER when the writeback is accepted.
+HANDOVER      A handover operation retags the line at S2, and the entry goes to OWN_WAIT.
+OWN_WAIT      The line is retagged, and the entry waits until the retagging operation has passed E4.
+              Returns are fetched meanwhile. The entry then goes to OWN.
+OWN           The line buffer merges into the line. The completion returns the entry to FREE.
+============  ==================================================================================
+
+An entry allocated for a tile whose line is being written back (a refetch) fetches only after that writeback
+is accepted, and claims a way only after the handover. Among internal operations a handover goes first, then
+a replay, a completion and a claim. The tag write buffer drains in empty slots of its own.
+
+Waiter slots
+------------
+
+A parked read waits in one of 2 x ``FILL_ENTRIES`` waiter slots (8 at four entries), which hold its entry,
+mask and code. Replays go oldest first by an age matrix, and a new waiter waits one cycle before it can be
+replayed. A slot is freed when its replay is taken. A replay reads the entry's way directly, with no tag
+check, and answers with the entry's tile.
 
 
 Writeback
 =========
 
-A victim with dirty live sectors stays in its line, pinned, while its writeback runs. The first sector read of
-the writeback is the cut-off. That read waits while a write to the tile is in S1 or a write to the line is
-between S2 and E4, and it fixes the set of dirty live sectors to send. A recompression before the cut-off
-therefore changes the set. The check of S1 compares the tile only, which keeps it off the tag-compare path. A
-write to the tile after the cut-off, or to a clean victim, parks in a new fill entry. That entry waits until
-the writeback is accepted and the old line has been retagged before it takes a line or fetches anything. The
-memory controller orders a read after an accepted write of the same tile, and the refetch therefore returns
+Victims wait in a queue of ``FILL_ENTRIES`` places. A victim with dirty live sectors stays in its line,
+pinned, while its writeback runs. The first sector read of the writeback is the cut-off. That read waits
+while a write to the set of the victim is in S1 or a write to the line is in S2 or S3 (the window from S1 to
+E4), and it fixes the set of dirty live sectors to send. A recompression before the cut-off therefore
+changes the set. The check of S1 compares the set only, which keeps it off the tag-compare path. A cut-off
+that has waited more than eight cycles pauses the port until it is taken, because a run of writes to the set
+could otherwise hold it without end. A write to the tile after the cut-off, or to a clean victim, parks in a
+new fill entry. That entry waits until the writeback is accepted and the old line has been retagged before
+it takes a line or fetches anything. The memory controller orders a read after an accepted write of the same tile, and the refetch therefore returns
 the data just written back.
 
-Every retag is a handover operation that passes through the pipeline, for a clean victim at once and for a
-dirty one after acceptance. The new tile's merges start once the handover has passed E4, by which time all
-requests that saw the old tag have finished with the line. A writeback whose set is empty at the cut-off sends
+Every retag passes through the pipeline, as a claim operation for a clean or invalid way and as a handover
+operation for a dirty victim after acceptance. The new tile's merges start once the retagging operation has
+passed E4, by which time all requests that saw the old tag have finished with the line. A writeback whose set is empty at the cut-off sends
 nothing and counts as accepted there. The waits for the cut-off, for acceptance and for the retag of an old
 copy are the race stalls that the race-stall counter counts.
+
+The writeback keeps one sector read open at a time and buffers two sectors between the pair and the port, so
+it sends at most one sector every two cycles. Acceptance is registered one cycle after the transfer with
+``mem_wr_last``. ``mem_wr_ready`` therefore feeds only the enables of the output registers of its port, as the
+north port budget assumes.
 
 
 Tag state and bypasses
@@ -308,6 +383,14 @@ At SS the same skew costs the S3 to macro paths 70 ps of setup, which leaves abo
 stays inside one pair channel. The tag macros are not given an early clock, and their 212 inputs are left to
 hold repair.
 
+Measured at placement
+---------------------
+
+At detailed placement, with scan flops and before the clock tree, the worst ``func`` setup slack at SS is
+-43.1 ps (run place-2). The worst path is the fill merge select, from the merge entry register through the
+line-buffer select in the north band into the write data of a data macro, with no register in the pair
+channel.
+
 
 Floorplan
 =========
@@ -316,22 +399,20 @@ Die size
 --------
 
 The die is a rectangle of about 2:1 with its long axis east-west. It is sized for 48% utilization at the start
-of placement, counting netlist cells with their scan flops, taps and macros over the core. Sizing from the
-netlist before the scan swap would put placement at 52.5%.
+of placement, counting netlist cells with their scan flops, taps and macros over the core. The plan sized
+its estimate of eight entries the same way (a core of about 311 x 156 um), because sizing from the netlist
+before the scan swap would have put placement at 52.5%. The block as built has four entries.
 
-==================================================  ==============
-Item (eight entries, estimate)                      Area (um2)
-==================================================  ==============
-Data macros, 8 at 16.72 x 84 um                     11,236
-Tag macros, 4 at 6.08 x 11.2 um                     272
-Standard cells and taps before the scan swap        9,729
-Scan swap, 0.0729 um2 more for each flop            2,005
-Total                                               23,242
-Core at 48%                                         48,421
-Core at 2:1                                         311 x 156 um
-==================================================  ==============
-
-Nine entries make the core about 317 x 159 um. The core margin of the layout flow lies around it.
+===============================================================  ==================
+Item (four entries, run place-2)                                 Value
+===============================================================  ==================
+Data macros, 8 at 16.72 x 84 um                                  11,236 um2
+Tag macros, 4 at 6.08 x 11.2 um                                  272 um2
+Standard cells with scan flops and taps, start of placement      about 11,000 um2
+Core, 306.45 x 153.36 um                                         46,997 um2
+Utilization at the start of placement                            47.9%
+Die, with the core margin of 1.08 um on each side                308.6 x 155.5 um
+===============================================================  ==================
 
 Zones
 -----
@@ -339,24 +420,26 @@ Zones
 ==============  ===================  ===========================================================
 Zone            Place                Contents
 ==============  ===================  ===========================================================
-West            x 0 to 55            Request port registers at the pins, skid buffer, S1 and S2,
+West            x 0 to 52.4          Request port registers at the pins, skid buffer, S1 and S2,
                                      write crossbar, tag macros in a column with pins facing
                                      east, tag logic
-Pair columns    x 55 to 290          Four columns P0 to P3, each a mirrored macro (pins east), a
+Pair columns    x 52.4 to 278.2      Four columns P0 to P3, each a mirrored macro (pins east), a
                                      20 um pair channel and an unmirrored macro (pins west)
-North band      y 104 to 156         Above each pair column, that pair's share of the line
+North band      y 104.5 to 153.4     Above each pair column, that pair's share of the line
                                      buffers and its merge mux, then fill control, writeback and
                                      the memory port registers along the north edge
-East            x 290 to 311         Read crossbar and east port registers at the pins
-South band      y 0 to 20            Part of the read bus, ring node, reset synchronizers, test
+East            x 278.2 to 306.5     Read crossbar and east port registers at the pins
+South band      y 0 to 20.5          Part of the read bus, ring node, reset synchronizers, test
                                      logic, clock entry
 ==============  ===================  ===========================================================
 
-The data macros stand in one row from y 20 to y 104, with their M4 pins facing the pair channels. A column is
-53.44 um wide (two macros of 16.72 um and a 20 um channel). Four columns with 4 um between them take 225.8 um
-of the 235 um zone, which leaves about 4.6 um at each end for the macro halos. The north band is the core
-height less the macro row and the south band, 156 - 84 - 20 = 52 um. Each pair channel keeps about 10% free
-area near its arbiter, on a clock leaf with load to spare, for the later change.
+The data macros stand in one row from y 20.5 to y 104.5, with their M4 pins facing the pair channels. The
+row is set on a multiple of 2.16 um next to the planned 20 um of south band, which puts the macro pins on M4
+tracks. A column is 53.44 um wide (two macros of 16.72 um and a 20 um channel). Four columns with 4 um
+between them take 225.8 um, and the west zone takes 65% of the 80.7 um of core width that they leave. The
+north band is the core height less the macro row and the south band, 153.4 - 84 - 20.5 = 48.9 um. Each pair
+channel keeps about 10% free area near its arbiter, on a clock leaf with load to spare, for the later
+change.
 
 Routing at the column boundaries
 --------------------------------
@@ -386,11 +469,10 @@ routed run.
 North band density
 ------------------
 
-The line buffers take 16,384 scan flops at eight entries (5,972 um2), and the other fill and writeback cells
-take about 1,700 um2, about 7,700 um2 in all. Over the 235 um of the pair columns the 52 um band has 12,220
-um2, which puts the band at 63% before clock, hold and repair cells. The local density must stay under 65% at
-placement. At nine entries the band grows to about 8,600 um2 in a 55 um band (67%), and the line buffers of P0
-and P3 then spill into the north ends of the west and east zones.
+The local density of the north band must stay under 65% at placement. The plan's estimate for eight entries
+put 16,384 line-buffer scan flops (5,972 um2) and about 1,700 um2 of other fill and writeback cells, 7,700
+um2 in all, into a band of 235 x 52 um, which came to 63%. At four entries the line buffers take 8,192 scan
+flops (2,986 um2). Placement measured the band at 41% and the densest bin of the die at 65% (run place-2).
 
 Pins
 ----
@@ -416,11 +498,18 @@ Signals are routed on M2 to M7, M1 is used only inside the cells, and M8 and M9 
 Layer          Use
 =============  ===============================================================================
 M1, M2         Followpins along the rows
-M5, M7         Straps (0.544 um on M7), joined by via stacks over the macros
-M5             Macro grid that reaches the M4 supply pins of the macros
-M6             Straps in the north and south bands only
+M5, M7         Straps running north to south (0.544 um on M7), outside the data macros
+M5             Grid over each data macro that reaches its M4 supply pins and climbs to the M8
+               mesh through via stacks
+M5 to M7       Local straps over the tag macros in the west zone, joined to the M8 mesh
+M6             Straps in the north and south bands only, so no M6 strap crosses the macro row
 M8, M9         Meshes of 1.6 um straps
 =============  ===============================================================================
+
+This grid departs from the plan, which joined the M5 and M7 straps by via stacks over the macros. M5 and M7
+both run north to south, so over the data macros their overlaps became via arrays of 2,154 cuts that the
+grid step dropped, and all eight data macros were left unconnected (run place-1). The straps over each data
+macro therefore climb from M5 straight to the M8 mesh.
 
 Static drop is judged with each rail fed from bumps on a 50 um pitch, each bump modelled as the points where
 M9 straps pass under its 16 um pad. The data macros draw 4 mW each and the tag macros 1 mW under full load.
@@ -436,9 +525,10 @@ The clock enters at the middle of the south edge. A trunk on M7 reaches the cent
 built on M5 and M6 with double width and spacing on the trunk. Register groups load through clock gates behind
 ``zc_clock_gate``, whose test enable is ``scan_en``.
 
-There are 32 scan chains. Chains 0 to 30 hold the ``clk`` registers and are balanced within 1%, at about 870
-flops each, so one load takes about 8.7 us at 100 MHz. Chain 31 holds the ring node. The chains are stitched
-by location after global placement, and no chain ends on the first stage of a synchronizer.
+There are 32 scan chains. Chains 0 to 30 hold the ``clk`` registers and are balanced within 1%. At four
+entries the placed netlist has 18,848 scan flops (run place-2), of which 104 belong to the ring node, so a
+chain holds about 605 flops and one load takes about 6.1 us at 100 MHz. Chain 31 holds the ring node. The
+chains are stitched by location after global placement, and no chain ends on the first stage of a synchronizer.
 
 
 Later change
@@ -468,24 +558,30 @@ Verification
 ============
 
 The self-checking testbench is written from the interface description and checks the block against the
-reference model in ``tb/zc_model.sv``. Its runs are selected with ``+test=``.
+reference model in ``tb/zc_model.sv``. Its eleven runs are selected with ``+test=``.
 
-===============  ===========================================================================
-Run              Purpose
-===============  ===========================================================================
-workload         Resident even read-write stream for throughput, and misses at the memory
-                 side's rate for power activity
-random           Random traffic, back-to-back requests to one tile in all orders, random
-                 ready inputs on the memory side
-races            Recompressing writes followed by hits, exhausted fill entries, reads and
-                 writes of a missing tile, evictions with recompression around the cut-off
-                 and acceptance
-full_read        Eight-sector reads and the latency of both beats
-reset_clk        ``rst_n`` alone in mid-traffic, and a request in the first cycle after it
-reset_ring       ``ring_rst_n`` alone in mid-traffic, and a ring access in the first cycle
-                 after it
-ring             Register ring accesses against counting
-===============  ===========================================================================
+=====================  ===========================================================================
+Run                    Purpose
+=====================  ===========================================================================
+workload               Resident even read-write stream for throughput, and misses at the memory
+                       side's rate for power activity
+random (seeds 1 to 4)  Random traffic, back-to-back requests to one tile in all orders, random
+                       ready inputs on the memory side
+races                  Recompressing writes followed by hits, exhausted fill entries, reads and
+                       writes of a missing tile, evictions with recompression around the cut-off
+                       and acceptance
+full_read              Eight-sector reads and the latency of both beats
+reset_clk              ``rst_n`` alone in mid-traffic, and a request in the first cycle after it
+reset_ring             ``ring_rst_n`` alone in mid-traffic, and a ring access in the first cycle
+                       after it
+ring                   Register ring accesses against counting
+protocol               The five directed tests taken from the protocol models' traces (M1, M2,
+                       P1, P2 and P3 of the design review)
+=====================  ===========================================================================
+
+A read must answer at exactly five and six cycles when the bench can prove that it is a hit. A later answer
+passes only when a depth-test write ahead of it and enough competing sector accesses can explain a bank
+conflict. For any other read the bench flags only an answer that comes too early.
 
 The protocol models in ``model/`` (run by ``make model``) check the message protocol of fill, writeback and
 refetch, and the pipeline with its tables, stalls and bypasses.
@@ -500,13 +596,28 @@ Decisions beyond the plan
 
 These rules were settled during the design, beyond the plan above.
 
+Request pipeline and fill engine
+--------------------------------
+
+The RTL settled these points, which the sections above describe:
+
+* the exact count behind ``req_ready`` and the empty slots for the tag write buffer (`Request slots`_),
+* the stall of S0 to S3 by a refused depth-test write, retried only on the refusing pairs (`Arbitration`_),
+* the fill entry states, the replays ahead of the completion, and the waiter slots (`Fills`_),
+* the cut-off window from S1 to E4 with its check on the set at S1, the pause of the port after a long wait,
+  the acceptance registered after the last transfer, and the writeback rate (`Writeback`_).
+
 Interface semantics
 -------------------
 
 * A write names sectors of one half only. Only the named sectors that are live under its code are written, and
   the write sets the stored code of the tile to its own code. When the new code has fewer live sectors than
   the old one, the sectors above the new live count are dropped, which makes them invalid and clean, and they
-  are not written back. A write whose effective mask is empty still updates the code.
+  are not written back.
+* A write whose effective mask is empty treats the code like any other write. On a resident tile whose line
+  has not passed a writeback cut-off it sets the code at once, and a lower code drops sectors as above. On a
+  tile with a fill entry, or whose line has passed a cut-off, it parks, and the entry applies its code. On a
+  tile with neither a line nor a fill entry it does nothing.
 * A read returns one beat for each half it names, and a beat carries the named sectors of that half that are
   live under the code of the read. A read that names no sector returns no beat.
 * A read returns all writes to its tile accepted before it. A read that parked on a fill may also return
@@ -514,9 +625,10 @@ Interface semantics
   depth-test unit matches them by tile.
 * ``rst_n`` also resets the memory controller's side of the channel. Nothing from before a reset therefore
   crosses the memory ports after it.
-* A write goes straight into the line when its tile has a line and no fill entry, whether or not the sectors
-  it names are valid, because it replaces whole sectors. It counts as a hit only when those sectors were
-  valid. A read that names no live sector never parks and is answered at hit latency.
+* A write goes straight into the line when its tile has a line that has not passed a writeback cut-off and
+  no fill entry, whether or not the sectors it names are valid, because it replaces whole sectors. It counts
+  as a hit only when those sectors were valid. A read that names no live sector never parks and is answered
+  at hit latency.
 * A fill request names the missing sectors that the reads parked in its entry need and that the entry has not
   requested before. An entry that holds only writes fetches nothing.
 * The transfers of one writeback are not interleaved with those of another tile, and the order of the sectors
@@ -539,14 +651,22 @@ Counters and register ring
 * The ring flit has 44 bits: kind, node id, register index and 32 bits of data. A request for the node is
   replaced in its own slot by the response, and all other flits pass unchanged, two ``ring_clk`` cycles after
   they entered.
+* ``ring_node_id`` is registered at the pin without reset. An empty ring slot leaves with the stale flit data
+  of the output register, and a write response echoes all 32 bits of the written data.
 * The counters are read through a snapshot that the ring side requests with a toggled level and the ``clk``
   side acknowledges with a level. The snapshot registers are in the ``clk`` domain and are reset by ``rst_n``.
-  A snapshot write that finds the previous snapshot still open is held and starts when the acknowledge is
-  back. Counter reads return 0 while a snapshot is open.
-* Each counter event is registered once before it is added, and a snapshot with clear loads the counters with
-  the events of the clearing edge, so no event is lost or counted twice.
-* The acknowledge follows the synchronized request in each cycle, reset or not. A reset of either domain
+  A snapshot write that finds the previous snapshot still open is queued one deep, and the clear bits of
+  queued writes are ORed. A write with bit 0 at 0 does nothing. SNAPSHOT bit 0 reads 1 while a snapshot is
+  open or queued, and counter reads return 0 while a snapshot is open.
+* Each count input is registered once before it is added. A snapshot with clear loads the counters with the
+  events of its own cycle, which therefore fall in the next period, so no event is lost or counted twice.
+* ``snapshot_ack`` has no reset and follows the synchronized request in each cycle. A reset of either domain
   therefore cannot leave the handshake waiting.
+* A reset of ``ring_clk`` alone resets the input and output valid flops, CONTROL, the request and clear
+  levels and the queued write. The ring side then starts no snapshot until the acknowledge equals its reset
+  request level. A reset of ``clk`` alone clears the counters, their event registers and the snapshot
+  registers, and leaves the ring side and CONTROL as they are. The interface description gives the outcome
+  of each at the ports.
 
 Protocol models
 ---------------
@@ -583,6 +703,14 @@ open.
 * Internal operations take refused slots in this order: drain of the tag write buffer, tag update, handover,
   replay.
 
+The RTL departs from the models at the end of a fill and in the order of internal operations (see
+`Fills`_). Its waiters replay before the completion, which does the tag update. A replay reads the entry's
+way directly, without a tag check, and frees its slot when it is taken, so a replay never parks again. An
+entry that found no line at allocation claims one later with an operation through the pipeline. The tile
+keeps its entry and its line stays pinned until the completion has passed S1, and the completion aborts
+while a park is in S2, which serve the fixes of P2 and P3. The models check the order of the rules above,
+not this one.
+
 Macros and wrappers
 -------------------
 
@@ -594,3 +722,19 @@ Macros and wrappers
 * ``zc_reset_sync`` passes the reset port straight to its output while ``test_mode`` is 1.
 * ``scan_out`` is tied low and ``scan_in`` is unused in the RTL. The chains exist only after stitching, so the
   scan ports are excluded from the comparison of RTL and netlist.
+
+Known weaknesses
+----------------
+
+* The cell count at the smallest legal entry count lies above the aim of about 50,000 (see `Units`_).
+* Timing at placement is short of closure (see `Measured at placement`_).
+* Hit reads on all four pairs can starve fill merges and writeback reads, since they rank first. Progress
+  relies on ``req_ready`` falling once the fill entries run out.
+* The writeback sends at most one sector every two cycles, half the rate that the channel is sized for.
+* The later change to the pair arbiter is not built yet.
+* Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
+  within one ``ring_clk`` period, which holds at the specified clocks.
+* A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
+  bits and zeros.
+* The protocol models check the end of a fill in the order of the plan, not in the order that the RTL uses
+  (see `Protocol models`_).
