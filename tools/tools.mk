@@ -125,3 +125,16 @@ tools-check:
 	@for tool in $(SYNTH_EXE) $(EQUIV_EXE) $(SIM_EXE) laypnr; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
+
+# four-state check that no control output is unknown after reset, on the RTL and on a netlist
+XCHECK_NETLIST ?= $(NETLIST)
+
+xcheck:
+	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top xcheck_tb --seed 1 \
+	  $(BENCH_MODELS) $(RTL_FILES) tb/xcheck_tb.sv $(XCHECK_ARGS)
+
+xcheck-netlist: $(XCHECK_NETLIST) $(SYNTH_DIR)/cell_models.v
+	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top xcheck_tb --seed 1 -nospecify \
+	  $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v $(XCHECK_NETLIST) tb/xcheck_tb.sv $(XCHECK_ARGS)
+
+.PHONY: xcheck xcheck-netlist
