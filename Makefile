@@ -20,3 +20,11 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 ci: ci-function ci-flow ci-equiv early
+
+# the project's own checks of targets that the sign-off command does not measure
+VT_NETLIST ?= $(NETLIST)
+SLVT_LIMIT_PCT := 32
+
+.PHONY: check-vt
+check-vt: $(VT_NETLIST)
+	python3 scripts/check_vt_share.py $(VT_NETLIST) $(SLVT_LIMIT_PCT)
