@@ -80,6 +80,26 @@ module girvan_zc
     .reset_n_sync(ring_reset_n)
   );
 
+  // each unit resets from its own register, so the synchronizer drives only the
+  // port gates, req_ready and these copies
+  logic                   request_reset_n;
+  logic                   tags_reset_n;
+  logic                   fill_reset_n;
+  logic [PAIRS-1:0]       pair_reset_n;
+  logic                   xbar_reset_n;
+  logic                   writeback_reset_n;
+  logic                   counters_reset_n;
+
+  always_ff @(posedge clk) begin
+    request_reset_n <= reset_n;
+    tags_reset_n <= reset_n;
+    fill_reset_n <= reset_n;
+    pair_reset_n <= {PAIRS{reset_n}};
+    xbar_reset_n <= reset_n;
+    writeback_reset_n <= reset_n;
+    counters_reset_n <= reset_n;
+  end
+
   // request pipeline
   logic                           ready_q;
   logic [PAIRS-1:0]               pair_refused;
@@ -170,7 +190,8 @@ module girvan_zc
     .WAITER_SLOTS(WAITER_SLOTS)
   ) u_request (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(request_reset_n),
+    .port_reset_n(reset_n),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(ready_q),
@@ -263,7 +284,7 @@ module girvan_zc
 
   zc_tags u_tags (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(tags_reset_n),
     .stall(stall),
     .tag_read(tag_read),
     .tag_read_set(tag_read_set),
@@ -300,6 +321,7 @@ module girvan_zc
   logic [PAIRS-1:0]              merge_want;
   logic [PAIRS-1:0][ROW_W-1:0]   merge_row;
   logic [PAIRS-1:0][SECTOR_W-1:0] merge_data;
+  logic [PAIRS-1:0]              merge_forward;
   logic [PAIRS-1:0]              merge_grant;
   logic                          rd_req_valid_q;
   logic                          fill_race_wait;
@@ -310,7 +332,7 @@ module girvan_zc
     .WAITER_SLOTS(WAITER_SLOTS)
   ) u_fill (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(fill_reset_n),
     .scan_en(scan_en),
     .stall(stall),
     .port_tile(port_tile),
@@ -377,6 +399,7 @@ module girvan_zc
     .merge_want(merge_want),
     .merge_row(merge_row),
     .merge_data(merge_data),
+    .merge_forward(merge_forward),
     .merge_grant(merge_grant),
     .mem_rd_req_valid(rd_req_valid_q),
     .mem_rd_req_ready(mem_rd_req_ready),
@@ -399,7 +422,7 @@ module girvan_zc
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     zc_bank_pair u_pair (
       .clk(clk),
-      .rst_n(reset_n),
+      .rst_n(pair_reset_n[p]),
       .scan_en(scan_en),
       .stall(stall),
       .s2_read(s2_pair_read[p]),
@@ -412,6 +435,7 @@ module girvan_zc
       .merge_want(merge_want[p]),
       .merge_row(merge_row[p]),
       .merge_data(merge_data[p]),
+      .merge_forward(merge_forward[p]),
       .merge_grant(merge_grant[p]),
       .refused(pair_refused[p]),
       .read_data(pair_data[p])
@@ -423,7 +447,7 @@ module girvan_zc
 
   zc_read_xbar u_read_xbar (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(xbar_reset_n),
     .scan_en(scan_en),
     .stall(stall),
     .s2_beat(s2_beat),
@@ -445,7 +469,7 @@ module girvan_zc
     .FILL_ENTRIES(FILL_ENTRIES)
   ) u_writeback (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(writeback_reset_n),
     .scan_en(scan_en),
     .push(s2_commit && s2_claim_evict),
     .push_entry(s2_entry),
@@ -492,7 +516,7 @@ module girvan_zc
 
   zc_counters u_counters (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(counters_reset_n),
     .count_hit(count_hit),
     .count_miss(count_miss),
     .count_sector(2'(return_valid) + 2'(wb_transfer)),

@@ -21,6 +21,7 @@ module zc_bank_pair
   input  logic                merge_want,
   input  logic [ROW_W-1:0]    merge_row,
   input  logic [SECTOR_W-1:0] merge_data,
+  input  logic                merge_forward,
   output logic                merge_grant,
 
   output logic                refused,
@@ -50,17 +51,6 @@ module zc_bank_pair
     end
   end
 
-  zc_clock_gate u_s3_data_gate (
-    .clk(clk),
-    .enable(!stall && s2_write),
-    .test_enable(scan_en),
-    .gated_clk(s3_data_clk)
-  );
-
-  always_ff @(posedge s3_data_clk) begin
-    s3_wdata <= s2_wdata;
-  end
-
   // arbitration for the next macro edge: hit read, writeback read, depth-test write, fill merge
   logic next_read;
   logic next_write;
@@ -73,6 +63,36 @@ module zc_bank_pair
   assign next_write = stall ? s3_write && refused : s2_write;
   assign wb_wins = wb_want && !wb_grant && !next_read;
   assign merge_wins = merge_want && !merge_grant && !next_read && !next_write && !wb_wins;
+
+  // merge data, registered in the channel while a merge waits and held through its
+  // grant. a write parking into the merged sector at the winning edge puts its data
+  // in S3 instead, which no depth-test write of this pair needs in that cycle
+  logic                merge_clk;
+  logic [SECTOR_W-1:0] merge_wdata;
+  logic                merge_from_s3;
+
+  zc_clock_gate u_merge_data_gate (
+    .clk(clk),
+    .enable(merge_want && !merge_grant),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_wdata <= merge_data;
+    merge_from_s3 <= merge_forward;
+  end
+
+  zc_clock_gate u_s3_data_gate (
+    .clk(clk),
+    .enable((!stall && s2_write) || (merge_wins && merge_forward)),
+    .test_enable(scan_en),
+    .gated_clk(s3_data_clk)
+  );
+
+  always_ff @(posedge s3_data_clk) begin
+    s3_wdata <= s2_wdata;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,7 +118,7 @@ module zc_bank_pair
 
   assign enable = grant_read || grant_write || wb_grant || merge_grant;
   assign write = grant_write || merge_grant;
-  assign write_data = merge_grant ? merge_data : s3_wdata;
+  assign write_data = (merge_grant && !merge_from_s3) ? merge_wdata : s3_wdata;
 
   always_comb begin
     if (wb_grant) begin

@@ -90,6 +90,7 @@ module zc_fill
   output logic [PAIRS-1:0]                merge_want,
   output logic [PAIRS-1:0][ROW_W-1:0]     merge_row,
   output logic [PAIRS-1:0][SECTOR_W-1:0]  merge_data,
+  output logic [PAIRS-1:0]                merge_forward,
   input  logic [PAIRS-1:0]                merge_grant,
 
   // north port
@@ -163,11 +164,12 @@ module zc_fill
   logic [FILL_ENTRIES-1:0]   waits_claim;
   logic [FILL_ENTRIES-1:0]   fetch_ok;
   logic [FILL_ENTRIES-1:0]   s2_parks_on;
+  logic [FILL_ENTRIES-1:0]   merge_held;
 
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       merge_pending[e] = (written[e] | fetched[e]) & ~merged[e];
-      finished_now[e] = wanted[e] == 8'd0 && requested[e] == 8'd0 && merge_pending[e] == 8'd0;
+      finished_now[e] = wanted[e] == 8'd0 && requested[e] == 8'd0 && merge_pending[e] == 8'd0 && !merge_held[e];
       waits_fetch[e] = wait_valid[e] && state[wait_entry[e]] == ENTRY_EVICT;
       waits_claim[e] = wait_valid[e] && (state[wait_entry[e]] == ENTRY_EVICT || state[wait_entry[e]] == ENTRY_HANDOVER);
       fetch_ok[e] = state[e] != ENTRY_FREE && !waits_fetch[e];
@@ -419,6 +421,18 @@ module zc_fill
     end
   end
 
+  // a recompression can drop the sector of a merge already chosen. the entry is
+  // kept until that merge is written, so it never lands in a line the entry no
+  // longer owns
+  always_comb begin
+    merge_held = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (merge_valid_q[p]) begin
+        merge_held[merge_entry_q[p]] = 1'b1;
+      end
+    end
+  end
+
   // line buffers, one gated sector register per entry, pair and half
   logic [SECTOR_W-1:0] buffer_data [FILL_ENTRIES][PAIRS][2];
 
@@ -453,9 +467,17 @@ module zc_fill
   end
 
   // merge data and rows
+  logic [PAIRS-1:0] merge_return_write;
+
+  // the pair registers the merge data a cycle ahead of the macro write. a parked
+  // write into the chosen sector at the winning edge is forwarded through the
+  // pair's S3 register, and a return into it holds the merge back a cycle
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      merge_want[p] = merge_valid_q[p];
+      merge_forward[p] = s2_valid && s2_park_write && s2_entry == merge_entry_q[p] && s2_write_mask[merge_sector[p]];
+      merge_return_write[p] = return_valid && return_id == ID_W'(merge_entry_q[p]) && return_sector == merge_sector[p]
+                           && !written[merge_entry_q[p]][merge_sector[p]];
+      merge_want[p] = merge_valid_q[p] && !merge_return_write[p];
       merge_row[p] = {way[merge_entry_q[p]], tile[merge_entry_q[p]][SET_W-1:0], merge_half_q[p]};
       merge_data[p] = '0;
       for (int e = 0; e < FILL_ENTRIES; e++) begin
@@ -701,19 +723,21 @@ module zc_fill
         wanted_next[e] = '0;
       end
 
-      // returned sector, dropped where a parked write holds the sector
+      // merges written at this edge
+      for (int p = 0; p < PAIRS; p++) begin
+        if (merge_grant[p] && merge_entry_q[p] == ENTRY_W'(e)) begin
+          merged_next[e][merge_sector[p]] = 1'b1;
+        end
+      end
+
+      // returned sector, dropped where a parked write holds the sector. a return at
+      // the edge that writes a merge of its sector clears merged again, because that
+      // merge took the older data
       if (return_valid && return_id == ID_W'(e)) begin
         requested_next[e][return_sector] = 1'b0;
         if (!written[e][return_sector]) begin
           fetched_next[e][return_sector] = 1'b1;
           merged_next[e][return_sector] = 1'b0;
-        end
-      end
-
-      // merges written at this edge
-      for (int p = 0; p < PAIRS; p++) begin
-        if (merge_grant[p] && merge_entry_q[p] == ENTRY_W'(e)) begin
-          merged_next[e][merge_sector[p]] = 1'b1;
         end
       end
 

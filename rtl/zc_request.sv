@@ -8,6 +8,7 @@ module zc_request
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           port_reset_n,
   input  logic                           scan_en,
 
   // west port
@@ -602,8 +603,10 @@ module zc_request
                    && !hold_port
                    && !wb_quiet;
 
+  // req_ready resets from the synchronizer itself, an edge ahead of the unit, so
+  // it still rises at the third edge after the reset port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= ready_next;
