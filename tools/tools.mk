@@ -138,3 +138,26 @@ xcheck-netlist: $(XCHECK_NETLIST) $(SYNTH_DIR)/cell_models.v
 	  $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v $(XCHECK_NETLIST) tb/xcheck_tb.sv $(XCHECK_ARGS)
 
 .PHONY: xcheck xcheck-netlist
+
+# scan shift through every chain of a netlist, in shift mode, from the flow's chain report
+SCAN_NETLIST ?= build/flow/final/girvan_zc.v
+SCAN_CHAINS ?= build/flow/final/scan_chains.txt
+SCAN_DIR := build/scan
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_CHAINS) scripts/scan_chains_header.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains_header.py $(SCAN_CHAINS) $@
+
+SCAN_SIM = $(SIM_EXE) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top scan_shift_tb --seed 1 -nospecify \
+  +incdir+$(SCAN_DIR) $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v
+
+scan-shift: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models.v
+	$(SCAN_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv
+
+# the same shift with the first scan input of the netlist tied low must fail
+scan-shift-broken: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models.v
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_NETLIST) > $(SCAN_DIR)/broken.v
+	! $(SCAN_SIM) $(SCAN_DIR)/broken.v tb/scan_shift_tb.sv > $(SCAN_DIR)/broken.log 2>&1
+	@grep "SCAN SHIFT FAIL" $(SCAN_DIR)/broken.log
+
+.PHONY: scan-shift scan-shift-broken
