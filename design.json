@@ -67,7 +67,8 @@
       "+test=ring",
       "+test=races",
       "+test=full_read",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=replacement"
     ]
   },
   "spec": "doc/specification.rst",

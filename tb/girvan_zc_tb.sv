@@ -190,6 +190,11 @@ module girvan_zc_tb;
   int events [4096] = '{default: 0};
   bit write_at [4096] = '{default: 0};
 
+  // tiles that must stay resident, tiles whose next read must fetch, and hits that must not wait
+  bit keep_resident [tile_t];
+  bit must_fetch [tile_t];
+  int steady_left = 0;
+
   // north observation
   bit writeback_open = 0;
   tile_t writeback_tile = 0;
@@ -266,6 +271,8 @@ module girvan_zc_tb;
       fail(why);
       return;
     end
+    if (must_fetch.exists(rsp_tile))
+      fail($sformatf("read of tile %h after rst_n answered without a fill request", rsp_tile));
     beats++;
     if (trace)
       $display("%0d beat %h mask %h for read %0d%s", beat, rsp_tile, rsp_mask, entry.serial, entry.sure ? " sure" : "");
@@ -346,6 +353,8 @@ module girvan_zc_tb;
 
   function automatic void take_request();
     touched[current.tile] = 1;
+    if (steady_left > 0)
+      steady_left--;
     if (current.write) begin
       bit [7:0] written = current_mask & live_sectors(current_code);
       bit sure;
@@ -431,6 +440,10 @@ module girvan_zc_tb;
           $display("%0d fill request %h mask %h entry %0d", cycle, mem_rd_req_tile, mem_rd_req_mask, mem_rd_req_id);
         if (!touched.exists(mem_rd_req_tile))
           fail($sformatf("fill request for tile %h, which was not requested since reset", mem_rd_req_tile));
+        if (keep_resident.exists(mem_rd_req_tile))
+          fail($sformatf("fill request for tile %h, which is among the two most recently used of its set",
+                         mem_rd_req_tile));
+        must_fetch.delete(mem_rd_req_tile);
       end
       if (mem_wr_valid && (!last_wr_valid || last_wr_transfer))
         note_event(cycle, 1);
@@ -475,6 +488,9 @@ module girvan_zc_tb;
         ready_seen = 1;
         first_ready_took = presenting;
       end
+      if (steady_left > 0 && presenting && !req_ready)
+        fail($sformatf("req_ready is 0 in a stream of hits to tile %h that change no code or valid bit",
+                       current.tile));
       if (presenting && req_ready) begin
         take_request();
         presenting = 0;
@@ -1216,9 +1232,85 @@ module girvan_zc_tb;
     u_memory.delay_min = 4;
     u_memory.delay_max = 30;
 
+    // fills of several entries merging on the same pairs
+    for (int round = 0; round < 3; round++) begin
+      tile_t group [$];
+      u_memory.hold_returns = 1;
+      for (int index = 0; index < 4; index++) begin
+        tile_t tile = tile_at(24 + 2 * index + round % 2, 1700 + 10 * round + index);
+        model.set_code(tile, 3);
+        group.push_back(tile);
+        read_tile(tile, 8'hff);
+      end
+      wait_sent(300);
+      wait_cycles(40);
+      u_memory.hold_returns = 0;
+      for (int index = 0; index < 6 * round; index++)
+        read_tile(hits[index % 4], 8'h0f, random.below(3));
+      drain();
+      foreach (group[index])
+        read_tile(group[index], 8'hff);
+      drain();
+    end
+
+    // code set through a fill entry, while other entries hold reads
+    for (int busy = 0; busy < 4; busy++) begin
+      tile_t tile = tile_at(6, 1800 + busy);
+      u_memory.hold_returns = 1;
+      for (int index = 0; index < busy; index++) begin
+        tile_t other = tile_at(7 + index, 1810 + 4 * busy + index);
+        model.set_code(other, 0);
+        read_tile(other, 8'h01);
+      end
+      write_tile(tile, 1 + busy % 3, busy % 3 == 2 ? 8'hf0 : 8'h03);
+      wait_sent(300);
+      wait_cycles(60);
+      u_memory.hold_returns = 0;
+      drain();
+      steady_stream(tile, 1 + busy % 3, busy % 3 == 2 ? 8'hf0 : 8'h03, 12);
+      drain();
+    end
+
+    // read meeting the completion of a parked write while the reads of another fill replay
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.delay_min = 12;
+    u_memory.delay_max = 12;
+    u_memory.slow_sectors = 8'h02;
+    for (int delay = 8; delay < 20; delay++)
+      for (int offset = 14; offset < 26; offset++) begin
+        tile_t held = tile_at(17, 1900 + 20 * delay + offset);
+        tile_t tile = tile_at(18, 1900 + 20 * delay + offset);
+        u_memory.slow_delay = delay;
+        model.set_code(held, 1);
+        model.set_code(tile, 0);
+        read_tile(held, 8'h02);
+        read_tile(held, 8'h02);
+        write_tile(tile, 0, 8'h01);
+        read_tile(tile, 8'h01, offset);
+        drain();
+      end
+    u_memory.slow_sectors = 0;
+    u_memory.read_ready_percent = 80;
+    u_memory.write_ready_percent = 70;
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 30;
+
     // eviction races
     for (int round = 0; round < 10; round++)
       eviction_race(round);
+  endtask
+
+  // hits that change no code or valid bit, so req_ready must stay 1
+  task automatic steady_stream(tile_t tile, int code, bit [7:0] mask, int length);
+    steady_left = length;
+    for (int index = 0; index < length; index++)
+      if (index % 2 == 0)
+        write_tile(tile, code, mask);
+      else
+        read_tile(tile, mask);
+    wait_sent();
+    steady_left = 0;
   endtask
 
   // four dirty tiles fill set 12 and a fifth evicts one, while writes of the victim land around the cut-off
@@ -1455,6 +1547,115 @@ module girvan_zc_tb;
       u_memory.hold_returns = 0;
       drain();
     end
+  endtask
+
+  // replacement after a clk reset that lands in merges and a writeback. Pseudo-LRU leaves the way
+  // placement free, but with four ways the two most recently used tiles of a set are never the victim.
+  task automatic run_replacement();
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    for (int round = 0; round < 12; round++) begin
+      int first = round / 3;
+      int second = (first + 1 + round % 3) % 4;
+      tile_t tiles [32][4];
+      tile_t newcomers [32];
+
+      reset_in_traffic(round);
+      u_memory.delay_min = 3;
+      u_memory.delay_max = 12;
+      pulse_quiet_reset();
+
+      // four tiles per set, filled one after another into the empty sets
+      for (int set = 0; set < 32; set++) begin
+        for (int index = 0; index < 4; index++) begin
+          tiles[set][index] = tile_at(set, 6000 + 10 * round + index);
+          model.set_code(tiles[set][index], 0);
+        end
+        newcomers[set] = tile_at(set, 6000 + 10 * round + 9);
+        model.set_code(newcomers[set], 0);
+      end
+      for (int index = 0; index < 4; index++) begin
+        for (int set = 0; set < 32; set++)
+          read_tile(tiles[set][index], 8'h01);
+        drain();
+      end
+
+      // two tiles used last, then a miss in every set
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++)
+        for (int set = 0; set < 32; set++) begin
+          read_tile(tiles[set][first], 8'h01);
+          read_tile(tiles[set][second], 8'h01);
+        end
+      for (int set = 0; set < 32; set++)
+        read_tile(newcomers[set], 8'h01);
+      drain();
+
+      // neither tile used last, nor the newcomer, was evicted
+      for (int set = 0; set < 32; set++) begin
+        keep_resident[tiles[set][first]] = 1;
+        keep_resident[tiles[set][second]] = 1;
+        keep_resident[newcomers[set]] = 1;
+        read_tile(tiles[set][first], 8'h01);
+        read_tile(tiles[set][second], 8'h01);
+        read_tile(newcomers[set], 8'h01);
+      end
+      drain();
+      keep_resident.delete();
+    end
+  endtask
+
+  // five dirty tiles in one set, so a writeback waits, while reads fetch their upper halves
+  task automatic reset_in_traffic(int round);
+    tile_t tiles [$];
+    int set = (7 * round) % 32;
+    int waited = 0;
+    u_memory.delay_min = 2;
+    u_memory.delay_max = 20;
+    u_memory.hold_write_ready_low = 1;
+    for (int index = 0; index < 5; index++) begin
+      tile_t tile = tile_at(set, 7000 + 10 * round + index);
+      model.set_code(tile, 3);
+      tiles.push_back(tile);
+      write_tile(tile, 3, 8'h0f);
+    end
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'hff);
+    wait_sent(400);
+    while (!(mem_rd_valid && u_memory.return_genuine) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(round % 4);
+    if (trace)
+      $display("%0d rst_n falls, mem_wr_valid %0d", cycle, mem_wr_valid);
+
+    #(period_ns * 0.1 * (round % 5));
+    rst_n = 0;
+    requests.delete();
+    u_memory.hold_write_ready_low = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    while (!ready_seen)
+      @(negedge clk);
+
+    // the cache is empty, so every tile is fetched again and shows memory's data
+    foreach (tiles[index]) begin
+      must_fetch[tiles[index]] = 1;
+      read_tile(tiles[index], 8'hff);
+    end
+    drain();
+    must_fetch.delete();
+  endtask
+
+  task automatic pulse_quiet_reset();
+    @(negedge clk);
+    rst_n = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    while (!ready_seen)
+      @(negedge clk);
   endtask
 
   // ring runs
@@ -1797,6 +1998,7 @@ module girvan_zc_tb;
       "races": run_races();
       "full_read": run_full_read();
       "protocol": run_protocol();
+      "replacement": run_replacement();
       "ring": run_ring();
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
