@@ -28,3 +28,8 @@ SLVT_LIMIT_PCT := 32
 .PHONY: check-vt
 check-vt: $(VT_NETLIST)
 	python3 scripts/check_vt_share.py $(VT_NETLIST) $(SLVT_LIMIT_PCT)
+
+# feed points of the static drop analysis, from the bump array over the routed grid
+.PHONY: sources
+sources: $(RESULTS)/6_final.odb flow/bump_sources.tcl
+	$(call RUN, flow/bump_sources.tcl, FLOW_STAGE=6_final FLOW_SOURCES=$(CURDIR)/signoff/girvan_zc.sources.toml)

@@ -1,4 +1,4 @@
-include = "signoff/girvan_zc.limits.toml"
+include = ["signoff/girvan_zc.limits.toml", "signoff/girvan_zc.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -14,6 +14,11 @@ sdc = ["constraints/girvan_zc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/girvan_zc_shift.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "workload_hit_from_ns"
+to_ns = "workload_miss_to_ns"
 
 [[macro]]
 name = "fakeram_256x128"
