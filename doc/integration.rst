@@ -87,9 +87,10 @@ Power
 
 The block has one supply pair, VDD and VSS, with its pins on the M9 mesh of 1.6 um straps. Static drop is held
 to 3% per rail inside the block, judged with each rail fed from bumps on a 50 um pitch at the points where the
-M9 straps pass under each 16 um pad. The drop from the bumps to those points belongs to the chip and adds to
-the drop inside the block. The chip must therefore budget it on top of the block's 3%. The data macros are
-counted at 4 mW each and the tag macros at 1 mW.
+M9 straps pass under each 16 um pad. The ground bumps are assumed half a pitch east of the supply bumps, and
+only pads that lie wholly on the block count. The drop from the bumps to those points belongs to the chip and
+adds to the drop inside the block. The chip must therefore budget it on top of the block's 3%. The data macros
+are counted at 4 mW each and the tag macros at 1 mW.
 
 
 Scan

@@ -315,8 +315,10 @@ Same set
 The tag write buffer and the two bypasses give each request the tag state left by the requests ahead of it.
 Requests to one set in consecutive cycles therefore behave as if they were far apart, and none waits. Two
 misses in one set take different ways. A miss whose set has all four ways pinned waits in its fill entry, not
-in the pipeline. The victim is the least recently used way that is not pinned, in the pseudo-LRU sense. Which
-tile is evicted is not checked at the ports, and only the data rules and the memory-side rules apply to it.
+in the pipeline. The victim is the least recently used way that is not pinned, in the pseudo-LRU sense. The two
+most recently used tiles of a set are never evicted, whatever the placement of the ways, and this is checked
+at the ports. Which of the other tiles is evicted is not checked, and only the data rules and the memory-side
+rules apply to it.
 
 Same bank pair
 --------------
@@ -406,7 +408,7 @@ Port             While its domain is in reset
 ===============  ===================================================================================
 
 Each reset must stay low for at least three cycles of its own clock, with that clock running. A reset is
-released through a two-flop synchronizer, and the logic leaves reset at the third rising edge of its clock
+released through a two-flop synchronizer, and the ports leave reset at the third rising edge of its clock
 after the reset port rises, or one edge later when the synchronizer goes metastable.
 
 Reset of clk alone

@@ -206,6 +206,13 @@ writes. A return for a sector already written by a parked write is dropped. A pa
 code drops the sectors above the new live count from the entry, with their dirty bits. Once the line belongs
 to the entry, the line buffer merges into its pairs at the lowest priority.
 
+Each pair channel has a 256-bit merge data register. It is loaded from the line buffer while a merge waits
+and holds its value through the grant, so the write data of the macros comes from registers in the channel
+through a 2:1 select between the S3 write data and the merge data. A parked write into the merged sector at
+the edge of the grant reaches the macro through the S3 register instead. An entry whose chosen merge was
+dropped by a recompression stays until that merge has been written. A return at the same edge as the merge
+of its sector clears the merged bit of the sector, which is then merged again.
+
 When the entry is finished, its waiting reads are replayed first, and its completion operation comes last.
 The completion installs the sector-valid bits, the code and the dirty bits through the tag write buffer,
 unpins the line and ends the tile match at S1. It aborts if the entry is not finished or a park is in S2,
@@ -297,9 +304,14 @@ level.
 
 Each reset asserts asynchronously and is released through a two-stage synchronizer (``zc_reset_sync``) in its
 own domain. Only those synchronizers have asynchronous-reset flops, because the ASAP7 scan flops have no
-reset. Control registers reset synchronously from the synchronized reset, and data registers are not reset.
-Each valid and ready output is ANDed after its register with the synchronized reset of its domain, so it drops
-as soon as the reset asserts. A reset of ``clk`` alone empties the cache and all fills and clears the
+reset. Data registers are not reset. In the ``clk`` domain each unit resets synchronously from a register of
+its own that is loaded from the synchronized reset, one for each of the request pipeline, the tags, the fill
+engine, the four pairs, the read crossbar, the writeback and the counters (ten in all). The synchronized reset
+drives only those registers, the ``req_ready`` register and the gates of the four ``clk`` port outputs. Each
+valid and ready output is ANDed after its register with the synchronized reset of its domain, so it drops as
+soon as the reset asserts. ``req_ready`` can first rise at the third ``clk`` edge after ``rst_n`` rises, and
+the other units leave reset one edge later, which no port can see. The ring node resets from the
+synchronized ``ring_rst_n`` directly. A reset of ``clk`` alone empties the cache and all fills and clears the
 counters. A reset of ``ring_clk`` alone clears the ring node and its enables, and the cache goes on. The
 interface description gives the outcome at the ports.
 
@@ -389,7 +401,7 @@ Measured at placement
 At detailed placement, with scan flops and before the clock tree, the worst ``func`` setup slack at SS is
 -43.1 ps (run place-2). The worst path is the fill merge select, from the merge entry register through the
 line-buffer select in the north band into the write data of a data macro, with no register in the pair
-channel.
+channel. The merge data register of each pair channel (see `Fills`_) has since cut this path.
 
 
 Floorplan
@@ -511,8 +523,13 @@ both run north to south, so over the data macros their overlaps became via array
 grid step dropped, and all eight data macros were left unconnected (run place-1). The straps over each data
 macro therefore climb from M5 straight to the M8 mesh.
 
-Static drop is judged with each rail fed from bumps on a 50 um pitch, each bump modelled as the points where
-M9 straps pass under its 16 um pad. The data macros draw 4 mW each and the tag macros 1 mW under full load.
+Static drop is judged with each rail fed from bumps on a 50 um pitch. The ground bumps sit half a pitch east of
+the supply bumps, so the rails alternate every 25 um along a row. A bump feeds its rail at the points where
+that rail's M9 straps (1.6 um wide, one pair of straps every 8 um) pass under its 16 um pad, and only pads that
+lie wholly on the die count. This gives 18 bumps and 36 feed points for each rail, which
+``flow/bump_sources.tcl`` writes to ``signoff/girvan_zc.sources.toml``. The power for sign-off comes from the
+hit and miss phases of the workload run. The data macros draw 4 mW each and the tag macros 1 mW under full
+load.
 Each pair column draws 8 mW of macro power over 53.44 x 84 um, which is 1.78 W/mm2. For the simpler model in
 which each bump feeds one point, a drop of 2.7% at 1.6 W/mm2 scales to 3.0% for the macros alone, and to about
 3.4% with the channel logic added, above the limit of 3% per rail. This estimate is the reason for the feed
@@ -558,7 +575,7 @@ Verification
 ============
 
 The self-checking testbench is written from the interface description and checks the block against the
-reference model in ``tb/zc_model.sv``. Its eleven runs are selected with ``+test=``.
+reference model in ``tb/zc_model.sv``. Its twelve runs are selected with ``+test=``.
 
 =====================  ===========================================================================
 Run                    Purpose
@@ -569,7 +586,10 @@ random (seeds 1 to 4)  Random traffic, back-to-back requests to one tile in all 
                        ready inputs on the memory side
 races                  Recompressing writes followed by hits, exhausted fill entries, reads and
                        writes of a missing tile, evictions with recompression around the cut-off
-                       and acceptance
+                       and acceptance, a code set through a fill entry followed by a stream of
+                       hits during which ``req_ready`` must stay 1, a read that meets the
+                       completion of a parked write while another fill replays (144 cases of
+                       delay and offset), fills that merge on shared pairs
 full_read              Eight-sector reads and the latency of both beats
 reset_clk              ``rst_n`` alone in mid-traffic, and a request in the first cycle after it
 reset_ring             ``ring_rst_n`` alone in mid-traffic, and a ring access in the first cycle
@@ -577,11 +597,33 @@ reset_ring             ``ring_rst_n`` alone in mid-traffic, and a ring access in
 ring                   Register ring accesses against counting
 protocol               The five directed tests taken from the protocol models' traces (M1, M2,
                        P1, P2 and P3 of the design review)
+replacement            Reset in the middle of fill returns and of a held writeback, after which
+                       every tile must miss and return the memory's data, then all 32 sets
+                       filled while the two most recently used tiles of each set must stay
+                       resident
 =====================  ===========================================================================
 
 A read must answer at exactly five and six cycles when the bench can prove that it is a hit. A later answer
 passes only when a depth-test write ahead of it and enough competing sector accesses can explain a bank
 conflict. For any other read the bench flags only an answer that comes too early.
+
+The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
+``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
+
+The mutant and coverage checks of sign-off run over all twelve runs.
+
+=========================================  ==================
+Result (all twelve runs)                   Value
+=========================================  ==================
+Mutants killed, all modules                28 of 30 (93%)
+Mutants killed, control logic              19 of 20 (95%)
+Line coverage                              99.5%
+Branch coverage                            99.3%
+=========================================  ==================
+
+The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
+of a pair left without reset and the requested bits of a free fill entry cleared in the wrong entry are not
+visible at the ports, and a mutated bit of the race-stall counter would show only after 2^25 events.
 
 The protocol models in ``model/`` (run by ``make model``) check the message protocol of fill, writeback and
 refetch, and the pipeline with its tables, stalls and bypasses.
@@ -589,6 +631,91 @@ refetch, and the pipeline with its tables, stalls and bypasses.
 Sign-off runs on the level ``girvan_zc`` in the modes ``func`` and ``shift``, with ``signoff/girvan_zc.toml``
 for the base and ``signoff/girvan_zc_eco.toml`` for the later change. Both include the limits in
 ``signoff/girvan_zc.limits.toml``.
+
+
+Own checks
+==========
+
+Some targets are not measured by sign-off, and the project checks them itself. Every check but the
+equivalence proof has been seen to fail on a known bad case. ``make own-checks`` runs the first three and the
+clock arrival check on the final netlist, and ``make signoff`` runs them after sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 22 24
+
+   * - Check
+     - What it holds
+     - How to run
+     - Seen to fail on
+   * - Reset with unknown inputs
+     - After reset no valid or ready output is unknown, nor any field of a valid transfer, while write and
+       return data are unknown.
+     - ``make xcheck`` and ``make xcheck-netlist`` (``tb/xcheck_tb.sv``)
+     - ``+unknown_valid``, which leaves ``req_ready`` unknown
+   * - Scan shift
+     - A random stream is shifted through all 32 chains in shift mode. Each output is compared one chain
+       length later with the inverse of its input, because the ASAP7 scan flops have only an inverted output.
+     - ``make scan-shift`` (``tb/scan_shift_tb.sv``)
+     - ``make scan-shift-broken``, which ties one scan input low and passes only when the shift fails
+       (97 bits wrong)
+   * - SLVT share
+     - At most 32% of the cells are SLVT.
+     - ``make check-vt`` (``scripts/check_vt_share.py``)
+     - ``tests/cases/vt_share_bad.v`` (66.7%)
+   * - Floorplan and scan
+     - Utilization, aspect ratio, keep-outs, pin sides, macro orientation, scan flops and routing layers
+       meet their targets.
+     - ``scripts/check_floorplan.tcl``, run by the flow
+     - ``tests/cases/floorplan_bad_settings.mk``
+   * - Clock arrival at the ports
+     - The registers of each port group lie within 30 ps of the mean clock arrival of all registers of
+       their clock, because the port budgets count from that mean.
+     - ``make port-clocks`` (``flow/port_clocks.tcl``), at SS and FF
+     - A limit of 10 ps
+   * - Equivalence
+     - The placed netlist is proved equal to the RTL.
+     - ``make ci-equiv``
+     - a copy of the placed netlist with one AND2 cell turned into an OR2 (instance _069495_), reported not equivalent at the fill request valid register
+
+Clock gates whose enable is reached from a port are listed apart by the clock arrival check and are covered
+by the clock gating check. The gate of the writeback output registers is placed 125 ps ahead of the mean
+arrival at SS by design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Run
+   * - Scan shift
+     - 6,994 bits matched, chains of 638 and 639 flops and the ring chain of 104
+     - ``make scan-shift`` on the routed netlist
+   * - SLVT share
+     - 1.6% of the cells
+     - ``make check-vt`` on the synthesized netlist
+   * - Clock arrival, ``clk`` at SS
+     - Mean insertion 229.5 ps. ``req_`` registers 214.6 to 235.4 ps, ``rsp_`` 211.4 to 240.8 ps,
+       ``mem_`` 207.2 to 241.1 ps, worst 22.3 ps from the mean.
+     - ``make port-clocks``, run route-1
+   * - Clock arrival, ``ring_clk`` at SS
+     - Mean insertion 86.4 ps with 2 ps of spread
+     - ``make port-clocks``, run route-1
+   * - Clock arrival, ``clk`` at FF
+     - Mean insertion 131.9 ps, worst 12.5 ps from the mean
+     - ``make port-clocks``, run route-1
+   * - Equivalence
+     - Proved in 41 s
+     - ``make ci-equiv`` on the placed netlist
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the netlist of the routed layout. After the freeze a change to the RTL needs a reason
+from a report, a review or a failing test, and its commit states that reason. From the freeze on, coverage is
+one of the checks that every change must pass before it lands (``make ci``).
 
 
 Decisions beyond the plan
@@ -635,9 +762,9 @@ Interface semantics
   within a tile is free.
 * A request that has not been accepted may change or be withdrawn. The memory-side valid outputs hold their
   payload until the transfer.
-* Each reset must stay low for three cycles of its clock. The logic leaves reset at the third rising edge
+* Each reset must stay low for three cycles of its clock. The ports leave reset at the third rising edge
   after the reset port rises. ``req_ready`` can first be 1 after that edge, and the ring node takes its first
-  flit at it.
+  flit at it. The units of the ``clk`` domain leave reset one edge later (see `Clocks, resets and modes`_).
 * In the later change, each pair counts the consecutive refusals of its waiting fill merge in two bits, and a
   merge refused twice ranks between the writeback read and the depth-test write.
 
