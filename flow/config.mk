@@ -22,8 +22,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# the platform sets this list with '=', so only an override keeps DFFHQx4 out
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform sets this list with '=', so only an override keeps DFFHQx4 out. of the platform's barred
+# xp cells the delay cells (HB) are freed, since each of them replaces three or four hold buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 48
@@ -62,3 +64,33 @@ export SKIP_REPORT_METRICS = 1
 # scan
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# port buffers
+# the smallest buffer is now a delay cell, so the port buffer is named
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+
+
+# clock tree
+# the tree is built of LVT BUFx12 with its skew bounded, since the builder otherwise spends skew on
+# paths and moves the port registers away from the clock's mean arrival. clock gates may be copied,
+# so that a gate sits near its registers and its enable, which comes from a port, sees a late clock.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -apply_ndr none -clone_clock_gates
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# detailed route
+# timing is repaired once more on extracted wires after the route, by the router's own command
+export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
+export ROUTE_REPAIR_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -14,7 +14,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
-RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(@F)) RUN_SCRIPT=$(CURDIR)/$(strip $(1)) $(2)
+# the log of a report is named after its target and script, so that it never replaces the log of the stage
+RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(@F)).$(basename $(notdir $(strip $(1)))) RUN_SCRIPT=$(CURDIR)/$(strip $(1)) $(2)
 
 # content hashes
 # a stage reruns when the hash of its inputs changes. the hash file is rewritten only then, so its date
@@ -28,7 +29,7 @@ endef
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/report_stage.tcl
-PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 config_section = awk '/^\# $(1)$$$$/ {p = 1} /^\# $(2)$$$$/ {p = 0} p' flow/config.mk
 
 $(HASHES)/floorplan.sha: $(NETLIST) FORCE
@@ -36,6 +37,23 @@ $(HASHES)/floorplan.sha: $(NETLIST) FORCE
 
 $(HASHES)/place.sha: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(call config_section,placement,clock tree))
+
+CTS_INPUTS := $(FUNC_SDC) flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl
+GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_layers.tcl
+DETAIL_ROUTE_INPUTS := $(FUNC_SDC) flow/route_finish.tcl tools/route_repair.tcl
+FINAL_INPUTS := flow/final_report.tcl
+
+$(HASHES)/cts.sha: FORCE
+	$(call hash_inputs,$(CTS_INPUTS),$(call config_section,clock tree,global route))
+
+$(HASHES)/global_route.sha: FORCE
+	$(call hash_inputs,$(GLOBAL_ROUTE_INPUTS),$(call config_section,global route,detailed route))
+
+$(HASHES)/detail_route.sha: FORCE
+	$(call hash_inputs,$(DETAIL_ROUTE_INPUTS),$(call config_section,detailed route,finishing))
+
+$(HASHES)/final.sha: FORCE
+	$(call hash_inputs,$(FINAL_INPUTS),$(call config_section,finishing,none))
 
 .PHONY: FORCE
 FORCE:
@@ -61,12 +79,55 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=3_place)
 
+# clock tree
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(HASHES)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=4_cts)
+
+# global route
+# the router stops on overflow, so a database of this stage has none
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(HASHES)/global_route.sha
+	$(ORFS) do-5_1_grt
+	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=5_1_grt)
+
+# route demand at each column boundary of the macro row
+$(REPORTS)/5_1_grt.columns.txt: $(RESULTS)/5_1_grt.odb flow/route_columns.tcl
+	$(call RUN, flow/route_columns.tcl, FLOW_COLUMNS=$@)
+
+# detailed route
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(HASHES)/detail_route.sha
+	$(ORFS) do-5_2_route
+	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=5_2_route)
+
+# fill cells, final report and GDS
+FINAL := $(FLOW_WORK)/final
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(HASHES)/final.sha
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(FINAL)/girvan_zc.def: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.gds $(FINAL)/girvan_zc.gds
+	cp $(RESULTS)/6_final.v $(FINAL)/girvan_zc.v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/girvan_zc.sdc
+
+$(FINAL)/scan_chains.txt: $(RESULTS)/6_final.odb flow/scan_chains.tcl
+	@mkdir -p $(@D)
+	$(call RUN, flow/scan_chains.tcl, FLOW_STAGE=6_final FLOW_SCAN_CHAINS=$@)
+
 # timing and checks of a stage
+# each corner is timed in a session of its own, the fast one only behind the clock tree
+timed_corners = slow $(if $(filter 4_% 5_% 6_%,$(1)),fast)
+
 $(REPORTS)/%.func.figures.txt: $(RESULTS)/%.odb $(FUNC_SDC) flow/report_timing.tcl
-	$(call RUN, flow/report_timing.tcl, FLOW_STAGE=$* FLOW_MODE=func FLOW_SDC=$(abspath $(FUNC_SDC)))
+	$(foreach corner,$(call timed_corners,$*),$(call RUN, flow/report_timing.tcl, FLOW_STAGE=$* FLOW_MODE=func \
+	  FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(FUNC_SDC))) &&) true
+	cat $(foreach corner,$(call timed_corners,$*),$(REPORTS)/$*.func.$(corner).figures.txt) > $@
 
 $(REPORTS)/%.shift.figures.txt: $(RESULTS)/%.odb $(SHIFT_SDC) flow/report_timing.tcl
-	$(call RUN, flow/report_timing.tcl, FLOW_STAGE=$* FLOW_MODE=shift FLOW_SDC=$(abspath $(SHIFT_SDC)))
+	$(foreach corner,$(call timed_corners,$*),$(call RUN, flow/report_timing.tcl, FLOW_STAGE=$* FLOW_MODE=shift \
+	  FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(SHIFT_SDC))) &&) true
+	cat $(foreach corner,$(call timed_corners,$*),$(REPORTS)/$*.shift.$(corner).figures.txt) > $@
 
 $(REPORTS)/%.layout.txt: $(RESULTS)/%.odb flow/check_layout.tcl
 	$(call RUN, flow/check_layout.tcl, FLOW_STAGE=$*)
@@ -89,10 +150,14 @@ $(FLOW_WORK)/girvan_zc_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 
 STAGE_REPORTS = $(foreach mode,func shift,$(REPORTS)/$(1).$(mode).figures.txt) $(REPORTS)/$(1).layout.txt
 
-.PHONY: floorplan global-place place picture ci-flow
+.PHONY: floorplan global-place place cts route final layout picture ci-flow
 floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.layout.txt $(REPORTS)/2_floorplan.floorplan_check.txt
 global-place: $(RESULTS)/3_3_place_gp.odb $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.scan_chains.txt
 place: $(RESULTS)/3_place.odb $(call STAGE_REPORTS,3_place) $(REPORTS)/3_place.floorplan_check.txt
+cts: $(RESULTS)/4_cts.odb $(call STAGE_REPORTS,4_cts)
+route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
+final: $(FINAL)/girvan_zc.def $(FINAL)/scan_chains.txt $(call STAGE_REPORTS,6_final)
+layout: place cts route final picture
 picture: doc/layout.png
 
 # the small picture of the README; it needs the imaging module of the system's Python (python3-pil)

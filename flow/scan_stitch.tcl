@@ -242,6 +242,8 @@ foreach group [bins $leaves [expr {40 * $dbu}]] {
   incr branches
 }
 
+global_connect
+
 set lengths [lmap flops $chains {llength $flops}]
 puts "scan: [llength $main_flops] clk flops in $main_chains chains of [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] to [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]], [llength $ring_flops] ring_clk flops in chain $ring_chain"
 puts "scan: enable tree of $branches branch and [llength $leaves] leaf buffers over [llength $loads] loads, [llength $placed_buffers] buffers and inverters of placement removed"
