@@ -69,9 +69,12 @@ set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[31]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[31]}]
 
 # resets
-# the tester holds both reset ports still while it shifts, and test_mode passes them straight to the
-# registers, so each is bounded to one shift period
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# test_mode passes each reset port straight to the reset registers of its domain, so in shift the
+# tester drives it like a scan input, with the same 40% of the period on each side
+set_input_delay {*}$main_side -max 4000 [get_ports rst_n]
+set_input_delay {*}$main_side -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_side -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_side -min 0 [get_ports ring_rst_n]
 # the reset ports change only while no clock runs, so they have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
