@@ -13,11 +13,11 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/girvan_zc.placed.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # checks of every landing
-# the function group needs only the sources; the flow then runs through global placement, the placed
+# the function group (coverage since the RTL freeze) needs only the sources; the flow then runs through global placement, the placed
 # netlist is proved equal to the RTL, and the placed design's constraints and taps are judged early.
 .PHONY: ci ci-function
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 ci: ci-function ci-flow ci-equiv early
 
@@ -28,6 +28,35 @@ SLVT_LIMIT_PCT := 32
 .PHONY: check-vt
 check-vt: $(VT_NETLIST)
 	python3 scripts/check_vt_share.py $(VT_NETLIST) $(SLVT_LIMIT_PCT)
+
+# clock arrival at the registers behind each port group, one corner a session
+# the port budgets count from the mean arrival, so every port register must stay near it
+PORT_SKEW_LIMIT_PS ?= 30
+
+$(REPORTS)/6_final.port_clocks.%.txt: $(RESULTS)/6_final.odb flow/port_clocks.tcl $(FUNC_SDC)
+	$(call RUN, flow/port_clocks.tcl, FLOW_STAGE=6_final FLOW_CORNER=$* FLOW_SDC=$(abspath $(FUNC_SDC)) \
+	  FLOW_REPORT=$@ PORT_SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS))
+
+.PHONY: port-clocks
+port-clocks: $(REPORTS)/6_final.port_clocks.slow.txt $(REPORTS)/6_final.port_clocks.fast.txt
+	@cat $^
+
+# the final netlist in the reset check, the scan shift and the threshold count
+.PHONY: own-checks
+own-checks: final
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL)/girvan_zc.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_NETLIST=$(FINAL)/girvan_zc.v SCAN_CHAINS=$(FINAL)/scan_chains.txt
+	$(MAKE) --no-print-directory check-vt VT_NETLIST=$(FINAL)/girvan_zc.v
+	$(MAKE) --no-print-directory port-clocks
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # feed points of the static drop analysis, from the bump array over the routed grid
 .PHONY: sources
