@@ -96,7 +96,7 @@ equiv: $(EQUIV_NETLIST)
 
 # simulation
 BENCH_TOP ?= girvan_zc_tb
-BENCH_MODELS ?= tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
+BENCH_MODELS ?= tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx1_ASAP7_75t_SL.v
 BENCH_FILES ?= tb/zc_model.sv tb/zc_memory.sv tb/girvan_zc_tb.sv
 TEST ?= random
 SEED ?= 1
