@@ -679,8 +679,8 @@ clock arrival check on the final netlist, and ``make signoff`` runs them after s
      - a copy of the placed netlist with one AND2 cell turned into an OR2 (instance _069495_), reported not equivalent at the fill request valid register
 
 Clock gates whose enable is reached from a port are listed apart by the clock arrival check and are covered
-by the clock gating check. The gate of the writeback output registers is placed 125 ps ahead of the mean
-arrival at SS by design.
+by the clock gating check. The gate of the writeback output registers sits 187 ps ahead of the mean
+arrival at SS, because it drives registers along most of the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -690,21 +690,25 @@ arrival at SS by design.
      - Result
      - Run
    * - Scan shift
-     - 6,994 bits matched, chains of 638 and 639 flops and the ring chain of 104
-     - ``make scan-shift`` on the routed netlist
+     - 6,994 bits matched, chains of 638 and 639 flops and the ring chain of 104. With one scan input
+       tied low, 103 bits fail.
+     - ``make scan-shift`` on the routed netlist of run route-5
+   * - Four-state reset check
+     - No control output unknown, on the RTL and on the routed netlist
+     - ``make xcheck``, ``make xcheck-netlist`` on the routed netlist of run route-5
    * - SLVT share
-     - 1.6% of the cells
-     - ``make check-vt`` on the synthesized netlist
+     - 4.8% of 75,799 cells (1.6% after synthesis)
+     - ``make check-vt`` on the routed netlist of run route-5
    * - Clock arrival, ``clk`` at SS
-     - Mean insertion 229.5 ps. ``req_`` registers 214.6 to 235.4 ps, ``rsp_`` 211.4 to 240.8 ps,
-       ``mem_`` 207.2 to 241.1 ps, worst 22.3 ps from the mean.
-     - ``make port-clocks``, run route-1
+     - Mean insertion 372.2 ps. ``req_`` registers 359.6 to 376.5 ps, ``rsp_`` 360.9 to 373.7 ps,
+       ``mem_`` 355.4 to 376.2 ps, worst 16.8 ps from the mean.
+     - ``make port-clocks``, run route-5
    * - Clock arrival, ``ring_clk`` at SS
-     - Mean insertion 86.4 ps with 2 ps of spread
-     - ``make port-clocks``, run route-1
+     - Mean insertion 99.2 ps with 2 ps of spread
+     - ``make port-clocks``, run route-5
    * - Clock arrival, ``clk`` at FF
-     - Mean insertion 131.9 ps, worst 12.5 ps from the mean
-     - ``make port-clocks``, run route-1
+     - Mean insertion 222.9 ps, worst 10.2 ps from the mean
+     - ``make port-clocks``, run route-5
    * - Equivalence
      - Proved in 41 s
      - ``make ci-equiv`` on the placed netlist

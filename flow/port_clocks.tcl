@@ -6,11 +6,18 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(FLOW_SDC)
+
+# extracted wires reach the timer through a SPEF file, and the constraints are read after them so that
+# the port budgets count from the routed tree
 source $::env(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set spef $::env(FLOW_REPORT).spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+file delete $spef
+read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 
