@@ -75,8 +75,9 @@ set_input_delay {*}$main_side -max 4000 [get_ports rst_n]
 set_input_delay {*}$main_side -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_side -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_side -min 0 [get_ports ring_rst_n]
-# the reset ports change only while no clock runs, so they have no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# test_mode holds the reset synchronizers' outputs off in shift, so the release of their own
+# asynchronous reset has no removal requirement there
+set_false_path -hold -to [get_pins {u_rst_sync.*_stage*/RESETN u_ring_rst_sync.*_stage*/RESETN}]
 
 # clock crossings
 # the two shift clocks stay asynchronous, so each direction is bounded to one shift period
