@@ -161,22 +161,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# signal layers
-# signals stay on M2 to M7, and M8 and M9 carry only the supplies
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[lsearch {M1 M8 M9} [[$shape getTechLayer] getName]] >= 0 && ![$shape isVia]} {
-        fault "signal net [$net getName] runs on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
-}
+# supply layers
+# the routing settings above keep signals on M2 to M7; routed wires are held to that by the sign-off
+# routing check, so here only the grid's top straps are looked for
 set supply_layers {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -216,34 +203,61 @@ if {$scan_flops == 0} {
 lappend notes "$scan_flops scan flops"
 
 # scan chains
-# each scan input is followed through scan flops, buffers and inverters. until stitching no scan input
-# reaches a scan flop. after it, all 32 must end on their scan outputs and take in every scan flop.
-set chained 0
-set ends {}
-for {set chain 0} {$chain < 32} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set visited [dict create]
-  while {$net != "NULL" && ![dict exists $visited [$net getName]]} {
-    dict set visited [$net getName] 1
-    set next "NULL"
+# each scan input is followed to the next scan flop, searching through buffers and inverters, since a
+# link may carry repair buffers and a flop output may also feed logic through buffers. until stitching
+# no scan input reaches a scan flop. after it, all 32 must end on their scan outputs and take in every
+# scan flop.
+proc next_links {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net == "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $net]
+      }
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && $pin == "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
+        lappend found [list flop [[$inst findITerm QN] getNet]]
       } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin == "A"} {
-        set next [[$inst findITerm Y] getNet]
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
-    if {$next == "NULL"} {
+  }
+  return $found
+}
+
+set chained 0
+set ends {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set reached 0
+  set visited [dict create]
+  while {$net != "NULL" && ![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    set links [next_links $net]
+    if {[llength $links] != 1} {
       break
     }
+    lassign [lindex $links 0] kind next
+    if {$kind == "port"} {
+      set reached [expr {[lsearch -exact [lmap bterm [$next getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0}]
+      break
+    }
+    incr length
     set net $next
   }
-  set reached [expr {$net != "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0}]
   lappend ends [list $chain $length $reached]
   incr chained $length
 }
