@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on a committed state of the RTL and scripts. Slack is the worst
 ``func`` setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, read by the flow's own timing report of the stage. Hold is not timed before the clock tree.
-Overflow is the global router's estimate at placement. Area is the standard-cell area without macros.
-Records of the runs that decided something are beside this table.
+uncertainty, read by the flow's own timing report of the stage, or by sign-off where the row says so.
+Hold is the worst hold slack at the fast corner and is not timed before the clock tree. Overflow is
+the global router's count of gcell edges over their adjusted capacity, estimated at placement up to
+the first routed run. DRC is the detailed router's count of violations. Area is the standard-cell
+area without macros and fill. Records of the runs that decided something are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ Records of the runs that decided something are beside this table.
    * - synth-8
      - FILL_ENTRIES 8
      - synthesis
-     - -20.9 (no wires)
+     - +66 (no wires)
      - n/a
      - not timed
      - n/a
@@ -33,12 +35,12 @@ Records of the runs that decided something are beside this table.
    * - synth-4
      - FILL_ENTRIES 4
      - synthesis
-     - +25.4 (no wires)
-     - 0
+     - +2 (estimate with wires)
+     - n/a
      - not timed
      - n/a
      - n/a
-     - 20,602
+     - 20,740
      - first_synthesis.rst
    * - place-1
      - FILL_ENTRIES 4, first RTL
@@ -60,3 +62,63 @@ Records of the runs that decided something are beside this table.
      - not run
      - 11,891
      - placement_fill4.rst
+   * - cts-1
+     - FILL_ENTRIES 4, scan stitched
+     - clock tree
+     - -29.5
+     - -54.1
+     - +6.6 ps (12,738 hold buffers)
+     - not run
+     - not run
+     - not recorded
+     - scan_and_clock_tree.rst
+   * - cts-3
+     - FILL_ENTRIES 4, scan stitched
+     - clock tree
+     - +15.4
+     - 0
+     - +3.6 ps (2,871 hold buffers)
+     - not run
+     - not run
+     - 12,808
+     - scan_and_clock_tree.rst
+   * - route-1
+     - FILL_ENTRIES 4, 58,016 cells
+     - GDS
+     - +30.8 (sign-off)
+     - 0
+     - +5.5 ps (sign-off)
+     - 36 edges, none over the physical tracks
+     - 0
+     - 12,888
+     - first_route.rst
+   * - route-4
+     - FILL_ENTRIES 4, 58,016 cells
+     - GDS
+     - +33.9
+     - 0
+     - +9.1 ps
+     - 75 edges, none over the physical tracks
+     - 0
+     - 12,860
+     - route_repair.rst
+   * - route-5
+     - FILL_ENTRIES 4, 58,016 cells
+     - GDS
+     - +36.0 (sign-off)
+     - 0
+     - +5.3 ps (sign-off)
+     - 67 edges, none over the physical tracks
+     - 0
+     - 12,749
+     - route_repair.rst
+   * - signoff-1
+     - route-5 layout
+     - whole sign-off
+     - +36.0 (sign-off)
+     - 0
+     - +5.3 ps (sign-off)
+     - n/a
+     - 72 markers in 2 rules (103 of 512 windows)
+     - 12,749
+     - signoff_first.rst

@@ -24,12 +24,13 @@ cell count did not.
      - 20,740
      - +2 (synthesis estimate with wires)
 
-An entry costs about 6,370 cells and 2,250 registers, against the plan's 3,600 cells and 2,200 flops.
+An entry costs about 6,310 cells and 2,290 registers, against the plan's 3,600 cells and 2,200 flops.
 The difference is structural. Each of the 2,048 line-buffer bits of an entry has a two-way input select
 (parked write or memory return) ahead of its gated flop, the merge path reads the buffers through a
 select of every entry and half per pair, and most flops need an inverter because the scan flops of the
 library have only an inverted output. The earlier run at eight entries with the first RTL gave 81,749
-cells, with the worst path from S1 into the tag compare at -20.9 ps.
+cells, 27,648 registers and 25,208 um2, with the worst path from S1 into the tag compare at -20.9 ps
+without wires, and the same RTL at four entries gave 56,255 cells.
 
 A count of 50,000 would need three entries, which is below the accepted range of 4 to 12. FILL_ENTRIES
 is therefore 4, the value nearest 50,000, and the count of 57,886 cells stays above the estimate. No

@@ -19,6 +19,9 @@ netlist (57,886 cells) was placed again on the same floorplan.
    * - func TNS at detailed placement (ps)
      - -5,080
      - -99.4
+   * - die, core (um)
+     - 307.6 x 155.0, 305.4 x 152.8
+     - 308.6 x 155.5, 306.45 x 153.36
    * - shift WNS (ps)
      - +7,647
      - +7,668

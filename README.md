@@ -12,26 +12,33 @@ the south edge reads the counters. The block is built in ASAP7 at 1.125 GHz as o
 The picture shows the design after detailed placement: the tag column in the west, the four pair columns
 of data macros with their channels, and the fill line buffers in the north band.
 
+## Status
+
+The RTL is frozen. The layout reaches a routed GDS (run route-5), and the whole sign-off run on it
+(run signoff-1, `build/signoff/full1`) passes every check it finished except the static IR drop,
+which is 9.1% on each rail against 3%. The design is therefore not signed off. `signoff/pending`
+lists every open item with its figure, and `runs/` holds the records. The functional change order
+(the later arbiter change) has not been started.
+
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`, on commit 0e678c1 (RTL) with the flow of commit 0efb6c4.
-The design is not signed off: the flow stops at detailed placement, and `signoff/pending` lists every
-open item.
+Figures come from the runs named in the last column, recorded in `runs/`, on commit d7f7b22, which holds the RTL, flow and constraints of the routed layout; later commits change the shift-mode reset constraints, the documents and the checks only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack -43.1 ps at detailed placement | place-2 |
-| hold | met at SS and FF | not timed yet (no clock tree) | |
-| ring and shift clocks | 200 MHz, 100 MHz | shift worst setup slack +7,668 ps at placement | place-2 |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 57,886 cells at `FILL_ENTRIES` = 4 (83,140 at 8) | synth-4, synth-8 |
+| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +36.0 ps at SS, func and shift | route-5, sign-off |
+| hold | met at SS and FF | worst hold slack +5.3 ps at FF | route-5, sign-off |
+| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS and FF | route-5, sign-off |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,016 cells synthesized at `FILL_ENTRIES` = 4 (83,140 at 8); 75,799 after layout | synth-4, route-5 |
 | hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | bench `test=workload` |
 | hit latency | at most six cycles | first beat 5, second beat 6 (bench assertion) | bench `test=full_read` |
-| outline | about 2:1, 48% at the start of placement | 308.6 x 155.5 um die, 47.9% | place-2 |
-| SLVT share | at most 32% of cells | 3.2% after synthesis | synth-4 |
-| signal layers | M1 to M7, M8 and M9 power only | routing settings M2 to M7 (floorplan check); not routed | place-2 |
-| static IR drop | 3% per rail | not run | |
-| scan | full scan, 32 chains | 18,848 flops swapped to scan flops; chains not stitched | place-2 |
-| equivalence | placed netlist equal to the RTL | proved | `make ci-equiv` |
+| outline | about 2:1, 48% at the start of placement | 308.6 x 155.5 um die, 47.9% at the start of placement, 51.3% routed | place-2, route-5 |
+| SLVT share | at most 32% of cells | 4.8% | route-5, `make check-vt` |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes with M7 as top signal layer, no router violation | route-5, sign-off |
+| static IR drop | 3% per rail | 9.1% on VDD and on VSS (open) | route-5, sign-off |
+| scan | full scan, 32 chains | 31 chains of 638 to 639 flops and one of 104; shift simulation passes | route-5, `make scan-shift` |
+| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | route-5, sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | CI |
 
 ## Using the repository
 
@@ -39,11 +46,13 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench and mutant checks, the flow through global
-placement with its layout and floorplan checks, the equivalence proof of the placed netlist against the
-RTL, and the early sign-off of the placed design. `.ci/run` calls it. Other targets: `make synth`,
-`make floorplan`, `make global-place`, `make place`, `make picture`, `make sim TEST=random SEED=1`,
-`make model` (the protocol models, outside CI).
+which runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
+global placement with its layout and floorplan checks, the equivalence proof of the placed netlist
+against the RTL, and the early sign-off of the placed design. `.ci/run` calls it. `make signoff`
+builds the layout to GDS from a clean checkout, runs the whole sign-off and then the project's own
+checks (four-state reset check, scan shift, SLVT share, clock arrival at the port registers). Other
+targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
+`make picture`, `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI).
 
 The project needs OpenROAD-flow-scripts with its asap7 platform, Verilator, the installed sign-off command
 `signoff`, Perl, and the team's synthesis, layout, simulation and equivalence tools, which `tools/`
