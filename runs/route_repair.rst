@@ -1,5 +1,5 @@
 Port buffers, clock gates and repair after routing
-=================================================
+==================================================
 
 The first routed layout (``first_route.rst``) passed sign-off's slack and routing groups, but two
 ready inputs had lost their port buffers. The runs that followed kept the port buffers, and the
