@@ -29,6 +29,44 @@ rules fail, and the clock check had not finished when the run was read.
      - lvs
      - drc
 
+Worst slack by mode and corner, from the run's own timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +36.0
+     - +23.9
+   * - func
+     - TT
+     - +122.3
+     - +11.8
+   * - func
+     - FF
+     - +170.7
+     - +5.3
+   * - shift
+     - SS
+     - +5,594.8
+     - +23.9
+   * - shift
+     - TT
+     - +5,699.2
+     - +11.8
+   * - shift
+     - FF
+     - +5,761.1
+     - +5.3
+
+The shift figures were timed with the shift constraints of that time, which cut the hold of the reset
+ports. The constraints now keep that hold and cut only the reset synchronizers' removal; the flow's own
+shift report on the same layout then gives +6.9 ps of hold at FF.
+
 Static drop
 -----------
 
