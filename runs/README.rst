@@ -122,3 +122,13 @@ area without macros and fill. Records of the runs that decided something are bes
      - 72 markers in 2 rules (103 of 512 windows)
      - 12,749
      - signoff_first.rst
+   * - ir-1
+     - route-5 netlist, trial grid
+     - GDS, power and ir only
+     - +33.1 (flow report)
+     - 0
+     - +6.6 ps (flow report)
+     - not recorded
+     - not run
+     - not recorded
+     - ir_trial.rst
