@@ -16,7 +16,9 @@ of data macros with their channels, and the fill line buffers in the north band.
 
 The RTL is frozen. The layout reaches a routed GDS (run route-5), and the whole sign-off run on it
 (run signoff-1, `build/signoff/full1`) passes every check it finished except the static IR drop,
-which is 9.1% on each rail against 3%. The design is therefore not signed off. `signoff/pending`
+which is 9.1% on each rail against 3%, and two DRC rules at the macro grid's via stacks. A trial grid
+with via stacks inside the macro row brought the drop to 3.2% (run ir-1) but is not committed. The
+design is therefore not signed off. `signoff/pending`
 lists every open item with its figure, and `runs/` holds the records. The functional change order
 (the later arbiter change) has not been started.
 
@@ -35,7 +37,7 @@ Figures come from the runs named in the last column, recorded in `runs/`, on com
 | outline | about 2:1, 48% at the start of placement | 308.6 x 155.5 um die, 47.9% at the start of placement, 51.3% routed | place-2, route-5 |
 | SLVT share | at most 32% of cells | 4.8% | route-5, `make check-vt` |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes with M7 as top signal layer, no router violation | route-5, sign-off |
-| static IR drop | 3% per rail | 9.1% on VDD and on VSS (open) | route-5, sign-off |
+| static IR drop | 3% per rail | 9.1% on VDD and on VSS (open); 3.2% and under 3% with the trial grid | signoff-1, ir-1 |
 | scan | full scan, 32 chains | 31 chains of 638 to 639 flops and one of 104; shift simulation passes | route-5, `make scan-shift` |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | route-5, sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | CI |
