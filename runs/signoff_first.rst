@@ -20,11 +20,14 @@ rules fail, and the clock check had not finished when the run was read.
      -
    * - timing
      - corners, parasitics, slack (worst setup +36.0 ps at SS, hold +5.3 ps at FF, both modes),
-       electrical
-     - clocks did not finish
+       electrical, clocks, sdc
+     - constrained and exceptions, on shift constraints that changed during the run (below)
    * - layout
-     - placement, macros, grid, routing (no marker), antenna (the kit has no rules), power
+     - placement, macros, grid, routing (no marker), antenna (the kit has no rules), power (112.0 mW)
      - ir
+   * - project
+     - lock, goals (4,000 hit sectors per 1,000 cycles against 3,960)
+     - record (no ``runs/signoff.csv`` yet)
    * - decks
      - lvs
      - drc
@@ -97,5 +100,17 @@ The M6 markers lie at the edges of the data macros, where the macro grid climbs 
 the 1.6 um M8 straps. The M6 landing of each stack is as tall as the M8 strap, 1.6 um, against the
 rule's 640 nm. Via arrays of fewer rows there, or M6 landings of their own, are the fix to try.
 
-Not judged here: the clock check, which ran past the point at which the run was read, and the
-project's own checks, which ran separately on the same layout (see the specification's own checks).
+Constraints
+-----------
+
+The shift constraints were changed while this run was going, and its constrained and exceptions checks
+read a state with a hold false path on the reset ports::
+
+  fail port_hold: 2 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): ring_rst_n, rst_n
+  fail paths: 6 of 21 exceptions match no path in any mode: set_max_delay at constraints/girvan_zc_shift.sdc:74, ...
+
+The committed shift constraints give the reset ports an input delay, keep their hold check and cut
+only the removal of the reset synchronizers. The early run on the placed design with these constraints
+passes constrained (19 of 19) and exceptions (3 of 3). A whole run on them is still to be made.
+
+The project's own checks ran separately on the same layout (see the specification's own checks).

@@ -15,8 +15,9 @@ of data macros with their channels, and the fill line buffers in the north band.
 ## Status
 
 The RTL is frozen. The layout reaches a routed GDS (run route-5), and the whole sign-off run on it
-(run signoff-1, `build/signoff/full1`) passes every check it finished except the static IR drop,
-which is 9.1% on each rail against 3%, and two DRC rules at the macro grid's via stacks. A trial grid
+(run signoff-1) passes every check except the static IR drop, which is 9.1% on each rail against 3%,
+two DRC rules at the macro grid's via stacks, and the run record; its constrained and exceptions checks
+read shift constraints that changed during the run, and pass in the early run on the committed ones. A trial grid
 with via stacks inside the macro row brought the drop to 3.2% (run ir-1) but is not committed. The
 design is therefore not signed off. `signoff/pending`
 lists every open item with its figure, and `runs/` holds the records. The functional change order
