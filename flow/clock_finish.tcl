@@ -65,6 +65,50 @@ proc driver_pin {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# supply straps under the rows
+# the x centre and y span of each M5 VDD strap of the core grid, taken where a row runs under it
+proc row_straps {} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] != "M5"} {
+        continue
+      }
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMin] && [$row_box xMax] > [$box xMax] &&
+            [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+          lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
+          break
+        }
+      }
+    }
+  }
+  return $straps
+}
+set ::row_straps [row_straps]
+
+# a BUFx12 at the end of a row segment draws its current through a few um of M1 and M2 rail, which
+# cost 20 mV of static drop beside the tag column. the last buffer of a branch therefore sits centred
+# on the nearest M5 strap.
+proc strap_x {x y} {
+  set best ""
+  foreach strap $::row_straps {
+    lassign $strap strap_x y0 y1
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    if {$best == "" || abs($strap_x - $x) < abs($best - $x)} {
+      set best $strap_x
+    }
+  }
+  if {$best == ""} {
+    return $x
+  }
+  return $best
+}
+
 # a branch from a tap on the tree to a group of macro clock pins, with a buffer every 50 um of the
 # way and the last one beside the pins
 proc macro_branch {name tap stages from to pins} {
@@ -76,7 +120,12 @@ proc macro_branch {name tap stages from to pins} {
   set created {}
   for {set i 1} {$i <= $stages} {incr i} {
     set buffer [odb::dbInst_create $block $master ${name}_buffer_$i]
-    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $i / $stages}] [expr {$y0 + ($y1 - $y0) * $i / $stages}]
+    set x [expr {$x0 + ($x1 - $x0) * $i / $stages}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / $stages}]
+    if {$i == $stages} {
+      set x [expr {[strap_x $x $y] - [$master getWidth] / 2}]
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_$i]

@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # M6 in the bands
@@ -48,13 +48,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# M5 to M8 stacks
+# in the macro row the core M5 straps have no M6 strap to climb on. seven rows of cuts keep the M6
+# and M7 landings of a stack 0.52 um tall, under the 0.64 um that M6 may be wide.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+
 # data macros
 # M5 and M7 both run north-south and no M6 strap crosses the macro row, so the macro straps on M5
 # climb to the M8 straps through via stacks
 define_pdn_grid -name data_macros -macro -cells fakeram_256x128 -halo 1.0
 add_pdn_stripe -grid data_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid data_macros -layers {M4 M5}
-add_pdn_connect -grid data_macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid data_macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # tag macros
 # a tag macro is narrower than the M7 pitch, so its grid climbs to M7 by itself and meets the M8 straps
