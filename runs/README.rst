@@ -132,3 +132,13 @@ area without macros and fill. Records of the runs that decided something are bes
      - not run
      - not recorded
      - ir_trial.rst
+   * - ir-2
+     - FILL_ENTRIES 4, 58,016 cells, repaired grid
+     - GDS, slack, power, ir and drc only
+     - +36.1 (sign-off)
+     - 0
+     - +4.4 ps (sign-off)
+     - 51 edges, none over the physical tracks
+     - 0 judged markers (103 of 512 windows)
+     - not recorded
+     - grid_repair.rst
