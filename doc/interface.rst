@@ -168,7 +168,8 @@ from the transfer of the request that names it until it returns. While an id has
 requests name the same tile and none of those sectors, and no other id requests that tile. An entry may send a
 further request before its first has fully returned. The mask names the sectors that reads parked in the entry
 need and that are neither valid in the line, nor held in the line buffer, nor named by an earlier request of
-the entry. An entry that holds only parked writes sends no request.
+the entry. An entry that holds only parked writes sends no request. An entry placed behind another entry of
+its tile (see `Same fill entry`_) sends its requests only after that entry has completed.
 
 The controller returns each requested sector exactly once, one sector per cycle on ``mem_rd_valid``, in any
 order and interleaved between ids, from the edge after the request's transfer on. There is no backpressure. A
@@ -283,9 +284,8 @@ Data values
 
 A sector's value is that of the last accepted write to it. A sector that was never written, or whose last
 write was dropped by a recompression, holds what the memory returns, which may be an older writeback. A read
-returns, for each sector in its ``rsp_mask``, the value at its acceptance. A read that parked in a fill entry
-may instead return, sector by sector, the value after a write accepted later and at least six cycles before
-the edge that drives the beat, or undefined data for a sector that such a write dropped.
+returns, for each sector in its ``rsp_mask``, the value at its acceptance. This holds for a read that parked
+in a fill entry as well, and a write accepted after a read never reaches that read.
 
 Hits answer in acceptance order. A parked read answers after its fill, so responses may leave out of
 acceptance order, and the depth-test unit matches them by ``rsp_tile``.
@@ -301,8 +301,8 @@ Read, then write, both hits                    The read returns the data from be
 Write, then read one cycle later               As with any larger distance, without extra latency for a hit.
 Read, then write one cycle later               As with any larger distance.
 Two writes of one sector                       The later one holds, in the line or in the line buffer.
-Read parked on a fill, then a write            While the entry exists the write parks in it. Whether the read
-                                               returns it is free within the window given above.
+Read parked on a fill, then a write            The read does not return the write. While the read waits,
+                                               the write takes a new fill entry (see `Same fill entry`_).
 Write parked on a fill, then a read            The read parks in the same entry and returns the write.
 Several reads parked on one entry              Each follows the rules above. Their order is free.
 Write lowering the code                        Sectors above the new live count are dropped, also in the line
@@ -343,10 +343,12 @@ Reads waiting on the entry                    They are replayed after the return
                                               have merged into the line, oldest first.
 Parked writes                                 They are merged in acceptance order, before the waiting reads
                                               are replayed.
-Request while the waiting reads replay        It parks in the same entry, which the tile keeps until all
+Read while reads wait or replay               It parks in the same entry, which the tile keeps until all
                                               replays are done and the entry's tag update has passed S1.
-Replay of a sector that a later write         The sector returns undefined data.
-dropped
+Write while reads wait or replay              It takes a new entry for the tile, placed behind this one,
+                                              and later requests to the tile park in the new entry. The
+                                              new entry fetches and merges nothing until this entry has
+                                              completed, and then takes over its line.
 ============================================  ==============================================================
 
 Writeback and refetch

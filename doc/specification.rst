@@ -101,9 +101,11 @@ Each entry keeps one tile fill in flight. Four entries hold at most 32 sectors o
 keeps the return path busy only while the memory round trip stays under 32 cycles (28.4 ns). The port also
 refuses requests while the free entries do not cover the requests that may still claim one (see `Request
 slots`_), so a stream of misses keeps fewer fills in flight than that. Fewer entries therefore lower the miss
-bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 674
+bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 489
 sectors per 1,000 cycles on the memory side, returns and writeback transfers together (run
-``test=workload``). The hit throughput does not depend on the entry count (see `Hit pipeline`_).
+``test=workload``). Each of its tiles is read and then written twice, and the writes wait in a second entry
+until the read has been answered (see `Fills`_), so it keeps at most half as many tiles in flight as entries.
+The hit throughput does not depend on the entry count (see `Hit pipeline`_).
 
 
 Hit pipeline
@@ -219,6 +221,20 @@ unpins the line and ends the tile match at S1. It aborts if the entry is not fin
 and the port is then held until a retried completion succeeds. A tile keeps its fill entry until the
 completion has passed S1, after all replays, and a read or write that arrives in that window parks in it.
 
+A read must not return a write accepted after it, so a write does not park in an entry on which reads wait.
+Reads count as waiting from the cycle in which they park at S2 until their replay has left S0. Such a write
+takes a new entry for the same tile, placed behind the old one, and the old entry is closed. Only open
+entries take part in the tile match, so later requests to the tile park in the new entry. The entry behind
+holds the write's sectors and code in its line buffer and takes the requests that follow, but it fetches and
+merges nothing while the entry ahead is open. The entry ahead finishes as usual, with its own fetch, merges
+and replays. Its completion installs the line as above but leaves it pinned and hands it to the entry behind,
+which takes the same way and drops from its fetch the sectors that the completion made valid. That
+completion counts as the retag of the entry behind, which therefore merges only after it has passed E4, later
+than every replay of the entry ahead. A write that follows a waiting read of the entry behind closes it in
+turn, so the entries of one tile can form a chain in which each waits only on the one ahead. Every request
+that may still reach S1 is already counted as a possible claimer of an entry (see `Request slots`_), and a
+write placed behind takes one entry like a miss.
+
 Fill entry states
 -----------------
 
@@ -226,7 +242,8 @@ Fill entry states
 State         Meaning and next state
 ============  ==================================================================================
 FREE          No tile. A park at S2 allocates the entry. A read that misses on a resident tile
-              takes the tile's own line (OWN_WAIT), and any other park goes to NEED_LINE.
+              takes the tile's own line (OWN_WAIT), a write behind waiting reads goes to BEHIND,
+              and any other park goes to NEED_LINE.
 NEED_LINE     The entry has no line. A claim operation through the pipeline retags a clean or
               invalid way (OWN_WAIT) or queues a dirty victim (EVICT). When all four ways are
               pinned the claim fails and is retried on an eight-cycle tick.
@@ -236,6 +253,9 @@ HANDOVER      A handover operation retags the line at S2, and the entry goes to 
 OWN_WAIT      The line is retagged, and the entry waits until the retagging operation has passed E4.
               Returns are fetched meanwhile. The entry then goes to OWN.
 OWN           The line buffer merges into the line. The completion returns the entry to FREE.
+BEHIND        The entry waits behind a closed entry of its tile and has no line. Parks update its
+              line buffer, and it fetches nothing. The completion of the entry ahead hands over
+              the line (OWN_WAIT), and that completion is the retagging operation.
 ============  ==================================================================================
 
 An entry allocated for a tile whose line is being written back (a refetch) fetches only after that writeback
@@ -282,7 +302,8 @@ Tag state and bypasses
 
 Tag state is read at S1 and written from S2 through a one-entry tag write buffer. Two bypasses complete the S1
 lookup. The first forwards the tag word in S2 or in the buffer to a request of the same set. The second
-forwards the fill entry that S2 allocates or frees, compared on the whole tile address. These are the only
+forwards the fill entry that S2 allocates or frees, compared on the whole tile address. A closed entry takes
+no part in the match, and its completion leaves the match of the entry behind it in place. These are the only
 stalls and bypasses of the pipeline, and with them a request sees all changes made by the requests ahead of
 it, however close they follow each other.
 
@@ -751,9 +772,9 @@ Interface semantics
   tile with neither a line nor a fill entry it does nothing.
 * A read returns one beat for each half it names, and a beat carries the named sectors of that half that are
   live under the code of the read. A read that names no sector returns no beat.
-* A read returns all writes to its tile accepted before it. A read that parked on a fill may also return
-  writes accepted after it and before its replay. Responses may leave out of acceptance order, and the
-  depth-test unit matches them by tile.
+* A read returns exactly the writes to its tile accepted before it, also when it parked on a fill, and never
+  a write accepted after it. Responses may leave out of acceptance order, and the depth-test unit matches
+  them by tile.
 * ``rst_n`` also resets the memory controller's side of the channel. Nothing from before a reset therefore
   crosses the memory ports after it.
 * A write goes straight into the line when its tile has a line that has not passed a writeback cut-off and
@@ -842,6 +863,11 @@ keeps its entry and its line stays pinned until the completion has passed S1, an
 while a park is in S2, which serve the fixes of P2 and P3. The models check the order of the rules above,
 not this one.
 
+The models do not check the rule that a write behind waiting reads takes an entry of its own (see `Fills`_).
+In them that write parks in the entry of the reads, as the rule on dropped sectors above assumes. Closed
+entries, the handover of a line from one entry to the next and chains of entries are covered only by the
+testbench.
+
 Macros and wrappers
 -------------------
 
@@ -868,4 +894,9 @@ Known weaknesses
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
   bits and zeros.
 * The protocol models check the end of a fill in the order of the plan, not in the order that the RTL uses
-  (see `Protocol models`_).
+  (see `Protocol models`_), and they do not check entries placed behind waiting reads.
+* A write behind waiting reads holds a second fill entry until the first has completed, which halves the
+  tiles in flight for a stream of reads each followed by writes (see `Units`_).
+* While the memory holds ``mem_wr_ready`` low, every fill entry can end up waiting for that writeback or for
+  an entry ahead of it, and the port then stays refused until the writeback is accepted. Entries placed
+  behind reads make this happen with fewer tiles.

@@ -120,6 +120,7 @@ module girvan_zc
   logic                           victim_dirty;
   logic                           match_valid;
   logic [ENTRY_W-1:0]                match_entry;
+  logic                           match_busy;
   logic                           free_valid;
   logic [ENTRY_W-1:0]                free_entry;
   logic [ENTRY_W:0]                  free_entries;
@@ -129,6 +130,7 @@ module girvan_zc
   logic [WAYS-1:0][ENTRY_W-1:0]      line_evictor;
   logic [WAY_W-1:0]               entry_way;
   logic                           entry_complete_ok;
+  logic                           entry_handoff;
   logic [7:0]                     entry_keep;
   logic [7:0]                     entry_dirty_keep;
   logic [7:0]                     entry_written;
@@ -137,6 +139,7 @@ module girvan_zc
   logic [1:0]                     entry_code;
   logic                           s1_commit;
   logic                           s1_alloc;
+  logic                           s1_alloc_behind;
   logic                           s1_free;
   line_update_t                   s1_line_update;
   logic [WAY_W-1:0]               s1_line_way;
@@ -218,6 +221,7 @@ module girvan_zc
     .victim_dirty(victim_dirty),
     .match_valid(match_valid),
     .match_entry(match_entry),
+    .match_busy(match_busy),
     .free_valid(free_valid),
     .free_entry(free_entry),
     .free_entries(free_entries),
@@ -227,8 +231,10 @@ module girvan_zc
     .line_evictor(line_evictor),
     .entry_way(entry_way),
     .entry_complete_ok(entry_complete_ok),
+    .entry_handoff(entry_handoff),
     .s1_commit(s1_commit),
     .s1_alloc(s1_alloc),
+    .s1_alloc_behind(s1_alloc_behind),
     .s1_free(s1_free),
     .s1_line_update(s1_line_update),
     .s1_line_way(s1_line_way),
@@ -305,6 +311,7 @@ module girvan_zc
     .entry_fetched(entry_fetched),
     .entry_has_code(entry_has_code),
     .entry_code(entry_code),
+    .entry_handoff(entry_handoff),
     .s1_commit(s1_commit),
     .s1_line_update(s1_line_update),
     .s1_line_way(s1_line_way),
@@ -340,9 +347,11 @@ module girvan_zc
     .s1_entry(s1_entry),
     .s1_commit(s1_commit),
     .s1_alloc(s1_alloc),
+    .s1_alloc_behind(s1_alloc_behind),
     .s1_free(s1_free),
     .s1_match_valid(match_valid),
     .s1_match_entry(match_entry),
+    .s1_match_busy(match_busy),
     .free_valid(free_valid),
     .free_entry(free_entry),
     .free_entries(free_entries),
@@ -352,6 +361,7 @@ module girvan_zc
     .s1_line_evictor(line_evictor),
     .s1_entry_way(entry_way),
     .s1_entry_complete_ok(entry_complete_ok),
+    .s1_entry_handoff(entry_handoff),
     .s1_entry_keep(entry_keep),
     .s1_entry_dirty_keep(entry_dirty_keep),
     .s1_entry_written(entry_written),

@@ -18,8 +18,10 @@ module zc_fill
   input  logic                            s1_commit,
   input  logic                            s1_alloc,
   input  logic                            s1_free,
+  input  logic                            s1_alloc_behind,
   output logic                            s1_match_valid,
   output logic [ENTRY_W-1:0]                 s1_match_entry,
+  output logic                            s1_match_busy,
   output logic                            free_valid,
   output logic [ENTRY_W-1:0]                 free_entry,
   output logic [ENTRY_W:0]                   free_entries,
@@ -33,6 +35,7 @@ module zc_fill
   // entry of the internal op in S1
   output logic [WAY_W-1:0]                s1_entry_way,
   output logic                            s1_entry_complete_ok,
+  output logic                            s1_entry_handoff,
   output logic [7:0]                      s1_entry_keep,
   output logic [7:0]                      s1_entry_dirty_keep,
   output logic [7:0]                      s1_entry_written,
@@ -109,6 +112,8 @@ module zc_fill
   // entry registers
   entry_state_t              state [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0]   active;
+  logic [FILL_ENTRIES-1:0]   closed;
+  logic [FILL_ENTRIES-1:0]   behind;
   logic [TILE_W-1:0]         tile [FILL_ENTRIES];
   logic [WAY_W-1:0]          way [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0]   wait_valid;
@@ -172,7 +177,7 @@ module zc_fill
       finished_now[e] = wanted[e] == 8'd0 && requested[e] == 8'd0 && merge_pending[e] == 8'd0 && !merge_held[e];
       waits_fetch[e] = wait_valid[e] && state[wait_entry[e]] == ENTRY_EVICT;
       waits_claim[e] = wait_valid[e] && (state[wait_entry[e]] == ENTRY_EVICT || state[wait_entry[e]] == ENTRY_HANDOVER);
-      fetch_ok[e] = state[e] != ENTRY_FREE && !waits_fetch[e];
+      fetch_ok[e] = state[e] != ENTRY_FREE && state[e] != ENTRY_BEHIND && !waits_fetch[e];
       s2_parks_on[e] = s2_valid && (s2_park_read || s2_park_write) && s2_entry == ENTRY_W'(e);
       has_waiters[e] = 1'b0;
       for (int w = 0; w < WAITER_SLOTS; w++) begin
@@ -204,19 +209,24 @@ module zc_fill
     end
   end
 
-  // bypass of the entry that S2 allocates or frees
+  // bypass of the entry that S2 allocates or frees. a closed entry no longer
+  // matches, so its completion leaves the match of its successor alone
   logic              shadow_alloc;
   logic              shadow_free;
+  logic              shadow_behind;
   logic [TILE_W-1:0] shadow_tile;
   logic [ENTRY_W-1:0]   shadow_entry;
+  logic [ENTRY_W-1:0]   shadow_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_alloc <= 1'b0;
       shadow_free <= 1'b0;
+      shadow_behind <= 1'b0;
     end else if (!stall) begin
       shadow_alloc <= s1_commit && s1_alloc;
-      shadow_free <= s1_commit && s1_free;
+      shadow_free <= s1_commit && s1_free && !closed[s1_entry];
+      shadow_behind <= s1_commit && s1_alloc_behind;
     end
   end
 
@@ -224,6 +234,7 @@ module zc_fill
     if (!stall) begin
       shadow_tile <= s1_tile;
       shadow_entry <= s1_alloc ? free_entry : s1_entry;
+      shadow_ahead <= s1_match_entry;
     end
   end
 
@@ -299,6 +310,7 @@ module zc_fill
   // entry of the internal op in S1
   assign s1_entry_way = way[s1_entry];
   assign s1_entry_complete_ok = state[s1_entry] == ENTRY_OWN && finished_now[s1_entry] && !has_waiters[s1_entry] && !s2_parks_on[s1_entry];
+  assign s1_entry_handoff = closed[s1_entry];
   assign s1_entry_keep = keep[s1_entry];
   assign s1_entry_dirty_keep = dirty_keep[s1_entry];
   assign s1_entry_written = written[s1_entry];
@@ -623,15 +635,81 @@ module zc_fill
     end
   end
 
-  // tile match and address, set and cleared in the cycle S1 commits
+  // reads waiting on an entry, parked or replaying from S0. a write behind them
+  // takes a new entry, so that they never return it. a read parking in S2 is
+  // found by its tile, which keeps the S2 entry index off the S1 path
+  logic                    s0_replay;
+  logic [ENTRY_W-1:0]      s0_replay_entry;
+  logic [FILL_ENTRIES-1:0] reads_waiting;
+  logic [FILL_ENTRIES-1:0] reads_waiting_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_replay <= 1'b0;
+    end else if (!stall) begin
+      s0_replay <= op_take && op_kind == OP_REPLAY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      s0_replay_entry <= op_entry;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (!stall) begin
+        reads_waiting_next[e] = op_take && op_kind == OP_REPLAY && op_entry == ENTRY_W'(e);
+      end else begin
+        reads_waiting_next[e] = s0_replay && s0_replay_entry == ENTRY_W'(e);
+      end
+      for (int w = 0; w < WAITER_SLOTS; w++) begin
+        if (waiter_alloc && waiter_free == WAITER_W'(w)) begin
+          reads_waiting_next[e] = reads_waiting_next[e] || s2_entry == ENTRY_W'(e);
+        end else if (waiter_valid[w] && !(waiter_release && op_waiter == WAITER_W'(w))) begin
+          reads_waiting_next[e] = reads_waiting_next[e] || waiter_entry[w] == ENTRY_W'(e);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_waiting <= '0;
+    end else begin
+      reads_waiting <= reads_waiting_next;
+    end
+  end
+
+  assign s1_match_busy = (s2_valid && s2_park_read && shadow_tile == s1_tile)
+                      || (!shadow_alloc_hit && (s1_match_q & reads_waiting) != '0);
+
+  // tile match and address, set and cleared in the cycle S1 commits. a write
+  // behind waiting reads closes the matched entry
   always_ff @(posedge clk) begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (!rst_n) begin
         active[e] <= 1'b0;
       end else if (s1_commit && s1_alloc && free_entry == ENTRY_W'(e)) begin
         active[e] <= 1'b1;
+      end else if (s1_commit && s1_alloc_behind && s1_match_entry == ENTRY_W'(e)) begin
+        active[e] <= 1'b0;
       end else if (s1_commit && s1_free && s1_entry == ENTRY_W'(e)) begin
         active[e] <= 1'b0;
+      end
+    end
+  end
+
+  // cleared by the completion in S2, which keeps the late allocation out of its input
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (!rst_n) begin
+        closed[e] <= 1'b0;
+      end else if (s1_commit && s1_alloc_behind && s1_match_entry == ENTRY_W'(e)) begin
+        closed[e] <= 1'b1;
+      end else if (s2_commit && s2_complete && s2_entry == ENTRY_W'(e)) begin
+        closed[e] <= 1'b0;
       end
     end
   end
@@ -649,6 +727,7 @@ module zc_fill
   entry_state_t            state_next [FILL_ENTRIES];
   logic [WAY_W-1:0]        way_next [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0] wait_valid_next;
+  logic [FILL_ENTRIES-1:0] behind_next;
   logic [ENTRY_W-1:0]         wait_entry_next [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0] cut_next;
   logic [FILL_ENTRIES-1:0] inflight_next;
@@ -666,8 +745,17 @@ module zc_fill
   logic [7:0]              line_valid_next [FILL_ENTRIES];
 
   logic [7:0] s2_live;
+  logic [7:0] installed [FILL_ENTRIES];
 
   assign s2_live = live_sectors(s2_code);
+
+  // valid bits that a completing entry installs, the same as the tag update
+  // computes, because the pinned line cannot change while its tile has an entry
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      installed[e] = ((line_valid[e] | fetched[e]) & keep[e]) | written[e];
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
@@ -681,6 +769,7 @@ module zc_fill
       way_next[e] = way[e];
       wait_valid_next[e] = wait_valid[e];
       wait_entry_next[e] = wait_entry[e];
+      behind_next[e] = behind[e];
       cut_next[e] = cut[e];
       inflight_next[e] = inflight[e];
       backoff_next[e] = backoff[e];
@@ -696,12 +785,19 @@ module zc_fill
       merged_next[e] = merged[e];
       line_valid_next[e] = line_valid[e];
 
-      // allocation
+      // allocation. an entry behind another keeps the index of the one ahead in wait_entry
       if (own_commit && s2_alloc) begin
-        state_next[e] = s2_alloc_present ? ENTRY_OWN_WAIT : ENTRY_NEED_LINE;
+        if (shadow_behind) begin
+          state_next[e] = ENTRY_BEHIND;
+        end else if (s2_alloc_present) begin
+          state_next[e] = ENTRY_OWN_WAIT;
+        end else begin
+          state_next[e] = ENTRY_NEED_LINE;
+        end
         way_next[e] = s2_way;
         wait_valid_next[e] = s2_alloc_wait;
-        wait_entry_next[e] = s2_wait_entry;
+        wait_entry_next[e] = shadow_behind ? shadow_ahead : s2_wait_entry;
+        behind_next[e] = shadow_behind;
         cut_next[e] = 1'b0;
         inflight_next[e] = 1'b0;
         backoff_next[e] = 1'b0;
@@ -741,9 +837,11 @@ module zc_fill
         end
       end
 
-      // line owned once the retagging op has passed E4
-      if (line_ready && line_ready_entry == ENTRY_W'(e) && state[e] == ENTRY_OWN_WAIT) begin
+      // line owned once the retagging op has passed E4. for a handed line that op
+      // is the completion of the entry ahead, after all its replays
+      if (line_ready && state[e] == ENTRY_OWN_WAIT && line_ready_entry == (behind[e] ? wait_entry[e] : ENTRY_W'(e))) begin
         state_next[e] = ENTRY_OWN;
+        behind_next[e] = 1'b0;
       end
 
       // writeback progress of the victim line
@@ -784,6 +882,15 @@ module zc_fill
         code_next[e] = s2_code;
       end
 
+      // the completion of the entry ahead hands its line over, still pinned. its
+      // sectors are not fetched again
+      if (s2_commit && s2_complete && state[e] == ENTRY_BEHIND && wait_entry[e] == s2_entry) begin
+        state_next[e] = ENTRY_OWN_WAIT;
+        way_next[e] = way[wait_entry[e]];
+        line_valid_next[e] = installed[wait_entry[e]];
+        wanted_next[e] = wanted_next[e] & ~installed[wait_entry[e]];
+      end
+
       // outcome of a claim
       if (own_commit && s2_claim) begin
         inflight_next[e] = 1'b0;
@@ -821,6 +928,7 @@ module zc_fill
       if (!rst_n) begin
         state[e] <= ENTRY_FREE;
         wait_valid[e] <= 1'b0;
+        behind[e] <= 1'b0;
         cut[e] <= 1'b0;
         inflight[e] <= 1'b0;
         backoff[e] <= 1'b0;
@@ -834,6 +942,7 @@ module zc_fill
       end else begin
         state[e] <= state_next[e];
         wait_valid[e] <= wait_valid_next[e];
+        behind[e] <= behind_next[e];
         cut[e] <= cut_next[e];
         inflight[e] <= inflight_next[e];
         backoff[e] <= backoff_next[e];

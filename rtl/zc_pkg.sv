@@ -41,7 +41,8 @@ package zc_pkg;
     ENTRY_EVICT = 3'd2,
     ENTRY_HANDOVER = 3'd3,
     ENTRY_OWN_WAIT = 3'd4,
-    ENTRY_OWN = 3'd5
+    ENTRY_OWN = 3'd5,
+    ENTRY_BEHIND = 3'd6
   } entry_state_t;
 
   function automatic logic [7:0] live_sectors(input logic [1:0] code);

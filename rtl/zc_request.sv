@@ -47,6 +47,7 @@ module zc_request
   // fill lookup
   input  logic                           match_valid,
   input  logic [ENTRY_W-1:0]                match_entry,
+  input  logic                           match_busy,
   input  logic                           free_valid,
   input  logic [ENTRY_W-1:0]                free_entry,
   input  logic [ENTRY_W:0]                  free_entries,
@@ -56,10 +57,12 @@ module zc_request
   input  logic [WAYS-1:0][ENTRY_W-1:0]      line_evictor,
   input  logic [WAY_W-1:0]               entry_way,
   input  logic                           entry_complete_ok,
+  input  logic                           entry_handoff,
 
   // S1 commit
   output logic                           s1_commit,
   output logic                           s1_alloc,
+  output logic                           s1_alloc_behind,
   output logic                           s1_free,
   output line_update_t                   s1_line_update,
   output logic [WAY_W-1:0]               s1_line_way,
@@ -316,6 +319,8 @@ module zc_request
   logic write_hit;
   logic park_write;
   logic alloc;
+  logic alloc_new;
+  logic alloc_behind;
   logic alloc_present;
   logic alloc_wait;
   logic claim;
@@ -335,16 +340,20 @@ module zc_request
   assign park_read = s1_read && s1_need_any && (match_valid || !full_hit);
   assign write_hit = s1_write && !match_valid && tag_hit && !line_cut_hit;
   assign park_write = s1_write && (match_valid || (tag_hit && line_cut_hit) || (!tag_hit && s1_need_any));
-  assign alloc = !match_valid && (park_read || park_write);
-  assign alloc_present = alloc && s1_read && tag_hit && !line_victim_hit;
-  assign alloc_wait = alloc && tag_hit && !alloc_present;
-  assign claim = (alloc && !tag_hit) || s1_kind == OP_CLAIM;
+  // a write behind reads waiting on the tile's entry takes an entry of its own,
+  // which inherits the line when the one ahead completes
+  assign alloc_behind = s1_write && match_valid && match_busy;
+  assign alloc = (park_read || park_write) && (!match_valid || alloc_behind);
+  assign alloc_new = alloc && !match_valid;
+  assign alloc_present = alloc_new && s1_read && tag_hit && !line_victim_hit;
+  assign alloc_wait = alloc_new && tag_hit && !alloc_present;
+  assign claim = (alloc_new && !tag_hit) || s1_kind == OP_CLAIM;
   assign claim_retag = claim && victim_found && !victim_dirty;
   assign claim_evict = claim && victim_found && victim_dirty;
   assign handover = s1_kind == OP_HANDOVER;
   assign complete = s1_kind == OP_COMPLETE && entry_complete_ok;
   assign abort = s1_kind == OP_COMPLETE && !entry_complete_ok;
-  assign token = alloc_present || claim_retag || handover;
+  assign token = alloc_present || claim_retag || handover || (complete && entry_handoff);
 
   // a slot two behind every tag write stays empty so the write buffer can drain
   assign tag_write = s1_request ? (!tag_hit || (s1_write && tag_write_changes)) : !replay;
@@ -365,7 +374,7 @@ module zc_request
   always_comb begin
     if (!s1_request) begin
       decided_entry = s1_entry;
-    end else if (match_valid) begin
+    end else if (match_valid && !alloc_behind) begin
       decided_entry = match_entry;
     end else begin
       decided_entry = free_entry;
@@ -399,6 +408,7 @@ module zc_request
   assign beat_reload = s2_valid && s2_second;
   assign s1_commit = s1_valid && !stall && !beat_reload;
   assign s1_alloc = alloc;
+  assign s1_alloc_behind = alloc_behind;
   assign s1_free = complete;
   assign s2_commit = s2_valid && !stall;
 

@@ -31,6 +31,7 @@ module zc_tags
   input  logic [7:0]        entry_fetched,
   input  logic              entry_has_code,
   input  logic [1:0]        entry_code,
+  input  logic              entry_handoff,
 
   // S1 commit
   input  logic              s1_commit,
@@ -91,6 +92,7 @@ module zc_tags
   logic              s2_changes;
   logic [WORD_W-1:0] s2_installed_word;
   logic [7:0]        s2_installed_dirty;
+  logic              s2_handoff;
   logic [WORD_W-1:0] s2_word;
   logic [7:0]        s2_dirty;
   logic              s2_word_write;
@@ -145,7 +147,7 @@ module zc_tags
           dirty_read[s2_way] = s2_dirty;
         end
         LINE_INSTALL: begin
-          pinned_read[s2_way] = 1'b0;
+          pinned_read[s2_way] = s2_handoff;
           dirty_read[s2_way] = s2_dirty;
         end
         default: begin
@@ -223,7 +225,7 @@ module zc_tags
           dirty_view[s2_way] = s2_dirty;
         end
         LINE_INSTALL: begin
-          pinned_view[s2_way] = 1'b0;
+          pinned_view[s2_way] = s2_handoff;
           dirty_view[s2_way] = s2_dirty;
         end
         default: begin
@@ -325,6 +327,7 @@ module zc_tags
       s2_changes <= tag_write_changes;
       s2_installed_word <= {install_old[WORD_W-1 -: TAG_W], installed_code, installed_valid};
       s2_installed_dirty <= (dirty_view[entry_way] & entry_dirty_keep) | entry_written;
+      s2_handoff <= entry_handoff;
       s2_victim_tag <= word[victim_way][WORD_W-1 -: TAG_W];
     end
   end
@@ -365,7 +368,7 @@ module zc_tags
             pinned[s][s2_way] <= 1'b1;
           end
           LINE_INSTALL: begin
-            pinned[s][s2_way] <= 1'b0;
+            pinned[s][s2_way] <= s2_handoff;
           end
           default: begin
           end
