@@ -19,3 +19,4 @@ tb/models/ICGx1_ASAP7_75t_R.v
 tb/zc_model.sv
 tb/zc_memory.sv
 tb/girvan_zc_tb.sv
+tb/zc_peek.sv

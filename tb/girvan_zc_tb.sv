@@ -221,6 +221,21 @@ module girvan_zc_tb;
   late_t late_beats [$];
   late_t judged [$];
 
+  // per-tile records for directed checks
+  bit keep_going = 0;
+  int review_mark = 0;
+  int review_failed = 0;
+  bit review_done = 0;
+  longint accept_log [$];
+  bit [1023:0] write_lanes [tile_t];
+  bit [1023:0] beat_low [tile_t];
+  bit [1023:0] beat_high [tile_t];
+  int fill_count [tile_t];
+  int writebacks_of [tile_t];
+  bit [7:0] id_outstanding [16] = '{default: 0};
+  bit [15:0] ids_used = 0;
+  int fetching_peak = 0;
+
   function automatic void note_event(longint at, int count);
     events[at % 4096] += count;
   endfunction
@@ -251,6 +266,8 @@ module girvan_zc_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d failures", failures);
+    if (review_failed > 0)
+      $error("%0d of six review cases failed", review_failed);
     $finish;
   endfunction
 
@@ -266,6 +283,10 @@ module girvan_zc_tb;
       fail("rsp_tile or rsp_mask unknown with rsp_valid");
       return;
     end
+    if (rsp_mask[7:4] == 0)
+      beat_low[rsp_tile] = rsp_data;
+    else
+      beat_high[rsp_tile] = rsp_data;
     entry = model.match_beat(rsp_tile, rsp_mask, rsp_data, beat, half, why);
     if (entry == null) begin
       fail(why);
@@ -353,6 +374,7 @@ module girvan_zc_tb;
 
   function automatic void take_request();
     touched[current.tile] = 1;
+    accept_log.push_back(cycle);
     if (steady_left > 0)
       steady_left--;
     if (current.write) begin
@@ -360,6 +382,7 @@ module girvan_zc_tb;
       bit sure;
       accepted_writes++;
       write_at[cycle % 4096] = 1;
+      write_lanes[current.tile] = current_data;
       model.write(current.tile, current_code, current_mask, current_data, cycle);
       sure = residency.on_write(current.tile, current_code, written, cycle);
       if (trace)
@@ -427,6 +450,7 @@ module girvan_zc_tb;
         fail("a valid or ready output is unknown");
       if (mem_rd_valid && u_memory.return_genuine) begin
         returned_sectors++;
+        id_outstanding[mem_rd_id][mem_rd_sector] = 0;
         if (trace)
           $display("%0d return entry %0d sector %0d", cycle, mem_rd_id, mem_rd_sector);
         note_event(cycle, 1);
@@ -435,7 +459,16 @@ module girvan_zc_tb;
           mem_window_sectors++;
       end
       if (mem_rd_req_valid && mem_rd_req_ready) begin
+        int fetching;
+        fetching = 0;
         fill_requests++;
+        fill_count[mem_rd_req_tile] = fill_count.exists(mem_rd_req_tile) ? fill_count[mem_rd_req_tile] + 1 : 1;
+        id_outstanding[mem_rd_req_id] |= mem_rd_req_mask;
+        ids_used[mem_rd_req_id] = 1;
+        foreach (id_outstanding[id])
+          fetching += id_outstanding[id] != 0;
+        if (fetching > fetching_peak)
+          fetching_peak = fetching;
         if (trace)
           $display("%0d fill request %h mask %h entry %0d", cycle, mem_rd_req_tile, mem_rd_req_mask, mem_rd_req_id);
         if (!touched.exists(mem_rd_req_tile))
@@ -470,6 +503,7 @@ module girvan_zc_tb;
           $display("%0d writeback of %h accepted, offered from %0d", cycle, writeback_tile, writeback_first_offer);
         if (mem_wr_last) begin
           string why;
+          writebacks_of[writeback_tile] = writebacks_of.exists(writeback_tile) ? writebacks_of[writeback_tile] + 1 : 1;
           why = model.writeback(writeback_tile, writeback_sent, writeback_data, writeback_first_offer);
           if (why != "")
             fail(why);
@@ -498,7 +532,9 @@ module girvan_zc_tb;
       if (presenting && cycle - presented_since > 4000) begin
         fail($sformatf("request for tile %h offered since cycle %0d and never accepted", current.tile,
                        presented_since));
-        finish_run();
+        if (!keep_going)
+          finish_run();
+        presenting = 0;
       end
 
       judge_late_beats();
@@ -534,7 +570,7 @@ module girvan_zc_tb;
       req_mask <= random.next();
     end
 
-    if (failures > failure_limit) begin
+    if (failures > failure_limit && !keep_going) begin
       $display("too many failures");
       finish_run();
     end
@@ -548,6 +584,8 @@ module girvan_zc_tb;
 
   always @(negedge rst_n) begin
     model.reset();
+    foreach (id_outstanding[id])
+      id_outstanding[id] = 0;
     residency.reset();
     touched.delete();
     late_beats.delete();
@@ -750,7 +788,16 @@ module girvan_zc_tb;
       if (cycle - start > limit) begin
         fail($sformatf("no drain after %0d cycles: %0d requests queued, %0d reads open, memory %0s",
                        limit, requests.size(), model.reads.size(), memory_quiet() ? "quiet" : "busy"));
-        finish_run();
+        if (!keep_going)
+          finish_run();
+
+        // a hung case is left behind a reset, so the next case starts clean
+        requests.delete();
+        presenting = 0;
+        u_memory.hold_returns = 0;
+        u_memory.hold_write_ready_low = 0;
+        pulse_quiet_reset();
+        return;
       end
     end
   endtask
@@ -1987,6 +2034,396 @@ module girvan_zc_tb;
     drain();
   endtask
 
+  // review cases, each from an empty cache and with exact request spacing
+
+  function automatic sector_t lane_of(bit [1023:0] lanes, int sector);
+    return lanes[256 * (sector % 4) +: 256];
+  endfunction
+
+  task automatic fresh_start();
+    drain();
+    pulse_quiet_reset();
+    beat_low.delete();
+    beat_high.delete();
+    fill_count.delete();
+    writebacks_of.delete();
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 12;
+    u_memory.hold_returns = 0;
+    u_memory.hold_write_ready_low = 0;
+    u_memory.write_budget = -1;
+  endtask
+
+  task automatic review_begin();
+    review_mark = failures;
+    first_failure = "";
+  endtask
+
+  task automatic review_end(int number);
+    drain();
+    if (failures == review_mark)
+      $display("review case %0d: pass", number);
+    else begin
+      string prefix = $sformatf("review case %0d: ", number);
+      string reason = first_failure;
+      if (reason.substr(0, prefix.len() - 1) == prefix)
+        reason = reason.substr(prefix.len(), reason.len() - 1);
+      review_failed++;
+      $display("review case %0d: FAIL %s", number, reason);
+    end
+  endtask
+
+  // the bench asks for an offset, the port may refuse an edge, so the offsets taken are reported
+  task automatic note_spacing(int number, string what, int base, int wanted [$]);
+    string taken = "";
+    string asked = "";
+    bit exact = accept_log.size() >= base + wanted.size();
+    for (int index = 0; index < wanted.size() && base + index < accept_log.size(); index++) begin
+      taken = {taken, $sformatf(" %0d", accept_log[base + index] - accept_log[base])};
+      asked = {asked, $sformatf(" %0d", wanted[index])};
+      if (accept_log[base + index] - accept_log[base] != wanted[index])
+        exact = 0;
+    end
+    if (!exact || trace)
+      $display("review note: case %0d %s accepted at edges%s, asked for%s", number, what, taken, asked);
+  endtask
+
+  task automatic wait_for_writeback(int limit);
+    int waited = 0;
+    while (!mem_wr_valid && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // four tiles of a set in ways 0 to 3 and touched in that order, so way 0 (the first tile) is the victim
+  task automatic fill_set(int set, int tag, bit dirty, int code, output tile_t tiles [4]);
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(set, tag + index);
+      model.set_code(tiles[index], code);
+      if (dirty)
+        write_tile(tiles[index], code, 8'h0f & live_sectors(code));
+      else
+        read_tile(tiles[index], 8'h0f & live_sectors(code));
+      drain();
+    end
+    foreach (tiles[index])
+      read_tile(tiles[index], 8'h0f & live_sectors(code));
+    drain();
+  endtask
+
+  task automatic expect_sector(int number, tile_t tile, int sector, sector_t value, string what);
+    bit [1023:0] lanes;
+    if (!(sector < 4 ? beat_low.exists(tile) : beat_high.exists(tile))) begin
+      fail($sformatf("review case %0d: no beat of tile %h (%s)", number, tile, what));
+      return;
+    end
+    lanes = sector < 4 ? beat_low[tile] : beat_high[tile];
+    if (lane_of(lanes, sector) !== value)
+      fail($sformatf("review case %0d: %s, sector %0d of tile %h reads %h, expected %h", number, what, sector, tile,
+                     lane_of(lanes, sector), value));
+  endtask
+
+  // 1: a read of a valid sector behind a parked write of that sector returns the write
+  task automatic review_case_1();
+    tile_t tiles [4];
+    review_begin();
+    for (int variant = 0; variant < 6; variant++) begin
+      tile_t tile = tile_at(3, 9000 + variant);
+      int write_gap = variant % 3;
+      int read_gap = variant / 3;
+      int base;
+      fresh_start();
+      model.set_code(tile, 3);
+      read_tile(tile, 8'h0f);
+      drain();
+      u_memory.delay_min = 40;
+      u_memory.delay_max = 40;
+      base = accept_log.size();
+      read_tile(tile, 8'h10);
+      write_tile(tile, 3, 8'h01, write_gap);
+      read_tile(tile, 8'h01, read_gap);
+      wait_sent();
+      note_spacing(1, "read of sector 4, write and read of sector 0", base, '{0, 1 + write_gap, 2 + write_gap + read_gap});
+      drain();
+      expect_sector(1, tile, 0, lane_of(write_lanes[tile], 0), "read behind a parked write");
+    end
+
+    // the same after a cut-off, with the write in a new entry and the victim line still valid
+    for (int variant = 0; variant < 3; variant++) begin
+      tile_t newcomer = tile_at(4, 9190 + variant);
+      tile_t victim;
+      fresh_start();
+      fill_set(4, 9100 + 10 * variant, 1, 3, tiles);
+      model.set_code(newcomer, 3);
+      u_memory.hold_write_ready_low = 1;
+      read_tile(newcomer, 8'h0f);
+      wait_for_writeback(300);
+      if (!mem_wr_valid) begin
+        fail("review case 1: no writeback after a miss in a set of four dirty tiles");
+        continue;
+      end
+      victim = mem_wr_tile;
+      if (victim != tiles[0])
+        $display("review note: case 1 victim %h is not the first tile of the set", victim);
+      write_tile(victim, 3, 8'h01);
+      read_tile(victim, 8'h01, variant);
+      wait_sent();
+      wait_cycles(30);
+      u_memory.hold_write_ready_low = 0;
+      drain();
+      expect_sector(1, victim, 0, lane_of(write_lanes[victim], 0), "read behind a write parked after the cut-off");
+    end
+    review_end(1);
+  endtask
+
+  // 2: a write to a victim line around its cut-off or its retag is never lost
+  task automatic review_case_2();
+    tile_t first [4];
+    tile_t second [4];
+    review_begin();
+
+    // the cut-off of a queued victim follows the acceptance of the writeback ahead of it, which the bench
+    // times, so the write to sector 1 is swept across the cut-off cycle
+    for (int gap = 0; gap < 8; gap++) begin
+      tile_t newcomer = tile_at(10, 9290 + gap);
+      tile_t other = tile_at(11, 9290 + gap);
+      int waited = 0;
+      fresh_start();
+      fill_set(10, 9200 + 10 * gap, 1, 3, first);
+      fill_set(11, 9300 + 10 * gap, 1, 3, second);
+      model.set_code(newcomer, 3);
+      model.set_code(other, 3);
+      u_memory.hold_write_ready_low = 1;
+      read_tile(newcomer, 8'h0f);
+      wait_for_writeback(300);
+      read_tile(other, 8'h0f);
+      wait_sent();
+      wait_cycles(12);
+      u_memory.hold_write_ready_low = 0;
+      while (!(mem_wr_valid && mem_wr_ready && mem_wr_last && mem_wr_tile == first[0]) && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      write_tile(second[0], 3, 8'h02, gap);
+      wait_sent();
+      drain();
+      read_tile(second[0], 8'h0f);
+      drain();
+      expect_sector(2, second[0], 1, lane_of(write_lanes[second[0]], 1),
+                    $sformatf("write %0d edges after the last transfer ahead", gap + 2));
+      if (!writebacks_of.exists(second[0]) || !fill_count.exists(second[0]))
+        fail($sformatf("review case 2: tile %h was not written back and fetched again (gap %0d)", second[0], gap));
+    end
+
+    // a victim whose cut-off is taken right after the miss
+    for (int gap = 0; gap < 6; gap++) begin
+      tile_t newcomer = tile_at(12, 9490 + gap);
+      int base;
+      fresh_start();
+      fill_set(12, 9400 + 10 * gap, 1, 3, first);
+      model.set_code(newcomer, 3);
+      u_memory.hold_write_ready_low = 1;
+      base = accept_log.size();
+      read_tile(newcomer, 8'h0f);
+      write_tile(first[0], 3, 8'h02, gap);
+      wait_sent();
+      note_spacing(2, "miss and write to the victim", base, '{0, 1 + gap});
+      wait_cycles(30);
+      u_memory.hold_write_ready_low = 0;
+      drain();
+      read_tile(first[0], 8'h0f);
+      drain();
+      expect_sector(2, first[0], 1, lane_of(write_lanes[first[0]], 1), $sformatf("write %0d edges after the miss", gap + 1));
+    end
+
+    // a clean victim, with the write just before or just after the miss that retags its line
+    for (int offset = -3; offset <= 3; offset++) begin
+      tile_t newcomer = tile_at(13, 9590 + offset + 3);
+      int base;
+      if (offset == 0)
+        continue;
+      fresh_start();
+      fill_set(13, 9500 + 10 * (offset + 3), 0, 3, first);
+      model.set_code(newcomer, 3);
+      base = accept_log.size();
+      if (offset < 0) begin
+        write_tile(first[0], 3, 8'h02);
+        read_tile(newcomer, 8'h0f, -offset - 1);
+      end else begin
+        read_tile(newcomer, 8'h0f);
+        write_tile(first[0], 3, 8'h02, offset - 1);
+      end
+      wait_sent();
+      note_spacing(2, "write and miss on a clean victim", base, '{0, offset < 0 ? -offset : offset});
+      drain();
+      read_tile(first[0], 8'h0f);
+      drain();
+      expect_sector(2, first[0], 1, lane_of(write_lanes[first[0]], 1),
+                    $sformatf("write %0d edges from the miss on a clean victim", offset));
+    end
+    review_end(2);
+  endtask
+
+  // 3: two misses in one set take different ways and both stay
+  task automatic review_case_3();
+    tile_t lines [4];
+    review_begin();
+    for (int variant = 0; variant < 24; variant++) begin
+      int spacing = variant % 4;
+      int kinds = (variant / 4) % 3;
+      bit dirty = variant >= 12;
+      tile_t a = tile_at(20, 9700 + 10 * variant + 8);
+      tile_t b = tile_at(20, 9700 + 10 * variant + 9);
+      int fills_before;
+      int base;
+      fresh_start();
+      fill_set(20, 9700 + 10 * variant, dirty, 2, lines);
+      model.set_code(a, 0);
+      model.set_code(b, 0);
+      base = accept_log.size();
+      send(kinds != 1, a, 0, MASK_GIVEN, 8'h01, 0);
+      send(kinds == 2, b, 0, MASK_GIVEN, 8'h01, spacing);
+      wait_sent();
+      note_spacing(3, $sformatf("two misses of kinds %0d", kinds), base, '{0, 1 + spacing});
+      drain();
+      fills_before = fill_requests;
+      keep_resident[a] = 1;
+      keep_resident[b] = 1;
+      read_tile(a, 8'h01);
+      read_tile(b, 8'h01);
+      drain();
+      keep_resident.delete();
+      if (fill_requests != fills_before)
+        fail($sformatf("review case 3: %0d fill requests for two tiles that must both be resident (variant %0d)",
+                       fill_requests - fills_before, variant));
+      if (kinds != 1)
+        expect_sector(3, a, 0, lane_of(write_lanes[a], 0), "first write miss");
+      if (kinds == 2)
+        expect_sector(3, b, 0, lane_of(write_lanes[b], 0), "second write miss");
+    end
+    review_end(3);
+  endtask
+
+  // 4: a parked read returns the tile as it was at its acceptance, not a later recompressed write
+  task automatic review_case_4();
+    review_begin();
+    for (int gap = 0; gap < 6; gap++) begin
+      tile_t tile = tile_at(8, 9900 + gap);
+      int base;
+      fresh_start();
+      model.set_code(tile, 3);
+      u_memory.delay_min = 30;
+      u_memory.delay_max = 30;
+      base = accept_log.size();
+      read_tile(tile, 8'h0f);
+      write_tile(tile, 0, 8'h01, gap);
+      wait_sent();
+      note_spacing(4, "read miss and recompressing write", base, '{0, 1 + gap});
+      drain();
+      for (int sector = 0; sector < 4; sector++)
+        expect_sector(4, tile, sector, memory_value(tile, sector),
+                      $sformatf("read parked before a write %0d edges later", gap + 1));
+    end
+    review_end(4);
+  endtask
+
+  // 5: a read two edges behind a write miss of its tile joins the write's entry
+  task automatic review_case_5();
+    review_begin();
+    for (int variant = 0; variant < 8; variant++) begin
+      int offset = 1 + variant % 4;
+      bit other_miss = variant >= 4;
+      tile_t tile = tile_at(16, 10000 + variant);
+      tile_t hit = tile_at(9, 10020);
+      tile_t neighbour = tile_at(16, 10030 + variant);
+      int base;
+      fresh_start();
+      model.set_code(tile, 1);
+      model.set_code(hit, 2);
+      model.set_code(neighbour, 0);
+      read_tile(hit, 8'h0f);
+      drain();
+      base = accept_log.size();
+      write_tile(tile, 1, 8'h03);
+      if (offset >= 2) begin
+        read_tile(other_miss ? neighbour : hit, other_miss ? 8'h01 : 8'h0f);
+        read_tile(tile, 8'h03, offset - 2);
+        wait_sent();
+        note_spacing(5, "write, other request and read", base, '{0, 1, offset});
+      end else begin
+        read_tile(tile, 8'h03);
+        wait_sent();
+        note_spacing(5, "write and read", base, '{0, 1});
+      end
+      drain();
+      if (fill_count.exists(tile))
+        fail($sformatf("review case 5: %0d fill requests for tile %h, which its parked write covers (read %0d edges behind)",
+                       fill_count[tile], tile, offset));
+      expect_sector(5, tile, 0, lane_of(write_lanes[tile], 0), $sformatf("read %0d edges behind the write", offset));
+      expect_sector(5, tile, 1, lane_of(write_lanes[tile], 1), $sformatf("read %0d edges behind the write", offset));
+    end
+    review_end(5);
+  endtask
+
+  // 6: every fill entry can fetch at once, and bursts never overflow the entries or waiter slots
+  task automatic review_case_6();
+    int used;
+    review_begin();
+    fresh_start();
+    u_memory.delay_min = 400;
+    u_memory.delay_max = 400;
+    fetching_peak = 0;
+    ids_used = 0;
+    for (int index = 0; index < 8; index++) begin
+      tile_t tile = tile_at(24 + index, 10100 + index);
+      model.set_code(tile, 0);
+      read_tile(tile, 8'h01, index == 0 ? 0 : 30);
+    end
+    wait_sent();
+    drain();
+    used = count_ones(ids_used[7:0]) + count_ones(ids_used[15:8]);
+    $display("review note: case 6 at most %0d fill entries fetching at once, %0d entries used", fetching_peak, used);
+    if (fetching_peak < 4 || fetching_peak != used)
+      fail($sformatf("review case 6: at most %0d fill entries fetched at once, while %0d were used", fetching_peak, used));
+
+    // bursts of misses, each followed by parked reads of its tile
+    for (int round = 0; round < 4; round++) begin
+      fresh_start();
+      u_memory.delay_min = 2;
+      u_memory.delay_max = 6 + 20 * round;
+      u_memory.hold_returns = round < 2;
+      for (int index = 0; index < 8; index++) begin
+        tile_t tile = tile_at(index, 10200 + 10 * round + index);
+        model.set_code(tile, 2);
+        if (round % 2 == 1)
+          write_tile(tile, 2, 8'h04);
+        read_tile(tile, 8'h0f);
+        read_tile(tile, 8'h03);
+        read_tile(tile, 8'h0c);
+      end
+      wait_sent(300);
+      wait_cycles(20);
+      u_memory.hold_returns = 0;
+      wait_sent();
+      drain();
+    end
+    review_end(6);
+  endtask
+
+  task automatic run_review();
+    keep_going = 1;
+    review_case_1();
+    review_case_2();
+    review_case_3();
+    review_case_4();
+    review_case_5();
+    review_case_6();
+    review_done = 1;
+  endtask
+
   // top sequence
   initial begin
     #0.001;
@@ -1997,11 +2434,15 @@ module girvan_zc_tb;
       "random": run_random();
       "races": run_races();
       "full_read": run_full_read();
-      "protocol": run_protocol();
+      "protocol": begin
+        run_protocol();
+        run_review();
+      end
       "replacement": run_replacement();
       "ring": run_ring();
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
+      "review": run_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_background = 0;

@@ -10,9 +10,12 @@ package zc_model_pkg;
   int failures = 0;
   int failure_limit = 20;
   longint now_cycle = 0;
+  string first_failure = "";
 
   function automatic void fail(string message);
     failures++;
+    if (first_failure == "")
+      first_failure = message;
     if (failures <= failure_limit)
       $display("BENCH FAIL at cycle %0d: %s", now_cycle, message);
   endfunction
@@ -126,10 +129,6 @@ package zc_model_pkg;
     // view at acceptance
     bit known [8];
     sector_t value [8];
-    longint later_drop [8];
-    int later_sector [$];
-    sector_t later_value [$];
-    longint later_cycle [$];
 
     function bit finished();
       return (!named[0] || done[0]) && (!named[1] || done[1]);
@@ -230,18 +229,6 @@ package zc_model_pkg;
       end
       code[tile] = new_code;
       history[tile].records.push_back(record);
-
-      foreach (reads[index])
-        if (reads[index].tile == tile)
-          for (int sector = 0; sector < 8; sector++) begin
-            if (lost[sector] && reads[index].later_drop[sector] < 0)
-              reads[index].later_drop[sector] = cycle;
-            if (written[sector]) begin
-              reads[index].later_sector.push_back(sector);
-              reads[index].later_value.push_back(record.data[sector]);
-              reads[index].later_cycle.push_back(cycle);
-            end
-          end
     endfunction
 
     // read accepted at the west port
@@ -259,41 +246,28 @@ package zc_model_pkg;
         entry.named[half] = mask[4 * half +: 4] != 0;
         entry.expected_mask[half] = entry.live_named & (half == 0 ? 8'h0f : 8'hf0);
       end
-      for (int sector = 0; sector < 8; sector++) begin
+      for (int sector = 0; sector < 8; sector++)
         view(tile, sector, entry.known[sector], entry.value[sector]);
-        entry.later_drop[sector] = -1;
-      end
       if (!entry.finished())
         reads.push_back(entry);
       return entry;
     endfunction
 
-    // a late beat may come from a replay, which also sees the writes accepted up to six cycles before it
-    function bit lane_matches(zc_read entry, int sector, logic [255:0] data, longint beat);
-      bit on_time = beat <= entry.due_cycle(sector / 4);
+    // a read returns exactly the writes accepted before it, also when it parked and replays later
+    function bit lane_matches(zc_read entry, int sector, logic [255:0] data);
       if ($isunknown(data))
         return 0;
-      if (!entry.known[sector] || data == entry.value[sector])
-        return 1;
-      if (on_time)
-        return 0;
-      if (entry.later_drop[sector] >= 0 && entry.later_drop[sector] <= beat - 6)
-        return 1;
-      foreach (entry.later_sector[index])
-        if (entry.later_sector[index] == sector && entry.later_value[index] == data &&
-            entry.later_cycle[index] <= beat - 6)
-          return 1;
-      return 0;
+      return !entry.known[sector] || data == entry.value[sector];
     endfunction
 
     function string check_lanes(zc_read entry, int half, logic [1023:0] lanes, longint beat);
       for (int lane = 0; lane < 4; lane++) begin
         int sector = 4 * half + lane;
         if (entry.expected_mask[half][sector] &&
-            !lane_matches(entry, sector, lanes[256 * lane +: 256], beat))
-          return $sformatf("read %0d of tile %h accepted at cycle %0d, beat at %0d: sector %0d is %h, expected %h%s",
+            !lane_matches(entry, sector, lanes[256 * lane +: 256]))
+          return $sformatf("read %0d of tile %h accepted at cycle %0d, beat at %0d: sector %0d is %h, expected %h",
                            entry.serial, entry.tile, entry.accepted, beat, sector, lanes[256 * lane +: 256],
-                           entry.value[sector], beat <= entry.due_cycle(half) ? "" : " or a later write");
+                           entry.value[sector]);
       end
       return "";
     endfunction
