@@ -98,13 +98,15 @@ equiv: $(EQUIV_NETLIST)
 BENCH_TOP ?= girvan_zc_tb
 BENCH_MODELS ?= tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx1_ASAP7_75t_SL.v
 BENCH_FILES ?= tb/zc_model.sv tb/zc_memory.sv tb/girvan_zc_tb.sv
+# internal checks name signals of the RTL, so netlist runs leave them out
+RTL_CHECKS ?= tb/zc_peek.sv
 TEST ?= random
 SEED ?= 1
 SIM_THREADS ?= 1
 
 sim:
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
-	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
+	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $(RTL_CHECKS) +test=$(TEST) +seed=$(SEED)
 
 # the cell models carry no clock gate, so the bench's own model of the kit gate stands in
 $(SYNTH_DIR)/cell_models.v: $(SLOW_CELL_LIBS)
