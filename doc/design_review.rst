@@ -32,8 +32,9 @@ column names the test or run that covers each finding. Bench runs are named by t
        replay enters ahead of the tag lookup, behind the write, and neither moves. A fifth read of the tile
        that finds no free waiter slot closes the same loop.
      - Serious
-     - Nothing waits at S2. The write parks in the tile's fill entry, and replays enter at S0 in slots that
-       the port refused. A parked read may return writes accepted after it, as the interface states.
+     - Nothing waits at S2. The write parks in a fill entry of the tile, and replays enter at S0 in slots
+       that the port refused. A write that follows a waiting read takes an entry behind the read's entry
+       (second review, case 4).
      - ``test=races`` (read then write, many reads of one missing tile), pipeline model deadlock check (``make
        model``)
    * - 3
@@ -206,3 +207,69 @@ cycles after the last request.
        free at the tag update.
      - Pipeline model drain bound (``make model``), directed test P3 in ``test=protocol`` (five one-sector
        reads into a full set, each answered before the run ends)
+
+
+Second review
+=============
+
+A second reading of the plan against the requirements gave six cases in which requests meet on one tile,
+one set or the fill entries. Each case is driven cycle-exact by ``test=review``, which also runs as part of
+``test=protocol`` in sign-off, and the bench checks the result against the reference model and with checks
+of its own. Five cases were already handled by the design as built. The sixth was a real fault, and was fixed
+in the RTL and in the reference model, which now accepts no write accepted after a read in that read's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R1
+     - A read of a sector that is valid in the line arrives while a newer write of that sector waits in the
+       tile's fill entry, or in a new entry after a writeback cut-off, and would hit the old data.
+     - Serious
+     - Already handled. Every request to a tile with a fill entry parks in that entry, even when its sectors
+       are valid, so the read replays after the write has merged.
+     - ``test=review`` case 1
+   * - R2
+     - A write to sector 1 of a dirty victim is in S1 in the cycle of the writeback's cut-off, so the set sent
+       leaves sector 1 out and the write is lost at the handover. A write to a clean victim meets the retag
+       of its line.
+     - Serious
+     - Already handled. The cut-off window runs from S1 to E4 (finding P1). For a clean victim, the dirty bits
+       written from S2 reach the victim choice through the tag bypass, which turns the retag into an
+       eviction, and a later write sees the retag and parks.
+     - ``test=review`` case 2, ``test=protocol``
+   * - R3
+     - Two misses to one set in consecutive cycles choose the same victim way and merge into one line.
+     - Serious
+     - Already handled. The tag bypass carries the pin set by a claim in S2 to the victim choice of the next
+       claim in S1.
+     - ``test=review`` case 3, bench checks on line owners and duplicate tags
+   * - R4
+     - A read of tile A with code 3 parks on a fill. A write of A with code 0 parks in the same entry, the
+       return of sector 0 is dropped, and the read replays with the new sector 0 and the old sectors 1 to 3.
+       The depth-test unit decodes them as code 3, which gives neither form of the tile.
+     - Serious
+     - Fixed. A read returns exactly the writes to its tile accepted before it. A write that follows a
+       waiting read of its tile parks in a new fill entry behind the read's entry, which fetches and merges
+       only after the older entry has replayed its reads and completed. Later requests match only the newest
+       entry.
+     - ``test=review`` case 4, the reference model in every run
+   * - R5
+     - A read two cycles behind a write miss of the same tile is compared with the fill entries before the
+       write's entry exists, and fetches the tile a second time.
+     - Serious
+     - Already handled. The entry's tile match starts when the miss leaves S1, so the read in S0 sees it, and
+       the second bypass covers a read one cycle behind.
+     - ``test=review`` case 5
+   * - R6
+     - A fixed reserve of three fill entries leaves entries idle when misses come far apart, and a burst of
+       misses and parked reads can still find no free entry or waiter slot.
+     - Serious
+     - Already handled. ``req_ready`` counts the requests that may still claim an entry or a slot exactly,
+       so every entry can be in use and no accepted request finds the entries or slots full.
+     - ``test=review`` case 6, bench checks on allocation
