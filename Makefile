@@ -6,6 +6,8 @@ include model/Makefile.inc
 
 SIGNOFF_CONFIG := signoff/girvan_zc.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 # early sign-off of the placed design
 .PHONY: early
@@ -54,7 +56,7 @@ own-checks: final
 .PHONY: signoff
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
