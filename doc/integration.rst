@@ -106,22 +106,26 @@ synthesized netlist therefore has none and the RTL ties ``scan_out`` low. The ro
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions from a clean checkout. It places them under
-``build/handoff/girvan_zc/`` for the base and ``build/handoff/girvan_zc_eco/`` for the later change.
+``make handoff`` builds the views of the base revision from the routed layout and places them under
+``build/handoff/girvan_zc/``. The later change has no routed revision yet, so it has no views.
 
 =========  ==================================  =================================================
 View       File                                Contents
 =========  ==================================  =================================================
 GDS        ``girvan_zc.gds``                   Layout with the macros merged
-LEF        ``girvan_zc.lef``                   Outline, pins and obstructions of M1 to M7,
-                                               power pins on M9
-Liberty    ``girvan_zc_ss.lib``,               Timing model of the ports at SS (0.63 V, 100 C)
-           ``girvan_zc_ff.lib``                and FF, functional mode
-Netlist    ``girvan_zc.v``                     Routed netlist with scan chains
-SPEF       ``girvan_zc_ss.spef``,              Parasitics extracted at each corner
-           ``girvan_zc_ff.spef``
+LEF        ``girvan_zc.lef``                   Outline, pins, and every layer in use blocked over
+                                               the die
+Liberty    ``girvan_zc_ss.lib``,               Timing model of the ports at SS (0.63 V, 100 C),
+           ``girvan_zc_tt.lib``,               TT and FF, functional mode, each written in a
+           ``girvan_zc_ff.lib``                session with only that corner loaded
+Netlist    ``girvan_zc.v``                     Routed netlist with scan chains, without taps and
+                                               fill
+SPEF       ``girvan_zc.spef``                  Parasitics of the routed layout. The kit gives one
+                                               set of extraction rules, so it serves every corner.
 SDC        ``girvan_zc_func.sdc``,             Block constraints for each mode
            ``girvan_zc_shift.sdc``
 =========  ==================================  =================================================
 
-The timing and IR-drop reports of both revisions come from sign-off and stay under ``build/signoff/``.
+The constraints and the timing models name no driving cell, so the parent's own drivers are not counted
+twice. The timing models leave out path exceptions with ``-through`` or ``-to``, which can make them tighter
+than the block. The timing and IR-drop reports come from sign-off and stay under ``build/signoff/``.

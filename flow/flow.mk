@@ -181,3 +181,29 @@ $(FLOW_WORK)/girvan_zc.placed.v: $(RESULTS)/3_3_place_gp.odb flow/write_netlist.
 .PHONY: ci-equiv
 ci-equiv: $(FLOW_WORK)/girvan_zc.placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_WORK)/girvan_zc.placed.v
+
+# hand-off views
+# GDS, abstract, netlist, constraints of both modes, SPEF, and a timing model for each corner, each
+# corner written in a session of its own
+HANDOFF := $(CURDIR)/build/handoff/girvan_zc
+HANDOFF_CORNERS := ss tt ff
+
+$(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/girvan_zc_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/girvan_zc_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(HANDOFF)/girvan_zc_func.sdc
+	$(call RUN, flow/views.tcl, FLOW_CORNER=$* FLOW_VIEWS=$(HANDOFF) FLOW_SDC=$(HANDOFF)/girvan_zc_func.sdc)
+
+$(HANDOFF)/girvan_zc.gds: $(FINAL)/girvan_zc.def
+	@mkdir -p $(@D)
+	cp $(FINAL)/girvan_zc.gds $@
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(HANDOFF)/girvan_zc_shift.sdc \
+  $(HANDOFF)/girvan_zc.gds
+	ls -l $(HANDOFF)
