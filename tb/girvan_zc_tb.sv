@@ -231,6 +231,7 @@ module girvan_zc_tb;
   bit [1023:0] beat_low [tile_t];
   bit [1023:0] beat_high [tile_t];
   int fill_count [tile_t];
+  int fill_entry_of [tile_t];
   int writebacks_of [tile_t];
   bit [7:0] id_outstanding [16] = '{default: 0};
   bit [15:0] ids_used = 0;
@@ -463,6 +464,7 @@ module girvan_zc_tb;
         fetching = 0;
         fill_requests++;
         fill_count[mem_rd_req_tile] = fill_count.exists(mem_rd_req_tile) ? fill_count[mem_rd_req_tile] + 1 : 1;
+        fill_entry_of[mem_rd_req_tile] = mem_rd_req_id;
         id_outstanding[mem_rd_req_id] |= mem_rd_req_mask;
         ids_used[mem_rd_req_id] = 1;
         foreach (id_outstanding[id])
@@ -2046,7 +2048,10 @@ module girvan_zc_tb;
     beat_low.delete();
     beat_high.delete();
     fill_count.delete();
+    fill_entry_of.delete();
     writebacks_of.delete();
+    u_memory.slow_sectors = 0;
+    u_memory.sector_delay = '{default: 0};
     u_memory.read_ready_percent = 100;
     u_memory.write_ready_percent = 100;
     u_memory.delay_min = 4;
@@ -2327,7 +2332,98 @@ module girvan_zc_tb;
         expect_sector(4, tile, sector, memory_value(tile, sector),
                       $sformatf("read parked before a write %0d edges later", gap + 1));
     end
+
+    // the same read in each fill entry and waiter slot
+    // the port refuses a write two edges behind a read that takes entry 2 or 3 or slot 6 or 7, because the
+    // free entries and slots then no longer cover both, so those placements are left out
+    for (int entry = 0; entry < 3; entry++)
+      for (int slot = 0; slot < 6; slot++)
+        for (int gap = 0; gap < (entry < 2 ? 2 : 1); gap++)
+          if (slot >= entry || entry == 1)
+            review_case_4_placed(entry, slot, gap);
+
+    // two reads parked in one entry need the same sector, which is fetched once
+    for (int entry = 0; entry < 4; entry++) begin
+      tile_t tile = tile_at(9, 9990 + entry);
+      fresh_start();
+      u_memory.sector_delay[7] = 100;
+      u_memory.sector_delay[6] = 400;
+      model.set_code(tile, 3);
+      for (int index = 0; index < entry; index++) begin
+        tile_t holder = tile_at(13 + index, 9995 + 10 * entry + index);
+        model.set_code(holder, 3);
+        read_tile(holder, 8'h80, 2);
+      end
+      wait_sent();
+      wait_cycles(8);
+      read_tile(tile, 8'h40);
+      read_tile(tile, 8'hc0, 1);
+      wait_sent();
+      drain();
+      if (!fill_entry_of.exists(tile) || fill_entry_of[tile] != entry)
+        $display("review note: case 4 reads meant for entry %0d were fetched by entry %0d", entry,
+                 fill_entry_of.exists(tile) ? fill_entry_of[tile] : -1);
+      if (fill_count.exists(tile) && fill_count[tile] > 2)
+        fail($sformatf("review case 4: %0d fill requests for tile %h, read twice in entry %0d", fill_count[tile],
+                       tile, entry));
+    end
     review_end(4);
+  endtask
+
+  // entries and waiter slots are taken lowest first, so slow reads of sector 7 hold the entries below the
+  // chosen one and fill the slots below the chosen slot. Extra reads share a holder's entry and need its
+  // sector again, which the memory model would see as a second request of an outstanding sector
+  task automatic review_case_4_placed(int entry, int slot, int gap);
+    tile_t tile = tile_at(8, 9950 + 100 * entry + 10 * slot + gap);
+    tile_t holders [$];
+    int base;
+    fresh_start();
+    u_memory.delay_min = 30;
+    u_memory.delay_max = 30;
+    u_memory.slow_sectors = 8'h80;
+    u_memory.slow_delay = 160;
+    model.set_code(tile, 3);
+
+    // write miss in entry 0, no slot taken
+    if (entry == 1 && slot == 0) begin
+      tile_t placeholder = tile_at(12, 9930 + gap);
+      model.set_code(placeholder, 3);
+      write_tile(placeholder, 3, 8'h01);
+      wait_sent();
+      wait_cycles(2);
+    end
+
+    // entry 0 free again while a holder in entry 1 keeps the slots
+    if (entry == 0 && slot > 0) begin
+      tile_t placeholder = tile_at(12, 9940 + 10 * slot + gap);
+      model.set_code(placeholder, 3);
+      write_tile(placeholder, 3, 8'h01);
+      wait_sent();
+    end
+    for (int index = 0; index < (entry == 0 ? (slot > 0) : (slot > 0 ? entry : 0)); index++) begin
+      tile_t holder = tile_at(13 + index, 9960 + 100 * entry + 10 * slot + gap);
+      model.set_code(holder, 3);
+      holders.push_back(holder);
+      read_tile(holder, 8'h80, 2);
+    end
+    for (int index = holders.size(); index < slot; index++)
+      read_tile(holders[index % holders.size()], 8'h80, 2);
+    wait_sent();
+    if (slot > 0)
+      wait_cycles(entry == 0 ? 60 : 8);
+
+    base = accept_log.size();
+    read_tile(tile, 8'h0f);
+    write_tile(tile, 0, 8'h01, gap);
+    wait_sent();
+    note_spacing(4, $sformatf("read in entry %0d slot %0d and recompressing write", entry, slot), base, '{0, 1 + gap});
+    drain();
+    if (!fill_entry_of.exists(tile) || fill_entry_of[tile] != entry)
+      $display("review note: case 4 read meant for entry %0d was fetched by entry %0d", entry,
+               fill_entry_of.exists(tile) ? fill_entry_of[tile] : -1);
+    for (int sector = 0; sector < 4; sector++)
+      expect_sector(4, tile, sector, memory_value(tile, sector),
+                    $sformatf("read in entry %0d slot %0d parked before a write %0d edges later", entry, slot, gap + 1));
   endtask
 
   // 5: a read two edges behind a write miss of its tile joins the write's entry

@@ -32,6 +32,7 @@ module zc_memory
   bit hold_returns = 0;
   bit [7:0] slow_sectors = 0;
   int slow_delay = 0;
+  int sector_delay [8] = '{default: 0};
   bit noise_in_reset = 0;
   bit [63:0] seed = 1;
   bit armed = 0;
@@ -147,7 +148,10 @@ module zc_memory
               item.id = id;
               item.sector = sector;
               item.data = memory_value(rd_req_tile, sector);
-              item.due = cycle + (slow_sectors[sector] ? slow_delay : random.between(delay_min, delay_max));
+              if (sector_delay[sector] > 0)
+                item.due = cycle + sector_delay[sector];
+              else
+                item.due = cycle + (slow_sectors[sector] ? slow_delay : random.between(delay_min, delay_max));
               returns.push_back(item);
             end
         end
