@@ -617,7 +617,9 @@ reset_ring             ``ring_rst_n`` alone in mid-traffic, and a ring access in
                        after it
 ring                   Register ring accesses against counting
 protocol               The five directed tests taken from the protocol models' traces (M1, M2,
-                       P1, P2 and P3 of the design review)
+                       P1, P2 and P3 of the design review), then the six cases of the second
+                       review (``+test=review`` runs them alone), with the read order case placed
+                       in each reachable fill entry and waiter slot
 replacement            Reset in the middle of fill returns and of a held writeback, after which
                        every tile must miss and return the memory's data, then all 32 sets
                        filled while the two most recently used tiles of each set must stay
@@ -643,8 +645,11 @@ Branch coverage                            99.3%
 =========================================  ==================
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
-of a pair left without reset and the requested bits of a free fill entry cleared in the wrong entry are not
-visible at the ports, and a mutated bit of the race-stall counter would show only after 2^25 events.
+of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The
+requested bits of a fill entry reset into the wrong entry are cleared again when the entry is allocated. A
+return taken into a sector that a parked write has written cannot occur, because only reads fetch and a write
+never parks in an entry on which reads wait. A mutated bit of the race-stall counter would show only after
+2^25 events. These reasons come from reading the RTL and from runs of mutated copies, not from a proof.
 
 The protocol models in ``model/`` (run by ``make model``) check the message protocol of fill, writeback and
 refetch, and the pipeline with its tables, stalls and bypasses.
