@@ -142,3 +142,56 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 judged markers (103 of 512 windows)
      - not recorded
      - grid_repair.rst
+   * - synth-5
+     - FILL_ENTRIES 4, fill entry change
+     - synthesis
+     - +2 (estimate with wires)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 21,162 with macros
+     - signoff_second.rst
+   * - route-6
+     - synth-5 netlist
+     - GDS
+     - +38.5 (flow report)
+     - 0
+     - +5.9 ps (flow report)
+     - 25 edges, none over the physical tracks
+     - 0
+     - not recorded
+     - signoff_second.rst
+   * - signoff-2
+     - route-6 layout
+     - whole sign-off, stopped after 50 minutes
+     - not read
+     - n/a
+     - not read
+     - n/a
+     - 0 judged markers (103 of 512 windows)
+     - not recorded
+     - signoff_second.rst
+   * - route-7
+     - synth-5 netlist, port buffers restored
+     - GDS
+     - +38.2 (flow report)
+     - 0
+     - +9.1 ps (flow report)
+     - 32 edges, none over the physical tracks
+     - 0
+     - 13,140
+     - signoff_second.rst
+   * - signoff-3
+     - route-7 layout
+     - whole sign-off and own checks
+     - +48.6 (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - n/a
+     - 0 judged markers (103 of 512 windows)
+     - 12,947 (sign-off)
+     - signoff_second.rst
+
+``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
+itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

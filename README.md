@@ -9,39 +9,44 @@ the south edge reads the counters. The block is built in ASAP7 at 1.125 GHz as o
 
 ![placed layout](doc/layout.png)
 
-The picture shows the design after detailed placement: the tag column in the west, the four pair columns
-of data macros with their channels, and the fill line buffers in the north band.
+The picture shows the design of run route-7 after detailed placement: the tag column in the west, the four
+pair columns of data macros with their channels, and the fill line buffers in the north band.
 
 ## Status
 
-The RTL is frozen. The layout reaches a routed GDS (run route-5), and the whole sign-off run on it
-(run signoff-1) passes every check except the static IR drop, which is 9.1% on each rail against 3%,
-two DRC rules at the macro grid's via stacks, and the run record; its constrained and exceptions checks
-read shift constraints that changed during the run, and pass in the early run on the committed ones. A trial grid
-with via stacks inside the macro row brought the drop to 3.2% (run ir-1) but is not committed. The
-design is therefore not signed off. `signoff/pending`
-lists every open item with its figure, and `runs/` holds the records. The functional change order
-(the later arbiter change) has not been started.
+The RTL is frozen, and every change since the freeze gives its reason in its commit. The layout
+reaches a routed GDS (run route-7), and the whole sign-off run on it (run signoff-3) passes all 28 of
+its applicable checks but the record check. That check failed only on the stale pending row for the
+missing `runs/signoff.csv`, which the same run wrote and which is now committed. The project's own
+checks pass on the routed netlist. The design is therefore not yet signed off: a whole run that shows
+SIGNOFF PASS with the committed record is still to be made. `signoff/pending` lists the other open
+items: the miss bandwidth, the cell count above the estimate, and the functional change order (the
+later arbiter change), which has not been started. `runs/` holds the records.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`, on commit d7f7b22, which holds the RTL, flow and constraints of the routed layout; later commits change the shift-mode reset constraints, the documents and the checks only.
+Figures come from the runs named in the last column, recorded in `runs/`, on commit ff09363, which
+holds the RTL, flow and constraints of the routed layout. Later commits change only documents, run
+records and the pending list.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +36.0 ps at SS, func and shift | route-5, sign-off |
-| hold | met at SS and FF | worst hold slack +5.3 ps at FF | route-5, sign-off |
-| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS and FF | route-5, sign-off |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,016 cells synthesized at `FILL_ENTRIES` = 4 (83,140 at 8); 75,799 after layout | synth-4, route-5 |
-| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | bench `test=workload` |
+| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +48.6 ps at SS, func and shift | signoff-3 |
+| hold | met at SS and FF | worst hold slack +9.1 ps at FF | signoff-3 |
+| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | signoff-3 |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,715 cells synthesized at `FILL_ENTRIES` = 4 (the value nearest 50,000); 85,871 after layout | synth-5, route-7 |
+| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | signoff-3, bench `test=workload` |
 | hit latency | at most six cycles | first beat 5, second beat 6 (bench assertion) | bench `test=full_read` |
-| outline | about 2:1, 48% at the start of placement | 308.6 x 155.5 um die, 47.9% at the start of placement, 51.3% routed | place-2, route-5 |
-| SLVT share | at most 32% of cells | 4.8% | route-5, `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes with M7 as top signal layer, no router violation | route-5, sign-off |
-| static IR drop | 3% per rail | 9.1% on VDD and on VSS (open); 3.2% and under 3% with the trial grid | signoff-1, ir-1 |
-| scan | full scan, 32 chains | 31 chains of 638 to 639 flops and one of 104; shift simulation passes | route-5, `make scan-shift` |
-| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | route-5, sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | CI |
+| outline | about 2:1, 48% at the start of placement | 311.6 x 157.4 um die, 47.9% at the start of placement, 51.3% routed | route-7 |
+| SLVT share | at most 32% of cells | 2.0% | signoff-3, `make check-vt` |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes with M7 as top signal layer, no router violation | signoff-3 |
+| static IR drop | 3% per rail | 1.69% on VDD and 2.02% on VSS | signoff-3 |
+| DRC | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw) | signoff-3 |
+| scan | full scan, 32 chains | 31 chains of 638 to 639 flops and one of 104; shift simulation of 6,975 bits passes | signoff-3, `make scan-shift` |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 22.5 ps from the mean | signoff-3, `make port-clocks` |
+| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | signoff-3 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants | signoff-3, CI |
+| power | reported | 109.7 mW on the workload at TT | signoff-3 |
 
 ## Using the repository
 
@@ -53,8 +58,10 @@ which runs the sign-off command's lock, design, bench, coverage and mutant check
 global placement with its layout and floorplan checks, the equivalence proof of the placed netlist
 against the RTL, and the early sign-off of the placed design. `.ci/run` calls it. `make signoff`
 builds the layout to GDS from a clean checkout, runs the whole sign-off and then the project's own
-checks (four-state reset check, scan shift, SLVT share, clock arrival at the port registers). Other
-targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
+checks (four-state reset check, scan shift, SLVT share, clock arrival at the port registers), and
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make handoff` builds the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) under `build/handoff/`.
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
 `make picture`, `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI).
 
 The project needs OpenROAD-flow-scripts with its asap7 platform, Verilator, the installed sign-off command
