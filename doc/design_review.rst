@@ -111,7 +111,7 @@ column names the test or run that covers each finding. Bench runs are named by t
      - Utilization is counted at the start of placement, with scan flops, taps and macros, which gives about
        311 x 156 um for eight entries.
      - Floorplan check in CI (48% within one point at the start of placement). At four entries the die is
-       308.6 x 155.5 um at 47.9% (run place-2).
+       311.58 x 157.41 um at 47.9% (run route-7).
    * - 12
      - Each pair column draws 1.78 W/mm2 of macro power. With each bump feeding one point, the static drop
        comes to about 3.4% with the logic, above the 3% limit.

@@ -5,9 +5,9 @@ Girvan-ZC integration notes
 ``girvan_zc`` is a flat hard block in ASAP7, placed twelve times on the GPU, once for each 32-bit GDDR6
 channel. Each instance sits between the depth-test unit on its west and east edges and the memory controller
 of its channel on its north edge, with the register ring and test access on its south edge. The first
-synthesis set four fill entries, and the die is 308.6 x 155.5 um with a core of 306.45 x 153.36 um (run
-place-2). Two revisions are delivered, the base and the revision with the later change to the bank arbiter,
-and they share the outline, the pins and the macros.
+synthesis set four fill entries, and the die is 311.58 x 157.41 um with a core of 309.42 x 155.25 um (run
+route-7). Two revisions are to be delivered, the base and the revision with the later change to the bank
+arbiter, which will share the outline, the pins and the macros. Only the base is built so far.
 
 
 Clocks

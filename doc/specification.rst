@@ -437,14 +437,14 @@ its estimate of eight entries the same way (a core of about 311 x 156 um), becau
 before the scan swap would have put placement at 52.5%. The block as built has four entries.
 
 ===============================================================  ==================
-Item (four entries, run place-2)                                 Value
+Item (four entries, run route-7)                                 Value
 ===============================================================  ==================
 Data macros, 8 at 16.72 x 84 um                                  11,236 um2
 Tag macros, 4 at 6.08 x 11.2 um                                  272 um2
-Standard cells with scan flops and taps, start of placement      about 11,000 um2
-Core, 306.45 x 153.36 um                                         46,997 um2
+Standard cells with scan flops and taps, start of placement      11,501 um2
+Core, 309.42 x 155.25 um                                         48,037 um2
 Utilization at the start of placement                            47.9%
-Die, with the core margin of 1.08 um on each side                308.6 x 155.5 um
+Die, with the core margin of 1.08 um on each side                311.58 x 157.41 um
 ===============================================================  ==================
 
 Zones
@@ -534,15 +534,24 @@ M1, M2         Followpins along the rows
 M5, M7         Straps running north to south (0.544 um on M7), outside the data macros
 M5             Grid over each data macro that reaches its M4 supply pins and climbs to the M8
                mesh through via stacks
+M5 to M8       Via stacks of seven cut rows from every core M5 strap that crosses an M8 strap
 M5 to M7       Local straps over the tag macros in the west zone, joined to the M8 mesh
 M6             Straps in the north and south bands only, so no M6 strap crosses the macro row
-M8, M9         Meshes of 1.6 um straps
+M8             Mesh of 1.8 um straps, one pair every 6 um
+M9             Mesh of 1.6 um straps, one pair every 8 um
 =============  ===============================================================================
 
 This grid departs from the plan, which joined the M5 and M7 straps by via stacks over the macros. M5 and M7
 both run north to south, so over the data macros their overlaps became via arrays of 2,154 cuts that the
 grid step dropped, and all eight data macros were left unconnected (run place-1). The straps over each data
-macro therefore climb from M5 straight to the M8 mesh.
+macro therefore climb from M5 straight to the M8 mesh. In the macro row the core M5 straps have no M6 strap
+to climb on, so they climb the same way. Every M5 to M8 stack keeps to seven rows of cuts, which leaves its
+M6 and M7 landings 0.52 um tall, under the 0.64 um that M6 may be wide. Without the core stacks the drop
+was 9.1% on each rail (run signoff-1), and with stacks of full width it broke that rule. The M8 mesh is
+denser than the plan's, because the west zone lies farthest from the ground bumps. The last buffer of each
+macro clock branch is centred on an M5 strap, since a BUFx12 at the end of a row segment drew its current
+through several microns of rail. The sign-off IR check gives 1.69% on VDD and 2.02% on VSS (run
+signoff-3).
 
 Static drop is judged with each rail fed from bumps on a 50 um pitch. The ground bumps sit half a pitch east of
 the supply bumps, so the rails alternate every 25 um along a row. A bump feeds its rail at the points where
@@ -705,8 +714,8 @@ clock arrival check on the final netlist, and ``make signoff`` runs them after s
      - a copy of the placed netlist with one AND2 cell turned into an OR2 (instance _069495_), reported not equivalent at the fill request valid register
 
 Clock gates whose enable is reached from a port are listed apart by the clock arrival check and are covered
-by the clock gating check. The gate of the writeback output registers sits 187 ps ahead of the mean
-arrival at SS, because it drives registers along most of the north edge.
+by the clock gating check. The gate of the writeback output registers sits 105 ps ahead of the mean
+arrival at SS (run route-7), because it drives registers along most of the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -716,25 +725,25 @@ arrival at SS, because it drives registers along most of the north edge.
      - Result
      - Run
    * - Scan shift
-     - 6,994 bits matched, chains of 638 and 639 flops and the ring chain of 104. With one scan input
-       tied low, 103 bits fail.
-     - ``make scan-shift`` on the routed netlist of run route-5
+     - 6,975 bits matched, chains of 638 and 639 flops and the ring chain of 104. With one scan input
+       tied low, 97 bits fail.
+     - ``make scan-shift`` on the routed netlist of run route-7
    * - Four-state reset check
      - No control output unknown, on the RTL and on the routed netlist
-     - ``make xcheck``, ``make xcheck-netlist`` on the routed netlist of run route-5
+     - ``make xcheck``, ``make xcheck-netlist`` on the routed netlist of run route-7
    * - SLVT share
-     - 4.8% of 75,799 cells (1.6% after synthesis)
-     - ``make check-vt`` on the routed netlist of run route-5
+     - 2.0% of 79,245 cells
+     - ``make check-vt`` on the routed netlist of run route-7
    * - Clock arrival, ``clk`` at SS
-     - Mean insertion 372.2 ps. ``req_`` registers 359.6 to 376.5 ps, ``rsp_`` 360.9 to 373.7 ps,
-       ``mem_`` 355.4 to 376.2 ps, worst 16.8 ps from the mean.
-     - ``make port-clocks``, run route-5
+     - Mean insertion 354.7 ps. ``req_`` registers 343.0 to 354.4 ps, ``rsp_`` 342.0 to 363.9 ps,
+       ``mem_`` 332.3 to 354.3 ps, worst 22.5 ps from the mean.
+     - ``make port-clocks``, run route-7
    * - Clock arrival, ``ring_clk`` at SS
-     - Mean insertion 99.2 ps with 2 ps of spread
-     - ``make port-clocks``, run route-5
+     - Mean insertion 109.3 ps with 2.1 ps of spread
+     - ``make port-clocks``, run route-7
    * - Clock arrival, ``clk`` at FF
-     - Mean insertion 222.9 ps, worst 10.2 ps from the mean
-     - ``make port-clocks``, run route-5
+     - Mean insertion 212.0 ps, worst 17.1 ps from the mean
+     - ``make port-clocks``, run route-7
    * - Equivalence
      - Proved in 41 s
      - ``make ci-equiv`` on the placed netlist
