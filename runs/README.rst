@@ -192,6 +192,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 judged markers (103 of 512 windows)
      - 12,947 (sign-off)
      - signoff_second.rst
+   * - signoff-4
+     - route-7 layout, committed record
+     - whole sign-off, SIGNOFF PASS
+     - +48.6 (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - n/a
+     - 0 judged markers (103 of 512 windows)
+     - 12,947 (sign-off)
+     - signoff_second.rst
 
 ``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
 itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

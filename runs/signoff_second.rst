@@ -43,8 +43,14 @@ command on it (run signoff-3, 10 cores, 72 minutes) and then the project's own c
 
 The verdict was SIGNOFF FAIL on the record check alone. The run wrote ``runs/signoff.csv`` (20
 figures), and its record item failed only because the pending row for the missing file was still in
-``signoff/pending``. That row is removed with this record. A later run of the size, slack and record
-checks compares its figures with the file (see the run table).
+``signoff/pending``. That row was removed and the file committed (commit a0cfa27). A run of the size,
+slack and record checks then compared its figures with the file (record 5 of 5), and a second whole run
+on the same layout and that commit (run signoff-4, 11 cores, 72 minutes) gave::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS girvan_zc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff-3 below. The project's own checks were not run again with it.
 
 Worst slack by mode and corner:
 

@@ -15,19 +15,19 @@ pair columns of data macros with their channels, and the fill line buffers in th
 ## Status
 
 The RTL is frozen, and every change since the freeze gives its reason in its commit. The layout
-reaches a routed GDS (run route-7), and the whole sign-off run on it (run signoff-3) passes all 28 of
-its applicable checks but the record check. That check failed only on the stale pending row for the
-missing `runs/signoff.csv`, which the same run wrote and which is now committed. The project's own
-checks pass on the routed netlist. The design is therefore not yet signed off: a whole run that shows
-SIGNOFF PASS with the committed record is still to be made. `signoff/pending` lists the other open
-items: the miss bandwidth, the cell count above the estimate, and the functional change order (the
-later arbiter change), which has not been started. `runs/` holds the records.
+reaches a routed GDS (run route-7), and the whole sign-off run on it with the committed record (run
+signoff-4) gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and faults are
+not applicable. The project's own checks pass on the routed netlist (run signoff-3). `signoff/pending`
+lists the open items: the miss bandwidth, the cell count above the estimate, and the functional
+change order (the later arbiter change), which has not been started, so only the base revision is
+built. `runs/` holds the records.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`, on commit ff09363, which
 holds the RTL, flow and constraints of the routed layout. Later commits change only documents, run
-records and the pending list.
+records, the record file and the pending list. Runs signoff-3 and signoff-4 judged the same layout and
+gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
