@@ -28,9 +28,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp*_ASAP7* HAxp
   MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
+# the outline is frozen at the RTL freeze (311.58 x 157.41 um), so a netlist change moves the
+# utilization and not the die. the pre-floorplan hook reports the planned utilization in it.
+export DIE_AREA = 0 0 311.58 157.41
+export CORE_AREA = 1.08 1.08 310.50 156.33
 export FLOORPLAN_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl

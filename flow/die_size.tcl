@@ -39,34 +39,17 @@ set tags [dict get $macro_count fakeram_32x46]
 set extra_pieces [expr {($pairs + 1) * ($data_height + 2 * $halo_y) / $row_height \
   + ($tags * $tag_pitch + 2 * $halo_y) / $row_height}]
 
-# core from utilization and aspect
+# planned utilization in the frozen outline
 # besides the end caps, the taps come to about one for every 100 um of row
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+set core [split $::env(CORE_AREA)]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+set rows [expr {int(round($core_height / $row_height))}]
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set i 0} {$i < 3} {incr i} {
-  set core_height [expr {sqrt($core_area * $aspect)}]
-  set core_width [expr {$core_area / $core_height}]
-  set taps [expr {$core_height / $row_height * (2 + $core_width / 100.0) + 2 * $extra_pieces}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-
-# snap to rows and sites
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set taps [expr {$core_height / $row_height * (2 + $core_width / 100.0) + 2 * $extra_pieces}]
+set planned [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
 
 puts [format "die size: cells %.1f um2 (scan counted), macros %.1f um2, taps about %.0f" \
   $cell_area $macro_area $taps]
-puts [format "die size: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, planned utilization %.1f%%" \
-  $core_width $core_height $rows $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts [format "die size: frozen core %.3f x %.3f um (%d rows), die %s, planned utilization %.1f%% (aim %s%%)" \
+  $core_width $core_height $rows $::env(DIE_AREA) $planned $::env(FLOORPLAN_UTILIZATION)]

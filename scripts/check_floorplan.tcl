@@ -18,7 +18,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 FLOORPLAN_UTILIZATION 48 CORE_ASPECT_RATIO 0.5} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 FLOORPLAN_UTILIZATION 48 DIE_AREA {0 0 311.58 157.41}} {
   if {![dict exists $settings $name]} {
     fault "setting $name is missing"
   } elseif {[dict get $settings $name] != $expected} {
@@ -41,8 +41,12 @@ proc um {value} {
 }
 
 # outline
+# the die is frozen at 311.58 x 157.41 um
 set width [um [$die dx]]
 set height [um [$die dy]]
+if {abs($width - 311.58) > 0.001 || abs($height - 157.41) > 0.001} {
+  fault [format "die is %.3f x %.3f um, not the frozen 311.58 x 157.41 um" $width $height]
+}
 set aspect [expr {$width / $height}]
 if {$aspect < 1.8 || $aspect > 2.2} {
   fault [format "die is %.1f x %.1f um, an aspect of %.2f, not about 2:1 east-west" $width $height $aspect]

@@ -82,3 +82,8 @@ macro_mw.fakeram_32x46 = 1.0
 [[goal]]
 figure = "bench_hit_sectors_per_kcycle"
 min = 3960
+
+# outline fixed at the RTL freeze: 311.58 x 157.41 um, about 2:1, 48% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 49100
