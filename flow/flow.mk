@@ -144,9 +144,10 @@ $(REPORTS)/%.scan_chains.txt: $(RESULTS)/%.odb flow/scan_chains.tcl
 	$(call RUN, flow/scan_chains.tcl, FLOW_STAGE=$* FLOW_SCAN_CHAINS=$@)
 
 # picture
-$(FLOW_WORK)/girvan_zc_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(call RUN, flow/picture.tcl, OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
-	  FLOW_STAGE=3_place FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH))
+# unit selection needs the viewer's window, which runs off screen
+$(FLOW_WORK)/girvan_zc_final.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call RUN, flow/picture.tcl, OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) OR_ARGS=-gui \
+	  FLOW_STAGE=6_final FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH))
 
 STAGE_REPORTS = $(foreach mode,func shift,$(REPORTS)/$(1).$(mode).figures.txt) $(REPORTS)/$(1).layout.txt
 
@@ -161,7 +162,7 @@ layout: place cts route final picture
 picture: doc/layout.png
 
 # the small picture of the README; it needs the imaging module of the system's Python (python3-pil)
-doc/layout.png: $(FLOW_WORK)/girvan_zc_place.png scripts/shrink_picture.py
+doc/layout.png: $(FLOW_WORK)/girvan_zc_final.png scripts/shrink_picture.py
 	/usr/bin/python3 scripts/shrink_picture.py $< $@ 800
 
 # the flow that CI runs
