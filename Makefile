@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include model/Makefile.inc
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/girvan_zc.toml
 SIGNOFF_JOBS ?= 8
