@@ -131,10 +131,10 @@ For a read answered like a hit and accepted at rising edge ``t``, the first beat
 and the second beat from edge ``t + 6``. The only exception is a bank conflict. In each cycle in which a
 depth-test write ahead of the read is refused a bank pair, the write and the requests behind it wait one
 cycle, and the beats leave one cycle later. In the base revision only a writeback read can refuse a depth-test
-write. In the revised arbiter a fill merge refused twice in a row can also do so. A parked read answers after
-its fill completes, with no fixed bound on its latency. Every accepted read is answered, provided the memory
-returns what is requested and, in the base revision, depth-test writes leave the merges of its fill a free
-cycle on their pairs.
+write. In the second revision a fill merge refused twice in a row can also do so (see `Same bank pair`_). A
+parked read answers after its fill completes, with no fixed bound on its latency. Every accepted read is
+answered, provided the memory returns what is requested and, in the base revision, depth-test writes leave
+the merges of its fill a free cycle on their pairs.
 
 After a read that names both halves is accepted, ``req_ready`` is 0 for the next cycle. In a stream of hits
 that change no code or valid bit, with no writeback and no fill pending, ``req_ready`` stays 1 apart from
@@ -324,10 +324,35 @@ Same bank pair
 --------------
 
 A pair serves one sector per cycle and grants a hit read, then a writeback read, then a depth-test write, then
-a fill merge. The revised arbiter ranks a fill merge refused in the two cycles before it between the writeback
-read and the depth-test write. A refused depth-test write waits with the requests behind it. Two hit reads do
-not meet on a pair. In the base revision a fill merge waits for as long as depth-test writes take its pair in
-each cycle, and the parked reads of its entry wait with it. The later change bounds that wait.
+a fill merge. A refused depth-test write waits with the requests behind it. Two hit reads do not meet on a
+pair. In the base revision a fill merge waits for as long as hit reads, writeback reads and depth-test writes
+take its pair in each cycle, and the parked reads of its entry wait with it.
+
+The second revision, ``girvan_zc_eco``, bounds that wait. A merge that has been refused in the two cycles
+before ranks between the writeback read and the depth-test write:
+
+#. hit read,
+#. writeback read,
+#. fill merge refused in the two cycles before,
+#. depth-test write,
+#. fill merge.
+
+A merge counts as refused in every cycle in which it waits for its pair and another access takes it, and its
+count of refusals goes back to 0 when it is granted, when no merge waits and when ``rst_n`` resets the pair.
+A hit read or a writeback read in the cycle after two refusals still wins, and the merge then takes the next
+cycle that neither wants, over a depth-test write if one is there. A write whose pair such a merge takes is
+refused in the same way as one refused by a writeback read: it waits one cycle with the requests behind it,
+``req_ready`` falls as for any refused write (see `Hits and latency`_), and its data is written a cycle later.
+The one exception is a merge whose sector a parked write is writing in that cycle, which then waits and leaves
+the write alone.
+
+In the second revision a depth-test write is held for at most three cycles in a row, against one in the base:
+a writeback read, the merge, and a second writeback read of the same pair. Each merge takes the pair from at
+most one write, so a fill adds at most as many held cycles as it merges sectors (eight for an uncompressed
+tile), and on one pair a merge takes a write at most once in four cycles. Hit reads are never refused by
+either arbiter, so the latency of a hit changes only through writes ahead of it that were held, which are
+bank conflicts. A stream of depth-test writes can therefore no longer hold a merge back in the second
+revision, and the condition on depth-test writes above applies to the base revision alone.
 
 Same fill entry
 ---------------

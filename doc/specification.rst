@@ -581,8 +581,8 @@ chains are stitched by location after global placement, and no chain ends on the
 Later change
 ============
 
-After the base is routed, the pair arbiter changes so that a fill merge refused twice in a row on a pair takes
-that pair ahead of a depth-test write. Hit reads keep priority. The order becomes:
+The second revision, ``girvan_zc_eco``, changes the pair arbiter alone. A fill merge refused twice in a row on
+a pair takes that pair ahead of a depth-test write, and hit reads keep priority. The order becomes:
 
 #. hit read,
 #. writeback read,
@@ -590,16 +590,132 @@ that pair ahead of a depth-test write. Hit reads keep priority. The order become
 #. depth-test write,
 #. fill merge.
 
-Each pair counts the consecutive refusals of its waiting merge in two bits, which are the eight new flops. The
-change adds under 80 gates. Because it alters the write backpressure seen by the depth-test unit, both
-revisions are delivered.
+Because the change alters the write backpressure seen by the depth-test unit, both revisions are delivered.
+The base RTL and scripts stay as they are, so that the base database can always be rebuilt. The change is the
+patch ``eco/girvan_zc_eco.patch``, which make applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` in
+``build/eco/src``, and an ECO script on the routed base database. The macros and the clock tree are frozen, at
+most 500 cells may be added or moved, and the new flops join existing clock leaves and scan chains. The
+equivalence checker proves the changed layout equal to the changed RTL. The revision has its own sign-off
+configuration, ``signoff/girvan_zc_eco.toml``, with the same limits.
 
-The base RTL and scripts stay as they are, so that the base database can always be rebuilt. The change is a
-patch in ``eco/`` that make applies to a copy of the RTL, and an ECO script on the routed base database. The
-macros and the clock tree are frozen, at most 500 cells may be added or moved, and the new flops join existing
-clock leaves and scan chains. The equivalence checker proves the changed layout equal to the changed RTL. The
-revision has its own sign-off configuration, ``signoff/girvan_zc_eco.toml``, with the same limits.
+Refusal count
+-------------
 
+Each pair counts the consecutive refusals of its waiting merge in a two-bit register, ``merge_refusals``,
+which makes eight flops in the four pairs. A merge waits in a cycle when the fill engine offers one to the
+pair (``merge_want``) and the pair did not grant a merge at the last edge (``merge_grant`` is 0). These are
+the cycles in which the merge data register loads. A waiting merge that does not win the pair is refused,
+whatever took the pair: a hit read, a writeback read, a depth-test write from S2, or a write held in S3
+during a stall.
+
+==========================================  =======================
+Cycle                                       Count after the edge
+==========================================  =======================
+Merge waits and is refused, count 0 or 1    count + 1
+Merge waits and is refused, count 2         2
+Merge waits and wins                        0
+No merge waits                              0
+Reset of the pair                           0
+==========================================  =======================
+
+The count resets synchronously with the pair's own reset register, so it is 0 from the second ``clk`` edge
+after ``rst_n`` falls, and the first merge after the reset starts from 0. No count could outlast a reset
+anyway, because the fill engine offers no merge while it is in reset. The cycle after a grant is not a
+waiting cycle, so the next merge of the pair starts from 0. A return into the chosen sector holds the merge
+back for a cycle (see `Fills`_), and that cycle clears the count too.
+
+Pair decision
+-------------
+
+A merge with a count of 2 is urgent. In each cycle the pair decides as follows.
+
+==========  ================  ==========  =======================  ==================  ====================
+Hit read    Writeback read    Depth-test  Merge                    Granted             Count after the edge
+            wins              write
+==========  ================  ==========  =======================  ==================  ====================
+yes         no                no          any                      hit read            as refused
+no          yes               any         any                      writeback read      as refused
+no          no                yes         none                     write               0
+no          no                yes         count 0 or 1             write               count + 1
+no          no                yes         urgent, data forwarded   write               2
+no          no                yes         urgent                   merge, write taken  0
+no          no                no          waits                    merge               0
+==========  ================  ==========  =======================  ==================  ====================
+
+A hit read never waits for a merge, urgent or not. An urgent merge is refused in that cycle, keeps its count
+of 2, and wins the next cycle without a hit read or writeback read, over a depth-test write if one is there.
+A writeback read wins as in the base, which it cannot do in two cycles in a row. When the
+urgent merge takes the pair, the write is refused exactly as a writeback read refuses it: ``grant_write`` stays
+0, ``refused`` is set, and the write is held in S3 with S2 to S0 behind it and retried in the next cycle. In
+RTL terms only the next states of ``grant_write``, ``refused`` and ``merge_grant`` change, through the new
+condition ``write_taken`` (a write present and the merge winning). ``grant_read``, ``wb_grant`` and the
+writeback's own rules are unchanged.
+
+The pair's S3 write data register also loads for a merge whose sector a parked write in S2 is writing at the
+winning edge (``merge_forward``), because the merge data register then holds the old value. That condition
+has no stall term, since a parked write held in S2 writes the line buffer again at every stalled edge. In a
+stall that holds a refused write in the pair's S3, a parked write into the waiting merge's sector in S2
+therefore makes ``merge_forward`` 1, and if the urgent merge took the pair, S3 would lose the held write's
+data. The urgent merge therefore takes a write only while ``merge_forward`` is 0. Otherwise it is refused,
+its count stays at 2, and the held write goes ahead. Outside a stall the depth-test write comes from a write
+that hits in S2, which is never also a parked write, so the condition only matters in a stall. S3 write data
+thus loads for a merge only in a cycle in which no depth-test write of the pair enters or holds S3, as in the
+base.
+
+Write backpressure
+------------------
+
+A write taken by a merge stalls the pipeline for one cycle, and ``req_ready`` falls as it does for a write
+refused by a writeback read (see `Request slots`_). These bounds hold:
+
+* A merge takes at most one write, because the take is its grant. Each stall cycle that the change adds
+  therefore belongs to one merged sector, and a fill adds at most one for each sector that it merges, eight
+  for an uncompressed tile.
+* On one pair a merge takes a write at most once in four cycles, which are the take, the grant cycle and two
+  new refusals.
+* One write is held for at most three cycles in a row, against one in the base. The longest case is a
+  writeback read, then the urgent merge, then a second writeback read on the same pair (sectors ``s`` and
+  ``s + 4`` of the victim, read two cycles apart). After that the merge has a count of 0 and the writeback's
+  next read is on another pair.
+
+Hit latency
+-----------
+
+A hit read ranks first in both revisions, so the arbiter never delays a hit read itself. A read accepted
+behind a write that a merge takes leaves one cycle later for each cycle that the write is held, which is a
+bank conflict in the same sense as a writeback refusal. Absent a bank conflict the first beat leaves five
+cycles after acceptance and the second six, as in the base. The testbench asserts this bound in every run of
+both revisions.
+
+Checks of the revision
+----------------------
+
+The patch adds four directed cases to the testbench. Each holds the return of a one-sector fill until a
+stream of writes and reads of both halves keeps pair 0 busy in every cycle, so that only the revised rule lets
+the merge in, and checks against the reference model that every read returns its data. Each case repeats at
+several offsets between the stream and the return, which start the merge at each place of the stream's
+pattern. At the ports every case checks that the parked read is answered while the stream still runs, which
+the base revision never does.
+
+====================  ===============================================================================
+Case (``+test=``)     What it adds
+====================  ===============================================================================
+merge_over_write      Two refusals, then the merge takes the pair from a depth-test write
+merge_behind_read     Hit reads of both halves in the cycles after two refusals win, the count stays
+                      at 2, and the merge takes the next write
+merge_reset           ``rst_n`` in mid-stream at each offset from the return, a request in the first
+                      cycle after it, then the case again from the empty cache
+merge_held_write      Every write of the stream goes to its own tile, so a held write that was lost or
+                      changed shows when the tiles are read back, and at least one hit read behind
+                      the taken write must leave late
+====================  ===============================================================================
+
+``+test=arbiter`` runs the four in turn, and ``+arbiter`` runs them after the named test. The revision's
+``design.json`` runs them after ``full_read``, because the sign-off bench takes at most twelve runs. In RTL
+runs of the revision (``make eco-sim``), ``tb/zc_arbiter_peek.sv`` checks every pair in every cycle against
+the rule above, its count, grants and refusal, and that held S3 data does not change. It also requires each
+case to show its event (a taken write, a hit read over an urgent merge, a held write written later, a reset
+with a count above 0). Sign-off and netlist runs leave that file out and rely on the port checks.
 
 Verification
 ============
@@ -642,7 +758,8 @@ conflict. For any other read the bench flags only an answer that comes too early
 The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
 ``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
 
-The mutant and coverage checks of sign-off run over all twelve runs.
+The mutant and coverage checks of sign-off run over all twelve runs. The second revision's cases are
+described with the change (see `Checks of the revision`_).
 
 =========================================  ==================
 Result (all twelve runs)                   Value
@@ -804,8 +921,8 @@ Interface semantics
 * Each reset must stay low for three cycles of its clock. The ports leave reset at the third rising edge
   after the reset port rises. ``req_ready`` can first be 1 after that edge, and the ring node takes its first
   flit at it. The units of the ``clk`` domain leave reset one edge later (see `Clocks, resets and modes`_).
-* In the later change, each pair counts the consecutive refusals of its waiting fill merge in two bits, and a
-  merge refused twice ranks between the writeback read and the depth-test write.
+* In the second revision each pair counts the consecutive refusals of its waiting fill merge in two bits, and
+  a merge refused twice ranks between the writeback read and the depth-test write (see `Later change`_).
 
 Counters and register ring
 --------------------------
@@ -902,7 +1019,12 @@ Known weaknesses
 * Hit reads on all four pairs can starve fill merges and writeback reads, since they rank first. Progress
   relies on ``req_ready`` falling once the fill entries run out.
 * The writeback sends at most one sector every two cycles, half the rate that the channel is sized for.
-* The later change to the pair arbiter is not built yet.
+* The second revision exists as an RTL patch with its bench cases. Its ECO script and layout are not built
+  yet.
+* No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
+  decision`_), so that condition rests on reading the RTL. The port checks of the revision's cases do not see
+  the exact count either, and a merge that took the pair after one or three refusals passes them. Only the
+  RTL checker of the pairs holds the count exactly.
 * Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
   within one ``ring_clk`` period, which holds at the specified clocks.
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old

@@ -19,8 +19,9 @@ reaches a routed GDS (run route-7), and the whole sign-off run on it with the co
 signoff-4) gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and faults are
 not applicable. The project's own checks pass on the routed netlist (run signoff-3). `signoff/pending`
 lists the open items: the miss bandwidth, the cell count above the estimate, and the functional
-change order (the later arbiter change), which has not been started, so only the base revision is
-built. `runs/` holds the records.
+change order (the later arbiter change). That change exists as an RTL and bench patch in `eco/` with a
+draft sign-off configuration, but its ECO script is not written, so only the base revision is built.
+`runs/` holds the records.
 
 ## Targets and results
 
@@ -63,6 +64,9 @@ checks (four-state reset check, scan shift, SLVT share, clock arrival at the por
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) under `build/handoff/`.
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
 `make picture`, `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI).
+The second revision `girvan_zc_eco` is the base with `eco/girvan_zc_eco.patch`: `make eco-src`
+builds the patched copy in `build/eco/src` with its own `design.json`, `make eco-sim TEST=arbiter
+SEED=1` runs the bench on it, and `make eco-check` fails when the patch no longer applies.
 
 The project needs OpenROAD-flow-scripts with its asap7 platform, Verilator, the installed sign-off command
 `signoff`, Perl, and the team's synthesis, layout, simulation and equivalence tools, which `tools/`
@@ -78,7 +82,8 @@ folder.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings and layout scripts |
 | `tools/` | synthesis script and the make rules that name the team's tools |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `eco/` | patch of the second revision and the make rules that apply it |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table and records of the runs |
