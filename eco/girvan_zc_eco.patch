@@ -70,10 +70,10 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index 6a73040..4efee0c 100644
+index 6a73040..bb1e6bb 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -2518,10 +2518,179 @@ module girvan_zc_tb;
+@@ -2518,10 +2518,181 @@ module girvan_zc_tb;
      review_case_5();
      review_case_6();
      review_done = 1;
@@ -196,8 +196,8 @@ index 6a73040..4efee0c 100644
 +    end
 +  endtask
 +
-+  // rst_n falls while the merge waits, at each count and after it won. From the empty cache that
-+  // follows, a new merge needs two refusals again.
++  // rst_n falls at six offsets after the return, before, while and after the merge counts. From the
++  // empty cache that follows, a new merge needs two refusals again.
 +  task automatic run_merge_reset();
 +    stream_pattern = '{0, 0, 1};
 +    arbiter_cases.push_back("merge_reset");
@@ -209,6 +209,8 @@ index 6a73040..4efee0c 100644
 +        @(negedge clk);
 +        waited++;
 +      end
++      if (waited == 200)
++        fail($sformatf("merge reset: no return for tile %h during the stream", fill_tile));
 +      wait_cycles(round);
 +      #(period_ns * 0.1);
 +      rst_n = 0;
@@ -227,8 +229,8 @@ index 6a73040..4efee0c 100644
 +    end
 +  endtask
 +
-+  // The write that the merge takes is held in S3 and retried, and the reads behind it leave one
-+  // cycle late. Every write goes to its own tile, so a lost or changed held write shows.
++  // The write that the merge takes is held in S3 and retried, and the reads behind it leave late.
++  // Every write goes to its own tile, so a lost or changed held write shows.
 +  task automatic run_merge_held_write();
 +    stream_pattern = '{0, 0, 1};
 +    arbiter_cases.push_back("merge_held_write");
@@ -253,7 +255,7 @@ index 6a73040..4efee0c 100644
      #0.001;
      u_memory.reseed(mix(seed + 17));
      start_resets();
-@@ -2537,13 +2706,23 @@ module girvan_zc_tb;
+@@ -2537,13 +2708,23 @@ module girvan_zc_tb;
        "replacement": run_replacement();
        "ring": run_ring();
        "reset_clk": run_reset_clk();
@@ -279,7 +281,7 @@ index 6a73040..4efee0c 100644
      finish_run();
 diff --git a/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
 new file mode 100644
-index 0000000..900047e
+index 0000000..74aec43
 --- /dev/null
 +++ b/tb/zc_arbiter_peek.sv
 @@ -0,0 +1,206 @@
@@ -345,7 +347,7 @@ index 0000000..900047e
 +  bit     expect_wb;
 +  bit     expect_merge;
 +  bit     expect_refused;
-+  bit     read_beat_urgent = 0;
++  bit     read_over_urgent = 0;
 +  bit     held_taken = 0;
 +  bit     held = 0;
 +  logic [255:0] held_data;
@@ -369,7 +371,7 @@ index 0000000..900047e
 +      was_reset = 1;
 +      held = 0;
 +      held_taken = 0;
-+      read_beat_urgent = 0;
++      read_over_urgent = 0;
 +    end else if (girvan_zc_tb.checks_armed) begin
 +
 +      // registers against the decision of the last cycle
@@ -402,7 +404,7 @@ index 0000000..900047e
 +        witness(0);
 +      if (waiting && urgent && next_read)
 +        witness(1);
-+      if (read_beat_urgent && wins)
++      if (read_over_urgent && wins)
 +        witness(2);
 +      if (waiting && urgent && next_write && merge_forward && !wb_wins && !next_read)
 +        witness(5);
@@ -412,7 +414,7 @@ index 0000000..900047e
 +      expect_wb = wb_wins;
 +      expect_merge = wins;
 +      expect_refused = next_write && (wb_wins || taken);
-+      read_beat_urgent = waiting && urgent && next_read;
++      read_over_urgent = waiting && urgent && next_read;
 +      held_taken = taken || (held_taken && stall && s3_write && refused);
 +      held = stall && s3_write && refused;
 +      held_data = s3_wdata;
@@ -427,7 +429,7 @@ index 0000000..900047e
 +      count = 0;
 +      held = 0;
 +      held_taken = 0;
-+      read_beat_urgent = 0;
++      read_over_urgent = 0;
 +    end
 +  end
 +
