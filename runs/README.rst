@@ -205,3 +205,6 @@ area without macros and fill. Records of the runs that decided something are bes
 
 ``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
 itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
+
+``eco_function.rst`` records the bench and coverage runs of the second revision, which has no layout
+yet, with the runs of its cases on the unpatched RTL and on changed rules.

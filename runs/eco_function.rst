@@ -1,0 +1,75 @@
+Second revision, function
+=========================
+
+The patch ``eco/girvan_zc_eco.patch`` was applied to a copy of the sources by ``make eco-src`` and run in
+the simulator with ``make eco-sim``, which binds the arbiter checker ``tb/zc_arbiter_peek.sv`` into every
+pair. All twelve existing runs and the four new cases pass on the patched RTL, and the checker found no
+cycle in which a pair's count, grants or refusal differ from the rule. The hit latency check of the
+testbench was active in every run. The workload still gives 4,000 sectors per 1,000 cycles.
+
+====================  ======  =============  ==================
+Run (``+test=``)      Result  Writes taken   Late hit beats
+====================  ======  =============  ==================
+workload              pass    0              0
+random, seeds 1 to 4  pass    0, 0, 4, 2     3, 9, 12, 3
+reset_clk             pass    0              0
+reset_ring            pass    0              0
+ring                  pass    0              0
+races                 pass    0              0
+full_read             pass    0              0
+protocol              pass    0              0
+replacement           pass    0              0
+merge_over_write      pass    4              8
+merge_behind_read     pass    3              12
+merge_reset           pass    7              12
+merge_held_write      pass    4              8
+====================  ======  =============  ==================
+
+Random seeds 5 to 64 also pass with the checker, with 43 writes taken in all. No run reached the case in
+which an urgent merge yields because its data is forwarded through S3.
+
+The sign-off command ran the revision's bench and coverage in Verilator, from
+``signoff/girvan_zc_eco.toml`` on the generated ``build/eco/src/design.json``, in which ``full_read`` runs
+with ``+arbiter`` and so also runs the four cases::
+
+  PASS  bench        16 of 16 items passed, 132 s
+  PASS  coverage     3 of 3 items passed, 134 s
+  lines 99.541 % (at least 90), 1085 of 1090 covered
+  branches 99.121 % (at least 90), 451 of 455 covered
+
+Its lock and design checks pass too. The mutant and gate simulation checks were not run.
+
+Both revisions were also synthesized, outside the flow, to run the cases on a netlist. The base gives
+58,715 cells with 19,909 registers and the revision 58,723 cells with 19,917 registers, the eight new
+ones kept under the names ``g_pair[N].u_pair.merge_refusals``. On the revision's netlist the twelve
+existing runs and ``+test=arbiter`` pass at the ports. These counts come from a whole new synthesis and
+say nothing about the cells that the ECO will add.
+
+Seen to fail
+------------
+
+On the unpatched RTL and on the base netlist each of the four cases fails, because the merge waits
+until the stream ends and the parked read is not answered in time::
+
+  merge over write: read of tile 11832c95344, returned at cycle 489, answered at cycle -1, stream taken until cycle 597
+
+Eight copies of the patched RTL with a changed rule were run through the four cases, with the checker and
+without it, as a netlist run would be.
+
+=====================================  ====================  ==============================
+Changed rule                           With the checker      Ports only
+=====================================  ====================  ==============================
+urgent after one refusal               all four fail         all pass
+urgent after three refusals            all four fail         all pass
+hit read clears the count              all four fail         all four fail
+urgent merge wins over a hit read      all four fail         all four fail (read data)
+taken write not refused                all four fail         merge_held_write fails
+taken write granted as well            all four fail         all pass
+count without reset                    merge_reset fails     all pass
+no guard on forwarded data             all pass              all pass
+=====================================  ====================  ==============================
+
+The port checks see whether the merge gets in and whether the data is right, not the exact count. A
+granted taken write, with the merge writing the same row, changes no data, because the write is still
+held and written again. A count without reset cannot show at the ports, because the fill engine drops its
+merges in reset. The forward guard has no case that reaches it.
