@@ -323,8 +323,9 @@ module girvan_zc
 
   // fill engine
   logic                          wb_cut;
+  logic [ENTRY_W-1:0]            wb_cut_entry;
   logic                          wb_accept;
-  logic [ENTRY_W-1:0]               wb_entry;
+  logic [ENTRY_W-1:0]            wb_accept_entry;
   logic [PAIRS-1:0]              merge_want;
   logic [PAIRS-1:0][ROW_W-1:0]   merge_row;
   logic [PAIRS-1:0][SECTOR_W-1:0] merge_data;
@@ -394,9 +395,9 @@ module girvan_zc
     .line_ready(line_ready),
     .line_ready_entry(line_ready_entry),
     .wb_cut(wb_cut),
-    .wb_cut_entry(wb_entry),
+    .wb_cut_entry(wb_cut_entry),
     .wb_accept(wb_accept),
-    .wb_accept_entry(wb_entry),
+    .wb_accept_entry(wb_accept_entry),
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_entry(op_entry),
@@ -493,8 +494,9 @@ module girvan_zc
     .quiet(wb_quiet),
     .race_wait(wb_race_wait),
     .cut(wb_cut),
+    .cut_entry(wb_cut_entry),
     .accept(wb_accept),
-    .head_entry(wb_entry),
+    .accept_entry(wb_accept_entry),
     .wb_want(wb_want),
     .wb_row(wb_row),
     .wb_grant(wb_grant),

@@ -10,7 +10,7 @@ module zc_writeback
 
   // victims chosen in S2
   input  logic                           push,
-  input  logic [ENTRY_W-1:0]                push_entry,
+  input  logic [ENTRY_W-1:0]             push_entry,
   input  logic [SET_W-1:0]               push_set,
   input  logic [WAY_W-1:0]               push_way,
   input  logic [TAG_W-1:0]               push_tag,
@@ -23,10 +23,11 @@ module zc_writeback
   output logic                           quiet,
   output logic                           race_wait,
 
-  // events for the evicting fill entry
+  // events for the evicting fill entries
   output logic                           cut,
+  output logic [ENTRY_W-1:0]             cut_entry,
   output logic                           accept,
-  output logic [ENTRY_W-1:0]                head_entry,
+  output logic [ENTRY_W-1:0]             accept_entry,
 
   // sector reads through the pair arbiters
   output logic [PAIRS-1:0]               wb_want,
@@ -45,12 +46,13 @@ module zc_writeback
 );
 
   localparam int QUEUE_W = index_width(FILL_ENTRIES);
+  localparam int SLOTS = 4;
 
   // victim queue
-  logic [ENTRY_W-1:0]  queue_entry [FILL_ENTRIES];
-  logic [SET_W-1:0] queue_set [FILL_ENTRIES];
-  logic [WAY_W-1:0] queue_way [FILL_ENTRIES];
-  logic [TAG_W-1:0] queue_tag [FILL_ENTRIES];
+  logic [ENTRY_W-1:0] queue_entry [FILL_ENTRIES];
+  logic [SET_W-1:0]   queue_set [FILL_ENTRIES];
+  logic [WAY_W-1:0]   queue_way [FILL_ENTRIES];
+  logic [TAG_W-1:0]   queue_tag [FILL_ENTRIES];
   logic [QUEUE_W-1:0] head;
   logic [QUEUE_W-1:0] tail;
   logic [QUEUE_W:0]   count;
@@ -64,49 +66,286 @@ module zc_writeback
     end
   end
 
-  // head progress
-  typedef enum logic [1:0] {
-    WB_IDLE = 2'd0,
-    WB_CUT = 2'd1,
-    WB_SEND = 2'd2,
-    WB_CLEAN = 2'd3
-  } wb_state_t;
+  // cut stage: the next victim, copied from the queue head
+  logic             cut_loaded;
+  logic [TAG_W-1:0] cut_tag;
 
-  wb_state_t        state;
-  logic [TAG_W-1:0] head_tag;
-  logic [7:0]       remaining;
-  logic [2:0]       wait_cycles;
-  logic             done;
-
-  // the head victim is copied out of the queue when its turn comes
   always_ff @(posedge clk) begin
-    if (state == WB_IDLE) begin
-      head_entry <= queue_entry[head];
+    if (!cut_loaded) begin
+      cut_entry <= queue_entry[head];
       line_set <= queue_set[head];
       line_way <= queue_way[head];
-      head_tag <= queue_tag[head];
+      cut_tag <= queue_tag[head];
     end
   end
 
-  // a victim left without dirty sectors by a recompression is accepted without a transfer
-  assign cut = state == WB_CUT && !guard_busy;
-  assign race_wait = state == WB_CUT && guard_busy;
-  assign accept = state == WB_CLEAN || done;
+  // read stage and sector slots
+  logic [SET_W-1:0]    read_set;
+  logic [WAY_W-1:0]    read_way;
+  logic                read_select;
+  logic [7:0]          remaining;
+  logic [TILE_W-1:0]   victim_tile [2];
+  logic [ENTRY_W-1:0]  victim_entry [2];
+
+  logic                request_valid;
+  logic [1:0]          request_slot;
+  logic [1:0]          request_pair;
+  logic [ROW_W-1:0]    request_row;
+  logic                asked_valid;
+  logic [1:0]          asked_slot;
+  logic [1:0]          asked_pair;
+  logic [ROW_W-1:0]    asked_row;
+  logic                arrive_valid;
+  logic [1:0]          arrive_slot;
+  logic [1:0]          arrive_pair;
+
+  logic [2:0]          reserved;
+  logic [2:0]          sent;
+  logic [SLOTS-1:0]    slot_full;
+  logic [SLOTS-1:0]    slot_select;
+  logic [SLOTS-1:0]    slot_last;
+  logic [2:0]          slot_sector [SLOTS];
+  logic [SECTOR_W-1:0] slot_data [SLOTS];
+
+  logic                clean_pending;
+  logic [ENTRY_W-1:0]  clean_entry;
+  logic [ENTRY_W-1:0]  port_entry;
+  logic [ENTRY_W-1:0]  done_entry;
+  logic                done;
+  logic [2:0]          wait_cycles;
+
+  // slot accounting, from registers only
+  logic [2:0] loads;
+  logic [2:0] occupancy;
+  logic [1:0] head_slot;
+  logic       granted;
+  logic       refused;
+
+  assign loads = sent + 3'(transfer) + 3'(mem_wr_valid);
+  assign occupancy = reserved - loads;
+  assign head_slot = loads[1:0];
+  assign granted = asked_valid && wb_grant[asked_pair];
+  assign refused = asked_valid && !wb_grant[asked_pair];
+
+  // read choice
+  // the arbiter refuses a pair granted to the writeback in the cycle before, so the sectors of the pair
+  // being presented now are skipped
+  logic [1:0] busy_lane;
+  logic [7:0] busy_sectors;
+  logic [7:0] candidates;
+  logic [7:0] lowest;
+  logic [2:0] chosen_sector;
+  logic       chosen_last;
+  logic       reserve;
+  logic       read_free;
+
+  assign busy_lane = request_pair - read_set[1:0];
+  assign busy_sectors = request_valid ? (8'h11 << busy_lane) : 8'h00;
+  assign candidates = remaining & ~busy_sectors;
+  assign lowest = candidates & (~candidates + 1'b1);
+  assign chosen_last = (remaining & ~lowest) == 8'd0;
+  assign reserve = !refused && !occupancy[2] && candidates != 8'd0;
+  assign read_free = remaining == 8'd0 || (reserve && chosen_last);
+
+  always_comb begin
+    chosen_sector = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      if (lowest[s]) begin
+        chosen_sector = 3'(s);
+      end
+    end
+  end
+
+  // cut-off
+  // a victim is cut once the one ahead has reserved its last read and the tile register it will take has
+  // left the slots
+  logic register_free;
+  logic cut_ready;
+  logic dirty_cut;
+
+  assign register_free = occupancy == 3'd0 || slot_select[head_slot] == read_select;
+  assign cut_ready = cut_loaded && read_free && !clean_pending && register_free;
+  assign cut = cut_ready && !guard_busy;
+  assign race_wait = cut_ready && guard_busy;
+  assign dirty_cut = cut && dirty_mask != 8'd0;
+
+  // acceptance
+  assign accept = done || clean_pending;
+  assign accept_entry = done ? done_entry : clean_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       count <= '0;
+      cut_loaded <= 1'b0;
+      remaining <= '0;
+      read_select <= 1'b0;
+      clean_pending <= 1'b0;
+      request_valid <= 1'b0;
+      asked_valid <= 1'b0;
+      arrive_valid <= 1'b0;
+      reserved <= '0;
+      sent <= '0;
+      slot_full <= '0;
     end else begin
       if (push) begin
         tail <= (tail == QUEUE_W'(FILL_ENTRIES - 1)) ? '0 : tail + 1'b1;
       end
-      if (accept) begin
+      if (cut) begin
         head <= (head == QUEUE_W'(FILL_ENTRIES - 1)) ? '0 : head + 1'b1;
       end
-      count <= count + (QUEUE_W + 1)'(push) - (QUEUE_W + 1)'(accept);
+      count <= count + (QUEUE_W + 1)'(push) - (QUEUE_W + 1)'(cut);
+      cut_loaded <= cut_loaded ? !cut : count != '0;
+
+      if (cut) begin
+        remaining <= dirty_mask;
+      end else if (reserve) begin
+        remaining <= remaining & ~lowest;
+      end
+      if (dirty_cut) begin
+        read_select <= !read_select;
+      end
+      if (cut) begin
+        clean_pending <= dirty_mask == 8'd0;
+      end else if (!done) begin
+        clean_pending <= 1'b0;
+      end
+
+      request_valid <= refused || reserve;
+      asked_valid <= request_valid;
+      arrive_valid <= granted;
+      reserved <= reserved + 3'(reserve);
+      sent <= sent + 3'(transfer);
+      if (reserve) begin
+        slot_full[reserved[1:0]] <= 1'b0;
+      end
+      if (arrive_valid) begin
+        slot_full[arrive_slot] <= 1'b1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dirty_cut) begin
+      read_set <= line_set;
+      read_way <= line_way;
+      victim_tile[!read_select] <= {cut_tag, line_set};
+      victim_entry[!read_select] <= cut_entry;
+    end
+    if (cut) begin
+      clean_entry <= cut_entry;
+    end
+
+    // a refused read is presented again at once, with its own slot
+    if (refused) begin
+      request_slot <= asked_slot;
+      request_pair <= asked_pair;
+      request_row <= asked_row;
+    end else if (reserve) begin
+      request_slot <= reserved[1:0];
+      request_pair <= chosen_sector[1:0] + read_set[1:0];
+      request_row <= {read_way, read_set, chosen_sector[2]};
+    end
+    asked_slot <= request_slot;
+    asked_pair <= request_pair;
+    asked_row <= request_row;
+    arrive_slot <= asked_slot;
+    arrive_pair <= asked_pair;
+
+    if (reserve) begin
+      slot_select[reserved[1:0]] <= read_select;
+      slot_sector[reserved[1:0]] <= chosen_sector;
+      slot_last[reserved[1:0]] <= chosen_last;
+    end
+  end
+
+  always_comb begin
+    wb_want = '0;
+    if (request_valid) begin
+      wb_want[request_pair] = 1'b1;
+    end
+  end
+
+  // the pair takes the macro address in its grant cycle, one cycle after the read was presented
+  assign wb_row = asked_row;
+
+  // sector data into the slots
+  logic [SECTOR_W-1:0] arrive_data;
+  logic [SLOTS-1:0]    slot_clk;
+
+  assign arrive_data = pair_data[arrive_pair];
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    zc_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(arrive_valid && arrive_slot == 2'(j)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[j])
+    );
+
+    logic [SECTOR_W-1:0] data;
+
+    always_ff @(posedge slot_clk[j]) begin
+      data <= arrive_data;
+    end
+
+    assign slot_data[j] = data;
+  end
+
+  // port register loads the oldest reserved slot, or its data straight from the macros as it arrives
+  logic head_ready;
+  logic head_select;
+  logic out_load;
+  logic to_out;
+  logic out_clk;
+
+  assign head_ready = occupancy != 3'd0 && (slot_full[head_slot] || (arrive_valid && arrive_slot == head_slot));
+  assign head_select = slot_select[head_slot];
+  assign out_load = !mem_wr_valid || mem_wr_ready;
+  assign to_out = out_load && head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_wr_valid <= 1'b0;
+      mem_wr_last <= 1'b0;
+    end else begin
+      if (out_load) begin
+        mem_wr_valid <= head_ready;
+      end
+      if (to_out) begin
+        mem_wr_last <= slot_last[head_slot];
+      end
+    end
+  end
+
+  zc_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(to_out),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    mem_wr_data <= slot_full[head_slot] ? slot_data[head_slot] : arrive_data;
+    mem_wr_sector <= slot_sector[head_slot];
+    mem_wr_tile <= victim_tile[head_select];
+    port_entry <= victim_entry[head_select];
+  end
+
+  // acceptance is taken a cycle after the last transfer, so mem_wr_ready only loads the port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      transfer <= mem_wr_valid && mem_wr_ready;
+      done <= mem_wr_valid && mem_wr_ready && mem_wr_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_entry <= port_entry;
   end
 
   // held writes to the victim set starve the cut-off, so the port is paused after a while
@@ -120,177 +359,6 @@ module zc_writeback
     end else begin
       wait_cycles <= '0;
       quiet <= 1'b0;
-    end
-  end
-
-  // sector reads: one request open, at most two sectors between grant and port
-  logic [2:0]  want_sector;
-  logic        want_valid;
-  logic        want_last;
-  logic        granted;
-  logic        arrive;
-  logic [1:0]  arrive_pair;
-  logic [2:0]  arrive_sector;
-  logic        arrive_last;
-  logic [7:0]  lowest;
-  logic [2:0]  lowest_sector;
-  logic        issue;
-  logic [2:0]  occupied;
-
-  logic              hold_valid;
-  logic [2:0]        hold_sector;
-  logic              hold_last;
-  logic [SECTOR_W-1:0] hold_data;
-
-  assign granted = want_valid && wb_grant != '0;
-  assign lowest = remaining & (~remaining + 1'b1);
-  assign occupied = 3'(mem_wr_valid) + 3'(hold_valid) + 3'(arrive) + 3'(want_valid);
-  assign issue = state == WB_SEND && remaining != 8'd0 && (!want_valid || granted) && occupied <= 3'd1;
-
-  always_comb begin
-    lowest_sector = '0;
-    for (int s = 0; s < SECTORS; s++) begin
-      if (lowest[s]) begin
-        lowest_sector = 3'(s);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= WB_IDLE;
-      want_valid <= 1'b0;
-      arrive <= 1'b0;
-      remaining <= '0;
-    end else begin
-      case (state)
-        WB_IDLE: begin
-          if (count != '0) begin
-            state <= WB_CUT;
-          end
-        end
-        WB_CUT: begin
-          if (cut) begin
-            remaining <= dirty_mask;
-            state <= dirty_mask == 8'd0 ? WB_CLEAN : WB_SEND;
-          end
-        end
-        WB_CLEAN: begin
-          state <= WB_IDLE;
-        end
-        default: begin
-          if (issue) begin
-            remaining <= remaining & ~lowest;
-          end
-          if (done) begin
-            state <= WB_IDLE;
-          end
-        end
-      endcase
-      if (issue) begin
-        want_valid <= 1'b1;
-      end else if (granted) begin
-        want_valid <= 1'b0;
-      end
-      arrive <= granted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      want_sector <= lowest_sector;
-      want_last <= (remaining & ~lowest) == 8'd0;
-    end
-    if (granted) begin
-      arrive_pair <= want_sector[1:0] + line_set[1:0];
-      arrive_sector <= want_sector;
-      arrive_last <= want_last;
-    end
-  end
-
-  always_comb begin
-    wb_want = '0;
-    if (want_valid) begin
-      wb_want[want_sector[1:0] + line_set[1:0]] = 1'b1;
-    end
-  end
-
-  assign wb_row = {line_way, line_set, want_sector[2]};
-
-  // output register loads from the hold register, else straight from the macros
-  logic out_load;
-  logic to_out;
-  logic to_hold;
-  logic out_clk;
-  logic hold_clk;
-  logic [SECTOR_W-1:0] arrive_data;
-
-  assign arrive_data = pair_data[arrive_pair];
-  assign out_load = !mem_wr_valid || mem_wr_ready;
-  assign to_out = out_load && (hold_valid || arrive);
-  assign to_hold = arrive && (hold_valid || !out_load);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_wr_valid <= 1'b0;
-      hold_valid <= 1'b0;
-    end else begin
-      if (out_load) begin
-        mem_wr_valid <= hold_valid || arrive;
-      end
-      if (to_hold) begin
-        hold_valid <= 1'b1;
-      end else if (to_out) begin
-        hold_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cut) begin
-      mem_wr_tile <= {head_tag, line_set};
-    end
-    if (to_out) begin
-      mem_wr_sector <= hold_valid ? hold_sector : arrive_sector;
-      mem_wr_last <= hold_valid ? hold_last : arrive_last;
-    end
-    if (to_hold) begin
-      hold_sector <= arrive_sector;
-      hold_last <= arrive_last;
-    end
-  end
-
-  zc_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(to_out),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    mem_wr_data <= hold_valid ? hold_data : arrive_data;
-  end
-
-  zc_clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(to_hold),
-    .test_enable(scan_en),
-    .gated_clk(hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= arrive_data;
-  end
-
-  // acceptance is taken a cycle after the last transfer, so mem_wr_ready only
-  // loads the port and hold registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      transfer <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      transfer <= mem_wr_valid && mem_wr_ready;
-      done <= mem_wr_valid && mem_wr_ready && mem_wr_last;
     end
   end
 

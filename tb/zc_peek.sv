@@ -113,8 +113,8 @@ module zc_peek #(
     buffer_way = girvan_zc_tb.dut.u_tags.buffer_way;
     buffer_tag = girvan_zc_tb.dut.u_tags.buffer_word[45:10];
 
-    cut_waiting = girvan_zc_tb.dut.u_writeback.state == 2'd1;
-    victim_tile = {girvan_zc_tb.dut.u_writeback.head_tag, girvan_zc_tb.dut.u_writeback.line_set};
+    cut_waiting = girvan_zc_tb.dut.u_writeback.race_wait || girvan_zc_tb.dut.u_writeback.cut;
+    victim_tile = {girvan_zc_tb.dut.u_writeback.cut_tag, girvan_zc_tb.dut.u_writeback.line_set};
   end
 
   // line owners are entries that claimed a way
