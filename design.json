@@ -68,7 +68,12 @@
       "+test=races",
       "+test=full_read",
       "+test=protocol",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=writeback",
+      "+test=writeback_random +seed=1",
+      "+test=writeback_random +seed=2",
+      "+test=writeback_random +seed=3",
+      "+test=writeback_random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

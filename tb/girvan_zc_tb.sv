@@ -2520,6 +2520,460 @@ module girvan_zc_tb;
     review_done = 1;
   endtask
 
+  // writeback runs
+  // sets 28 to 31 keep the same four tiles throughout, for hits and for streamed writes, and the
+  // victims come from sets 0 to 27
+  localparam int VICTIM_SETS = 28;
+
+  tile_t kept [4][4];
+  tile_t set_tiles [32][$];
+  tile_t newcomers [$];
+  int newcomer_serial = 0;
+
+  bit burst_open = 0;
+  bit burst_plain = 0;
+  int burst_lasts = 0;
+  longint burst_first = -1;
+  longint burst_end = -1;
+  int burst_transfers = 0;
+  int burst_writes = 0;
+  int burst_gap = 0;
+  int burst_gap_longest = 0;
+  int write_wait = 0;
+  int write_wait_longest = 0;
+  sector_t burst_sent [sector_key_t];
+  tile_t burst_victims [$];
+  bit track_tiles = 0;
+  bit writeback_done = 0;
+
+  function automatic void forget_tile(tile_t tile);
+    int set = tile[4:0];
+    for (int index = 0; index < set_tiles[set].size(); index++)
+      if (set_tiles[set][index] == tile) begin
+        set_tiles[set].delete(index);
+        return;
+      end
+  endfunction
+
+  function automatic void remember_tile(tile_t tile);
+    int set = tile[4:0];
+    for (int index = 0; index < set_tiles[set].size(); index++)
+      if (set_tiles[set][index] == tile)
+        return;
+    set_tiles[set].push_back(tile);
+  endfunction
+
+  // sampled between edges, so the handshakes seen here complete at the next edge
+  always @(negedge clk)
+    if (rst_n && checks_armed) begin
+      if (track_tiles && req_valid && req_ready)
+        remember_tile(req_tile);
+      if (track_tiles && mem_wr_valid && mem_wr_ready && mem_wr_last)
+        forget_tile(mem_wr_tile);
+
+      if (req_valid && req_write && !req_ready)
+        write_wait++;
+      else
+        write_wait = 0;
+
+      if (burst_open) begin
+        if (burst_first >= 0) begin
+          if (req_valid && req_ready && req_write)
+            burst_writes++;
+          if (write_wait > write_wait_longest)
+            write_wait_longest = write_wait;
+          if (mem_wr_valid && mem_wr_ready)
+            burst_gap = 0;
+          else begin
+            burst_gap++;
+            if (burst_gap > burst_gap_longest)
+              burst_gap_longest = burst_gap;
+          end
+          if (burst_plain && !mem_wr_valid)
+            fail("mem_wr_valid is 0 between the first and the last transfer of a burst of queued victims");
+        end
+        if (mem_wr_valid && mem_wr_ready) begin
+          if (burst_first < 0)
+            burst_first = cycle;
+          burst_transfers++;
+          burst_sent[key_of(mem_wr_tile, mem_wr_sector)] = mem_wr_data;
+          if (mem_wr_last) begin
+            burst_victims.push_back(mem_wr_tile);
+            burst_lasts--;
+            if (burst_lasts == 0) begin
+              burst_end = cycle;
+              burst_open = 0;
+            end
+          end
+        end
+      end
+    end
+
+  // every line dirty in all eight sectors
+  task automatic writeback_setup();
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.delay_min = 4;
+    u_memory.delay_max = 12;
+    track_tiles = 1;
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 32; set++) begin
+        tile_t tile = tile_at(set, 40000 + way);
+        model.set_code(tile, 3);
+        write_tile(tile, 3, 8'h0f);
+        write_tile(tile, 3, 8'hf0);
+        if (set >= VICTIM_SETS)
+          kept[set - VICTIM_SETS][way] = tile;
+        wait_room();
+      end
+    drain();
+  endtask
+
+  // a write miss per victim, each in its own set, and the upper halves once the burst is over
+  task automatic make_victims(int count, int first_set);
+    newcomers.delete();
+    for (int index = 0; index < count; index++) begin
+      tile_t tile = tile_at((first_set + 7 * index) % VICTIM_SETS, 50000 + newcomer_serial);
+      newcomer_serial++;
+      model.set_code(tile, 3);
+      write_tile(tile, 3, 8'h0f);
+      newcomers.push_back(tile);
+    end
+  endtask
+
+  task automatic complete_victims();
+    foreach (newcomers[index])
+      write_tile(newcomers[index], 3, 8'hf0);
+    drain();
+  endtask
+
+  task automatic burst_arm(int victims, bit plain);
+    burst_open = 1;
+    burst_plain = plain;
+    burst_lasts = victims;
+    burst_first = -1;
+    burst_end = -1;
+    burst_transfers = 0;
+    burst_writes = 0;
+    burst_gap = 0;
+    burst_gap_longest = 0;
+    write_wait_longest = 0;
+    burst_sent.delete();
+    burst_victims.delete();
+  endtask
+
+  task automatic burst_wait(string what, int limit = 3000);
+    int waited = 0;
+    while (burst_open && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (burst_open) begin
+      fail($sformatf("%s: %0d of the burst's victims not written back after %0d cycles", what, burst_lasts, limit));
+      burst_open = 0;
+    end
+  endtask
+
+  // a victim written in its cut-off window comes back dirty in all eight sectors, after a read that checks
+  // the refetch when its write parked
+  task automatic refill_victim(tile_t tile, bit parked);
+    if (parked)
+      read_tile(tile, 8'hff);
+    write_tile(tile, 3, 8'h0f);
+    write_tile(tile, 3, 8'hf0);
+    drain();
+  endtask
+
+  // victims queued behind mem_wr_ready at 0, then sent with mem_wr_ready held at 1
+  task automatic queued_burst(int victims, int first_set, bit plain);
+    u_memory.hold_write_ready_low = 1;
+    make_victims(victims, first_set);
+    wait_sent(2000);
+    wait_cycles(64);
+    burst_arm(victims, plain);
+    u_memory.hold_write_ready_low = 0;
+  endtask
+
+  task automatic run_writeback();
+    longint window_transfers = 0;
+    longint window_cycles = 0;
+    longint stream_first;
+    longint stream_writes [2];
+    longint stream_cycles [2];
+    int outcome [16];
+    int budgets [6] = '{2, 4, 7, 8, 12, 20};
+    int boundary;
+    int longest;
+    writeback_setup();
+
+    // plain bursts of four eight-sector victims
+    for (int burst = 0; burst < 64; burst++) begin
+      queued_burst(4, (3 * burst) % VICTIM_SETS, 1);
+      burst_wait("plain burst");
+      if (burst_transfers != 32)
+        fail($sformatf("burst %0d of four eight-sector victims sent %0d sectors", burst, burst_transfers));
+      window_transfers += burst_transfers;
+      window_cycles += burst_end - burst_first + 1;
+      complete_victims();
+    end
+    $display("FIGURE writeback_sectors_per_kcycle %0d", window_transfers * 1000 / window_cycles);
+
+    // write misses over dirty victims with mem_wr_ready at 1
+    burst_arm(48, 0);
+    for (int index = 0; index < 48; index++) begin
+      tile_t tile = tile_at((5 * index) % VICTIM_SETS, 60000 + index);
+      model.set_code(tile, 3);
+      write_tile(tile, 3, 8'h0f);
+      write_tile(tile, 3, 8'hf0);
+      wait_room();
+    end
+    burst_wait("eviction stream", 20000);
+    $display("FIGURE evict_stream_sectors_per_kcycle %0d", burst_transfers * 1000 / (burst_end - burst_first + 1));
+    drain();
+
+    // mem_wr_ready low for five cycles after a given transfer
+    foreach (budgets[index]) begin
+      int budget = budgets[index];
+      queued_burst(4, 5 * index, 0);
+      u_memory.write_budget = budget;
+      while (u_memory.write_budget != 0)
+        @(negedge clk);
+      wait_cycles(5);
+      u_memory.write_budget = -1;
+      burst_wait("ready falling in a burst");
+      if (burst_transfers != 32)
+        fail($sformatf("burst with mem_wr_ready low after transfer %0d sent %0d sectors", budget, burst_transfers));
+      complete_victims();
+    end
+
+    // cut-off of the second victim against writes to its set, timed from the rise of mem_wr_ready
+    boundary = -1;
+    for (int offset = 0; offset < 16; offset++) begin
+      tile_t targets [$];
+      tile_t second;
+      int set;
+      queued_burst(2, 2 + offset, 0);
+      set = newcomers[1][4:0];
+      targets = set_tiles[set];
+      foreach (targets[index])
+        if (targets[index] == newcomers[1])
+          targets.delete(index);
+      wait_cycles(offset);
+      foreach (targets[index])
+        write_tile(targets[index], 3, 8'h01);
+      burst_wait("cut-off sweep");
+      second = burst_victims.size() > 1 ? burst_victims[1] : 0;
+      outcome[offset] = 2;
+      if (burst_sent.exists(key_of(second, 0)) && write_lanes.exists(second))
+        outcome[offset] = burst_sent[key_of(second, 0)] == write_lanes[second][255:0] ? 1 : 0;
+      if (trace)
+        $display("%0d cut-off sweep offset %0d: second victim %h, write %0s", cycle, offset, second,
+                 outcome[offset] == 1 ? "in the writeback" : (outcome[offset] == 0 ? "parked" : "unknown"));
+      if (!(second inside {targets}))
+        fail($sformatf("cut-off sweep offset %0d: the second victim %h was not written", offset, second));
+      complete_victims();
+      refill_victim(second, outcome[offset] == 0);
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      if (outcome[offset] == 2)
+        fail($sformatf("cut-off sweep offset %0d: the write to the second victim is not seen", offset));
+      if (offset > 0 && outcome[offset] == 1 && outcome[offset - 1] == 0)
+        fail($sformatf("cut-off sweep: a write at offset %0d is in the writeback after one at %0d parked", offset,
+                       offset - 1));
+      if (outcome[offset] == 0 && boundary < 0)
+        boundary = offset;
+    end
+    if (boundary <= 0)
+      fail($sformatf("cut-off sweep: the writes %0s", boundary < 0 ? "never parked" : "always parked"));
+    $display("cut-off sweep: writes in the writeback up to offset %0d, parked from offset %0d", boundary - 1, boundary);
+
+    // a write after the cut-off of the second victim and before its first read parks and reaches the refetch
+    for (int round = 0; round < 4; round++) begin
+      tile_t targets [$];
+      tile_t second;
+      queued_burst(2, 11 + round, 0);
+      targets = set_tiles[newcomers[1][4:0]];
+      foreach (targets[index])
+        if (targets[index] == newcomers[1])
+          targets.delete(index);
+      u_memory.write_budget = 3;
+      while (u_memory.write_budget != 0)
+        @(negedge clk);
+      wait_cycles(6 + 2 * round);
+      foreach (targets[index])
+        write_tile(targets[index], 3, 8'h01);
+      wait_sent(200);
+      wait_cycles(12);
+      u_memory.write_budget = -1;
+      burst_wait("write between cut-off and first read");
+      second = burst_victims.size() > 1 ? burst_victims[1] : 0;
+      if (!(second inside {targets}) || !burst_sent.exists(key_of(second, 0)))
+        fail($sformatf("write between the cut-off and the first read: second victim %h not seen", second));
+      else if (burst_sent[key_of(second, 0)] == write_lanes[second][255:0])
+        fail($sformatf("a write to tile %h after its cut-off and before its first read is in its writeback", second));
+      complete_victims();
+      refill_victim(second, 1);
+    end
+
+    // single hit reads on each pair at each offset from the miss that queues the victim
+    longest = 0;
+    for (int pair = 0; pair < 4; pair++)
+      for (int offset = 0; offset < 24; offset++) begin
+        burst_arm(1, 0);
+        make_victims(1, 4 * pair + offset);
+        read_tile(kept[pair][0], 8'h01, offset);
+        burst_wait("hit read against a writeback");
+        if (burst_transfers != 8)
+          fail($sformatf("victim with a hit read at offset %0d on pair %0d sent %0d sectors", offset, pair,
+                         burst_transfers));
+        if (burst_end - burst_first + 1 > longest)
+          longest = burst_end - burst_first + 1;
+        complete_victims();
+      end
+    $display("hit reads against a writeback: eight sectors sent in at most %0d cycles", longest);
+
+    // hit reads every other cycle on one pair hold the writeback while they last
+    longest = 0;
+    for (int pair = 0; pair < 4; pair++)
+      for (int phase = 0; phase < 4; phase++) begin
+        burst_arm(1, 0);
+        make_victims(1, 9 + pair + phase);
+        read_tile(kept[pair][1], 8'h01, 6 + phase);
+        for (int index = 0; index < 24; index++)
+          read_tile(kept[pair][1], 8'h01, 1);
+        burst_wait("hit reads every other cycle against a writeback");
+        if (burst_transfers != 8)
+          fail($sformatf("victim under hit reads every other cycle on pair %0d sent %0d sectors", pair,
+                         burst_transfers));
+        if (burst_gap_longest > longest)
+          longest = burst_gap_longest;
+        complete_victims();
+      end
+    $display("FIGURE writeback_hit_stream_gap_cycles %0d", longest);
+
+    // depth-test writes of four and of two sectors streamed while a writeback reads
+    for (int kind = 0; kind < 2; kind++) begin
+      stream_writes[kind] = 0;
+      stream_cycles[kind] = 0;
+      longest = 0;
+      for (int round = 0; round < 16; round++) begin
+        burst_arm(1, 0);
+        make_victims(1, 3 * round + kind);
+        for (int index = 0; index < 40; index++) begin
+          bit [7:0] mask = kind == 0 ? (index % 2 == 0 ? 8'h0f : 8'hf0) : (8'h03 << (2 * (index % 4)));
+          write_tile(kept[index % 4][(index / 4) % 4], 3, mask);
+        end
+        burst_wait("write stream against a writeback");
+        if (burst_transfers != 8)
+          fail($sformatf("victim under a write stream sent %0d sectors", burst_transfers));
+        stream_writes[kind] += burst_writes;
+        stream_cycles[kind] += burst_end - burst_first + 1;
+        if (write_wait_longest > longest)
+          longest = write_wait_longest;
+        wait_sent();
+        complete_victims();
+      end
+      if (stream_writes[kind] * 4 < stream_cycles[kind])
+        fail($sformatf("%0d-sector writes during a writeback: %0d writes in %0d cycles", kind == 0 ? 4 : 2,
+                       stream_writes[kind], stream_cycles[kind]));
+      if (longest > 6)
+        fail($sformatf("%0d-sector writes during a writeback: a write waited %0d cycles at the port",
+                       kind == 0 ? 4 : 2, longest));
+      $display("FIGURE writeback_stream_writes%0d_per_kcycle %0d", kind == 0 ? 4 : 2,
+               stream_writes[kind] * 1000 / stream_cycles[kind]);
+      $display("writes of %0d sectors during a writeback: longest wait at the port %0d cycles", kind == 0 ? 4 : 2,
+               longest);
+    end
+    foreach (kept[set, way])
+      read_tile(kept[set][way], 8'hff);
+    drain();
+
+    // rst_n with every slot full and mem_wr_ready at 0, and a request in the first cycle after it
+    queued_burst(4, 1, 0);
+    u_memory.hold_write_ready_low = 1;
+    burst_open = 0;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 0;
+        requests.delete();
+        repeat (4) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1;
+      end
+      begin
+        while (rst_n)
+          @(negedge clk);
+        wait_cycles(2);
+        must_fetch[kept[2][2]] = 1;
+        read_tile(kept[2][2], 8'h0f);
+      end
+    join
+    u_memory.hold_write_ready_low = 0;
+    while (!ready_seen)
+      @(negedge clk);
+    if (!first_ready_took)
+      fail("the request offered through rst_n was not taken in the first cycle of req_ready");
+    begin
+      longint transfers_before = writeback_transfers;
+      drain();
+      if (writeback_transfers != transfers_before)
+        fail("a writeback transfer follows a reset of clk");
+    end
+    must_fetch.delete();
+    track_tiles = 0;
+    writeback_done = 1;
+  endtask
+
+  // random ready and hit reads around bursts of one to four victims
+  task automatic run_writeback_random();
+    writeback_setup();
+    for (int burst = 0; burst < 40; burst++) begin
+      int victims = random.between(1, 4);
+      int mode = random.below(3);
+      u_memory.write_ready_percent = mode == 0 ? 50 : random.between(20, 100);
+      if (mode == 2) begin
+        u_memory.hold_write_ready_low = 1;
+        fork
+          begin
+            wait_cycles(random.between(10, 80));
+            u_memory.hold_write_ready_low = 0;
+          end
+        join_none
+      end
+      make_victims(victims, random.below(VICTIM_SETS));
+      for (int index = 0; index < 24; index++) begin
+        int kind = random.below(4);
+        if (kind == 0)
+          read_tile(kept[random.below(4)][random.below(4)], random.next(), random.below(3));
+        else begin
+          tile_t choices [$] = set_tiles[newcomers[random.below(newcomers.size())][4:0]];
+          if (choices.size() > 0) begin
+            tile_t tile = choices[random.below(choices.size())];
+            if (kind == 1 && random.chance(30))
+              write_tile(tile, 3, random.chance(50) ? 8'h0f : 8'hf0, random.below(3));
+            else
+              read_tile(tile, random.next(), random.below(3));
+          end
+        end
+      end
+      wait_sent();
+      drain();
+      u_memory.hold_write_ready_low = 0;
+      complete_victims();
+    end
+
+    // every tile written in the run, resident or refetched
+    u_memory.write_ready_percent = 50;
+    for (int set = 0; set < 32; set++)
+      for (int index = 0; index < set_tiles[set].size(); index++) begin
+        read_tile(set_tiles[set][index], 8'hff);
+        wait_room();
+      end
+    drain();
+    track_tiles = 0;
+  endtask
+
   // top sequence
   initial begin
     #0.001;
@@ -2539,6 +2993,8 @@ module girvan_zc_tb;
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "review": run_review();
+      "writeback": run_writeback();
+      "writeback_random": run_writeback_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_background = 0;

@@ -130,7 +130,7 @@ module zc_peek #(
   endfunction
 
   // hazard cycles seen, for the review run
-  string witness_name [8] = '{
+  string witness_name [10] = '{
     "case 1: read parks behind a parked write although its sectors are valid",
     "case 2: write to the victim line in S1 while the cut-off waits",
     "case 2: write in S1 finds its line past the cut-off",
@@ -138,10 +138,13 @@ module zc_peek #(
     "case 3: two claims of one set in S1 and S2",
     "case 4: write parks in an entry that holds waiting reads",
     "case 4: return dropped for a sector of a parked write",
-    "case 5: request in S0 while S2 allocates the entry of its tile"
+    "case 5: request in S0 while S2 allocates the entry of its tile",
+    "writeback: write to the next victim's set in S1 as the victim ahead reserves its last read",
+    "writeback: write to a victim in S1 after its cut-off and before its first read"
   };
-  int witness_count [8] = '{default: 0};
-  longint witness_first [8] = '{default: -1};
+  int witness_count [10] = '{default: 0};
+  longint witness_first [10] = '{default: -1};
+  logic [3:0] refused_before = 4'd0;
   int busy_entries_peak = 0;
   int busy_waiters_peak = 0;
   longint peek_from = -1;
@@ -214,6 +217,22 @@ module zc_peek #(
         witness(6);
       if (s0_port && s2_valid && s2_alloc && s0_tile == s2_tile)
         witness(7);
+      if (girvan_zc_tb.dut.u_writeback.race_wait && girvan_zc_tb.dut.u_writeback.reserve && s1_valid &&
+          s1_kind == OP_WRITE && s1_tile[4:0] == girvan_zc_tb.dut.u_writeback.line_set)
+        witness(8);
+      if (s1_valid && s1_kind == OP_WRITE && s1_commit && s1_tag_hit && s1_line_cut &&
+          girvan_zc_tb.dut.u_writeback.remaining == 8'hff &&
+          s1_tile == girvan_zc_tb.dut.u_writeback.victim_tile[girvan_zc_tb.dut.u_writeback.read_select])
+        witness(9);
+
+      // the writeback never presents to a pair granted to it in the cycle before, so a depth-test write that
+      // it refused is granted on its retry
+      if ((girvan_zc_tb.dut.wb_want & girvan_zc_tb.dut.wb_grant) != 4'd0)
+        fail($sformatf("writeback read presented to pairs %b, granted to it in the cycle before",
+                       girvan_zc_tb.dut.wb_want & girvan_zc_tb.dut.wb_grant));
+      if ((girvan_zc_tb.dut.pair_refused & refused_before) != 4'd0)
+        fail($sformatf("depth-test write refused twice in a row on pairs %b", girvan_zc_tb.dut.pair_refused & refused_before));
+      refused_before = girvan_zc_tb.dut.pair_refused;
 
       for (int e = 0; e < ENTRIES; e++)
         busy += entry_state[e] != ENTRY_FREE;
@@ -229,6 +248,10 @@ module zc_peek #(
       if (WAITERS - free_waiters > busy_waiters_peak)
         busy_waiters_peak = WAITERS - free_waiters;
     end
+
+  always @(posedge girvan_zc_tb.writeback_done)
+    for (int kind = 8; kind < 10; kind++)
+      $display("peek: %s: %0d cycles, first at %0d", witness_name[kind], witness_count[kind], witness_first[kind]);
 
   always @(posedge girvan_zc_tb.review_done) begin
     begin
