@@ -29,7 +29,7 @@ type
     sector_valid: flags_t;
   end;
 
-  line_state_t: enum {line_free, line_valid, line_fill, victim_before_cut, victim_sending, victim_done};
+  line_state_t: enum {line_free, line_valid, line_fill, victim_before_cut, victim_cut, victim_sending, victim_done};
 
   line_t: record
     state: line_state_t;
@@ -191,7 +191,7 @@ end;
 
 function writeback_open(t: tile_t): boolean;
 begin
-  return (line.state = victim_before_cut | line.state = victim_sending) & tag.tag = t;
+  return (line.state = victim_before_cut | line.state = victim_cut | line.state = victim_sending) & tag.tag = t;
 end;
 
 function old_copy(t: tile_t): boolean;
@@ -508,7 +508,8 @@ begin
   case act_hit_write:
     if exists s: sector_t do op.mask[s] endexists then
       assert tag.valid & tag.tag = op.tile "write into a retagged line";
-      assert line.state != victim_sending & line.state != victim_done "write into a line past its cut-off";
+      assert line.state != victim_cut & line.state != victim_sending & line.state != victim_done
+             "write into a line past its cut-off";
     endif;
     for s: sector_t do
       if op.mask[s] then line.data[s] := op.data[s]; endif;
@@ -701,19 +702,22 @@ ruleset port: 0..7; t: tile_t; ret: 0..ENTRIES*SECTORS; wr_ready: boolean do
       endif;
     endif;
 
-    -- writeback sector read, cut-off on the first
+    -- writeback cut-off, then the sector reads after any delay
     if line.state = victim_before_cut & !window then
       for j: sector_t do
         line.send[j] := line.dirty[j] & live(tag.code, j);
-        if line.send[j] then line.sent_data[j] := line.data[j]; endif;
       endfor;
       if exists j: sector_t do line.send[j] endexists then
-        line.state := victim_sending;
+        line.state := victim_cut;
       else
         undefine line.send;
-        undefine line.sent_data;
         line.state := victim_done;
       endif;
+    elsif line.state = victim_cut & wr_ready then
+      for j: sector_t do
+        if line.send[j] then line.sent_data[j] := line.data[j]; endif;
+      endfor;
+      line.state := victim_sending;
     elsif line.state = victim_sending & wr_ready then
       moved := false;
       for j: sector_t do
