@@ -144,7 +144,7 @@ Model                  Size                                                     
 =====================  ==================================================================  ==========  =======
 ``zc_messages.m``      1 set, 2 ways, 3 tiles of 2 sectors, 2 fill entries, 2 waiter        3,942,933   79 s
                        slots, 2 operations from S2 to E4, 4 requests
-``zc_pipeline.m``      1 set, 1 way, 2 tiles of 2 sectors (one in each half), 2 fill        4,574,413   159 s
+``zc_pipeline.m``      1 set, 1 way, 2 tiles of 2 sectors (one in each half), 2 fill        4,882,067   133 s
                        entries, 3 waiter slots, 4 requests, stepped one edge at a time
 =====================  ==================================================================  ==========  =======
 
@@ -152,9 +152,10 @@ The message model reduces the pipeline to an in-order queue from S2 to E4. The p
 macro, the tag write buffer, the fill-entry table and the writeback state, and checks that the S1 view built
 from the macro read and the bypasses always equals the tag state. The models leave out bank conflicts (the
 pair ranking is kept only as the order of accesses at one edge), the later arbiter change, more than one set,
-the timing of the memory, resets, the ring node and the counters, runs of more than four requests, and writes
-of several sectors in one half. Livelock is checked only in the pipeline model, which must drain within 48
-cycles after the last request.
+the timing of the memory, resets, the ring node and the counters, the writeback's slots and read order, runs
+of more than four requests, and writes of several sectors in one half. The pipeline model takes the cut-off
+and the first sector read as separate steps with any delay between them. Livelock is checked only in the
+pipeline model, which must drain within 48 cycles after the last request.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,137 @@ in the RTL and in the reference model, which now accepts no write accepted after
      - Already handled. ``req_ready`` counts the requests that may still claim an entry or a slot exactly,
        so every entry can be in use and no accepted request finds the entries or slots full.
      - ``test=review`` case 6, bench checks on allocation
+
+
+Writeback at full rate
+======================
+
+The writeback was widened from one sector every two cycles to one sector per cycle after the base was
+signed off. The plan of that change was reviewed in the same way, by working cases through it and
+recomputing its budgets, with the plan's own cycle model run exhaustively over ``mem_wr_ready`` patterns
+and randomly over hits, guard waits and dirty sets. The table keeps each finding with what the design does
+about it. Rows W10 to W15 are cases that the plan handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The writeback takes a pair in every cycle of a stream. A four-sector depth-test write needs all four
+       pairs, so it would be refused in every cycle until the stream ends, with the requests behind it, and a
+       two-sector write would be refused twice in a row.
+     - Serious
+     - No fault. The pipeline retries a refused write only on the pairs that refused it, and the arbiter
+       never grants the writeback a pair that it granted to it in the cycle before, so the retry is granted.
+       A four-sector write is refused once and runs at half rate during a stream. The Arbitration section
+       and the known weaknesses say so, including the change in write backpressure.
+     - ``test=writeback`` (streams of four- and two-sector writes during a writeback: 375 and 500 writes per
+       1,000 cycles, no write waiting more than two cycles), internal check that no pair refuses a
+       depth-test write in two cycles in a row
+   * - W2
+     - The cut-off of a victim can come several cycles before its first sector read (slots full, the pair
+       rule, a refusal), while the specification called the first read the cut-off. A write that reaches S1
+       in between parks and goes to the refetch, whereas the text put it in the writeback.
+     - Serious
+     - The cut-off is now the cycle in which the writeback takes the victim, with the window from S1 to E4 in
+       that cycle. The first read may follow later, and writes that reach S1 after the cut-off park. The
+       specification, the interface description and the pipeline model (cut-off and first read as separate
+       steps) were changed to match.
+     - ``test=writeback`` (writes swept across the second victim's cut-off, writes after the cut-off and
+       before the first read, which must park and be returned by the refetch), pipeline model (``make
+       model``)
+   * - W3
+     - Hit reads on one pair in every other cycle refuse each retry of one writeback read, because a retry
+       always follows its refusal by two cycles. The slots fill and the port stays empty while the hits last.
+     - Minor
+     - None in the RTL. Retries spaced two and three cycles apart need a second request register to hold the
+       delayed read while the read behind it is retried, which is more than a few gates. The case is listed
+       in the known weaknesses beside the starvation by hit reads on all four pairs.
+     - ``test=writeback`` (24 hit reads every other cycle on each pair and phase: the port waits up to 50
+       cycles, then the victim completes with its data)
+   * - W4
+     - The pair rule and retries change the order of the sectors within a tile, so ``mem_wr_last`` is not
+       always on the highest sector.
+     - Minor
+     - The interface description and the integration notes state that the order within a tile is free,
+       that ``mem_wr_sector`` names each sector and that ``mem_wr_last`` marks the last transfer of the tile.
+     - Memory model in every run (any order, each sector once)
+   * - W5
+     - The planned bench run asserts no empty port cycle in a burst, while its own variants (a guard wait, a
+       hit refusal, a reset) leave empty cycles.
+     - Minor
+     - The assertion and the figure apply to plain bursts only. The variants run in bursts of their own that
+       the figure leaves out.
+     - ``test=writeback``
+   * - W6
+     - ``mem_wr_last`` is unknown after reset until the first writeback.
+     - Minor
+     - ``mem_wr_last`` is reset.
+     - Four-state reset check (``make xcheck``)
+   * - W7
+     - The fallback of three slots presents the chosen read in its own cycle, which makes a path from the
+       pairs' grants through the read choice and the arbiters into the hold enables of S0 to S3. Its timing
+       estimate left out those enables.
+     - Minor
+     - None needed. Four slots fit at 48.78% utilization, so the fallback is not used. Its path must be
+       measured before it is relied on.
+     - Floorplan check at the start of placement (run synth-6)
+   * - W8
+     - The specification's unit table would give the writeback about 1,500 flops, against about 1,730
+       counted from the plan.
+     - Minor
+     - The table gives the 1,735 flops that synthesis measured.
+     - Run synth-6
+   * - W9
+     - The plan's cycle model cleared the writeback at once on reset, where the design runs one more edge,
+       carried no row address with its data, had no depth-test writes, and named other sectors than the
+       plan's reset case.
+     - Minor
+     - No change to the design. The figures of the plan's cycle model are replaced by bench measurements, and
+       the bench covers the reset, the row address and the writes.
+     - ``test=writeback`` (reset with every slot full), ``test=reset_clk``, data checks of every run
+   * - W10
+     - ``mem_wr_ready`` falls before the first transfer, in the middle of a tile and on its last transfer.
+     - None
+     - No fault. No arrival lacks a slot, and nothing is lost, sent twice or reordered against the
+       reservations.
+     - ``test=writeback`` (``mem_wr_ready`` low for five cycles after transfers 2, 4, 7, 8, 12 and 20),
+       ``test=writeback_random``
+   * - W11
+     - A write in the cut-off window moves the cut-off of the next victim, and a cut-off falls while the
+       victim ahead is still being read.
+     - None
+     - No fault in the timing. A write in S1 in the cycle of the last reservation of the victim ahead is in
+       the writeback, one that reaches S1 after the cut-off parks. The text is covered by W2.
+     - ``test=writeback`` (cut-off sweep)
+   * - W12
+     - A hit read refuses a sector read, and the sector behind it arrives first.
+     - None
+     - No fault. The sectors leave in reservation order, and a retry never meets the arbiter's rule against
+       two grants in a row.
+     - ``test=writeback`` (a hit read on each pair at 24 offsets), internal check of the pair rule
+   * - W13
+     - ``rst_n`` falls with the port valid, with slots full and ``mem_wr_ready`` at 0 or 1.
+     - None
+     - No fault. The transfer and last-transfer flags of the extra edge reach only units that reset at the
+       next edge, and the memory controller is reset with the block.
+     - ``test=writeback`` (reset with every slot full and a request in the first cycle after it),
+       ``test=reset_clk``, ``test=replacement``
+   * - W14
+     - Budgets recomputed: flops, area, utilization against the frozen core, the path from
+       ``mem_wr_ready`` and the output budget.
+     - None
+     - No fault apart from W7 and W8. Synthesis measured 912 flops and 1,636 cells more than before, and
+       48.78% utilization at the start of placement.
+     - Run synth-6 and its floorplan check
+   * - W15
+     - Rates recomputed: one sector per cycle for eight- and four-sector victims, about 670 and 400 sectors
+       per 1,000 cycles for victims of two and one sectors.
+     - None
+     - No fault.
+     - ``test=writeback`` (``writeback_sectors_per_kcycle`` 1,000)

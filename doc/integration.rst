@@ -59,8 +59,9 @@ Ports             Clock              Outside      Inside     Notes
 ``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the enables of the output
 registers of their handshakes, and the controller must present them within the 480 ps budget like any other
 north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
-Fill requests carry the ids 0 to 3, one for each fill entry. The block offers at most one writeback sector
-every two cycles, so it uses the write direction of the channel at no more than half rate.
+Fill requests carry the ids 0 to 3, one for each fill entry. The block can offer one writeback sector in
+every cycle, which is the full rate of the write direction of the channel. The sectors of a tile come in any
+order, and ``mem_wr_last`` marks the last transfer of the tile rather than its highest sector.
 
 
 Pins

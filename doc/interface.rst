@@ -59,7 +59,7 @@ Port                     Dir  Width  Pin register  Meaning
 ``mem_wr_ready``         in   1      no            The controller takes the sector
 ``mem_wr_tile``          out  41     yes           Tile written back
 ``mem_wr_sector``        out  3      yes           Sector number
-``mem_wr_last``          out  1      yes           Last sector of the tile's writeback
+``mem_wr_last``          out  1      yes           Last transfer of the tile's writeback
 ``mem_wr_data``          out  256    yes           Sector data
 =======================  ===  =====  ============  =============================================
 
@@ -180,10 +180,12 @@ Writebacks
 ----------
 
 A writeback sends one sector per transfer on ``mem_wr``. The transfers of one tile follow each other with no
-transfer of another tile between them, and the last one carries ``mem_wr_last``. A writeback is accepted when
-its last transfer completes. It sends each sector in its set exactly once, in any order. A victim with no
-dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. The block offers at
-most one writeback sector every two cycles.
+transfer of another tile between them. A writeback is accepted when its last transfer completes. It sends each
+sector in its set exactly once, in any order, and ``mem_wr_sector`` names the sector of each transfer.
+``mem_wr_last`` marks the last transfer of the tile, which need not carry the highest sector of the set. A
+victim with no dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. The
+block can offer one writeback sector in every cycle, and the next tile may follow the last transfer of a tile
+in the next cycle.
 
 Rules for the memory controller
 -------------------------------
@@ -354,9 +356,11 @@ Write while reads wait or replay              It takes a new entry for the tile,
 Writeback and refetch
 ---------------------
 
-The cut-off of a writeback is its first sector read. It waits while a write to the set of the victim is in S1
-or a write to the line is between S2 and E4, and it fixes the set to send, which holds the sectors that are
-dirty and live at that moment, with their values. The check at S1 compares the set only, so a write to
+The cut-off of a writeback is the cycle in which the writeback takes the victim from its queue. It waits
+while a write to the set of the victim is in S1 or a write to the line is between S2 and E4, and it fixes the
+set to send, which holds the sectors that are dirty and live at that moment, with their values. The sector
+reads may follow the cut-off by any number of cycles, and the line does not change in between, because
+every write that reaches S1 after the cut-off parks. The check at S1 compares the set only, so a write to
 another tile of the same set also delays the cut-off and counts as a race stall.
 
 =============================================  ==============================================================
@@ -364,8 +368,9 @@ Case                                           Outcome
 =============================================  ==============================================================
 Write that reached S1 before the cut-off       It is in the writeback.
 Recompression before the cut-off               The set follows the new code. Dropped sectors are not sent.
-Write or recompression after the cut-off       It parks in a new fill entry and is not in this writeback.
-                                               The set and the data sent stay as fixed.
+Write or recompression after the cut-off       It parks in a new fill entry and is not in this writeback,
+                                               also when it comes before the first sector read. The set
+                                               and the data sent stay as fixed.
 Write to a clean victim                        It parks in a new fill entry.
 Read of the victim tile before the handover    It hits the old line while the tile has no fill entry.
 Refetch of the victim tile                     The fill entry waits until the writeback is accepted and the

@@ -8,12 +8,11 @@ data macros, finds them through four tag macros, and fills and writes back tiles
 Requests arrive from the depth-test unit on the west edge, read data returns to the depth-test unit on the
 east edge, the memory controller sits on the north edge, and a register ring node on the south edge reads the
 counters. The block is built in ASAP7 as one flat hardened block, ``girvan_zc``, with 12 SRAM macros and,
-at four fill entries, 57,886 standard cells after synthesis (run synth-4).
+at four fill entries, 60,351 standard cells after synthesis (run synth-6).
 
 The main clock runs at 1.125 GHz (888.889 ps). A channel of 72 GB/s carries 36 GB/s in each direction under an
 even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side is therefore built
-for one sector per cycle in each direction, and a hit moves up to four sectors per cycle. The writeback
-reaches only half that rate (see `Writeback`_).
+for one sector per cycle in each direction, and a hit moves up to four sectors per cycle.
 
 The block is not partitioned. A flat layout of this size takes minutes, and any partition boundary would cut
 across the two 1,024-bit buses that carry the write and read data, which are the main congestion risk.
@@ -73,8 +72,8 @@ Fill engine        ``zc_fill``                             ``FILL_ENTRIES`` entr
                                                            masks and an eight-sector line buffer
                                                            held by pair, shared waiter slots,
                                                            tile match, request issue, merges
-Writeback          ``zc_writeback``                        Victim queue, sector reads, memory      600     1,500
-                                                           write port
+Writeback          ``zc_writeback``                        Victim queue, sector reads, four        1,735   3,100
+                                                           sector slots, memory write port
 Ring node          ``zc_ring_node``, ``zc_counters``       Flit handling, enable register, four    500     1,200
                                                            32-bit counters with snapshot,
                                                            handshake between the clocks
@@ -85,6 +84,11 @@ Total, plan        ``girvan_zc``                           Eight fill entries, e
 Total, measured    ``girvan_zc``                           Eight fill entries (synth-8)            28,008  83,140
 Total, measured    ``girvan_zc``                           Four fill entries (synth-4)             18,852  57,886
 =================  ======================================  ======================================  ======  ======
+
+The writeback row is not the plan's estimate. It gives the 1,735 flops that synthesis measured in the
+writeback with its four sector slots (run synth-6), and the plan's 1,500 cells raised by the 1,636 cells that
+the slots added to the netlist. The measured totals above come from the writeback of the earlier revision,
+which sent half as fast with 823 flops.
 
 Dirty and pinned bits, line valid bits and the pseudo-LRU state are flops. A reset therefore clears them
 without a sweep of the tag macros. The tag macro word is ``{tag[35:0], code[1:0], sector_valid[7:0]}``.
@@ -101,7 +105,7 @@ Each entry keeps one tile fill in flight. Four entries hold at most 32 sectors o
 keeps the return path busy only while the memory round trip stays under 32 cycles (28.4 ns). The port also
 refuses requests while the free entries do not cover the requests that may still claim one (see `Request
 slots`_), so a stream of misses keeps fewer fills in flight than that. Fewer entries therefore lower the miss
-bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 489
+bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 490
 sectors per 1,000 cycles on the memory side, returns and writeback transfers together (run
 ``test=workload``). Each of its tiles is read and then written twice, and the writes wait in a second entry
 until the read has been answered (see `Fills`_), so it keeps at most half as many tiles in flight as entries.
@@ -187,7 +191,12 @@ Each pair serves one sector access per cycle. Its arbiter grants in this order:
 
 In the base revision only a writeback read can refuse a depth-test write. The refusal sets a flop of that
 pair, and the OR of the four flops holds S3, S2, S1 and S0 for one cycle. Only the refusing pairs retry the
-write, and the tag macros read the set of S1 again. S0 never loads at a stalled edge, so a request accepted
+write, and the tag macros read the set of S1 again. The arbiter never grants the writeback a pair that it
+granted to the writeback in the cycle before, so the retry is granted and a depth-test write is refused at
+most once. While a writeback streams, it takes one pair in every cycle, so a four-sector write is refused
+once and takes two cycles, and a two-sector write is refused in about half of its cycles. With one fill
+entry held by the victim, ``test=writeback`` measures 375 four-sector writes and 500 two-sector writes per
+1,000 cycles during a stream, and no write waits more than two cycles at the port. S0 never loads at a stalled edge, so a request accepted
 at that edge goes into the skid buffer. The delay counts as a bank conflict. Two hit reads do not meet on a
 pair, because only one request enters per cycle and the second beat of a read has the pairs to itself. The
 later change alters this order (see `Later change`_).
@@ -275,27 +284,98 @@ Writeback
 =========
 
 Victims wait in a queue of ``FILL_ENTRIES`` places. A victim with dirty live sectors stays in its line,
-pinned, while its writeback runs. The first sector read of the writeback is the cut-off. That read waits
-while a write to the set of the victim is in S1 or a write to the line is in S2 or S3 (the window from S1 to
-E4), and it fixes the set of dirty live sectors to send. A recompression before the cut-off therefore
-changes the set. The check of S1 compares the set only, which keeps it off the tag-compare path. A cut-off
-that has waited more than eight cycles pauses the port until it is taken, because a run of writes to the set
-could otherwise hold it without end. A write to the tile after the cut-off, or to a clean victim, parks in a
-new fill entry. That entry waits until the writeback is accepted and the old line has been retagged before
-it takes a line or fetches anything. The memory controller orders a read after an accepted write of the same tile, and the refetch therefore returns
-the data just written back.
+pinned, while its writeback runs. The cut-off of a victim is the cycle in which the writeback takes it from
+the queue (``wb_cut`` to the fill engine). The cut-off waits while a write to the set of the victim is in S1
+or a write to the line is in S2 or S3 (the window from S1 to E4, in the cycle of the cut-off), and it fixes
+the set of dirty live sectors to send. A recompression before the cut-off therefore changes the set. The check
+of S1 compares the set only, which keeps it off the tag-compare path. The first sector read may come any
+number of cycles after the cut-off, when a slot and its pair are free. A write that reaches S1 after the
+cut-off finds the line past its cut-off and parks, so the line holds still until its sectors are read.
+
+The cut-off of a victim may be taken in the cycle in which the writeback reserves the last sector read of the
+victim ahead, and it needs a free tile register (see below). A cut-off that has waited more than eight cycles
+for writes pauses the port until it is taken, because a run of writes to the set could otherwise hold it
+without end. A wait for the victim ahead is not counted. A write to the tile after the cut-off, or to a clean
+victim, parks in a new fill entry. That entry waits until the writeback is accepted and the old line has been
+retagged before it takes a line or fetches anything. The memory controller orders a read after an accepted
+write of the same tile, and the refetch therefore returns the data just written back.
 
 Every retag passes through the pipeline, as a claim operation for a clean or invalid way and as a handover
 operation for a dirty victim after acceptance. The new tile's merges start once the retagging operation has
-passed E4, by which time all requests that saw the old tag have finished with the line. A writeback whose set is empty at the cut-off sends
-nothing and counts as accepted there. The waits for the cut-off, for acceptance and for the retag of an old
-copy are the race stalls that the race-stall counter counts.
+passed E4, by which time all requests that saw the old tag have finished with the line. A writeback whose set
+is empty at the cut-off sends nothing. It is accepted in the cycle after its cut-off, or one cycle later when
+the acceptance of a dirty victim falls in that cycle, and no other cut-off is taken while it waits. The waits
+for the cut-off, for acceptance and for the retag of an old copy are the race stalls that the race-stall
+counter counts.
 
-The writeback keeps one sector read open at a time and buffers two sectors between the pair and the port, so
-it sends at most one sector every two cycles. Acceptance is registered one cycle after the transfer with
-``mem_wr_last``. ``mem_wr_ready`` therefore feeds only the enables of the output registers of its port, as the
-north port budget assumes.
+Sector reads and slots
+----------------------
 
+The writeback reads one sector per cycle through the pair arbiters and sends one sector per cycle. Each
+read reserves one of four sector slots when it is chosen, carries the slot number through the pairs and
+writes its data into that slot on arrival. The port register always loads the oldest reserved slot, so the
+sectors leave in the order in which their reads were chosen, whatever order the grants come in.
+
+In each cycle the read stage loads its request register with one of these, in this order:
+
+#. the read presented in the cycle before, when its pair refused it, with its own slot,
+#. a new read, when a slot is free and the victim has a sector left on a pair other than the one presented in
+   this cycle, which takes the lowest such sector and the next slot in turn,
+#. nothing.
+
+The pair arbiter refuses the writeback a pair that it granted to the writeback in the cycle before. The read
+stage therefore never presents to the pair that it presents to in the current cycle, and a retry never
+breaks that rule either, because the read presented meanwhile was chosen away from the retry's pair. Hit
+reads are then the only reads that refuse a writeback read. A victim whose remaining sectors all sit in the
+pair just presented leaves one cycle empty, and the last sector of one victim and the first of the next can
+change places in this way.
+
+==========  ===========================================================================================
+Cycle       Step of a read chosen in cycle d
+==========  ===========================================================================================
+d           Chosen, slot reserved, request register loaded at the end
+d+1         Presented to the pair (``wb_want``), arbitrated, ``wb_grant`` loaded at the end
+d+2         Grant seen, the macro takes the row of the read and samples it at the end
+d+3         Data on the pair's read output, written into its slot, or loaded into the port register at
+            once when its slot is the oldest and the port register loads
+d+4         On the port, and its slot is free for the choice of this cycle
+==========  ===========================================================================================
+
+A slot is held for the choices of four cycles, so four slots sustain one read per cycle. Three would give
+three sectors every four cycles, and without the load of arriving data straight into the port register five
+slots would be needed. The number of reserved slots not yet loaded into the port register is counted from
+registers only, as the reservations less the transfers and the port's own valid bit. ``mem_wr_ready``
+therefore feeds only the enables of the port registers and the flops that record a transfer and the last
+transfer, as the north port budget assumes.
+
+Two tile registers hold the tile and fill entry of the victim being read and of the one ahead of it. The port
+register copies them when it loads a sector, so a register is free for the next cut-off once the last sector
+of its victim is on the port. The fill entry travels with the sector on the port and is kept at the transfer
+with ``mem_wr_last``, because the tile register may already hold the next victim by then. Acceptance is
+registered one cycle after that transfer, so a dirty victim is accepted in the cycle after its last transfer.
+The victims are sent in queue order.
+
+Eight- and four-sector victims stream at one sector per cycle. ``test=writeback`` measures 1,000 sectors per
+1,000 cycles over bursts of four queued eight-sector victims with no empty port cycle between the first and the
+last transfer of a burst. A hit read that refuses a writeback read costs the stream two port cycles, and the
+sectors of the victim then leave in their reserved order.
+
+========================  =====  ===========================================================================
+Registers                 Flops  Contents
+========================  =====  ===========================================================================
+Victim queue              187    Fill entry, set, way and tag of each victim, with its pointers
+Cut stage                 46     Next victim and its flag, whose set and way drive the cut-off window check
+                                 and the dirty-set lookup
+Read stage                102    Set, way and remaining sectors of the victim being read, the select of its
+                                 tile register, and two tile registers of 43 bits
+Request, grant, arrival   31     Slot, pair and row of the read presented, of the one whose grant is seen,
+                                 and the slot and pair of the one arriving
+Slots                     1,048  Four slots of 256 data bits, sector, last, register select and full flag
+Port                      304    Valid, tile, sector, last, data and fill entry on the port
+Counts and acceptance     17     Reservations, transfers, transfer and last-transfer flags, accepted
+                                 entry, clean victim waiting with its entry, cut-off wait count and port
+                                 pause
+========================  =====  ===========================================================================
 
 Tag state and bypasses
 ======================
@@ -446,6 +526,10 @@ Core, 309.42 x 155.25 um                                         48,037 um2
 Utilization at the start of placement                            47.9%
 Die, with the core margin of 1.08 um on each side                311.58 x 157.41 um
 ===============================================================  ==================
+
+The writeback's four sector slots (run synth-6) raise the standard cells at the start of placement to
+11,924 um2 and utilization to 48.78% of the same frozen core, inside the floorplan check's 47% to 49%. The
+layout figures of this document still come from run route-7, before that change.
 
 Zones
 -----
@@ -605,7 +689,7 @@ Verification
 ============
 
 The self-checking testbench is written from the interface description and checks the block against the
-reference model in ``tb/zc_model.sv``. Its twelve runs are selected with ``+test=``.
+reference model in ``tb/zc_model.sv``. Its seventeen runs are selected with ``+test=``.
 
 =====================  ===========================================================================
 Run                    Purpose
@@ -633,6 +717,18 @@ replacement            Reset in the middle of fill returns and of a held writeba
                        every tile must miss and return the memory's data, then all 32 sets
                        filled while the two most recently used tiles of each set must stay
                        resident
+writeback              Bursts of four queued eight-sector victims sent with ``mem_wr_ready`` at
+                       1, which must leave no empty port cycle and give the figure
+                       ``writeback_sectors_per_kcycle`` (at least 950), then in bursts of their
+                       own: an eviction stream, ``mem_wr_ready`` low for five cycles after
+                       transfers 2 to 20, writes swept across the second victim's cut-off,
+                       writes after a cut-off and before the first read, a hit read on each
+                       pair at each offset, hit reads every other cycle on one pair, streams of
+                       four- and two-sector writes during a writeback (their rate, and no write
+                       waiting more than six cycles), and ``rst_n`` with every slot full and a
+                       request in the first cycle after it
+writeback_random       Bursts of one to four victims with random ``mem_wr_ready`` and hit reads
+(seeds 1 to 4)         and writes to the victims' sets, then a read of every tile written
 =====================  ===========================================================================
 
 A read must answer at exactly five and six cycles when the bench can prove that it is a hit. A later answer
@@ -642,7 +738,7 @@ conflict. For any other read the bench flags only an answer that comes too early
 The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
 ``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
 
-The mutant and coverage checks of sign-off run over all twelve runs.
+The mutant and coverage checks of sign-off run over all seventeen runs.
 
 =========================================  ==================
 Result (all twelve runs)                   Value
@@ -661,7 +757,9 @@ never parks in an entry on which reads wait. A mutated bit of the race-stall cou
 2^25 events. These reasons come from reading the RTL and from runs of mutated copies, not from a proof.
 
 The protocol models in ``model/`` (run by ``make model``) check the message protocol of fill, writeback and
-refetch, and the pipeline with its tables, stalls and bypasses.
+refetch, and the pipeline with its tables, stalls and bypasses. The pipeline model takes the cut-off and the
+first sector read of a writeback as separate steps with any delay between them, and fails if a write lands
+in the line in between.
 
 Sign-off runs on the level ``girvan_zc`` in the modes ``func`` and ``shift``, with ``signoff/girvan_zc.toml``
 for the base and ``signoff/girvan_zc_eco.toml`` for the later change. Both include the limits in
@@ -771,7 +869,8 @@ The RTL settled these points, which the sections above describe:
 * the stall of S0 to S3 by a refused depth-test write, retried only on the refusing pairs (`Arbitration`_),
 * the fill entry states, the replays ahead of the completion, and the waiter slots (`Fills`_),
 * the cut-off window from S1 to E4 with its check on the set at S1, the pause of the port after a long wait,
-  the acceptance registered after the last transfer, and the writeback rate (`Writeback`_).
+  the acceptance registered after the last transfer, and the writeback rate of one sector per cycle with
+  its four slots and the pair rule (`Writeback`_).
 
 Interface semantics
 -------------------
@@ -798,7 +897,7 @@ Interface semantics
 * A fill request names the missing sectors that the reads parked in its entry need and that the entry has not
   requested before. An entry that holds only writes fetches nothing.
 * The transfers of one writeback are not interleaved with those of another tile, and the order of the sectors
-  within a tile is free.
+  within a tile is free. ``mem_wr_last`` marks the last transfer of the tile, not its highest sector.
 * A request that has not been accepted may change or be withdrawn. The memory-side valid outputs hold their
   payload until the transfer.
 * Each reset must stay low for three cycles of its clock. The ports leave reset at the third rising edge
@@ -901,7 +1000,21 @@ Known weaknesses
 * Timing at placement is short of closure (see `Measured at placement`_).
 * Hit reads on all four pairs can starve fill merges and writeback reads, since they rank first. Progress
   relies on ``req_ready`` falling once the fill entries run out.
-* The writeback sends at most one sector every two cycles, half the rate that the channel is sized for.
+* Hit reads on one pair in every other cycle hold the writeback for as long as they last, because a refused
+  writeback read is presented again exactly two cycles after its refusal and meets the next hit each time.
+  ``test=writeback`` sees the port empty for up to 50 cycles under 24 such reads. Retries spaced two and
+  three cycles apart would end this, but the delayed read would need a second request register beside the
+  retry of the read behind it, so the change was left out.
+* Each hit read that refuses a writeback read costs the stream two port cycles.
+* While a writeback streams, four-sector depth-test writes run at half rate, because each is refused once,
+  and two-sector writes lose about a third of their rate (see `Arbitration`_). The earlier writeback took a
+  pair only every other cycle, so this change also alters the write backpressure that the depth-test unit
+  sees.
+* Victims of one or two sectors stream at about 400 and 670 sectors per 1,000 cycles, by a cycle model of the
+  read stage, because the next victim waits for a tile register and for its cut-off. The bench measures only
+  eight-sector victims.
+* With four fill entries the eviction stream is bounded by the request side, not by the writeback.
+  ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
 * The later change to the pair arbiter is not built yet.
 * Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
   within one ``ring_clk`` period, which holds at the specified clocks.

@@ -202,6 +202,26 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 judged markers (103 of 512 windows)
      - 12,947 (sign-off)
      - signoff_second.rst
+   * - synth-6
+     - FILL_ENTRIES 4, writeback at full rate
+     - synthesis
+     - +4 (estimate with wires)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 21,526 with macros
+     - writeback_slots.rst
+   * - floorplan-6
+     - synth-6 netlist
+     - floorplan, check at the start of placement
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 11,924 with scan flops and taps
+     - writeback_slots.rst
 
 ``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
 itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

@@ -14,8 +14,10 @@ pair columns of data macros with their channels, and the fill line buffers in th
 
 ## Status
 
-The RTL is frozen, and every change since the freeze gives its reason in its commit. The layout
-reaches a routed GDS (run route-7), and the whole sign-off run on it with the committed record (run
+The RTL is frozen, and every change since the freeze gives its reason in its commit. The writeback
+was widened to one sector per cycle after the sign-off below. Its netlist (run synth-6, 60,351 cells)
+passes the floorplan check at 48.78% utilization, but the layout has not been rebuilt on it, so the
+layout and sign-off figures below belong to the earlier RTL. The layout reaches a routed GDS (run route-7), and the whole sign-off run on it with the committed record (run
 signoff-4) gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and faults are
 not applicable. The project's own checks pass on the routed netlist (run signoff-3). `signoff/pending`
 lists the open items: the miss bandwidth, the cell count above the estimate, and the functional
