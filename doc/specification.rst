@@ -304,7 +304,8 @@ Every retag passes through the pipeline, as a claim operation for a clean or inv
 operation for a dirty victim after acceptance. The new tile's merges start once the retagging operation has
 passed E4, by which time all requests that saw the old tag have finished with the line. A writeback whose set
 is empty at the cut-off sends nothing. It is accepted in the cycle after its cut-off, or one cycle later when
-the acceptance of a dirty victim falls in that cycle, and no other cut-off is taken while it waits. The waits
+the acceptance of a dirty victim falls in that cycle, and no other cut-off is taken while it waits. A clean
+victim can therefore be accepted before a dirty victim ahead of it. The waits
 for the cut-off, for acceptance and for the retag of an old copy are the race stalls that the race-stall
 counter counts.
 
@@ -741,13 +742,17 @@ The pseudo-LRU keeps the two most recently used tiles of a set whatever the plac
 The mutant and coverage checks of sign-off run over all seventeen runs.
 
 =========================================  ==================
-Result (all twelve runs)                   Value
+Result                                     Value
 =========================================  ==================
 Mutants killed, all modules                28 of 30 (93%)
 Mutants killed, control logic              19 of 20 (95%)
-Line coverage                              99.5%
-Branch coverage                            99.3%
+Line coverage                              99.7%
+Branch coverage                            99.5%
 =========================================  ==================
+
+The coverage figures come from all seventeen runs on the RTL with the full-rate writeback (1,097 of 1,100
+lines and 441 of 443 branches, every line and branch of the writeback covered). The mutant figures come from
+the twelve runs before that change, and the mutant check has not been run on the new writeback.
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
 of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The
@@ -1006,10 +1011,11 @@ Known weaknesses
   three cycles apart would end this, but the delayed read would need a second request register beside the
   retry of the read behind it, so the change was left out.
 * Each hit read that refuses a writeback read costs the stream two port cycles.
-* While a writeback streams, four-sector depth-test writes run at half rate, because each is refused once,
-  and two-sector writes lose about a third of their rate (see `Arbitration`_). The earlier writeback took a
-  pair only every other cycle, so this change also alters the write backpressure that the depth-test unit
-  sees.
+* While a writeback streams, each four-sector depth-test write is refused once and two-sector writes are
+  refused in about half of their cycles (see `Arbitration`_). ``test=writeback`` measures 375 and 500 writes
+  per 1,000 cycles, where the port alone takes two requests in three cycles while the victim holds a fill
+  entry. The earlier writeback took a pair only every other cycle, so this change also alters the write
+  backpressure that the depth-test unit sees.
 * Victims of one or two sectors stream at about 400 and 670 sectors per 1,000 cycles, by a cycle model of the
   read stage, because the next victim waits for a tile register and for its cut-off. The bench measures only
   eight-sector victims.
