@@ -58,10 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
+      "+test=random +seed=1 +seeds=4",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=ring",
@@ -70,10 +67,7 @@
       "+test=protocol",
       "+test=replacement",
       "+test=writeback",
-      "+test=writeback_random +seed=1",
-      "+test=writeback_random +seed=2",
-      "+test=writeback_random +seed=3",
-      "+test=writeback_random +seed=4"
+      "+test=writeback_random +seed=1 +seeds=4"
     ]
   },
   "spec": "doc/specification.rst",

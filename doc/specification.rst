@@ -690,15 +690,17 @@ Verification
 ============
 
 The self-checking testbench is written from the interface description and checks the block against the
-reference model in ``tb/zc_model.sv``. Its seventeen runs are selected with ``+test=``.
+reference model in ``tb/zc_model.sv``. Its runs are selected with ``+test=``. ``+seeds=N`` runs N seeds from
+``+seed`` on in one simulation, each behind a reset, which keeps the sign-off bench within its limit of twelve
+runs. The bench list has eleven entries.
 
 =====================  ===========================================================================
 Run                    Purpose
 =====================  ===========================================================================
 workload               Resident even read-write stream for throughput, and misses at the memory
                        side's rate for power activity
-random (seeds 1 to 4)  Random traffic, back-to-back requests to one tile in all orders, random
-                       ready inputs on the memory side
+random (seeds 1 to 4,  Random traffic, back-to-back requests to one tile in all orders, random
+one run)               ready inputs on the memory side
 races                  Recompressing writes followed by hits, exhausted fill entries, reads and
                        writes of a missing tile, evictions with recompression around the cut-off
                        and acceptance, a code set through a fill entry followed by a stream of
@@ -729,7 +731,8 @@ writeback              Bursts of four queued eight-sector victims sent with ``me
                        waiting more than six cycles), and ``rst_n`` with every slot full and a
                        request in the first cycle after it
 writeback_random       Bursts of one to four victims with random ``mem_wr_ready`` and hit reads
-(seeds 1 to 4)         and writes to the victims' sets, then a read of every tile written
+(seeds 1 to 4, one     and writes to the victims' sets, then a read of every tile written
+run)
 =====================  ===========================================================================
 
 A read must answer at exactly five and six cycles when the bench can prove that it is a hit. A later answer
@@ -739,7 +742,7 @@ conflict. For any other read the bench flags only an answer that comes too early
 The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
 ``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
 
-The mutant and coverage checks of sign-off run over all seventeen runs.
+The mutant and coverage checks of sign-off run over all eleven entries.
 
 =========================================  ==================
 Result                                     Value
@@ -750,9 +753,9 @@ Line coverage                              99.7%
 Branch coverage                            99.5%
 =========================================  ==================
 
-The coverage figures come from all seventeen runs on the RTL with the full-rate writeback (1,097 of 1,100
+The coverage figures come from all eleven entries on the RTL with the full-rate writeback (1,097 of 1,100
 lines and 441 of 443 branches, every line and branch of the writeback covered). The mutant figures come from
-the twelve runs before that change, and the mutant check has not been run on the new writeback.
+the twelve entries before that change, and the mutant check has not been run on the new writeback.
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
 of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The

@@ -116,6 +116,7 @@ module girvan_zc_tb;
 
   string test_name = "random";
   int seed = 1;
+  int seeds = 1;
   bit trace = 0;
   zc_random random;
   zc_model model;
@@ -143,6 +144,7 @@ module girvan_zc_tb;
     if ($value$plusargs("test=%s", text))
       test_name = text;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", seeds));
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
@@ -2974,6 +2976,17 @@ module girvan_zc_tb;
     track_tiles = 0;
   endtask
 
+  // +seeds=N runs the seeds from +seed on, one after another behind a reset, to keep the run count down
+  task automatic next_seed(int index);
+    if (index == 0)
+      return;
+    drain();
+    pulse_quiet_reset();
+    random = new(seed + index);
+    u_memory.reseed(mix(seed + index + 17));
+    $display("seed %0d", seed + index);
+  endtask
+
   // top sequence
   initial begin
     #0.001;
@@ -2981,7 +2994,11 @@ module girvan_zc_tb;
     start_resets();
     case (test_name)
       "workload": run_workload();
-      "random": run_random();
+      "random":
+        for (int index = 0; index < seeds; index++) begin
+          next_seed(index);
+          run_random();
+        end
       "races": run_races();
       "full_read": run_full_read();
       "protocol": begin
@@ -2994,7 +3011,11 @@ module girvan_zc_tb;
       "reset_ring": run_reset_ring();
       "review": run_review();
       "writeback": run_writeback();
-      "writeback_random": run_writeback_random();
+      "writeback_random":
+        for (int index = 0; index < seeds; index++) begin
+          next_seed(index);
+          run_writeback_random();
+        end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_background = 0;
