@@ -753,9 +753,10 @@ Line coverage                              99.7%
 Branch coverage                            99.5%
 =========================================  ==================
 
-The coverage figures come from all eleven entries on the RTL with the full-rate writeback (1,097 of 1,100
-lines and 441 of 443 branches, every line and branch of the writeback covered). The mutant figures come from
-the twelve entries before that change, and the mutant check has not been run on the new writeback.
+The figures come from all eleven entries on the RTL with the full-rate writeback (1,097 of 1,100 lines and
+441 of 443 branches, every line and branch of the writeback covered). Six of the mutants drawn fell in the
+writeback, and all six were caught. The three survivors (a pair's merge grant without reset, a fill entry's
+requested bits, bit 25 of the race-stall counter) are of the kinds explained below.
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
 of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The
