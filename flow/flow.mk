@@ -143,6 +143,20 @@ $(REPORTS)/%.floorplan_check.txt: $(RESULTS)/%.odb scripts/check_floorplan.tcl f
 $(REPORTS)/%.scan_chains.txt: $(RESULTS)/%.odb flow/scan_chains.tcl
 	$(call RUN, flow/scan_chains.tcl, FLOW_STAGE=$* FLOW_SCAN_CHAINS=$@)
 
+# cells and area by class
+# each stage is counted against the synthesized netlist. the stages behind placement also take the
+# placed database's cell list, which tells the repair buffers of placement from those of later repairs.
+CLASS_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 6_final
+
+$(REPORTS)/%.cell_classes.txt: $(RESULTS)/%.odb flow/cell_classes.tcl
+	$(call RUN, flow/cell_classes.tcl, FLOW_STAGE=$* FLOW_NETLIST=$(RESULTS)/1_2_yosys.v FLOW_REPORT=$@ \
+	  FLOW_CELLS=$(REPORTS)/$*.cells.txt FLOW_PLACED_CELLS=$(if $(filter 4_% 5_% 6_%,$*),$(REPORTS)/3_place.cells.txt))
+
+$(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(REPORTS)/$(stage).cell_classes.txt): $(REPORTS)/3_place.cell_classes.txt
+
+.PHONY: cell-classes
+cell-classes: $(foreach stage,$(CLASS_STAGES),$(REPORTS)/$(stage).cell_classes.txt)
+
 # picture
 $(FLOW_WORK)/girvan_zc_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call RUN, flow/picture.tcl, OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
