@@ -157,6 +157,21 @@ $(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(REPORTS)/$(stage).cell_classes
 .PHONY: cell-classes
 cell-classes: $(foreach stage,$(CLASS_STAGES),$(REPORTS)/$(stage).cell_classes.txt)
 
+# hold buffers by the endpoints they serve, at the fast corner
+# each buffer is put down to the stage that inserted it, from the cell lists of the stages. a buffer
+# counts as surplus where its path keeps the repairs' hold margin without it.
+HOLD_MARGIN_PS ?= 5
+stage_cells = $(foreach report,$(filter %.cell_classes.txt,$(1)),$(basename $(basename $(notdir $(report)))) $(report:.cell_classes.txt=.cells.txt))
+
+$(REPORTS)/%.hold_buffers.txt: $(RESULTS)/%.odb flow/hold_buffers.tcl $(FUNC_SDC)
+	$(call RUN, flow/hold_buffers.tcl, FLOW_STAGE=$* FLOW_CORNER=fast FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_REPORT=$@ \
+	  FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) FLOW_STAGE_CELLS="$(call stage_cells,$^)")
+
+$(REPORTS)/4_cts.hold_buffers.txt: $(REPORTS)/4_cts.cell_classes.txt
+$(REPORTS)/5_1_grt.hold_buffers.txt: $(foreach stage,4_cts 5_1_grt,$(REPORTS)/$(stage).cell_classes.txt)
+$(foreach stage,5_2_route 6_final,$(REPORTS)/$(stage).hold_buffers.txt): \
+  $(foreach stage,4_cts 5_1_grt 5_2_route,$(REPORTS)/$(stage).cell_classes.txt)
+
 # picture
 $(FLOW_WORK)/girvan_zc_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call RUN, flow/picture.tcl, OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
