@@ -39,7 +39,7 @@ $(HASHES)/place.sha: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(call config_section,placement,clock tree))
 
 CTS_INPUTS := $(FUNC_SDC) flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl
-GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_layers.tcl
+GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_prepare.tcl
 DETAIL_ROUTE_INPUTS := $(FUNC_SDC) flow/route_finish.tcl tools/route_repair.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
