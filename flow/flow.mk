@@ -129,6 +129,14 @@ $(REPORTS)/%.shift.figures.txt: $(RESULTS)/%.odb $(SHIFT_SDC) flow/report_timing
 	  FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(SHIFT_SDC))) &&) true
 	cat $(foreach corner,$(call timed_corners,$*),$(REPORTS)/$*.shift.$(corner).figures.txt) > $@
 
+# the global route on the placement estimate
+# its hold is judged here, because the global-route estimate of the clock is too late and uneven to
+# judge hold by, and the stage leaves hold to the repair after routing
+$(REPORTS)/5_1_grt.%.placement.figures.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(foreach corner,slow fast,$(call RUN, flow/report_timing.tcl, FLOW_STAGE=5_1_grt FLOW_MODE=$* FLOW_CORNER=$(corner) \
+	  FLOW_WIRES=placement FLOW_SDC=$(abspath $(if $(filter shift,$*),$(SHIFT_SDC),$(FUNC_SDC)))) &&) true
+	cat $(foreach corner,slow fast,$(REPORTS)/5_1_grt.$*.$(corner).placement.figures.txt) > $@
+
 $(REPORTS)/%.layout.txt: $(RESULTS)/%.odb flow/check_layout.tcl
 	$(call RUN, flow/check_layout.tcl, FLOW_STAGE=$*)
 	@touch $@
@@ -184,7 +192,8 @@ floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.layout.txt $(REPORT
 global-place: $(RESULTS)/3_3_place_gp.odb $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.scan_chains.txt
 place: $(RESULTS)/3_place.odb $(call STAGE_REPORTS,3_place) $(REPORTS)/3_place.floorplan_check.txt
 cts: $(RESULTS)/4_cts.odb $(call STAGE_REPORTS,4_cts)
-route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
+route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(foreach mode,func shift,$(REPORTS)/5_1_grt.$(mode).placement.figures.txt) \
+  $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
 final: $(FINAL)/girvan_zc.def $(FINAL)/scan_chains.txt $(call STAGE_REPORTS,6_final)
 layout: place cts route final picture
 picture: doc/layout.png

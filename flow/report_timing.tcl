@@ -17,8 +17,11 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # parasitics of the stage
 # they come ahead of the constraints, because the port budgets count from the clock arrivals that
 # the constraints find when they are read. extracted wires reach the timer through a SPEF file.
+# FLOW_WIRES=placement times a routed stage on the placement estimate, whose clock follows
+# extraction within a few ps where the global-route estimate runs 17 to 43 ps late.
+set placement_wires [expr {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES) == "placement"}]
 source $::env(SET_RC_TCL)
-if {$step < 5} {
+if {$step < 5 || $placement_wires} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } elseif {$stage == "5_1_grt"} {
@@ -57,13 +60,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename sdc_$command $command
 }
 # the estimate is made again, since it prices clock nets apart once the constraints name the clocks
-if {$step < 5} {
+if {$step < 5 || $placement_wires} {
   estimate_parasitics -placement
 } elseif {$stage == "5_1_grt"} {
   estimate_parasitics -global_routing
 }
 
-set prefix $::env(REPORTS_DIR)/$stage.$mode.$corner
+set prefix $::env(REPORTS_DIR)/$stage.$mode.$corner[expr {$placement_wires ? ".placement" : ""}]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $prefix.setup.txt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $prefix.ends.txt
 if {$step >= 4} {
