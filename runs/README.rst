@@ -202,6 +202,36 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 judged markers (103 of 512 windows)
      - 12,947 (sign-off)
      - signoff_second.rst
+   * - route-8
+     - FILL_ENTRIES 4, 58,715 cells, commit f93ac1c
+     - GDS
+     - +38.2 (flow report)
+     - 0
+     - +9.1 ps (7,247 hold buffers)
+     - 52 edges, none over the physical tracks
+     - 0
+     - 13,140
+     - growth.rst
+   * - growth-1
+     - route-8 placement, 4 threads
+     - global route
+     - +24.9
+     - 0
+     - +6.2 ps (5,343 hold buffers)
+     - 52 edges, none over the physical tracks
+     - not run
+     - 13,029
+     - growth.rst
+   * - growth-2
+     - route-8 placement, no hold repair after global route
+     - global route
+     - +25.7
+     - 0
+     - -18.7 ps, +5.4 ps on the placement estimate (2,529 hold buffers)
+     - 58 edges, none over the physical tracks
+     - not run
+     - 12,863
+     - growth.rst
 
 ``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
 itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
