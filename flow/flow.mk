@@ -39,7 +39,7 @@ $(HASHES)/place.sha: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(call config_section,placement,clock tree))
 
 CTS_INPUTS := $(FUNC_SDC) flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl
-GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_layers.tcl
+GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_prepare.tcl
 DETAIL_ROUTE_INPUTS := $(FUNC_SDC) flow/route_finish.tcl tools/route_repair.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
@@ -129,6 +129,14 @@ $(REPORTS)/%.shift.figures.txt: $(RESULTS)/%.odb $(SHIFT_SDC) flow/report_timing
 	  FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(SHIFT_SDC))) &&) true
 	cat $(foreach corner,$(call timed_corners,$*),$(REPORTS)/$*.shift.$(corner).figures.txt) > $@
 
+# the global route on the placement estimate
+# its hold is judged here, because the global-route estimate of the clock is too late and uneven to
+# judge hold by, and the stage leaves hold to the repair after routing
+$(REPORTS)/5_1_grt.%.placement.figures.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(foreach corner,slow fast,$(call RUN, flow/report_timing.tcl, FLOW_STAGE=5_1_grt FLOW_MODE=$* FLOW_CORNER=$(corner) \
+	  FLOW_WIRES=placement FLOW_SDC=$(abspath $(if $(filter shift,$*),$(SHIFT_SDC),$(FUNC_SDC)))) &&) true
+	cat $(foreach corner,slow fast,$(REPORTS)/5_1_grt.$*.$(corner).placement.figures.txt) > $@
+
 $(REPORTS)/%.layout.txt: $(RESULTS)/%.odb flow/check_layout.tcl
 	$(call RUN, flow/check_layout.tcl, FLOW_STAGE=$*)
 	@touch $@
@@ -143,6 +151,35 @@ $(REPORTS)/%.floorplan_check.txt: $(RESULTS)/%.odb scripts/check_floorplan.tcl f
 $(REPORTS)/%.scan_chains.txt: $(RESULTS)/%.odb flow/scan_chains.tcl
 	$(call RUN, flow/scan_chains.tcl, FLOW_STAGE=$* FLOW_SCAN_CHAINS=$@)
 
+# cells and area by class
+# each stage is counted against the synthesized netlist. the stages behind placement also take the
+# placed database's cell list, which tells the repair buffers of placement from those of later repairs.
+CLASS_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 6_final
+
+$(REPORTS)/%.cell_classes.txt: $(RESULTS)/%.odb flow/cell_classes.tcl
+	$(call RUN, flow/cell_classes.tcl, FLOW_STAGE=$* FLOW_NETLIST=$(RESULTS)/1_2_yosys.v FLOW_REPORT=$@ \
+	  FLOW_CELLS=$(REPORTS)/$*.cells.txt FLOW_PLACED_CELLS=$(if $(filter 4_% 5_% 6_%,$*),$(REPORTS)/3_place.cells.txt))
+
+$(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(REPORTS)/$(stage).cell_classes.txt): $(REPORTS)/3_place.cell_classes.txt
+
+.PHONY: cell-classes
+cell-classes: $(foreach stage,$(CLASS_STAGES),$(REPORTS)/$(stage).cell_classes.txt)
+
+# hold buffers by the endpoints they serve, at the fast corner
+# each buffer is put down to the stage that inserted it, from the cell lists of the stages. a buffer
+# counts as surplus where its path keeps the repairs' hold margin without it.
+HOLD_MARGIN_PS ?= 5
+stage_cells = $(foreach report,$(filter %.cell_classes.txt,$(1)),$(basename $(basename $(notdir $(report)))) $(report:.cell_classes.txt=.cells.txt))
+
+$(REPORTS)/%.hold_buffers.txt: $(RESULTS)/%.odb flow/hold_buffers.tcl $(FUNC_SDC)
+	$(call RUN, flow/hold_buffers.tcl, FLOW_STAGE=$* FLOW_CORNER=fast FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_REPORT=$@ \
+	  FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) FLOW_STAGE_CELLS="$(call stage_cells,$^)")
+
+$(REPORTS)/4_cts.hold_buffers.txt: $(REPORTS)/4_cts.cell_classes.txt
+$(REPORTS)/5_1_grt.hold_buffers.txt: $(foreach stage,4_cts 5_1_grt,$(REPORTS)/$(stage).cell_classes.txt)
+$(foreach stage,5_2_route 6_final,$(REPORTS)/$(stage).hold_buffers.txt): \
+  $(foreach stage,4_cts 5_1_grt 5_2_route,$(REPORTS)/$(stage).cell_classes.txt)
+
 # picture
 # unit selection needs the viewer's window, which runs off screen
 $(FLOW_WORK)/girvan_zc_final.png: $(RESULTS)/6_final.odb flow/picture.tcl
@@ -156,7 +193,8 @@ floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.layout.txt $(REPORT
 global-place: $(RESULTS)/3_3_place_gp.odb $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.scan_chains.txt
 place: $(RESULTS)/3_place.odb $(call STAGE_REPORTS,3_place) $(REPORTS)/3_place.floorplan_check.txt
 cts: $(RESULTS)/4_cts.odb $(call STAGE_REPORTS,4_cts)
-route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
+route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(foreach mode,func shift,$(REPORTS)/5_1_grt.$(mode).placement.figures.txt) \
+  $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
 final: $(FINAL)/girvan_zc.def $(FINAL)/scan_chains.txt $(call STAGE_REPORTS,6_final)
 layout: place cts route final picture
 picture: doc/layout.png
