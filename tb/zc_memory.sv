@@ -27,6 +27,7 @@ module zc_memory
   int write_ready_percent = 70;
   int delay_min = 2;
   int delay_max = 30;
+  int fixed_delay = 0;
   bit hold_write_ready_low = 0;
   int write_budget = -1;
   bit hold_returns = 0;
@@ -150,6 +151,8 @@ module zc_memory
               item.data = memory_value(rd_req_tile, sector);
               if (sector_delay[sector] > 0)
                 item.due = cycle + sector_delay[sector];
+              else if (fixed_delay > 0)
+                item.due = cycle + fixed_delay;
               else
                 item.due = cycle + (slow_sectors[sector] ? slow_delay : random.between(delay_min, delay_max));
               returns.push_back(item);
