@@ -58,10 +58,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
+      "+test=random +seed=1 +passes=2",
+      "+test=random +seed=3 +passes=2",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=ring",

@@ -2527,7 +2527,17 @@ module girvan_zc_tb;
     start_resets();
     case (test_name)
       "workload": run_workload();
-      "random": run_random();
+      "random": begin
+        int passes = 1;
+        void'($value$plusargs("passes=%d", passes));
+        for (int pass = 0; pass < passes; pass++) begin
+          if (pass > 0) begin
+            random = new(seed + pass);
+            u_memory.reseed(mix(seed + pass + 17));
+          end
+          run_random();
+        end
+      end
       "races": run_races();
       "full_read": run_full_read();
       "protocol": begin
