@@ -58,6 +58,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=miss_returns",
+      "+test=miss_read_write",
       "+test=random +seed=1 +passes=2",
       "+test=random +seed=3 +passes=2",
       "+test=reset_clk",

@@ -211,6 +211,14 @@ module girvan_zc_tb;
   longint hit_window_sectors = 0;
   bit mem_window = 0;
   longint mem_window_sectors = 0;
+  longint mem_window_returns = 0;
+
+  // fill entry timing in the memory window
+  longint fill_issued_at [16] = '{default: -1};
+  longint last_return_at [16] = '{default: -1};
+  longint entry_period_sum = 0;
+  longint entry_fetch_sum = 0;
+  longint entry_periods = 0;
 
   typedef struct {
     zc_read entry;
@@ -456,8 +464,11 @@ module girvan_zc_tb;
           $display("%0d return entry %0d sector %0d", cycle, mem_rd_id, mem_rd_sector);
         note_event(cycle, 1);
         sector_times.push_back($realtime);
-        if (mem_window)
+        last_return_at[mem_rd_id] = cycle;
+        if (mem_window) begin
           mem_window_sectors++;
+          mem_window_returns++;
+        end
       end
       if (mem_rd_req_valid && mem_rd_req_ready) begin
         int fetching;
@@ -471,6 +482,12 @@ module girvan_zc_tb;
           fetching += id_outstanding[id] != 0;
         if (fetching > fetching_peak)
           fetching_peak = fetching;
+        if (mem_window && fill_issued_at[mem_rd_req_id] >= 0) begin
+          entry_period_sum += cycle - fill_issued_at[mem_rd_req_id];
+          entry_fetch_sum += last_return_at[mem_rd_req_id] - fill_issued_at[mem_rd_req_id];
+          entry_periods++;
+        end
+        fill_issued_at[mem_rd_req_id] = cycle;
         if (trace)
           $display("%0d fill request %h mask %h entry %0d", cycle, mem_rd_req_tile, mem_rd_req_mask, mem_rd_req_id);
         if (!touched.exists(mem_rd_req_tile))
@@ -1115,6 +1132,132 @@ module girvan_zc_tb;
     $display("miss stream: %0d.%02d fill entries fetching on average", u_memory.busy_entry_cycles / (cycle - start),
              u_memory.busy_entry_cycles * 100 / (cycle - start) % 100);
     drain();
+  endtask
+
+  // miss streams at a fixed memory round trip
+  // the bench may not read the top's parameter, so its entry count is stated again here
+  localparam int FILL_ENTRIES = 4;
+  localparam int STREAM_WARM = 128;
+  localparam int STREAM_MEASURED = 256;
+  localparam int STREAM_TAIL = 16;
+
+  int round_trip = 32;
+  longint stream_from = 0;
+  longint stream_to = 0;
+
+  function automatic tile_t stream_tile(int index);
+    return tile_at(index % 32, 30000 + index / 32);
+  endfunction
+
+  // the window runs from the acceptance of the first measured read to that of the first read after the
+  // measured ones, so every sector moved in it belongs to the steady stream
+  task automatic stream_misses(bit with_write);
+    longint base = accepted_reads;
+    bit fed = 0;
+    void'($value$plusargs("round_trip=%d", round_trip));
+    u_memory.read_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.fixed_delay = round_trip;
+    fork
+      begin
+        for (int index = 0; index < STREAM_WARM + STREAM_MEASURED + STREAM_TAIL; index++) begin
+          tile_t tile = stream_tile(index);
+          model.set_code(tile, 3);
+          read_tile(tile, 8'hff);
+          if (with_write)
+            write_tile(tile, 3, index % 2 == 0 ? 8'h0f : 8'hf0);
+          wait_room();
+        end
+        fed = 1;
+      end
+    join_none
+    while (accepted_reads < base + STREAM_WARM)
+      @(negedge clk);
+    stream_from = cycle;
+    mem_window_sectors = 0;
+    mem_window_returns = 0;
+    entry_period_sum = 0;
+    entry_fetch_sum = 0;
+    entry_periods = 0;
+    fetching_peak = 0;
+    u_memory.busy_entry_cycles = 0;
+    mem_window = 1;
+    while (accepted_reads < base + STREAM_WARM + STREAM_MEASURED)
+      @(negedge clk);
+    mem_window = 0;
+    stream_to = cycle;
+    while (!fed)
+      @(negedge clk);
+    wait_sent();
+    drain();
+  endtask
+
+  function automatic string per_kcycle(longint count, longint cycles);
+    return $sformatf("%0d.%0d", count * 1000 / cycles, count * 10000 / cycles % 10);
+  endfunction
+
+  // sectors of one direction that a window can hold: one per cycle, and no more than the entries keep in
+  // flight per round trip, with one round trip more for the edges of the window
+  function automatic bit above_bound(longint count, longint window, int per_round_trip);
+    return count > window || count * round_trip > per_round_trip * (window + round_trip);
+  endfunction
+
+  // every entry fetches an uncompressed tile, and the lines that it evicts are clean
+  task automatic run_miss_returns();
+    int returns_per_round_trip = 8 * FILL_ENTRIES;
+    string bound = per_kcycle(returns_per_round_trip < round_trip ? returns_per_round_trip : round_trip, round_trip);
+    longint window;
+    stream_misses(0);
+    window = stream_to - stream_from;
+    $display("miss returns: %0d returns in %0d cycles at a round trip of %0d cycles, bound %s per 1000 cycles",
+             mem_window_returns, window, round_trip, bound);
+    if (entry_periods > 0)
+      $display("miss returns: an entry fetched every %s cycles, %s of them from its request to its last return",
+               per_kcycle(entry_period_sum, entry_periods * 1000), per_kcycle(entry_fetch_sum, entry_periods * 1000));
+    $display("miss returns: %s fill entries fetching on average, at most %0d",
+             per_kcycle(u_memory.busy_entry_cycles, window * 1000), fetching_peak);
+    $display("FIGURE miss_returns_per_kcycle %s", per_kcycle(mem_window_returns, window));
+
+    if (above_bound(mem_window_returns, window, returns_per_round_trip))
+      fail($sformatf("%0d returns in %0d cycles exceed the bound of %s per 1000 cycles", mem_window_returns, window,
+                     bound));
+    if (mem_window_sectors != mem_window_returns)
+      fail($sformatf("%0d writeback transfers in a stream of clean misses", mem_window_sectors - mem_window_returns));
+    if (fetching_peak != FILL_ENTRIES)
+      fail($sformatf("at most %0d fill entries fetched at once, not all %0d", fetching_peak, FILL_ENTRIES));
+  endtask
+
+  // each tile is read and then written in one half, so the write takes a second entry behind the read, and
+  // each tile of the window evicts a line with four dirty sectors
+  task automatic run_miss_read_write();
+    int tiles_per_round_trip = FILL_ENTRIES / 2;
+    int returns_per_round_trip = 8 * tiles_per_round_trip;
+    int writebacks_per_round_trip = 4 * tiles_per_round_trip;
+    int sector_bound = (returns_per_round_trip < round_trip ? returns_per_round_trip : round_trip) +
+                       (writebacks_per_round_trip < round_trip ? writebacks_per_round_trip : round_trip);
+    longint window;
+    longint writebacks;
+    stream_misses(1);
+    window = stream_to - stream_from;
+    writebacks = mem_window_sectors - mem_window_returns;
+    $display("miss read write: %0d tiles, %0d returns and %0d writeback transfers in %0d cycles at a round trip of %0d cycles",
+             STREAM_MEASURED, mem_window_returns, writebacks, window, round_trip);
+    $display("miss read write: bound %s sectors and %s tiles per 1000 cycles", per_kcycle(sector_bound, round_trip),
+             per_kcycle(tiles_per_round_trip, round_trip));
+    $display("miss read write: %s fill entries fetching on average, at most %0d",
+             per_kcycle(u_memory.busy_entry_cycles, window * 1000), fetching_peak);
+    $display("FIGURE miss_read_write_sectors_per_kcycle %s", per_kcycle(mem_window_sectors, window));
+    $display("FIGURE miss_read_write_tiles_per_kcycle %s", per_kcycle(STREAM_MEASURED, window));
+
+    if (above_bound(STREAM_MEASURED, window, tiles_per_round_trip))
+      fail($sformatf("%0d tiles in %0d cycles exceed the bound of %s per 1000 cycles", STREAM_MEASURED, window,
+                     per_kcycle(tiles_per_round_trip, round_trip)));
+    if (above_bound(mem_window_returns, window, returns_per_round_trip))
+      fail($sformatf("%0d returns in %0d cycles exceed the bound of %0d per round trip", mem_window_returns, window,
+                     returns_per_round_trip));
+    if (above_bound(writebacks, window, writebacks_per_round_trip))
+      fail($sformatf("%0d writeback transfers in %0d cycles exceed the bound of %0d per round trip", writebacks, window,
+                     writebacks_per_round_trip));
   endtask
 
   task automatic run_full_read();
@@ -2527,6 +2670,8 @@ module girvan_zc_tb;
     start_resets();
     case (test_name)
       "workload": run_workload();
+      "miss_returns": run_miss_returns();
+      "miss_read_write": run_miss_read_write();
       "random": begin
         int passes = 1;
         void'($value$plusargs("passes=%d", passes));
