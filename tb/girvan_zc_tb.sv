@@ -2673,7 +2673,8 @@ module girvan_zc_tb;
       "miss_returns": run_miss_returns();
       "miss_read_write": run_miss_read_write();
       "random": begin
-        int passes = 1;
+        int passes;
+        passes = 1;
         void'($value$plusargs("passes=%d", passes));
         for (int pass = 0; pass < passes; pass++) begin
           if (pass > 0) begin
