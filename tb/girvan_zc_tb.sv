@@ -116,6 +116,7 @@ module girvan_zc_tb;
 
   string test_name = "random";
   int seed = 1;
+  int round_trip = 32;
   bit trace = 0;
   zc_random random;
   zc_model model;
@@ -143,6 +144,7 @@ module girvan_zc_tb;
     if ($value$plusargs("test=%s", text))
       test_name = text;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("round_trip=%d", round_trip));
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
@@ -1141,7 +1143,6 @@ module girvan_zc_tb;
   localparam int STREAM_MEASURED = 256;
   localparam int STREAM_TAIL = 16;
 
-  int round_trip = 32;
   longint stream_from = 0;
   longint stream_to = 0;
 
@@ -1154,7 +1155,6 @@ module girvan_zc_tb;
   task automatic stream_misses(bit with_write);
     longint base = accepted_reads;
     bit fed = 0;
-    void'($value$plusargs("round_trip=%d", round_trip));
     u_memory.read_ready_percent = 100;
     u_memory.write_ready_percent = 100;
     u_memory.fixed_delay = round_trip;
