@@ -13,7 +13,8 @@ at four fill entries, 57,886 standard cells after synthesis (run synth-4).
 The main clock runs at 1.125 GHz (888.889 ps). A channel of 72 GB/s carries 36 GB/s in each direction under an
 even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side is therefore built
 for one sector per cycle in each direction, and a hit moves up to four sectors per cycle. The writeback
-reaches only half that rate (see `Writeback`_).
+reaches only half that rate (see `Writeback`_), and the fill entries hold a stream of misses further below it
+(see `Miss bandwidth`_).
 
 The block is not partitioned. A flat layout of this size takes minutes, and any partition boundary would cut
 across the two 1,024-bit buses that carry the write and read data, which are the main congestion risk.
@@ -97,15 +98,8 @@ select (parked write or memory return) ahead of its flop, and the merge path sel
 half for each pair. The rest of the block comes to about 32,600 cells. A count of 50,000 would need three
 entries, which is below the accepted range, so ``FILL_ENTRIES`` is 4, the legal value nearest 50,000.
 
-Each entry keeps one tile fill in flight. Four entries hold at most 32 sectors of uncompressed tiles, which
-keeps the return path busy only while the memory round trip stays under 32 cycles (28.4 ns). The port also
-refuses requests while the free entries do not cover the requests that may still claim one (see `Request
-slots`_), so a stream of misses keeps fewer fills in flight than that. Fewer entries therefore lower the miss
-bandwidth. The miss stream of the workload run, with a memory round trip of 16 to 32 cycles, moves 489
-sectors per 1,000 cycles on the memory side, returns and writeback transfers together (run
-``test=workload``). Each of its tiles is read and then written twice, and the writes wait in a second entry
-until the read has been answered (see `Fills`_), so it keeps at most half as many tiles in flight as entries.
-The hit throughput does not depend on the entry count (see `Hit pipeline`_).
+Each entry keeps one tile fill in flight, so the entry count bounds the miss bandwidth (see `Miss
+bandwidth`_). The hit throughput does not depend on it (see `Hit pipeline`_).
 
 
 Hit pipeline
@@ -295,6 +289,95 @@ The writeback keeps one sector read open at a time and buffers two sectors betwe
 it sends at most one sector every two cycles. Acceptance is registered one cycle after the transfer with
 ``mem_wr_last``. ``mem_wr_ready`` therefore feeds only the enables of the output registers of its port, as the
 north port budget assumes.
+
+
+Miss bandwidth
+==============
+
+The memory side carries at most one sector per cycle in each direction. Below that, the fill entries bound a
+stream of misses, and the bound differs by direction. The round trip ``R`` is the number of cycles from the
+transfer of a fill request to the return of its sectors. The memory model of the testbench draws it for
+each sector, from 16 to 32 cycles in the workload's miss phase, and its fixed round trip (``+round_trip``,
+32 cycles by default) serves the directed runs. At 32 cycles, four entries could just keep the return path
+busy.
+
+Returns
+  Each entry keeps one tile fill in flight, so ``FILL_ENTRIES`` = 4 entries have at most 32 sectors
+  outstanding in a round trip. Returns are bounded by min(1, 32 / ``R``) sectors per cycle, which is
+  1,000 per 1,000 cycles at ``R`` = 32.
+
+Writeback
+  The north port takes one sector per cycle, 1,000 per 1,000 cycles. The writeback as built sends at most
+  one sector every two cycles (see `Writeback`_).
+
+Read followed by write
+  The depth-test unit reads a missing tile and then writes to it. The write arrives while the read waits,
+  so it takes an entry of its own behind the read's entry (see `Fills`_, and case R4 of the design review)
+  and holds it until the entry ahead has completed, which is at least a round trip. Every tile in flight
+  therefore holds two entries, and four entries keep two tiles in flight. For uncompressed tiles written
+  in one half, the stream is bounded by 2 / ``R`` tiles and min(1, 16 / ``R``) returns per cycle, and by
+  min(1, 8 / ``R``) writeback transfers per cycle once every new tile evicts a line with four dirty sectors. At
+  ``R`` = 32 that is 62.5 tiles, 500 returns and 250 writeback transfers per 1,000 cycles, 750 sectors on
+  the memory side. The writeback's present rate does not limit this stream.
+
+The directed runs stream 400 tiles to distinct addresses, spread over the sets in turn, with both ready
+inputs held at 1. The window runs from the acceptance of the read of tile 128 to that of tile 384, so the
+cache is full when it opens and the stream is steady throughout. ``test=miss_returns`` reads all eight sectors
+of each tile, and the lines it evicts are clean. ``test=miss_read_write`` follows each read by a write of
+the lower or the upper half, so each tile of the window evicts a line with four dirty sectors. The reference
+model checks every read of both runs. Each run fails when a figure exceeds its bound by more than one round
+trip's worth over the window, and ``test=miss_returns`` also fails unless all four entries fetched at once.
+Both checks were seen to fail. With the bench's entry count set to 1, ``test=miss_returns`` failed on its
+bound of 250, and with it set to 2, ``test=miss_read_write`` failed on its bound of 31.2 tiles. With bit 0
+of sector 5 inverted in every return of the memory model, both runs failed on the data of their reads.
+
+===============  =============================  ===========================  ======  ========
+Stream           Run                            Figure per 1,000 cycles      Bound   Measured
+===============  =============================  ===========================  ======  ========
+Read misses      ``test=miss_returns``          Returns                      1,000   456.0
+Read then write  ``test=miss_read_write``       Memory-side sectors          750     399.4
+Read then write  ``test=miss_read_write``       Tiles                        62.5    33.3
+Dirty evictions  (not yet run)                  Writeback transfers          1,000   (below)
+===============  =============================  ===========================  ======  ========
+
+The figures hold at ``R`` = 32 and come from the runs named in the table.
+
+The writeback figure has not been measured yet. It is to come from a directed run that streams dirty
+evictions with ``mem_wr_ready`` held at 1, together with the writeback that sends one sector per cycle.
+
+The workload's miss phase moves 489 sectors per 1,000 cycles on the memory side, returns and writeback
+transfers together (run ``test=workload``, unchanged since run signoff-3). Each of its tiles is read and then
+written in both halves, at round trips of 16 to 32 cycles, and its tiles fall in random sets.
+
+Neither directed figure reaches its bound. In ``test=miss_returns`` an entry fetches every 70.0 cycles on
+average. Of these, 46.4 cycles run from its fill request to its last return, the round trip and about 14
+cycles in which its eight sectors come back one per cycle, shared with the entry that requested at about
+the same time. The other 23.6 cycles run from its last return to its next fill request. In them the last
+sector passes the return register and the line buffer and merges into its pair, the parked read replays
+through the pipeline, the completion frees the entry, the port accepts the next miss, S2 allocates the entry,
+and the request passes the issue and output registers. Four entries therefore move 32 sectors in 70 cycles.
+The bound counts one round trip per fill, and leaves out both the eight return cycles and the turnaround. In
+``test=miss_read_write`` each tile holds its read's entry for about 60 cycles from acceptance to
+completion, and two tiles are in flight, so a tile finishes every 30 cycles.
+
+From a round trip of 24 cycles on, an entry of ``test=miss_returns`` spends 32 to 41 cycles a fill beyond
+the round trip, so the figures approach the bounds only at long round trips. The figures below come from the
+same two runs with ``+round_trip`` set.
+
+==========  ================  ================  ===================  ===================
+``R``       Returns bound     Returns           Read then write,     Read then write,
+                                                sectors (bound)      tiles (bound)
+==========  ================  ================  ===================  ===================
+16          1,000             485.5             547.5 (1,500)        45.6 (125.0)
+24          1,000             575.7             459.4 (1,000)        38.3 (83.3)
+32          1,000             456.0             399.4 (750)          33.3 (62.5)
+48          667               359.2             318.5 (500)          26.5 (41.7)
+64          500               324.9             262.6 (375)          21.9 (31.3)
+128         250               193.5             154.4 (187.5)        12.8 (15.6)
+==========  ================  ================  ===================  ===================
+
+At 16 cycles the four entries fall into step and share the return path, so an entry waits longer for its
+returns there than at 24 cycles.
 
 
 Tag state and bypasses
@@ -605,15 +688,21 @@ Verification
 ============
 
 The self-checking testbench is written from the interface description and checks the block against the
-reference model in ``tb/zc_model.sv``. Its twelve runs are selected with ``+test=``.
+reference model in ``tb/zc_model.sv``. Its twelve runs, the most that sign-off takes, are selected with
+``+test=``.
 
 =====================  ===========================================================================
 Run                    Purpose
 =====================  ===========================================================================
 workload               Resident even read-write stream for throughput, and misses at the memory
                        side's rate for power activity
-random (seeds 1 to 4)  Random traffic, back-to-back requests to one tile in all orders, random
-                       ready inputs on the memory side
+miss_returns           Read misses of uncompressed tiles through every fill entry at a fixed round
+                       trip, held against the returns bound (see `Miss bandwidth`_)
+miss_read_write        Read misses each followed by a write of one half, at a fixed round trip,
+                       held against the bounds of that stream (see `Miss bandwidth`_)
+random (seeds 1, 3)    Random traffic, back-to-back requests to one tile in all orders, random
+                       ready inputs on the memory side. Each run makes a second pass on the warm
+                       cache with the next seed (``+passes=2``), so seeds 1 to 4 are run.
 races                  Recompressing writes followed by hits, exhausted fill entries, reads and
                        writes of a missing tile, evictions with recompression around the cut-off
                        and acceptance, a code set through a fill entry followed by a stream of
@@ -910,7 +999,11 @@ Known weaknesses
 * The protocol models check the end of a fill in the order of the plan, not in the order that the RTL uses
   (see `Protocol models`_), and they do not check entries placed behind waiting reads.
 * A write behind waiting reads holds a second fill entry until the first has completed, which halves the
-  tiles in flight for a stream of reads each followed by writes (see `Units`_).
+  tiles in flight for a stream of reads each followed by writes (see `Miss bandwidth`_).
+* A fill entry stays busy for about 24 cycles after its last return, and its eight returns take eight
+  cycles or more. At a round trip of 32 cycles, read misses therefore return 456 sectors per 1,000 cycles
+  against a bound of 1,000, and a read-then-write stream moves 33.3 tiles per 1,000 cycles against 62.5
+  (see `Miss bandwidth`_).
 * While the memory holds ``mem_wr_ready`` low, every fill entry can end up waiting for that writeback or for
   an entry ahead of it, and the port then stays refused until the writeback is accepted. Entries placed
   behind reads make this happen with fewer tiles.
