@@ -731,15 +731,17 @@ conflict. For any other read the bench flags only an answer that comes too early
 The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
 ``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
 
-The mutant and coverage checks of sign-off run over all twelve runs.
+The mutant and coverage checks of sign-off run over all twelve runs. The figures below come from the
+sign-off command's coverage and mutant checks over the twelve runs listed above, the same as run signoff-3
+gave with four separate random runs in place of the two miss bandwidth runs.
 
 =========================================  ==================
 Result (all twelve runs)                   Value
 =========================================  ==================
-Mutants killed, all modules                28 of 30 (93%)
+Mutants killed, all modules                27 of 30 (90%)
 Mutants killed, control logic              19 of 20 (95%)
 Line coverage                              99.5%
-Branch coverage                            99.3%
+Branch coverage                            99.1%
 =========================================  ==================
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
