@@ -1,16 +1,16 @@
 diff --git a/design.json b/design.json
-index ac6b91c..a4e885d 100644
+index 50df100..697518c 100644
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,7 @@
+@@ -64,7 +64,7 @@
        "+test=reset_ring",
        "+test=ring",
        "+test=races",
 -      "+test=full_read",
 +      "+test=full_read +arbiter",
        "+test=protocol",
-       "+test=replacement"
-     ]
+       "+test=replacement",
+       "+test=writeback",
 diff --git a/rtl/zc_bank_pair.sv b/rtl/zc_bank_pair.sv
 index 70fb5ee..0091a81 100644
 --- a/rtl/zc_bank_pair.sv
@@ -70,15 +70,14 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index 6a73040..bb1e6bb 100644
+index f41efee..1379f1d 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -2518,10 +2518,181 @@ module girvan_zc_tb;
-     review_case_5();
-     review_case_6();
-     review_done = 1;
-   endtask
- 
+@@ -3128,6 +3128,176 @@ module girvan_zc_tb;
+     random = new(seed + index);
+     u_memory.reseed(mix(seed + index + 17));
+     $display("seed %0d", seed + index);
++
 +  // revised pair arbiter, whose fill merge refused twice in a row takes the pair ahead of a write
 +  bit arbiter_done = 0;
 +  string arbiter_cases [$];
@@ -248,19 +247,13 @@ index 6a73040..bb1e6bb 100644
 +    run_merge_behind_read();
 +    run_merge_reset();
 +    run_merge_held_write();
-+  endtask
-+
+   endtask
+ 
    // top sequence
-   initial begin
-     #0.001;
-     u_memory.reseed(mix(seed + 17));
-     start_resets();
-@@ -2537,13 +2708,23 @@ module girvan_zc_tb;
-       "replacement": run_replacement();
-       "ring": run_ring();
-       "reset_clk": run_reset_clk();
-       "reset_ring": run_reset_ring();
-       "review": run_review();
+@@ -3166,9 +3336,19 @@ module girvan_zc_tb;
+           next_seed(index);
+           run_writeback_random();
+         end
 +      "merge_over_write": run_merge_over_write();
 +      "merge_behind_read": run_merge_behind_read();
 +      "merge_reset": run_merge_reset();
@@ -277,8 +270,6 @@ index 6a73040..bb1e6bb 100644
      wait_ring_cycles(4);
      if (model.reads.size() != 0)
        fail($sformatf("%0d reads never answered", model.reads.size()));
-     $display("FIGURE cycles %0d", cycle);
-     finish_run();
 diff --git a/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
 new file mode 100644
 index 0000000..74aec43
@@ -495,9 +486,7 @@ diff --git a/tb/zc_model.sv b/tb/zc_model.sv
 index 198d7e8..2eb36bf 100644
 --- a/tb/zc_model.sv
 +++ b/tb/zc_model.sv
-@@ -46,10 +46,15 @@ package zc_model_pkg;
- 
-   function automatic sector_key_t key_of(tile_t tile, int sector);
+@@ -48,6 +48,11 @@ package zc_model_pkg;
      return {tile, sector[2:0]};
    endfunction
  
@@ -509,5 +498,3 @@ index 198d7e8..2eb36bf 100644
    // memory contents
    sector_t memory_store [sector_key_t];
  
-   function automatic sector_t initial_sector(tile_t tile, int sector);
-     sector_t value;
