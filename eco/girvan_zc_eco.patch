@@ -70,14 +70,13 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index f41efee..1379f1d 100644
+index f41efee..dcfb45a 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -3128,6 +3128,176 @@ module girvan_zc_tb;
-     random = new(seed + index);
-     u_memory.reseed(mix(seed + index + 17));
+@@ -3130,6 +3130,177 @@ module girvan_zc_tb;
      $display("seed %0d", seed + index);
-+
+   endtask
+ 
 +  // revised pair arbiter, whose fill merge refused twice in a row takes the pair ahead of a write
 +  bit arbiter_done = 0;
 +  string arbiter_cases [$];
@@ -247,10 +246,12 @@ index f41efee..1379f1d 100644
 +    run_merge_behind_read();
 +    run_merge_reset();
 +    run_merge_held_write();
-   endtask
- 
++  endtask
++
    // top sequence
-@@ -3166,9 +3336,19 @@ module girvan_zc_tb;
+   initial begin
+     #0.001;
+@@ -3166,9 +3337,19 @@ module girvan_zc_tb;
            next_seed(index);
            run_writeback_random();
          end
@@ -270,7 +271,7 @@ index f41efee..1379f1d 100644
      wait_ring_cycles(4);
      if (model.reads.size() != 0)
        fail($sformatf("%0d reads never answered", model.reads.size()));
-diff --git a/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
+diff --git a/b/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
 new file mode 100644
 index 0000000..74aec43
 --- /dev/null
