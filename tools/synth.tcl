@@ -4,7 +4,7 @@ read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
 read_liberty {*}$::env(SYNTH_MACRO_LIBS)
 read_lef {*}$::env(SYNTH_LEFS)
 flow_source $::env(SYNTH_WIRE_RC)
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # sources
 read_rtl -top girvan_zc -parameter FILL_ENTRIES=$::env(FILL_ENTRIES) {*}$::env(SYNTH_RTL)

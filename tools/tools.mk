@@ -28,6 +28,7 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 # synthesis
 SYNTH_DIR := build/synth
 NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
+SYNTH_THREADS ?= 8
 
 $(SYNTH_DIR)/fill_entries: tools-always
 	@mkdir -p $(@D)
@@ -41,6 +42,7 @@ $(SYNTH_DIR)/girvan_zc.v: export SYNTH_WIRE_RC = $(FLOW_HOME)/platforms/asap7/se
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_SDC = $(FUNC_SDC)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DIR := $(SYNTH_DIR)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_THREADS := $(SYNTH_THREADS)
 $(SYNTH_DIR)/girvan_zc.v: export FILL_ENTRIES := $(FILL_ENTRIES)
 $(SYNTH_DIR)/girvan_zc.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
 $(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/fill_entries
