@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include model/Makefile.inc
 
 SIGNOFF_CONFIG := signoff/girvan_zc.toml

@@ -1,0 +1,64 @@
+# second revision, girvan_zc_eco
+# the change is a script on the base's final database. the patched sources come from eco/ and are
+# synthesized alone, as the reference of the equivalence proof and of sign-off.
+ECO_DIR := build/eco
+ECO_SRC ?= $(ECO_DIR)/src
+ECO_RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_DIR)/synth/girvan_zc.v
+
+# synthesis runs in a make of its own, whose synthesis folder is the revision's
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_NETLIST): $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+# the base's routed database
+# by default the one that this checkout builds; a copy of another build's may be named instead
+ECO_BASE ?= $(RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(basename $(ECO_BASE)).sdc
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/eco
+ECO_FINAL := $(FLOW_WORK)/eco_final
+
+# the change, written as the fill stage of its own flow variant, so that the flow's final report
+# and GDS steps follow it
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(call RUN, flow/eco.tcl, FLOW_VARIANT=eco ECO_START=$(abspath $(ECO_BASE)) ECO_SDC=$(abspath $(ECO_BASE_SDC)) \
+	  ECO_RECORD=$(ECO_REPORTS)/eco_record.txt)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+$(ECO_FINAL)/girvan_zc.def: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/girvan_zc.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/girvan_zc.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/girvan_zc.sdc
+
+$(ECO_FINAL)/girvan_zc.v $(ECO_FINAL)/girvan_zc.gds: $(ECO_FINAL)/girvan_zc.def
+
+$(ECO_FINAL)/scan_chains.txt: $(ECO_RESULTS)/6_final.odb flow/scan_chains.tcl
+	@mkdir -p $(@D)
+	$(call RUN, flow/scan_chains.tcl, FLOW_VARIANT=eco FLOW_STAGE=6_final FLOW_SCAN_CHAINS=$(abspath $@))
+
+# timing of the changed database, one corner a session
+$(ECO_REPORTS)/6_final.%.figures.txt: $(ECO_RESULTS)/6_final.odb flow/report_timing.tcl
+	$(foreach corner,slow fast,$(call RUN, flow/report_timing.tcl, FLOW_VARIANT=eco FLOW_STAGE=6_final \
+	  FLOW_MODE=$* FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(if $(filter shift,$*),$(SHIFT_SDC),$(FUNC_SDC)))) &&) true
+	cat $(ECO_REPORTS)/6_final.$*.slow.figures.txt $(ECO_REPORTS)/6_final.$*.fast.figures.txt > $@
+
+# equivalence of the changed layout with the patched sources
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco eco-synth eco-equiv eco-timing
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_FINAL)/girvan_zc.def $(ECO_FINAL)/scan_chains.txt
+eco-timing: $(ECO_REPORTS)/6_final.func.figures.txt $(ECO_REPORTS)/6_final.shift.figures.txt
+	cat $^
+eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_FINAL)/girvan_zc.v \
+	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_DIR)/synth/stages

@@ -1,0 +1,387 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_START)
+read_sdc $::env(ECO_SDC)
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# start of the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# registers and clock gates by the names that synthesis keeps
+# an instance name loses its escapes and the suffix that synthesis gives a flop
+set registers [dict create]
+set gates [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match SDFH* $master]} {
+    dict set registers [regsub {\$.*$} $name {}] $inst
+  } elseif {[string match ICG* $master]} {
+    dict lappend gates [regsub {\.u_cell.*$} $name {}] $inst
+  }
+}
+
+# scan chains of the clk flops
+# each chain is followed from its scan input through buffers and inverters, as the chain report does
+set main_chains 31
+set chain_of [dict create]
+for {set chain 0} {$chain < $main_chains} {incr chain} {
+  set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "SI"} {
+        dict set chain_of $inst $chain
+        lappend nets [[$inst findITerm QN] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
+set changed_nets {}
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] != "NULL"} {
+    lappend ::changed_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::changed_nets $net
+}
+
+set added {}
+proc add_cell {name master location pins} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    connect $inst $pin $net
+  }
+  lappend ::added $inst
+  dict set ::pair_of $inst $::pair
+  return $inst
+}
+
+# the net that feeds a pin ahead of the buffers that serve it alone, and the pin at the head of those
+# buffers. hold repair left delay cells ahead of some registers, which the new logic must neither tap
+# nor lose.
+proc source_net {iterm} {
+  set head $iterm
+  set net [$iterm getNet]
+  while {1} {
+    set driver {}
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } elseif {[$pin isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver == {} || $loads != 1 || [llength [$net getBTerms]] > 0 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return [list $net $head]
+    }
+    set head [[$driver getInst] findITerm A]
+    set net [$head getNet]
+  }
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# change of each pair's arbiter
+# the nets of the rule are found at the pins of the pair's registers and clock gates. a register's D
+# carries its next state with the pair's reset applied, and the merge gate's enable is the waiting merge.
+set pairs 4
+set anchors {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set prefix "g_pair\[$pair\].u_pair"
+  foreach register {grant_write refused merge_grant grant_read wb_grant merge_from_s3} {
+    set $register [dict get $registers $prefix.$register]
+  }
+  set reset_flop [dict get $registers "pair_reset_n\[$pair\]"]
+
+  lassign [source_net [$grant_read findITerm D]] read_next
+  lassign [source_net [$grant_write findITerm D]] write_next write_head
+  lassign [source_net [$merge_grant findITerm D]] merge_next merge_head
+  lassign [source_net [$refused findITerm D]] refused_next refused_head
+  lassign [source_net [$merge_from_s3 findITerm D]] forward
+  set in_reset [[$reset_flop findITerm QN] getNet]
+  set waiting [[[lindex [dict get $gates $prefix.u_merge_data_gate] 0] findITerm ENA] getNet]
+
+  # the new cells gather between the registers whose inputs change
+  lassign [centre $grant_write] x1 y1
+  lassign [centre $merge_grant] x2 y2
+  set anchor [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  lappend anchors $anchor
+
+  set name "eco_pair${pair}"
+  set count_low_n [new_net ${name}_refusals_0_n]
+  set count_high_n [new_net ${name}_refusals_1_n]
+  set count_low_next [new_net ${name}_refusals_0_next]
+  set count_high_next [new_net ${name}_refusals_1_next]
+  set clock [[$grant_write findITerm CLK] getNet]
+  set flop_name "g_pair\\\[$pair\\\].u_pair"
+  set count_low [add_cell "$flop_name.merge_refusals\\\[0\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_R $anchor \
+    [list CLK $clock D $count_low_next QN $count_low_n]]
+  set count_high [add_cell "$flop_name.merge_refusals\\\[1\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_R $anchor \
+    [list CLK $clock D $count_high_next QN $count_high_n]]
+
+  # the merge takes the write when it has been refused twice, no hit read comes and the forward is idle
+  set urgent [new_net ${name}_urgent]
+  set taken [new_net ${name}_write_taken]
+  set kept [new_net ${name}_write_kept]
+  set merge_wins [new_net ${name}_merge_wins]
+  set write_wins [new_net ${name}_write_wins]
+  set refuse [new_net ${name}_refuse]
+  set count_up [new_net ${name}_count_up]
+  set count_some [new_net ${name}_count_some]
+  set count_below_full [new_net ${name}_count_below_full]
+  add_cell ${name}_gate_urgent NOR3x1_ASAP7_75t_R $anchor [list A $count_high_n B $forward C $read_next Y $urgent]
+  add_cell ${name}_gate_taken AND4x1_ASAP7_75t_R $anchor [list A $urgent B $count_low_n C $waiting D $write_next Y $taken]
+  add_cell ${name}_gate_merge_wins OR2x2_ASAP7_75t_R $anchor [list A $merge_next B $taken Y $merge_wins]
+  add_cell ${name}_gate_kept INVx1_ASAP7_75t_R $anchor [list A $taken Y $kept]
+  add_cell ${name}_gate_write_wins AND2x2_ASAP7_75t_R $anchor [list A $write_next B $kept Y $write_wins]
+  add_cell ${name}_gate_refuse OR2x2_ASAP7_75t_R $anchor [list A $refused_next B $taken Y $refuse]
+  foreach {head net} [list $merge_head $merge_wins $write_head $write_wins $refused_head $refuse] {
+    connect [$head getInst] [[$head getMTerm] getName] $net
+  }
+
+  # refusal count, cleared by reset and by any cycle in which the merge does not wait and lose
+  add_cell ${name}_gate_count_up NOR3x1_ASAP7_75t_R $anchor [list A $in_reset B $merge_next C $taken Y $count_up]
+  add_cell ${name}_gate_count_low AND4x1_ASAP7_75t_R $anchor \
+    [list A $count_up B $waiting C $count_high_n D $count_low_n Y $count_low_next]
+  # the count's two bits differ. the fast library has no arcs for the kit's XOR cells, so a NAND and an OR
+  # stand in for one
+  add_cell ${name}_gate_count_some NAND2x1_ASAP7_75t_R $anchor [list A $count_high_n B $count_low_n Y $count_some]
+  add_cell ${name}_gate_count_full OR2x2_ASAP7_75t_R $anchor [list A $count_high_n B $count_low_n Y $count_below_full]
+  add_cell ${name}_gate_count_high AND4x1_ASAP7_75t_R $anchor \
+    [list A $count_up B $waiting C $count_some D $count_below_full Y $count_high_next]
+
+  dict set new_flops $pair [list $count_low $count_high]
+}
+
+# room beside each arbiter
+# each new cell, the widest first, takes the nearest run of fill cells in a row that is wide enough for
+# it, and the fill cells under it are removed
+set fill_masters $::env(FILL_CELLS)
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $fill_masters {
+    if {[string match $pattern $master]} {
+      set box [$inst getBBox]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      break
+    }
+  }
+}
+set runs {}
+dict for {y cells} $by_row {
+  set run {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x0 x1 inst
+    if {$run != {} && [lindex $run 2] == $x0} {
+      lset run 2 $x1
+      lset run 3 [concat [lindex $run 3] [list $cell]]
+    } else {
+      if {$run != {}} {
+        lappend runs $run
+      }
+      set run [list $y $x0 $x1 [list $cell]]
+    }
+  }
+  lappend runs $run
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set removed {}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $added] {
+  lassign [lindex $anchors [dict get $pair_of $inst]] ax ay
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  for {set i 0} {$i < [llength $runs]} {incr i} {
+    lassign [lindex $runs $i] y x0 x1
+    if {$x1 - $x0 < $width || abs($y - $ay) > 20 * $dbu} {
+      continue
+    }
+    set x [expr {min(max($ax - $width / 2, $x0), $x1 - $width)}]
+    set x [expr {$x0 + ($x - $x0) / $site * $site}]
+    set distance [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]
+    if {$best == {} || $distance < [lindex $best 0]} {
+      set best [list $distance $i $x]
+    }
+  }
+  lassign $best distance i x
+  lassign [lindex $runs $i] y x0 x1 cells
+  set left {}
+  set right {}
+  foreach cell $cells {
+    lassign $cell fx0 fx1 filler
+    if {$fx1 <= $x} {
+      lappend left $cell
+    } elseif {$fx0 >= $x + $width} {
+      lappend right $cell
+    } else {
+      lappend removed [$filler getName]
+      odb::dbInst_destroy $filler
+    }
+  }
+  set runs [lreplace $runs $i $i [list $y $x0 $x $left] [list $y [expr {$x + $width}] $x1 $right]]
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+}
+
+# legal sites for the new cells alone
+# every other cell is locked while the legalizer runs, so nothing of the base moves
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0} {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach item $statuses {
+  [lindex $item 0] setPlacementStatus [lindex $item 1]
+}
+check_placement
+
+# scan
+# the two count flops go into the chain just ahead of the nearest clk flop of a chain that no other
+# pair has joined, one on their own clock leaf where there is one, so that the shift path sees no skew.
+# that flop's scan enable leaf drives them too.
+set joined {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  lassign [dict get $new_flops $pair] count_low count_high
+  lassign [centre $count_high] x y
+  set best {}
+  dict for {inst chain} $chain_of {
+    if {[lsearch -exact $joined $chain] >= 0 || [string match *first_stage* [$inst getName]] || [string match *data_out* [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {[[$inst findITerm CLK] getNet] != [[$count_high findITerm CLK] getNet]} {
+      incr distance [expr {100 * $dbu}]
+    }
+    if {$best == {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst $chain]
+    }
+  }
+  lassign $best distance next chain
+  lappend joined $chain
+  set link [[$next findITerm SI] getNet]
+  connect $count_low SI $link
+  connect $count_high SI [[$count_low findITerm QN] getNet]
+  connect $next SI [[$count_high findITerm QN] getNet]
+  set enable [[$next findITerm SE] getNet]
+  connect $count_low SE $enable
+  connect $count_high SE $enable
+  puts "eco: pair $pair count flops join chain $chain ahead of [$next getName]"
+}
+
+# fill the gaps again and join the supplies
+filler_placement -prefix ECO_FILLER_ $fill_masters
+global_connect
+
+# routing of the nets whose pins changed
+set rerouted {}
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas
+
+# timing of the touched paths on extracted wires
+set spef $::env(RESULTS_DIR)/6_1_fill.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+file delete $spef
+set new_cells [get_cells -quiet {eco_pair* *merge_refusals*}]
+set report $::env(REPORTS_DIR)/eco_paths.txt
+report_checks -path_delay max -corner slow -through $new_cells -group_path_count 12 -endpoint_path_count 1 -digits 1 > $report
+report_checks -path_delay min -corner fast -through $new_cells -group_path_count 12 -endpoint_path_count 1 -digits 1 >> $report
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+
+# record
+set moved 0
+set resized 0
+set added_cells 0
+set added_fill 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    if {[string match ECO_FILLER_* $name]} {
+      incr added_fill
+    } else {
+      incr added_cells
+    }
+    continue
+  }
+  lassign [dict get $before $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] != [list $x $y $orient]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] != $master} {
+    incr resized
+  }
+}
+set record [open $::env(ECO_RECORD) w]
+puts $record "cells_added $added_cells"
+puts $record "cells_moved $moved"
+puts $record "cells_resized $resized"
+puts $record "fill_removed [llength $removed]"
+puts $record "fill_added $added_fill"
+puts $record "nets_rerouted [llength $rerouted]"
+puts $record [format "worst_setup_slack_ps %.1f" $setup_slack]
+puts $record [format "worst_hold_slack_ps %.1f" $hold_slack]
+foreach inst $added {
+  puts $record "  added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+foreach name $rerouted {
+  puts $record "  rerouted $name"
+}
+close $record
+puts [exec cat $::env(ECO_RECORD)]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
