@@ -1,5 +1,5 @@
-# second revision, girvan_zc_eco
-# the change is a script on the base's final database. the patched sources come from eco/ and are
+# layout of the second revision, girvan_zc_eco
+# the change is a script on the base's final database. the patched sources (eco/eco.mk) are
 # synthesized alone, as the reference of the equivalence proof and of sign-off.
 ECO_DIR := build/eco
 ECO_SRC ?= $(ECO_DIR)/src
@@ -8,7 +8,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/girvan_zc.v
 
 # synthesis runs in a make of its own, whose synthesis folder is the revision's
 ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
-$(ECO_NETLIST): $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(ECO_NETLIST): $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl
 	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
 endif
 

@@ -1,4 +1,5 @@
 include = ["signoff/girvan_zc.limits.toml", "signoff/girvan_zc.sources.toml"]
+# the revision's design.json names the patched copy that make eco-src builds
 design = "build/eco/src/design.json"
 patience = 3
 
