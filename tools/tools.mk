@@ -84,6 +84,19 @@ EQUIV_JOB = \
   "report_json: report.json" \
   "log_file: equiv.log"
 
+# hints for the proof of the second revision's layout
+# the layout keeps the names of the base's synthesis, so the stages of that synthesis, edited by the
+# arbiter change, guide the proof of the changed layout against the patched sources
+ECO_BASE_STAGES ?= $(SYNTH_DIR)/stages
+ECO_HINTS := build/eco/hints
+
+$(SYNTH_DIR)/stages/hints.lec: $(SYNTH_DIR)/girvan_zc.v
+	@test -f $@
+
+$(ECO_HINTS)/hints.lec: $(ECO_BASE_STAGES)/hints.lec tools/eco_hints.py
+	rm -rf $(ECO_HINTS)
+	python3 tools/eco_hints.py $(ECO_BASE_STAGES) $(ECO_HINTS)
+
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
