@@ -21,12 +21,15 @@ ECO_REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/eco
 ECO_FINAL := $(FLOW_WORK)/eco_final
 
 # the change, written as the fill stage of its own flow variant, so that the flow's final report
-# and GDS steps follow it
+# and GDS steps follow it. paths through the new cells are repaired up to these margins (ps).
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(call RUN, flow/eco.tcl, FLOW_VARIANT=eco ECO_START=$(abspath $(ECO_BASE)) ECO_SDC=$(abspath $(ECO_BASE_SDC)) \
-	  ECO_RECORD=$(ECO_REPORTS)/eco_record.txt)
+	  ECO_RECORD=$(ECO_REPORTS)/eco_record.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -51,7 +54,8 @@ $(ECO_REPORTS)/6_final.%.figures.txt: $(ECO_RESULTS)/6_final.odb flow/report_tim
 	  FLOW_MODE=$* FLOW_CORNER=$(corner) FLOW_SDC=$(abspath $(if $(filter shift,$*),$(SHIFT_SDC),$(FUNC_SDC)))) &&) true
 	cat $(ECO_REPORTS)/6_final.$*.slow.figures.txt $(ECO_REPORTS)/6_final.$*.fast.figures.txt > $@
 
-# equivalence of the changed layout with the patched sources
+# equivalence of the changed layout with the patched sources, guided by the base's synthesis, whose
+# names the layout keeps
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
 .PHONY: eco eco-synth eco-equiv eco-timing
@@ -59,6 +63,6 @@ eco-synth: $(ECO_NETLIST)
 eco: $(ECO_FINAL)/girvan_zc.def $(ECO_FINAL)/scan_chains.txt
 eco-timing: $(ECO_REPORTS)/6_final.func.figures.txt $(ECO_REPORTS)/6_final.shift.figures.txt
 	cat $^
-eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_NETLIST)
+eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_SRC)/design.json $(ECO_HINTS)/hints.lec
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_FINAL)/girvan_zc.v \
-	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_DIR)/synth/stages
+	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_HINTS)

@@ -189,8 +189,6 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # room beside each arbiter
-# each new cell, the widest first, takes the nearest run of fill cells in a row that is wide enough for
-# it, and the fill cells under it are removed
 set fill_masters $::env(FILL_CELLS)
 set by_row [dict create]
 foreach inst [$block getInsts] {
@@ -225,27 +223,27 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
-set removed {}
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $added] {
-  lassign [lindex $anchors [dict get $pair_of $inst]] ax ay
+# each cell, the widest first, takes the nearest run of fill cells in a row that is wide enough for it,
+# and the fill cells under it are removed
+proc place_beside {inst anchor} {
+  lassign $anchor ax ay
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set best {}
-  for {set i 0} {$i < [llength $runs]} {incr i} {
-    lassign [lindex $runs $i] y x0 x1
-    if {$x1 - $x0 < $width || abs($y - $ay) > 20 * $dbu} {
+  for {set i 0} {$i < [llength $::runs]} {incr i} {
+    lassign [lindex $::runs $i] y x0 x1
+    if {$x1 - $x0 < $width || abs($y - $ay) > 20 * $::dbu} {
       continue
     }
     set x [expr {min(max($ax - $width / 2, $x0), $x1 - $width)}]
-    set x [expr {$x0 + ($x - $x0) / $site * $site}]
+    set x [expr {$x0 + ($x - $x0) / $::site * $::site}]
     set distance [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]
     if {$best == {} || $distance < [lindex $best 0]} {
       set best [list $distance $i $x]
     }
   }
   lassign $best distance i x
-  lassign [lindex $runs $i] y x0 x1 cells
+  lassign [lindex $::runs $i] y x0 x1 cells
   set left {}
   set right {}
   foreach cell $cells {
@@ -255,29 +253,43 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
     } elseif {$fx0 >= $x + $width} {
       lappend right $cell
     } else {
-      lappend removed [$filler getName]
+      lappend ::removed [$filler getName]
       odb::dbInst_destroy $filler
     }
   }
-  set runs [lreplace $runs $i $i [list $y $x0 $x $left] [list $y [expr {$x + $width}] $x1 $right]]
-  $inst setOrient [dict get $row_orient $y]
+  set ::runs [lreplace $::runs $i $i [list $y $x0 $x $left] [list $y [expr {$x + $width}] $x1 $right]]
+  $inst setOrient [dict get $::row_orient $y]
   $inst setLocation $x $y
+}
+
+proc by_width {a b} {
+  return [expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}]
+}
+
+set removed {}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [lsort -command by_width $added] {
+  place_beside $inst [lindex $anchors [dict get $pair_of $inst]]
 }
 
 # legal sites for the new cells alone
 # every other cell is locked while the legalizer runs, so nothing of the base moves
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    lappend statuses [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+proc legalize {cells} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend statuses [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
   }
+  detailed_placement
+  foreach item $statuses {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
+  }
+  check_placement
 }
-detailed_placement
-foreach item $statuses {
-  [lindex $item 0] setPlacementStatus [lindex $item 1]
-}
-check_placement
+
+legalize $added
 
 # scan
 # the two count flops go into the chain just ahead of the nearest clk flop of a chain that no other
@@ -313,33 +325,113 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   puts "eco: pair $pair count flops join chain $chain ahead of [$next getName]"
 }
 
-# fill the gaps again and join the supplies
-filler_placement -prefix ECO_FILLER_ $fill_masters
-global_connect
-
-# routing of the nets whose pins changed
+# fill, supplies and routing of the nets whose pins changed
 set rerouted {}
-foreach net [lsort -unique $changed_nets] {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_changes {} {
+  filler_placement -prefix ECO_FILLER_ $::fill_masters
+  global_connect
+  foreach net [lsort -unique $::changed_nets] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::rerouted [$net getName]
   }
-  lappend rerouted [$net getName]
+  set ::changed_nets {}
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+  check_antennas
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas
 
-# timing of the touched paths on extracted wires
-set spef $::env(RESULTS_DIR)/6_1_fill.spef
+# extracted wires for the timer
+proc extract {} {
+  set spef $::env(RESULTS_DIR)/6_1_fill.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc touched_slack {delay corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -through $::touched -path_delay $delay -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+route_changes
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-file delete $spef
-set new_cells [get_cells -quiet {eco_pair* *merge_refusals*}]
+extract
+set touched [get_cells [lmap inst $added {$inst getName}]]
+set repair_setup_margin $::env(ECO_SETUP_MARGIN)
+set repair_hold_margin $::env(ECO_HOLD_MARGIN)
+set touched_setup [touched_slack max slow]
+set touched_hold [touched_slack min fast]
+puts [format "eco: touched paths at %.1f ps setup (slow) and %.1f ps hold (fast)" $touched_setup $touched_hold]
+
+# repair of the touched paths
+# the base keeps its cells and nets, so repair can only size the new cells and buffer the nets that
+# they drive
+if {$touched_setup < $repair_setup_margin || $touched_hold < $repair_hold_margin} {
+  global_route -start_incremental
+  set own_nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set own_nets [$iterm getNet] 1
+      }
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+    if {[lsearch -exact $added $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $own_nets $net]} {
+      $net setDoNotTouch 1
+    }
+  }
+  repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp -skip_cell_moves
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  # cells that repair added or sized take fresh room beside where repair put them
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst] || ([lsearch -exact $added $inst] >= 0 && [dict get $masters $inst] != [[$inst getMaster] getName])} {
+      lappend repaired $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
+          lappend changed_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach inst [lsort -command by_width $repaired] {
+    place_beside $inst [centre $inst]
+    if {[lsearch -exact $added $inst] < 0} {
+      lappend added $inst
+    }
+  }
+  legalize $added
+  route_changes
+  extract
+  set touched [get_cells [lmap inst $added {$inst getName}]]
+  puts [format "eco: %d cells added or sized by repair, touched paths now at %.1f ps setup and %.1f ps hold" \
+    [llength $repaired] [touched_slack max slow] [touched_slack min fast]]
+}
+
 set report $::env(REPORTS_DIR)/eco_paths.txt
-report_checks -path_delay max -corner slow -through $new_cells -group_path_count 12 -endpoint_path_count 1 -digits 1 > $report
-report_checks -path_delay min -corner fast -through $new_cells -group_path_count 12 -endpoint_path_count 1 -digits 1 >> $report
+report_checks -path_delay max -corner slow -through $touched -group_path_count 12 -endpoint_path_count 1 -digits 1 > $report
+report_checks -path_delay min -corner fast -through $touched -group_path_count 12 -endpoint_path_count 1 -digits 1 >> $report
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 
