@@ -717,6 +717,79 @@ the rule above, its count, grants and refusal, and that held S3 data does not ch
 case to show its event (a taken write, a hit read over an urgent merge, a held write written later, a reset
 with a count above 0). Sign-off and netlist runs leave that file out and rely on the port checks.
 
+Layout of the revision
+----------------------
+
+The revision's layout is made by ``flow/eco.tcl`` from the base's final database (``6_final.odb``), not
+from the routed one before fill (``5_2_route.odb``). The final database is the one that the base signed off
+and whose DEF is the start of the revision's frozen check. It already holds the fill cells, so the change
+removes only those beside the arbiters, and every other fill cell keeps its name and place. From the
+routed database the whole die would be filled again.
+
+The script finds its nets at the pins of registers and clock gates whose names synthesis keeps, for each
+pair P:
+
+===============================================  ==============================================================
+Pin                                              Net
+===============================================  ==============================================================
+``g_pair[P].u_pair.grant_read`` D                hit read of the next edge, with the pair's reset
+``g_pair[P].u_pair.grant_write`` D               depth-test write of the next edge, writeback read not winning
+``g_pair[P].u_pair.merge_grant`` D               merge winning under the base rule
+``g_pair[P].u_pair.refused`` D                   write refused by a writeback read
+``g_pair[P].u_pair.merge_from_s3`` D             ``merge_forward``
+``g_pair[P].u_pair.u_merge_data_gate`` enable    waiting merge
+``pair_reset_n[P]`` QN                           pair in reset
+===============================================  ==============================================================
+
+Each D net is taken ahead of the delay cells that hold repair put in front of some registers, and the
+new logic drives the head of those cells, so that they keep serving the register. With the net of a
+register's D pin written as that register's name, the change is:
+
+* ``write_taken`` = ``merge_refusals`` is 2, ``merge_forward`` is 0, ``grant_read`` is 0, the merge
+  waits and ``grant_write`` is 1,
+* ``merge_grant`` gets ``merge_grant`` or ``write_taken``,
+* ``grant_write`` gets ``grant_write`` and not ``write_taken``,
+* ``refused`` gets ``refused`` or ``write_taken``,
+* ``merge_refusals`` counts while the pair is out of reset, the merge waits and the new ``merge_grant``
+  is 0, and is cleared otherwise.
+
+The S3 data gate's enable keeps its function: an urgent merge whose data is forwarded through S3 never
+takes a write, so ``merge_wins`` and ``merge_forward`` are both 1 exactly when they are in the base.
+Each pair gets two SDFHx1 count flops and eleven gates, 52 cells in all. Because the kit's XOR cells
+have no timing arcs in the fast library, the count's next high bit is built from a NAND and an OR.
+
+Each new cell takes the nearest run of fill cells that is wide enough for it, in the rows around the pair's
+``grant_write`` and ``merge_grant``. The base placed the arbiters of all four pairs in the channel of P1,
+so the new cells of every pair stand there too. All other cells are locked while the legalizer runs. The
+count flops are clocked from the leaf net that clocks ``grant_write``, so no clock cell is added, moved or
+sized. Both flops of a pair join the scan chain just ahead of the nearest flop of a chain that no other pair
+joins, preferring one on the same clock leaf, and take that flop's scan enable leaf. The chains therefore
+grow by two flops each in four of them. Because SDFH has only an inverted output, a chain's inversion
+at each place is what ``flow/scan_chains.tcl`` reports from the routed netlist.
+
+The nets whose pins changed lose their wires and are routed again, incrementally in the global router
+and then in the detailed router. The paths through the new cells are then timed on extracted wires,
+setup at SS and hold at FF. Where they miss the margins ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``
+(0 ps by default), repair runs with every base cell and every net that no new cell drives held, so it
+can only size the new cells and buffer their own nets, and its cells are placed and routed the same
+way. The fill is then placed again in the gaps, and the script writes the database as the fill stage
+of the flow variant ``eco``, whose final report and GDS steps follow. ``eco_record.txt`` in the
+variant's reports lists the cells added, moved and resized, the fill removed and added, the nets
+routed again and the slack of the touched paths.
+
+==================  ==========================================================================
+Target              Result
+==================  ==========================================================================
+``eco-synth``       the patched sources synthesized alone (``build/eco/synth/girvan_zc.v``)
+``eco``             the revision's DEF, GDS, netlist and SDC in ``build/flow/eco_final``, with
+                    its chain report
+``eco-timing``      the flow's timing report of the revision in ``func`` and ``shift``, SS and FF
+``eco-equiv``       proof that the revision's netlist equals the patched sources
+==================  ==========================================================================
+
+The base database comes from this checkout's own build unless ``ECO_BASE`` names the ``6_final.odb`` of
+another build, next to its ``6_final.sdc``.
+
 Verification
 ============
 
