@@ -190,15 +190,21 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 
 # room beside each arbiter
 set fill_masters $::env(FILL_CELLS)
+proc is_fill {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::fill_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set by_row [dict create]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  foreach pattern $fill_masters {
-    if {[string match $pattern $master]} {
-      set box [$inst getBBox]
-      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-      break
-    }
+  if {[is_fill $inst]} {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
 set runs {}
@@ -375,6 +381,22 @@ puts [format "eco: touched paths at %.1f ps setup (slow) and %.1f ps hold (fast)
 # they drive
 if {$touched_setup < $repair_setup_margin || $touched_hold < $repair_hold_margin} {
   global_route -start_incremental
+
+  # the fill within a few microns of the arbiters gives way, so that repair finds room
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    foreach anchor $anchors {
+      if {abs($x - [lindex $anchor 0]) < 4 * $dbu && abs($y - [lindex $anchor 1]) < 2 * $dbu} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+
   set own_nets [dict create]
   foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -403,7 +425,7 @@ if {$touched_setup < $repair_setup_margin || $touched_hold < $repair_hold_margin
     $net setDoNotTouch 0
   }
 
-  # cells that repair added or sized take fresh room beside where repair put them
+  # cells that repair added or sized are legalized into the room
   set repaired {}
   foreach inst [$block getInsts] {
     if {![dict exists $masters $inst] || ([lsearch -exact $added $inst] >= 0 && [dict get $masters $inst] != [[$inst getMaster] getName])} {
@@ -415,8 +437,7 @@ if {$touched_setup < $repair_setup_margin || $touched_hold < $repair_hold_margin
       }
     }
   }
-  foreach inst [lsort -command by_width $repaired] {
-    place_beside $inst [centre $inst]
+  foreach inst $repaired {
     if {[lsearch -exact $added $inst] < 0} {
       lappend added $inst
     }
