@@ -9,12 +9,13 @@ synth = "build/eco/synth/girvan_zc.v"
 def = "build/flow/eco_final/girvan_zc.def"
 gds = "build/flow/eco_final/girvan_zc.gds"
 
-# the ECO adds cells beside the arbiters and moves none of the base
+# the change adds cells beside the arbiters and moves no cell of the base, whose fill the placement
+# check leaves out
 [frozen]
 start = "build/flow/final/girvan_zc.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["g_pair*.u_pair.merge_refusals*", "FILLER_*"]
-reason = "the eight refusal count flops are new sinks of existing clock leaves, and the fill cells beside the arbiters give way to the new cells and are placed again around them"
+except = ["g_pair*.u_pair.merge_refusals*"]
+reason = "the eight refusal count flops of the change are new sinks of the clock leaves that already clock their pairs' arbiters"
 
 [[goal]]
 figure = "eco_cells_added_moved"
