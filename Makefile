@@ -54,12 +54,17 @@ own-checks: final
 	$(MAKE) --no-print-directory check-vt VT_NETLIST=$(FINAL)/girvan_zc.v
 	$(MAKE) --no-print-directory port-clocks
 
-# the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks,
+# then the second revision's ECO on the base's final database, its sign-off and its proof
+ECO_SIGNOFF_CONFIG := signoff/girvan_zc_eco.toml
+
 .PHONY: signoff
-signoff: layout
+signoff: layout eco eco-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/girvan_zc_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
 # feed points of the static drop analysis, from the bump array over the routed grid
