@@ -1092,8 +1092,11 @@ Known weaknesses
 * Hit reads on all four pairs can starve fill merges and writeback reads, since they rank first. Progress
   relies on ``req_ready`` falling once the fill entries run out.
 * The writeback sends at most one sector every two cycles, half the rate that the channel is sized for.
-* The second revision exists as an RTL patch with its bench cases. Its ECO script and layout are not built
-  yet.
+* The second revision's layout passes only the sign-off checks that its frozen table needs, and its whole
+  sign-off has not been run. The base placed all four arbiters in the channel of P1, so the change does not
+  use the free area kept in each pair's own channel.
+* The repair step of the ECO script has run only with margins raised to force it, where it added hold
+  cells but could not lift setup, because every path that it may change starts in base logic.
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
   decision`_), so that condition rests on reading the RTL. The port checks of the revision's cases do not see
   the exact count either, and a merge that took the pair after one or three refusals passes them. Only the

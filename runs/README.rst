@@ -202,9 +202,22 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 judged markers (103 of 512 windows)
      - 12,947 (sign-off)
      - signoff_second.rst
+   * - eco-1
+     - base database at f93ac1c, ECO script of the second revision
+     - GDS of the second revision
+     - +30.0 (flow report)
+     - 0
+     - +9.1 ps (flow report)
+     - n/a (incremental route)
+     - 0
+     - not recorded
+     - eco_layout.rst
 
 ``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
 itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
 
-``eco_function.rst`` records the bench and coverage runs of the second revision, which has no layout
-yet, with the runs of its cases on the unpatched RTL and on changed rules.
+``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
+cases on the unpatched RTL and on changed rules.
+
+``eco_layout.rst`` records the ECO layout of the second revision on the base's final database, its
+equivalence proof and the sign-off groups that its frozen table needs.

@@ -19,16 +19,17 @@ reaches a routed GDS (run route-7), and the whole sign-off run on it with the co
 signoff-4) gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and faults are
 not applicable. The project's own checks pass on the routed netlist (run signoff-3). `signoff/pending`
 lists the open items: the miss bandwidth, the cell count above the estimate, and the functional
-change order (the later arbiter change). That change exists as an RTL and bench patch in `eco/` with a
-draft sign-off configuration, but its ECO script is not written, so only the base revision is built.
-`runs/` holds the records.
+change order (the later arbiter change). The second revision, `girvan_zc_eco`, is an RTL and bench
+patch in `eco/` and an ECO script on the base's final database (run eco-1). Its layout is proved
+equal to the patched RTL, and its frozen, equivalence, RTL and placement checks of sign-off pass, but
+its whole sign-off has not been run, so it is not signed off. `runs/` holds the records.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`, on commit ff09363, which
 holds the RTL, flow and constraints of the routed layout. Later commits change only documents, run
 records, the record file and the pending list. Runs signoff-3 and signoff-4 judged the same layout and
-gave the same figures.
+gave the same figures. The change order's row comes from run eco-1 of the second revision.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,6 +49,7 @@ gave the same figures.
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | signoff-3 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants | signoff-3, CI |
 | power | reported | 109.7 mW on the workload at TT | signoff-3 |
+| change order | ECO on the routed base, macros and clock tree frozen, at most 500 cells added or moved, equal to the changed RTL | 52 cells added (8 flops, 44 gates), none moved or resized, no clock cell changed; proved equal by the equivalence tool and by sign-off; worst setup slack +30.0 ps at SS and hold +9.1 ps at FF (flow report) | eco-1 |
 
 ## Using the repository
 
@@ -66,7 +68,11 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final
 `make picture`, `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI).
 The second revision `girvan_zc_eco` is the base with `eco/girvan_zc_eco.patch`: `make eco-src`
 builds the patched copy in `build/eco/src` with its own `design.json`, `make eco-sim TEST=arbiter
-SEED=1` runs the bench on it, and `make eco-check` fails when the patch no longer applies.
+SEED=1` runs the bench on it, and `make eco-check` fails when the patch no longer applies. `make eco`
+changes the base's final database by `flow/eco.tcl` into the revision's DEF, GDS, netlist and SDC
+under `build/flow/eco_final`, `make eco-timing` times it, `make eco-synth` synthesizes the patched
+sources, and `make eco-equiv` proves the changed layout equal to them. Its sign-off configuration is
+`signoff/girvan_zc_eco.toml`.
 
 The project needs OpenROAD-flow-scripts with its asap7 platform, Verilator, the installed sign-off command
 `signoff`, Perl, and the team's synthesis, layout, simulation and equivalence tools, which `tools/`
