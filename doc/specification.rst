@@ -1095,8 +1095,9 @@ Known weaknesses
 * The second revision's layout passes only the sign-off checks that its frozen table needs, and its whole
   sign-off has not been run. The base placed all four arbiters in the channel of P1, so the change does not
   use the free area kept in each pair's own channel.
-* The repair step of the ECO script has run only with margins raised to force it, where it added hold
-  cells but could not lift setup, because every path that it may change starts in base logic.
+* The repair step of the ECO script has run only with margins raised to force it (60 ps setup, 40 ps hold).
+  It then added eight hold cells on the new nets and routed them clean, but left the touched paths' setup
+  slack at 50 ps.
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
   decision`_), so that condition rests on reading the RTL. The port checks of the revision's cases do not see
   the exact count either, and a merge that took the pair after one or three refusals passes them. Only the
