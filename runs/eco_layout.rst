@@ -41,9 +41,9 @@ Repair had nothing to do in this run. To try it, the stage was run once more wit
 to 60 ps setup and 40 ps hold (``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``). Held to the new cells
 and the nets that they drive, repair added eight hold cells, which took the touched paths' hold
 slack from 31.0 to 45.4 ps and routed clean, but it sized nothing and left their setup slack at
-50.0 ps. The fill that gave way to it (946 cells within 4 um of the arbiters in the final script, 6
-um in that try) made that record's fill figures far larger. The run of this record used the default
-margins of 0.
+50.0 ps. The fill that gave way to it, 946 cells in a window of 12 by 6 um around each arbiter, made
+that trial's fill figures far larger. The window has since been cut to 8 by 4 um, which was not tried
+again. The run of this record used the default margins of 0.
 
 =======================  ==========  ======
 Stage                    Wall time   Run
