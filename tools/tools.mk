@@ -28,6 +28,7 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 # synthesis
 SYNTH_DIR := build/synth
 NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
+SYNTH_THREADS ?= 8
 
 $(SYNTH_DIR)/fill_entries: tools-always
 	@mkdir -p $(@D)
@@ -41,6 +42,7 @@ $(SYNTH_DIR)/girvan_zc.v: export SYNTH_WIRE_RC = $(FLOW_HOME)/platforms/asap7/se
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_SDC = $(FUNC_SDC)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DIR := $(SYNTH_DIR)
+$(SYNTH_DIR)/girvan_zc.v: export SYNTH_THREADS := $(SYNTH_THREADS)
 $(SYNTH_DIR)/girvan_zc.v: export FILL_ENTRIES := $(FILL_ENTRIES)
 $(SYNTH_DIR)/girvan_zc.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
 $(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/fill_entries
@@ -81,6 +83,19 @@ EQUIV_JOB = \
   "threads: $(EQUIV_THREADS)" \
   "report_json: report.json" \
   "log_file: equiv.log"
+
+# hints for the proof of the second revision's layout
+# the layout keeps the names of the base's synthesis, so the stages of that synthesis, edited by the
+# arbiter change, guide the proof of the changed layout against the patched sources
+ECO_BASE_STAGES ?= $(SYNTH_DIR)/stages
+ECO_HINTS := build/eco/hints
+
+$(SYNTH_DIR)/stages/hints.lec: $(SYNTH_DIR)/girvan_zc.v
+	@test -f $@
+
+$(ECO_HINTS)/hints.lec: $(ECO_BASE_STAGES)/hints.lec tools/eco_hints.py
+	rm -rf $(ECO_HINTS)
+	python3 tools/eco_hints.py $(ECO_BASE_STAGES) $(ECO_HINTS)
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
