@@ -171,9 +171,15 @@ SCAN_SIM = $(SIM_EXE) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --to
 scan-shift: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models.v
 	$(SCAN_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv
 
-# the same shift with the first scan input of the netlist tied low must fail
+# the same shift with the first scan input of the netlist tied low must fail. with SCAN_BREAK, the
+# scan inputs of the instances whose names match it are tied low instead.
+SCAN_BREAK ?=
+SCAN_BREAK_SED = $(if $(SCAN_BREAK),'/$(SCAN_BREAK)/$(comma)/\.SI(/ s/\.SI([^)]*)/.SI(1'"'"'b0)/',\
+  '0$(comma)/\.SI([^)]*)/s//.SI(1'"'"'b0)/')
+
 scan-shift-broken: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models.v
-	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_NETLIST) > $(SCAN_DIR)/broken.v
+	sed $(SCAN_BREAK_SED) $(SCAN_NETLIST) > $(SCAN_DIR)/broken.v
+	@cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/broken.v && { echo "no scan input was tied low" >&2; exit 1; } || true
 	! $(SCAN_SIM) $(SCAN_DIR)/broken.v tb/scan_shift_tb.sv > $(SCAN_DIR)/broken.log 2>&1
 	@grep "SCAN SHIFT FAIL" $(SCAN_DIR)/broken.log
 
