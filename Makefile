@@ -65,7 +65,27 @@ signoff: layout eco eco-synth
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/girvan_zc_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# the own checks on the second revision's layout
+# the broken-chain copy ties low the scan inputs of the new count flops, so the chains that gained them
+# must fail the shift
+$(ECO_REPORTS)/6_final.port_clocks.%.txt: $(ECO_RESULTS)/6_final.odb flow/port_clocks.tcl $(FUNC_SDC)
+	$(call RUN, flow/port_clocks.tcl, FLOW_VARIANT=eco FLOW_STAGE=6_final FLOW_CORNER=$* \
+	  FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_REPORT=$@ PORT_SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS))
+
+.PHONY: eco-port-clocks eco-own-checks
+eco-port-clocks: $(ECO_REPORTS)/6_final.port_clocks.slow.txt $(ECO_REPORTS)/6_final.port_clocks.fast.txt
+	@cat $^
+
+eco-own-checks: eco eco-src
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/girvan_zc.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_DIR=build/eco/scan SCAN_BREAK=merge_refusals \
+	  SCAN_NETLIST=$(ECO_FINAL)/girvan_zc.v SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
+	$(MAKE) --no-print-directory check-vt VT_NETLIST=$(ECO_FINAL)/girvan_zc.v
+	$(MAKE) --no-print-directory eco-port-clocks
 
 # feed points of the static drop analysis, from the bump array over the routed grid
 .PHONY: sources
