@@ -21,11 +21,13 @@ ECO_REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/eco
 ECO_FINAL := $(FLOW_WORK)/eco_final
 
 # the change, written as the fill stage of its own flow variant, so that the flow's final report
-# and GDS steps follow it. paths through the new cells are repaired up to these margins (ps).
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# and GDS steps follow it. paths through the new cells are repaired up to these margins (ps). on the
+# base of run b2 the new count flops were reached through slow single-drive gates at +2.7 ps, so setup
+# keeps 20 ps in hand, and hold the 8 ps of the base's last repair.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 8
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl flow/eco.mk
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(call RUN, flow/eco.tcl, FLOW_VARIANT=eco ECO_START=$(abspath $(ECO_BASE)) ECO_SDC=$(abspath $(ECO_BASE_SDC)) \
