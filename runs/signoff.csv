@@ -1,21 +1,29 @@
 name,figure,value
-girvan_zc,bench_cycles,13374
+girvan_zc,bench_cycles,13329
+girvan_zc,bench_evict_stream_sectors_per_kcycle,728
 girvan_zc,bench_hit_sectors_per_kcycle,4000
-girvan_zc,bench_mem_sectors_per_kcycle,489
+girvan_zc,bench_mem_sectors_per_kcycle,490
+girvan_zc,bench_miss_read_write_sectors_per_kcycle,404.6
+girvan_zc,bench_miss_read_write_tiles_per_kcycle,33.7
+girvan_zc,bench_miss_returns_per_kcycle,456
 girvan_zc,bench_workload_hit_from_ns,2178
 girvan_zc,bench_workload_hit_to_ns,5777
 girvan_zc,bench_workload_miss_from_ns,5777
-girvan_zc,bench_workload_miss_to_ns,11789
-girvan_zc,cell_area_um2,12947.2
+girvan_zc,bench_workload_miss_to_ns,11759
+girvan_zc,bench_writeback_hit_stream_gap_cycles,50
+girvan_zc,bench_writeback_sectors_per_kcycle,1000
+girvan_zc,bench_writeback_stream_writes2_per_kcycle,500
+girvan_zc,bench_writeback_stream_writes4_per_kcycle,375
+girvan_zc,cell_area_um2,13177.9
 girvan_zc,core_area_um2,48037.5
 girvan_zc,die_area_um2,49045.8
 girvan_zc,excepted_endpoints,680
 girvan_zc,exceptions,15
-girvan_zc,hold_slack_ns,0.009053
+girvan_zc,hold_slack_ns,0.005161
 girvan_zc,max_delays_ns,15.8889
 girvan_zc,period_ns,0.888889
-girvan_zc,power_mw,109.726
-girvan_zc,setup_slack_ns,0.048634
-girvan_zc,synth_cells,58703
-girvan_zc,timed_endpoints,85376
-girvan_zc,wire_length_um,1.12259e+06
+girvan_zc,power_mw,109.998
+girvan_zc,setup_slack_ns,0.045475
+girvan_zc,synth_cells,60339
+girvan_zc,timed_endpoints,89030
+girvan_zc,wire_length_um,1.12984e+06
