@@ -58,11 +58,18 @@ own-checks: final
 # then the second revision's ECO on the base's final database, its sign-off and its proof
 ECO_SIGNOFF_CONFIG := signoff/girvan_zc_eco.toml
 
-.PHONY: signoff
-signoff: layout eco eco-synth
+# the two revisions are judged one after the other, or side by side with make -j2 -k signoff
+.PHONY: signoff signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+
+signoff-base: layout $(SYNTH_DIR)/cell_models.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-eco: eco eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DIR)/cell_models.v
+	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/girvan_zc_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
