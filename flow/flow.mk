@@ -10,7 +10,8 @@ RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/base
 REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/base
 HASHES := $(FLOW_WORK)/hash
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's do- steps of one call must run in order, so the call never takes the jobs of an outer make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
