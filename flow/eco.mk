@@ -68,3 +68,25 @@ eco-timing: $(ECO_REPORTS)/6_final.func.figures.txt $(ECO_REPORTS)/6_final.shift
 eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_SRC)/design.json $(ECO_HINTS)/hints.lec
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_FINAL)/girvan_zc.v \
 	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_HINTS)
+
+# hand-off views of the revision, as the base's, one corner a session
+ECO_HANDOFF := $(CURDIR)/build/handoff/girvan_zc_eco
+
+$(ECO_HANDOFF)/girvan_zc_%.sdc: $(HANDOFF)/girvan_zc_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/girvan_zc_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl $(ECO_HANDOFF)/girvan_zc_func.sdc
+	$(call RUN, flow/views.tcl, FLOW_VARIANT=eco FLOW_CORNER=$* FLOW_VIEWS=$(ECO_HANDOFF) \
+	  FLOW_SDC=$(ECO_HANDOFF)/girvan_zc_func.sdc)
+
+$(ECO_HANDOFF)/girvan_zc.gds: $(ECO_FINAL)/girvan_zc.def
+	@mkdir -p $(@D)
+	cp $(ECO_FINAL)/girvan_zc.gds $@
+
+.PHONY: eco-handoff
+eco-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/girvan_zc_$(corner).lib) \
+  $(ECO_HANDOFF)/girvan_zc_shift.sdc $(ECO_HANDOFF)/girvan_zc.gds
+	ls -l $(ECO_HANDOFF)
+
+handoff: eco-handoff
