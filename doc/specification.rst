@@ -421,8 +421,8 @@ of sector 5 inverted in every return of the memory model, both runs failed on th
 Stream           Run                            Figure per 1,000 cycles      Bound   Measured
 ===============  =============================  ===========================  ======  ========
 Read misses      ``test=miss_returns``          Returns                      1,000   456.0
-Read then write  ``test=miss_read_write``       Memory-side sectors          750     399.4
-Read then write  ``test=miss_read_write``       Tiles                        62.5    33.3
+Read then write  ``test=miss_read_write``       Memory-side sectors          750     404.6
+Read then write  ``test=miss_read_write``       Tiles                        62.5    33.7
 Dirty evictions  ``test=writeback``             Writeback transfers          1,000   1,000
 ===============  =============================  ===========================  ======  ========
 
@@ -447,18 +447,19 @@ The bound counts one round trip per fill, and leaves out both the eight return c
 completion, and two tiles are in flight, so a tile finishes every 30 cycles.
 
 From a round trip of 24 cycles on, an entry of ``test=miss_returns`` spends 32 to 41 cycles a fill beyond
-the round trip, so the figures approach the bounds only at long round trips. The figures below come from the
-same two runs with ``+round_trip`` set.
+the round trip, so the figures approach the bounds only at long round trips. The figures below come from
+``test=miss_bandwidth`` in the simulator with ``+round_trip`` set, on the RTL of run b2. The row at 32 cycles is
+also the sign-off bench's.
 
 ==========  ================  ================  ===================  ===================
 ``R``       Returns bound     Returns           Read then write,     Read then write,
                                                 sectors (bound)      tiles (bound)
 ==========  ================  ================  ===================  ===================
-16          1,000             485.5             547.5 (1,500)        45.6 (125.0)
-24          1,000             575.7             459.4 (1,000)        38.3 (83.3)
-32          1,000             456.0             399.4 (750)          33.3 (62.5)
-48          667               359.2             318.5 (500)          26.5 (41.7)
-64          500               324.9             262.6 (375)          21.9 (31.3)
+16          1,000             485.5             533.1 (1,500)        44.4 (125.0)
+24          1,000             575.7             460.9 (1,000)        38.4 (83.3)
+32          1,000             456.0             404.6 (750)          33.7 (62.5)
+48          667               359.2             318.6 (500)          26.5 (41.7)
+64          500               324.9             262.7 (375)          21.9 (31.3)
 128         250               193.5             154.4 (187.5)        12.8 (15.6)
 ==========  ================  ================  ===================  ===================
 
