@@ -5,9 +5,14 @@ Girvan-ZC integration notes
 ``girvan_zc`` is a flat hard block in ASAP7, placed twelve times on the GPU, once for each 32-bit GDDR6
 channel. Each instance sits between the depth-test unit on its west and east edges and the memory controller
 of its channel on its north edge, with the register ring and test access on its south edge. The first
-synthesis set four fill entries, and the die is 311.58 x 157.41 um with a core of 309.42 x 155.25 um (run
-route-7). Two revisions are to be delivered, the base and the revision with the later change to the bank
-arbiter, which will share the outline, the pins and the macros. Only the base is built so far.
+synthesis set four fill entries. The die is 311.58 x 157.41 um with a core of 309.42 x 155.25 um, fixed
+at the RTL freeze.
+
+Two revisions are delivered. The base, ``girvan_zc``, is the routed layout of run b2, on which the whole
+sign-off passes. The second revision, ``girvan_zc_eco``, adds the later change to the bank arbiters by an ECO
+on the base's final database. The two share the outline, pins, macros, constraints and power grid, and at
+the ports they differ only in the cycles in which ``req_ready`` falls (see `Revisions`_). Both keep the cell
+name ``girvan_zc``, so a chip instantiates one revision or the other.
 
 
 Clocks
@@ -56,12 +61,31 @@ Ports             Clock              Outside      Inside     Notes
 ``scan_in/out``   clk or ring_clk    4.0 ns       5.97 ns    Shift mode, chain 31 on ``ring_clk``
 ================  =================  ===========  =========  ============================================
 
+Every input has a minimum delay of 0 outside the block. The worst hold slack of the block is at a
+``req_wdata`` input (+5.2 ps at FF, run b2), so the parent must not let a west input change before the clock
+edge. On run b2 every port register lies within 13.7 ps of the mean clock arrival at SS and within 10.3 ps
+at FF.
+
+
+Memory side
+===========
+
 ``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the enables of the output
 registers of their handshakes, and the controller must present them within the 480 ps budget like any other
 north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
-Fill requests carry the ids 0 to 3, one for each fill entry. The block can offer one writeback sector in
-every cycle, which is the full rate of the write direction of the channel. The sectors of a tile come in any
-order, and ``mem_wr_last`` marks the last transfer of the tile rather than its highest sector.
+
+Fill requests carry the ids 0 to 3, one for each fill entry, and name only the sectors that the entry still
+needs. The controller returns each requested sector exactly once, one sector per cycle, in any order and
+without backpressure. Four entries keep at most 32 sectors outstanding. At a round trip of 32 cycles, read
+misses of uncompressed tiles return 456 sectors per 1,000 cycles (``test=miss_returns``, run b2).
+
+The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
+write direction of the channel. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
+eight sectors (``test=writeback``, run b2). The transfers of one tile are never interleaved with those of
+another tile, and the next tile may follow in the cycle after the last transfer. The sectors of a tile come
+in any order. ``mem_wr_sector`` names each one, and ``mem_wr_last`` marks the last transfer of the tile rather
+than its highest sector. A writeback is accepted when the transfer with ``mem_wr_last`` completes, and the
+controller must order a later fill request of that tile after it.
 
 
 Pins
@@ -89,26 +113,89 @@ Power
 The block has one supply pair, VDD and VSS, with its pins on the M9 mesh of 1.6 um straps. Static drop is held
 to 3% per rail inside the block, judged with each rail fed from bumps on a 50 um pitch at the points where the
 M9 straps pass under each 16 um pad. The ground bumps are assumed half a pitch east of the supply bumps, and
-only pads that lie wholly on the block count. The drop from the bumps to those points belongs to the chip and
-adds to the drop inside the block. The chip must therefore budget it on top of the block's 3%. The data macros
-are counted at 4 mW each and the tag macros at 1 mW.
+only pads that lie wholly on the block count, which gives 36 feed points on each rail. The drop from the
+bumps to those points belongs to the chip and adds to the drop inside the block. The block therefore takes
+3% of the supply on each rail as its share of the chip's static-drop budget, and the chip must fit its own
+drop, from the supply down to the feed points, into the rest of that budget. The data macros are counted at
+4 mW each and the tag macros at 1 mW.
+
+On run b2 the drop is 1.70% on VDD and 2.01% on VSS, both worst at the supply pin of the tag macro of way 1
+in the west zone, and the block draws 110 mW on the workload run at TT. The power of the macros comes from
+their models alone, so both figures are estimates.
 
 
 Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1% at about 605 flops, so one load takes about 6.1 us at 100 MHz. Chain 31
-holds the ring node. In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz, all clock
-gates are open, and the reset ports drive the logic directly. The chains are stitched during the layout. The
-synthesized netlist therefore has none and the RTL ties ``scan_out`` low. The routed netlist has them all.
+registers and are balanced within 1%, at 668 and 669 flops in the base (run b2), so one load takes about
+6.7 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
+are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
+The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
+``scan_out`` low. The routed netlist has them all.
+
+The ASAP7 scan flops have only an inverted output, so whether a chain inverts depends on its flops. The chain
+report of each revision (``build/flow/final/scan_chains.txt`` for the base and
+``build/flow/eco_final/scan_chains.txt`` for the revision) lists the flops of every chain in shift order and
+whether its output is inverted. The test patterns of each revision must come from its own netlist and chain
+report, because the revision's chains differ (see `Revisions`_).
+
+
+Revisions
+=========
+
+The second revision changes the pair arbiters alone. In the base only a writeback read can take a bank pair
+from a depth-test write, and never twice in a row. In the revision a fill merge that was refused in the
+two cycles before also takes its pair ahead of a depth-test write. Hit reads keep the first rank in both.
+
+A write that loses its pair for either reason is held one cycle with the requests behind it, and ``req_ready``
+falls as it does for any refused write. The revision can therefore refuse a request in a cycle in which the
+base would accept it. Its write backpressure is bounded as follows:
+
+* a depth-test write is held for at most three cycles in a row (a writeback read, the merge and a second
+  writeback read of the same pair), against one cycle in the base,
+* a merge takes its pair from at most one write, so a fill adds at most one held cycle for each sector that
+  it merges, eight for an uncompressed tile,
+* on one pair a merge takes a write at most once in four cycles.
+
+Neither arbiter refuses a hit read. Absent a bank conflict, the first beat of a hit still leaves five cycles
+after acceptance and the second six. A read accepted behind a held write leaves one cycle later for each
+cycle that the write is held, which counts as a bank conflict in both revisions. In return, a stream of
+depth-test writes can no longer hold a fill merge back. In the base the parked reads of a fill are answered
+only if the writes leave its merges a free cycle on their pairs, and the revision drops that condition.
+
+Everything else that the chip sees is the same in both revisions:
+
+==================  ============================================================================
+Item                Both revisions
+==================  ============================================================================
+Ports and pins      Names, widths, edges, layers and positions
+Outline             Die, core, macros and the abstract's blockages
+Constraints         The same SDC files of ``func`` and ``shift``, so the same clocks, port
+                    budgets and exceptions
+Clocks and resets   Clock ports and periods, reset rules, and the outcome of each reset
+Memory side         The whole contract above, with the writeback at one sector per cycle and
+                    ``mem_wr_last`` on the last transfer of a tile
+Power               Supply pins, grid, feed points (``signoff/girvan_zc.sources.toml``) and the
+                    3% share of static drop
+Scan                32 chains with the same ports and shift rules
+==================  ============================================================================
+
+The ECO adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates), moves no
+cell and changes no clock buffer. The eight flops are clocked from existing leaves of the clock tree and join
+four scan chains, two flops in each, which then hold 670 flops (chains 11, 14, 15 and 16 in run e2). The
+flow's timing report of the revision gives +16.6 ps of setup at SS and +7.4 ps of hold at FF (run e2). The
+revision's whole sign-off has not been recorded yet, so it is not signed off.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the base revision from the routed layout and places them under
-``build/handoff/girvan_zc/``. The later change has no routed revision yet, so it has no views.
+``make handoff`` builds the views of both revisions, with the same file names in a folder for each:
+``build/handoff/girvan_zc/`` from the base's routed layout, and ``build/handoff/girvan_zc_eco/`` from the
+database that the ECO leaves. The revision's GDS, abstract, timing models, netlist and parasitics are
+therefore written from its own layout. ``make eco-handoff`` builds the revision's folder alone. The SDC files
+of the two folders are the same, because the revision keeps the constraints.
 
 =========  ==================================  =================================================
 View       File                                Contents
@@ -129,4 +216,5 @@ SDC        ``girvan_zc_func.sdc``,             Block constraints for each mode
 
 The constraints and the timing models name no driving cell, so the parent's own drivers are not counted
 twice. The timing models leave out path exceptions with ``-through`` or ``-to``, which can make them tighter
-than the block. The timing and IR-drop reports come from sign-off and stay under ``build/signoff/``.
+than the block. The timing and IR-drop reports come from sign-off and stay under ``build/signoff/girvan_zc/``
+and ``build/signoff/girvan_zc_eco/``.
