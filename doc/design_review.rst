@@ -50,8 +50,9 @@ column names the test or run that covers each finding. Bench runs are named by t
        and is merged, the old copy is sent, the line is handed over and the write is lost. A write past S2
        also lands at E4 after a writeback read that outranks it.
      - Serious
-     - The first sector read of the writeback is the cut-off. It waits until no write to the line is between
-       S2 and E4 (later widened to S1, finding P1) and fixes the set to send. A later write of the tile parks
+     - The first sector read of the writeback is the cut-off (later the cycle in which the writeback takes
+       the victim, finding W2). It waits until no write to the line is between S2 and E4 (later widened to
+       S1, finding P1) and fixes the set to send. A later write of the tile parks
        in a new fill entry that waits until the writeback is accepted.
      - ``test=races`` (recompression before and after the cut-off with ``mem_wr_ready`` held low), message
        model (``make model``)
@@ -118,7 +119,7 @@ column names the test or run that covers each finding. Bench runs are named by t
      - Serious (estimate)
      - Each bump is modelled as the points where M9 straps pass under its 16 um pad, and the straps start at
        0.544 um on M7 and 1.6 um on M8 and M9.
-     - Sign-off IR check
+     - Sign-off IR check, 1.70% on VDD and 2.01% on VSS (run b2)
    * - 13
      - The second beat of an eight-sector read left seven cycles after acceptance.
      - Minor
@@ -276,14 +277,84 @@ in the RTL and in the reference model, which now accepts no write accepted after
      - ``test=review`` case 6, bench checks on allocation
 
 
+Closure of the base revision
+============================
+
+After the base first passed sign-off (run signoff-4 on the layout of run route-7), it was checked again
+against the requirements, this time with its measured results and its records. The check gave five
+findings. Two of them were faults of the records rather than of the design, which their severity marks.
+All five are closed on the layout of run b2, on which the whole sign-off passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The writeback kept one sector read open at a time and sent at most one sector every two cycles. The
+       write direction therefore moved 18 GB/s, where the clock was set for one sector per cycle (36 GB/s)
+       in each direction.
+     - Serious
+     - Four sector slots in front of the port register and a read stage that chooses one sector read per
+       cycle, so a queued victim streams at one sector per cycle. The plan of the change was reviewed on its
+       own (see `Writeback at full rate`_).
+     - ``test=writeback`` (``writeback_sectors_per_kcycle`` 1,000 over bursts of four queued eight-sector
+       victims), ``test=writeback_random``, ``test=workload`` (run b2)
+   * - C2
+     - The pending row on miss bandwidth held the workload's miss phase, 489 memory-side sectors per 1,000
+       cycles with returns and writeback transfers together (run signoff-3), against 2,000, the port rate of
+       both directions added. Four fill entries cannot reach that at the bench's round trip, and no bound of
+       either direction was given.
+     - Serious (records)
+     - The specification's Miss bandwidth section derives a bound for returns, for the writeback and for a
+       read followed by a write of each tile, and directed runs measure each at a fixed round trip. The
+       pending row stays only for the two directed figures below their bounds, with the cause: each fill
+       entry is busy about 14 cycles for its eight returns and about 24 cycles from its last return to its
+       next fill request, which the bounds do not count.
+     - ``test=miss_bandwidth`` at a round trip of 32 cycles: read misses return 456 sectors per 1,000
+       cycles against 1,000, and a read followed by a write moves 404.6 sectors and 33.7 tiles against 750
+       and 62.5. ``test=writeback`` 1,000 against 1,000 (run b2)
+   * - C3
+     - The specification kept the requirements' estimate of about 50,000 cells as the planned size, and the
+       pending list carried the measured count as a miss, although four fill entries, the fewest that the
+       requirements accept, already gave 57,886 cells (run synth-4).
+     - Minor
+     - The requirements' cell counts are estimates, so the specification's planned size is the count
+       measured at four entries, 60,351 cells with the full-rate writeback (run synth-6). The pending row
+       was dropped.
+     - Run synth-6, size check of sign-off (run b2)
+   * - C4
+     - From synthesis to the routed layout the block grew by 27,168 cells and about a third of its cell
+       area (run route-8), and no record accounted for it. Of the added cells, 7,247 were hold buffers, and
+       about 5,200 of them were not needed to keep the repair margin.
+     - Serious (records)
+     - The run record on growth from synthesis to layout accounts for every class. The surplus came from
+       the hold repair after global route, which worked from a late clock estimate, and from the padding
+       of the repair after routing. Hold is now left out of the repair after global route, the padding is
+       off, and the margin of the last repair is 8 ps. The same netlist then takes 2,558 hold buffers (run
+       g3), and the netlist with the full-rate writeback 3,320 (run b2).
+     - Runs g3, b1 and b2 with sign-off timing, and the whole sign-off of run b2
+   * - C5
+     - The picture of the README showed the placed design of run route-7, not the routed layout, and did not
+       tell the units apart.
+     - Minor
+     - ``make picture`` draws the README picture from the routed database of run b2, with the registers of
+       each unit in a colour of their own.
+     - ``make picture`` (run b2)
+
+
 Writeback at full rate
 ======================
 
-The writeback was widened from one sector every two cycles to one sector per cycle after the base was
-signed off. The plan of that change was reviewed in the same way, by working cases through it and
-recomputing its budgets, with the plan's own cycle model run exhaustively over ``mem_wr_ready`` patterns
-and randomly over hits, guard waits and dirty sets. The table keeps each finding with what the design does
-about it. Rows W10 to W15 are cases that the plan handled.
+The writeback was widened from one sector every two cycles to one sector per cycle after the first
+sign-off of the base (finding C1). The plan of that change was reviewed in the same way, by working cases
+through it and recomputing its budgets, with the plan's own cycle model run exhaustively over
+``mem_wr_ready`` patterns and randomly over hits, guard waits and dirty sets. The table keeps each finding
+with what the design does about it. Rows W10 to W15 are cases that the plan handled.
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +372,14 @@ about it. Rows W10 to W15 are cases that the plan handled.
      - Serious
      - No fault. The pipeline retries a refused write only on the pairs that refused it, and the arbiter
        never grants the writeback a pair that it granted to it in the cycle before, so the retry is granted.
-       A four-sector write is refused once and runs at half rate during a stream. The Arbitration section
-       and the known weaknesses say so, including the change in write backpressure.
+       During a stream a four-sector write is refused once and takes two cycles, and a two-sector write is
+       refused in about half of its cycles. The specification's Arbitration section and known weaknesses
+       say so, including the change in write backpressure. In the second revision an urgent fill merge can
+       also take the retry's pair, which holds a write for at most three cycles (see the specification's
+       Later change).
      - ``test=writeback`` (streams of four- and two-sector writes during a writeback: 375 and 500 writes per
-       1,000 cycles, no write waiting more than two cycles), internal check that no pair refuses a
-       depth-test write in two cycles in a row
+       1,000 cycles, longest wait at the port two cycles against a limit of six, run b2), internal check of
+       the base that no pair refuses a depth-test write in two cycles in a row
    * - W2
      - The cut-off of a victim can come several cycles before its first sector read (slots full, the pair
        rule, a refusal), while the specification called the first read the cut-off. A write that reaches S1
@@ -353,7 +427,7 @@ about it. Rows W10 to W15 are cases that the plan handled.
      - Minor
      - None needed. Four slots fit at 48.78% utilization, so the fallback is not used. Its path must be
        measured before it is relied on.
-     - Floorplan check at the start of placement (run synth-6)
+     - Floorplan check at the start of placement (runs synth-6 and floorplan-6)
    * - W8
      - The specification's unit table would give the writeback about 1,500 flops, against about 1,730
        counted from the plan.
