@@ -393,8 +393,8 @@ Returns
   1,000 per 1,000 cycles at ``R`` = 32.
 
 Writeback
-  The north port takes one sector per cycle, 1,000 per 1,000 cycles. The writeback as built sends at most
-  one sector every two cycles (see `Writeback`_).
+  The north port takes one sector per cycle, 1,000 per 1,000 cycles, and the writeback sends one sector
+  per cycle from its sector slots (see `Writeback`_).
 
 Read followed by write
   The depth-test unit reads a missing tile and then writes to it. The write arrives while the read waits,
@@ -1328,7 +1328,7 @@ Known weaknesses
   tiles in flight for a stream of reads each followed by writes (see `Miss bandwidth`_).
 * A fill entry stays busy for about 24 cycles after its last return, and its eight returns take eight
   cycles or more. At a round trip of 32 cycles, read misses therefore return 456 sectors per 1,000 cycles
-  against a bound of 1,000, and a read-then-write stream moves 33.3 tiles per 1,000 cycles against 62.5
+  against a bound of 1,000, and a read-then-write stream moves 33.7 tiles per 1,000 cycles against 62.5
   (see `Miss bandwidth`_).
 * While the memory holds ``mem_wr_ready`` low, every fill entry can end up waiting for that writeback or for
   an entry ahead of it, and the port then stays refused until the writeback is accepted. Entries placed
