@@ -499,3 +499,38 @@ index 198d7e8..2eb36bf 100644
    // memory contents
    sector_t memory_store [sector_key_t];
  
+diff --git a/tb/zc_peek.sv b/tb/zc_peek.sv
+index 64bf042..1325d95 100644
+--- a/tb/zc_peek.sv
++++ b/tb/zc_peek.sv
+@@ -144,7 +144,7 @@ module zc_peek #(
+   };
+   int witness_count [10] = '{default: 0};
+   longint witness_first [10] = '{default: -1};
+-  logic [3:0] refused_before = 4'd0;
++  int refused_run [4] = '{default: 0};
+   int busy_entries_peak = 0;
+   int busy_waiters_peak = 0;
+   longint peek_from = -1;
+@@ -225,14 +225,16 @@ module zc_peek #(
+           s1_tile == girvan_zc_tb.dut.u_writeback.victim_tile[girvan_zc_tb.dut.u_writeback.read_select])
+         witness(9);
+ 
+-      // the writeback never presents to a pair granted to it in the cycle before, so a depth-test write that
+-      // it refused is granted on its retry
++      // the writeback never presents to a pair granted to it in the cycle before. an urgent merge may take a
++      // write between two writeback refusals, so a write is held at most three cycles in a row
+       if ((girvan_zc_tb.dut.wb_want & girvan_zc_tb.dut.wb_grant) != 4'd0)
+         fail($sformatf("writeback read presented to pairs %b, granted to it in the cycle before",
+                        girvan_zc_tb.dut.wb_want & girvan_zc_tb.dut.wb_grant));
+-      if ((girvan_zc_tb.dut.pair_refused & refused_before) != 4'd0)
+-        fail($sformatf("depth-test write refused twice in a row on pairs %b", girvan_zc_tb.dut.pair_refused & refused_before));
+-      refused_before = girvan_zc_tb.dut.pair_refused;
++      for (int pair = 0; pair < 4; pair++) begin
++        refused_run[pair] = girvan_zc_tb.dut.pair_refused[pair] ? refused_run[pair] + 1 : 0;
++        if (refused_run[pair] > 3)
++          fail($sformatf("depth-test write refused %0d cycles in a row on pair %0d", refused_run[pair], pair));
++      end
+ 
+       for (int e = 0; e < ENTRIES; e++)
+         busy += entry_state[e] != ENTRY_FREE;
