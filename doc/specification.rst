@@ -933,8 +933,9 @@ Each pair gets two SDFHx1 count flops and eleven gates, 52 cells in all. Because
 have no timing arcs in the fast library, the count's next high bit is built from a NAND and an OR.
 
 Each new cell takes the nearest run of fill cells that is wide enough for it, in the rows around the pair's
-``grant_write`` and ``merge_grant``. The base placed the arbiters of all four pairs in the channel of P1,
-so the new cells of every pair stand there too. All other cells are locked while the legalizer runs. The
+``grant_write`` and ``merge_grant``. On the base of run b2 the cells of P0 therefore stand in its own
+channel, those of P1 and P2 in the channel of P1, and those of P3 below the macro row under P1, where the
+base placed the arbiter registers of those pairs. All other cells are locked while the legalizer runs. The
 count flops are clocked from the leaf net that clocks ``grant_write``, so no clock cell is added, moved or
 sized. Both flops of a pair join the scan chain just ahead of the nearest flop of a chain that no other pair
 joins, preferring one on the same clock leaf, and take that flop's scan enable leaf. The chains therefore
@@ -944,7 +945,8 @@ at each place is what ``flow/scan_chains.tcl`` reports from the routed netlist.
 The nets whose pins changed lose their wires and are routed again, incrementally in the global router
 and then in the detailed router. The paths through the new cells are then timed on extracted wires,
 setup at SS and hold at FF. Where they miss the margins ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``
-(0 ps by default), repair runs with every base cell and every net that no new cell drives held, so it
+(20 ps and 8 ps, the base's own hold margin), repair runs with every base cell and every net that no new
+cell drives held, so it
 can only size the new cells and buffer their own nets, and its cells are placed and routed the same
 way. The fill is then placed again in the gaps, and the script writes the database as the fill stage
 of the flow variant ``eco``, whose final report and GDS steps follow. ``eco_record.txt`` in the

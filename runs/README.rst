@@ -262,9 +262,49 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0
      - not recorded
      - eco_layout.rst
+   * - g3
+     - synth-5, no hold repair after global route, no padding in the last repair
+     - GDS, sign-off slack and electrical
+     - +44.6 (sign-off)
+     - 0
+     - +2.5 ps (sign-off), 2,558 hold buffers
+     - not recorded
+     - 0
+     - 12,865
+     - growth.rst
+   * - b1
+     - synth-6, commit 4511751
+     - GDS, sign-off slack and electrical
+     - +45.5 (sign-off)
+     - 0
+     - +2.2 ps (sign-off), 3,296 hold buffers
+     - not recorded
+     - 0
+     - 13,370
+     - growth.rst
+   * - b2
+     - synth-6, commit 90b5b9e, last repair at an 8 ps hold margin, clean clone
+     - GDS, whole sign-off with --record, own checks
+     - +45.5 (sign-off)
+     - 0
+     - +5.2 ps (sign-off), 3,320 hold buffers
+     - 76 edges, none over the physical tracks
+     - 0 (0 judged markers, 103 of 512 windows)
+     - 13,178 (sign-off)
+     - signoff_third.rst
+   * - e2
+     - b2 database, ECO with 20 ps setup and 8 ps hold margins on the new paths
+     - GDS of the second revision
+     - +16.6 (flow report)
+     - 0
+     - +7.4 ps (flow report)
+     - n/a (incremental route)
+     - 0
+     - not recorded
+     - signoff_third.rst
 
-``runs/signoff.csv`` holds the main figures of run signoff-3 and is written by the sign-off command
-itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
+``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
+the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
 
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
