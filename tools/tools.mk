@@ -173,9 +173,13 @@ scan-shift: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models
 
 # the same shift with the first scan input of the netlist tied low must fail. with SCAN_BREAK, the
 # scan inputs of the instances whose names match it are tied low instead.
+# the sed scripts hold parentheses, so they are chosen by a conditional and not inside a function
 SCAN_BREAK ?=
-SCAN_BREAK_SED = $(if $(SCAN_BREAK),'/$(SCAN_BREAK)/$(comma)/\.SI(/ s/\.SI([^)]*)/.SI(1'"'"'b0)/',\
-  '0$(comma)/\.SI([^)]*)/s//.SI(1'"'"'b0)/')
+ifeq ($(SCAN_BREAK),)
+SCAN_BREAK_SED = '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/'
+else
+SCAN_BREAK_SED = '/$(SCAN_BREAK)/,/\.SI(/ s/\.SI([^)]*)/.SI(1'"'"'b0)/'
+endif
 
 scan-shift-broken: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell_models.v
 	sed $(SCAN_BREAK_SED) $(SCAN_NETLIST) > $(SCAN_DIR)/broken.v
