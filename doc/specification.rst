@@ -1310,9 +1310,8 @@ Known weaknesses
   eight-sector victims.
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
-* The second revision's layout passes only the sign-off checks that its frozen table needs, and its whole
-  sign-off has not been run. The base placed all four arbiters in the channel of P1, so the change does not
-  use the free area kept in each pair's own channel.
+* The second revision's routed layout is signed off only once its whole sign-off passes (see the
+  README's status and ``signoff/pending``).
 * The repair step of the ECO script has run only with margins raised to force it (60 ps setup, 40 ps hold).
   It then added eight hold cells on the new nets and routed them clean, but left the touched paths' setup
   slack at 50 ps.

@@ -302,6 +302,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0
      - not recorded
      - signoff_third.rst
+   * - r1
+     - commit 4050b74, clean clone, both revisions with make -j2 -k signoff
+     - GDS of both revisions, whole sign-off of both with --record
+     - +45.5 base, +30.3 revision (sign-off)
+     - 0
+     - +5.2 ps base, +5.5 ps revision (sign-off)
+     - 76 edges, none over the physical tracks (base)
+     - 0 (0 judged markers, 103 of 512 windows)
+     - 13,178 base, 13,185 revision (sign-off)
+     - signoff_third.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

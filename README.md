@@ -5,53 +5,61 @@ GDDR6 channel and holds 128 depth tiles of 256 bytes in eight 256x128 data macro
 macros in four ways of 32 sets. Requests from the depth-test unit enter on the west edge, read data leaves
 on the east edge, fills and writebacks use the memory side on the north edge, and a register ring node on
 the south edge reads the counters. The block is built in ASAP7 at 1.125 GHz as one flat hardened block,
-`girvan_zc`.
+`girvan_zc`, in two revisions: the base, and `girvan_zc_eco`, which adds the later change to the bank pairs'
+arbiters by a scripted ECO on the base's routed database.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the design of run route-7 after detailed placement: the tag column in the west, the four
-pair columns of data macros with their channels, and the fill line buffers in the north band.
+The picture shows the routed base of run b2, with M6 and M7 drawn over the macros and the
+registers of each unit in its own colour: the fill engine green, in the north band and down the pair
+channels; the request pipeline yellow, in the west zone; the tag unit red, with the tag column at the west
+end of the macro row; the bank pairs blue, with the eight data macros in four pair columns; the read
+crossbar magenta, in the east zone; and the writeback dark green, under the north edge. `make picture`
+draws it.
 
 ## Status
 
-The RTL is frozen, and every change since the freeze gives its reason in its commit. The writeback
-was widened to one sector per cycle after the sign-off below. Its netlist (run synth-6, 60,351 cells)
-passes the floorplan check at 48.78% utilization, but the layout has not been rebuilt on it, so the
-layout and sign-off figures below belong to the earlier RTL. The layout reaches a routed GDS (run route-7), and the whole sign-off run on it with the committed record (run
-signoff-4) gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and faults are
-not applicable. The project's own checks pass on the routed netlist (run signoff-3). `signoff/pending`
-lists the open items: the miss bandwidth, the cell count above the estimate, and the functional
-change order (the later arbiter change). The second revision, `girvan_zc_eco`, is an RTL and bench
-patch in `eco/` and an ECO script on the base's final database (run eco-1). Its layout is proved
-equal to the patched RTL, and its frozen, equivalence, RTL and placement checks of sign-off pass, but
-its whole sign-off has not been run, so it is not signed off. `runs/` holds the records.
+The base revision `girvan_zc` is signed off. Runs b2 (commit 90b5b9e) and r1 (commit 4050b74), each a clean
+checkout with an empty build folder, built it from the RTL to GDS with `make signoff`, and the sign-off
+command gave SIGNOFF PASS in both with the same figures. The project's own checks pass on its routed netlist
+(run b2). The second revision `girvan_zc_eco` is built by the ECO script on that base (run r1). Its whole
+sign-off passed 28 checks and failed the routing check only because the kernel killed that check's tool for
+lack of memory while other runs shared the machine. The revision's half of `make signoff` was started again on
+commit 4291c64, and until it passes the revision is not signed off. Release 1.0 is not made: `signoff run --release` has not
+completed on either revision.
+
+`signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
+derived bounds, and the change order until the revision's sign-off passes. `runs/` holds the table of runs
+and their records, with lines from the reports (`runs/signoff_third.rst` for the runs above).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`, on commit ff09363, which
-holds the RTL, flow and constraints of the routed layout. Later commits change only documents, run
-records, the record file and the pending list. Runs signoff-3 and signoff-4 judged the same layout and
-gave the same figures. The change order's row comes from run eco-1 of the second revision.
+The base's figures come from run r1 on commit 4050b74, and equal those of run b2 on commit 90b5b9e. The
+revision's come from the first sign-off of run r1, whose routing check did not finish. Later commits change
+documents, records, the hand-off targets, the broken-chain copy of the scan check and an RTL-only check of
+the revision's bench.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +48.6 ps at SS, func and shift | signoff-3 |
-| hold | met at SS and FF | worst hold slack +9.1 ps at FF | signoff-3 |
-| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | signoff-3 |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,715 cells synthesized at `FILL_ENTRIES` = 4 (the value nearest 50,000); 85,871 after layout | synth-5, route-7 |
-| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | signoff-3, bench `test=workload` |
-| hit latency | at most six cycles | first beat 5, second beat 6 (bench assertion) | bench `test=full_read` |
-| outline | about 2:1, 48% at the start of placement | 311.6 x 157.4 um die, 47.9% at the start of placement, 51.3% routed | route-7 |
-| SLVT share | at most 32% of cells | 2.0% | signoff-3, `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes with M7 as top signal layer, no router violation | signoff-3 |
-| static IR drop | 3% per rail | 1.69% on VDD and 2.02% on VSS | signoff-3 |
-| DRC | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw) | signoff-3 |
-| scan | full scan, 32 chains | 31 chains of 638 to 639 flops and one of 104; shift simulation of 6,975 bits passes | signoff-3, `make scan-shift` |
-| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 22.5 ps from the mean | signoff-3, `make port-clocks` |
-| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | signoff-3 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants | signoff-3, CI |
-| power | reported | 109.7 mW on the workload at TT | signoff-3 |
-| change order | ECO on the routed base, macros and clock tree frozen, at most 500 cells added or moved, equal to the changed RTL | 52 cells added (8 flops, 44 gates), none moved or resized, no clock cell changed; proved equal by the equivalence tool and by sign-off; worst setup slack +30.0 ps at SS and hold +9.1 ps at FF (flow report) | eco-1 |
+| target | specification | base `girvan_zc` | revision `girvan_zc_eco` | run |
+|---|---|---|---|---|
+| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +45.5 ps at SS, func and shift | +30.3 ps | r1 |
+| hold | met at SS and FF | worst hold slack +5.2 ps at FF | +5.5 ps | r1 |
+| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | r1 |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 60,351 cells synthesized at `FILL_ENTRIES` = 4, the planned size (the value nearest 50,000); 76,550 placed cells after layout, taps and fill aside | 60,522 synthesized from the patched RTL; 52 cells added by the ECO | synth-6, r1 |
+| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | r1, bench `test=workload` |
+| hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same, with the revision's cases | bench `test=full_read` |
+| writeback rate | one sector per cycle (36 GB/s) | 1,000 sectors per 1,000 cycles | 1,000 | r1, bench `test=writeback` |
+| miss bandwidth | bounds per direction at four entries (specification, Miss bandwidth) | returns 456 against 1,000; read-then-write 404.6 sectors and 33.7 tiles against 750 and 62.5, per 1,000 cycles at a 32-cycle round trip (open) | the same | r1, bench `test=miss_bandwidth` |
+| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.8% routed | the base's outline and pins, frozen | floorplan-6, r1 |
+| SLVT share | at most 32% of cells | 4.2% | not yet run | b2, `make check-vt` |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal above M7, no router violation | the same | r1 |
+| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | passes; figure with the second run | r1 |
+| DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw); LVS passes | the same | r1 |
+| scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails | r1, `make scan-shift` |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 13.7 ps from the mean | not yet run | b2, r1, `make port-clocks` |
+| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | r1 |
+| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, no clock cell changed; frozen check passes | r1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.5% branches; 28 of 30 and 19 of 20 mutants | passes; figures with the second run | r1 |
+| power | reported | 110.0 mW on the workload at TT | 110.0 mW | r1 |
 
 ## Using the repository
 
@@ -61,20 +69,24 @@ The test command is
 
 which runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its layout and floorplan checks, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off of the placed design. `.ci/run` calls it. `make signoff`
-builds the layout to GDS from a clean checkout, runs the whole sign-off and then the project's own
-checks (four-state reset check, scan shift, SLVT share, clock arrival at the port registers), and
-`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make handoff` builds the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) under `build/handoff/`.
+against the RTL, and the early sign-off of the placed design. `.ci/run` calls it.
+
+`make signoff` builds the base from synthesis to GDS, runs the whole sign-off of `girvan_zc` and the
+project's own checks (four-state reset check, scan shift with its broken-chain copy, SLVT share, clock
+arrival at the port registers). It then changes the base's final database by the ECO script into the
+second revision, synthesizes the patched sources, runs the whole sign-off of `girvan_zc_eco`, proves the
+ECO netlist equal to the patched RTL and runs the same own checks on it. `make -j2 -k signoff` judges the
+two revisions side by side, and `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make handoff`
+builds the hand-off views of both revisions (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and
+the SDC of both modes) under `build/handoff/girvan_zc/` and `build/handoff/girvan_zc_eco/`.
+
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
-`make picture`, `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI).
-The second revision `girvan_zc_eco` is the base with `eco/girvan_zc_eco.patch`: `make eco-src`
-builds the patched copy in `build/eco/src` with its own `design.json`, `make eco-sim TEST=arbiter
-SEED=1` runs the bench on it, and `make eco-check` fails when the patch no longer applies. `make eco`
-changes the base's final database by `flow/eco.tcl` into the revision's DEF, GDS, netlist and SDC
-under `build/flow/eco_final`, `make eco-timing` times it, `make eco-synth` synthesizes the patched
-sources, and `make eco-equiv` proves the changed layout equal to them. Its sign-off configuration is
-`signoff/girvan_zc_eco.toml`.
+`make picture`, `make cell-classes` (cells and area of each stage by class), `make sim TEST=random SEED=1`,
+`make model` (the protocol models, outside CI). The second revision is the base with
+`eco/girvan_zc_eco.patch`: `make eco-src` builds the patched copy in `build/eco/src` with its own
+`design.json`, `make eco-sim TEST=arbiter SEED=1` runs the bench on it, `make eco-check` fails when the
+patch no longer applies, `make eco` runs `flow/eco.tcl` on the base's final database, `make eco-timing`
+times the result, and `make eco-equiv` proves it.
 
 The project needs OpenROAD-flow-scripts with its asap7 platform, Verilator, the installed sign-off command
 `signoff`, Perl, and the team's synthesis, layout, simulation and equivalence tools, which `tools/`
@@ -84,14 +96,14 @@ folder.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of the base, one module per file |
 | `tb/` | testbench, reference model, memory model, and the project's own macro and clock-gate models |
-| `model/` | Murphi models of the fill, writeback and replay protocol |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | flow settings and layout scripts |
-| `tools/` | synthesis script and the make rules that name the team's tools |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `eco/` | patch of the second revision and the make rules that apply it |
+| `model/` | Murphi models of the fill, writeback and replay protocol |
+| `constraints/` | SDC of the `func` and `shift` modes, shared by both revisions |
+| `flow/` | flow settings, layout scripts and the ECO script |
+| `tools/` | synthesis script and the make rules that name the team's tools |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table and records of the runs |
