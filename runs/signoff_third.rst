@@ -106,3 +106,8 @@ inputs tied low, with 394 of 7,047. The shifts themselves passed on both netlist
 did the four-state reset check on the patched RTL and the ECO netlist. The revision's half was then run again
 in the same checkout on commit 4291c64 (``make signoff-eco SIGNOFF_FLAGS=--record``), whose ECO rebuilt the
 same database, followed by the base's own checks.
+
+In that second run the routing check passed (6 of 6 items). So had lock, placement, size, structure, grid,
+design, crossings, frozen, lvs, parasitics, electrical, slack, corners, equiv, rtl, coverage, bench, macros,
+gatesim and power, when this record was written. The run had not ended then, so the revision's verdict is
+not recorded here.

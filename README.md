@@ -25,7 +25,8 @@ command gave SIGNOFF PASS in both with the same figures. The project's own check
 (run b2). The second revision `girvan_zc_eco` is built by the ECO script on that base (run r1). Its whole
 sign-off passed 28 checks and failed the routing check only because the kernel killed that check's tool for
 lack of memory while other runs shared the machine. The revision's half of `make signoff` was started again on
-commit 4291c64, and until it passes the revision is not signed off. Release 1.0 is not made: `signoff run --release` has not
+commit 4291c64, where the routing check passed, but that run had not ended when this was written, so the
+revision is not signed off. Release 1.0 is not made: `signoff run --release` has not
 completed on either revision.
 
 `signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
