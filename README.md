@@ -52,10 +52,10 @@ the revision's bench.
 | miss bandwidth | bounds per direction at four entries (specification, Miss bandwidth) | returns 456 against 1,000; read-then-write 404.6 sectors and 33.7 tiles against 750 and 62.5, per 1,000 cycles at a 32-cycle round trip (open) | the same | r1, bench `test=miss_bandwidth` |
 | outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.8% routed | the base's outline and pins, frozen | floorplan-6, r1 |
 | SLVT share | at most 32% of cells | 4.2% | not yet run | b2, `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal above M7, no router violation | the same | r1 |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal above M7, no router violation | routing check passes in the revision's second run (its tool was killed in the first) | r1 |
 | static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | passes; figure with the second run | r1 |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw); LVS passes | the same | r1 |
-| scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails | r1, `make scan-shift` |
+| scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails (394 bits wrong) | b2, r1, `make scan-shift` |
 | clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 13.7 ps from the mean | not yet run | b2, r1, `make port-clocks` |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | r1 |
 | change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, no clock cell changed; frozen check passes | r1 |
