@@ -111,3 +111,14 @@ In that second run the routing check passed (6 of 6 items). So had lock, placeme
 design, crossings, frozen, lvs, parasitics, electrical, slack, corners, equiv, rtl, coverage, bench, macros,
 gatesim and power, when this record was written. The run had not ended then, so the revision's verdict is
 not recorded here.
+
+Release run of the base
+-----------------------
+
+``signoff run signoff/girvan_zc.toml --release`` ran on run r1's build of the base, with the checkout on
+commit 4291c64 (6 cores, 66 minutes, beside the revision's second run)::
+
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS girvan_zc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first release attempt on run b2's build had been stopped after 50 minutes, to free memory for run r1.

@@ -26,8 +26,10 @@ command gave SIGNOFF PASS in both with the same figures. The project's own check
 sign-off passed 28 checks and failed the routing check only because the kernel killed that check's tool for
 lack of memory while other runs shared the machine. The revision's half of `make signoff` was started again on
 commit 4291c64, where the routing check passed, but that run had not ended when this was written, so the
-revision is not signed off. Release 1.0 is not made: `signoff run --release` has not
-completed on either revision.
+revision is not signed off. `signoff run --release` on the base (in run r1's build, commit
+4291c64) gave SIGNOFF PASS: 29 checks pass, the record among them with 30 of 30 figures, and frozen,
+antenna, rebuilt, levels and faults are not applicable. Release 1.0 is not made, because the revision's
+release run has not been made.
 
 `signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
 derived bounds, and the change order until the revision's sign-off passes. `runs/` holds the table of runs
