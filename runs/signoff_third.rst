@@ -109,8 +109,14 @@ same database, followed by the base's own checks.
 
 In that second run the routing check passed (6 of 6 items). So had lock, placement, size, structure, grid,
 design, crossings, frozen, lvs, parasitics, electrical, slack, corners, equiv, rtl, coverage, bench, macros,
-gatesim and power, when this record was written. The run had not ended then, so the revision's verdict is
-not recorded here.
+gatesim and power, and the run ended with::
+
+  SIGNOFF PASS girvan_zc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=60522 ... cell_area_um2=13185 ... power_mw=110.02 ... setup_slack_ns=0.030336 hold_slack_ns=0.005515 ... eco_cells_added_moved=52
+
+Its frozen check found no change to the clock tree, pins, pin order, outline or placement, with the eight
+count flops listed as new sinks. The drop is the base's, 1.70% and 2.01% at tag macro way 1, and coverage is
+99.7% of lines and 99.6% of branches. ``runs/signoff.csv`` now holds the revision's figures too.
 
 Release run of the base
 -----------------------

@@ -22,23 +22,23 @@ draws it.
 The base revision `girvan_zc` is signed off. Runs b2 (commit 90b5b9e) and r1 (commit 4050b74), each a clean
 checkout with an empty build folder, built it from the RTL to GDS with `make signoff`, and the sign-off
 command gave SIGNOFF PASS in both with the same figures. The project's own checks pass on its routed netlist
-(run b2). The second revision `girvan_zc_eco` is built by the ECO script on that base (run r1). Its whole
-sign-off passed 28 checks and failed the routing check only because the kernel killed that check's tool for
-lack of memory while other runs shared the machine. The revision's half of `make signoff` was started again on
-commit 4291c64, where the routing check passed, but that run had not ended when this was written, so the
-revision is not signed off. `signoff run --release` on the base (in run r1's build, commit
+(run b2). The second revision `girvan_zc_eco` is built by the ECO script on that base (run r1). Its first whole
+sign-off failed only the routing check, whose tool the kernel killed for lack of memory while other runs
+shared the machine. The revision's half of `make signoff`, run again in the same checkout on commit 4291c64,
+gave SIGNOFF PASS (29 checks; frozen with no change to the clock tree, pins, outline or placement, and 52
+cells added), and the ECO proof passed. `signoff run --release` on the base (in run r1's build, commit
 4291c64) gave SIGNOFF PASS: 29 checks pass, the record among them with 30 of 30 figures, and frozen,
 antenna, rebuilt, levels and faults are not applicable. Release 1.0 is not made, because the revision's
-release run has not been made.
+release run has not been made yet, nor its own SLVT and port-clock checks.
 
 `signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
-derived bounds, and the change order until the revision's sign-off passes. `runs/` holds the table of runs
+derived bounds. `runs/` holds the table of runs
 and their records, with lines from the reports (`runs/signoff_third.rst` for the runs above).
 
 ## Targets and results
 
 The base's figures come from run r1 on commit 4050b74, and equal those of run b2 on commit 90b5b9e. The
-revision's come from the first sign-off of run r1, whose routing check did not finish. Later commits change
+revision's come from its second sign-off in run r1 (commit 4291c64), which rebuilt the same ECO database. Later commits change
 documents, records, the hand-off targets, the broken-chain copy of the scan check and an RTL-only check of
 the revision's bench.
 
@@ -55,13 +55,13 @@ the revision's bench.
 | outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.8% routed | the base's outline and pins, frozen | floorplan-6, r1 |
 | SLVT share | at most 32% of cells | 4.2% | not yet run | b2, `make check-vt` |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal above M7, no router violation | routing check passes in the revision's second run (its tool was killed in the first) | r1 |
-| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | passes; figure with the second run | r1 |
+| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | 1.70% on VDD and 2.01% on VSS | r1 |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw); LVS passes | the same | r1 |
 | scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails (394 bits wrong) | b2, r1, `make scan-shift` |
 | clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 13.7 ps from the mean | not yet run | b2, r1, `make port-clocks` |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | r1 |
 | change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, no clock cell changed; frozen check passes | r1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.5% branches; 28 of 30 and 19 of 20 mutants | passes; figures with the second run | r1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.5% branches; 28 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches; 28 of 30 and 19 of 20 mutants | r1 |
 | power | reported | 110.0 mW on the workload at TT | 110.0 mW | r1 |
 
 ## Using the repository
