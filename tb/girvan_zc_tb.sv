@@ -281,6 +281,10 @@ module girvan_zc_tb;
       $display("BENCH FAIL %0d failures", failures);
     if (review_failed > 0)
       $error("%0d of six review cases failed", review_failed);
+
+    // a failed run must end with a non-zero exit status, so that make stops on it
+    if (failures > 0 || review_failed > 0)
+      $fatal(1, "bench failed");
     $finish;
   endfunction
 
