@@ -70,10 +70,10 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index f41efee..dcfb45a 100644
+index f41efee..3369b6d 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -3130,6 +3130,177 @@ module girvan_zc_tb;
+@@ -3130,6 +3130,216 @@ module girvan_zc_tb;
      $display("seed %0d", seed + index);
    endtask
  
@@ -241,6 +241,45 @@ index f41efee..dcfb45a 100644
 +    end
 +  endtask
 +
++  // A writeback read refuses a write on pair 0 while the fill's merge there is urgent, and a write to
++  // the fill tile follows it, to wait in S2 through the stall and write the merged sector. Hit reads
++  // of pair 0 alone refuse the merge and the victim's reads of pair 0 until the write, and odd rounds
++  // add a one-beat read, which moves the write against the retries of the writeback read.
++  task automatic run_merge_forward();
++    arbiter_cases.push_back("merge_forward");
++    for (int round = 0; round < 4; round++) begin
++      tile_t victims [4];
++      tile_t newcomer;
++      arbiter_setup(round, 1, 0);
++      for (int way = 0; way < 4; way++) begin
++        victims[way] = tile_at(12, 9200 + 50 * round + way);
++        model.set_code(victims[way], 3);
++        write_tile(victims[way], 3, 8'hff);
++        drain();
++      end
++      foreach (victims[way])
++        read_tile(victims[way], 8'h0f);
++      drain();
++      newcomer = tile_at(12, 9204 + 50 * round);
++      model.set_code(newcomer, 3);
++
++      write_tile(newcomer, 3, 8'h0f);
++      write_tile(fill_tile, 0, 8'h01);
++      for (int index = 0; index < 24; index++)
++        read_tile(reader_tile, 8'h88);
++      if (round % 2 == 1)
++        read_tile(reader_tile, 8'h08);
++      write_tile(stream_tiles[0], 2, 8'h0f);
++      write_tile(fill_tile, 0, 8'h01);
++      drain();
++
++      read_tile(stream_tiles[0], 8'h0f);
++      read_tile(fill_tile, 8'h01);
++      read_tile(newcomer, 8'h0f);
++      drain();
++    end
++  endtask
++
 +  task automatic run_arbiter();
 +    run_merge_over_write();
 +    run_merge_behind_read();
@@ -251,7 +290,7 @@ index f41efee..dcfb45a 100644
    // top sequence
    initial begin
      #0.001;
-@@ -3166,9 +3337,19 @@ module girvan_zc_tb;
+@@ -3166,9 +3376,20 @@ module girvan_zc_tb;
            next_seed(index);
            run_writeback_random();
          end
@@ -259,6 +298,7 @@ index f41efee..dcfb45a 100644
 +      "merge_behind_read": run_merge_behind_read();
 +      "merge_reset": run_merge_reset();
 +      "merge_held_write": run_merge_held_write();
++      "merge_forward": run_merge_forward();
 +      "arbiter": run_arbiter();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -271,12 +311,12 @@ index f41efee..dcfb45a 100644
      wait_ring_cycles(4);
      if (model.reads.size() != 0)
        fail($sformatf("%0d reads never answered", model.reads.size()));
-diff --git a/b/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
+diff --git a/tb/zc_arbiter_peek.sv b/tb/zc_arbiter_peek.sv
 new file mode 100644
-index 0000000..74aec43
+index 0000000..dd784da
 --- /dev/null
 +++ b/tb/zc_arbiter_peek.sv
-@@ -0,0 +1,206 @@
+@@ -0,0 +1,207 @@
 +`timescale 1ns/1ps
 +
 +// Checks of the revised pair arbiter against its rule, cycle by cycle. They name signals inside the
@@ -456,6 +496,7 @@ index 0000000..74aec43
 +          need(0);
 +          need(3);
 +        end
++        "merge_forward": need(5);
 +        default: ;
 +      endcase
 +  end
