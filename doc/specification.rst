@@ -891,6 +891,15 @@ the rule above, its count, grants and refusal, and that held S3 data does not ch
 case to show its event (a taken write, a hit read over an urgent merge, a held write written later, a reset
 with a count above 0). Sign-off and netlist runs leave that file out and rely on the port checks.
 
+A fifth case, ``+test=merge_forward``, aims at the urgent merge that yields to a held write because its data
+is forwarded. A fill entry that holds only a write of a one-sector tile merges on pair 0 while reads of both
+halves of a resident tile keep pair 0 busy. A write miss on a set of dirty eight-sector lines meanwhile
+starts a writeback, whose read on pair 0 the same reads refuse. A depth-test write on pair 0 and a second
+write to the fill tile then follow, in four rounds that place the depth-test write at both phases of the
+writeback read's retries. The checker requires the yield in this case, and the case fails in every run,
+because the port can't place the two writes back to back at that point (see `Known weaknesses`_). It is
+therefore not part of ``+arbiter``, and the sign-off bench does not run it.
+
 Layout of the revision
 ----------------------
 
@@ -1316,9 +1325,17 @@ Known weaknesses
   It then added eight hold cells on the new nets and routed them clean, but left the touched paths' setup
   slack at 50 ps.
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
-  decision`_), so that condition rests on reading the RTL. The port checks of the revision's cases do not see
-  the exact count either, and a merge that took the pair after one or three refusals passes them. Only the
-  RTL checker of the pairs holds the count exactly.
+  decision`_), so that condition rests on reading the RTL. With four fill entries the case is likely
+  unreachable. The writeback read that refuses the depth-test write keeps its victim's entry busy, and the
+  merging entry is busy too. ``req_ready`` then accepts two requests in consecutive cycles only when the
+  two slots ahead of the first hold no request. The slot just ahead of the depth-test write in S2 is then
+  empty, or holds the second beat of a replay. In an empty slot the waiting merge or the writeback read
+  takes the pair, so the merge is not urgent or the writeback can't refuse the write in the next cycle. A
+  replay of the merging entry is followed by its completion operation, which takes the slot behind the
+  write. A rule without the ``merge_forward`` term passes every bench run, so the bench can't tell the
+  two apart. ``+test=merge_forward`` fails for this reason (see `Checks of the revision`_).
+* The port checks of the revision's cases do not see the exact count, and a merge that took the pair after
+  one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
 * Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
   within one ``ring_clk`` period, which holds at the specified clocks.
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
