@@ -73,3 +73,60 @@ The port checks see whether the merge gets in and whether the data is right, not
 granted taken write, with the merge writing the same row, changes no data, because the write is still
 held and written again. A count without reset cannot show at the ports, because the fill engine drops its
 merges in reset. The forward guard has no case that reaches it.
+
+Forwarded merge data
+--------------------
+
+``+test=merge_forward`` was added to reach the yield of an urgent merge whose data is forwarded through S3
+(checker event 5). It runs alone, with ``make eco-sim TEST=merge_forward SEED=1``, and fails in every run::
+
+  arbiter peek: urgent merge takes the pair from a depth-test write: 4 cycles, first at 744
+  arbiter peek: urgent merge yields to a held write while its data is forwarded: 0 cycles, first at -1
+  BENCH FAIL at cycle 3303: arbiter peek: urgent merge yields to a held write while its data is forwarded never seen
+
+Each round sets up the three parts of the event on pair 0. The merge is urgent behind reads of both halves
+of a resident tile, a writeback read of a dirty victim is refused by the same reads and retried every other
+cycle, and the depth-test write is followed by a write to the merging tile. A cycle trace of pair 0 (the
+depth-test write in S2 at cycle t) shows the two phases of the retries:
+
+=====  ==============================  ==========================  ==========================  ============
+Round  S2 in cycle t-1                 Pair 0 in cycle t-1         Pair 0 in cycle t           Second write
+                                                                                               in S2
+=====  ==============================  ==========================  ==========================  ============
+0, 2   second beat of the last read    read, writeback refused     urgent merge takes write    t+4
+1, 3   empty                           writeback read              urgent merge takes write    t+3
+=====  ==============================  ==========================  ==========================  ============
+
+In neither phase does the second write reach S2 in the stall cycle, and in neither does the writeback read
+refuse the write at t. The reason lies in the port's count of fill entries (see the specification's known
+weaknesses). The merging entry and the victim's entry are both busy, so two requests are accepted in
+consecutive cycles only when the two slots ahead of the first hold no request. The second write therefore
+comes later, or the slot ahead of the depth-test write gives pair 0 away. The only filler that keeps both
+working is the second beat of a replay, and the replay of the merging entry is followed by its completion
+operation, which takes the slot meant for the second write.
+
+The forward guard was then dropped from a scratch copy of the patched RTL, so that an urgent merge takes
+any write. With that RTL every run below gives the same result as with the real one: the twelve bench runs
+pass, and ``merge_forward`` fails at cycle 3303 with the same message. No run tells the two rules apart,
+which matches the earlier row "no guard on forwarded data" above.
+
+=========================================  ======================  ======================
+Run (``make eco-sim TEST=...``, seed 1)    Patched RTL             Without the guard
+=========================================  ======================  ======================
+workload                                   pass                    pass
+random ``+seeds=4``                        pass                    pass
+miss_bandwidth                             pass                    pass
+reset_clk                                  pass                    pass
+reset_ring                                 pass                    pass
+ring                                       pass                    pass
+races                                      pass                    pass
+full_read ``+arbiter``                     pass                    pass
+protocol                                   pass                    pass
+replacement                                pass                    pass
+writeback                                  pass                    pass
+writeback_random ``+seeds=4``              pass                    pass
+merge_forward                              fail (event 5 unseen)   fail (event 5 unseen)
+=========================================  ======================  ======================
+
+The simulator exits with 0 after ``BENCH FAIL``, because the testbench raises ``$error`` only for the
+review cases, so a failed run shows only in its output.
