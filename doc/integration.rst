@@ -63,7 +63,9 @@ Ports             Clock              Outside      Inside     Notes
 
 Every input has a minimum delay of 0 outside the block. The worst hold slack of the block is at a
 ``req_wdata`` input (+5.2 ps at FF, run b2), so the parent must not let a west input change before the clock
-edge. On run b2 every port register lies within 13.7 ps of the mean clock arrival at SS and within 10.3 ps
+edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
+variation around it, can read hold inside the block a few picoseconds worse than the block's own sign-off,
+and should judge hold at FF that way as well as against the timing models. On run b2 every port register lies within 13.7 ps of the mean clock arrival at SS and within 10.3 ps
 at FF.
 
 

@@ -1042,16 +1042,18 @@ described with the change (see `Checks of the revision`_).
 =========================================  ==================
 Result                                     Value
 =========================================  ==================
-Mutants killed, all modules                27 of 30 (90%)
+Mutants killed, all modules                28 of 30 (93%)
 Mutants killed, control logic              19 of 20 (95%)
 Line coverage                              99.7%
 Branch coverage                            99.5%
 =========================================  ==================
 
 The figures come from all eleven entries on the RTL with the full-rate writeback (1,097 of 1,100 lines and
-441 of 443 branches, every line and branch of the writeback covered). Six of the mutants drawn fell in the
-writeback, and all six were caught. The three survivors (a pair's merge grant without reset, a fill entry's
-requested bits, bit 25 of the race-stall counter) are of the kinds explained below.
+441 of 443 branches, every line and branch of the writeback covered), in the sign-off of run rel. Six of the
+mutants drawn fell in the writeback, and all six were caught. The three survivors, two in the sample of all
+modules (a pair's merge grant without reset, an address bit of a write to a fill entry's requested bits) and
+one in the sample of control logic (bit 25 of the race-stall counter), are of the kinds explained below. The
+second revision leaves the same three.
 
 The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
 of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The
@@ -1319,11 +1321,15 @@ Known weaknesses
   eight-sector victims.
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
-* The second revision's routed layout is signed off only once its whole sign-off passes (see the
-  README's status and ``signoff/pending``).
-* The repair step of the ECO script has run only with margins raised to force it (60 ps setup, 40 ps hold).
-  It then added eight hold cells on the new nets and routed them clean, but left the touched paths' setup
-  slack at 50 ps.
+* The ECO's repair may size only the new cells and buffer their own nets. In run rel the touched paths
+  began at -29.5 ps of setup at SS in the flow's timing on extracted wires; repair sized five new cells to
+  +20.9 ps on estimated wires, and after routing they ended at +16.6 ps, under the 20 ps margin. Sign-off
+  reads the revision's worst setup path, which ends at a count flop of pair 1, at +30.3 ps. These paths
+  are the revision's tightest, and a larger change of the arbiters would need repair of base cells, which
+  the frozen placement forbids.
+* The worst hold slack of both revisions is +5.2 and +5.5 ps at FF, at a ``req_wdata`` input. A parent
+  that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
+  (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
   decision`_), so that condition rests on reading the RTL. With four fill entries the case is likely
   unreachable. The writeback read that refuses the depth-test write keeps its victim's entry busy, and the

@@ -312,6 +312,26 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 (0 judged markers, 103 of 512 windows)
      - 13,178 base, 13,185 revision (sign-off)
      - signoff_third.rst
+   * - rel
+     - commit 53bcff2 (release 1.0), clean clone, both revisions with make -j2 -k signoff, record checked
+     - GDS of both revisions, whole sign-off of both, own checks of both, hand-off views
+     - +45.5 base, +30.3 revision (sign-off)
+     - 0
+     - +5.2 ps base, +5.5 ps revision (sign-off)
+     - as r1 (the same global route log, base)
+     - 0 (0 judged markers, 103 of 512 windows)
+     - 13,178 base, 13,185 revision (sign-off)
+     - release_1_0.rst
+   * - rel-release-base, rel-release-eco
+     - run rel's build, signoff run --release on each configuration
+     - release verdict of each revision
+     - as rel
+     - 0
+     - as rel
+     - as rel
+     - as rel
+     - as rel
+     - release_1_0.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

@@ -128,5 +128,6 @@ writeback_random ``+seeds=4``              pass                    pass
 merge_forward                              fail (event 5 unseen)   fail (event 5 unseen)
 =========================================  ======================  ======================
 
-The simulator exits with 0 after ``BENCH FAIL``, because the testbench raises ``$error`` only for the
-review cases, so a failed run shows only in its output.
+In these runs the simulator still exited with 0 after ``BENCH FAIL``, because the testbench raised ``$error``
+only for the review cases, so a failed run showed only in its output. The testbench now ends every failed
+run with ``$fatal``, and ``make eco-sim TEST=merge_forward`` stops with a non-zero status.

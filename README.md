@@ -10,7 +10,7 @@ arbiters by a scripted ECO on the base's routed database.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed base of run b2, with M6 and M7 drawn over the macros and the
+The picture shows the routed base of run b2, whose figures run rel repeated exactly, with M6 and M7 drawn over the macros and the
 registers of each unit in its own colour: the fill engine green, in the north band and down the pair
 channels; the request pipeline yellow, in the west zone; the tag unit red, with the tag column at the west
 end of the macro row; the bank pairs blue, with the eight data macros in four pair columns; the read
@@ -19,50 +19,52 @@ draws it.
 
 ## Status
 
-The base revision `girvan_zc` is signed off. Runs b2 (commit 90b5b9e) and r1 (commit 4050b74), each a clean
-checkout with an empty build folder, built it from the RTL to GDS with `make signoff`, and the sign-off
-command gave SIGNOFF PASS in both with the same figures. The project's own checks pass on its routed netlist
-(run b2). The second revision `girvan_zc_eco` is built by the ECO script on that base (run r1). Its first whole
-sign-off failed only the routing check, whose tool the kernel killed for lack of memory while other runs
-shared the machine. The revision's half of `make signoff`, run again in the same checkout on commit 4291c64,
-gave SIGNOFF PASS (29 checks; frozen with no change to the clock tree, pins, outline or placement, and 52
-cells added), and the ECO proof passed. `signoff run --release` on the base (in run r1's build, commit
-4291c64) gave SIGNOFF PASS: 29 checks pass, the record among them with 30 of 30 figures, and frozen,
-antenna, rebuilt, levels and faults are not applicable. Release 1.0 is not made, because the revision's
-release run has not been made yet, nor its own SLVT and port-clock checks.
+Release 1.0 is commit 53bcff2, and both revisions are signed off. Run rel, a clean checkout of that commit
+with an empty build folder, ran `make -j2 -k signoff`: it built the base from the RTL to GDS and the second
+revision by the ECO script on the base's final database, and the sign-off command gave SIGNOFF PASS for
+`girvan_zc` (29 checks) and for `girvan_zc_eco` (30 checks, frozen among them), with the record check
+matching `runs/signoff.csv` in both. Every own check passed on both revisions: the four-state reset check,
+the scan shift (whose broken-chain copies fail as they must), the SLVT share, the clock arrival at the port
+registers, and the proof of the ECO netlist against the patched RTL. `signoff run --release` on run rel's
+build then gave SIGNOFF PASS for both revisions (runs rel-release-base and rel-release-eco).
+`runs/release_1_0.rst` holds the lines of these runs. Later commits change documents and records, make a
+failed bench run end with a non-zero exit status, and add the revision's stand-alone bench case
+`merge_forward` (below); none of them changes the RTL, the patch's RTL, the constraints or the flow.
 
 `signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
-derived bounds. `runs/` holds the table of runs
-and their records, with lines from the reports (`runs/signoff_third.rst` for the runs above).
+derived bounds. The specification's known weaknesses list the rest: hit reads every other cycle on one
+pair can hold the writeback (50 cycles measured); three mutants survive in each revision, argued but not
+proved; DRC ran on 103 of 512 windows, the command's default draw; no bench run reaches the case in which
+an urgent merge of the revision yields because its data is forwarded, and the case written for it,
+`make eco-sim TEST=merge_forward`, fails, because at four fill entries the port cannot place the two writes
+that it needs back to back (argued from the RTL in `runs/eco_function.rst`, not proved); and the hold
+margin at FF is thin (+5.2 ps), so a parent should also time the block flat (`doc/integration.rst`).
 
 ## Targets and results
 
-The base's figures come from run r1 on commit 4050b74, and equal those of run b2 on commit 90b5b9e. The
-revision's come from its second sign-off in run r1 (commit 4291c64), which rebuilt the same ECO database. Later commits change
-documents, records, the hand-off targets, the broken-chain copy of the scan check and an RTL-only check of
-the revision's bench.
+Every figure comes from run rel on commit 53bcff2 unless the row names another run.
 
 | target | specification | base `girvan_zc` | revision `girvan_zc_eco` | run |
 |---|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +45.5 ps at SS, func and shift | +30.3 ps | r1 |
-| hold | met at SS and FF | worst hold slack +5.2 ps at FF | +5.5 ps | r1 |
-| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | r1 |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 60,351 cells synthesized at `FILL_ENTRIES` = 4, the planned size (the value nearest 50,000); 76,550 placed cells after layout, taps and fill aside | 60,522 synthesized from the patched RTL; 52 cells added by the ECO | synth-6, r1 |
-| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | r1, bench `test=workload` |
-| hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same, with the revision's cases | bench `test=full_read` |
-| writeback rate | one sector per cycle (36 GB/s) | 1,000 sectors per 1,000 cycles | 1,000 | r1, bench `test=writeback` |
-| miss bandwidth | bounds per direction at four entries (specification, Miss bandwidth) | returns 456 against 1,000; read-then-write 404.6 sectors and 33.7 tiles against 750 and 62.5, per 1,000 cycles at a 32-cycle round trip (open) | the same | r1, bench `test=miss_bandwidth` |
-| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.8% routed | the base's outline and pins, frozen | floorplan-6, r1 |
-| SLVT share | at most 32% of cells | 4.2% | not yet run | b2, `make check-vt` |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal above M7, no router violation | routing check passes in the revision's second run (its tool was killed in the first) | r1 |
-| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | 1.70% on VDD and 2.01% on VSS | r1 |
-| DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw); LVS passes | the same | r1 |
-| scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails (394 bits wrong) | b2, r1, `make scan-shift` |
-| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 13.7 ps from the mean | not yet run | b2, r1, `make port-clocks` |
-| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | r1 |
-| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, no clock cell changed; frozen check passes | r1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.5% branches; 28 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches; 28 of 30 and 19 of 20 mutants | r1 |
-| power | reported | 110.0 mW on the workload at TT | 110.0 mW | r1 |
+| main clock | 1.125 GHz (888.889 ps) at SS, 5% OCV | worst setup slack +45.5 ps at SS, func and shift | +30.3 ps, at a count flop that the ECO added | rel |
+| hold | met at SS and FF | worst hold slack +5.2 ps at FF | +5.5 ps | rel |
+| ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | rel |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 60,351 cells synthesized at `FILL_ENTRIES` = 4, the planned size (the value nearest 50,000); 76,550 placed cells after layout, taps and fill aside | 60,522 synthesized from the patched RTL; 52 cells added by the ECO | synth-6, rel |
+| hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | rel, bench `test=workload` |
+| hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same, with the revision's cases | rel, bench `test=full_read` |
+| writeback rate | one sector per cycle (36 GB/s) | 1,000 sectors per 1,000 cycles | 1,000 | rel, bench `test=writeback` |
+| miss bandwidth | bounds per direction at four entries (specification, Miss bandwidth) | returns 456 against 1,000; read-then-write 404.6 sectors and 33.7 tiles against 750 and 62.5, per 1,000 cycles at a 32-cycle round trip (open) | the same | rel, bench `test=miss_bandwidth` |
+| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.8% routed | the base's outline and pins, frozen | floorplan-6, rel |
+| SLVT share | at most 32% of cells | 4.2% of 76,550 cells | 4.2% of 76,602 cells | rel, `make check-vt` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7, no router violation, no open net | the same | rel |
+| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | 1.70% on VDD and 2.01% on VSS | rel |
+| DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw); LVS passes | the same | rel |
+| scan | full scan, 32 chains | 32 chains of up to 669 flops; shift of 7,023 bits passes, the broken copy fails (88 bits wrong) | four chains gain two flops; shift of 7,047 bits passes, the copy with the new scan inputs tied low fails (394 bits wrong) | rel, `make scan-shift` |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 13.7 ps from the mean | the same | rel, `make port-clocks` |
+| equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | rel |
+| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, no clock cell changed; frozen check passes | rel |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.5% branches; 28 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches; 28 of 30 and 19 of 20 mutants | rel |
+| power | reported | 110.0 mW on the workload at TT | 110.0 mW | rel |
 
 ## Using the repository
 
