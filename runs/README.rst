@@ -332,6 +332,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - as rel
      - as rel
      - release_1_0.rst
+   * - post
+     - commit 66527e7, clean clone, the revision's function checks after the release
+     - bench and coverage of the revision (sign-off --only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

@@ -126,3 +126,21 @@ and neither left a check unrun::
 The checks that are not applicable have nothing to judge in this block: the base freezes nothing, the kit
 has no antenna rules, no view is rebuilt, no macro is a hardened block, and no fault is listed. The release
 runs found nothing open.
+
+After the release
+-----------------
+
+Commit b3ff419 ends a failed bench run with a non-zero exit status, and the merged commits 65f1ea0 to
+9c8d4df add the revision's stand-alone case ``merge_forward`` (``runs/eco_function.rst``). Neither changes
+a passing run. A CI run on a clean clone of a4b3d93 with an empty HOME passed in 23 minutes (lock, design,
+bench, coverage and mutants of the base, the flow through global placement with its checks, and the early
+sign-off). Run post, a clean clone of 66527e7, ran the revision's function checks
+(``--only lock,design,bench,coverage``)::
+
+  PASS  bench        16 of 16 items passed, 872 s
+  PASS  coverage     3 of 3 items passed, 873 s
+  SIGNOFF PARTIAL girvan_zc_eco (not signed off): 4 passed; not run: mutants, gatesim, ...
+
+Its figures and coverage (1,104 of 1,107 lines, 446 of 448 branches) equal run rel's. ``make eco-sim
+TEST=merge_forward SEED=1`` now stops with status 2 after ``BENCH FAIL 1 failures``. The revision's mutant
+and gate-simulation checks were not run again on these commits.
