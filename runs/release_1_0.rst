@@ -142,5 +142,10 @@ sign-off). Run post, a clean clone of 66527e7, ran the revision's function check
   SIGNOFF PARTIAL girvan_zc_eco (not signed off): 4 passed; not run: mutants, gatesim, ...
 
 Its figures and coverage (1,104 of 1,107 lines, 446 of 448 branches) equal run rel's. ``make eco-sim
-TEST=merge_forward SEED=1`` now stops with status 2 after ``BENCH FAIL 1 failures``. The revision's mutant
-and gate-simulation checks were not run again on these commits.
+TEST=merge_forward SEED=1`` now stops with status 2 after ``BENCH FAIL 1 failures``. On commit 5c2aeae,
+with run rel's netlists, which these commits leave as they were, the revision's mutant and gate-simulation
+checks and the base's gate simulation passed again::
+
+  PASS  mutants      2 of 2 items passed (girvan_zc_eco: 28 of 30 and 19 of 20, the same three survivors)
+  PASS  gatesim      24 of 24 items passed, 1025 s (girvan_zc_eco)
+  PASS  gatesim      24 of 24 items passed, 477 s (girvan_zc)
