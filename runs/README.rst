@@ -333,8 +333,9 @@ area without macros and fill. Records of the runs that decided something are bes
      - as rel
      - release_1_0.rst
    * - post
-     - commit 66527e7, clean clone, the revision's function checks after the release
-     - bench and coverage of the revision (sign-off --only)
+     - commit 66527e7, clean clone, the revision's function checks after the release; then commit 5c2aeae
+       on run rel's netlists
+     - bench and coverage of the revision, then its mutants and both revisions' gate simulation (sign-off --only)
      - n/a
      - n/a
      - n/a
