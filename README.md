@@ -31,9 +31,10 @@ build then gave SIGNOFF PASS for both revisions (runs rel-release-base and rel-r
 failed bench run end with a non-zero exit status, and add the revision's stand-alone bench case
 `merge_forward` (below); none of them changes the RTL, the patch's RTL, the constraints or the flow.
 
-`signoff/pending` lists what is still open: the miss bandwidth of the directed runs, which stays below its
-derived bounds, and the revision's stand-alone case `merge_forward`, which fails (below). The specification's known weaknesses list the rest: hit reads every other cycle on one
-pair can hold the writeback (50 cycles measured); three mutants survive in each revision, argued but not
+`signoff/pending` lists what is still open, two items that `make signoff` does not judge: the miss
+bandwidth of the directed runs, which stays below its derived bounds, and the revision's stand-alone case
+`merge_forward`, which fails (below). The specification's known weaknesses list the rest: hit reads every
+other cycle on one pair can hold the writeback (50 cycles measured); three mutants survive in each revision, argued but not
 proved; DRC ran on 103 of 512 windows, the command's default draw; no bench run reaches the case in which
 an urgent merge of the revision yields because its data is forwarded, and the case written for it,
 `make eco-sim TEST=merge_forward`, fails, because at four fill entries the port cannot place the two writes
