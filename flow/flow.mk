@@ -197,10 +197,11 @@ cts: $(RESULTS)/4_cts.odb $(call STAGE_REPORTS,4_cts)
 route: $(RESULTS)/5_1_grt.odb $(call STAGE_REPORTS,5_1_grt) $(foreach mode,func shift,$(REPORTS)/5_1_grt.$(mode).placement.figures.txt) \
   $(REPORTS)/5_1_grt.columns.txt $(RESULTS)/5_2_route.odb $(call STAGE_REPORTS,5_2_route)
 final: $(FINAL)/girvan_zc.def $(FINAL)/scan_chains.txt $(call STAGE_REPORTS,6_final)
-layout: place cts route final picture
+layout: place cts route final
 picture: doc/layout.png
 
-# the small picture of the README; it needs the imaging module of the system's Python (python3-pil)
+# the small picture of the README, the only target that writes a committed file. it needs the imaging module
+# of the system's Python (python3-pil), so no other target depends on it.
 doc/layout.png: $(FLOW_WORK)/girvan_zc_final.png scripts/shrink_picture.py
 	/usr/bin/python3 scripts/shrink_picture.py $< $@ 800
 
