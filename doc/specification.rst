@@ -752,6 +752,60 @@ chain holds about 605 flops and one load takes about 6.1 us at 100 MHz. Chain 31
 chains are stitched by location after global placement, and no chain ends on the first stage of a synchronizer.
 
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a change approved after its front-end layers are made can go in by
+metal alone. ``flow/spares.tcl`` adds them right after global placement, ahead of the scan stitch, and the
+detailed placer legalizes them with the rest of the design. They sit in clusters of the same 23 spares and
+one tie cell.
+
+==================  ======================  =======  ==================================================
+Spare               Cell                    Count    Use
+==================  ======================  =======  ==================================================
+Scan flop           SDFHx1_ASAP7_75t_R      2        every register of the block is a scan flop
+Inverter            INVx1_ASAP7_75t_SL      5        inversions, and QN back to true polarity
+Buffer              BUFx2_ASAP7_75t_SL      1        a repeater or a hold delay
+NAND2, NOR2         NAND2x1, NOR2x1 (SL)    2 each   general two-input logic
+AND2                AND2x2_ASAP7_75t_SL     3        enables and qualified selects
+OR2                 OR2x2_ASAP7_75t_SL      1        merging a new condition into a next state
+NOR3, AND4          NOR3x1, AND4x1 (SL)     2, 1     wide conditions
+AOI21, OAI21        AOI21x1, OAI21x1 (SL)   3, 1     two-level forms and XOR
+Tie low             TIELOx1_ASAP7_75t_R     1        ties every input of the cluster
+==================  ======================  =======  ==================================================
+
+The mix follows the change order. Its cones for one pair, synthesized onto these gate types alone (see
+`Metal-only layout of the revision`_), take 5 inverters, 3 AND2, 1 AND4, 3 AOI21, 1 OAI21, 1 NAND2, 2 NOR2
+and 2 NOR3, and two flops, so one cluster holds one pair's change. The buffer, the OR2 and one NAND2
+are left for a late fix. The kit's XOR cells are not used, because the fast library has no timing arcs
+for them. The gates are SLVT, since a spare stands a few microns from the logic that it serves and can't
+be resized by a metal change. The flops are RVT like the base's registers.
+
+==================  ======  ================================================================================
+Clusters            Count   Place, found by query after global placement
+==================  ======  ================================================================================
+Arbiter             8       two for each pair, at the midpoint of the pair's ``grant_write`` and
+                            ``merge_grant`` registers, the second 2.16 um north of the first
+Request control     2       at the median place of the one-bit registers of ``u_request``
+Grid                28      a grid of 10 by 4 points over the core, 30.9 x 38.8 um apart, less the points
+                            within 2 um of a macro
+==================  ======  ================================================================================
+
+The 38 clusters hold 874 spares and 38 tie cells, about 1.1% of the placed cells and 101 um2 (0.8% of the
+standard-cell area). Each pair's arbiter thus has its change twice over beside it, and every point of the
+standard-cell area has a cluster within about 35 um. A cluster is laid out as a block of four rows around
+its point before legalization.
+
+Every input of a spare is tied to its cluster's tie cell, and its outputs are left open. The spare gates,
+the tie cells and the tie nets are dont_touch, so that repair neither removes, sizes nor buffers them. The
+spare flops are left free, because the tree builder stops on a dont_touch flop. A spare flop's clock, data,
+scan input and scan enable are all tied low in the base. It is therefore no sink of the clock tree, draws
+no clock power, holds no chain link, and is seen neither by the scan shift nor by the chain checks. A
+change that uses it connects its clock to a leaf of the tree and its scan pins into an existing chain, all
+by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor3_1``,
+``spare_grid17_flop0``), and the tie cells ``spare_CLUSTER_tie``.
+
+
 Later change
 ============
 
@@ -974,6 +1028,43 @@ Target              Result
 
 The base database comes from this checkout's own build unless ``ECO_BASE`` names the ``6_final.odb`` of
 another build, next to its ``6_final.sdc``.
+
+Metal-only layout of the revision
+---------------------------------
+
+The third configuration, ``girvan_zc_eco_metal``, builds the same patched RTL as ``girvan_zc_eco`` from the
+base's spare cells. No cell is added, removed, moved or resized, fill included, and only wires and vias
+change. It is the form of the change for a base whose front-end layers are already made.
+``flow/eco_metal.tcl`` makes it from the base's final database.
+
+The change's cones for one pair are written in the base's nets as ``eco/zc_arbiter_change.sv``, with the
+nine inputs of the table above (the count flops' inverted outputs among them) and the five next states
+that change. Synthesis maps this module onto the spare gate types alone, with 100 ps from every input to
+every output, which gives 18 gates for each pair. The script reads that netlist and builds each of its
+gates from a spare:
+
+#. The pair's two count flops are the free spare flops nearest to its ``grant_write`` register.
+#. Each gate, in order from the inputs to the outputs, takes the free spare of its type nearest to the mean
+   place of the pins it joins that are already placed: the base's drivers and loads and the spares chosen
+   before it.
+#. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
+   and the D heads of ``merge_grant``, ``grant_write`` and ``refused`` move to the new next states.
+#. The count flops take the clock leaf net of the pair's ``grant_write`` and join a scan chain as in the
+   all-layer revision, ahead of the nearest chain flop of a chain that no other pair joins, with that flop's
+   scan enable.
+
+The nets whose pins changed are routed again, incrementally in the global router and then in the detailed
+router, and nothing else is touched. Timing must be met by the choice of spares and the routing alone,
+since there is no repair step. The setup slack at SS and the hold slack at FF of the paths into the changed
+registers are recorded before and after the change. ``eco_record.txt`` in the variant's reports lists the
+spares used by type, the nets routed again and the layers that changed.
+
+The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
+tree, the pins, their order and the outline to the base's final database. The used spare flops are listed
+under its exceptions, because they become sinks of the clock tree. The equivalence checker proves the
+changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
+register named after the spare flop that holds it.
+
 
 Verification
 ============
