@@ -482,3 +482,120 @@ with what the design does about it. Rows W10 to W15 are cases that the plan hand
      - None
      - No fault.
      - ``test=writeback`` (``writeback_sectors_per_kcycle`` 1,000)
+
+Spare cells and the metal-only change
+=====================================
+
+The spare plan of the base and the metal-only form of the change order (specification, Spare cells and
+Metal-only layout of the revision) were reviewed before any of their scripts. The review had the
+requirements, the plan, the base of release 1.0 as built and the change order's netlist of the all-layer
+revision. It placed the planned clusters on that base, timed the change's cone as synthesized onto the
+spare types with the SS SLVT views and the platform's wire RC, and read the base's sign-off parasitics for
+the paths and the clock leaves. Rows S10 to S14 are cases that the plan handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Each gate took the free spare nearest to the mean place of the pins it joins, and those include far
+       base drivers. On the 1.0 placement pair 3 then took its flops from pair 2's cluster and gates from
+       two grid clusters up to y 98 um, with one internal net of 101 um. ``count_high_next`` of pair 3 missed
+       setup at SS by 26.9 ps and ``count_low_next`` by 9.8 ps, and no repair step follows.
+     - Serious
+     - Each pair's cone takes spares only from the pair's own two arbiter clusters, nearest to the mean
+       place within them. The script times the touched paths on placement wires before it changes any wire,
+       and stops when they miss the margins (20 ps setup, 8 ps hold).
+     - Run m1 (touched paths at +72.6 ps on placement wires and +104.5 ps extracted at SS, +32.1 ps hold at
+       FF)
+   * - S2
+     - A spare flop whose clock is tied low is an unclocked register, which the sign-off check of
+       constrained endpoints fails (76 in the base).
+     - Serious
+     - A spare flop's clock joins ``clk`` before the tree, so the tree builder gives it a leaf. Its data,
+       scan input and scan enable stay tied low. The change moves a used flop to the leaf of its pair's
+       ``grant_write``, which the frozen check's exceptions list.
+     - Sign-off of the base with spares (constrained, clocks)
+   * - S3
+     - The planned points of pair 3's clusters, (117.3, 30.4) and (117.3, 32.6) um at global placement,
+       lie inside ``g_pair[1].u_ram_high``, where no row exists.
+     - Serious
+     - A cluster point within 4 um of a macro moves out past the nearest free edge. The floorplan check
+       holds every spare within 8 um of its cluster's centre and each arbiter cluster within 15 um of the
+       pair's ``grant_write`` or ``merge_grant``.
+     - Floorplan check at global and detailed placement (CI)
+   * - S4
+     - The plan did not say that the scan stitch leaves the spare flops out. A spare stitched into a chain
+       would stop its shift.
+     - Serious
+     - The stitch skips spare flops by name. The chain report and the floorplan check count an unused spare
+       (scan input tied) apart from the chain flops.
+     - Chain report (chains of 668 and 669 flops, 76 unused spares), ``make scan-shift``
+   * - S5
+     - Every spare gate drives a constant output, which the sign-off structure check could fail.
+     - Minor
+     - No fault. The check passed on the base with spares and no listed exception, because no spare output
+       drives a net.
+     - Sign-off structure check of the base with spares
+   * - S6
+     - The base netlist has 76 registers that synthesis did not make, and the plan said only how the
+       metal-only revision names its count registers.
+     - Minor
+     - No fault. Unused spare flops hold a tied input and drive nothing, and both proofs leave them out. The
+       equivalence tool proved the placed netlist with spares in 27 s, and the sign-off equivalence check
+       passed on the final netlist.
+     - ``make ci-equiv``, sign-off equiv of the base
+   * - S7
+     - All four ``refused`` registers stand at x 111.8 to 113.6 um near y 18 um, with no cluster within
+       10 um. The ``refuse`` output of pair 0 runs 54.7 um.
+     - Minor
+     - None. The OR that feeds ``refused`` takes its inputs from the cone, so a wire of that length lies on
+       one side of it wherever it stands, and the path keeps 178 ps by the review's estimate.
+     - Run m1 (slack at the changed registers' data pins)
+   * - S8
+     - The plan said that every point of the standard-cell area has a cluster within about 35 um. The worst
+       point, (248.6, 1.1) um, is 50.3 um away.
+     - Minor
+     - The plan now says about 50 um.
+     - Review computation
+   * - S9
+     - The 10 um square at x 130 to 140 um, y 20 to 30 um is 57% full after detailed placement, and three
+       clusters bring it to about 65%, the die's peak.
+     - Minor
+     - None. The clusters stand where the arbiters are, and the base routed with no overflow.
+     - Run s1 (global route)
+   * - S10
+     - Spares of each type within 20 um of each pair's ``grant_write``, for the change built twice over.
+     - None
+     - No fault. Pair 0 has three clusters within 20 um where two are needed, and pairs 1 to 3 share seven
+       where six are needed.
+     - Review computation
+   * - S11
+     - x1 SLVT spares over the wire lengths of S10 at SS and 1.125 GHz.
+     - None
+     - No fault once S1 is fixed. The base leaves 226 to 436 ps at the changed data pins. The all-layer
+       revision's -29.5 ps before repair came from its four-level RVT mapping, not from the budget.
+     - Run m1
+   * - S12
+     - The clock leaf of each pair's ``grant_write`` after it gains the count flops.
+     - None
+     - No fault. Pairs 2 and 3 share one leaf, which gains four sinks: 3.0 ps more insertion at SS and 1.5
+       ps at FF, slew from 26 to 32 ps. The other leaves change by about 1 ps.
+     - Sign-off of the metal-only revision (clocks, slack)
+   * - S13
+     - Chains that gain flops, and hold at FF on the new links and the touched paths.
+     - None
+     - No fault. Four chains grow to 670 or 671 flops, 0.45% apart against the 1% rule. Links like the new
+       ones hold by 22.8 to 25.6 ps at FF, and the changed data pins by 44.7 to 100.7 ps.
+     - Run m1, ``make scan-shift`` on the metal-only revision
+   * - S14
+     - Cost of the spares: area, leakage, utilization, SLVT share.
+     - None
+     - No fault. 100.8 um2, 4.0 uW of leakage at TT (0.25% of the block), 48.78% at the start of placement
+       and about 52% routed, SLVT from 4.2% to about 5.2% of cells.
+     - Run s1 (cell classes), ``make check-vt``

@@ -756,8 +756,8 @@ Spare cells
 -----------
 
 The base carries spare cells, so that a change approved after its front-end layers are made can go in by
-metal alone. ``flow/spares.tcl`` adds them right after global placement, ahead of the scan stitch, and the
-detailed placer legalizes them with the rest of the design. They sit in clusters of the same 23 spares and
+metal alone. ``flow/spares.tcl`` adds them right after global placement, ahead of the scan stitch, which
+leaves them out, and the detailed placer legalizes them with the rest of the design. They sit in clusters of the same 23 spares and
 one tie cell.
 
 ==================  ======================  =======  ==================================================
@@ -785,7 +785,8 @@ be resized by a metal change. The flops are RVT like the base's registers.
 Clusters            Count   Place, found by query after global placement
 ==================  ======  ================================================================================
 Arbiter             8       two for each pair, at the midpoint of the pair's ``grant_write`` and
-                            ``merge_grant`` registers, the second 2.16 um north of the first
+                            ``merge_grant`` registers, the second 2.16 um north of the first (south
+                            where north is not free)
 Request control     2       at the median place of the one-bit registers of ``u_request``
 Grid                28      a grid of 10 by 4 points over the core, 30.9 x 38.8 um apart, less the points
                             within 2 um of a macro
@@ -793,16 +794,22 @@ Grid                28      a grid of 10 by 4 points over the core, 30.9 x 38.8 
 
 The 38 clusters hold 874 spares and 38 tie cells, about 1.1% of the placed cells and 101 um2 (0.8% of the
 standard-cell area). Each pair's arbiter thus has its change twice over beside it, and every point of the
-standard-cell area has a cluster within about 35 um. A cluster is laid out as a block of four rows around
-its point before legalization.
+standard-cell area has a cluster within about 50 um. Global placement can leave registers over a macro,
+so a point within 4 um of a macro moves out past the macro's nearest free edge. A cluster is laid out as a
+block of four rows around its point before legalization. The floorplan check holds every spare within 8 um
+of its cluster's centre, and each arbiter cluster within 15 um of its pair's ``grant_write`` or
+``merge_grant``, which the detailed placer may move apart.
 
-Every input of a spare is tied to its cluster's tie cell, and its outputs are left open. The spare gates,
-the tie cells and the tie nets are dont_touch, so that repair neither removes, sizes nor buffers them. The
-spare flops are left free, because the tree builder stops on a dont_touch flop. A spare flop's clock, data,
-scan input and scan enable are all tied low in the base. It is therefore no sink of the clock tree, draws
-no clock power, holds no chain link, and is seen neither by the scan shift nor by the chain checks. A
-change that uses it connects its clock to a leaf of the tree and its scan pins into an existing chain, all
-by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor3_1``,
+Every input of a spare gate is tied to its cluster's tie cell, and its outputs are left open. The spare
+gates, the tie cells and the tie nets are dont_touch, so that repair neither removes, sizes nor buffers
+them. The spare flops are left free for the tree builder, which stops on a dont_touch flop. A spare flop's
+clock joins ``clk`` before the tree is built, so that it gets a leaf near its cluster and the timer sees a
+clocked register. A register with its clock tied would be unclocked, which the sign-off check of
+constrained endpoints fails. Its data, scan input and scan enable are tied low, so it holds 0, drives
+nothing and joins no chain. The chain report and the floorplan check count a spare flop whose scan input
+is tied apart from the chain flops. Both equivalence proofs leave the unused spares out, since nothing
+observes them. A change that uses a spare flop moves its clock to the leaf it needs and connects its scan
+pins into an existing chain, all by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor3_1``,
 ``spare_grid17_flop0``), and the tie cells ``spare_CLUSTER_tie``.
 
 
@@ -1043,25 +1050,29 @@ that change. Synthesis maps this module onto the spare gate types alone, with 10
 every output, which gives 18 gates for each pair. The script reads that netlist and builds each of its
 gates from a spare:
 
-#. The pair's two count flops are the free spare flops nearest to its ``grant_write`` register.
-#. Each gate, in order from the inputs to the outputs, takes the free spare of its type nearest to the mean
-   place of the pins it joins that are already placed: the base's drivers and loads and the spares chosen
-   before it.
+#. The pair's two count flops are the free spare flops of its two arbiter clusters nearest to its
+   ``grant_write`` register.
+#. Each gate, in order from the inputs to the outputs, takes the free spare of its type in the same two
+   clusters nearest to the mean place of the pins it joins that are already placed: the base's drivers and
+   loads and the spares chosen before it. Spares from farther clusters would put long wires inside the
+   cone, which no repair could buffer.
 #. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
    and the D heads of ``merge_grant``, ``grant_write`` and ``refused`` move to the new next states.
 #. The count flops take the clock leaf net of the pair's ``grant_write`` and join a scan chain as in the
    all-layer revision, ahead of the nearest chain flop of a chain that no other pair joins, with that flop's
    scan enable.
 
-The nets whose pins changed are routed again, incrementally in the global router and then in the detailed
-router, and nothing else is touched. Timing must be met by the choice of spares and the routing alone,
-since there is no repair step. The setup slack at SS and the hold slack at FF of the paths into the changed
+Before any wire changes, the touched paths are timed on placement wires, and the script stops when they
+miss ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (20 ps and 8 ps), since there is no repair step. The nets
+whose pins changed are then routed again, incrementally in the global router and then in the detailed
+router, and nothing else is touched. The setup slack at SS and the hold slack at FF of the paths into the changed
 registers are recorded before and after the change. ``eco_record.txt`` in the variant's reports lists the
 spares used by type, the nets routed again and the layers that changed.
 
 The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
 tree, the pins, their order and the outline to the base's final database. The used spare flops are listed
-under its exceptions, because they become sinks of the clock tree. The equivalence checker proves the
+under its exceptions, because they leave their own clock leaf for the leaf of their pair's
+``grant_write``. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 
