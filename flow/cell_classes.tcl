@@ -54,6 +54,7 @@ if {[info exists ::env(FLOW_PLACED_CELLS)] && $::env(FLOW_PLACED_CELLS) != ""} {
 # inserted cells by name
 # the first pattern that matches gives the class
 set patterns {
+  {^spare_} spares
   {^(input|output)\d+$} port_buffers
   {^port_input_buffer\d*$} port_buffers
   {^scan_(input|output)_buffer_\d+$} port_buffers
@@ -70,7 +71,7 @@ set rows {
   synth_flops synth_clock_gates synth_ties synth_other
   removed_flops removed_clock_gates removed_ties removed_buffers removed_other
   scan_swap resizing
-  port_buffers scan_enable design_repair setup_repair setup_rebuilt hold_buffers clock_tree taps ties
+  port_buffers scan_enable design_repair setup_repair setup_rebuilt hold_buffers clock_tree taps ties spares
   unclassed
 }
 foreach row $rows {
@@ -153,7 +154,9 @@ foreach inst [$block getInsts] {
 
   # inserted cells
   set class unclassed
-  if {[string match TIE* $master_name]} {
+  if {[string match spare_* $name]} {
+    set class spares
+  } elseif {[string match TIE* $master_name]} {
     set class ties
   } elseif {[regexp {^rebuffer\d+$} $name]} {
     if {[string index $stage 0] <= 3 || [dict exists $placed_repair $name]} {
@@ -220,6 +223,7 @@ set labels {
   clock_tree {clock tree buffers}
   taps {taps and end caps}
   ties {inserted ties}
+  spares {spare cells and their ties}
   unclassed {unclassed}
 }
 set report [open $::env(FLOW_REPORT) w]

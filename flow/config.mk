@@ -63,8 +63,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 
-# scan
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# spare cells and scan
+# one cluster of spares holds the change order of one pair, as synthesized onto these gate types, with
+# a few cells over for a late fix. the gates are SLVT, because a metal change can't resize them.
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R:2 INVx1_ASAP7_75t_SL:5 BUFx2_ASAP7_75t_SL:1 NAND2x1_ASAP7_75t_SL:2 \
+  NOR2x1_ASAP7_75t_SL:2 AND2x2_ASAP7_75t_SL:3 OR2x2_ASAP7_75t_SL:1 NOR3x1_ASAP7_75t_SL:2 AND4x1_ASAP7_75t_SL:1 \
+  AOI21x1_ASAP7_75t_SL:3 OAI21x1_ASAP7_75t_SL:1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_finish.tcl
 
 # port buffers
 # the smallest buffer is now a delay cell, so the port buffer is named

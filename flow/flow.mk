@@ -30,7 +30,8 @@ endef
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/report_stage.tcl
-PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/global_place_finish.tcl flow/spares.tcl \
+  flow/scan_stitch.tcl flow/port_buffers.tcl
 config_section = awk '/^\# $(1)$$$$/ {p = 1} /^\# $(2)$$$$/ {p = 0} p' flow/config.mk
 
 $(HASHES)/floorplan.sha: $(NETLIST) FORCE

@@ -91,14 +91,32 @@ if {$longest - $shortest > 0.01 * $shortest} {
   lappend faults "clk chains from $shortest to $longest flops, more than 1% apart"
 }
 
+# a spare flop that no change has used has its scan input tied low
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[unused_spare $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
-  lappend faults "[tcl::mathop::+ {*}$lengths] flops in chains, of $scan_flops scan flops"
+  lappend faults "[tcl::mathop::+ {*}$lengths] flops in chains, of $scan_flops clocked scan flops"
 }
 
 foreach fault $faults {
@@ -107,4 +125,4 @@ foreach fault $faults {
 if {[llength $faults] > 0} {
   utl::error FLW 953 "[llength $faults] faults in the scan chains"
 }
-puts "scan chains: clk chains of $shortest to $longest flops, ring_clk chain of [lindex $lengths end], $scan_flops flops in all"
+puts "scan chains: clk chains of $shortest to $longest flops, ring_clk chain of [lindex $lengths end], $scan_flops flops in all, $spare_flops unused spare flops"

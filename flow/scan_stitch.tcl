@@ -19,7 +19,9 @@ proc clock_flops {port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "CLK"} {
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] == "CLK"} {
         lappend flops $inst
       } elseif {[regexp {^(ICG|BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
@@ -90,14 +92,20 @@ proc port_buffer {name net location} {
 
 set main_flops [clock_flops clk]
 set ring_flops [clock_flops ring_clk]
+# spare flops stay off the chains until a change uses one
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 if {[llength $main_flops] + [llength $ring_flops] != $scan_flops} {
-  utl::error FLW 952 "[llength $main_flops] clk and [llength $ring_flops] ring_clk flops found, of $scan_flops scan flops"
+  utl::error FLW 952 "[llength $main_flops] clk and [llength $ring_flops] ring_clk flops found, of $scan_flops scan flops and $spare_flops spares"
 }
 
 # strips of equal length

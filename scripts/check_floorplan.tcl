@@ -12,7 +12,7 @@ proc fault {text} {
 # settings
 set settings [dict create]
 set file [open $settings_file]
-foreach line [split [read $file] \n] {
+foreach line [split [string map [list "\\\n" " "] [read $file]] \n] {
   if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
   }
@@ -188,13 +188,14 @@ foreach layer {M8 M9} {
 }
 
 # scan flops
+# spare flops are counted apart, since they join no chain in the base
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
     incr plain_flops
-  } elseif {[string match SDFH* $master]} {
+  } elseif {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -278,6 +279,169 @@ if {$chained == 0} {
     fault "$chained of $scan_flops scan flops are on a chain"
   }
   lappend notes "$chained scan flops on 32 chains"
+}
+
+# spare cells
+# every cluster holds the planned cells and one tie cell, every spare input but a flop's clock is on the
+# cluster's tie net, and no spare output reaches anything. arbiter clusters stand beside their pair's arbiter, the request
+# clusters beside each other, and the grid clusters at the points of a 10 by 4 grid. an arbiter cluster
+# must lie within 15 um of the pair's grant_write or merge_grant, which the detailed placer may move apart.
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc distance {a b} {
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# a spare flop's clock is clk itself before the tree is built, and a leaf of the tree after it
+proc clock_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] == "clk"} {
+      return clk
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+set planned [dict create]
+set planned_cells 1
+foreach item [dict get $settings SPARE_CELLS] {
+  lassign [split $item :] master count
+  dict set planned $master $count
+  incr planned_cells $count
+}
+set tie_master [dict get $settings SPARE_TIE_CELL]
+dict set planned $tie_master 1
+
+set clusters [dict create]
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_([a-z]+[0-9]+[ab]?)_} $name -> cluster]} {
+    dict lappend clusters $cluster $inst
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set registers [regsub {\$.*$} [string map {\\ {}} $name] {}] $inst
+  }
+}
+
+if {$at_start} {
+  if {[dict size $clusters] > 0} {
+    fault "spare cells stand in the floorplan, before global placement"
+  }
+} else {
+  set kinds {arb 8 request 2 grid 28}
+  foreach {kind expected} $kinds {
+    set found [llength [lsearch -all -regexp [dict keys $clusters] "^${kind}\[0-9\]"]]
+    if {$found != $expected} {
+      fault "$found $kind spare clusters, not $expected"
+    }
+  }
+  if {[dict size $clusters] != 38} {
+    fault "[dict size $clusters] spare clusters, not 38"
+  }
+
+  set grid_points {}
+  for {set column 0} {$column < 10} {incr column} {
+    for {set row 0} {$row < 4} {incr row} {
+      lappend grid_points [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / 10}] \
+        [expr {[$core yMin] + ($row + 0.5) * [$core dy] / 4}]]
+    }
+  }
+
+  set spare_cells 0
+  dict for {cluster insts} $clusters {
+    incr spare_cells [llength $insts]
+
+    # count by type
+    set counts [dict create]
+    foreach inst $insts {
+      dict incr counts [[$inst getMaster] getName]
+    }
+    dict for {master count} $planned {
+      set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+      if {$have != $count} {
+        fault "spare cluster $cluster holds $have $master, not $count"
+      }
+    }
+    if {[llength $insts] != $planned_cells} {
+      fault "spare cluster $cluster holds [llength $insts] cells, not $planned_cells"
+    }
+
+    # place
+    set centre [centre_of $insts]
+    foreach inst $insts {
+      if {[distance [centre_of [list $inst]] $centre] > 8.0} {
+        fault "spare [$inst getName] lies [format %.1f [distance [centre_of [list $inst]] $centre]] um from its cluster"
+      }
+    }
+    if {[regexp {^arb([0-3])} $cluster -> pair]} {
+      set nearest 1e9
+      foreach register {grant_write merge_grant} {
+        set place [centre_of [list [dict get $registers "g_pair\[$pair\].u_pair.$register"]]]
+        set nearest [expr {min($nearest, [distance $centre $place])}]
+      }
+      if {$nearest > 15.0} {
+        fault [format "spare cluster %s lies %.1f um from the arbiter of pair %d" $cluster $nearest $pair]
+      }
+    } elseif {[string match grid* $cluster]} {
+      set nearest 1e9
+      foreach point $grid_points {
+        set nearest [expr {min($nearest, [distance $centre $point])}]
+      }
+      if {$nearest > 6.0} {
+        fault [format "spare cluster %s lies %.1f um from the nearest grid point" $cluster $nearest]
+      }
+    }
+
+    # ties and outputs
+    set tie_net "NULL"
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] == $tie_master} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set tie_net [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {$tie_net == "NULL"} {
+      fault "spare cluster $cluster has no tie net"
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm getInst] ni $insts} {
+        fault "tie net [$tie_net getName] of cluster $cluster reaches [[$iterm getInst] getName]"
+      }
+    }
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"} {
+          if {$net == "NULL" || $net == $tie_net || [clock_driver $net] == ""} {
+            fault "spare clock [$inst getName]/[[$iterm getMTerm] getName] is not on the clock"
+          }
+        } elseif {[$iterm isInputSignal] && $net != $tie_net} {
+          fault "spare input [$inst getName]/[[$iterm getMTerm] getName] is not tied"
+        } elseif {[$iterm isOutputSignal] && $net != "NULL" && $net != $tie_net && [llength [$net getITerms]] > 1} {
+          fault "spare output [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+  }
+  lappend notes "$spare_cells spare cells in [dict size $clusters] clusters"
 }
 
 foreach fault $faults {
