@@ -78,8 +78,21 @@ def edit(text):
     return text[:end] + "\n".join(logic) + "\n" + text[end:]
 
 
+# the metal-only layout holds each count register in a spare flop, which its ECO record names
+def spare_flops(record):
+    held = {}
+    for line in Path(record).read_text().splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "register":
+            held[words[1]] = words[2]
+    if len(held) != 2 * PAIRS:
+        sys.exit(f"eco_hints: {len(held)} count registers in {record}")
+    return held
+
+
 def main():
     source, target = Path(sys.argv[1]), Path(sys.argv[2])
+    held = spare_flops(sys.argv[3]) if len(sys.argv) > 3 else {}
     target.mkdir(parents=True, exist_ok=True)
     for stage in STAGES:
         (target / stage).write_text(edit((source / stage).read_text()))
@@ -88,7 +101,8 @@ def main():
     for pair in range(PAIRS):
         for bit in range(2):
             register = f"g_pair[{pair}].u_pair.merge_refusals[{bit}]"
-            ladder += f"{register}\tkept\t{register}$_DFF_P_\tQN\tinverted\t-\n"
+            instance = held.get(register, f"{register}$_DFF_P_")
+            ladder += f"{register}\tkept\t{instance}\tQN\tinverted\t-\n"
     (target / "ladder.txt").write_text(ladder)
 
 

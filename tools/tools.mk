@@ -188,3 +188,17 @@ scan-shift-broken: $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) $(SYNTH_DIR)/cell
 	@grep "SCAN SHIFT FAIL" $(SCAN_DIR)/broken.log
 
 .PHONY: scan-shift scan-shift-broken
+
+# the change order's cone of one pair for the metal-only revision, mapped onto the spare gate types alone,
+# which flow/config.mk lists
+CONE_DIR := build/eco_metal/cone
+
+$(CONE_DIR)/cone.v: export CONE_SETTINGS = flow/config.mk
+$(CONE_DIR)/cone.v: export CONE_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+$(CONE_DIR)/cone.v: export CONE_RTL = eco/zc_arbiter_change.sv
+$(CONE_DIR)/cone.v: export CONE_SDC = eco/zc_arbiter_change.sdc
+$(CONE_DIR)/cone.v: export CONE_DIR := $(CONE_DIR)
+$(CONE_DIR)/cone.v: eco/zc_arbiter_change.sv eco/zc_arbiter_change.sdc tools/cone_synth.tcl flow/config.mk
+	@mkdir -p $(@D)
+	$(SYNTH_EXE) tools/cone_synth.tcl > $(CONE_DIR)/cone.log 2>&1 || { tail -20 $(CONE_DIR)/cone.log; exit 1; }
+	@grep -h 'FLOW-040' $(CONE_DIR)/cone.log
