@@ -27,7 +27,7 @@ ECO_FINAL := $(FLOW_WORK)/eco_final
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 8
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl flow/eco.mk
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) flow/eco.tcl flow/eco_common.tcl flow/eco.mk
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(call RUN, flow/eco.tcl, FLOW_VARIANT=eco ECO_START=$(abspath $(ECO_BASE)) ECO_SDC=$(abspath $(ECO_BASE_SDC)) \
@@ -58,6 +58,8 @@ $(ECO_REPORTS)/6_final.%.figures.txt: $(ECO_RESULTS)/6_final.odb flow/report_tim
 
 # equivalence of the changed layout with the patched sources, guided by the base's synthesis, whose
 # names the layout keeps
+# the proof's own make takes the changed netlist as it is, since with the patched sources in RTL_FILES it
+# would otherwise build the base again from them
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
 .PHONY: eco eco-synth eco-equiv eco-timing
@@ -66,7 +68,7 @@ eco: $(ECO_FINAL)/girvan_zc.def $(ECO_FINAL)/scan_chains.txt
 eco-timing: $(ECO_REPORTS)/6_final.func.figures.txt $(ECO_REPORTS)/6_final.shift.figures.txt
 	cat $^
 eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_SRC)/design.json $(ECO_HINTS)/hints.lec
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_FINAL)/girvan_zc.v \
+	$(MAKE) --no-print-directory -o $(ECO_FINAL)/girvan_zc.v equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_FINAL)/girvan_zc.v \
 	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_HINTS)
 
 # hand-off views of the revision, as the base's, one corner a session
