@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_metal.mk
 include model/Makefile.inc
 include eco/eco.mk
 
@@ -54,13 +55,15 @@ own-checks: final
 	$(MAKE) --no-print-directory check-vt VT_NETLIST=$(FINAL)/girvan_zc.v
 	$(MAKE) --no-print-directory port-clocks
 
-# the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks,
-# then the second revision's ECO on the base's final database, its sign-off and its proof
+# the whole sign-off from a clean checkout: the base's layout to GDS, the sign-off command and the own
+# checks, then the two forms of the change on the base's final database, each with its sign-off, its
+# proof against the patched RTL and the same own checks
 ECO_SIGNOFF_CONFIG := signoff/girvan_zc_eco.toml
+METAL_SIGNOFF_CONFIG := signoff/girvan_zc_eco_metal.toml
 
-# the two revisions are judged one after the other, or side by side with make -j2 -k signoff
-.PHONY: signoff signoff-base signoff-eco
-signoff: signoff-base signoff-eco
+# the three configurations are judged one after the other, or side by side with make -j3 -k signoff
+.PHONY: signoff signoff-base signoff-eco signoff-eco-metal
+signoff: signoff-base signoff-eco signoff-eco-metal
 
 signoff-base: layout $(SYNTH_DIR)/cell_models.v
 	status=0; \
@@ -75,24 +78,38 @@ signoff-eco: eco eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DIR)/cell_mode
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# the own checks on the second revision's layout
-# the broken-chain copy ties low the scan inputs of the new count flops, so the chains that gained them
-# must fail the shift
-$(ECO_REPORTS)/6_final.port_clocks.%.txt: $(ECO_RESULTS)/6_final.odb flow/port_clocks.tcl $(FUNC_SDC)
-	$(call RUN, flow/port_clocks.tcl, FLOW_VARIANT=eco FLOW_STAGE=6_final FLOW_CORNER=$* \
-	  FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_REPORT=$@ PORT_SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS))
+signoff-eco-metal: eco-metal eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DIR)/cell_models.v
+	status=0; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/girvan_zc_eco_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-metal-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-metal-own-checks || status=1; \
+	exit $$status
 
-.PHONY: eco-port-clocks eco-own-checks
-eco-port-clocks: $(ECO_REPORTS)/6_final.port_clocks.slow.txt $(ECO_REPORTS)/6_final.port_clocks.fast.txt
-	@cat $^
+# the own checks on a revision's layout
+# the broken-chain copy ties low the scan inputs of the flops that the change put into the chains, so the
+# chains that gained them must fail the shift. arguments: target prefix, flow variant, final folder,
+# instance pattern of the new flops.
+define revision_checks
+$(FLOW_WORK)/reports/asap7/girvan_zc/$(2)/6_final.port_clocks.%.txt: $(FLOW_WORK)/results/asap7/girvan_zc/$(2)/6_final.odb \
+  flow/port_clocks.tcl $(FUNC_SDC)
+	$$(call RUN, flow/port_clocks.tcl, FLOW_VARIANT=$(2) FLOW_STAGE=6_final FLOW_CORNER=$$* \
+	  FLOW_SDC=$$(abspath $$(FUNC_SDC)) FLOW_REPORT=$$@ PORT_SKEW_LIMIT_PS=$$(PORT_SKEW_LIMIT_PS))
 
-eco-own-checks: eco eco-src
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)"
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/girvan_zc.v
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_DIR=build/eco/scan SCAN_BREAK=merge_refusals \
-	  SCAN_NETLIST=$(ECO_FINAL)/girvan_zc.v SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
-	$(MAKE) --no-print-directory check-vt VT_NETLIST=$(ECO_FINAL)/girvan_zc.v
-	$(MAKE) --no-print-directory eco-port-clocks
+.PHONY: $(1)-port-clocks $(1)-own-checks
+$(1)-port-clocks: $(foreach corner,slow fast,$(FLOW_WORK)/reports/asap7/girvan_zc/$(2)/6_final.port_clocks.$(corner).txt)
+	@cat $$^
+
+$(1)-own-checks: $(1) eco-src
+	$$(MAKE) --no-print-directory xcheck RTL_FILES="$$(ECO_RTL_FILES)"
+	$$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(3)/girvan_zc.v
+	$$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_DIR=build/$(2)/scan SCAN_BREAK='$(4)' \
+	  SCAN_NETLIST=$(3)/girvan_zc.v SCAN_CHAINS=$(3)/scan_chains.txt
+	$$(MAKE) --no-print-directory check-vt VT_NETLIST=$(3)/girvan_zc.v
+	$$(MAKE) --no-print-directory $(1)-port-clocks
+endef
+
+$(eval $(call revision_checks,eco,eco,$(ECO_FINAL),merge_refusals))
+$(eval $(call revision_checks,eco-metal,eco_metal,$(METAL_FINAL),spare_arb[0-3][ab]_flop))
 
 # feed points of the static drop analysis, from the bump array over the routed grid
 .PHONY: sources

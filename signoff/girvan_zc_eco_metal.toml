@@ -1,0 +1,20 @@
+include = ["signoff/girvan_zc.limits.toml", "signoff/girvan_zc.sources.toml", "signoff/girvan_zc.common.toml"]
+# the same patched sources as girvan_zc_eco, built from the base's spare cells by metal alone
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/girvan_zc.v"
+def = "build/flow/eco_metal_final/girvan_zc.def"
+gds = "build/flow/eco_metal_final/girvan_zc.gds"
+
+# no cell of the base is added, removed, moved or resized, fill included
+[frozen]
+start = "build/flow/final/girvan_zc.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_arb*_flop*"]
+reason = "the count flops are spare flops of the arbiter clusters, which move from their own clock leaf to the leaf that clocks their pair's grant_write"
+
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 500
