@@ -209,9 +209,9 @@ lappend notes "$scan_flops scan flops"
 
 # scan chains
 # each scan input is followed to the next scan flop, searching through buffers and inverters, since a
-# link may carry repair buffers and a flop output may also feed logic through buffers. until stitching
-# no scan input reaches a scan flop. after it, all 32 must end on their scan outputs and take in every
-# scan flop.
+# link may carry repair buffers and a flop output may also feed logic through buffers. setup repair may
+# size an inverter on a link into a CKINV cell. until stitching no scan input reaches a scan flop. after
+# it, all 32 must end on their scan outputs and take in every scan flop.
 proc next_links {net} {
   set found {}
   set nets [list $net]
@@ -234,7 +234,7 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && $pin == "SI"} {
         lappend found [list flop [[$inst findITerm QN] getNet]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin == "A"} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin == "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
