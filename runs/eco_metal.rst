@@ -1,0 +1,68 @@
+Metal-only layout of the change
+===============================
+
+Run m1 built ``girvan_zc_eco_metal`` by ``flow/eco_metal.tcl`` on the final database of run spare-3 (commit
+486992b), with the change's cone as synthesis mapped it onto the spare gate types (18 gates for each
+pair, ``build/eco_metal/cone/cone.v``). The script took every spare from the pair's own two arbiter
+clusters, timed the touched paths on placement wires before any wire changed, and routed only the nets
+whose pins changed. It ran in 38 s on eight threads, and the equivalence proof against the patched RTL in
+under a minute.
+
+========================================  =========
+Record (``eco_record.txt``)               m1
+========================================  =========
+Cells added, removed, moved, resized      0, 0, 0, 0
+Spares used                               80
+Nets routed again                         128
+Layers of their wires, before and after   M1 to M7
+Router violations after the route         0
+Antenna violations                        0
+========================================  =========
+
+==================  ======  =====================
+Spare type          Used    Left in the base
+==================  ======  =====================
+SDFHx1 (RVT)        8       68
+INVx1               20      170
+AND2x2              12      102
+AOI21x1             12      102
+NOR2x1              8       68
+NOR3x1              8       68
+NAND2x1             4       72
+AND4x1              4       34
+OAI21x1             4       34
+BUFx2               0       38
+OR2x2               0       38
+==================  ======  =====================
+
+The count registers are held by ``spare_arb0a_flop0`` and ``flop1`` (pair 0), ``spare_arb1a_flop0`` and
+``flop1`` (pair 1), ``spare_arb2b_flop0`` and ``flop1`` (pair 2), and ``spare_arb3a_flop1`` and ``flop0``
+(pair 3), as the record lists. The nets routed again are the cone's own nets, the tie nets that lost pins, the data
+heads of the changed registers, the clock leaves that gained or lost a count flop, and the scan links and
+enables of the four chains that the flops joined (11, 14, 15 and 16). No wire above M7 changed, and the
+frozen check of sign-off (``--only frozen`` on m1) found the base layers, placement, pins, pin order and
+outline unchanged, and four changes of the clock tree's sinks, which its exceptions for the arbiter
+clusters' spare flops allow.
+
+Timing of the touched paths, setup at SS and hold at FF, from the script's own timer on the base's
+extraction before the change and on extracted wires after it:
+
+===========================================  ==========  ===========================  ==========
+Paths                                        Before      Placement wires, no route    Routed
+===========================================  ==========  ===========================  ==========
+Into the changed data pins, setup            +221.6 ps   n/a                          +104.5 ps
+Into the changed data pins, hold             +61.9 ps    n/a                          +49.4 ps
+Through the spares used, setup               n/a         +72.6 ps                     +104.5 ps
+Through the spares used, hold                n/a         +31.7 ps                     +32.1 ps
+===========================================  ==========  ===========================  ==========
+
+The worst touched path runs from ``u_fill.tile[2][1]`` through the merge logic of pair 1 into the
+``refused`` register, with three SLVT spares at its end (NOR3, AOI21 and INV, 112 ps with their wires). The
+all-layer revision on the same base needed repair of two new cells to reach +27.0 ps on those paths, from
+-23.0 ps with its four-level RVT gates. The metal-only change meets timing by its mapping and its choice of
+spares alone.
+
+The own checks on m1's layout passed: the four-state reset check on the patched RTL and on the netlist,
+the scan shift (7,047 bits on 32 chains, longest 670), with its broken copy, in which the used spare flops'
+scan inputs are tied low, failing with 406 bits wrong; an SLVT share of 5.4% of 76,746 cells; and the
+clock at the port registers with no fault at SS and FF.
