@@ -3,9 +3,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/$::env(FLOW_STAGE).def
 
-# units told apart by the colour of their registers, and the spare clusters by their own
+# units told apart by the colour of their registers
 # only registers keep their unit's name after synthesis, so the gates between them stay uncoloured
-set colours {u_fill* 0 u_request* 1 u_tags* 4 g_pair* 7 u_read_xbar* 3 u_writeback* 5 spare_* 2}
+set colours {u_fill* 0 u_request* 1 u_tags* 4 g_pair* 7 u_read_xbar* 3 u_writeback* 5}
 foreach {pattern colour} $colours {
   select -type Inst -name $pattern -highlight $colour
 }
