@@ -50,6 +50,9 @@ instance names, which the flow never reuses, so a name also tells the stage that
    * - inserted ties
      - tie cells not in the netlist
      - resizing after placement, behind the two reset synchronizers
+   * - spare cells and their ties
+     - ``spare_<cluster>_<type>N``, ``spare_<cluster>_tie``
+     - the spare stage after global placement (release 1.1)
 
 Fillers are left out. No cell of any stage fell into the row of cells that no rule classes.
 
@@ -366,3 +369,35 @@ Not checked
 * The hold buffers that remain needed were not reduced. One delay cell ahead of the ``req_wdata`` fork
   could serve both registers of a bit, and a chain order that takes the clock leaves from late to
   early would keep scan links hold-safe, but neither was tried.
+
+Release 1.1
+-----------
+
+The base of release 1.1 (run s1, synthesis as synth-6) carries 38 clusters of spare cells. ``make
+cell-classes`` counts them in a class of their own, and they hold 912 cells and 100.8 um2 at every stage
+from detailed placement on. Nothing resizes, buffers or removes them, because the gates and ties are
+dont_touch and the flops have no path. The routed layout by class:
+
+=====================================  =======  ==========
+Class (run s1, 6_final)                Cells    Area (um2)
+=====================================  =======  ==========
+Synthesized netlist                    60,339   10,271.0
+Synthesized cells removed              -816     -103.6
+Scan swap of 20,817 flops                       +1,517.6
+Resizing of 5,071 cells                         +24.1
+Port buffers                           2,843    176.7
+Scan enable tree                       432      51.5
+Design-rule repair buffers             6,401    478.4
+Setup repair buffers                   2,255    180.6
+Logic rebuilt by setup repair          260      28.4
+Hold buffers                           2,907    215.1
+Clock tree buffers                     1,211    282.5
+Taps and end caps                      6,626    193.2
+Inserted ties                          2        0.1
+Spare cells and their ties             912      100.8
+Routed layout                          83,372   13,416.4
+=====================================  =======  ==========
+
+The spares add 1.1% of the cells and 0.75% of the area. Their 76 flops are sinks of the clock tree. The
+other classes come from a netlist (synth-6) and a placement that differ from route-8's, so they are not
+compared with the table above.
