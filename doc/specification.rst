@@ -1444,6 +1444,18 @@ Known weaknesses
   two apart. ``+test=merge_forward`` fails for this reason (see `Checks of the revision`_).
 * The port checks of the revision's cases do not see the exact count, and a merge that took the pair after
   one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
+* The metal-only revision takes its spares from the pair's own two arbiter clusters, which hold the change
+  twice over. After it, each pair keeps about one cluster's worth beside it (26 spares and two flops), so
+  a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
+  clusters, with longer wires.
+* The frozen check of the metal-only revision excepts every spare flop of the arbiter clusters
+  (``spare_arb*_flop*``), 16 flops of which 8 are used, because the used ones are known only when the
+  script has chosen them. A clock change at one of the other eight would pass that check.
+* The metal-only change routes again the clock leaf nets that gain or lose a count flop, so those leaves'
+  wires differ from the base's, within the frozen check's clock tree, which compares cells, places and
+  sinks.
+* The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
+  estimate. The routed touched paths keep more than 100 ps of setup slack (run m1).
 * Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
   within one ``ring_clk`` period, which holds at the specified clocks.
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
