@@ -1445,7 +1445,7 @@ Known weaknesses
 * The port checks of the revision's cases do not see the exact count, and a merge that took the pair after
   one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
 * The metal-only revision takes its spares from the pair's own two arbiter clusters, which hold the change
-  twice over. After it, each pair keeps about one cluster's worth beside it (26 spares and two flops), so
+  twice over. After it, each pair keeps about one cluster's worth beside it (26 spares, two of them flops), so
   a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
   clusters, with longer wires.
 * The frozen check of the metal-only revision excepts every spare flop of the arbiter clusters
