@@ -8,11 +8,25 @@ of its channel on its north edge, with the register ring and test access on its 
 synthesis set four fill entries. The die is 311.58 x 157.41 um with a core of 309.42 x 155.25 um, fixed
 at the RTL freeze.
 
-Two revisions are delivered. The base, ``girvan_zc``, is the routed layout of run b2, on which the whole
-sign-off passes. The second revision, ``girvan_zc_eco``, adds the later change to the bank arbiters by an ECO
-on the base's final database. The two share the outline, pins, macros, constraints and power grid, and at
-the ports they differ only in the cycles in which ``req_ready`` falls (see `Revisions`_). Both keep the cell
-name ``girvan_zc``, so a chip instantiates one revision or the other.
+Three configurations are delivered. The base, ``girvan_zc``, carries 38 clusters of unused spare cells.
+The later change to the bank arbiters is delivered in two forms, both from the base's final database and
+with the same function: ``girvan_zc_eco`` adds new cells on every layer, and ``girvan_zc_eco_metal`` builds
+the change from the base's spare cells and changes only wires and vias. All three share the outline, pins,
+macros, constraints and power grid, and at the ports the two forms of the change differ from the base only
+in the cycles in which ``req_ready`` falls (see `Revisions`_). All keep the cell name ``girvan_zc``, so a
+chip instantiates one of them.
+
+==========================  ==================================================================
+Configuration               Fits
+==========================  ==================================================================
+``girvan_zc``               The change is not approved, or not wanted.
+``girvan_zc_eco``           The change is approved before the block's front-end masks are
+                            made. Every mask follows the revision's own layout.
+``girvan_zc_eco_metal``     The change is approved after the base's front-end masks are made.
+                            Those masks stay as the base's, and only the metal and via masks
+                            follow the revision (M1 to M7 and their vias; M8 and M9 are
+                            unchanged).
+==========================  ==================================================================
 
 
 Clocks

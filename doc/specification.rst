@@ -812,6 +812,11 @@ observes them. A change that uses a spare flop moves its clock to the leaf it ne
 pins into an existing chain, all by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor3_1``,
 ``spare_grid17_flop0``), and the tie cells ``spare_CLUSTER_tie``.
 
+The base as built (run s1) holds the 912 planned cells, 100.8 um2, at every stage from detailed placement
+on, and the floorplan check passes with them at global placement, at detailed placement and on the final
+database. Pair 3's clusters stand in the south band at y 17.6 and 15.4 um, below the macro over which
+global placement had left its registers (``runs/spares.rst``).
+
 
 Later change
 ============
@@ -1075,6 +1080,11 @@ under its exceptions, because they leave their own clock leaf for the leaf of th
 ``grant_write``. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
+
+On the base of run s1 the change uses 80 spares: 8 flops, 20 inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3,
+4 NAND2, 4 AND4 and 4 OAI21. It routes 128 nets again. On extracted wires the paths through the spares
+keep +104.5 ps of setup at SS and +32.1 ps of hold at FF, and the paths into the changed data pins went
+from +221.6 and +61.9 ps before the change to +104.5 and +49.4 ps (run m1, ``runs/eco_metal.rst``).
 
 
 Verification
