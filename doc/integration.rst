@@ -75,12 +75,12 @@ Ports             Clock              Outside      Inside     Notes
 ``scan_in/out``   clk or ring_clk    4.0 ns       5.97 ns    Shift mode, chain 31 on ``ring_clk``
 ================  =================  ===========  =========  ============================================
 
-Every input has a minimum delay of 0 outside the block. The worst hold slack of the block is at a
-``req_wdata`` input (+5.2 ps at FF, run b2), so the parent must not let a west input change before the clock
-edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
+Every input has a minimum delay of 0 outside the block. The worst hold slack of each configuration is at a
+``req_wdata`` input (+7.0, +6.5 and +6.0 ps at FF for the base, ``girvan_zc_eco`` and
+``girvan_zc_eco_metal``, run s1), so the parent must not let a west input change before the clock edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
 variation around it, can read hold inside the block a few picoseconds worse than the block's own sign-off,
-and should judge hold at FF that way as well as against the timing models. On run b2 every port register lies within 13.7 ps of the mean clock arrival at SS and within 10.3 ps
-at FF.
+and should judge hold at FF that way as well as against the timing models. On run s1 every port register lies within 19.4 ps of the mean clock arrival at SS and within 18.4 ps
+at FF, in all three configurations.
 
 
 Memory side
@@ -93,11 +93,11 @@ north input. They may depend on the block's valid outputs in the same cycle, whi
 Fill requests carry the ids 0 to 3, one for each fill entry, and name only the sectors that the entry still
 needs. The controller returns each requested sector exactly once, one sector per cycle, in any order and
 without backpressure. Four entries keep at most 32 sectors outstanding. At a round trip of 32 cycles, read
-misses of uncompressed tiles return 456 sectors per 1,000 cycles (``test=miss_returns``, run b2).
+misses of uncompressed tiles return 456 sectors per 1,000 cycles (``test=miss_returns``, run s1).
 
 The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
 write direction of the channel. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
-eight sectors (``test=writeback``, run b2). The transfers of one tile are never interleaved with those of
+eight sectors (``test=writeback``, run s1). The transfers of one tile are never interleaved with those of
 another tile, and the next tile may follow in the cycle after the last transfer. The sectors of a tile come
 in any order. ``mem_wr_sector`` names each one, and ``mem_wr_last`` marks the last transfer of the tile rather
 than its highest sector. A writeback is accepted when the transfer with ``mem_wr_last`` completes, and the
@@ -135,8 +135,10 @@ bumps to those points belongs to the chip and adds to the drop inside the block.
 drop, from the supply down to the feed points, into the rest of that budget. The data macros are counted at
 4 mW each and the tag macros at 1 mW.
 
-On run b2 the drop is 1.70% on VDD and 2.01% on VSS, both worst at the supply pin of the tag macro of way 1
-in the west zone, and the block draws 110 mW on the workload run at TT. The power of the macros comes from
+On run s1 the drop is 1.70% on VDD and 2.01% on VSS in all three configurations, both worst at the supply
+pin of the tag macro of way 1 in the west zone, and the block draws 110.1 to 110.2 mW on the workload run at
+TT. Of the base's 110.1 mW the macros draw 76.9, the registers 13.8, the logic 14.3 and the clock network
+5.2, and leakage is 1.6. The power of the macros comes from
 their models alone, so both figures are estimates.
 
 
@@ -144,17 +146,19 @@ Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1%, at 668 and 669 flops in the base (run b2), so one load takes about
+registers and are balanced within 1%, at 668 and 669 flops in the base (run s1), so one load takes about
 6.7 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
 The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
 ``scan_out`` low. The routed netlist has them all.
 
 The ASAP7 scan flops have only an inverted output, so whether a chain inverts depends on its flops. The chain
-report of each revision (``build/flow/final/scan_chains.txt`` for the base and
-``build/flow/eco_final/scan_chains.txt`` for the revision) lists the flops of every chain in shift order and
-whether its output is inverted. The test patterns of each revision must come from its own netlist and chain
-report, because the revision's chains differ (see `Revisions`_).
+report of each configuration (``build/flow/final/scan_chains.txt`` for the base,
+``build/flow/eco_final/scan_chains.txt`` and ``build/flow/eco_metal_final/scan_chains.txt`` for the two
+forms of the change) lists the flops of every chain in shift order and
+whether its output is inverted. The test patterns of each configuration must come from its own netlist and
+chain report, because the chains of the three differ (see `Revisions`_). The base's 76 spare flops are on
+no chain.
 
 
 Revisions
@@ -197,21 +201,26 @@ Power               Supply pins, grid, feed points (``signoff/girvan_zc.sources.
 Scan                32 chains with the same ports and shift rules
 ==================  ============================================================================
 
-The ECO adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates), moves no
-cell and changes no clock buffer. The eight flops are clocked from existing leaves of the clock tree and join
-four scan chains, two flops in each, which then hold 670 flops (chains 11, 14, 15 and 16 in run e2). The
-flow's timing report of the revision gives +16.6 ps of setup at SS and +7.4 ps of hold at FF (run e2). The
-revision's whole sign-off has not been recorded yet, so it is not signed off.
+``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates),
+moves no cell and changes no clock buffer. ``girvan_zc_eco_metal`` adds, moves and resizes no cell, fill
+included: it connects 80 of the base's spare cells (the eight count flops and 72 gates) by new wires and
+vias on M1 to M7. In both, the eight flops are clocked from the leaves of the clock tree that clock their
+pairs' arbiters and join four scan chains, two flops in each, which then hold 670 flops (chains 11, 14, 15
+and 16). The sign-off of run s1 gives +46.5 ps of setup at SS and +6.5 ps of hold at FF for
+``girvan_zc_eco``, and +63.8 ps and +6.0 ps for ``girvan_zc_eco_metal``. Both are signed off.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions, with the same file names in a folder for each:
-``build/handoff/girvan_zc/`` from the base's routed layout, and ``build/handoff/girvan_zc_eco/`` from the
-database that the ECO leaves. The revision's GDS, abstract, timing models, netlist and parasitics are
-therefore written from its own layout. ``make eco-handoff`` builds the revision's folder alone. The SDC files
-of the two folders are the same, because the revision keeps the constraints.
+``make handoff`` builds the views of all three configurations, with the same file names in a folder for each:
+``build/handoff/girvan_zc/`` from the base's routed layout, and ``build/handoff/girvan_zc_eco/`` and
+``build/handoff/girvan_zc_eco_metal/`` from the databases that the two ECO scripts leave. Each form of the
+change therefore has its GDS, abstract, timing models, netlist and parasitics written from its own layout.
+``make eco-handoff`` and ``make eco-metal-handoff`` build one folder alone. The SDC files of the folders are
+the same, because the change keeps the constraints. The GDS of ``girvan_zc_eco_metal`` places the same
+cells as the base's at the same places, which the frozen check's base layers item holds (run s1), so it
+differs from the base's only in its wires and vias.
 
 =========  ==================================  =================================================
 View       File                                Contents
@@ -232,5 +241,5 @@ SDC        ``girvan_zc_func.sdc``,             Block constraints for each mode
 
 The constraints and the timing models name no driving cell, so the parent's own drivers are not counted
 twice. The timing models leave out path exceptions with ``-through`` or ``-to``, which can make them tighter
-than the block. The timing and IR-drop reports come from sign-off and stay under ``build/signoff/girvan_zc/``
-and ``build/signoff/girvan_zc_eco/``.
+than the block. The timing and IR-drop reports come from sign-off and stay under ``build/signoff/girvan_zc/``,
+``build/signoff/girvan_zc_eco/`` and ``build/signoff/girvan_zc_eco_metal/``.
