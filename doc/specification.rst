@@ -836,7 +836,9 @@ patch ``eco/girvan_zc_eco.patch``, which make applies to a copy of ``rtl/``, ``t
 ``build/eco/src``, and an ECO script on the routed base database. The macros and the clock tree are frozen, at
 most 500 cells may be added or moved, and the new flops join existing clock leaves and scan chains. The
 equivalence checker proves the changed layout equal to the changed RTL. The revision has its own sign-off
-configuration, ``signoff/girvan_zc_eco.toml``, with the same limits.
+configuration, ``signoff/girvan_zc_eco.toml``, with the same limits. From release 1.1 the same change is
+also delivered as a metal-only ECO built from the base's spare cells (see `Metal-only layout of the
+revision`_).
 
 Refusal count
 -------------
@@ -1180,8 +1182,9 @@ first sector read of a writeback as separate steps with any delay between them, 
 in the line in between.
 
 Sign-off runs on the level ``girvan_zc`` in the modes ``func`` and ``shift``, with ``signoff/girvan_zc.toml``
-for the base and ``signoff/girvan_zc_eco.toml`` for the later change. Both include the limits in
-``signoff/girvan_zc.limits.toml``.
+for the base, and ``signoff/girvan_zc_eco.toml`` and ``signoff/girvan_zc_eco_metal.toml`` for the two forms
+of the later change. All three include the limits in ``signoff/girvan_zc.limits.toml`` and the shared
+settings in ``signoff/girvan_zc.common.toml``.
 
 
 Own checks
@@ -1433,13 +1436,16 @@ Known weaknesses
   eight-sector victims.
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
-* The ECO's repair may size only the new cells and buffer their own nets. In run rel the touched paths
-  began at -29.5 ps of setup at SS in the flow's timing on extracted wires; repair sized five new cells to
-  +20.9 ps on estimated wires, and after routing they ended at +16.6 ps, under the 20 ps margin. Sign-off
-  reads the revision's worst setup path, which ends at a count flop of pair 1, at +30.3 ps. These paths
+* The all-layer ECO's repair may size only the new cells and buffer their own nets. In run rel (release
+  1.0) the touched paths began at -29.5 ps of setup at SS in the flow's timing on extracted wires; repair
+  sized five new cells to +20.9 ps on estimated wires, and after routing they ended at +16.6 ps, under the
+  20 ps margin. On the 1.1 base (run s1) they began at -23.0 ps and ended at +27.0 ps after two cells were
+  sized, and sign-off reads the revision's worst setup path, which ends at a count flop of pair 1, at
+  +46.5 ps. These paths
   are the revision's tightest, and a larger change of the arbiters would need repair of base cells, which
   the frozen placement forbids.
-* The worst hold slack of both revisions is +5.2 and +5.5 ps at FF, at a ``req_wdata`` input. A parent
+* The worst hold slack of the three configurations is +7.0, +6.5 and +6.0 ps at FF (run s1), at a
+  ``req_wdata`` input. A parent
   that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
   (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
