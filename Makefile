@@ -87,8 +87,8 @@ signoff-eco-metal: eco-metal eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DI
 
 # the own checks on a revision's layout
 # the broken-chain copy ties low the scan inputs of the flops that the change put into the chains, so the
-# chains that gained them must fail the shift. arguments: target prefix, flow variant, final folder,
-# instance pattern of the new flops.
+# chains that gained them must fail the shift. the template takes the target prefix, the flow variant,
+# the final folder and the instance pattern of those flops.
 define revision_checks
 $(FLOW_WORK)/reports/asap7/girvan_zc/$(2)/6_final.port_clocks.%.txt: $(FLOW_WORK)/results/asap7/girvan_zc/$(2)/6_final.odb \
   flow/port_clocks.tcl $(FUNC_SDC)

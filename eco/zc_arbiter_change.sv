@@ -1,4 +1,3 @@
-// the change order's next states of one pair, written in the nets that the base already has
 module zc_arbiter_change (
   input  logic count_low_n,
   input  logic count_high_n,

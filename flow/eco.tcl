@@ -181,7 +181,6 @@ proc legalize {cells} {
 legalize $added
 
 # scan
-set joined {}
 join_chains $new_flops
 
 # fill, supplies and routing of the nets whose pins changed

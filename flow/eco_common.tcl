@@ -190,9 +190,14 @@ proc extract {} {
   file delete $spef
 }
 
+# a change whose paths are not timed must not pass as met
 proc touched_slack {delay corner} {
+  set paths [find_timing_paths -through $::touched -path_delay $delay -corner $corner -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 985 "no timed path runs through the changed cells"
+  }
   set worst 1e9
-  foreach path [find_timing_paths -through $::touched -path_delay $delay -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path $paths {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst

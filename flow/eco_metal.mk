@@ -1,6 +1,4 @@
-# metal-only layout of the change, girvan_zc_eco_metal
-# the change is built from the base's spare cells by a script on the base's final database, with the
-# same patched sources as the all-layer revision
+# girvan_zc_eco_metal
 METAL_RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/eco_metal
 METAL_REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/eco_metal
 METAL_FINAL := $(FLOW_WORK)/eco_metal_final

@@ -54,13 +54,15 @@ set cone {}
 foreach {match master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
   set connections {}
   foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $pins] {
+    if {[regexp {^[0-9]+'} $net]} {
+      utl::error FLW 984 "the cone netlist ties $name/$pin to a constant, which would need a tie cell"
+    }
     lappend connections $pin $net
   }
   lappend cone [list $master $name $connections]
 }
 
 # gates in order from the cone's inputs to its outputs
-set output_pins {Y}
 set driven [dict create]
 foreach gate $cone {
   lassign $gate master name connections
@@ -102,7 +104,8 @@ foreach inst [$block getInsts] {
   }
   set free 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK" && ![string match spare_*_low [[$iterm getNet] getName]]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK" \
+        && ([$iterm getNet] == "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
       set free 0
     }
   }

@@ -96,7 +96,11 @@ proc unused_spare {inst} {
   if {![string match spare_* [$inst getName]]} {
     return 0
   }
-  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+  set net [[$inst findITerm SI] getNet]
+  if {$net == "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }

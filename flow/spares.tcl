@@ -45,9 +45,7 @@ proc median {values} {
 
 # one cluster
 # a spare flop's clock joins clk, so that the tree builder gives it a leaf and the timer sees a clocked
-# register. its data, scan input and scan enable are tied low with every gate input of the cluster.
-# the cells are dealt, widest first, into four rows around the point, and the detailed placer makes
-# them legal with the rest of the design.
+# register. an unclocked register would fail the check of constrained endpoints.
 set ::spare_clock [[$::spare_block findBTerm clk] getNet]
 
 proc add_cluster {name x y} {
@@ -167,7 +165,7 @@ proc next_point {x y} {
   if {[free $x [expr {$y + $step}]]} {
     return [list $x [expr {$y + $step}]]
   }
-  return [list $x [expr {$y - $step}]]
+  return [free_point $x [expr {$y - $step}]]
 }
 
 set registers [spare_registers]

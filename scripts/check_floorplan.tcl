@@ -282,10 +282,8 @@ if {$chained == 0} {
 }
 
 # spare cells
-# every cluster holds the planned cells and one tie cell, every spare input but a flop's clock is on the
-# cluster's tie net, and no spare output reaches anything. arbiter clusters stand beside their pair's arbiter, the request
-# clusters beside each other, and the grid clusters at the points of a 10 by 4 grid. an arbiter cluster
-# must lie within 15 um of the pair's grant_write or merge_grant, which the detailed placer may move apart.
+# an arbiter cluster may lie up to 15 um from its pair's grant_write or merge_grant, because the detailed
+# placer can move those two apart
 proc centre_of {insts} {
   set x 0
   set y 0

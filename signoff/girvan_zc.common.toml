@@ -1,5 +1,3 @@
-# sign-off settings that every revision of the block shares: modes, workload, macro models, port
-# drivers and loads, crossings and inserted scan
 patience = 3
 
 [[mode]]
