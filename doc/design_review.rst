@@ -519,7 +519,7 @@ the paths and the clock leaves. Rows S10 to S14 are cases that the plan handled.
      - Serious
      - A spare flop's clock joins ``clk`` before the tree, so the tree builder gives it a leaf. Its data,
        scan input and scan enable stay tied low. The change moves a used flop to the leaf of its pair's
-       ``grant_write``, which the frozen check's exceptions list.
+       ``grant_write``, which the frozen check's exceptions cover.
      - Sign-off of the base with spares (constrained, clocks)
    * - S3
      - The planned points of pair 3's clusters, (117.3, 30.4) and (117.3, 32.6) um at global placement,
@@ -533,8 +533,8 @@ the paths and the clock leaves. Rows S10 to S14 are cases that the plan handled.
      - The plan did not say that the scan stitch leaves the spare flops out. A spare stitched into a chain
        would stop its shift.
      - Serious
-     - The stitch skips spare flops by name. The chain report and the floorplan check count an unused spare
-       (scan input tied) apart from the chain flops.
+     - The stitch skips spare flops by name. The chain report counts an unused spare (scan input tied)
+       apart from the chain flops, and the floorplan check counts the spare flops apart by name.
      - Chain report (chains of 668 and 669 flops, 76 unused spares), ``make scan-shift``
    * - S5
      - Every spare gate drives a constant output, which the sign-off structure check could fail.
@@ -597,5 +597,5 @@ the paths and the clock leaves. Rows S10 to S14 are cases that the plan handled.
      - Cost of the spares: area, leakage, utilization, SLVT share.
      - None
      - No fault. 100.8 um2, 4.0 uW of leakage at TT (0.25% of the block), 48.78% at the start of placement
-       and about 52% routed, SLVT from 4.2% to about 5.2% of cells.
+       and about 52% routed, SLVT from 4.2% to about 5.2% of cells (run s1 measured 5.4%).
      - Run s1 (cell classes), ``make check-vt``

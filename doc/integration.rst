@@ -23,9 +23,8 @@ Configuration               Fits
 ``girvan_zc_eco``           The change is approved before the block's front-end masks are
                             made. Every mask follows the revision's own layout.
 ``girvan_zc_eco_metal``     The change is approved after the base's front-end masks are made.
-                            Those masks stay as the base's, and only the metal and via masks
-                            follow the revision (M1 to M7 and their vias; M8 and M9 are
-                            unchanged).
+                            Those masks stay as the base's, and only the masks of M1 to M7
+                            and their vias follow the revision. M8 and M9 stay unchanged.
 ==========================  ==================================================================
 
 
@@ -203,7 +202,7 @@ Scan                32 chains with the same ports and shift rules
 
 ``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates),
 moves no cell and changes no clock buffer. ``girvan_zc_eco_metal`` adds, moves and resizes no cell, fill
-included: it connects 80 of the base's spare cells (the eight count flops and 72 gates) by new wires and
+included. It connects 80 of the base's spare cells (the eight count flops and 72 gates) by new wires and
 vias on M1 to M7. In both, the eight flops are clocked from the leaves of the clock tree that clock their
 pairs' arbiters and join four scan chains, two flops in each, which then hold 670 flops (chains 11, 14, 15
 and 16). The sign-off of run s1 gives +46.5 ps of setup at SS and +6.5 ps of hold at FF for

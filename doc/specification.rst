@@ -771,7 +771,7 @@ AND2                AND2x2_ASAP7_75t_SL     3        enables and qualified selec
 OR2                 OR2x2_ASAP7_75t_SL      1        merging a new condition into a next state
 NOR3, AND4          NOR3x1, AND4x1 (SL)     2, 1     wide conditions
 AOI21, OAI21        AOI21x1, OAI21x1 (SL)   3, 1     two-level forms and XOR
-Tie low             TIELOx1_ASAP7_75t_R     1        ties every input of the cluster
+Tie low             TIELOx1_ASAP7_75t_R     1        ties the cluster's inputs, flop clocks aside
 ==================  ======================  =======  ==================================================
 
 The mix follows the change order. Its cones for one pair, synthesized onto these gate types alone (see
@@ -792,7 +792,7 @@ Grid                28      a grid of 10 by 4 points over the core, 30.9 x 38.8 
                             within 2 um of a macro
 ==================  ======  ================================================================================
 
-The 38 clusters hold 874 spares and 38 tie cells, about 1.1% of the placed cells and 101 um2 (0.8% of the
+The 38 clusters hold 874 spares and 38 tie cells, about 1.2% of the placed cells and 101 um2 (0.8% of the
 standard-cell area). Each pair's arbiter thus has its change twice over beside it, and every point of the
 standard-cell area has a cluster within about 50 um. Global placement can leave registers over a macro,
 so a point within 4 um of a macro moves out past the macro's nearest free edge. A cluster is laid out as a
@@ -806,15 +806,16 @@ them. The spare flops are left free for the tree builder, which stops on a dont_
 clock joins ``clk`` before the tree is built, so that it gets a leaf near its cluster and the timer sees a
 clocked register. A register with its clock tied would be unclocked, which the sign-off check of
 constrained endpoints fails. Its data, scan input and scan enable are tied low, so it holds 0, drives
-nothing and joins no chain. The chain report and the floorplan check count a spare flop whose scan input
-is tied apart from the chain flops. Both equivalence proofs leave the unused spares out, since nothing
+nothing and joins no chain. The chain report counts a spare flop whose scan input is tied apart from the
+chain flops, and the floorplan check counts the spare flops apart by name. Both equivalence proofs leave the unused spares out, since nothing
 observes them. A change that uses a spare flop moves its clock to the leaf it needs and connects its scan
-pins into an existing chain, all by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor3_1``,
+pins into an existing chain, all by metal. Spares are named ``spare_CLUSTER_TYPE`` with a number (``spare_arb2b_nor31``,
 ``spare_grid17_flop0``), and the tie cells ``spare_CLUSTER_tie``.
 
 The base as built (run s1) holds the 912 planned cells, 100.8 um2, at every stage from detailed placement
-on, and the floorplan check passes with them at global placement, at detailed placement and on the final
-database. Pair 3's clusters stand in the south band at y 17.6 and 15.4 um, below the macro over which
+on. The floorplan check passes with them at detailed placement (run s1), at global placement (the flow
+that CI runs) and on the final database (run spare-3, the same layout, once the check followed CKINV
+cells on the scan links). Pair 3's clusters stand in the south band at y 17.6 and 15.4 um, below the macro over which
 global placement had left its registers (``runs/spares.rst``).
 
 
@@ -1064,7 +1065,8 @@ gates from a spare:
    loads and the spares chosen before it. Spares from farther clusters would put long wires inside the
    cone, which no repair could buffer.
 #. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
-   and the D heads of ``merge_grant``, ``grant_write`` and ``refused`` move to the new next states.
+   and the D pins of ``merge_grant``, ``grant_write`` and ``refused``, at the head of any hold buffers in
+   front of them, move to the new next states.
 #. The count flops take the clock leaf net of the pair's ``grant_write`` and join a scan chain as in the
    all-layer revision, ahead of the nearest chain flop of a chain that no other pair joins, with that flop's
    scan enable.
@@ -1077,9 +1079,9 @@ registers are recorded before and after the change. ``eco_record.txt`` in the va
 spares used by type, the nets routed again and the layers that changed.
 
 The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
-tree, the pins, their order and the outline to the base's final database. The used spare flops are listed
-under its exceptions, because they leave their own clock leaf for the leaf of their pair's
-``grant_write``. The equivalence checker proves the
+tree, the pins, their order and the outline to the base's final database. Its exceptions name every spare
+flop of the arbiter clusters, because the used ones, known only when the script has chosen them, leave
+their own clock leaf for the leaf of their pair's ``grant_write``. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 

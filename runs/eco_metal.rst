@@ -37,8 +37,8 @@ OR2x2               0       38
 
 The count registers are held by ``spare_arb0a_flop0`` and ``flop1`` (pair 0), ``spare_arb1a_flop0`` and
 ``flop1`` (pair 1), ``spare_arb2b_flop0`` and ``flop1`` (pair 2), and ``spare_arb3a_flop1`` and ``flop0``
-(pair 3), as the record lists. The nets routed again are the cone's own nets, the tie nets that lost pins, the data
-heads of the changed registers, the clock leaves that gained or lost a count flop, and the scan links and
+(pair 3), as the record lists. The nets routed again are the cone's own nets, the tie nets that lost pins,
+the nets at the data pins of the changed registers, the clock leaves that gained or lost a count flop, and the scan links and
 enables of the four chains that the flops joined (11, 14, 15 and 16). No wire above M7 changed, and the
 frozen check of sign-off (``--only frozen`` on m1) found the base layers, placement, pins, pin order and
 outline unchanged, and four changes of the clock tree's sinks, which its exceptions for the arbiter
@@ -62,7 +62,12 @@ all-layer revision on the same base needed repair of two new cells to reach +27.
 -23.0 ps with its four-level RVT gates. The metal-only change meets timing by its mapping and its choice of
 spares alone.
 
-The own checks on m1's layout passed: the four-state reset check on the patched RTL and on the netlist,
-the scan shift (7,047 bits on 32 chains, longest 670), with its broken copy, in which the used spare flops'
-scan inputs are tied low, failing with 406 bits wrong; an SLVT share of 5.4% of 76,746 cells; and the
-clock at the port registers with no fault at SS and FF.
+The own checks on m1's layout passed:
+
+* the four-state reset check on the patched RTL and on the netlist,
+* the scan shift of 7,047 bits on 32 chains (longest 670), whose broken copy, with the used spare flops'
+  scan inputs tied low, fails with 406 bits wrong,
+* an SLVT share of 5.4% of 76,746 cells,
+* the clock at the port registers, with no fault at SS and FF.
+
+Run s1 repeated m1 exactly, with the same ECO record.

@@ -398,6 +398,6 @@ Spare cells and their ties             912      100.8
 Routed layout                          83,372   13,416.4
 =====================================  =======  ==========
 
-The spares add 1.1% of the cells and 0.75% of the area. Their 76 flops are sinks of the clock tree. The
+The spares add 1.1% of the cells with taps and 0.75% of the area. Their 76 flops are sinks of the clock tree. The
 other classes come from a netlist (synth-6) and a placement that differ from route-8's, so they are not
 compared with the table above.

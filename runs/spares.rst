@@ -51,8 +51,8 @@ to the RTL in 27 s (``make ci-equiv``). The cell classes count the spares as a c
 
 The floorplan check's spare part was seen to fail on two bad copies of spare-3's placed DEF: one spare
 NOR3 changed from SLVT to RVT (``spare cluster grid05 holds 1 NOR3x1_ASAP7_75t_SL, not 2``), and one
-spare input taken off its tie net (``spare input spare_grid05_nand20/A is not tied``). Both runs exited
-with status 2.
+spare input taken off its tie net (``spare input spare_grid05_nand20/A is not tied``). In both the check
+exited with status 1, and make with status 2.
 
 The routed floorplan check of spare-3 also showed that the chain search of the check stopped at a
 ``CKINVDCx20`` that setup repair had put on the last link of chains 12 and 15. The chain report, which
