@@ -61,7 +61,8 @@ own-checks: final
 ECO_SIGNOFF_CONFIG := signoff/girvan_zc_eco.toml
 METAL_SIGNOFF_CONFIG := signoff/girvan_zc_eco_metal.toml
 
-# the three configurations are judged one after the other, or side by side with make -j3 -k signoff
+# the three configurations are judged one after the other, or two at a time with make -j2 -k signoff, since
+# three side by side can run out of memory
 .PHONY: signoff signoff-base signoff-eco signoff-eco-metal
 signoff: signoff-base signoff-eco signoff-eco-metal
 
