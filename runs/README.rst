@@ -343,6 +343,87 @@ area without macros and fill. Records of the runs that decided something are bes
      - n/a
      - n/a
      - release_1_0.rst
+   * - spare-1
+     - synth-6, spare clusters at the arbiters' midpoints in the global placement
+     - detailed placement, floorplan check failed (pair 3's clusters displaced)
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
+     - spares.rst
+   * - spare-2
+     - synth-6, cluster points moved out of the macros, spare flops with their clocks tied
+     - GDS, floorplan checks passed
+     - not recorded
+     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - spares.rst
+   * - spare-3
+     - synth-6, spare flops clocked from clk, commit 486992b
+     - GDS, sign-off structure, equiv and rtl groups
+     - +61.8 (flow report)
+     - 0
+     - +8.5 ps (flow report), 2,907 hold buffers
+     - 44 edges, none over the physical tracks
+     - 0
+     - 13,416.4 with taps
+     - spares.rst, growth.rst
+   * - m1
+     - spare-3 database, metal-only ECO
+     - GDS of ``girvan_zc_eco_metal``, frozen and structure groups
+     - +56.5 (flow report), touched paths +104.5
+     - 0
+     - +8.5 ps (flow report), touched paths +32.1 ps
+     - n/a (incremental route)
+     - 0
+     - unchanged
+     - eco_metal.rst
+   * - s1
+     - commit 486992b, clean clone, all three configurations with make -j3 -k signoff SIGNOFF_JOBS=5
+     - GDS of all three, whole sign-off of all three with --record, own checks, proofs
+     - +63.8 base, +46.5 ``girvan_zc_eco``, +63.8 ``girvan_zc_eco_metal`` (sign-off)
+     - 0
+     - +7.0, +6.5 and +6.0 ps (sign-off)
+     - 44 edges, none over the physical tracks (base)
+     - 0 (0 judged markers, 103 of 512 windows)
+     - 13,223.2 base, 13,230.4 ``girvan_zc_eco``, 13,223.2 ``girvan_zc_eco_metal`` (sign-off)
+     - release_1_1.rst
+   * - rel11
+     - commit 5ac4dc7 (release 1.1), clean clone, make -j3 -k signoff SIGNOFF_FLAGS=--release, record checked
+     - GDS of all three, release verdict of the base, own checks and proofs of all three; the sign-off
+       runs of both forms of the change killed by the out-of-memory killer
+     - +63.8 base (sign-off)
+     - 0
+     - +7.0 ps base (sign-off)
+     - as s1
+     - 0 (base)
+     - 13,223.2 base (sign-off)
+     - release_1_1.rst
+   * - rel11-eco, rel11-metal
+     - rel11's build, signoff run --release on each form of the change
+     - release verdict of ``girvan_zc_eco`` and ``girvan_zc_eco_metal``
+     - +46.5 ``girvan_zc_eco``, ``girvan_zc_eco_metal`` not ended (sign-off)
+     - 0
+     - +6.5 ps ``girvan_zc_eco``, ``girvan_zc_eco_metal`` not ended (sign-off)
+     - as s1
+     - 0
+     - as s1
+     - release_1_1.rst
+   * - rebuild-1
+     - commit 0d1c37d, working build, base from global placement and both forms of the change
+     - GDS of all three
+     - as s1 (the same DEFs)
+     - 0
+     - as s1
+     - as s1
+     - 0
+     - as s1
+     - release_1_1.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -351,4 +432,5 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 cases on the unpatched RTL and on changed rules.
 
 ``eco_layout.rst`` records the ECO layout of the second revision on the base's final database, its
-equivalence proof and the sign-off groups that its frozen table needs.
+equivalence proof and the sign-off groups that its frozen table needs. ``spares.rst`` records the spare
+cells of the 1.1 base, and ``eco_metal.rst`` the metal-only layout of the change built from them.
