@@ -407,9 +407,9 @@ area without macros and fill. Records of the runs that decided something are bes
    * - rel11-eco, rel11-metal
      - rel11's build, signoff run --release on each form of the change
      - release verdict of ``girvan_zc_eco`` and ``girvan_zc_eco_metal``
-     - +46.5 ``girvan_zc_eco``, ``girvan_zc_eco_metal`` not ended (sign-off)
+     - +46.5 ``girvan_zc_eco``, +63.8 ``girvan_zc_eco_metal`` (sign-off)
      - 0
-     - +6.5 ps ``girvan_zc_eco``, ``girvan_zc_eco_metal`` not ended (sign-off)
+     - +6.5 ps ``girvan_zc_eco``, +6.0 ps ``girvan_zc_eco_metal`` (sign-off)
      - as s1
      - 0
      - as s1

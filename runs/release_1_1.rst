@@ -127,9 +127,10 @@ matching, and with its figures equal to run s1's (setup +46.5 ps at SS, hold +6.
 
     SIGNOFF PASS girvan_zc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The run of ``girvan_zc_eco_metal`` had not ended when this record was written, so its release verdict is
-not recorded here. Its whole sign-off passed in run s1, and its own checks and proof passed again in run
-rel11.
+The run of ``girvan_zc_eco_metal`` took 116.4 minutes at four jobs and passed by the release bars, with
+the record check matching and its figures equal to run s1's (setup +63.8 ps at SS, hold +6.0 ps at FF)::
+
+    SIGNOFF PASS girvan_zc_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Run s1 had three runs side by side at the same job count and peaked at 39 GB of the machine's 47. A
 release run of three should run two at a time (``make -j2``), as run rel of release 1.0 did.

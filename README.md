@@ -34,10 +34,9 @@ Run rel11, a clean checkout of 5ac4dc7 with an empty HOME, then ran the same mak
 `SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS for `girvan_zc` by the release bars, with the record check
 matching `runs/signoff.csv`, and every own check and both proofs passed again on all three. Its sign-off
 runs of the two forms of the change were killed when the machine ran out of memory with three runs side by
-side. Each was run again on rel11's build with `signoff run --release`, two at a time. `girvan_zc_eco` passed by the release bars with 30 checks and the record
-check matching (run rel11-eco). The release run of `girvan_zc_eco_metal` (rel11-metal) had not ended when
-this commit was made, so its release verdict is still open. Its whole sign-off passed in run s1, and its
-own checks and proof passed again in rel11.
+side. Each was run again on rel11's build with `signoff run --release`, two at a time. Both passed by the release bars, `girvan_zc_eco` with 30 checks and
+`girvan_zc_eco_metal` with 30, each with the record check matching `runs/signoff.csv` (runs rel11-eco and
+rel11-metal).
 `runs/release_1_1.rst` holds the lines of these runs. Later commits change documents and make the spare and
 ECO scripts stop on cases they did not handle. Rebuilt from commit 0d1c37d, the three final DEFs and
 netlists are byte for byte those of run s1, and the GDS files differ only in the dates of their records.
