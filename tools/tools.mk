@@ -11,6 +11,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 FILL_ENTRIES ?= $(shell sed -n 's/^ *parameter int FILL_ENTRIES = \([0-9]*\).*/\1/p' rtl/girvan_zc.sv)
 RTL_FILES ?= rtl/zc_pkg.sv $(filter-out rtl/zc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/girvan_zc_func.sdc
+SDC_BUDGETS := constraints/girvan_zc_budgets.tcl
 
 # libraries
 # slow corner in three thresholds, and the macros' typical views last
@@ -26,7 +27,7 @@ SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 # synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(CONFIG_BUILD)/synth
 NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
 SYNTH_THREADS ?= 8
 
@@ -45,7 +46,7 @@ $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DIR := $(SYNTH_DIR)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_THREADS := $(SYNTH_THREADS)
 $(SYNTH_DIR)/girvan_zc.v: export FILL_ENTRIES := $(FILL_ENTRIES)
 $(SYNTH_DIR)/girvan_zc.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
-$(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/fill_entries
+$(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) $(SDC_BUDGETS) tools/synth.tcl $(SYNTH_DIR)/fill_entries
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -57,7 +58,7 @@ $(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/
 # the checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one level down. Scan outputs are compared on neither side, because the chains
 # are stitched only after placement.
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(CONFIG_BUILD)/equiv
 EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_BUDGET_S ?= 3600
@@ -157,9 +158,9 @@ xcheck-netlist: $(XCHECK_NETLIST) $(SYNTH_DIR)/cell_models.v
 .PHONY: xcheck xcheck-netlist
 
 # scan shift through every chain of a netlist, in shift mode, from the flow's chain report
-SCAN_NETLIST ?= build/flow/final/girvan_zc.v
-SCAN_CHAINS ?= build/flow/final/scan_chains.txt
-SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(FINAL)/girvan_zc.v
+SCAN_CHAINS ?= $(FINAL)/scan_chains.txt
+SCAN_DIR := $(CONFIG_BUILD)/scan
 
 $(SCAN_DIR)/scan_chains.svh: $(SCAN_CHAINS) scripts/scan_chains_header.py
 	@mkdir -p $(@D)
