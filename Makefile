@@ -1,5 +1,16 @@
 .DEFAULT_GOAL := place
 
+# the configuration that this make builds: base, the 1.125 GHz release, or 1g25, the 1.25 GHz grade of the
+# same RTL, outline, pins and macro places. the grade's build lies beside the base's, and its layout is a
+# flow variant of its own.
+ZC_CONFIG ?= base
+export ZC_CONFIG
+ifeq ($(ZC_CONFIG),base)
+CONFIG_BUILD := build
+else
+CONFIG_BUILD := build/$(ZC_CONFIG)
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk

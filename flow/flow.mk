@@ -1,19 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
-NETLIST ?= build/synth/girvan_zc.v
+NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
 FUNC_SDC ?= constraints/girvan_zc_func.sdc
 SHIFT_SDC ?= constraints/girvan_zc_shift.sdc
 PICTURE_EXE ?= openroad
 PICTURE_WIDTH ?= 1600
 
+# the base is the flow's variant base, and the grade a variant named after it
 FLOW_WORK := $(CURDIR)/build/flow
-RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/base
-REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/base
-HASHES := $(FLOW_WORK)/hash
+FLOW_VARIANT := $(ZC_CONFIG)
+RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/$(FLOW_VARIANT)
+HASHES := $(FLOW_WORK)/hash$(if $(filter-out base,$(ZC_CONFIG)),/$(ZC_CONFIG))
 
 # the flow's do- steps of one call must run in order, so the call never takes the jobs of an outer make -j
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  OPENROAD_EXE=$(LAYOUT_EXE) \
+  OPENROAD_EXE=$(LAYOUT_EXE) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
 # the log of a report is named after its target and script, so that it never replaces the log of the stage
 RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(@F)).$(basename $(notdir $(strip $(1)))) RUN_SCRIPT=$(CURDIR)/$(strip $(1)) $(2)
@@ -28,21 +30,28 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha=) changed"; fi
 endef
 
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(SDC_BUDGETS) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/report_stage.tcl
 PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/global_place_finish.tcl flow/spares.tcl \
   flow/scan_stitch.tcl flow/port_buffers.tcl
-config_section = awk '/^\# $(1)$$$$/ {p = 1} /^\# $(2)$$$$/ {p = 0} p' flow/config.mk
+# the grade's settings stand in blocks 'ifeq ($$(FLOW_VARIANT),1g25)' inside the stage's section, and
+# count only for the grade
+ifeq ($(ZC_CONFIG),base)
+config_filter = awk '/^ifeq \(\$$\(FLOW_VARIANT\),/ {skip = 1} !skip {print} skip && /^endif/ {skip = 0}'
+else
+config_filter = cat
+endif
+config_section = awk '/^\# $(1)$$$$/ {p = 1} /^\# $(2)$$$$/ {p = 0} p' flow/config.mk | $(config_filter)
 
 $(HASHES)/floorplan.sha: $(NETLIST) FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),awk '/^# placement/ {exit} 1' flow/config.mk; echo $(LAYOUT_EXE))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),awk '/^# placement/ {exit} 1' flow/config.mk | $(config_filter); echo $(LAYOUT_EXE) $(ZC_CONFIG))
 
 $(HASHES)/place.sha: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(call config_section,placement,clock tree))
 
-CTS_INPUTS := $(FUNC_SDC) flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl
+CTS_INPUTS := $(FUNC_SDC) $(SDC_BUDGETS) flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl
 GLOBAL_ROUTE_INPUTS := flow/routing_layers.tcl flow/global_route_prepare.tcl
-DETAIL_ROUTE_INPUTS := $(FUNC_SDC) flow/route_finish.tcl tools/route_repair.tcl
+DETAIL_ROUTE_INPUTS := $(FUNC_SDC) $(SDC_BUDGETS) flow/route_finish.tcl tools/route_repair.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
 $(HASHES)/cts.sha: FORCE
@@ -102,7 +111,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(HASHES)/detail_route.sha
 	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=5_2_route)
 
 # fill cells, final report and GDS
-FINAL := $(FLOW_WORK)/final
+FINAL := $(FLOW_WORK)/$(if $(filter-out base,$(ZC_CONFIG)),$(ZC_CONFIG)_)final
 $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(HASHES)/final.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -227,7 +236,7 @@ ci-equiv: $(FLOW_WORK)/girvan_zc.placed.v
 # hand-off views
 # GDS, abstract, netlist, constraints of both modes, SPEF, and a timing model for each corner, each
 # corner written in a session of its own
-HANDOFF := $(CURDIR)/build/handoff/girvan_zc
+HANDOFF := $(CURDIR)/build/handoff/girvan_zc$(if $(filter-out base,$(ZC_CONFIG)),_$(ZC_CONFIG))
 HANDOFF_CORNERS := ss tt ff
 
 $(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC)
@@ -249,3 +258,16 @@ $(HANDOFF)/girvan_zc.gds: $(FINAL)/girvan_zc.def
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(HANDOFF)/girvan_zc_shift.sdc \
   $(HANDOFF)/girvan_zc.gds
 	ls -l $(HANDOFF)
+
+# failing endpoints by path class
+# a stage of this configuration's layout is timed against the constraints of CLASS_CONFIG, setup at the
+# slow corner and hold at the fast one, each corner in a session of its own
+CLASS_STAGE ?= 6_final
+CLASS_CONFIG ?= $(ZC_CONFIG)
+CLASS_REPORT = $(REPORTS)/$(CLASS_STAGE).path_classes.$(CLASS_CONFIG).$(1).txt
+
+.PHONY: path-classes
+path-classes: $(RESULTS)/$(CLASS_STAGE).odb flow/path_classes.tcl $(FUNC_SDC) $(SDC_BUDGETS)
+	$(foreach corner,slow fast,$(call RUN, flow/path_classes.tcl, FLOW_STAGE=$(CLASS_STAGE) FLOW_CORNER=$(corner) \
+	  FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_REPORT=$(call CLASS_REPORT,$(corner)) ZC_CONFIG=$(CLASS_CONFIG)) &&) true
+	cat $(call CLASS_REPORT,slow) $(call CLASS_REPORT,fast)
