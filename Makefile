@@ -7,8 +7,10 @@ ZC_CONFIG ?= base
 export ZC_CONFIG
 ifeq ($(ZC_CONFIG),base)
 CONFIG_BUILD := build
+CONFIG_SUFFIX :=
 else
 CONFIG_BUILD := build/$(ZC_CONFIG)
+CONFIG_SUFFIX := _$(ZC_CONFIG)
 endif
 
 include tools/tools.mk
@@ -18,15 +20,24 @@ include flow/eco_metal.mk
 include model/Makefile.inc
 include eco/eco.mk
 
-SIGNOFF_CONFIG := signoff/girvan_zc.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIG := signoff/girvan_zc$(CONFIG_SUFFIX).toml
+SIGNOFF_OUT := build/signoff/girvan_zc$(CONFIG_SUFFIX)
+SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
+# the grade's design description, the base's with the main clock at its period
+GRADE_PERIOD_NS_1g25 := 0.8
+CONFIG_DESIGN := $(if $(CONFIG_SUFFIX),$(CONFIG_BUILD)/design.json)
+
+$(CONFIG_BUILD)/design.json: design.json scripts/config_design.py
+	@mkdir -p $(@D)
+	python3 scripts/config_design.py $< $@ $(GRADE_PERIOD_NS_$(ZC_CONFIG))
+
 # early sign-off of the placed design
 .PHONY: early
-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/girvan_zc.placed.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+early: ci-flow $(CONFIG_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(CONFIG_SUFFIX) -j $(SIGNOFF_JOBS)
 
 # checks of every landing
 # the function group (coverage since the RTL freeze) needs only the sources; the flow then runs through global placement, the placed
@@ -67,21 +78,31 @@ own-checks: final
 	$(MAKE) --no-print-directory port-clocks
 
 # the whole sign-off from a clean checkout: the base's layout to GDS, the sign-off command and the own
-# checks, then the two forms of the change on the base's final database, each with its sign-off, its
-# proof against the patched RTL and the same own checks
+# checks, the 1.25 GHz grade's layout with the same, then the two forms of the change on the base's final
+# database, each with its sign-off, its proof against the patched RTL and the same own checks
 ECO_SIGNOFF_CONFIG := signoff/girvan_zc_eco.toml
 METAL_SIGNOFF_CONFIG := signoff/girvan_zc_eco_metal.toml
 
-# the three configurations are judged one after the other, or two at a time with make -j2 -k signoff, since
-# three side by side can run out of memory
-.PHONY: signoff signoff-base signoff-eco signoff-eco-metal
-signoff: signoff-base signoff-eco signoff-eco-metal
+# the four configurations are judged two at a time, since three side by side can run out of memory
+SIGNOFF_PARALLEL ?= 2
 
-signoff-base: layout $(SYNTH_DIR)/cell_models.v
+.PHONY: signoff signoff-all signoff-config signoff-base signoff-1g25 signoff-eco signoff-eco-metal
+signoff:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k signoff-all
+
+signoff-all: signoff-base signoff-1g25 signoff-eco signoff-eco-metal
+
+signoff-config: layout $(SYNTH_DIR)/cell_models.v $(CONFIG_DESIGN)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/girvan_zc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+signoff-base: signoff-config
+
+# the grade's frozen footprint is judged against the base's final layout
+signoff-1g25: $(FINAL)/girvan_zc.def
+	$(MAKE) --no-print-directory ZC_CONFIG=1g25 signoff-config
 
 signoff-eco: eco eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DIR)/cell_models.v
 	status=0; \

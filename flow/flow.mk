@@ -11,6 +11,8 @@ FLOW_VARIANT := $(ZC_CONFIG)
 RESULTS := $(FLOW_WORK)/results/asap7/girvan_zc/$(FLOW_VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/girvan_zc/$(FLOW_VARIANT)
 HASHES := $(FLOW_WORK)/hash$(if $(filter-out base,$(ZC_CONFIG)),/$(ZC_CONFIG))
+PLACED_DEF := $(FLOW_WORK)/girvan_zc$(CONFIG_SUFFIX).placed.def
+PLACED_NETLIST := $(FLOW_WORK)/girvan_zc$(CONFIG_SUFFIX).placed.v
 
 # the flow's do- steps of one call must run in order, so the call never takes the jobs of an outer make -j
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -111,7 +113,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(HASHES)/detail_route.sha
 	$(call RUN, flow/report_stage.tcl, FLOW_STAGE=5_2_route)
 
 # fill cells, final report and GDS
-FINAL := $(FLOW_WORK)/$(if $(filter-out base,$(ZC_CONFIG)),$(ZC_CONFIG)_)final
+FINAL := $(FLOW_WORK)/$(if $(CONFIG_SUFFIX),$(ZC_CONFIG)_)final
 $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(HASHES)/final.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -220,23 +222,23 @@ doc/layout.png: $(FLOW_WORK)/girvan_zc_final.png scripts/shrink_picture.py
 # nothing, an illegal macro, an unconnected supply or a miss of the floorplan targets.
 ci-flow: floorplan $(call STAGE_REPORTS,3_3_place_gp) $(REPORTS)/3_3_place_gp.floorplan_check.txt \
   $(REPORTS)/3_3_place_gp.scan_chains.txt \
-  $(FLOW_WORK)/girvan_zc.placed.def
+  $(PLACED_DEF)
 
-$(FLOW_WORK)/girvan_zc.placed.def: $(RESULTS)/3_3_place_gp.odb
+$(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb
 	cp $(RESULTS)/3_3_place_gp.def $@
 
 # the netlist of the placed design, with scan flops, for the equivalence proof against the RTL
-$(FLOW_WORK)/girvan_zc.placed.v: $(RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
+$(PLACED_NETLIST): $(RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
 	$(call RUN, flow/write_netlist.tcl, FLOW_STAGE=3_3_place_gp FLOW_NETLIST=$@)
 
 .PHONY: ci-equiv
-ci-equiv: $(FLOW_WORK)/girvan_zc.placed.v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_WORK)/girvan_zc.placed.v
+ci-equiv: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # hand-off views
 # GDS, abstract, netlist, constraints of both modes, SPEF, and a timing model for each corner, each
 # corner written in a session of its own
-HANDOFF := $(CURDIR)/build/handoff/girvan_zc$(if $(filter-out base,$(ZC_CONFIG)),_$(ZC_CONFIG))
+HANDOFF := $(CURDIR)/build/handoff/girvan_zc$(CONFIG_SUFFIX)
 HANDOFF_CORNERS := ss tt ff
 
 $(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC)
