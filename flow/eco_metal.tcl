@@ -180,9 +180,21 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   set name "eco_metal_pair${pair}"
 
   # count flops nearest to grant_write, on its clock leaf
+  # the frozen check of sign-off lets a spare flop change clock leaf only when its except list names it
   set flops {}
   foreach bit {0 1} {
     set flop [take_spare $pair SDFHx1_ASAP7_75t_R [centre $grant_write]]
+    if {[[$flop findITerm CLK] getNet] != $clock} {
+      set excepted 0
+      foreach pattern $::env(ECO_FROZEN_EXCEPT) {
+        if {[string match $pattern [$flop getName]]} {
+          set excepted 1
+        }
+      }
+      if {!$excepted} {
+        utl::error FLW 986 "spare flop [$flop getName] of pair $pair would move to clock leaf [$clock getName], which the frozen check's except list does not allow"
+      }
+    }
     lappend flops $flop
     lappend registers_held [list "g_pair\[$pair\].u_pair.merge_refusals\[$bit\]" [$flop getName]]
   }

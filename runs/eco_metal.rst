@@ -71,3 +71,24 @@ The own checks on m1's layout passed:
 * the clock at the port registers, with no fault at SS and FF.
 
 Run s1 repeated m1 exactly, with the same ECO record.
+
+The frozen check's exceptions first named every spare flop of the arbiter clusters (``spare_arb*_flop*``),
+so a clock change at any of twelve flops that keep their leaf would have passed. Only four of the eight
+used flops change clock leaf, those of pairs 2 and 3 (``spare_arb2b_flop0``, ``spare_arb2b_flop1``,
+``spare_arb3a_flop0`` and ``spare_arb3a_flop1``), because the base already clocks the flops of pairs 0 and
+1 from the leaf of their pair's ``grant_write``. A list of all eight used flops failed the check on the
+four names that match no change, and the exceptions now name the four that move. ``flow/eco_metal.mk``
+reads the list from the configuration and passes it to the script, which stops before it moves a spare
+flop to another clock leaf unless the list names it. With a copy of the configuration that leaves out
+``spare_arb2b_flop1``, passed to ``make eco-metal`` as ``METAL_CONFIG``, the script stopped::
+
+  [ERROR FLW-0986] spare flop spare_arb2b_flop1 of pair 2 would move to clock leaf clknet_leaf_108_clk, which the frozen check's except list does not allow
+
+With the committed list, the change rebuilt on the 1.1 base gave release 1.1's DEF, netlist, constraints,
+chain report and ECO record byte for byte, and a GDS that differs only in its time stamps. The frozen
+check (``--only frozen``) gave these lines with the eight used flops and then with the four that move::
+
+  FAIL  frozen       6 of 7 items passed, 208 s
+          fail listed: 4 frozen.except names that match no change: spare_arb0a_flop0, spare_arb0a_flop1, spare_arb1a_flop0, spare_arb1a_flop1
+  PASS  frozen       7 of 7 items passed, 174 s
+          note: clock_tree: frozen.except allows 4 changes
