@@ -488,6 +488,9 @@ clk         ``clk``         888.889 ps  10 ns (100 MHz)  Everything but the ring
 ring_clk    ``ring_clk``    5 ns        10 ns (100 MHz)  Ring node
 ==========  ==============  ==========  ===============  =============================
 
+The 1.25 GHz grade runs ``clk`` at 800 ps and leaves ``ring_clk`` and both shift clocks as they are (see
+`The 1.25 GHz grade`_).
+
 The two clocks are asynchronous in both modes. Every crossing ends in a two-flop synchronizer (``zc_sync``) or
 in data that is read only while a synchronized qualifier says it is stable. The counter enables and the
 snapshot request cross from ``ring_clk`` to ``clk`` as levels, and the snapshot acknowledge crosses back as a
@@ -593,6 +596,88 @@ At detailed placement, with scan flops and before the clock tree, the worst ``fu
 -43.1 ps (run place-2). The worst path is the fill merge select, from the merge entry register through the
 line-buffer select in the north band into the write data of a data macro, with no register in the pair
 channel. The merge data register of each pair channel (see `Fills`_) has since cut this path.
+
+The 1.25 GHz grade
+------------------
+
+The faster memory bin pairs each slice with a 20 Gbps channel. Its 80 GB/s carry 40 GB/s in each direction
+under an even read-write mix, which is one sector per cycle at 1.25 GHz. The grade ``girvan_zc_1g25`` is the
+same RTL with four fill entries, laid out in the base's outline with the base's pins and macro places and
+timed at 800 ps. Uncertainty, derates, corners, the ring clock and the shift clocks are the base's. Hold does
+not depend on the period, so the hold budgets of `Macro clock skew`_ stand unchanged.
+
+The functional port budgets keep their share of the period, because the parent's side of each boundary runs
+on the same clock. The scan ports keep 360 ps and the ring its 2.0 ns. Both modes' constraints take the period
+and the budgets from one table (``constraints/girvan_zc_budgets.tcl``), keyed by the configuration.
+
+================  ==========  ==========  ===========  ===========
+Ports             Share       Outside     Inside,      Inside,
+                                          base         grade
+================  ==========  ==========  ===========  ===========
+West requests     40.5%       324 ps      502 ps       449 ps
+East read data    45.0%       360 ps      462 ps       413 ps
+North memory      54.0%       432 ps      382 ps       341 ps
+side
+Ring              fixed       2.0 ns      2.97 ns      2.97 ns
+================  ==========  ==========  ===========  ===========
+
+At SS a path between registers has 773 ps, which a path of about 736 ps fills once it is derated. Each class
+of path loses the 88.9 ps that the period gives up, less what it gains from the clock tree.
+
+======================================  ============  ============  =======================================
+Path class                              Base (ps)     Grade (ps)    Notes
+======================================  ============  ============  =======================================
+Between registers                       862           773           Period less the setup uncertainty
+Macro read, E4 to E5                    932           843           Macro clock 70 ps early. Planned path
+                                                                    about 525 ps, margin about 318 ps
+Tag compare to the bank enables         620           531           After the tag macro's 240 ps
+S3 flops into the data macros           737           648           The macros' early clock costs 70 ps
+Clock-gate enables                      about 700     about 610     A gate's clock arrives 120 to 170 ps
+                                                                    ahead of its registers, less the
+                                                                    gate's setup of about 45 ps
+Crossbars                               862           773           Between registers
+======================================  ============  ============  =======================================
+
+Run t800 timed the base's routed layout at 800 ps. It misses by 19.3 ps on 18 endpoints, 16 of them in the
+fill engine's paths from the tag stage, and two on the enables of pair clock gates (see the runs' record
+Base timed at 800 ps). The other classes pass, the macro reads with 9.3 ps to spare. Hold is met with
+8.5 ps.
+
+Run g1 laid the RTL synthesized for 800 ps out with the base's settings. At global route, timed on placement
+wires, the worst slack is -43.0 ps on 30 endpoints, and every one of them is a port path of the north side
+(``mem_wr_tile``, ``mem_wr_data`` and ``mem_rd_req_valid``). The paths inside pass, the macro reads with
+9.9 ps, the clock-gate enables with 30.8 ps and the other paths between registers with 37.6 ps. Global
+placement puts the writeback's output registers beside the pair columns and in the south band, up to 280 um
+of wire from their pins, as it did in the base. The base's 382 ps inside covered that wire, and the grade's
+341 ps do not.
+
+The grade's implementation differs from the base's in these settings, each of which stands with its stage
+in ``flow/config.mk`` in a block that only the grade's flow variant reads.
+
+=======================  =====================================================================
+Stage                    The grade's setting
+=======================  =====================================================================
+Synthesis                The same script and sources, for the grade's 800 ps. Synthesis mixes
+                         the three thresholds, as for the base, and its estimate meets 800 ps
+                         with 1 ps to spare at 60,312 cells (run g1).
+Threshold mix            Repair chooses thresholds as for the base. SLVT may rise to 32% of the
+                         cells (own check), against 5.4% in the base.
+Placement                The base's density and timing-driven settings. The 356 registers
+                         that launch memory-side outputs are held by placement regions to a
+                         strip 15 um deep along the north edge, in the 32 um stretch of the
+                         edge that holds each one's pin, as the zones of the floorplan place
+                         the memory port registers. Their inputs from the pair columns then
+                         carry the wire, inside the 773 ps of a path between registers.
+Clock tree               The base's tree of LVT BUFx12 with its skew bounded to 30 ps, clock
+                         gates cloned, and the data macros' early branch.
+Repair                   The base's margins, 10 ps for setup and 5 ps for hold in the flow,
+                         and 8 ps of hold after routing.
+Hold                     As the base. The period does not enter the hold checks.
+=======================  =====================================================================
+
+RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
+location stay as in the base. A path that no setting closes after three different attempts is recorded with
+its best figure and listed as pending. The RTL is not changed for the grade alone.
 
 
 Floorplan
@@ -750,6 +835,25 @@ There are 32 scan chains. Chains 0 to 30 hold the ``clk`` registers and are bala
 entries the placed netlist has 18,848 scan flops (run place-2), of which 104 belong to the ring node, so a
 chain holds about 605 flops and one load takes about 6.1 us at 100 MHz. Chain 31 holds the ring node. The
 chains are stitched by location after global placement, and no chain ends on the first stage of a synchronizer.
+
+Floorplan of the 1.25 GHz grade
+-------------------------------
+
+The grade takes this floorplan as it stands: the outline, the pins and their order, the macro places and
+halos, the power grid, the bump feed points, the clock entry, the spare clusters and the 32 scan chains. The
+CI floorplan check holds the grade to the same rules as the base. The grade's netlist fills 48.8% of the core
+at the start of placement (run g1), the same as the base's. The grade departs from the base only in the
+placement regions of its north output registers (see `The 1.25 GHz grade`_).
+
+The macros' power at 1.25 GHz is scaled with the clock, to 4.45 mW for a data macro and 1.12 mW for a tag
+macro. A pair column then draws 8.9 mW over 53.44 x 84 um, 1.98 W/mm2. The base's drop of 1.70% on VDD
+and 2.01% on VSS, scaled by the same 1.11 for macros and logic alike, comes to about 1.9% and 2.2%, within
+the 3% per rail. The workload's power at TT rises from 110.1 mW to about 122 mW, of which leakage is about
+1.6 mW plus what more SLVT cells add.
+
+Where global placement leaves a pair's ``grant_write`` and ``merge_grant`` more than 20 um apart, as in the
+grade, each of the pair's two spare clusters goes beside one of them instead of both between them. The base's
+pairs lie closer, so their clusters stay where they were.
 
 
 Spare cells
@@ -1079,9 +1183,11 @@ registers are recorded before and after the change. ``eco_record.txt`` in the va
 spares used by type, the nets routed again and the layers that changed.
 
 The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
-tree, the pins, their order and the outline to the base's final database. Its exceptions name every spare
-flop of the arbiter clusters, because the used ones, known only when the script has chosen them, leave
-their own clock leaf for the leaf of their pair's ``grant_write``. The equivalence checker proves the
+tree, the pins, their order and the outline to the base's final database. Its exceptions name the spare
+flops that leave their own clock leaf for the leaf of their pair's ``grant_write``. On the base of run s1
+these are the four count flops of pairs 2 and 3, since the count flops of pairs 0 and 1 are on that leaf
+in the base. The script reads the list from the configuration and stops before it moves any other spare
+flop to a new clock leaf. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 
@@ -1466,9 +1572,9 @@ Known weaknesses
   twice over. After it, each pair keeps about one cluster's worth beside it (26 spares, two of them flops), so
   a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
   clusters, with longer wires.
-* The frozen check of the metal-only revision excepts every spare flop of the arbiter clusters
-  (``spare_arb*_flop*``), 16 flops of which 8 are used, because the used ones are known only when the
-  script has chosen them. A clock change at one of the other eight would pass that check.
+* The frozen check of the metal-only revision excepts by name the four spare flops that change clock leaf
+  on the base of run s1. The script chooses its flops by distance and stops when a flop it would move is
+  not on that list, so a new base can need a new list before the change runs.
 * The metal-only change routes again the clock leaf nets that gain or lose a count flop, so those leaves'
   wires differ from the base's, within the frozen check's clock tree, which compares cells, places and
   sinks.
