@@ -599,3 +599,169 @@ the paths and the clock leaves. Rows S10 to S14 are cases that the plan handled.
      - No fault. 100.8 um2, 4.0 uW of leakage at TT (0.25% of the block), 48.78% at the start of placement
        and about 52% routed, SLVT from 4.2% to about 5.2% of cells (run s1 measured 5.4%).
      - Run s1 (cell classes), ``make check-vt``
+
+
+The 1.25 GHz grade
+==================
+
+The plan of the 1.25 GHz grade (specification, The 1.25 GHz grade and Floorplan of the 1.25 GHz grade) was
+reviewed with the timing record of run t800, before any flow change for the grade. Cell figures come from
+the ASAP7 library views at FF, TT and SS, and wire is counted at the specification's 0.9 ps/um. Rows G7 to
+G16 are cases that the plan handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The regions hold the 256 ``mem_wr_data`` registers in the strip, and the plan counts their inputs as
+       paths between registers with 773 ps. A sector arriving from a pair loads straight into the port
+       register when its slot is the oldest, so these inputs are macro reads with 843 ps less the macro's
+       240 ps. The worst of them, the low macro of P0 to ``mem_wr_data[115]``, keeps 9.3 ps in run t800 and
+       the class 9.9 ps in run g1, about 10 um of wire. The macro pins lie at or below the top of the macro
+       row (y 104.5 um) and the strip starts at y 140.25 um, so a register moved there from beside the pair
+       columns gains about 36 um from the pairs below it, about 32 ps. Each bit takes data from all four
+       pairs, whose channels lie 172 um apart (x 79 to 251 um), so from any place in the strip the farthest
+       pair is at least 122 um away. The slot registers follow the port registers and take the same wire
+       into their own macro reads. The plan's margin of about 318 ps for the class belongs to the planned
+       read to the east ports, not to this path.
+     - Serious
+     - Leave the ``mem_wr_data`` registers out of the regions, and hold only registers whose inputs come from
+       registers (``mem_wr_tile``, the sector, last and entry fields, and the 52 fill request registers).
+       Budget every register that a region moves on its input as well as its output, with 603 ps after the
+       macro's clock-to-output for a macro read.
+     - Run g2 (macro-read slack into ``mem_wr_data`` and the slots, north port slack), the grade's sign-off
+       run (slack)
+   * - G2
+     - The regions rest on run g1, which misses the north port paths by 43.0 ps at global route on placement
+       wires, and on the statement that the base's 382 ps covered the wire to the pins while the grade's
+       341 ps do not. Run t800 contradicts it. The base's routed layout, whose output registers the plan
+       says stood as far from their pins, meets every port path at the grade's 432 ps outside, and its worst
+       port path is ``scan_out[0]`` at +18.2 ps. The -43.0 ps is compared with no figure of the base at the
+       same stage.
+     - Minor
+     - Take run g1's settings unchanged through routing and its repair, or time the base's global-route
+       database at 800 ps, before any region is added. Add regions only for north endpoints that still miss
+       after routing, budgeted as in G1.
+     - Run g2 (north port slack with and without the regions), the grade's sign-off run (slack)
+   * - G3
+     - The plan gives the clock-gate enables about 610 ps. A gate whose clock arrives 120 to 170 ps ahead of
+       its registers, with about 45 ps of setup, has 558 to 608 ps, and the record's worst gate, the S3 data
+       gate of P2 at 160 ps ahead, has 568 ps. The table quotes the best case, as it does for the base.
+     - Minor
+     - The table should give 558 to 608 ps. The class still closes on the grade's netlist, since run g1 leaves
+       the enables +30.8 ps at global route against -10.5 ps in run t800.
+     - Run g2 (clock-gate enable slack), the grade's sign-off run (slack)
+   * - G4
+     - The plan keeps the hold table of the data macros because the period does not enter it. The table rests
+       on RVT S3 flops with 35 to 45 ps of clock-to-output at FF, and the grade lets repair choose thresholds
+       with SLVT up to 32%. At the slew and loads that give those figures (10 ps, 0.72 to 2.88 fF) the
+       library's SDFHx1 switches in 28 to 37 ps as LVT and 24 to 32 ps as SLVT. Less 5%, data then reaches the
+       macro 62.5 to 71.3 ps or 58.6 to 66.7 ps after its clock, against the 63 ps needed, a margin of -0.5 to
+       +8.3 ps or -4.4 to +3.7 ps. Hold repair would then pad macro inputs in the pair channels, which the
+       early macro clock is there to avoid.
+     - Minor
+     - Keep the S3 and merge data registers of the pair channels and the write data select in front of the
+       macros at their base thresholds through every repair, and list any cell between them and a data macro
+       that changes threshold.
+     - Run g2 (thresholds of the pair channel registers), the grade's sign-off run (hold at FF at the data
+       macro inputs)
+   * - G5
+     - The grade keeps the spare clusters so that the arbiter change can go in by metal. On the base at
+       888.9 ps the change's paths kept +72.6 ps on placement wires, which the script holds to its 20 ps
+       margin before it changes a wire, and +104.5 ps extracted (run m1). At 800 ps the same paths keep
+       -16.3 ps and +15.6 ps, so the script stops. Splitting a pair's clusters more than 20 um apart, as the
+       grade plans, puts 20 um or more of wire inside the cone wherever its gates come from both clusters,
+       about 18 ps more.
+     - Minor
+     - State whether the grade takes the change by metal. If it does, map the cone onto the spare types for
+       800 ps, build one pair's change from one cluster, and time it on the grade's placement before the
+       spares are fixed. Otherwise the grade takes the change only as an all-layer revision with its own
+       repair.
+     - The grade's sign-off run with the metal-only change (slack at the changed registers)
+   * - G6
+     - The plan does not say whether the regions exclude other cells, which is how the placer takes a region
+       unless it is made a guide. Over the whole edge the strips take 15 x 309 um (4,641 um2), 31% of the
+       48.9 um north band. The band's cells, 41% of it at place-2 plus the 423 um2 of the full-rate
+       writeback, would then average 63 to 65% in the rest, against 65% for local density. The input
+       registers of the memory side (``mem_rd_data`` and the return's fields) could stand no nearer than
+       15 um to their pins.
+     - Minor
+     - Make the regions guides, or let them admit other cells, and say so in the plan. Measure the band's
+       density with them.
+     - Run g2 (north band density at placement, floorplan check)
+   * - G7
+     - Between registers at 773 ps. In run t800 the fill engine's paths from the tag stage miss by 19.3 ps,
+       and the worst is already 24 levels of SLVT logic (752 ps) with its capture clock 39 ps ahead of its
+       launch (292 and 331 ps), so threshold swaps can't close it.
+     - None
+     - No fault. Synthesis for 800 ps closes it, and run g1 leaves these paths +37.6 ps at global route.
+     - Run g2, the grade's sign-off run (slack)
+   * - G8
+     - Into the macros, crossbars and the read to the east ports at 800 ps.
+     - None
+     - No fault. Run t800 leaves the paths into the macros +45.5 ps and the crossbars +30.8 ps, and the
+       planned read from P0 to the east port registers takes about 525 ps of its 843 ps.
+     - Run g2, the grade's sign-off run (slack)
+   * - G9
+     - Hold at FF under the grade's constraints.
+     - None
+     - No fault. Only the setup edge moves, and run t800 gives +8.5 ps of hold at FF against +6.0 to +7.0 ps
+       for the three configurations at 888.9 ps (run s1).
+     - The grade's sign-off run (hold)
+   * - G10
+     - Static IR drop with the macros at 4.45 and 1.12 mW and the logic and clock tree switching 11% faster.
+     - None
+     - No fault. Scaled from the base's 1.70% and 2.01%, the drop is about 1.9% and 2.2%. It reaches 3% only
+       if the power behind it rises 49% over the base's, where the clock adds 11% and the SLVT leakage of
+       G11 about 1% at SS.
+     - The grade's sign-off run (ir)
+   * - G11
+     - Leakage at the SLVT limit. At 32% of about 80,000 routed cells, 25,600 cells are SLVT against about
+       4,300 at 5.4%.
+     - None
+     - No fault. An SLVT gate leaks 5 to 15 nW at TT and 31 to 96 nW at SS 100 C, against 0.05 to 0.15 nW as
+       RVT and 0.5 to 1.5 nW as LVT at TT. The added cells cost about 0.2 mW at TT, 0.2% of the workload's
+       122 mW, and about 1.3 mW at SS.
+     - ``make check-vt``, the grade's sign-off run (power)
+   * - G12
+     - Clock arrival at the north port registers once they stand in the strip.
+     - None
+     - No fault shown. In run route-7 the ``mem_`` registers arrive 332.3 to 354.3 ps against a mean of
+       354.7 ps. The strip lies no farther from the die centre, where the trunk ends, than the west and east
+       port registers in the corners (about 232 um), which run route-7 holds within 13 ps of the mean. The
+       tree's 30 ps bound does not keep a register within 30 ps of the mean on its own, since two registers
+       of run t800 arrive 39 ps apart, so the check must run on the grade's layout.
+     - ``make port-clocks``
+   * - G13
+     - Scan shift at 100 MHz.
+     - None
+     - No fault. Shift keeps its 10 ns clocks and its 360, 400 and 480 ps port budgets, which leave at least
+       9,493 ps inside, and shift hold does not depend on the period. In ``func`` the scan ports keep 360 ps,
+       and ``scan_out[0]`` is then the tightest port path at +18.2 ps (run t800).
+     - ``make scan-shift``, the grade's sign-off run (``shift`` timing)
+   * - G14
+     - ``mem_wr_valid`` and ``mem_rd_req_valid`` are ANDed after their registers with the synchronized reset,
+       which starts in the south band, so that port path crosses at least 135 um and no region shortens it.
+     - None
+     - No fault. Run t800 passes every port path with at least 18.2 ps. Run g2 must name the startpoints of
+       the ``mem_rd_req_valid`` paths that fail, since a region can't help one that starts at the reset
+       synchronizer.
+     - Run g2 (north port startpoints)
+   * - G15
+     - Die and footprint frozen to the base's.
+     - None
+     - No fault. The die is 311.58 x 157.41 um, 49,046 um2 against 49,100, and the grade's netlist fills
+       48.8% of the core at the start of placement (run g1), inside 47 to 49%.
+     - Run g2 (floorplan check)
+   * - G16
+     - Hit throughput and latency at 800 ps.
+     - None
+     - No fault. The RTL and the bench count cycles, so the period does not enter. The workload measures
+       4,000 sectors per 1,000 cycles against 3,960, and hits leave at five and six cycles.
+     - ``+test=workload``, ``+test=full_read``
