@@ -13,19 +13,31 @@ set near [expr {[info exists ::env(FLOW_NEAR_PS)] ? $::env(FLOW_NEAR_PS) : 50}]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-set ::clock_tree_built 1
+set routed [expr {[string index $stage 0] >= 5 && $stage != "5_1_grt"}]
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_db $::env(RESULTS_DIR)/$stage.odb
 
+# extracted wires on a routed stage, the placement estimate before
 source $::env(SET_RC_TCL)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set spef $report_file.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-file delete $spef
+if {$routed} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set spef $report_file.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_sdc $::env(FLOW_SDC)
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
