@@ -173,11 +173,18 @@ set points {}
 
 # two clusters beside each pair's arbiter
 # the registers whose next states the change order rewrites are grant_write and merge_grant
+# where global placement leaves the two more than 20 um apart, a cluster goes beside each of them, since
+# one between them would lie too far from both
+set arbiter_split [expr {20 * $::spare_dbu}]
 for {set pair 0} {$pair < 4} {incr pair} {
   lassign [centre [dict get $registers "g_pair\[$pair\].u_pair.grant_write"]] x1 y1
   lassign [centre [dict get $registers "g_pair\[$pair\].u_pair.merge_grant"]] x2 y2
-  lassign [free_point [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] x y
-  lappend points arb${pair}a $x $y arb${pair}b {*}[next_point $x $y]
+  if {abs($x1 - $x2) + abs($y1 - $y2) > $arbiter_split} {
+    lappend points arb${pair}a {*}[free_point $x1 $y1] arb${pair}b {*}[free_point $x2 $y2]
+  } else {
+    lassign [free_point [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] x y
+    lappend points arb${pair}a $x $y arb${pair}b {*}[next_point $x $y]
+  }
 }
 
 # two beside the request pipeline's control
