@@ -62,14 +62,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
-ifeq ($(FLOW_VARIANT),1g25)
-# the grade's north budget is too short for a register in the pair columns, so the registers of the
-# memory-side outputs are held to the north edge near their pins
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_regions.tcl
-export PORT_REGISTER_PORTS = mem_*
-export PORT_REGISTER_DEPTH = 15
-export PORT_REGISTER_STRETCH = 32
-endif
 
 # spare cells and scan
 # one cluster of spares holds the change order of one pair, as synthesized onto these gate types, with

@@ -35,7 +35,7 @@ endef
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(SDC_BUDGETS) flow/die_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/report_stage.tcl
 PLACE_INPUTS := flow/routing_layers.tcl flow/report_stage.tcl flow/global_place_finish.tcl flow/spares.tcl \
-  flow/scan_stitch.tcl flow/port_buffers.tcl $(if $(CONFIG_SUFFIX),flow/port_regions.tcl)
+  flow/scan_stitch.tcl flow/port_buffers.tcl
 # the grade's settings stand in blocks 'ifeq ($$(FLOW_VARIANT),1g25)' inside the stage's section, and
 # count only for the grade
 ifeq ($(ZC_CONFIG),base)
