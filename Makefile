@@ -104,6 +104,13 @@ signoff-base: signoff-config
 signoff-1g25: $(FINAL)/girvan_zc.def
 	$(MAKE) --no-print-directory ZC_CONFIG=1g25 signoff-config
 
+# the grade's hand-off views
+.PHONY: handoff-1g25
+handoff-1g25:
+	$(MAKE) --no-print-directory ZC_CONFIG=1g25 views
+
+handoff: handoff-1g25
+
 signoff-eco: eco eco-synth eco-src $(FINAL)/girvan_zc.def $(SYNTH_DIR)/cell_models.v
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/girvan_zc_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

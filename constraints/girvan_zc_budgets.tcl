@@ -1,7 +1,7 @@
 # main clock period and port budgets of each configuration, in ps
-# both modes' constraints take their figures from here. The configuration is named by the Tcl or
+# both modes take their figures from here. the configuration is named by the Tcl or
 # environment variable ZC_CONFIG: base, the 1.125 GHz release, by default, or 1g25, the 1.25 GHz grade.
-# The grade keeps each functional port budget's share of the period (specification, Clocking).
+# the grade keeps the share of the period of each functional port budget (specification, The 1.25 GHz grade)
 if {![info exists ZC_CONFIG]} {
     if {[info exists ::env(ZC_CONFIG)]} {
         set ZC_CONFIG $::env(ZC_CONFIG)

@@ -241,13 +241,19 @@ ci-equiv: $(PLACED_NETLIST)
 HANDOFF := $(CURDIR)/build/handoff/girvan_zc$(CONFIG_SUFFIX)
 HANDOFF_CORNERS := ss tt ff
 
-$(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+# the handed-off constraints stand alone: the budget table is written into them, with the configuration
+# fixed, and the driving cells of the slow library are left out
+HANDOFF_SDC = awk -v config=$(ZC_CONFIG) -v budgets=$(SDC_BUDGETS) \
+  '$$0 == "source " budgets { print "set ZC_CONFIG " config; while ((getline line < budgets) > 0) print line; next } \
+  !/set_driving_cell/' $(1) > $(2)
 
-$(HANDOFF)/girvan_zc_shift.sdc: $(SHIFT_SDC)
+$(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC) $(SDC_BUDGETS)
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	$(call HANDOFF_SDC,$<,$@)
+
+$(HANDOFF)/girvan_zc_shift.sdc: $(SHIFT_SDC) $(SDC_BUDGETS)
+	@mkdir -p $(@D)
+	$(call HANDOFF_SDC,$<,$@)
 
 $(HANDOFF)/girvan_zc_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(HANDOFF)/girvan_zc_func.sdc
 	$(call RUN, flow/views.tcl, FLOW_CORNER=$* FLOW_VIEWS=$(HANDOFF) FLOW_SDC=$(HANDOFF)/girvan_zc_func.sdc)
@@ -256,10 +262,12 @@ $(HANDOFF)/girvan_zc.gds: $(FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/girvan_zc.gds $@
 
-.PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(HANDOFF)/girvan_zc_shift.sdc \
+.PHONY: handoff views
+views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(HANDOFF)/girvan_zc_shift.sdc \
   $(HANDOFF)/girvan_zc.gds
 	ls -l $(HANDOFF)
+
+handoff: views
 
 # failing endpoints by path class
 # a stage of this configuration's layout is timed against the constraints of CLASS_CONFIG, setup at the
