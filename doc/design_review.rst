@@ -765,3 +765,19 @@ G16 are cases that the plan handled.
      - No fault. The RTL and the bench count cycles, so the period does not enter. The workload measures
        4,000 sectors per 1,000 cycles against 3,960, and hits leave at five and six cycles.
      - ``+test=workload``, ``+test=full_read``
+
+The findings were settled by runs before the grade's flow was fixed (runs' record Layout of the 1.25 GHz
+grade).
+
+- G1 and G2. Run g2 held the north output registers near their pins. The macro reads into the writeback kept
+  +40.2 ps once routed, so G1's loss did not appear, but the spread registers made the writeback's output
+  gate 157 ps early and its enable from ``mem_wr_ready`` missed by 1.3 ps. Run g1r took the base's settings
+  through routing, as G2 asked, and met 800 ps with +16.4 ps. The regions were dropped.
+- G3. The specification gives 558 to 608 ps for the clock-gate enables.
+- G4. Without regions the grade's flow is the base's, whose repair chooses thresholds. Hold at the data macro
+  inputs is +24.0 ps at FF in run g1r, so no threshold rule was added.
+- G5. In this release the change order is built on the 1.125 GHz base alone, by either form. The grade
+  carries the base's spares, so that a later change to it can use them after its own timing.
+- G6. No region remains.
+- G12. The port registers of run g1r arrive within 21.0 ps of the mean at SS and 12.8 ps at FF.
+- G14. No ``mem_rd_req_valid`` path fails in run g1r.

@@ -632,7 +632,7 @@ Macro read, E4 to E5                    932           843           Macro clock 
                                                                     about 525 ps, margin about 318 ps
 Tag compare to the bank enables         620           531           After the tag macro's 240 ps
 S3 flops into the data macros           737           648           The macros' early clock costs 70 ps
-Clock-gate enables                      about 700     about 610     A gate's clock arrives 120 to 170 ps
+Clock-gate enables                      647 to 697    558 to 608    A gate's clock arrives 120 to 170 ps
                                                                     ahead of its registers, less the
                                                                     gate's setup of about 45 ps
 Crossbars                               862           773           Between registers
@@ -648,26 +648,27 @@ wires, the worst slack is -43.0 ps on 30 endpoints, and every one of them is a p
 (``mem_wr_tile``, ``mem_wr_data`` and ``mem_rd_req_valid``). The paths inside pass, the macro reads with
 9.9 ps, the clock-gate enables with 30.8 ps and the other paths between registers with 37.6 ps. Global
 placement puts the writeback's output registers beside the pair columns and in the south band, up to 280 um
-of wire from their pins, as it did in the base. The base's 382 ps inside covered that wire, and the grade's
-341 ps do not.
+of wire from their pins, as it did in the base.
 
-The grade's implementation differs from the base's in these settings, each of which stands with its stage
-in ``flow/config.mk`` in a block that only the grade's flow variant reads.
+Placement regions that held those registers near their pins closed the north outputs but made the gated
+branch of the writeback's output gate span the whole edge, so that gate's clock arrived 157 ps ahead of the
+registers and its enable from ``mem_wr_ready`` missed by 1.3 ps once routed (run g2). Taken through routing
+without regions, run g1's settings meet 800 ps with +16.4 ps and hold with +8.1 ps (run g1r). The placement
+estimate of the long north nets runs about 100 ps late against the routed and repaired layout, so the global
+route figure alone does not judge the port paths of the grade. The grade's implementation therefore keeps
+every setting of the base. Settings that a grade needs would stand with their stage in ``flow/config.mk``, in a
+block that only its flow variant reads.
 
 =======================  =====================================================================
-Stage                    The grade's setting
+Stage                    The grade's implementation
 =======================  =====================================================================
 Synthesis                The same script and sources, for the grade's 800 ps. Synthesis mixes
                          the three thresholds, as for the base, and its estimate meets 800 ps
                          with 1 ps to spare at 60,312 cells (run g1).
 Threshold mix            Repair chooses thresholds as for the base. SLVT may rise to 32% of the
                          cells (own check), against 5.4% in the base.
-Placement                The base's density and timing-driven settings. The 356 registers
-                         that launch memory-side outputs are held by placement regions to a
-                         strip 15 um deep along the north edge, in the 32 um stretch of the
-                         edge that holds each one's pin, as the zones of the floorplan place
-                         the memory port registers. Their inputs from the pair columns then
-                         carry the wire, inside the 773 ps of a path between registers.
+Placement                The base's density and timing-driven settings. Regions for the north
+                         output registers were tried and dropped (run g2).
 Clock tree               The base's tree of LVT BUFx12 with its skew bounded to 30 ps, clock
                          gates cloned, and the data macros' early branch.
 Repair                   The base's margins, 10 ps for setup and 5 ps for hold in the flow,
@@ -843,7 +844,7 @@ The grade takes this floorplan as it stands: the outline, the pins and their ord
 halos, the power grid, the bump feed points, the clock entry, the spare clusters and the 32 scan chains. The
 CI floorplan check holds the grade to the same rules as the base. The grade's netlist fills 48.8% of the core
 at the start of placement (run g1), the same as the base's. The grade departs from the base only in the
-placement regions of its north output registers (see `The 1.25 GHz grade`_).
+synthesis target (see `The 1.25 GHz grade`_).
 
 The macros' power at 1.25 GHz is scaled with the clock, to 4.45 mW for a data macro and 1.12 mW for a tag
 macro. A pair column then draws 8.9 mW over 53.44 x 84 um, 1.98 W/mm2. The base's drop of 1.70% on VDD
