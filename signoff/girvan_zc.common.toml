@@ -1,13 +1,5 @@
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/girvan_zc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/girvan_zc_shift.sdc"]
-
 [power]
 workload = "test=workload"
 from_ns = "workload_hit_from_ns"

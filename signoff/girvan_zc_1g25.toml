@@ -19,19 +19,6 @@ name = "shift"
 sdc = ["constraints/girvan_zc_shift.sdc"]
 vars = { ZC_CONFIG = "1g25" }
 
-[power]
-workload = "test=workload"
-from_ns = "workload_hit_from_ns"
-to_ns = "workload_miss_to_ns"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
 # the parent's floorplan takes either grade, so the grade keeps the footprint of the 1.125 GHz base
 [frozen]
 start = "build/flow/final/girvan_zc.def"

@@ -20,3 +20,12 @@ reason = "the eight refusal count flops of the change are new sinks of the clock
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved"
 max = 500
+
+# the modes, with the base's period and port budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/girvan_zc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/girvan_zc_shift.sdc"]

@@ -18,3 +18,12 @@ reason = "these spare flops hold the count registers of pairs 2 and 3 and move f
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved"
 max = 500
+
+# the modes, with the base's period and port budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/girvan_zc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/girvan_zc_shift.sdc"]
