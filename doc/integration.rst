@@ -8,13 +8,20 @@ of its channel on its north edge, with the register ring and test access on its 
 synthesis set four fill entries. The die is 311.58 x 157.41 um with a core of 309.42 x 155.25 um, fixed
 at the RTL freeze.
 
-Three configurations are delivered. The base, ``girvan_zc``, carries 38 clusters of unused spare cells.
-The later change to the bank arbiters is delivered in two forms, both from the base's final database and
-with the same function: ``girvan_zc_eco`` adds new cells on every layer, and ``girvan_zc_eco_metal`` builds
-the change from the base's spare cells and changes only wires and vias. All three share the outline, pins,
-macros, constraints and power grid, and at the ports the two forms of the change differ from the base only
-in the cycles in which ``req_ready`` falls (see `Revisions`_). All keep the cell name ``girvan_zc``, so a
-chip instantiates one of them.
+Four configurations are delivered. The base, ``girvan_zc``, runs at 1.125 GHz and carries 38 clusters of
+unused spare cells. The later change to the bank arbiters is delivered in two forms, both from the base's
+final database and with the same function: ``girvan_zc_eco`` adds new cells on every layer, and
+``girvan_zc_eco_metal`` builds the change from the base's spare cells and changes only wires and vias.
+``girvan_zc_1g25`` is a 1.25 GHz speed grade of the base, the same RTL laid out again for 800 ps. All four
+share the outline, pins, macro places, power grid and abstract, so the parent's floorplan takes any of them.
+At the ports the two forms of the change differ from the base only in the cycles in which ``req_ready``
+falls (see `Revisions`_), and the grade only in its clock and port budgets (see `Port budgets`_). All keep
+the cell name ``girvan_zc``, so a chip instantiates one of them.
+
+The grade follows the memory bin. A 32-bit channel at 18 Gbps carries 72 GB/s, 36 GB/s each way under an
+even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. At 20 Gbps it carries 80 GB/s, and
+one sector per cycle each way needs 1.25 GHz. The change order is built on the 1.125 GHz base alone in this
+release, so a 20 Gbps part takes the grade without it.
 
 ==========================  ==================================================================
 Configuration               Fits
@@ -25,19 +32,20 @@ Configuration               Fits
 ``girvan_zc_eco_metal``     The change is approved after the base's front-end masks are made.
                             Those masks stay as the base's, and only the masks of M1 to M7
                             and their vias follow the revision. M8 and M9 stay unchanged.
+``girvan_zc_1g25``          The 20 Gbps memory bin, at 1.25 GHz, without the change.
 ==========================  ==================================================================
 
 
 Clocks
 ======
 
-========  ==================  ===============  ================================================
-Port      Functional          Shift            Notes
-========  ==================  ===============  ================================================
-clk       1.125 GHz           100 MHz          Cache, memory side and the request and read
-                                               data ports
-ring_clk  200 MHz             100 MHz          Ring node and ring ports
-========  ==================  ===============  ================================================
+========  ===========================  ===============  =======================================
+Port      Functional                   Shift            Notes
+========  ===========================  ===============  =======================================
+clk       1.125 GHz, 1.25 GHz in       100 MHz          Cache, memory side and the request
+          ``girvan_zc_1g25``                            and read data ports
+ring_clk  200 MHz                      100 MHz          Ring node and ring ports
+========  ===========================  ===============  =======================================
 
 The two clocks are asynchronous, and the block synchronizes all crossings between them. ``clk`` enters at the
 middle of the south edge, and ``ring_clk`` east of it. The ring ports are timed against ``ring_clk`` at the
@@ -64,15 +72,22 @@ Port budgets
 Port timing is referred to the mean clock arrival at the block's registers. The block's constraints take
 inputs from a ``BUFx2_ASAP7_75t_R`` driver and load each output with 4 fF.
 
-================  =================  ===========  =========  ============================================
-Ports             Clock              Outside      Inside     Notes
-================  =================  ===========  =========  ============================================
-``req_``          clk                360 ps       502 ps     ``req_ready`` is registered
-``rsp_``          clk                400 ps       462 ps     No backpressure
-``mem_``          clk                480 ps       382 ps     In and out
-``ring_``         ring_clk           2.0 ns       2.97 ns    In and out, ``ring_node_id`` included
-``scan_in/out``   clk or ring_clk    4.0 ns       5.97 ns    Shift mode, chain 31 on ``ring_clk``
-================  =================  ===========  =========  ============================================
+================  =================  ===========  =========  ===========  ==========  ==============================
+Ports             Clock              Outside      Inside     Outside,     Inside,     Notes
+                                                             1.25 GHz     1.25 GHz
+================  =================  ===========  =========  ===========  ==========  ==============================
+``req_``          clk                360 ps       502 ps     324 ps       449 ps      ``req_ready`` is registered
+``rsp_``          clk                400 ps       462 ps     360 ps       413 ps      No backpressure
+``mem_``          clk                480 ps       382 ps     432 ps       341 ps      In and out
+``ring_``         ring_clk           2.0 ns       2.97 ns    2.0 ns       2.97 ns     In and out, ``ring_node_id``
+                                                                                      included
+``scan_in/out``   clk or ring_clk    4.0 ns       5.97 ns    4.0 ns       5.97 ns     Shift mode, chain 31 on
+                                                                                      ``ring_clk``
+================  =================  ===========  =========  ===========  ==========  ==============================
+
+The grade keeps each functional budget's share of the period (40.5%, 45.0% and 54.0%), because the parent's
+side of each boundary runs on the same faster clock. Its constraints are the base's files with the grade's
+entry of the budget table; the handed-off SDC files of each configuration carry their own figures.
 
 Every input has a minimum delay of 0 outside the block. The worst hold slack of each configuration is at a
 ``req_wdata`` input (+7.0, +6.5 and +6.0 ps at FF for the base, ``girvan_zc_eco`` and
@@ -86,8 +101,8 @@ Memory side
 ===========
 
 ``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the enables of the output
-registers of their handshakes, and the controller must present them within the 480 ps budget like any other
-north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
+registers of their handshakes, and the controller must present them within the 480 ps budget (432 ps in
+``girvan_zc_1g25``) like any other north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
 
 Fill requests carry the ids 0 to 3, one for each fill entry, and name only the sectors that the entry still
 needs. The controller returns each requested sector exactly once, one sector per cycle, in any order and
@@ -212,12 +227,14 @@ and 16). The sign-off of run s1 gives +46.5 ps of setup at SS and +6.5 ps of hol
 Hand-off views
 ==============
 
-``make handoff`` builds the views of all three configurations, with the same file names in a folder for each:
-``build/handoff/girvan_zc/`` from the base's routed layout, and ``build/handoff/girvan_zc_eco/`` and
-``build/handoff/girvan_zc_eco_metal/`` from the databases that the two ECO scripts leave. Each form of the
+``make handoff`` builds the views of all four configurations, with the same file names in a folder for each:
+``build/handoff/girvan_zc/`` from the base's routed layout, ``build/handoff/girvan_zc_1g25/`` from the
+grade's, and ``build/handoff/girvan_zc_eco/`` and ``build/handoff/girvan_zc_eco_metal/`` from the databases
+that the two ECO scripts leave. Each form of the
 change therefore has its GDS, abstract, timing models, netlist and parasitics written from its own layout.
-``make eco-handoff`` and ``make eco-metal-handoff`` build one folder alone. The SDC files of the folders are
-the same, because the change keeps the constraints. The GDS of ``girvan_zc_eco_metal`` places the same
+``make handoff-1g25``, ``make eco-handoff`` and ``make eco-metal-handoff`` build one folder alone. The SDC
+files of the base and the two forms of the change are the same, because the change keeps the constraints.
+The grade's carry its own period and port budgets. Each SDC file holds its budget table, so it stands alone. The GDS of ``girvan_zc_eco_metal`` places the same
 cells as the base's at the same places, which the frozen check's base layers item holds (run s1), so it
 differs from the base's only in its wires and vias.
 
