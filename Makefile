@@ -40,13 +40,31 @@ early: ci-flow $(CONFIG_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(CONFIG_SUFFIX) -j $(SIGNOFF_JOBS)
 
 # checks of every landing
-# the function group (coverage since the RTL freeze) needs only the sources; the flow then runs through global placement, the placed
-# netlist is proved equal to the RTL, and the placed design's constraints and taps are judged early.
-.PHONY: ci ci-function
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+# the function groups need only the sources, and the proof and the early sign-off wait for the flow of
+# their configuration. the parts run four at a time, and their threads are pinned so that together they
+# fit the 15 cores: six for the base's function groups, the longest part, and three for each other part.
+CI_JOBS := 4
+CI_THREADS := 3
+CI_FUNCTION_THREADS := 6
+FUNCTION_JOBS ?= $(SIGNOFF_JOBS)
 
-ci: ci-function ci-flow ci-equiv early
+# the grade has the base's RTL, so coverage and mutants are judged on the base alone
+FUNCTION_GROUPS_base := lock,design,bench,coverage,mutants
+FUNCTION_GROUPS_1g25 := lock,design,bench
+
+.PHONY: ci ci-parts ci-function ci-1g25
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) -k --output-sync=target SIGNOFF_JOBS=$(CI_THREADS) \
+	  SYNTH_THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS) FUNCTION_JOBS=$(CI_FUNCTION_THREADS) ci-parts
+
+ci-parts: ci-function ci-flow ci-equiv early ci-1g25
+
+ci-function: $(CONFIG_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_GROUPS_$(ZC_CONFIG)) --out build/signoff/function$(CONFIG_SUFFIX) \
+	  -j $(FUNCTION_JOBS)
+
+ci-1g25:
+	$(MAKE) --no-print-directory ZC_CONFIG=1g25 FUNCTION_JOBS=$(SIGNOFF_JOBS) ci-function ci-flow early
 
 # the project's own checks of targets that the sign-off command does not measure
 VT_NETLIST ?= $(NETLIST)

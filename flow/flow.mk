@@ -14,8 +14,9 @@ HASHES := $(FLOW_WORK)/hash$(if $(filter-out base,$(ZC_CONFIG)),/$(ZC_CONFIG))
 PLACED_DEF := $(FLOW_WORK)/girvan_zc$(CONFIG_SUFFIX).placed.def
 PLACED_NETLIST := $(FLOW_WORK)/girvan_zc$(CONFIG_SUFFIX).placed.v
 
-# the flow's do- steps of one call must run in order, so the call never takes the jobs of an outer make -j
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's do- steps of one call must run in order and stop at the first failure, so the call never
+# takes the jobs or the -k of an outer make
+ORFS = $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))

@@ -95,7 +95,10 @@ The test command is
 
 which runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its layout and floorplan checks (spare cells included), the equivalence proof of the
-placed netlist against the RTL, and the early sign-off of the placed design. `.ci/run` calls it.
+placed netlist against the RTL, and the early sign-off of the placed design. For the 1.25 GHz grade
+(`ZC_CONFIG=1g25`) it runs the lock, design and bench checks, the grade's own flow through global placement
+with the same checks, and its early sign-off. The parts run side by side on 15 threads, and `make ci` fails
+when any of them fails (`runs/ci_time.rst` gives their times). `.ci/run` calls it.
 
 `make signoff` builds the base from synthesis to GDS, runs the whole sign-off of `girvan_zc` and the
 project's own checks (four-state reset check, scan shift with its broken-chain copy, SLVT share, clock
