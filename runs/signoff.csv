@@ -27,6 +27,34 @@ girvan_zc,setup_slack_ns,0.063849
 girvan_zc,synth_cells,60339
 girvan_zc,timed_endpoints,89030
 girvan_zc,wire_length_um,1.13231e+06
+girvan_zc_1g25,bench_cycles,13327
+girvan_zc_1g25,bench_evict_stream_sectors_per_kcycle,728
+girvan_zc_1g25,bench_hit_sectors_per_kcycle,4000
+girvan_zc_1g25,bench_mem_sectors_per_kcycle,490
+girvan_zc_1g25,bench_miss_read_write_sectors_per_kcycle,404.7
+girvan_zc_1g25,bench_miss_read_write_tiles_per_kcycle,33.7
+girvan_zc_1g25,bench_miss_returns_per_kcycle,471.9
+girvan_zc_1g25,bench_workload_hit_from_ns,1961
+girvan_zc_1g25,bench_workload_hit_to_ns,5203
+girvan_zc_1g25,bench_workload_miss_from_ns,5203
+girvan_zc_1g25,bench_workload_miss_to_ns,10580
+girvan_zc_1g25,bench_writeback_hit_stream_gap_cycles,50
+girvan_zc_1g25,bench_writeback_sectors_per_kcycle,1000
+girvan_zc_1g25,bench_writeback_stream_writes2_per_kcycle,500
+girvan_zc_1g25,bench_writeback_stream_writes4_per_kcycle,375
+girvan_zc_1g25,cell_area_um2,13308.3
+girvan_zc_1g25,core_area_um2,48037.5
+girvan_zc_1g25,die_area_um2,49045.8
+girvan_zc_1g25,excepted_endpoints,680
+girvan_zc_1g25,exceptions,15
+girvan_zc_1g25,hold_slack_ns,0.005574
+girvan_zc_1g25,max_delays_ns,15.8
+girvan_zc_1g25,period_ns,0.8
+girvan_zc_1g25,power_mw,122.396
+girvan_zc_1g25,setup_slack_ns,0.016785
+girvan_zc_1g25,synth_cells,60300
+girvan_zc_1g25,timed_endpoints,89030
+girvan_zc_1g25,wire_length_um,1.13649e+06
 girvan_zc_eco,bench_cycles,13329
 girvan_zc_eco,bench_evict_stream_sectors_per_kcycle,728
 girvan_zc_eco,bench_hit_sectors_per_kcycle,4000
