@@ -424,12 +424,76 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0
      - as s1
      - release_1_1.rst
+   * - t800
+     - 1.1 base's routed database, timed at 800 ps with the grade's budgets
+     - timing only
+     - -19.3 (18 endpoints)
+     - -107.1
+     - +8.5
+     - as s1
+     - as s1
+     - as s1
+     - grade_timing.rst
+   * - g1
+     - grade: RTL synthesized for 800 ps, 60,312 cells, base's settings
+     - global route
+     - -43.0 (placement wires)
+     - -260.0
+     - +2.2 (placement wires)
+     - not routed
+     - not routed
+     - n/a
+     - grade_layout.rst
+   * - g2, g3
+     - g1 with the north output registers held near their pins (g3 also with a higher repair price)
+     - GDS
+     - -1.3
+     - -1.3
+     - +8.0
+     - n/a
+     - 0
+     - n/a
+     - grade_layout.rst
+   * - g1r, g4
+     - g1's settings through routing with the split arbiter spare clusters (g4 in the working build, the same DEF)
+     - GDS
+     - +16.4
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 13,308.3
+     - grade_layout.rst
+   * - so1
+     - commit e75ae56 on the layout of run g4, ``make signoff-1g25 SIGNOFF_FLAGS=--record``
+     - whole sign-off of ``girvan_zc_1g25``, own checks
+     - +16.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 13,308.3 (sign-off)
+     - grade_layout.rst
+   * - ci12, ci13
+     - commits fb6e4e0 and 2359bc2, clean clones, ``.ci/run`` with the checks side by side
+     - global placement of both configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_time.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
 
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
+
+``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
+``grade_layout.rst`` the grade's layout runs and its sign-off. ``ci_time.rst`` records the time of each part of
+the checks of every landing.
 
 ``eco_layout.rst`` records the ECO layout of the second revision on the base's final database, its
 equivalence proof and the sign-off groups that its frozen table needs. ``spares.rst`` records the spare

@@ -19,6 +19,8 @@ g3     g2, with a higher area price in the         -18.8         -19.8         -
        router's repair
 g1r    g1's settings, with the split arbiter       -46.1         -43.0         +16.4         +8.1
        spare clusters, through routing
+g4     g1r's settings in the working build, the    -46.1         -43.0         +16.4         +8.1
+       grade's layout of record
 =====  ==========================================  ============  ============  ============  ==========
 
 Run g1
@@ -72,3 +74,51 @@ these long nets was not traced. The worst path is again ``mem_wr_ready`` to the 
 port registers arrive within 21.0 ps of the mean at SS (limit 30 ps), and SLVT is 8.2% of 77,430 cells.
 
 The regions were dropped, so the grade's flow settings are the base's.
+
+Run g4 and its sign-off
+-----------------------
+
+Run g4 built the grade in the working build from the committed settings of g1r, and its final DEF and
+netlist are byte for byte those of g1r. The base, rebuilt beside it, is byte for byte the base of release
+1.1. Run so1 then ran ``make signoff-1g25 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on it, in 61.8 minutes:
+
+::
+
+  PASS  slack        42 of 42 items passed, 585 s
+  PASS  ir           2 of 2 items passed, 2001 s
+  PASS  drc          3 of 3 items passed, 2185 s
+  PASS  frozen       3 of 3 items passed, 342 s
+  SIGNOFF PASS girvan_zc_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SCAN SHIFT PASS: 7023 bits checked on 32 chains, longest 669
+  SCAN SHIFT FAIL: 105 of 7023 bits wrong       (the broken-chain copy, as it must)
+  vt share: SLVT 8.2% of 77430 cells, limit 32.0%: PASS
+  port clocks: slow, 0 faults
+  port clocks: fast, 0 faults
+
+==============================  ==================================  ==================================
+Figure                          Base, run s1                        Grade, run so1
+==============================  ==================================  ==================================
+Period                          888.889 ps                          800 ps
+Setup at SS, TT, FF             +63.8, +152.4, +200.4 ps            +16.8, +102.6, +149.2 ps
+Hold at FF, SS, TT              +7.0, +29.3, +16.0 ps               +5.6, +21.7, +14.0 ps
+Static drop, VDD and VSS        1.70% and 2.01%                     1.88% and 2.23%
+Synthesized cells               60,339                              60,300
+Placed cells, standard-cell     76,746, 13,223.2 um2                77,430, 13,308.3 um2
+area
+Routed utilization              51.9%                               52.1%
+SLVT share                      5.4% (4,178 cells)                  8.2% (6,386 cells)
+Clock latency, skew at SS       314 ps, 29.1 ps (run rel11)         327 ps, 38.8 ps
+Workload power at TT            110.13 mW                           122.40 mW
+Macros                          76.87 mW                            85.00 mW
+Registers                       13.82 mW                            15.30 mW
+Logic                           14.28 mW                            16.26 mW
+Clock network                   5.16 mW                             5.83 mW
+Leakage, of the above           1.61 mW                             1.64 mW
+Wire                            1.132 m                             1.136 m
+==============================  ==================================  ==================================
+
+The worst setup path is ``mem_wr_ready`` to the enable of ``u_writeback.u_out_gate`` at +16.8 ps, as in
+the flow's own report. Hold at FF is +5.6 ps at a ``req_wdata`` input, 1.4 ps below the base's. The
+workload's power rises by 11.1%, which is the ratio of the clocks. The SLVT cells added over the base went
+to synthesis's logic (2,496 against 1,538) and to the buffers of repair and the ports (3,018 against 1,777),
+and the 798 SLVT spare gates are the same in both. They add 0.03 mW of leakage at TT.
