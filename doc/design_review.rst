@@ -781,3 +781,8 @@ grade).
 - G6. No region remains.
 - G12. The port registers of run g1r arrive within 21.0 ps of the mean at SS and 12.8 ps at FF.
 - G14. No ``mem_rd_req_valid`` path fails in run g1r.
+- G9 to G11. The grade's sign-off (run so1) gives +5.6 ps of hold at FF, 1.88% and 2.23% of static drop on
+  VDD and VSS, and 8.2% SLVT with 1.64 mW of leakage at TT against the base's 1.61 mW.
+- G13. The scan shift of the grade's netlist passes on all 32 chains, and shift timing is met (run so1).
+- G15 and G16. The frozen check of pins, pin order and outline passes, and the bench at 800 ps measures
+  4,000 hit sectors per 1,000 cycles (run so1).

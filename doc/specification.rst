@@ -676,6 +676,11 @@ Repair                   The base's margins, 10 ps for setup and 5 ps for hold i
 Hold                     As the base. The period does not enter the hold checks.
 =======================  =====================================================================
 
+The grade's sign-off (run so1) gives +16.8 ps of setup at SS and +5.6 ps of hold at FF, 1.88% and 2.23%
+of static drop, 8.2% SLVT cells, and 122.4 mW on the workload at TT. The worst setup path runs from
+``mem_wr_ready`` to the enable of the writeback's output gate, whose clock arrives about 155 ps ahead of
+the registers.
+
 RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
 location stay as in the base. A path that no setting closes after three different attempts is recorded with
 its best figure and listed as pending. The RTL is not changed for the grade alone.

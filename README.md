@@ -22,7 +22,8 @@ are too small to show at this scale. `make picture` draws it.
 
 ## Status
 
-Release 1.2 adds the 1.25 GHz grade. It is commit 09f9859, and its release run is RELEASE_RUN_SENTENCE
+Release 1.2 adds the 1.25 GHz grade. Its candidate is commit 09f9859, which run rel12 judges from a clean
+checkout with an empty HOME (`make signoff SIGNOFF_FLAGS=--release`, the four configurations two at a time).
 
 Before it, run so1 judged the grade alone on commit e75ae56 (`make signoff-1g25 SIGNOFF_FLAGS=--record`):
 SIGNOFF PASS with 29 checks, every own check passing, in 61.8 minutes. The grade's worst setup path at SS
