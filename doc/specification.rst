@@ -1586,6 +1586,16 @@ Known weaknesses
   sinks.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
   estimate. The routed touched paths keep more than 100 ps of setup slack (run m1).
+* The grade's worst setup path runs from ``mem_wr_ready`` to the enable of the writeback's output clock
+  gate, +16.8 ps at SS (run so1). The gate's clock arrives about 155 ps ahead of the registers it feeds,
+  which the enable loses, and moving its registers toward their pins made it worse (run g2).
+* The grade's hold at FF is +5.6 ps (run so1), 1.4 ps below the base's.
+* The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
+  repaired layout does (runs g1 and g1r). The cause was not traced, so the grade's port paths are judged
+  only after routing.
+* The change order is built on the 1.125 GHz base alone. The grade carries the base's spare clusters, but
+  the change's cone has not been timed on them at 800 ps, where the base's margins would shrink by the
+  88.9 ps that the period gives up (design review, row G5).
 * Correctness after a reset of ``ring_clk`` alone relies on the ``clk`` side answering a snapshot request
   within one ``ring_clk`` period, which holds at the specified clocks.
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
