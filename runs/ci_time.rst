@@ -60,6 +60,7 @@ ci11   25207b5              base, four in a row                    24.5        p
 ci11b  1d1679b              base, four in a row                    27.7        pass
 ci12   fb6e4e0 and change   base and grade, seven side by side     14.1        fail, grade early sign-off
 ci13   2359bc2 and change   base and grade, seven side by side     14.4        pass
+ci14   0ddebb4              base and grade, seven side by side     15.5        pass, beside run rel12
 =====  ===================  =====================================  ==========  ==============================
 
 Both new runs were a clean clone with an empty build folder, run as ``.ci/run`` with an empty HOME. In
@@ -77,3 +78,6 @@ The grade's flow also failed alone at first (ci12d, on ba1b3a9), on the floorpla
 spare clusters of pairs 1 and 2, which lay 15.7 to 18.6 um from their arbiters against a limit of 15 um.
 Commit 182aa6e puts a cluster beside each arbiter register where they lie more than 20 um apart, and
 ci12e was timed with that change.
+
+Run ci14 checked the committed state on a clean clone at the lowest scheduling priority, while the release
+run rel12 held two sign-off runs on 12 threads, and passed in 15.5 minutes.
