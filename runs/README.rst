@@ -484,6 +484,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - n/a
      - n/a
      - ci_time.rst
+   * - rel12
+     - commit 09f9859, clean clone, ``make signoff SIGNOFF_FLAGS=--release``, four configurations two at a time
+     - GDS of all four, whole sign-off of all four by the release bars, own checks, proofs
+     - +63.8 base, +16.8 ``girvan_zc_1g25``, +46.5 ``girvan_zc_eco``, +63.8 ``girvan_zc_eco_metal`` (sign-off)
+     - 0
+     - +7.0, +5.6, +6.5 and +6.0 ps (sign-off)
+     - as s1 and g4
+     - 0 (0 judged markers)
+     - 13,223.2 base, 13,308.3 grade (sign-off)
+     - release_1_2.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -491,7 +501,7 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
 
-``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
+``release_1_2.rst`` records the release run of release 1.2. ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
 ``grade_layout.rst`` the grade's layout runs and its sign-off. ``ci_time.rst`` records the time of each part of
 the checks of every landing.
 

@@ -22,13 +22,19 @@ are too small to show at this scale. `make picture` draws it.
 
 ## Status
 
-Release 1.2 adds the 1.25 GHz grade. Its candidate is commit 09f9859, which run rel12 judges from a clean
-checkout with an empty HOME (`make signoff SIGNOFF_FLAGS=--release`, the four configurations two at a time).
+Release 1.2 adds the 1.25 GHz grade. It is commit 09f9859, and all four configurations are signed off. Run
+rel12, a clean checkout of that commit with an empty build folder and an empty HOME, ran `make signoff
+SIGNOFF_FLAGS=--release`, which judged the four two at a time in 165.6 minutes. The sign-off command gave
+SIGNOFF PASS by the release bars for `girvan_zc` (29 checks), `girvan_zc_1g25` (30, frozen among them),
+`girvan_zc_eco` (30) and `girvan_zc_eco_metal` (30), each with the record check matching
+`runs/signoff.csv`. Every own check passed on all four, and both ECO netlists were proved equal to the
+patched RTL. `runs/release_1_2.rst` holds the lines of the run. Later commits change only documents and
+records.
 
 Before it, run so1 judged the grade alone on commit e75ae56 (`make signoff-1g25 SIGNOFF_FLAGS=--record`):
 SIGNOFF PASS with 29 checks, every own check passing, in 61.8 minutes. The grade's worst setup path at SS
-is the write-ready input to the writeback's output clock gate, +16.8 ps. The base rebuilt from this commit
-is byte for byte the base of release 1.1, and so are the two forms of the change built on it. The grade's
+is the write-ready input to the writeback's output clock gate, +16.8 ps. In run rel12 the final DEFs and
+netlists of the base and of both forms of the change are byte for byte those of release 1.1. The grade's
 record is in `runs/grade_layout.rst`, with the path classes of the base timed at 800 ps in
 `runs/grade_timing.rst`.
 
