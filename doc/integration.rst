@@ -91,10 +91,12 @@ entry of the budget table; the handed-off SDC files of each configuration carry 
 
 Every input has a minimum delay of 0 outside the block. The worst hold slack of each configuration is at a
 ``req_wdata`` input (+7.0, +6.5 and +6.0 ps at FF for the base, ``girvan_zc_eco`` and
-``girvan_zc_eco_metal``, run s1), so the parent must not let a west input change before the clock edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
+``girvan_zc_eco_metal``, run s1, and +5.6 ps for ``girvan_zc_1g25``, run so1), so the parent must not let a
+west input change before the clock edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
 variation around it, can read hold inside the block a few picoseconds worse than the block's own sign-off,
 and should judge hold at FF that way as well as against the timing models. On run s1 every port register lies within 19.4 ps of the mean clock arrival at SS and within 18.4 ps
-at FF, in all three configurations.
+at FF, in the base and both forms of the change. In the grade they lie within 21.0 ps at SS and 12.8 ps at
+FF (run so1).
 
 
 Memory side
