@@ -53,3 +53,12 @@ Placed cells                   76,746              77,430
 Standard-cell area             13,223.2 um2        13,308.3 um2
 DRC violations                 0                   0
 =============================  ==================  ==================
+
+Hand-off views
+--------------
+
+Run rel12-handoff ran ``make -j4 handoff`` in the same checkout and build, with an empty HOME. Its first
+attempt stopped when the machine's disk filled with older build folders, which were then removed, and the
+second ended with status 0. It wrote the views of all four configurations (GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF and both SDC files) under ``build/handoff/``, and no committed file changed. The base's
+and the grade's views equal those built in the working build, file for file.
