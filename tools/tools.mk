@@ -120,9 +120,13 @@ TEST ?= random
 SEED ?= 1
 SIM_THREADS ?= 1
 
+# SIM_EXTRA adds RTL-only files (the fill trace) and SIM_ARGS adds plusargs
+SIM_EXTRA ?=
+SIM_ARGS ?=
+
 sim:
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
-	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $(RTL_CHECKS) +test=$(TEST) +seed=$(SEED)
+	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $(RTL_CHECKS) $(SIM_EXTRA) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS)
 
 # the cell models carry no clock gate, so the bench's own model of the kit gate stands in
 $(SYNTH_DIR)/cell_models.v: $(SLOW_CELL_LIBS)
