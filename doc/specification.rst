@@ -160,7 +160,8 @@ halves is accepted. It is 0 in these cases:
 * the cycle after a read that names both halves enters S0,
 * an empty slot that the tag write buffer drains in,
 * a cycle that an internal operation has claimed,
-* while the free fill entries do not exceed the requests that may still claim one,
+* while the free fill entries do not exceed the requests that may still claim one, where an entry that
+  hands its tile to its retire slot at this edge counts as free,
 * while the free waiter slots do not exceed those requests plus a read that is parking in S2,
 * while a refused write holds the pipeline, and for one cycle after it when a request was accepted at the
   stalled edge,
@@ -211,7 +212,10 @@ wait for a victim. A miss takes the least recently used way of its set that is n
 while all four ways are pinned.
 
 An entry requests only the missing live sectors that its parked reads need, so an entry that holds only writes
-fetches nothing. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
+fetches nothing. The north port's request register loads a fill request straight from the wanted sectors of
+the lowest entry that has any. When no entry has wanted sectors, it loads the request of the read that S2
+allocates an entry for in that cycle, if that entry may fetch at once, so the request leaves one cycle after
+S2. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
 writes. A return for a sector already written by a parked write is dropped. A parked write that lowers the
 code drops the sectors above the new live count from the entry, with their dirty bits. Once the line belongs
 to the entry, the line buffer merges into its pairs at the lowest priority.
@@ -219,26 +223,41 @@ to the entry, the line buffer merges into its pairs at the lowest priority.
 Each pair channel has a 256-bit merge data register. It is loaded from the line buffer while a merge waits
 and holds its value through the grant, so the write data of the macros comes from registers in the channel
 through a 2:1 select between the S3 write data and the merge data. A parked write into the merged sector at
-the edge of the grant reaches the macro through the S3 register instead. An entry whose chosen merge was
-dropped by a recompression stays until that merge has been written. A return at the same edge as the merge
-of its sector clears the merged bit of the sector, which is then merged again.
+the edge of the grant reaches the macro through the S3 register instead. The merge choice of a pair also
+takes the sector in the return register, whose data enters the line buffer at that edge, so a return is
+chosen for its merge one cycle after it arrives at the pins. An entry whose chosen merge was dropped by a
+recompression stays until that merge has been written. A return at the same edge as the merge of its sector
+clears the merged bit of the sector, which is then merged again.
 
-When the entry is finished, its waiting reads are replayed first, and its completion operation comes last.
-The completion installs the sector-valid bits, the code and the dirty bits through the tag write buffer,
-unpins the line and ends the tile match at S1. It aborts if the entry is not finished or a park is in S2,
-and the port is then held until a retried completion succeeds. A tile keeps its fill entry until the
-completion has passed S1, after all replays, and a read or write that arrives in that window parks in it.
+Each entry has a retire slot, which holds a tile whose line buffer is no longer needed while its reads are
+replayed and its completion runs. An entry in OWN is finished when it has nothing wanted or requested and
+every sector of its line buffer is merged. At the edge at which its last merge is written, it hands its tile
+to its retire slot and returns to FREE, so the port can take the next miss for its line buffer while the
+old tile finishes. The slot takes the tile, the way, the masks that the completion installs and whether a
+request waits behind it. The entry's waiting reads and the entries behind it follow the tile into the slot,
+and so does its tile match, also for a request that compared with the entry at S0 in the cycle before. The
+hand-over waits while the slot still holds an older tile, and while a request or an operation in S1 or S2
+names the entry, so that no decision in flight refers to an entry that has changed its tile.
+
+The slot's waiting reads are replayed first, and its completion operation comes last. The completion installs
+the sector-valid bits, the code and the dirty bits through the tag write buffer, unpins the line and ends the
+tile match at S1. It aborts if the slot has waiting reads or a park is in S2, and the port is then held until
+a retried completion succeeds. A tile keeps its slot until the completion has passed S1, after all replays.
+The slot has no line buffer, so a read or write that arrives in that window does not park in it. It takes a
+new entry behind the slot, as a write behind waiting reads does (below), and the completion hands it the
+line.
 
 A read must not return a write accepted after it, so a write does not park in an entry on which reads wait.
 Reads count as waiting from the cycle in which they park at S2 until their replay has left S0. Such a write
 takes a new entry for the same tile, placed behind the old one, and the old entry is closed. Only open
-entries take part in the tile match, so later requests to the tile park in the new entry. The entry behind
-holds the write's sectors and code in its line buffer and takes the requests that follow, but it fetches and
-merges nothing while the entry ahead is open. The entry ahead finishes as usual, with its own fetch, merges
-and replays. Its completion installs the line as above but leaves it pinned and hands it to the entry behind,
-which takes the same way and drops from its fetch the sectors that the completion made valid. That
-completion counts as the retag of the entry behind, which therefore merges only after it has passed E4, later
-than every replay of the entry ahead. A write that follows a waiting read of the entry behind closes it in
+entries and retire slots take part in the tile match, so later requests to the tile park in the new entry.
+The entry behind holds the write's sectors and code in its line buffer and takes the requests that follow,
+but it fetches and merges nothing while the entry ahead is open. The entry ahead finishes as usual, with its
+own fetch, merges and hand-over to its retire slot, and the entry behind then waits on that slot. The slot's
+completion installs the line as above but leaves it pinned and hands it to the entry behind, which takes the
+same way and drops from its fetch the sectors that the completion made valid. That completion counts as the
+retag of the entry behind, which therefore merges only after it has passed E4, later than every replay of
+the tile ahead. A write that follows a waiting read of the entry behind closes it in
 turn, so the entries of one tile can form a chain in which each waits only on the one ahead. Every request
 that may still reach S1 is already counted as a possible claimer of an entry (see `Request slots`_), and a
 write placed behind takes one entry like a miss.
@@ -260,11 +279,26 @@ EVICT         The claimed way holds a dirty victim, queued for writeback. The en
 HANDOVER      A handover operation retags the line at S2, and the entry goes to OWN_WAIT.
 OWN_WAIT      The line is retagged, and the entry waits until the retagging operation has passed E4.
               Returns are fetched meanwhile. The entry then goes to OWN.
-OWN           The line buffer merges into the line. The completion returns the entry to FREE.
-BEHIND        The entry waits behind a closed entry of its tile and has no line. Parks update its
-              line buffer, and it fetches nothing. The completion of the entry ahead hands over
-              the line (OWN_WAIT), and that completion is the retagging operation.
+OWN           The line buffer merges into the line. When the entry is finished, it hands its tile to its
+              retire slot at the edge of its last merge and returns to FREE.
+BEHIND        The entry waits behind a closed entry or a retire slot of its tile and has no line.
+              Parks update its line buffer, and it fetches nothing. The completion of the tile
+              ahead, from its retire slot, hands over the line (OWN_WAIT), and that completion is
+              the retagging operation.
 ============  ==================================================================================
+
+A retire slot is idle or holds one tile. While it holds one, it is open in the tile match until a request
+is placed behind it, which closes it, and its completion frees it at S2.
+
+==============  ==================================================================================
+Retire slot     Contents
+==============  ==================================================================================
+Tile and way    The tile and its line, pinned, for the replays and the completion
+Install masks   Keep, dirty-keep, written and fetched sectors, the code and whether a write set
+                it, from which the completion computes the valid and dirty bits
+Installed       The valid bits that the completion installs, which an entry behind takes over
+Flags           Busy, open in the tile match, closed by a request behind it, completion in flight
+==============  ==================================================================================
 
 An entry allocated for a tile whose line is being written back (a refetch) fetches only after that writeback
 is accepted, and claims a way only after the handover. Among internal operations a handover goes first, then
@@ -274,9 +308,11 @@ Waiter slots
 ------------
 
 A parked read waits in one of 2 x ``FILL_ENTRIES`` waiter slots (8 at four entries), which hold its entry,
-mask and code. Replays go oldest first by an age matrix, and a new waiter waits one cycle before it can be
-replayed. A slot is freed when its replay is taken. A replay reads the entry's way directly, with no tag
-check, and answers with the entry's tile.
+mask and code, and a flag that marks the read as a waiter of the entry's retire slot. The flag is set for
+every waiter of an entry when the entry hands its tile to the slot, and only flagged waiters are replayed.
+Replays go oldest first by an age matrix, and a new waiter waits one cycle before it can be replayed. A slot
+is freed when its replay is taken. A replay reads the retire slot's way directly, with no tag check, and
+answers with the slot's tile.
 
 
 Writeback
@@ -389,8 +425,10 @@ busy.
 
 Returns
   Each entry keeps one tile fill in flight, so ``FILL_ENTRIES`` = 4 entries have at most 32 sectors
-  outstanding in a round trip. Returns are bounded by min(1, 32 / ``R``) sectors per cycle, which is
-  1,000 per 1,000 cycles at ``R`` = 32.
+  outstanding. An entry's eight returns share the return port, which takes one sector per cycle, so the
+  last of them arrives at least ``R`` + 7 cycles after the request, and the entry can request again at the
+  earliest one cycle later. A fill therefore holds its entry for at least ``R`` + 8 cycles, and returns are
+  bounded by min(1, 32 / (``R`` + 8)) sectors per cycle, which is 800 per 1,000 cycles at ``R`` = 32.
 
 Writeback
   The north port takes one sector per cycle, 1,000 per 1,000 cycles, and the writeback sends one sector
@@ -399,12 +437,64 @@ Writeback
 Read followed by write
   The depth-test unit reads a missing tile and then writes to it. The write arrives while the read waits,
   so it takes an entry of its own behind the read's entry (see `Fills`_, and case R4 of the design review)
-  and holds it until the entry ahead has completed, which is at least a round trip. Every tile in flight
-  therefore holds two entries, and four entries keep two tiles in flight. For uncompressed tiles written
-  in one half, the stream is bounded by 2 / ``R`` tiles and min(1, 16 / ``R``) returns per cycle, and by
-  min(1, 8 / ``R``) writeback transfers per cycle once every new tile evicts a line with four dirty sectors. At
-  ``R`` = 32 that is 62.5 tiles, 500 returns and 250 writeback transfers per 1,000 cycles, 750 sectors on
-  the memory side. The writeback's present rate does not limit this stream.
+  and holds it until the tile ahead has completed, which is at least a fill, ``R`` + 8 cycles. Every tile
+  in flight therefore holds two entries, and four entries keep two tiles in flight. For uncompressed tiles
+  written in one half, the stream is bounded by 2 / (``R`` + 8) tiles and min(1, 16 / (``R`` + 8)) returns
+  per cycle, and by min(1, 8 / (``R`` + 8)) writeback transfers per cycle once every new tile evicts a line
+  with four dirty sectors. At ``R`` = 32 that is 50 tiles, 400 returns and 200 writeback transfers per 1,000
+  cycles, 600 sectors on the memory side. The writeback's present rate does not limit this stream.
+
+The bounds of releases 1.0 to 1.2 counted one round trip per fill and left out the eight return cycles
+(1,000 returns, 750 sectors and 62.5 tiles at ``R`` = 32). The frozen bench keeps those bounds for its own
+upper checks.
+
+Turnaround
+----------
+
+The turnaround of an entry runs from its last return at the pins to its next fill request on the north
+port. The retire slot, the merge choice from the return register, the count of an entry that hands over as
+free, and the request from S2 overlap it as follows, with no conflict at the pairs or the port.
+
+=====  ==========================================================================================
+Cycle  Step, counted from the last return at the pins in cycle 0
+=====  ==========================================================================================
+1      Return register, the sector chosen for its merge, written into the line buffer at the edge
+2      Merge waiting at its pair, merge data register loaded, the pair's arbitration
+3      Merge granted and written at the edge, the entry hands its tile to its retire slot at
+       the same edge, and ``req_ready`` is decided with the entry counted as free
+4      ``req_ready`` is 1 and the next miss is accepted at the edge
+5, 6   S0 and S1
+7      S2 allocates the entry, and the request register loads the fill request at the edge
+8      Fill request on the north port, transferred while ``mem_rd_req_ready`` is 1
+=====  ==========================================================================================
+
+The turnaround is therefore 8 cycles, against 23.6 in release 1.2 (run b2). A merge refused by a hit read,
+a writeback read, a depth-test write or another entry's merge on the same pair, an empty slot at the port
+(a read of both halves or a tag write two slots ahead), and the wait of a miss behind a request that holds
+the port each add to it. The replay and the completion no longer lie between two fills of an entry. With
+the turnaround at 8 cycles, an entry of ``test=miss_returns`` fetches every ``R`` + 15 cycles plus the
+cycles for which its returns wait behind those of other entries (7.4 at ``R`` = 32 in run b2), and
+four entries return 32 sectors in that time.
+
+==========  ==================  ==================  ====================================
+``R``       Returns bound       Returns, derived    Read then write, bound: sectors
+                                without sharing     and tiles
+==========  ==================  ==================  ====================================
+16          1,000               1,000               1,000 and 83.3
+24          1,000               821                 750 and 62.5
+32          800                 681                 600 and 50.0
+48          571                 508                 429 and 35.7
+64          444                 405                 333 and 27.8
+128         235                 224                 176 and 14.7
+==========  ==================  ==================  ====================================
+
+In ``test=miss_read_write`` the read's entry hands over about 42 cycles after its request, and the write's
+entry behind it, which the slot's completion hands the line and which then merges its four sectors, about
+56 cycles after the read's request. Each tile then holds entries for about 101 cycles in all, and four
+entries give 39.6 tiles and 475 memory-side sectors per 1,000 cycles at ``R`` = 32 before any conflict.
+
+Directed runs
+-------------
 
 The directed runs stream 400 tiles to distinct addresses, spread over the sets in turn, with both ready
 inputs held at 1. The window runs from the acceptance of the read of tile 128 to that of tile 384, so the
@@ -472,10 +562,15 @@ Tag state and bypasses
 
 Tag state is read at S1 and written from S2 through a one-entry tag write buffer. Two bypasses complete the S1
 lookup. The first forwards the tag word in S2 or in the buffer to a request of the same set. The second
-forwards the fill entry that S2 allocates or frees, compared on the whole tile address. A closed entry takes
-no part in the match, and its completion leaves the match of the entry behind it in place. These are the only
-stalls and bypasses of the pipeline, and with them a request sees all changes made by the requests ahead of
-it, however close they follow each other.
+forwards the fill entry that S2 allocates or the retire slot that S2 frees, compared on the whole tile
+address. A closed entry or slot takes no part in the match, and its completion leaves the match of the entry
+behind it in place. An entry that hands its tile to its retire slot moves the registered S0 match of the
+request behind it to the slot at the same edge. These are the only stalls and bypasses of the pipeline, and
+with them a request sees all changes made by the requests ahead of it, however close they follow each other.
+
+The fill engine has two bypasses of its own, which change no order that a request can see. The merge choice
+takes a sector from the return register, and the north request register takes a fill request from S2 when
+no entry has wanted sectors.
 
 
 Clocks, resets and modes
