@@ -30,22 +30,24 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 SYNTH_DIR := $(CONFIG_BUILD)/synth
 NETLIST ?= $(SYNTH_DIR)/girvan_zc.v
 SYNTH_THREADS ?= 8
+UNIT_DIR := $(SYNTH_DIR)/units
+SYNTH_RUNS := $(SYNTH_DIR)/girvan_zc.v $(UNIT_DIR)/girvan_zc.json
 
 $(SYNTH_DIR)/fill_entries: tools-always
 	@mkdir -p $(@D)
 	@echo $(FILL_ENTRIES) | cmp -s - $@ || echo $(FILL_ENTRIES) > $@
 
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_RTL = $(RTL_FILES)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_LIBS = $(SLOW_CELL_LIBS)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_LEFS := $(SYNTH_LEFS)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_WIRE_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_SDC = $(FUNC_SDC)
+$(SYNTH_RUNS): export SYNTH_RTL = $(RTL_FILES)
+$(SYNTH_RUNS): export SYNTH_LIBS = $(SLOW_CELL_LIBS)
+$(SYNTH_RUNS): export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+$(SYNTH_RUNS): export SYNTH_LEFS := $(SYNTH_LEFS)
+$(SYNTH_RUNS): export SYNTH_WIRE_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+$(SYNTH_RUNS): export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+$(SYNTH_RUNS): export SYNTH_SDC = $(FUNC_SDC)
 $(SYNTH_DIR)/girvan_zc.v: export SYNTH_DIR := $(SYNTH_DIR)
-$(SYNTH_DIR)/girvan_zc.v: export SYNTH_THREADS := $(SYNTH_THREADS)
-$(SYNTH_DIR)/girvan_zc.v: export FILL_ENTRIES := $(FILL_ENTRIES)
-$(SYNTH_DIR)/girvan_zc.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
+$(SYNTH_RUNS): export SYNTH_THREADS := $(SYNTH_THREADS)
+$(SYNTH_RUNS): export FILL_ENTRIES := $(FILL_ENTRIES)
+$(SYNTH_RUNS): export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
 $(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) $(SDC_BUDGETS) tools/synth.tcl $(SYNTH_DIR)/fill_entries
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -53,6 +55,27 @@ $(SYNTH_DIR)/girvan_zc.v: $(RTL_FILES) $(FUNC_SDC) $(SDC_BUDGETS) tools/synth.tc
 	@awk '$$3 ~ /_ASAP7_75t_/ { split($$3, name, "_ASAP7_75t_"); count[name[2]] += $$1; total += $$1 } \
 	  END { for (vt in count) printf "%s %d %.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
 	  $(SYNTH_DIR)/girvan_zc.cells.txt | sort > $(SYNTH_DIR)/girvan_zc.vt.txt
+
+# cells of each unit
+# a second synthesis keeps the border of every module, and its sum must stay within
+# UNIT_CELLS_LIMIT_PCT of the flat netlist's count. the flat netlist is left as it is.
+UNIT_CELLS_LIMIT_PCT ?= 1
+
+$(UNIT_DIR)/girvan_zc.json: export SYNTH_DIR := $(UNIT_DIR)
+$(UNIT_DIR)/girvan_zc.json: $(RTL_FILES) $(FUNC_SDC) $(SDC_BUDGETS) tools/synth.tcl tools/unit_cells.tcl $(SYNTH_DIR)/fill_entries
+	rm -rf $(UNIT_DIR)
+	mkdir -p $(UNIT_DIR)
+	$(SYNTH_EXE) tools/unit_cells.tcl > $(UNIT_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_DIR)/synth.log; exit 1; }
+	rm -rf $(UNIT_DIR)/stages
+	@grep -h 'FLOW-040' $(UNIT_DIR)/synth.log
+
+$(SYNTH_DIR)/girvan_zc.units.txt: $(UNIT_DIR)/girvan_zc.json $(SYNTH_DIR)/girvan_zc.v tools/unit_cells.py
+	rm -f $@
+	python3 tools/unit_cells.py $< $(UNIT_DIR)/register_types.txt $(UNIT_DIR)/girvan_zc.results.txt \
+	  $(SYNTH_DIR)/girvan_zc.results.txt $(UNIT_CELLS_LIMIT_PCT) $@
+
+.PHONY: unit-cells
+unit-cells: $(SYNTH_DIR)/girvan_zc.units.txt
 
 # equivalence
 # the checker refuses inputs in its working folder and paths through links, so it runs in the real
