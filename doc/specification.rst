@@ -231,9 +231,11 @@ clears the merged bit of the sector, which is then merged again.
 
 Each entry has a retire slot, which holds a tile whose line buffer is no longer needed while its reads are
 replayed and its completion runs. An entry in OWN is finished when it has nothing wanted or requested and
-every sector of its line buffer is merged. At the edge at which its last merge is written, it hands its tile
-to its retire slot and returns to FREE, so the port can take the next miss for its line buffer while the
-old tile finishes. The slot takes the tile, the way, the masks that the completion installs and whether a
+every sector of its line buffer is merged or wins its pair in the current cycle. At the edge at which its
+last merge wins, it hands its tile to its retire slot and returns to FREE, so the port can take the next
+miss for its line buffer while the old tile finishes. The pair has then taken the merge data into its own
+register, and the entry's way and tile, which give the merge row, hold until the entry is taken again at
+S2, after the macro write. The slot takes the tile, the way, the masks that the completion installs and whether a
 request waits behind it. The entry's waiting reads and the entries behind it follow the tile into the slot,
 and so does its tile match, also for a request that compared with the entry at S0 in the cycle before. The
 hand-over waits while the slot still holds an older tile, and while a request or an operation in S1 or S2
@@ -459,20 +461,20 @@ free, and the request from S2 overlap it as follows, with no conflict at the pai
 Cycle  Step, counted from the last return at the pins in cycle 0
 =====  ==========================================================================================
 1      Return register, the sector chosen for its merge, written into the line buffer at the edge
-2      Merge waiting at its pair, merge data register loaded, the pair's arbitration
-3      Merge granted and written at the edge, the entry hands its tile to its retire slot at
-       the same edge, and ``req_ready`` is decided with the entry counted as free
-4      ``req_ready`` is 1 and the next miss is accepted at the edge
-5, 6   S0 and S1
-7      S2 allocates the entry, and the request register loads the fill request at the edge
-8      Fill request on the north port, transferred while ``mem_rd_req_ready`` is 1
+2      Merge waiting at its pair, which loads the merge data register and grants the merge at
+       the edge, the entry hands its tile to its retire slot at the same edge, and ``req_ready``
+       is decided with the entry counted as free
+3      Merge written into the macros, ``req_ready`` is 1 and the next miss is accepted at the edge
+4, 5   S0 and S1
+6      S2 allocates the entry, and the request register loads the fill request at the edge
+7      Fill request on the north port, transferred while ``mem_rd_req_ready`` is 1
 =====  ==========================================================================================
 
-The turnaround is therefore 8 cycles, against 23.6 in release 1.2 (run b2). A merge refused by a hit read,
+The turnaround is therefore 7 cycles, against 23.6 in release 1.2 (run b2). A merge refused by a hit read,
 a writeback read, a depth-test write or another entry's merge on the same pair, an empty slot at the port
 (a read of both halves or a tag write two slots ahead), and the wait of a miss behind a request that holds
 the port each add to it. The replay and the completion no longer lie between two fills of an entry. With
-the turnaround at 8 cycles, an entry of ``test=miss_returns`` fetches every ``R`` + 15 cycles plus the
+the turnaround at 7 cycles, an entry of ``test=miss_returns`` fetches every ``R`` + 14 cycles plus the
 cycles for which its returns wait behind those of other entries (7.4 at ``R`` = 32 in run b2), and
 four entries return 32 sectors in that time.
 
@@ -481,17 +483,17 @@ four entries return 32 sectors in that time.
                                 without sharing     and tiles
 ==========  ==================  ==================  ====================================
 16          1,000               1,000               1,000 and 83.3
-24          1,000               821                 750 and 62.5
-32          800                 681                 600 and 50.0
-48          571                 508                 429 and 35.7
-64          444                 405                 333 and 27.8
-128         235                 224                 176 and 14.7
+24          1,000               842                 750 and 62.5
+32          800                 696                 600 and 50.0
+48          571                 516                 429 and 35.7
+64          444                 410                 333 and 27.8
+128         235                 225                 176 and 14.7
 ==========  ==================  ==================  ====================================
 
-In ``test=miss_read_write`` the read's entry hands over about 42 cycles after its request, and the write's
+In ``test=miss_read_write`` the read's entry hands over about 41 cycles after its request, and the write's
 entry behind it, which the slot's completion hands the line and which then merges its four sectors, about
-56 cycles after the read's request. Each tile then holds entries for about 101 cycles in all, and four
-entries give 39.6 tiles and 475 memory-side sectors per 1,000 cycles at ``R`` = 32 before any conflict.
+55 cycles after the read's request. Each tile then holds entries for about 99 cycles in all, and four
+entries give 40.4 tiles and 485 memory-side sectors per 1,000 cycles at ``R`` = 32 before any conflict.
 
 Directed runs
 -------------
