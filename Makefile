@@ -19,6 +19,7 @@ include flow/eco.mk
 include flow/eco_metal.mk
 include model/Makefile.inc
 include eco/eco.mk
+include tests/trace/trace.mk
 
 SIGNOFF_CONFIG := signoff/girvan_zc$(CONFIG_SUFFIX).toml
 SIGNOFF_OUT := build/signoff/girvan_zc$(CONFIG_SUFFIX)
