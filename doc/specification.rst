@@ -215,7 +215,8 @@ An entry requests only the missing live sectors that its parked reads need, so a
 fetches nothing. The north port's request register loads a fill request straight from the wanted sectors of
 the lowest entry that has any. When no entry has wanted sectors, it loads the request of the read that S2
 allocates an entry for in that cycle, if that entry may fetch at once, so the request leaves one cycle after
-S2. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
+S2. The register loads only while it is empty, so ``mem_rd_req_ready`` feeds its valid flop alone and
+consecutive requests leave at most every other cycle. Returns arrive in any order, one per cycle, and go into the line buffer with the parked
 writes. A return for a sector already written by a parked write is dropped. A parked write that lowers the
 code drops the sectors above the new live count from the entry, with their dirty bits. Once the line belongs
 to the entry, the line buffer merges into its pairs at the lowest priority.
@@ -235,7 +236,8 @@ every sector of its line buffer is merged or wins its pair in the current cycle.
 last merge wins, it hands its tile to its retire slot and returns to FREE, so the port can take the next
 miss for its line buffer while the old tile finishes. The pair has then taken the merge data into its own
 register, and the entry's way and tile, which give the merge row, hold until the entry is taken again at
-S2, after the macro write. The slot takes the tile, the way, the masks that the completion installs and whether a
+S2, after the macro write. Each pair tells the fill engine whether a waiting merge would win in the
+cycle. With nothing requested, no return holds a merge of the entry back, so that is enough. The slot takes the tile, the way, the masks that the completion installs and whether a
 request waits behind it. The entry's waiting reads and the entries behind it follow the tile into the slot,
 and so does its tile match, also for a request that compared with the entry at S0 in the cycle before. The
 hand-over waits while the slot still holds an older tile, and while a request or an operation in S1 or S2
@@ -296,9 +298,11 @@ is placed behind it, which closes it, and its completion frees it at S2.
 Retire slot     Contents
 ==============  ==================================================================================
 Tile and way    The tile and its line, pinned, for the replays and the completion
-Install masks   Keep, dirty-keep, written and fetched sectors, the code and whether a write set
-                it, from which the completion computes the valid and dirty bits
-Installed       The valid bits that the completion installs, which an entry behind takes over
+Installed       The valid bits that the completion installs, which an entry behind takes over.
+                They stand for both the fetched and the kept sectors of the tag unit's update,
+                because the pinned line has not changed since the entry took it
+Written         The sectors of parked writes, and the dirty-keep mask, from which the
+                completion computes the dirty bits, with the code and whether a write set it
 Flags           Busy, open in the tile match, closed by a request behind it, completion in flight
 ==============  ==================================================================================
 
