@@ -1692,8 +1692,10 @@ Known weaknesses
   which the enable loses, and moving its registers toward their pins made it worse (run g2).
 * The grade's hold at FF is +5.6 ps (run so1), 1.4 ps below the base's.
 * The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
-  repaired layout does (runs g1 and g1r). The cause was not traced, so the grade's port paths are judged
-  only after routing.
+  repaired layout does (runs g1 and g1r), because it prices every signal wire at the platform's mean of
+  32 ohm/um while these nets are routed on M6 and M7 at about 12 ohm/um (run e1). The path classes at
+  global route are therefore also timed on the global routes, which stay within 26 ps of the routed slack
+  of every class.
 * The change order is built on the 1.125 GHz base alone. The grade carries the base's spare clusters, but
   the change's cone has not been timed on them at 800 ps, where the base's margins would shrink by the
   88.9 ps that the period gives up (design review, row G5).

@@ -13,30 +13,22 @@ set near [expr {[info exists ::env(FLOW_NEAR_PS)] ? $::env(FLOW_NEAR_PS) : 50}]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-set routed [expr {[string index $stage 0] >= 5 && $stage != "5_1_grt"}]
 if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
-
-# extracted wires on a routed stage, the placement estimate before
 source $::env(SET_RC_TCL)
-if {$routed} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  set spef $report_file.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+
+# wires of the stage
+# the global-route database is timed on its routes too. the placement estimate prices every signal
+# wire at the platform's mean of 32 ohm/um, about twice what long nets get on M6 and M7, and reads
+# them far slower than routed, where the routes follow the routed slack of each class within 30 ps.
+if {[string index $stage 0] >= 5 && $stage != "5_1_grt"} {
+  set wire_kinds {extracted}
+} elseif {$stage == "5_1_grt"} {
+  set wire_kinds {placement global_route}
 } else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-read_sdc $::env(FLOW_SDC)
-if {!$routed} {
-  estimate_parasitics -placement
+  set wire_kinds {placement}
 }
 
 set block [ord::get_db_block]
@@ -81,58 +73,92 @@ proc path_class {start end} {
 }
 
 set classes {port clock_gate_enable macro_input macro_read crossbar register}
-foreach class $classes {
-  set count($class) 0
-  set near_count($class) 0
-  set total($class) 0.0
-  set worst($class) {}
-}
 
-set paths [find_timing_paths -path_delay $check -group_path_count 200000 -endpoint_path_count 1 -slack_max $near]
-set failing 0
-foreach path $paths {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  set class [path_class $start $end]
-  incr near_count($class)
-  if {$worst($class) == "" || $slack < [lindex $worst($class) 0]} {
-    set worst($class) [list $slack $start $end]
+# classes on each kind of wires, with the worst path of each class in full
+# the constraints are read again for each kind, because the port budgets count from the clock
+# arrivals that they find when they are read
+set details [open $report_file.paths w]
+close $details
+foreach wires $wire_kinds {
+  if {$wires == "extracted"} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set spef $report_file.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    read_sdc $::env(FLOW_SDC)
+  } elseif {$wires == "placement"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -global_routing
   }
-  if {$slack < 0} {
-    incr failing
-    incr count($class)
-    set total($class) [expr {$total($class) + $slack}]
+
+  foreach class $classes {
+    set count($wires,$class) 0
+    set near_count($wires,$class) 0
+    set total($wires,$class) 0.0
+    set worst($wires,$class) {}
+  }
+  set failing($wires) 0
+  set worst_slack($wires) [sta::worst_slack -$check]
+
+  set paths [find_timing_paths -path_delay $check -group_path_count 200000 -endpoint_path_count 1 -slack_max $near]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set class [path_class $start $end]
+    incr near_count($wires,$class)
+    if {$worst($wires,$class) == "" || $slack < [lindex $worst($wires,$class) 0]} {
+      set worst($wires,$class) [list $slack $start $end]
+    }
+    if {$slack < 0} {
+      incr failing($wires)
+      incr count($wires,$class)
+      set total($wires,$class) [expr {$total($wires,$class) + $slack}]
+    }
+  }
+
+  foreach class $classes {
+    if {$near_count($wires,$class) > 0} {
+      lassign $worst($wires,$class) slack start end
+      set from [expr {[string first / $start] < 0 ? [get_ports $start] : [get_pins $start]}]
+      set to [expr {[string first / $end] < 0 ? [get_ports $end] : [get_pins $end]}]
+      set details [open $report_file.paths a]
+      puts $details "#### $class, $wires wires"
+      close $details
+      report_checks -path_delay $check -from $from -to $to -format full_clock_expanded -digits 1 -fields {fanout cap slew} >> $report_file.paths
+    }
   }
 }
 
 set report [open $report_file w]
 puts $report "# $stage, $corner corner, [expr {$check == "max" ? "setup" : "hold"}], ZC_CONFIG [expr {[info exists ::env(ZC_CONFIG)] ? $::env(ZC_CONFIG) : "base"}]"
-puts $report [format "worst_slack_ps %.1f" [sta::worst_slack -$check]]
-puts $report [format "failing_endpoints %d" $failing]
-puts $report [format "%-18s %8s %8s %9s %10s  %s" class failing "<${near}ps" worst_ps tns_ps "worst path"]
+foreach wires $wire_kinds {
+  puts $report [format "worst_slack_ps %s %.1f" $wires $worst_slack($wires)]
+}
+foreach wires $wire_kinds {
+  puts $report [format "failing_endpoints %s %d" $wires $failing($wires)]
+}
+puts $report [format "%-18s %-13s %8s %8s %9s %10s  %s" class wires failing "<${near}ps" worst_ps tns_ps "worst path"]
 foreach class $classes {
-  if {$near_count($class) == 0} {
-    puts $report [format "%-18s %8d %8d %9s %10s" $class 0 0 - -]
-  } else {
-    lassign $worst($class) slack start end
-    puts $report [format "%-18s %8d %8d %9.1f %10.1f  %s -> %s" $class $count($class) $near_count($class) $slack $total($class) $start $end]
+  foreach wires $wire_kinds {
+    if {$near_count($wires,$class) == 0} {
+      puts $report [format "%-18s %-13s %8d %8d %9s %10s" $class $wires 0 0 - -]
+    } else {
+      lassign $worst($wires,$class) slack start end
+      puts $report [format "%-18s %-13s %8d %8d %9.1f %10.1f  %s -> %s" $class $wires $count($wires,$class) \
+        $near_count($wires,$class) $slack $total($wires,$class) $start $end]
+    }
   }
 }
 close $report
-
-# the worst path of each class in full
-set details [open $report_file.paths w]
-close $details
-foreach class $classes {
-  if {$near_count($class) > 0} {
-    lassign $worst($class) slack start end
-    set from [expr {[string first / $start] < 0 ? [get_ports $start] : [get_pins $start]}]
-    set to [expr {[string first / $end] < 0 ? [get_ports $end] : [get_pins $end]}]
-    set details [open $report_file.paths a]
-    puts $details "#### $class"
-    close $details
-    report_checks -path_delay $check -from $from -to $to -format full_clock_expanded -digits 1 -fields {fanout cap slew} >> $report_file.paths
-  }
-}
 puts [exec cat $report_file]

@@ -494,6 +494,17 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 (0 judged markers)
      - 13,223.2 base, 13,308.3 grade (sign-off)
      - release_1_2.rst
+   * - e1
+     - commit ca65654, ``make ZC_CONFIG=1g25 route``, the grade's global-route database timed on placement
+       wires, on global routes and routed without the repair after routing
+     - routed
+     - -43.0 placement wires, -5.2 global routes, +18.7 routed (port paths)
+     - -260.0 and -5.2 at global route
+     - -7.1 ps at global route on global routes, before hold repair
+     - 0
+     - not run
+     - as g4
+     - grade_estimate.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -501,7 +512,8 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
 
-``release_1_2.rst`` records the release run of release 1.2. ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
+``release_1_2.rst`` records the release run of release 1.2. ``grade_estimate.rst`` traces the gap between the
+placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
 ``grade_layout.rst`` the grade's layout runs and its sign-off. ``ci_time.rst`` records the time of each part of
 the checks of every landing.
 

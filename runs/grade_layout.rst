@@ -68,8 +68,9 @@ Run g1r
 The review (row G2) asked for the base's settings to be taken through routing before any region is added.
 Without the regions the same netlist routed at +16.4 ps. The north output paths, which the placement
 estimate had put at -43.0 ps, passed once routed and repaired on extracted wires, the worst of them
-(``mem_wr_tile[40]``) with +63.7 ps. Why the estimate and the extracted wires differ by about 100 ps on
-these long nets was not traced. The worst path is again ``mem_wr_ready`` to the enable of
+(``mem_wr_tile[40]``) with +63.7 ps, although ``mem_wr_data[47]`` (+39.4 ps) is the worst routed north
+output (run e1). Run e1 traced the difference of about 100 ps on these long nets to the placement estimate's
+mean wire resistance (``grade_estimate.rst``). The worst path is again ``mem_wr_ready`` to the enable of
 ``u_out_gate``, now +16.4 ps with the gate's clock 155 ps ahead of the mean. Hold at FF is +8.1 ps, the
 port registers arrive within 21.0 ps of the mean at SS (limit 30 ps), and SLVT is 8.2% of 77,430 cells.
 
