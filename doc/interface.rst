@@ -370,8 +370,12 @@ Reads waiting on the entry                    They are replayed after the return
                                               have merged into the line, oldest first.
 Parked writes                                 They are merged in acceptance order, before the waiting reads
                                               are replayed.
-Read while reads wait or replay               It parks in the same entry, which the tile keeps until all
-                                              replays are done and the entry's tag update has passed S1.
+Read while reads wait or replay               It parks in the same entry while the entry still merges.
+                                              Once the entry has merged every sector, the tile's replays
+                                              and tag update run from a retire slot, and a read then takes
+                                              a new entry behind the slot. Either way the tile keeps a fill
+                                              entry or slot until all replays are done and the tag update
+                                              has passed S1.
 Write while reads wait or replay              It takes a new entry for the tile, placed behind this one,
                                               and later requests to the tile park in the new entry. The
                                               new entry fetches and merges nothing until this entry has

@@ -232,9 +232,11 @@ clears the merged bit of the sector, which is then merged again.
 
 Each entry has a retire slot, which holds a tile whose line buffer is no longer needed while its reads are
 replayed and its completion runs. An entry in OWN is finished when it has nothing wanted or requested and
-every sector of its line buffer is merged or wins its pair in the current cycle. At the edge at which its
-last merge wins, it hands its tile to its retire slot and returns to FREE, so the port can take the next
-miss for its line buffer while the old tile finishes. The pair has then taken the merge data into its own
+every sector of its line buffer is merged or wins its pair in the current cycle. At the first edge at which
+it is finished, which is the edge at which its last merge wins when it had sectors to merge, it hands its
+tile to its retire slot and returns to FREE, so the port can take the next miss for its line buffer while
+the old tile finishes. An entry with nothing to merge, such as a read behind a slot whose sectors the slot
+installs, hands over as soon as it owns its line. The pair has then taken the merge data into its own
 register, and the entry's way and tile, which give the merge row, hold until the entry is taken again at
 S2, after the macro write. Each pair tells the fill engine whether a waiting merge would win in the
 cycle. With nothing requested, no return holds a merge of the entry back, so that is enough. The slot takes the tile, the way, the masks that the completion installs and whether a
@@ -256,10 +258,12 @@ Reads count as waiting from the cycle in which they park at S2 until their repla
 takes a new entry for the same tile, placed behind the old one, and the old entry is closed. Only open
 entries and retire slots take part in the tile match, so later requests to the tile park in the new entry.
 The entry behind holds the write's sectors and code in its line buffer and takes the requests that follow,
-but it fetches and merges nothing while the entry ahead is open. The entry ahead finishes as usual, with its
+but it fetches and merges nothing until the completion of the tile ahead hands it the line, also while that
+tile is already in its retire slot. The entry ahead finishes as usual, with its
 own fetch, merges and hand-over to its retire slot, and the entry behind then waits on that slot. The slot's
 completion installs the line as above but leaves it pinned and hands it to the entry behind, which takes the
-same way and drops from its fetch the sectors that the completion made valid. That completion counts as the
+same way and drops from its fetch the sectors that the completion made valid, except those that a lower
+code parked in it has dropped, which hold what the memory returns. That completion counts as the
 retag of the entry behind, which therefore merges only after it has passed E4, later than every replay of
 the tile ahead. A write that follows a waiting read of the entry behind closes it in
 turn, so the entries of one tile can form a chain in which each waits only on the one ahead. Every request
@@ -1586,8 +1590,10 @@ open.
 * A return is dropped when a parked write has written its sector, or has recompressed the tile so that the
   sector is no longer live. A parked write that drops sectors clears them in the entry, and the line keeps
   none of them at the tag update unless a later parked write wrote them again.
-* Parked writes reach the line buffer at E4 in request order, so a hit write decided earlier is always in the
-  line before a parked write merges over it.
+* Parked writes reach the line buffer as they leave S2, in request order, so a hit write decided earlier is
+  always in the line before a parked write merges over it. An entry hands its tile to its retire slot only
+  while no request in S1 or S2 names it, so no parked write is on its way into a line buffer that has
+  taken a new tile (finding P6 of the pipeline model).
 * The tag update of a finished entry checks the entry again at S2, and does nothing if a request has parked
   since it was issued. The entry frees its match at the tag update, and its waiters then replay. A line stays
   pinned until every read released by its fill has passed S2 on replay.
@@ -1703,8 +1709,11 @@ Known weaknesses
   within one ``ring_clk`` period, which holds at the specified clocks.
 * A reset of ``clk`` that lands in the cycle in which the ring side reads a counter can return a mix of old
   bits and zeros.
-* The protocol models check the end of a fill in the order of the plan, not in the order that the RTL uses
-  (see `Protocol models`_), and they do not check entries placed behind waiting reads.
+* The message model checks the end of a fill in the order of the plan, not in the order that the RTL uses
+  (see `Protocol models`_). The pipeline model checks the retire slots and the entries placed behind, but
+  with one set of one way, merges that are never refused and at most four requests, so the wait of a
+  hand-over for a slot that still holds an older tile and a handed line in another way are not reached
+  there.
 * A write behind waiting reads holds a second fill entry until the first has completed, which halves the
   tiles in flight for a stream of reads each followed by writes (see `Miss bandwidth`_).
 * A fill entry stays busy for about 24 cycles after its last return, and its eight returns take eight
