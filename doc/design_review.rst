@@ -786,3 +786,367 @@ grade).
 - G13. The scan shift of the grade's netlist passes on all 32 chains, and shift timing is met (run so1).
 - G15 and G16. The frozen check of pins, pin order and outline passes, and the bench at 800 ps measures
   4,000 hit sectors per 1,000 cycles (run so1).
+
+
+Retire slots
+============
+
+Release 1.3 gives each fill entry a retire slot. An entry hands its tile to the slot at the edge at which its
+last merge wins its pair, takes the next miss for its line buffer, and leaves the replays and the completion
+to the slot (specification, Request slots, Fills, Tag state and bypasses and Turnaround). The plan was
+reviewed before its RTL was accepted, against the interface description, the earlier rows of this table, the
+runs' records Fill turnaround in the miss runs and Base timed at 800 ps, and the results of the pipeline
+model. Cycles are counted as in the Turnaround table, from the last return at the pins in cycle 0. Wire is
+counted at 0.9 ps/um between places taken from the floorplan, a logic level at 25 to 30 ps at SS, and a
+register's clock-to-output with the capture setup at about 70 ps. Rows H11 to H24 are cases that the plan
+handles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - ``req_ready`` for cycle 3 is decided in cycle 2 from the count of free entries, which now includes an
+       entry whose last merge wins its pair in that cycle. The win depends on the hit reads and depth-test
+       writes that S2 presents to the pairs. As planned, each pair reports the win to the fill engine, so one
+       cycle carries the S2 enables from the west zone (x about 40 um) to the arbiter of P3 (about 254 um),
+       the win to the fill control in the north band, and the count back to the ``req_ready`` register at
+       the west pins. That is about 580 um of wire (520 ps) and 12 to 14 levels, about 900 to 1,000 ps
+       against 820 ps at 1.125 GHz and 736 ps at 800 ps. With the win formed in the fill engine from the
+       arbiters' registered inputs the path still takes about 730 to 850 ps. The move of the registered S0
+       match to the slot ends in the S1 match registers in the west zone and makes the same round trip
+       without the count, about 820 to 860 ps through the pairs.
+     - Serious (estimate)
+     - Form the hand-over condition from registered inputs only, and evaluate it twice from the same
+       registers: in the fill engine for the entry, the slot and the waiters, and in the west zone for the
+       count and the S1 match. The inputs are the S2 pair enables, the refused flags, ``wb_want``, the merge
+       choice of each pair, the slot's busy flag and, for each entry, a registered flag that nothing is
+       wanted or requested and every sector is merged except those waiting at a pair. The west copy then
+       has one wire leg of about 200 um and about ten levels, about 500 to 550 ps, and it must never be true
+       when the fill engine's copy is false. Instead of moving the S0 match at the edge, S1 reads a match of
+       an entry that handed over at the last edge, marked by a registered flag, as a match of its slot. That
+       changes only where the request parks, not whether it parks, so the tag compare gains nothing. If
+       synthesis at 800 ps still misses, count the entry as free from the edge after its hand-over, which
+       makes the turnaround 8 cycles and the returns about 588 per 1,000 cycles (row H8).
+     - Synthesis at 800 ps and a path-class run on its layout (``make path-classes CLASS_CONFIG=1g25``)
+       with the count and the S1 match as named endpoints, the base's sign-off timing, and an internal check
+       that the west copy never counts an entry that does not hand over
+   * - H2
+     - Entry X has merged every sector but the last, which reaches the pins in cycle 0 and the return
+       register in cycle 1. The interface description ends a sector's outstanding time when it returns. If
+       the fill engine clears its requested bit there too, X has nothing wanted or requested in cycle 1 and
+       no unmerged sector in its line buffer, so it is finished and hands over at the end of cycle 1. The
+       return is written at that edge into the line buffer of a free entry and is never merged, the slot's
+       completion installs the sector as valid, and the replays return the macro's old data. The Turnaround
+       table puts the hand-over in cycle 2, so the plan assumes the other reading, but the text does not
+       say it, and the pipeline model has no return register.
+     - Serious
+     - State that a sector counts as requested from the edge at which the request register takes it until
+       its return has been written into the line buffer, so that a sector in the request register or in the
+       return register holds the hand-over. At every hand-over the fill engine's bench asserts that the
+       entry has no sector requested or in the return register, and that every unmerged sector is granted at
+       that edge.
+     - Fill engine's bench (last return with every other merge done and its pair free, and the request
+       register holding the entry's request while ``mem_rd_req_ready`` is 0), the assertion in every run
+       of that bench
+   * - H3
+     - The hand-over also drives the fill engine's own state at the same edge. It loads the slot (tile, way,
+       installed, written and keep masks, code and flags, about 74 flops), flags the entry's waiters and
+       moves the entries behind. Through the pairs' win these paths start at the S2 registers, the class
+       that failed by 19.3 ps in run t800, and take about 380 um of wire and 9 or 10 levels, about 630 to
+       710 ps. Synthesis will clock-gate the slot's flops with the hand-over as the gate enable, and a gate
+       enable has only 558 to 608 ps at 800 ps.
+     - Minor (estimate)
+     - Load the slot's tile, way and masks from the entry in every cycle in which the slot is idle, so that
+       only the busy, open and behind flags and the waiters' flags depend on the hand-over. Form the win in
+       the fill engine from the registered inputs of row H1, which leaves one leg of about 200 um and about
+       475 to 550 ps.
+     - Path-class run at 800 ps (fill engine endpoints and clock-gate enables), sign-off timing of the base
+   * - H4
+     - Entry X is finished and holds a waiting read of tile T, and the depth-test unit sends a read of T in
+       every cycle that names no live sector (``req_code`` 0 with ``req_mask`` 8'h02, or ``req_mask`` 0).
+       Such reads never park and take no waiter slot, so the port stays open. If a request in S1 or S2
+       "names the entry" by its tile match, each of them holds the hand-over, X never hands over, and its
+       waiting read is never answered.
+     - Minor
+     - A request in S1 or S2 names an entry only when it will park in it or place an entry behind it, that
+       is a write, or a read that names a live sector. The term is formed at S0 from ``req_mask`` and
+       ``req_code``.
+     - Fill engine's bench (a read of T naming no live sector in every cycle for 200 cycles while X holds a
+       waiting read, which must be answered within the stream)
+   * - H5
+     - The interface description defines a hit by "the tile has no fill entry". From the hand-over until the
+       completion has passed S1 the tile has no fill entry but a retire slot, so a read of sectors that were
+       already valid meets the definition and must leave at five cycles, while the plan places it behind the
+       slot. The same wording decides whether a write goes straight into the line, whether a write with an
+       empty effective mask sets the code at once, and what the miss counter counts. The Same tile table
+       also says that a read after a parked write parks in the same entry, where it may now take a new entry
+       behind the slot. If the frozen bench decides hits from the state of the fill entries, its latency
+       assertion fails on such a read.
+     - Minor
+     - Say "a fill entry or a retire slot" in Hits and latency, Writes, the counter table and the Same tile
+       table, and keep the Same fill entry row as it is. Check before the RTL is accepted that the frozen
+       bench predicts hits by the rule at the ports. If it reads the entries, the fill engine must report a
+       tile in a slot where the bench looks.
+     - ``test=review``, ``test=races`` and ``test=random`` on the 1.3 RTL (latency assertion), fill engine's
+       bench (a read of kept sectors between hand-over and completion)
+   * - H6
+     - The completion of slot X is in S1 and a miss of another tile parks in S2. As written, the completion
+       aborts and the port is held until its retry has passed, about four cycles. In ``test=miss_returns`` a
+       miss passes S2 about every 13 cycles, so about one completion in thirteen meets one. With retire
+       slots the only park that concerns the completion is one that places an entry behind slot X, and that
+       park sets the slot's behind flag at the edge at which the completion leaves S1, in time for its work
+       at S2. The pipeline model passes without the abort.
+     - Minor
+     - Abort only on a park in S2 that places an entry behind this slot, or read the behind flag at S2 and
+       drop the abort. Count aborts in the miss runs.
+     - ``make model`` with the abort removed, fill engine's bench (a request placed behind the slot while
+       its completion is in S1), abort count in ``test=miss_returns``
+   * - H7
+     - The pair's win output is new in 1.3, while ``eco/girvan_zc_eco.patch`` and the metal-only change were
+       built on the 1.2 base. If the output follows the revision's arbiter, the refusal count and
+       ``write_taken`` enter the paths of row H1, which a metal-only change cannot repair. The Refusal count
+       section also still says that a return into the chosen sector holds the merge back for a cycle, where
+       Fills now clears the merged bit instead.
+     - Minor
+     - Take the win from the base order in both revisions and say so. The revision only adds wins (an
+       urgent merge over a depth-test write), and with ``merge_forward`` the merge loses in both, so the
+       base order never claims a win that the revision refuses and a hand-over is at worst one cycle late.
+       Rebuild the patch and the metal-only change on the 1.3 base, and align the Later change text with
+       Fills.
+     - The revision's checks (specification, Checks of the revision) on the 1.3 base with the hand-over
+       assertion of row H2, sign-off of both revisions
+   * - H8
+     - The read-then-write estimate adds the read's entry from allocation to hand-over and the write's
+       entry, 99 cycles, and gives 40.4 tiles. It leaves out the four cycles (3 to 6 of the Turnaround
+       table) in which each entry is free before S2 takes it again, which would give about 107 cycles and
+       37.4 tiles, below the target. It also assumes that the write is accepted one cycle after the read.
+       With the port in order and every request waiting for an entry, the read of tile k+2 takes the read
+       entry of tile k and the write of tile k+2 waits for the write entry of tile k, so a tile leaves every
+       (``R`` + 14) / 2 cycles. The Known weaknesses still give 24 cycles after the last return.
+     - Minor (records)
+     - Derive the stream from that order. At ``R`` = 32 it gives 43.5 tiles and 522 memory-side sectors per
+       1,000 cycles before conflicts (42.6 and 511 with the turnaround of 8 of row H1). This holds while
+       the write's entry hands over within about 64 cycles of the read's allocation (the plan gives about
+       56), and the figure falls below 40 beyond about 71. The returns figure of about 599 keeps 19 above
+       580 with the 7.4 cycles of sharing taken from run b2, and each added cycle of turnaround costs
+       about 11 returns and 0.9 tiles per 1,000 cycles.
+     - ``test=miss_read_write`` and ``test=miss_bandwidth`` on the 1.3 RTL, ``make fill-trace
+       TRACE_TEST=miss_read_write`` (hand-over of the write's entry)
+   * - H9
+     - Fills says that a tile keeps its slot until the completion has passed S1, and the slot table and
+       the second bypass say that the completion frees it at S2. If the slot is idle while the completion
+       is in S2, an entry can hand it a new tile at the edge that ends that cycle, and any part of the
+       completion's work that reads the slot after that edge (a tag word formed at the next edge, or the
+       way passed to the entry behind) takes the new tile's values.
+     - Minor
+     - State that the slot is idle from the edge that ends the completion's S2 cycle, and that the
+       completion takes the tag word, the dirty bits and the hand-over of the line from the slot by then.
+     - Fill engine's bench (an entry that finishes while its slot's completion is in S1 and in S2)
+   * - H10
+     - Tag state and bypasses ends with "These are the only stalls and bypasses of the pipeline", but the
+       S0 tile match also compares with the request in S2, because an entry's match starts when its miss
+       leaves S1 (row R5). With retire slots, a request in S0 in the cycle in which S2 places an entry behind
+       an open slot matches both the slot and the new entry, and must take the entry, or two entries end up
+       behind one slot.
+     - Minor
+     - List the S0 compare with S2 among the bypasses, and state that it wins over an entry or a slot that
+       S2 closes.
+     - ``test=review`` case 5, ``make model`` (one entry behind every closed entry or slot, chain of three)
+   * - H11
+     - The bounds of Miss bandwidth with the eight return cycles counted: returns min(1, 32 / (``R`` + 8))
+       and, for a read followed by a write, 2 / (``R`` + 8) tiles.
+     - None
+     - Agreed. An entry keeps one fill in flight, may not request until its line buffer is free, and its
+       eight returns cross a port of one sector per cycle, so with four entries no design requests more
+       often than every ``R`` + 8 cycles per entry. The interface and the entry count set those cycles, so
+       they belong in the bound, while the turnaround belongs to the design and stays in the derived figure
+       (``R`` + 14). The tile bound holds by order rather than because every write entry is held for a fill.
+       The write of tile k is accepted before the read of tile k+1 and freed only after the read entry of
+       tile k hands over, so the read of tile k+2 finds all four entries held until then. The bound column
+       falls below release 1.2's by construction, and the target on the table applies to the measured
+       figures.
+     - ``test=miss_bandwidth`` at round trips of 16 to 128 cycles (no figure above its bound), the frozen
+       bench's upper checks
+   * - H12
+     - Row R4 with the hand-over in its window: write W of tile T while read A waits on entry X, with W in
+       S0, S1 or S2 at the hand-over edge.
+     - None
+     - No fault. In S1 or S2, W names X, so the hand-over waits, W closes X and takes entry Y behind it, and
+       the hand-over at a later edge takes Y along. In S0, W compared with X, its match moves to slot X, and
+       at S2 it takes Y behind the slot. Both end in the same state. A's replay reads the line at E4 before
+       the completion, and Y merges only after the completion has passed E4, so A never returns W. A write
+       after every replay is still placed behind the slot until the completion has passed S1, which costs
+       time only.
+     - ``test=review`` case 4, ``make model`` (chain of three), fill engine's bench (W swept from three
+       cycles before to three cycles after the hand-over edge)
+   * - H13
+     - Rows 4, 5, M2 and W2: a read of victim V after its cut-off while entry X of tile U waits in EVICT, and
+       the later hand-over of U.
+     - None
+     - No fault. The refetch entry of V waits for the acceptance and the retag of V's line and may not
+       fetch, so neither the wanted sectors nor the request from S2 send a request for V before the transfer
+       with ``mem_wr_last`` (row H20). A line in a retire slot is pinned and never a victim, so no slot meets
+       a writeback. Once its completion unpins the line it is chosen like any other.
+     - ``test=races`` (reads and writes of the victim around acceptance), ``test=writeback`` (cut-off
+       sweep), fill engine's bench (a refetch read in S2 while no entry has wanted sectors)
+   * - H14
+     - Rows 4, P1, R2 and W2, and a write that lowers the code of a tile in a retire slot.
+     - None
+     - No fault. A victim is pinned by its claim, and a slot's line stays pinned until its completion or the
+       completion of the entry behind, so a slot never meets a cut-off and a recompression of a victim
+       behaves as before. A write lowering the code of T in slot X takes entry Y behind the slot and drops
+       the sectors above its count from its keep mask. The replays of X return the old data, the completion
+       of X installs its own bits, and the completion of Y installs the handed bits masked by the keep mask,
+       so the dropped sectors become invalid and clean. The line stays pinned between the two completions,
+       so they are never written back.
+     - ``test=review`` cases 2 and 4, fill engine's bench (a lower code behind a slot, then a read of a
+       dropped sector, which returns the memory's copy)
+   * - H15
+     - All four ways of a set pinned while an entry in NEED_LINE retries its claim on the eight-cycle tick,
+       now with up to eight pins (four entries and four slots).
+     - None
+     - No fault. A slot's completion waits only for pipeline slots, so every slot frees its pin in bounded
+       time and a later tick succeeds. An entry taken for a tile of the same set as its old tile can wait
+       for a way while the old tile still pins one, which costs up to eight cycles and only in same-set
+       conflicts. No wait closes a loop, because entries wait on memory, on a writeback or on the tile ahead,
+       and slots wait on nothing.
+     - ``test=protocol`` case P3 (five one-sector reads into a full set), ``test=random``, ``make model``
+       drain bound
+   * - H16
+     - The rule that a return at the edge of its sector's merge clears the merged bit, with the hand-over
+       in the same window.
+     - None
+     - No fault. A finished entry has nothing requested, so once row H2 is fixed no return of its own can
+       meet its last merge. No case was found that reaches the rule at all. An entry requests only for reads
+       parked in it, a write never parks in an entry on which reads wait, and reads wait until their replay,
+       which now runs from the slot, so no sector is outstanding while the line buffer holds data of it to
+       merge. The rule and the dropping of returns remain as guards.
+     - Fill engine's bench (a check that no return meets a merge of its sector, over the miss runs and the
+       random run)
+   * - H17
+     - A read of valid sectors, a read of missing sectors, a write and a write that lowers the code, each to
+       tile T in S0, S1 and S2 at the hand-over edge of entry X.
+     - None
+     - No fault. In S1 or S2 the access names X and the hand-over waits. A read parks as a waiter of X, and
+       a missing sector makes X fetch first. A write goes behind X when reads wait, and otherwise into X's
+       buffer, which gives X more to merge. In S0 the match moves to slot X and the access takes a new entry
+       Y behind the slot whatever its kind. Y fetches only what the completion does not install, merges
+       writes after the completion has passed E4, and with nothing to merge hands over as soon as it owns
+       the line. The count took every request in S0 as a possible claimer, so Y is free at S2.
+     - Fill engine's bench (each kind swept across the hand-over edge), ``make model`` (covers of each
+       overlap)
+   * - H18
+     - The same four accesses during the slot's replays, with the completion in S1 and with the completion
+       in S2.
+     - None
+     - No fault. During the replays the slot is open in the match and every access takes an entry behind it,
+       which fetches and merges nothing until the completion. With the completion in S1, an access in S2 that
+       places an entry behind the slot sets the slot's flag in time (row H6), and an access in S0 takes that
+       entry (row H10). With the completion in S2, an access in S1 loses its slot match through the second
+       bypass and takes the installed tag word through the first, so it hits, parks in the entry behind, or
+       misses on the line that the completion has just unpinned. The last merge is written at the edge after
+       the hand-over, before any replay reaches E4.
+     - ``test=review`` case 5, ``make model``, fill engine's bench (accesses at every offset from the
+       completion's S0 to its E4)
+   * - H19
+     - The four accesses to T while entry Y waits behind slot X, and a chain of slot X, entry Y and entry Z.
+     - None
+     - No fault. Y is open in the match, so reads park in it and writes go into its buffer until a read
+       waits, after which a write takes Z behind Y. The completion of X hands the line to Y alone, Y owns it
+       once the completion has passed E4, and Y hands over to its own slot after its merges, waiting only
+       while that slot still holds an older tile. Each link waits on the one ahead and the slots wait on
+       nothing, so the chain drains.
+     - ``make model`` (chain of three), ``test=review`` case 4, fill engine's bench
+   * - H20
+     - The fill engine's two bypasses: a read in S2 placed behind a slot, or a refetch, while no entry has
+       wanted sectors, and a return for an entry in NEED_LINE, EVICT or OWN_WAIT whose pair has a free merge
+       choice.
+     - None
+     - No fault in the plan, which takes a request from S2 only for an entry that may fetch at once, and
+       merges only once the line belongs to the entry. Both conditions must also hold on the new paths, and
+       an entry that may not fetch must count as having no wanted sectors for the request register.
+       Otherwise an entry behind fetches a sector that the slot installs (model finding P5), or a return
+       merges into a line that still holds its victim. Neither bypass is in the pipeline model.
+     - Fill engine's bench (one case for each condition), ``test=races``
+   * - H21
+     - ``rst_n`` asserted at a hand-over edge, during a slot's replays, with a completion in S1 or S2 and
+       with an entry behind a slot, then a read and a write of the same tile accepted at the fourth edge
+       after the release.
+     - None
+     - No fault. The slots' busy, open and behind flags, the waiters' slot flags and the flag of row H1 are
+       control registers of the fill engine and reset with it. The slots' tiles, ways and masks are data and
+       take no part while the slot is idle. The fill engine and the pairs leave reset at the same edge, one
+       after ``req_ready`` can first rise, and in reset the entries read as free with nothing to hand over,
+       so the first count is exact. A merge granted before the reset may write a macro row during it, which
+       no line marks valid. The read parks at S2 at the seventh edge and its fill request leaves from S2 in
+       the eighth cycle, and the memory controller returns nothing from before the reset.
+     - ``test=reset_clk`` with the reset at each of these points
+   * - H22
+     - ``ring_rst_n`` asserted during the same fills, and a ring read of MISS in the first cycle after it.
+     - None
+     - No fault. The slots add no crossing, the fill engine goes on, and the counters stop within three
+       ``clk`` cycles. An access placed behind a slot counts as a miss, as it did when it parked in the
+       entry.
+     - ``test=reset_ring``
+   * - H23
+     - Synthesis growth against the limit of 1,500 cells.
+     - None (estimate)
+     - No fault shown. Four slots of about 74 bits give about 300 flops, four more 41-bit compares at S0
+       about 240 cells, and the selects from the slots into replays and completions about 200, which replace
+       selects from the entries. The hand-over, the waiter flags, the S1 redirect, the request from S2 and
+       the merge-choice bypass add 300 to 400. About 1,100 to 1,300 cells before repair at 800 ps leave less
+       than a quarter of the limit.
+     - Synthesis of the 1.3 RTL with ``make unit-cells``
+   * - H24
+     - Hit latency with the tag compare driving the bank enables, 4,000 hit and 1,000 writeback sectors per
+       1,000 cycles, and the memory-side rules of the interface description.
+     - None
+     - No fault. The S1 decision gains no term. S2 holds either a park or a completion, so one whole-tile
+       compare serves both halves of the second bypass, and the slot compares stand in S0 ahead of a
+       register. The hand-over takes no pipeline slot, and the replays and completions take the refused
+       slots they took before. A finished entry has nothing requested, so an id never requests a new tile
+       with sectors outstanding, and its line buffer is free before its next request can leave. An entry
+       behind fetches only after the completion, so two ids never fetch one tile at once.
+     - ``test=workload``, ``test=full_read``, ``test=writeback``, the memory model of every run
+
+The findings were settled before the RTL of release 1.3 was committed, and by the runs named here.
+
+- H2. The RTL already clears a sector's requested bit at the edge that writes its return into the line
+  buffer. The specification now says so (Fills), and the fill engine's own bench checks at every hand-over
+  that the return register holds no sector of the entry and that its fill request does not wait in the
+  request register.
+- H4. Fixed. Only a request that will park on the entry or go behind it, a write or a read that names a live
+  sector, holds the hand-over back. At four entries the port's count of free entries leaves an empty slot at
+  least every fourth cycle while an entry is busy, so the bench case ``no_live_stream`` (a read parked on a
+  finished entry, then 200 reads naming no live sector) passes with or without the fix, and the fix matters
+  at larger entry counts. Working the case found a fault of the RTL: such a read, matching a slot, closed it
+  with no entry behind, which left the line pinned. An entry behind is now placed only for a request that
+  parks, and the bench checks that a closed slot has exactly one entry behind it, which failed on the earlier
+  RTL in case ``no_live_stream``.
+- H5. The interface description now counts a tile as having a fill entry until the tag update of its fill has
+  passed S1, also while the retire slot runs it, which covers hits, writes, the counters and the Same tile
+  table. The frozen bench, whose latency check judges every read that it proves a hit, passes on the 1.3 RTL.
+- H6. The completion checks only the slot's waiting reads, which its choice already excludes, so it never
+  aborts. The abort path stays as a guard, and the mutant that removes its test survives in the sign-off
+  draw (argued, not proved).
+- H7. The pairs report an open slot by the base order in both forms of the change. The patch applies to the
+  1.3 RTL (``make eco-check``), and the revision's bench passes on it. Fills now states that a return into the
+  chosen sector holds the merge back for a cycle, as Refusal count says.
+- H8. The specification derives the read-then-write stream from the port's order: 43.5 tiles and 522
+  memory-side sectors per 1,000 cycles at a round trip of 32 cycles before conflicts, against 43.2 and 518.6
+  measured.
+- H9 and H10. The specification states when a slot is idle after its completion, and that the bypass of the
+  allocation at S2 takes priority over the entry or slot that it closes.
+- H11. The bounds count the eight return cycles.
+- The fill engine's own bench found two faults of the RTL that the review's cases did not name, both fixed
+  before the commit. A lower code parked in an entry behind a slot did not drop its sectors from the valid bits
+  handed over, so a later read returned the dropped data (case ``dropped_sector_refetch``). The same handing on
+  of valid bits served a write behind waiting reads in releases 1.0 to 1.2, where the case was not simulated.
+  And an entry handed over on a count of its chosen merges while a lower code had dropped the sectors of some
+  of them (case ``drop_chosen``).

@@ -121,7 +121,9 @@ Hits and latency
 ----------------
 
 A read hits when its tile has a line, every live sector it names is valid in the line, and the tile has no
-fill entry. A write hits under the same condition when its line has also not passed a writeback cut-off. A
+fill entry. A tile has a fill entry from the acceptance of the first request that parks on it until the tag
+update of its fill has passed S1, also in the last part of that time, in which the replays and the tag update
+run from the entry's retire slot. A write hits under the same condition when its line has also not passed a writeback cut-off. A
 write that finds a line, no fill entry and no cut-off goes straight into the line even when the sectors it
 names are not valid, because it replaces whole sectors and needs no old data. A read that names no live sector
 never parks and is answered like a hit. A write with an empty effective mask to a tile that has neither a

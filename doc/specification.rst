@@ -224,7 +224,9 @@ to the entry, the line buffer merges into its pairs at the lowest priority.
 Each pair channel has a 256-bit merge data register. It is loaded from the line buffer while a merge waits
 and holds its value through the grant, so the write data of the macros comes from registers in the channel
 through a 2:1 select between the S3 write data and the merge data. A parked write into the merged sector at
-the edge of the grant reaches the macro through the S3 register instead. The merge choice of a pair also
+the edge of the grant reaches the macro through the S3 register instead. A return into the chosen sector
+holds the merge back for a cycle, so that the merge data register takes the returned data. The merge choice
+of a pair also
 takes the sector in the return register, whose data enters the line buffer at that edge, so a return is
 chosen for its merge one cycle after it arrives at the pins. An entry whose chosen merge was dropped by a
 recompression stays until that merge has been written. A return at the same edge as the merge of its sector
@@ -245,10 +247,18 @@ and so does its tile match, also for a request that compared with the entry at S
 hand-over waits while the slot still holds an older tile, and while a request or an operation in S1 or S2
 names the entry, so that no decision in flight refers to an entry that has changed its tile.
 
+A sector counts as requested from the edge at which the request register takes it until its return is
+written into the line buffer, so a sector in the request register or in the return register holds the
+hand-over back. Only a request that will park on the entry or go behind it holds it back in S1 or S2, that
+is a write or a read that names a live sector.
+
 The slot's waiting reads are replayed first, and its completion operation comes last. The completion installs
 the sector-valid bits, the code and the dirty bits through the tag write buffer, unpins the line and ends the
-tile match at S1. It aborts if the slot has waiting reads or a park is in S2, and the port is then held until
-a retried completion succeeds. A tile keeps its slot until the completion has passed S1, after all replays.
+tile match at S1. It would abort if the slot still had waiting reads, and the port would then be held until a
+retried completion succeeds. The completion is chosen only once the last replay has been taken and no read
+parks in a slot, so it never aborts. A tile keeps its slot until the completion has passed S1, after all
+replays. The slot is idle from the edge that ends the completion's S2 cycle, and by then the completion has
+taken the tag word, the dirty bits and the line that it hands on from the slot.
 The slot has no line buffer, so a read or write that arrives in that window does not park in it. It takes a
 new entry behind the slot, as a write behind waiting reads does (below), and the completion hands it the
 line.
@@ -498,10 +508,12 @@ four entries return 32 sectors in that time.
 128         235                 225                 176 and 14.7
 ==========  ==================  ==================  ====================================
 
-In ``test=miss_read_write`` the read's entry hands over about 41 cycles after its request, and the write's
-entry behind it, which the slot's completion hands the line and which then merges its four sectors, about
-55 cycles after the read's request. Each tile then holds entries for about 99 cycles in all, and four
-entries give 40.4 tiles and 485 memory-side sectors per 1,000 cycles at ``R`` = 32 before any conflict.
+In ``test=miss_read_write`` the port takes the requests in order, and each waits for a free entry. The read
+of tile k + 2 therefore takes the read entry of tile k once that entry hands over, and the write of tile k + 2
+takes the write entry of tile k once the write's merges are done, which follows the read's hand-over by the
+replay, the completion and four merges. A tile then leaves every (``R`` + 14) / 2 cycles, which gives 43.5
+tiles and 522 memory-side sectors per 1,000 cycles at ``R`` = 32 before any conflict. This holds while the
+write's entry hands over within about 64 cycles of the read's allocation.
 
 Directed runs
 -------------
@@ -574,8 +586,9 @@ Tag state is read at S1 and written from S2 through a one-entry tag write buffer
 lookup. The first forwards the tag word in S2 or in the buffer to a request of the same set. The second
 forwards the fill entry that S2 allocates or the retire slot that S2 frees, compared on the whole tile
 address. A closed entry or slot takes no part in the match, and its completion leaves the match of the entry
-behind it in place. An entry that hands its tile to its retire slot moves the registered S0 match of the
-request behind it to the slot at the same edge. These are the only stalls and bypasses of the pipeline, and
+behind it in place. The bypass of the allocation at S2 takes priority over an entry or a slot that the same
+allocation closes, so a request behind it parks in the new entry. An entry that hands its tile to its
+retire slot moves the registered S0 match of the request behind it to the slot at the same edge. These are the only stalls and bypasses of the pipeline, and
 with them a request sees all changes made by the requests ahead of it, however close they follow each other.
 
 The fill engine has two bypasses of its own, which change no order that a request can see. The merge choice
