@@ -107,6 +107,7 @@ module girvan_zc
   logic                           tag_read;
   logic [SET_W-1:0]               tag_read_set;
   logic [TILE_W-1:0]              port_tile;
+  logic                           port_parks;
   logic [TILE_W-1:0]              s1_tile;
   logic [7:0]                     s1_mask;
   logic [1:0]                     s1_code;
@@ -120,7 +121,11 @@ module girvan_zc
   logic                           victim_dirty;
   logic                           match_valid;
   logic [ENTRY_W-1:0]                match_entry;
+  logic                           match_slot;
   logic                           match_busy;
+  logic                           s1_valid;
+  logic                           s1_slot;
+  logic                           line_ready_slot;
   logic                           free_valid;
   logic [ENTRY_W-1:0]                free_entry;
   logic [ENTRY_W:0]                  free_entries;
@@ -208,10 +213,13 @@ module girvan_zc
     .tag_read(tag_read),
     .tag_read_set(tag_read_set),
     .port_tile(port_tile),
+    .port_parks(port_parks),
     .s1_tile(s1_tile),
     .s1_mask(s1_mask),
     .s1_code(s1_code),
     .s1_entry(s1_entry),
+    .s1_valid(s1_valid),
+    .s1_slot(s1_slot),
     .tag_hit(tag_hit),
     .tag_hit_way(tag_hit_way),
     .tag_hit_valid(tag_hit_valid),
@@ -221,6 +229,7 @@ module girvan_zc
     .victim_dirty(victim_dirty),
     .match_valid(match_valid),
     .match_entry(match_entry),
+    .match_slot(match_slot),
     .match_busy(match_busy),
     .free_valid(free_valid),
     .free_entry(free_entry),
@@ -268,6 +277,7 @@ module girvan_zc
     .s2_beat_mask(s2_beat_mask),
     .line_ready(line_ready),
     .line_ready_entry(line_ready_entry),
+    .line_ready_slot(line_ready_slot),
     .guard_set(wb_line_set),
     .guard_way(wb_line_way),
     .guard_busy(guard_busy),
@@ -330,6 +340,7 @@ module girvan_zc
   logic [PAIRS-1:0][ROW_W-1:0]   merge_row;
   logic [PAIRS-1:0][SECTOR_W-1:0] merge_data;
   logic [PAIRS-1:0]              merge_forward;
+  logic [PAIRS-1:0]              merge_open;
   logic [PAIRS-1:0]              merge_grant;
   logic                          rd_req_valid_q;
   logic                          fill_race_wait;
@@ -344,14 +355,18 @@ module girvan_zc
     .scan_en(scan_en),
     .stall(stall),
     .port_tile(port_tile),
+    .port_parks(port_parks),
     .s1_tile(s1_tile),
     .s1_entry(s1_entry),
+    .s1_valid(s1_valid),
+    .s1_slot(s1_slot),
     .s1_commit(s1_commit),
     .s1_alloc(s1_alloc),
     .s1_alloc_behind(s1_alloc_behind),
     .s1_free(s1_free),
     .s1_match_valid(match_valid),
     .s1_match_entry(match_entry),
+    .s1_match_slot(match_slot),
     .s1_match_busy(match_busy),
     .free_valid(free_valid),
     .free_entry(free_entry),
@@ -394,6 +409,7 @@ module girvan_zc
     .s2_wdata(s2_wdata),
     .line_ready(line_ready),
     .line_ready_entry(line_ready_entry),
+    .line_ready_slot(line_ready_slot),
     .wb_cut(wb_cut),
     .wb_cut_entry(wb_cut_entry),
     .wb_accept(wb_accept),
@@ -411,6 +427,7 @@ module girvan_zc
     .merge_row(merge_row),
     .merge_data(merge_data),
     .merge_forward(merge_forward),
+    .merge_open(merge_open),
     .merge_grant(merge_grant),
     .mem_rd_req_valid(rd_req_valid_q),
     .mem_rd_req_ready(mem_rd_req_ready),
@@ -447,6 +464,7 @@ module girvan_zc
       .merge_row(merge_row[p]),
       .merge_data(merge_data[p]),
       .merge_forward(merge_forward[p]),
+      .merge_open(merge_open[p]),
       .merge_grant(merge_grant[p]),
       .refused(pair_refused[p]),
       .read_data(pair_data[p])

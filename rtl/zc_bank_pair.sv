@@ -22,6 +22,7 @@ module zc_bank_pair
   input  logic [ROW_W-1:0]    merge_row,
   input  logic [SECTOR_W-1:0] merge_data,
   input  logic                merge_forward,
+  output logic                merge_open,
   output logic                merge_grant,
 
   output logic                refused,
@@ -116,6 +117,9 @@ module zc_bank_pair
   logic [ROW_W-1:0]    address;
   logic [SECTOR_W-1:0] write_data;
 
+  // a waiting merge would win this cycle. the fill engine reads it for merges that no return
+  // holds back, and so keeps the return check off its path
+  assign merge_open = !merge_grant && !next_read && !next_write && !wb_wins;
   assign enable = grant_read || grant_write || wb_grant || merge_grant;
   assign write = grant_write || merge_grant;
   assign write_data = (merge_grant && !merge_from_s3) ? merge_wdata : s3_wdata;

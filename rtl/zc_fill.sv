@@ -13,14 +13,18 @@ module zc_fill
 
   // tile match
   input  logic [TILE_W-1:0]               port_tile,
+  input  logic                            port_parks,
   input  logic [TILE_W-1:0]               s1_tile,
   input  logic [ENTRY_W-1:0]                 s1_entry,
+  input  logic                            s1_valid,
+  input  logic                            s1_slot,
   input  logic                            s1_commit,
   input  logic                            s1_alloc,
   input  logic                            s1_free,
   input  logic                            s1_alloc_behind,
   output logic                            s1_match_valid,
   output logic [ENTRY_W-1:0]                 s1_match_entry,
+  output logic                            s1_match_slot,
   output logic                            s1_match_busy,
   output logic                            free_valid,
   output logic [ENTRY_W-1:0]                 free_entry,
@@ -71,6 +75,7 @@ module zc_fill
   // line handed to its entry once the retagging op has passed E4
   input  logic                            line_ready,
   input  logic [ENTRY_W-1:0]                 line_ready_entry,
+  input  logic                            line_ready_slot,
 
   // writeback events
   input  logic                            wb_cut,
@@ -94,6 +99,7 @@ module zc_fill
   output logic [PAIRS-1:0][ROW_W-1:0]     merge_row,
   output logic [PAIRS-1:0][SECTOR_W-1:0]  merge_data,
   output logic [PAIRS-1:0]                merge_forward,
+  input  logic [PAIRS-1:0]                merge_open,
   input  logic [PAIRS-1:0]                merge_grant,
 
   // north port
@@ -114,6 +120,7 @@ module zc_fill
   logic [FILL_ENTRIES-1:0]   active;
   logic [FILL_ENTRIES-1:0]   closed;
   logic [FILL_ENTRIES-1:0]   behind;
+  logic [FILL_ENTRIES-1:0]   wait_slot;
   logic [TILE_W-1:0]         tile [FILL_ENTRIES];
   logic [WAY_W-1:0]          way [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0]   wait_valid;
@@ -121,7 +128,6 @@ module zc_fill
   logic [FILL_ENTRIES-1:0]   cut;
   logic [FILL_ENTRIES-1:0]   inflight;
   logic [FILL_ENTRIES-1:0]   backoff;
-  logic [FILL_ENTRIES-1:0]   retry_hold;
   logic [FILL_ENTRIES-1:0]   has_code;
   logic [1:0]                code [FILL_ENTRIES];
   logic [7:0]                wanted [FILL_ENTRIES];
@@ -133,8 +139,26 @@ module zc_fill
   logic [7:0]                merged [FILL_ENTRIES];
   logic [7:0]                line_valid [FILL_ENTRIES];
 
+  // valid bits that a tile installs at its completion
+  logic [7:0]                installed [FILL_ENTRIES];
+
+  // retire slots, one per entry, which finish a tile after its line buffer is merged
+  logic [FILL_ENTRIES-1:0]   slot_busy;
+  logic [FILL_ENTRIES-1:0]   slot_open;
+  logic [FILL_ENTRIES-1:0]   slot_closed;
+  logic [FILL_ENTRIES-1:0]   slot_inflight;
+  logic [FILL_ENTRIES-1:0]   slot_retry_hold;
+  logic [TILE_W-1:0]         slot_tile [FILL_ENTRIES];
+  logic [WAY_W-1:0]          slot_way [FILL_ENTRIES];
+  logic [FILL_ENTRIES-1:0]   slot_has_code;
+  logic [1:0]                slot_code [FILL_ENTRIES];
+  logic [7:0]                slot_dirty_keep [FILL_ENTRIES];
+  logic [7:0]                slot_written [FILL_ENTRIES];
+  logic [7:0]                slot_installed [FILL_ENTRIES];
+
   // waiter slots, replayed oldest first
   logic [WAITER_SLOTS-1:0]   waiter_valid;
+  logic [WAITER_SLOTS-1:0]   waiter_retired;
   logic [WAITER_SLOTS-1:0]   waiter_new;
   logic [WAITER_SLOTS-1:0]   waiter_older [WAITER_SLOTS];
   logic [ENTRY_W-1:0]           waiter_entry [WAITER_SLOTS];
@@ -162,61 +186,71 @@ module zc_fill
 
   // entry conditions
   logic [7:0]                merge_pending [FILL_ENTRIES];
-  logic [FILL_ENTRIES-1:0]   finished_now;
-  logic [FILL_ENTRIES-1:0]   finished;
   logic [FILL_ENTRIES-1:0]   has_waiters;
+  logic [FILL_ENTRIES-1:0]   slot_waiters;
   logic [FILL_ENTRIES-1:0]   waits_fetch;
   logic [FILL_ENTRIES-1:0]   waits_claim;
   logic [FILL_ENTRIES-1:0]   fetch_ok;
   logic [FILL_ENTRIES-1:0]   s2_parks_on;
-  logic [FILL_ENTRIES-1:0]   merge_held;
 
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       merge_pending[e] = (written[e] | fetched[e]) & ~merged[e];
-      finished_now[e] = wanted[e] == 8'd0 && requested[e] == 8'd0 && merge_pending[e] == 8'd0 && !merge_held[e];
       waits_fetch[e] = wait_valid[e] && state[wait_entry[e]] == ENTRY_EVICT;
       waits_claim[e] = wait_valid[e] && (state[wait_entry[e]] == ENTRY_EVICT || state[wait_entry[e]] == ENTRY_HANDOVER);
       fetch_ok[e] = state[e] != ENTRY_FREE && state[e] != ENTRY_BEHIND && !waits_fetch[e];
       s2_parks_on[e] = s2_valid && (s2_park_read || s2_park_write) && s2_entry == ENTRY_W'(e);
       has_waiters[e] = 1'b0;
+      slot_waiters[e] = 1'b0;
       for (int w = 0; w < WAITER_SLOTS; w++) begin
         if (waiter_valid[w] && waiter_entry[w] == ENTRY_W'(e)) begin
-          has_waiters[e] = 1'b1;
+          has_waiters[e] = has_waiters[e] || !waiter_retired[w];
+          slot_waiters[e] = slot_waiters[e] || waiter_retired[w];
         end
       end
     end
   end
 
   assign race_wait = |waits_fetch;
-  assign hold_port = |retry_hold;
+  assign hold_port = |slot_retry_hold;
 
-  // port tile match, registered into S1 (internal ops do not use it)
+  // port tile match over entries and retire slots, registered into S1 (internal ops do not use it).
+  // an entry that hands its tile to its slot at this edge passes the match on to the slot
+  logic [FILL_ENTRIES-1:0] hand_over;
   logic [FILL_ENTRIES-1:0] s0_match;
+  logic [FILL_ENTRIES-1:0] s0_slot_match;
   logic [FILL_ENTRIES-1:0] s1_match_q;
+  logic [FILL_ENTRIES-1:0] s1_slot_match_q;
+  logic                    s1_parks_q;
 
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       s0_match[e] = active[e] && tile[e] == port_tile;
+      s0_slot_match[e] = slot_open[e] && slot_tile[e] == port_tile;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_match_q <= '0;
+      s1_slot_match_q <= '0;
+      s1_parks_q <= 1'b0;
     end else if (!stall) begin
-      s1_match_q <= s0_match;
+      s1_match_q <= s0_match & ~hand_over;
+      s1_slot_match_q <= s0_slot_match | (s0_match & hand_over);
+      s1_parks_q <= port_parks;
     end
   end
 
-  // bypass of the entry that S2 allocates or frees. a closed entry no longer
-  // matches, so its completion leaves the match of its successor alone
+  // bypass of the entry that S2 allocates or the slot that it frees. a closed slot no
+  // longer matches, so its completion leaves the match of its successor alone
   logic              shadow_alloc;
   logic              shadow_free;
   logic              shadow_behind;
   logic [TILE_W-1:0] shadow_tile;
   logic [ENTRY_W-1:0]   shadow_entry;
   logic [ENTRY_W-1:0]   shadow_ahead;
+  logic              shadow_ahead_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,7 +259,7 @@ module zc_fill
       shadow_behind <= 1'b0;
     end else if (!stall) begin
       shadow_alloc <= s1_commit && s1_alloc;
-      shadow_free <= s1_commit && s1_free && !closed[s1_entry];
+      shadow_free <= s1_commit && s1_free && !slot_closed[s1_entry];
       shadow_behind <= s1_commit && s1_alloc_behind;
     end
   end
@@ -235,20 +269,24 @@ module zc_fill
       shadow_tile <= s1_tile;
       shadow_entry <= s1_alloc ? free_entry : s1_entry;
       shadow_ahead <= s1_match_entry;
+      shadow_ahead_slot <= s1_match_slot;
     end
   end
 
   logic shadow_alloc_hit;
   logic shadow_free_hit;
   logic registered_hit;
+  logic registered_slot;
   logic [ENTRY_W-1:0] registered_entry;
 
   always_comb begin
     registered_hit = 1'b0;
+    registered_slot = 1'b0;
     registered_entry = '0;
     for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
-      if (s1_match_q[e]) begin
+      if (s1_match_q[e] || s1_slot_match_q[e]) begin
         registered_hit = 1'b1;
+        registered_slot = s1_slot_match_q[e];
         registered_entry = ENTRY_W'(e);
       end
     end
@@ -258,6 +296,7 @@ module zc_fill
   assign shadow_free_hit = shadow_free && shadow_tile == s1_tile;
   assign s1_match_valid = shadow_alloc_hit || (registered_hit && !shadow_free_hit);
   assign s1_match_entry = shadow_alloc_hit ? shadow_entry : registered_entry;
+  assign s1_match_slot = !shadow_alloc_hit && registered_slot;
 
   // free entries and waiter slots
   logic [FILL_ENTRIES-1:0] entry_free;
@@ -271,6 +310,8 @@ module zc_fill
       if (entry_free[e]) begin
         free_valid = 1'b1;
         free_entry = ENTRY_W'(e);
+      end
+      if (entry_free[e] || hand_over[e]) begin
         free_entries = free_entries + 1'b1;
       end
     end
@@ -307,16 +348,18 @@ module zc_fill
     end
   end
 
-  // entry of the internal op in S1
-  assign s1_entry_way = way[s1_entry];
-  assign s1_entry_complete_ok = state[s1_entry] == ENTRY_OWN && finished_now[s1_entry] && !has_waiters[s1_entry] && !s2_parks_on[s1_entry];
-  assign s1_entry_handoff = closed[s1_entry];
-  assign s1_entry_keep = keep[s1_entry];
-  assign s1_entry_dirty_keep = dirty_keep[s1_entry];
-  assign s1_entry_written = written[s1_entry];
-  assign s1_entry_fetched = fetched[s1_entry];
-  assign s1_entry_has_code = has_code[s1_entry];
-  assign s1_entry_code = code[s1_entry];
+  // entry or retire slot of the internal op in S1. replays and completions run from slots
+  assign s1_entry_way = s1_slot ? slot_way[s1_entry] : way[s1_entry];
+  assign s1_entry_complete_ok = slot_busy[s1_entry] && !slot_waiters[s1_entry];
+  assign s1_entry_handoff = slot_closed[s1_entry];
+  // the slot keeps the valid bits that its tile installs, which stand for both the fetched
+  // and the kept sectors in the tag unit's update, because the pinned line has not changed
+  assign s1_entry_keep = slot_installed[s1_entry];
+  assign s1_entry_dirty_keep = slot_dirty_keep[s1_entry];
+  assign s1_entry_written = slot_written[s1_entry];
+  assign s1_entry_fetched = slot_installed[s1_entry];
+  assign s1_entry_has_code = slot_has_code[s1_entry];
+  assign s1_entry_code = slot_code[s1_entry];
 
   // retry pace for claims that found every way pinned
   logic [2:0] backoff_tick;
@@ -329,13 +372,14 @@ module zc_fill
     end
   end
 
-  // fill request issue
-  logic              issue_valid;
-  logic [ENTRY_W-1:0]   issue_entry;
-  logic [7:0]        issue_mask;
+  // fill requests go straight into the port register, from the lowest entry with wanted
+  // sectors, or else from a read that S2 allocates an entry for that may fetch at once
   logic              issue_pick;
   logic [ENTRY_W-1:0]   issue_pick_entry;
-  logic              issue_move;
+  logic              issue_load;
+  logic [7:0]        s2_fetch_mask;
+  logic              s2_fetch;
+  logic              s2_issue;
 
   always_comb begin
     issue_pick = 1'b0;
@@ -348,37 +392,32 @@ module zc_fill
     end
   end
 
-  assign issue_move = issue_valid && (!mem_rd_req_valid || mem_rd_req_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else if (!issue_valid) begin
-      issue_valid <= issue_pick;
-    end else if (issue_move) begin
-      issue_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!issue_valid) begin
-      issue_entry <= issue_pick_entry;
-      issue_mask <= wanted[issue_pick_entry];
-    end
-  end
+  // the port register loads only while empty, so mem_rd_req_ready feeds its valid flop alone
+  assign issue_load = !mem_rd_req_valid;
+  assign s2_fetch_mask = s2_need & ~(s2_alloc_present ? s2_line_valid : 8'd0);
+  assign s2_fetch = s2_commit && s2_alloc && s2_park_read && !shadow_behind && !s2_alloc_wait && s2_fetch_mask != 8'd0;
+  assign s2_issue = issue_load && !issue_pick && s2_fetch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_rd_req_valid <= 1'b0;
-    end else if (!mem_rd_req_valid || mem_rd_req_ready) begin
-      mem_rd_req_valid <= issue_valid;
+    end else if (issue_load) begin
+      mem_rd_req_valid <= issue_pick || s2_fetch;
+    end else if (mem_rd_req_ready) begin
+      mem_rd_req_valid <= 1'b0;
     end
   end
 
+  // the entry that S2 allocates took the S1 tile at the edge before, so its tile register
+  // holds the request's tile
+  logic [ENTRY_W-1:0] issue_entry;
+
+  assign issue_entry = issue_pick ? issue_pick_entry : s2_entry;
+
   always_ff @(posedge clk) begin
-    if (issue_move) begin
+    if (issue_load && (issue_pick || s2_fetch)) begin
       mem_rd_req_tile <= tile[issue_entry];
-      mem_rd_req_mask <= issue_mask;
+      mem_rd_req_mask <= issue_pick ? wanted[issue_pick_entry] : s2_fetch_mask;
       mem_rd_req_id <= ID_W'(issue_entry);
     end
   end
@@ -391,6 +430,18 @@ module zc_fill
   logic [ENTRY_W-1:0]         merge_pick_entry [PAIRS];
   logic [PAIRS-1:0]        merge_pick_half;
   logic [2:0]              merge_sector [PAIRS];
+  logic [7:0]              merge_ready [FILL_ENTRIES];
+
+  // the sector in the return register enters the line buffer at this edge, so it may be
+  // chosen for its merge now
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      merge_ready[e] = merge_pending[e];
+      if (return_valid && return_id == ID_W'(e) && !written[e][return_sector]) begin
+        merge_ready[e][return_sector] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
@@ -403,7 +454,7 @@ module zc_fill
           logic granted_now;
           sector = {1'(h), 2'(p) - tile[e][1:0]};
           granted_now = merge_grant[p] && merge_entry_q[p] == ENTRY_W'(e) && merge_half_q[p] == 1'(h);
-          if (state[e] == ENTRY_OWN && merge_pending[e][sector] && !granted_now) begin
+          if (state[e] == ENTRY_OWN && merge_ready[e][sector] && !granted_now) begin
             merge_pick[p] = 1'b1;
             merge_pick_entry[p] = ENTRY_W'(e);
             merge_pick_half[p] = 1'(h);
@@ -433,15 +484,42 @@ module zc_fill
     end
   end
 
-  // a recompression can drop the sector of a merge already chosen. the entry is
-  // kept until that merge is written, so it never lands in a line the entry no
-  // longer owns
+  // an entry hands its tile to its retire slot at the edge at which its last merge wins
+  // its pair, once no request or op in S1 or S2 refers to it. the pair has then taken the
+  // merge data into its own register, and the merge row holds until the entry is taken
+  // again at S2. every pending sector must sit in its pair's choice register, granted or
+  // winning now, and no chosen merge of the entry may wait, which also covers a chosen
+  // merge of a sector that a lower code has dropped. with nothing requested no return holds
+  // a merge of the entry back, so an open pair means that its merge wins
+  logic [FILL_ENTRIES-1:0] merge_unplaced;
+  logic [FILL_ENTRIES-1:0] merge_waiting;
+  logic [FILL_ENTRIES-1:0] referenced;
+
   always_comb begin
-    merge_held = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      if (merge_valid_q[p]) begin
-        merge_held[merge_entry_q[p]] = 1'b1;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      merge_unplaced[e] = 1'b0;
+      merge_waiting[e] = 1'b0;
+      for (int p = 0; p < PAIRS; p++) begin
+        logic chosen;
+        logic going;
+        chosen = merge_valid_q[p] && merge_entry_q[p] == ENTRY_W'(e);
+        going = chosen && (merge_grant[p] || merge_open[p]);
+        merge_waiting[e] = merge_waiting[e] || (chosen && !going);
+        for (int h = 0; h < 2; h++) begin
+          logic [2:0] sector;
+          sector = {1'(h), 2'(p) - tile[e][1:0]};
+          if (merge_pending[e][sector] && !(going && merge_half_q[p] == 1'(h))) begin
+            merge_unplaced[e] = 1'b1;
+          end
+        end
       end
+      // a read naming no live sector leaves the entry alone, so a stream of them cannot hold
+      // the hand-over back
+      referenced[e] = (s1_valid && s1_parks_q && s1_match_q[e])
+                   || s2_parks_on[e]
+                   || (s2_valid && s2_alloc && shadow_behind && !shadow_ahead_slot && shadow_ahead == ENTRY_W'(e));
+      hand_over[e] = state[e] == ENTRY_OWN && wanted[e] == 8'd0 && requested[e] == 8'd0
+                  && !merge_unplaced[e] && !merge_waiting[e] && !slot_busy[e] && !referenced[e];
     end
   end
 
@@ -454,6 +532,7 @@ module zc_fill
         logic [2:0]          sector;
         logic                park_write;
         logic                return_write;
+        logic                return_only;
         logic                gated_clk;
         logic [SECTOR_W-1:0] data;
 
@@ -461,6 +540,9 @@ module zc_fill
         // a held S2 writes the same data again, so the stall is left out of the enable
         assign park_write = s2_valid && s2_park_write && s2_entry == ENTRY_W'(e) && s2_write_mask[sector];
         assign return_write = return_valid && return_id == ID_W'(e) && return_sector == sector && !written[e][sector];
+
+        // the data select is kept apart from the gate enable, whose time is shorter
+        assign return_only = return_write && !park_write;
 
         zc_clock_gate u_gate (
           .clk(clk),
@@ -470,7 +552,7 @@ module zc_fill
         );
 
         always_ff @(posedge gated_clk) begin
-          data <= park_write ? s2_wdata[p*SECTOR_W +: SECTOR_W] : return_data;
+          data <= return_only ? return_data : s2_wdata[p*SECTOR_W +: SECTOR_W];
         end
 
         assign buffer_data[e][p][h] = data;
@@ -512,15 +594,17 @@ module zc_fill
   assign waiter_release = op_take && op_kind == OP_REPLAY;
 
   logic [FILL_ENTRIES-1:0] taken_entry;
+  logic [FILL_ENTRIES-1:0] taken_slot;
 
   // the op register reloads in the cycle its op is taken, so the taken op is left out
   always_comb begin
     for (int w = 0; w < WAITER_SLOTS; w++) begin
-      replay_ready[w] = waiter_valid[w] && !waiter_new[w] && state[waiter_entry[w]] == ENTRY_OWN && finished[waiter_entry[w]]
+      replay_ready[w] = waiter_valid[w] && waiter_retired[w] && !waiter_new[w]
                      && !(waiter_release && op_waiter == WAITER_W'(w));
     end
     for (int e = 0; e < FILL_ENTRIES; e++) begin
-      taken_entry[e] = op_take && op_kind != OP_REPLAY && op_entry == ENTRY_W'(e);
+      taken_entry[e] = op_take && (op_kind == OP_CLAIM || op_kind == OP_HANDOVER) && op_entry == ENTRY_W'(e);
+      taken_slot[e] = op_take && op_kind == OP_COMPLETE && op_entry == ENTRY_W'(e);
     end
   end
 
@@ -548,7 +632,7 @@ module zc_fill
       end
     end
     for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
-      if (state[e] == ENTRY_OWN && finished[e] && !has_waiters[e] && !inflight[e] && !taken_entry[e]) begin
+      if (slot_busy[e] && !slot_waiters[e] && !slot_inflight[e] && !taken_slot[e]) begin
         op_pick = 1'b1;
         op_pick_kind = OP_COMPLETE;
         op_pick_entry = ENTRY_W'(e);
@@ -591,7 +675,7 @@ module zc_fill
     end
   end
 
-  assign op_tile = tile[op_entry];
+  assign op_tile = (op_kind == OP_REPLAY || op_kind == OP_COMPLETE) ? slot_tile[op_entry] : tile[op_entry];
 
   // waiter slots
   always_ff @(posedge clk) begin
@@ -609,6 +693,19 @@ module zc_fill
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAITER_SLOTS; w++) begin
       waiter_new[w] <= waiter_alloc && waiter_free == WAITER_W'(w);
+    end
+  end
+
+  // waiters follow their entry's tile into its retire slot
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAITER_SLOTS; w++) begin
+      if (!rst_n) begin
+        waiter_retired[w] <= 1'b0;
+      end else if (waiter_alloc && waiter_free == WAITER_W'(w)) begin
+        waiter_retired[w] <= 1'b0;
+      end else if (waiter_valid[w] && hand_over[waiter_entry[w]]) begin
+        waiter_retired[w] <= 1'b1;
+      end
     end
   end
 
@@ -635,39 +732,20 @@ module zc_fill
     end
   end
 
-  // reads waiting on an entry, parked or replaying from S0. a write behind them
-  // takes a new entry, so that they never return it. a read parking in S2 is
-  // found by its tile, which keeps the S2 entry index off the S1 path
-  logic                    s0_replay;
-  logic [ENTRY_W-1:0]      s0_replay_entry;
+  // reads waiting on an entry. a write behind them takes a new entry, so that they never
+  // return it. replays run from retire slots, which take every request behind them, so
+  // only the entry's own waiters count. a read parking in S2 is found by its tile, which
+  // keeps the S2 entry index off the S1 path
   logic [FILL_ENTRIES-1:0] reads_waiting;
   logic [FILL_ENTRIES-1:0] reads_waiting_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s0_replay <= 1'b0;
-    end else if (!stall) begin
-      s0_replay <= op_take && op_kind == OP_REPLAY;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      s0_replay_entry <= op_entry;
-    end
-  end
-
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
-      if (!stall) begin
-        reads_waiting_next[e] = op_take && op_kind == OP_REPLAY && op_entry == ENTRY_W'(e);
-      end else begin
-        reads_waiting_next[e] = s0_replay && s0_replay_entry == ENTRY_W'(e);
-      end
+      reads_waiting_next[e] = 1'b0;
       for (int w = 0; w < WAITER_SLOTS; w++) begin
         if (waiter_alloc && waiter_free == WAITER_W'(w)) begin
           reads_waiting_next[e] = reads_waiting_next[e] || s2_entry == ENTRY_W'(e);
-        end else if (waiter_valid[w] && !(waiter_release && op_waiter == WAITER_W'(w))) begin
+        end else if (waiter_valid[w] && !waiter_retired[w] && !hand_over[e]) begin
           reads_waiting_next[e] = reads_waiting_next[e] || waiter_entry[w] == ENTRY_W'(e);
         end
       end
@@ -693,24 +771,83 @@ module zc_fill
         active[e] <= 1'b0;
       end else if (s1_commit && s1_alloc && free_entry == ENTRY_W'(e)) begin
         active[e] <= 1'b1;
-      end else if (s1_commit && s1_alloc_behind && s1_match_entry == ENTRY_W'(e)) begin
+      end else if (s1_commit && s1_alloc_behind && !s1_match_slot && s1_match_entry == ENTRY_W'(e)) begin
         active[e] <= 1'b0;
-      end else if (s1_commit && s1_free && s1_entry == ENTRY_W'(e)) begin
+      end else if (hand_over[e]) begin
         active[e] <= 1'b0;
       end
     end
   end
 
-  // cleared by the completion in S2, which keeps the late allocation out of its input
+  // an entry's closed flag goes with its tile into the retire slot
   always_ff @(posedge clk) begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (!rst_n) begin
         closed[e] <= 1'b0;
-      end else if (s1_commit && s1_alloc_behind && s1_match_entry == ENTRY_W'(e)) begin
+      end else if (s1_commit && s1_alloc_behind && !s1_match_slot && s1_match_entry == ENTRY_W'(e)) begin
         closed[e] <= 1'b1;
-      end else if (s2_commit && s2_complete && s2_entry == ENTRY_W'(e)) begin
+      end else if (hand_over[e]) begin
         closed[e] <= 1'b0;
       end
+    end
+  end
+
+  // retire slots. the completion ends the slot's match at S1 and frees it at S2
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (!rst_n) begin
+        slot_busy[e] <= 1'b0;
+        slot_open[e] <= 1'b0;
+        slot_closed[e] <= 1'b0;
+        slot_inflight[e] <= 1'b0;
+        slot_retry_hold[e] <= 1'b0;
+      end else if (hand_over[e]) begin
+        slot_busy[e] <= 1'b1;
+        slot_open[e] <= active[e];
+        slot_closed[e] <= closed[e];
+        slot_inflight[e] <= 1'b0;
+        slot_retry_hold[e] <= 1'b0;
+      end else begin
+        if (s1_commit && s1_alloc_behind && s1_match_slot && s1_match_entry == ENTRY_W'(e)) begin
+          slot_open[e] <= 1'b0;
+          slot_closed[e] <= 1'b1;
+        end else if (s1_commit && s1_free && s1_entry == ENTRY_W'(e)) begin
+          slot_open[e] <= 1'b0;
+        end
+        if (taken_slot[e]) begin
+          slot_inflight[e] <= 1'b1;
+        end
+        if (s2_commit && s2_complete && s2_entry == ENTRY_W'(e)) begin
+          slot_busy[e] <= 1'b0;
+          slot_closed[e] <= 1'b0;
+          slot_inflight[e] <= 1'b0;
+          slot_retry_hold[e] <= 1'b0;
+        end else if (s2_commit && s2_abort && s2_entry == ENTRY_W'(e)) begin
+          slot_inflight[e] <= 1'b0;
+          slot_retry_hold[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_slot
+    logic slot_clk;
+
+    zc_clock_gate u_gate (
+      .clk(clk),
+      .enable(hand_over[e]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_tile[e] <= tile[e];
+      slot_way[e] <= way[e];
+      slot_has_code[e] <= has_code[e];
+      slot_code[e] <= code[e];
+      slot_dirty_keep[e] <= dirty_keep[e];
+      slot_written[e] <= written[e];
+      slot_installed[e] <= installed[e];
     end
   end
 
@@ -728,11 +865,11 @@ module zc_fill
   logic [WAY_W-1:0]        way_next [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0] wait_valid_next;
   logic [FILL_ENTRIES-1:0] behind_next;
+  logic [FILL_ENTRIES-1:0] wait_slot_next;
   logic [ENTRY_W-1:0]         wait_entry_next [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0] cut_next;
   logic [FILL_ENTRIES-1:0] inflight_next;
   logic [FILL_ENTRIES-1:0] backoff_next;
-  logic [FILL_ENTRIES-1:0] retry_hold_next;
   logic [FILL_ENTRIES-1:0] has_code_next;
   logic [1:0]              code_next [FILL_ENTRIES];
   logic [7:0]              wanted_next [FILL_ENTRIES];
@@ -745,7 +882,6 @@ module zc_fill
   logic [7:0]              line_valid_next [FILL_ENTRIES];
 
   logic [7:0] s2_live;
-  logic [7:0] installed [FILL_ENTRIES];
 
   assign s2_live = live_sectors(s2_code);
 
@@ -770,10 +906,10 @@ module zc_fill
       wait_valid_next[e] = wait_valid[e];
       wait_entry_next[e] = wait_entry[e];
       behind_next[e] = behind[e];
+      wait_slot_next[e] = wait_slot[e];
       cut_next[e] = cut[e];
       inflight_next[e] = inflight[e];
       backoff_next[e] = backoff[e];
-      retry_hold_next[e] = retry_hold[e];
       has_code_next[e] = has_code[e];
       code_next[e] = code[e];
       wanted_next[e] = wanted[e];
@@ -785,7 +921,8 @@ module zc_fill
       merged_next[e] = merged[e];
       line_valid_next[e] = line_valid[e];
 
-      // allocation. an entry behind another keeps the index of the one ahead in wait_entry
+      // allocation. an entry behind another keeps the index of the one ahead in wait_entry,
+      // and wait_slot once the tile ahead is in its retire slot
       if (own_commit && s2_alloc) begin
         if (shadow_behind) begin
           state_next[e] = ENTRY_BEHIND;
@@ -798,10 +935,10 @@ module zc_fill
         wait_valid_next[e] = s2_alloc_wait;
         wait_entry_next[e] = shadow_behind ? shadow_ahead : s2_wait_entry;
         behind_next[e] = shadow_behind;
+        wait_slot_next[e] = shadow_behind && shadow_ahead_slot;
         cut_next[e] = 1'b0;
         inflight_next[e] = 1'b0;
         backoff_next[e] = 1'b0;
-        retry_hold_next[e] = 1'b0;
         has_code_next[e] = 1'b0;
         wanted_next[e] = '0;
         requested_next[e] = '0;
@@ -813,8 +950,8 @@ module zc_fill
         line_valid_next[e] = s2_alloc_present ? s2_line_valid : 8'd0;
       end
 
-      // fill request taken into the issue register
-      if (!issue_valid && issue_pick && issue_pick_entry == ENTRY_W'(e)) begin
+      // fill request loaded into the port register
+      if (issue_load && issue_pick && issue_pick_entry == ENTRY_W'(e)) begin
         requested_next[e] = requested_next[e] | wanted[e];
         wanted_next[e] = '0;
       end
@@ -838,8 +975,9 @@ module zc_fill
       end
 
       // line owned once the retagging op has passed E4. for a handed line that op
-      // is the completion of the entry ahead, after all its replays
-      if (line_ready && state[e] == ENTRY_OWN_WAIT && line_ready_entry == (behind[e] ? wait_entry[e] : ENTRY_W'(e))) begin
+      // is the completion of the retire slot ahead, after all its replays
+      if (line_ready && state[e] == ENTRY_OWN_WAIT && line_ready_slot == behind[e]
+          && line_ready_entry == (behind[e] ? wait_entry[e] : ENTRY_W'(e))) begin
         state_next[e] = ENTRY_OWN;
         behind_next[e] = 1'b0;
       end
@@ -859,7 +997,7 @@ module zc_fill
       if (backoff_tick == 3'd0) begin
         backoff_next[e] = 1'b0;
       end
-      if (op_valid && op_take && op_entry == ENTRY_W'(e) && op_kind != OP_REPLAY) begin
+      if (taken_entry[e]) begin
         inflight_next[e] = 1'b1;
       end
 
@@ -868,6 +1006,12 @@ module zc_fill
         covered = written_next[e] | fetched_next[e] | requested_next[e] | wanted_next[e] | (line_valid_next[e] & keep_next[e]);
         wanted_next[e] = wanted_next[e] | (s2_need & ~covered);
         keep_next[e] = keep_next[e] | s2_need;
+      end
+
+      // fill request loaded from S2 for the read that allocates this entry
+      if (s2_issue && s2_entry == ENTRY_W'(e)) begin
+        requested_next[e] = requested_next[e] | wanted_next[e];
+        wanted_next[e] = '0;
       end
 
       // parked write, which also drops sectors above its live count
@@ -882,13 +1026,17 @@ module zc_fill
         code_next[e] = s2_code;
       end
 
-      // the completion of the entry ahead hands its line over, still pinned. its
-      // sectors are not fetched again
-      if (s2_commit && s2_complete && state[e] == ENTRY_BEHIND && wait_entry[e] == s2_entry) begin
+      // the entry ahead hands its tile to its retire slot, whose completion then hands the
+      // line over, still pinned. its sectors are not fetched again, except those that a
+      // lower code parked here has dropped, which hold what the memory returns
+      if (state[e] == ENTRY_BEHIND && !wait_slot[e] && hand_over[wait_entry[e]]) begin
+        wait_slot_next[e] = 1'b1;
+      end
+      if (s2_commit && s2_complete && state[e] == ENTRY_BEHIND && wait_slot[e] && wait_entry[e] == s2_entry) begin
         state_next[e] = ENTRY_OWN_WAIT;
-        way_next[e] = way[wait_entry[e]];
-        line_valid_next[e] = installed[wait_entry[e]];
-        wanted_next[e] = wanted_next[e] & ~installed[wait_entry[e]];
+        way_next[e] = slot_way[wait_entry[e]];
+        line_valid_next[e] = slot_installed[wait_entry[e]] & dirty_keep[e];
+        wanted_next[e] = wanted_next[e] & ~(slot_installed[wait_entry[e]] & dirty_keep[e]);
       end
 
       // outcome of a claim
@@ -906,19 +1054,15 @@ module zc_fill
         end
       end
 
-      // handover and completion
+      // handover of a dirty victim's line
       if (own_commit && s2_handover) begin
         inflight_next[e] = 1'b0;
         state_next[e] = ENTRY_OWN_WAIT;
       end
-      if (own_commit && s2_complete) begin
-        inflight_next[e] = 1'b0;
-        retry_hold_next[e] = 1'b0;
+
+      // tile handed to the retire slot
+      if (hand_over[e]) begin
         state_next[e] = ENTRY_FREE;
-      end
-      if (own_commit && s2_abort) begin
-        inflight_next[e] = 1'b0;
-        retry_hold_next[e] = 1'b1;
       end
     end
   end
@@ -929,10 +1073,10 @@ module zc_fill
         state[e] <= ENTRY_FREE;
         wait_valid[e] <= 1'b0;
         behind[e] <= 1'b0;
+        wait_slot[e] <= 1'b0;
         cut[e] <= 1'b0;
         inflight[e] <= 1'b0;
         backoff[e] <= 1'b0;
-        retry_hold[e] <= 1'b0;
         has_code[e] <= 1'b0;
         wanted[e] <= '0;
         requested[e] <= '0;
@@ -943,10 +1087,10 @@ module zc_fill
         state[e] <= state_next[e];
         wait_valid[e] <= wait_valid_next[e];
         behind[e] <= behind_next[e];
+        wait_slot[e] <= wait_slot_next[e];
         cut[e] <= cut_next[e];
         inflight[e] <= inflight_next[e];
         backoff[e] <= backoff_next[e];
-        retry_hold[e] <= retry_hold_next[e];
         has_code[e] <= has_code_next[e];
         wanted[e] <= wanted_next[e];
         requested[e] <= requested_next[e];
@@ -954,16 +1098,6 @@ module zc_fill
         written[e] <= written_next[e];
         merged[e] <= merged_next[e];
       end
-    end
-  end
-
-  // the op choice reads finished a cycle late, which only a read parked in that
-  // cycle could notice, so a new waiter waits one cycle before it may replay
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finished <= '1;
-    end else begin
-      finished <= finished_now;
     end
   end
 

@@ -30,10 +30,13 @@ module zc_request
 
   // S0 and S1 operation
   output logic [TILE_W-1:0]              port_tile,
+  output logic                           port_parks,
   output logic [TILE_W-1:0]              s1_tile,
   output logic [7:0]                     s1_mask,
   output logic [1:0]                     s1_code,
   output logic [ENTRY_W-1:0]                s1_entry,
+  output logic                           s1_valid,
+  output logic                           s1_slot,
 
   // tag lookup
   input  logic                           tag_hit,
@@ -47,6 +50,7 @@ module zc_request
   // fill lookup
   input  logic                           match_valid,
   input  logic [ENTRY_W-1:0]                match_entry,
+  input  logic                           match_slot,
   input  logic                           match_busy,
   input  logic                           free_valid,
   input  logic [ENTRY_W-1:0]                free_entry,
@@ -104,6 +108,7 @@ module zc_request
   // line handed over after E4
   output logic                           line_ready,
   output logic [ENTRY_W-1:0]                line_ready_entry,
+  output logic                           line_ready_slot,
 
   // writeback cut-off guard
   input  logic [SET_W-1:0]               guard_set,
@@ -152,7 +157,6 @@ module zc_request
   logic [1:0]                inner_code;
 
   logic s0_valid;
-  logic s1_valid;
   logic s0_hold;
   logic accept;
   logic bubble_due;
@@ -246,6 +250,10 @@ module zc_request
   assign s0_code = port_valid ? port_code : inner_code;
   assign s0_entry = inner_entry;
 
+  // a port request that will park on its tile's entry or go behind it, which a read naming no
+  // live sector never does
+  assign port_parks = port_valid && (port_write || (port_mask & live_sectors(port_code)) != 8'd0);
+
   // tag macros read the S0 set, or the S1 set again while S1 is held
   assign tag_read = stall ? s1_valid : s0_valid;
   assign tag_read_set = stall ? s1_tile[SET_W-1:0] : s0_tile[SET_W-1:0];
@@ -273,6 +281,7 @@ module zc_request
   end
 
   assign s1_request = s1_kind == OP_READ || s1_kind == OP_WRITE;
+  assign s1_slot = s1_kind == OP_REPLAY || s1_kind == OP_COMPLETE;
 
   // write crossbar into pair order
   logic [PAIRS*SECTOR_W-1:0] s1_wdata;
@@ -340,9 +349,11 @@ module zc_request
   assign park_read = s1_read && s1_need_any && (match_valid || !full_hit);
   assign write_hit = s1_write && !match_valid && tag_hit && !line_cut_hit;
   assign park_write = s1_write && (match_valid || (tag_hit && line_cut_hit) || (!tag_hit && s1_need_any));
-  // a write behind reads waiting on the tile's entry takes an entry of its own,
-  // which inherits the line when the one ahead completes
-  assign alloc_behind = s1_write && match_valid && match_busy;
+  // a write behind reads waiting on the tile's entry takes an entry of its own, which
+  // inherits the line when the tile ahead completes. a retire slot has no line buffer,
+  // so every request to its tile that parks takes an entry behind it. with a match, a read parks
+  // exactly when it names a live sector
+  assign alloc_behind = match_valid && (s1_write || (s1_read && s1_need_any)) && (match_slot || (s1_write && match_busy));
   assign alloc = (park_read || park_write) && (!match_valid || alloc_behind);
   assign alloc_new = alloc && !match_valid;
   assign alloc_present = alloc_new && s1_read && tag_hit && !line_victim_hit;
@@ -526,17 +537,22 @@ module zc_request
   logic [SET_W-1:0] s3_set;
   logic [WAY_W-1:0] s3_way;
   logic             s2_token;
+  logic             s2_token_slot;
+  logic             s3_token_slot;
   logic             s2_write_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_token <= 1'b0;
+      s2_token_slot <= 1'b0;
       s2_write_line <= 1'b0;
     end else if (beat_reload && !stall) begin
       s2_token <= 1'b0;
+      s2_token_slot <= 1'b0;
       s2_write_line <= 1'b0;
     end else if (!stall) begin
       s2_token <= s1_valid && token;
+      s2_token_slot <= s1_valid && complete;
       s2_write_line <= s1_valid && write_hit;
     end
   end
@@ -554,6 +570,7 @@ module zc_request
   always_ff @(posedge clk) begin
     if (!stall) begin
       s3_token_entry <= s2_entry;
+      s3_token_slot <= s2_token_slot;
       s3_set <= s2_tile[SET_W-1:0];
       s3_way <= s2_way;
     end
@@ -561,6 +578,7 @@ module zc_request
 
   assign line_ready = s3_token && !stall;
   assign line_ready_entry = s3_token_entry;
+  assign line_ready_slot = s3_token_slot;
 
   // writes to the victim line between S1 and E4 hold the writeback cut-off
   assign guard_busy = (s1_valid && s1_write && s1_tile[SET_W-1:0] == guard_set)
