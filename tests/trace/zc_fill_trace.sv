@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// cycle trace of the fill entries, for RTL runs only
+// cycle trace of the fill entries and their retire slots, for RTL runs only
 module zc_fill_trace #(
   parameter int ENTRIES = 4
 );
@@ -13,6 +13,19 @@ module zc_fill_trace #(
   longint to_cycle = 0;
   string names [8] = '{"FREE", "NEED_LINE", "EVICT", "HANDOVER", "OWN_WAIT", "OWN", "BEHIND", "?"};
   string kinds [8] = '{"read", "write", "replay", "complete", "handover", "claim", "?", "?"};
+
+  // pair arbitration of the merges
+  logic [PAIRS-1:0] pair_read;
+  logic [PAIRS-1:0] pair_writeback;
+  logic [PAIRS-1:0] pair_write;
+  logic [PAIRS-1:0] pair_wins;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    assign pair_read[p] = girvan_zc_tb.dut.g_pair[p].u_pair.next_read;
+    assign pair_writeback[p] = girvan_zc_tb.dut.g_pair[p].u_pair.wb_wins;
+    assign pair_write[p] = girvan_zc_tb.dut.g_pair[p].u_pair.next_write;
+    assign pair_wins[p] = girvan_zc_tb.dut.g_pair[p].u_pair.merge_wins;
+  end
 
   initial begin
     enabled = $value$plusargs("fill_trace_from=%d", from_cycle);
@@ -37,8 +50,23 @@ module zc_fill_trace #(
           line = {line, $sformatf("/m%h", girvan_zc_tb.dut.u_fill.merge_pending[e])};
         if (girvan_zc_tb.dut.u_fill.has_waiters[e])
           line = {line, "/wait"};
-        if (girvan_zc_tb.dut.u_fill.finished_now[e] && girvan_zc_tb.dut.u_fill.state[e] == ENTRY_OWN)
-          line = {line, "/done"};
+        if (girvan_zc_tb.dut.u_fill.behind[e])
+          line = {line, $sformatf("/behind%0d%s", girvan_zc_tb.dut.u_fill.wait_entry[e],
+                                  girvan_zc_tb.dut.u_fill.wait_slot[e] ? "s" : "")};
+        if (girvan_zc_tb.dut.u_fill.hand_over[e])
+          line = {line, "/hand"};
+      end
+
+      // retire slots
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (girvan_zc_tb.dut.u_fill.slot_busy[e]) begin
+          line = {line, $sformatf(" s%0d", e)};
+          if (girvan_zc_tb.dut.u_fill.slot_open[e]) line = {line, "/open"};
+          if (girvan_zc_tb.dut.u_fill.slot_closed[e]) line = {line, "/closed"};
+          if (girvan_zc_tb.dut.u_fill.slot_waiters[e]) line = {line, "/wait"};
+          if (girvan_zc_tb.dut.u_fill.slot_inflight[e]) line = {line, "/complete"};
+          if (girvan_zc_tb.dut.u_fill.slot_retry_hold[e]) line = {line, "/retry"};
+        end
       end
 
       // port and pipeline
@@ -55,27 +83,44 @@ module zc_fill_trace #(
         line = {line, $sformatf(" s2.%0d", girvan_zc_tb.dut.u_request.s2_entry)};
         if (girvan_zc_tb.dut.u_request.s2_alloc) line = {line, ":alloc"};
         if (girvan_zc_tb.dut.u_request.s2_park_read) line = {line, ":park"};
+        if (girvan_zc_tb.dut.u_request.s2_park_write) line = {line, ":parkw"};
         if (girvan_zc_tb.dut.u_request.s2_complete) line = {line, ":complete"};
         if (girvan_zc_tb.dut.u_request.s2_abort) line = {line, ":abort"};
         if (girvan_zc_tb.dut.u_request.s2_claim_retag) line = {line, ":retag"};
+        if (girvan_zc_tb.dut.u_request.s2_claim_evict) line = {line, ":evict"};
+        if (girvan_zc_tb.dut.u_request.s2_handover) line = {line, ":handover"};
       end
       if (girvan_zc_tb.dut.u_request.bubble_due)
         line = {line, " bubble"};
       if (girvan_zc_tb.dut.u_request.stall)
         line = {line, " stall"};
 
-      // north side
+      // north side and merges
       if (girvan_zc_tb.dut.u_fill.mem_rd_valid)
         line = {line, $sformatf(" RET=%0d.%0d", girvan_zc_tb.dut.u_fill.mem_rd_id, girvan_zc_tb.dut.u_fill.mem_rd_sector)};
       if (girvan_zc_tb.dut.u_fill.return_valid)
         line = {line, $sformatf(" ret=%0d.%0d", girvan_zc_tb.dut.u_fill.return_id, girvan_zc_tb.dut.u_fill.return_sector)};
-      for (int p = 0; p < PAIRS; p++)
-        if (girvan_zc_tb.dut.u_fill.merge_grant[p])
-          line = {line, $sformatf(" mg%0d=%0d", p, girvan_zc_tb.dut.u_fill.merge_entry_q[p])};
-      if (girvan_zc_tb.dut.u_fill.issue_valid)
-        line = {line, $sformatf(" issue=%0d", girvan_zc_tb.dut.u_fill.issue_entry)};
-      if (girvan_zc_tb.dut.u_fill.mem_rd_req_valid && girvan_zc_tb.dut.u_fill.mem_rd_req_ready)
-        line = {line, $sformatf(" REQ=%0d", girvan_zc_tb.dut.u_fill.mem_rd_req_id)};
+      for (int p = 0; p < PAIRS; p++) begin
+        if (girvan_zc_tb.dut.u_fill.merge_valid_q[p]) begin
+          line = {line, $sformatf(" mc%0d=%0d.%0d", p, girvan_zc_tb.dut.u_fill.merge_entry_q[p],
+                                  girvan_zc_tb.dut.u_fill.merge_sector[p])};
+          if (girvan_zc_tb.dut.u_fill.merge_grant[p])
+            line = {line, ":write"};
+          else if (pair_wins[p])
+            line = {line, ":wins"};
+          else if (!girvan_zc_tb.dut.u_fill.merge_want[p])
+            line = {line, ":held"};
+          else if (pair_read[p])
+            line = {line, ":refused-read"};
+          else if (pair_writeback[p])
+            line = {line, ":refused-writeback"};
+          else
+            line = {line, ":refused-write"};
+        end
+      end
+      if (girvan_zc_tb.dut.u_fill.mem_rd_req_valid)
+        line = {line, $sformatf(" req=%0d%s", girvan_zc_tb.dut.u_fill.mem_rd_req_id,
+                                girvan_zc_tb.dut.u_fill.mem_rd_req_ready ? "+" : "")};
       $display("T %0d%s", cycle, line);
     end
   end
@@ -84,25 +129,19 @@ module zc_fill_trace #(
   // each event is an edge, named by the cycle that the edge ends, and step k runs from event k to
   // event k + 1. an event that comes before the one ahead of it is moved up to it, so the steps of a
   // fill always add up to its turnaround
-  localparam int STEPS = 10;
+  localparam int STEPS = 7;
   localparam int RETURN = 0;
-  localparam int MERGE = 1;
-  localparam int FINISH = 2;
-  localparam int REPLAY = 3;
-  localparam int COMPLETE = 4;
-  localparam int FREE = 5;
-  localparam int READY = 6;
-  localparam int ACCEPT = 7;
-  localparam int ALLOCATE = 8;
-  localparam int ISSUE = 9;
-  localparam int REQUEST = 10;
+  localparam int CHOSEN = 1;
+  localparam int HANDOVER = 2;
+  localparam int READY = 3;
+  localparam int ACCEPT = 4;
+  localparam int ALLOCATE = 5;
+  localparam int LOAD = 6;
+  localparam int REQUEST = 7;
 
   string step_names [STEPS] = '{
-    "last return to last merge written",
-    "to entry finished",
-    "to first replay taken into S0",
-    "to completion taken into S0",
-    "to completion in S2, entry free",
+    "last return to last merge chosen",
+    "to last merge winning, hand-over",
     "to req_ready set with a free entry",
     "to next miss accepted",
     "to S2 allocating the entry",
@@ -111,63 +150,73 @@ module zc_fill_trace #(
   };
 
   // cycles of each step without a wait
-  int step_floor [STEPS] = '{4, 1, 2, 2, 3, 1, 1, 3, 1, 2};
+  int step_floor [STEPS] = '{1, 1, 0, 1, 3, 0, 1};
   string step_stages [STEPS] = '{
-    "return, fetched, merge choice and grant registers",
-    "finished register",
-    "op register and S0",
-    "op register and S0",
-    "S0 to S1, S1 to S2, S2 commit",
+    "return register",
+    "merge choice register",
+    "decided at the hand-over edge",
     "req_ready register",
-    "port transfer",
-    "S0 to S1, S1 to S2, S2 commit",
-    "request register",
-    "output register and transfer"
+    "S0, S1 and S2",
+    "loaded at the allocating edge",
+    "request register"
   };
 
   // causes of waits
-  localparam int CAUSES = 16;
-  localparam int PAIR_REFUSED = 0;
-  localparam int PAIR_QUEUED = 1;
-  localparam int OP_HELD = 2;
-  localparam int OP_PRIORITY = 3;
-  localparam int WAITERS = 4;
-  localparam int SECOND_BEAT = 5;
-  localparam int TAG_WRITE = 6;
-  localparam int PORT = 7;
-  localparam int SKID = 8;
-  localparam int STALL = 9;
-  localparam int OP_PENDING = 10;
-  localparam int ENTRY_COUNT = 11;
-  localparam int WAITER_COUNT = 12;
-  localparam int HOLD = 13;
-  localparam int OTHER_REQUESTS = 14;
-  localparam int OP_LAST = 15;
-  localparam int READY_SET = CAUSES;
+  localparam int CAUSES = 23;
+  localparam int PAIR_READ = 0;
+  localparam int PAIR_WRITEBACK = 1;
+  localparam int PAIR_WRITE = 2;
+  localparam int PAIR_QUEUED = 3;
+  localparam int PAIR_OTHER = 4;
+  localparam int RETURN_HOLD = 5;
+  localparam int REFERENCED = 6;
+  localparam int SLOT_BUSY = 7;
+  localparam int SECOND_BEAT = 8;
+  localparam int TAG_WRITE = 9;
+  localparam int STALL = 10;
+  localparam int OP_PENDING = 11;
+  localparam int OP_LAST = 12;
+  localparam int ENTRY_COUNT = 13;
+  localparam int WAITER_COUNT = 14;
+  localparam int HOLD = 15;
+  localparam int OTHER_REQUESTS = 16;
+  localparam int NO_REQUEST = 17;
+  localparam int REQUEST_BUSY = 18;
+  localparam int REQUEST_OTHER = 19;
+  localparam int NOT_READY = 20;
+  localparam int UNKNOWN = 21;
+  localparam int OLD = 22;
+  localparam int NONE = CAUSES;
+  localparam int READY_SET = CAUSES + 1;
 
   string cause_names [CAUSES] = '{
-    "merge refused by a higher-priority access",
-    "merges queued on one pair",
-    "op register holds another op",
-    "another op chosen first",
-    "other reads of the entry replayed first",
+    "merge refused for a hit read or replay",
+    "merge refused for a writeback read",
+    "merge refused for a depth-test write",
+    "behind another merge of its pair",
+    "another merge of its pair chosen first",
+    "return into the chosen sector",
+    "request or op in S1 or S2 names the entry",
+    "retire slot still holds the tile before",
     "empty slot for a second beat",
     "empty slot for a tag write",
-    "slot given to the port",
-    "skid buffer first",
     "bank conflict stall",
-    "internal op waiting",
+    "internal op in the op register",
+    "slot after the last internal op",
     "free entries not above requests in flight",
     "free waiter slots too few",
     "completion retry or cut-off pause",
-    "slots taken by other requests",
-    "slot after the last internal op"
+    "slots taken by other misses",
+    "no request at the port",
+    "request register holds another request",
+    "another entry's request loaded first",
+    "mem_rd_req_ready low",
+    "not classified",
+    "before the history of 1,024 cycles"
   };
 
   bit     summary = 0;
   longint mark [ENTRIES][STEPS + 1];
-  int     waits [ENTRIES][STEPS][CAUSES];
-  int     merge_refusals [ENTRIES];
   int     allocations [ENTRIES];
   bit     requested_before [ENTRIES];
   longint requested_at [ENTRIES];
@@ -182,11 +231,16 @@ module zc_fill_trace #(
   longint window_fills = 0;
   longint first_fill = -1;
   longint last_fill = -1;
+  longint ready_early = 0;
+  longint accept_early = 0;
 
-  // why req_ready was not set at each edge, kept for the last 1,024 cycles
+  // per edge, kept for the last 1,024 cycles: why req_ready was not set, whether S0 to S2 stalled, and
+  // why each entry made no progress on its merges or its request
   localparam int HISTORY = 1024;
   int     port_cause [HISTORY];
-  int     bubble_cause = SECOND_BEAT;
+  bit     stalled [HISTORY];
+  bit     accepted [HISTORY];
+  int     entry_cause [ENTRIES][HISTORY];
 
   // edge of acceptance and of the rise of req_ready ahead of it, carried with a request to S2
   longint ready_rise = -1;
@@ -194,13 +248,26 @@ module zc_fill_trace #(
   longint accepted_skid, accepted_s0, accepted_s1, accepted_s2;
   longint rise_skid, rise_s0, rise_s1, rise_s2;
 
-  // merges that a pair refuses for a higher-priority access
-  logic [PAIRS-1:0] merge_refused;
+  // retire slot of each entry, from the hand-over to the completion at S2
+  localparam int SLOT_STEPS = 3;
+  localparam int SLOT_REPLAY = 0;
+  localparam int SLOT_COMPLETE = 1;
+  localparam int SLOT_FREE = 2;
 
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    assign merge_refused[p] = girvan_zc_tb.dut.g_pair[p].u_pair.merge_want && !girvan_zc_tb.dut.g_pair[p].u_pair.merge_grant
-                           && !girvan_zc_tb.dut.g_pair[p].u_pair.merge_wins;
-  end
+  string slot_step_names [SLOT_STEPS] = '{
+    "hand-over to first replay into S0",
+    "to completion into S0",
+    "to completion in S2, slot free"
+  };
+
+  longint slot_start [ENTRIES];
+  longint slot_mark [ENTRIES][SLOT_STEPS];
+  int     slot_replays [ENTRIES];
+  int     slot_aborts [ENTRIES];
+  longint slot_tiles [2] = '{0, 0};
+  longint slot_sum [2][SLOT_STEPS];
+  longint slot_replay_sum = 0;
+  longint slot_abort_sum = 0;
 
   initial begin
     summary = $test$plusargs("fill_trace_summary");
@@ -208,6 +275,7 @@ module zc_fill_trace #(
       clear_entry(e);
       mark[e][RETURN] = -1;
       requested_before[e] = 0;
+      clear_slot(e);
     end
     for (int k = 0; k < STEPS; k++) begin
       step_sum[k] = 0;
@@ -216,16 +284,24 @@ module zc_fill_trace #(
       for (int c = 0; c < CAUSES; c++)
         wait_sum[k][c] = 0;
     end
+    for (int k = 0; k < SLOT_STEPS; k++) begin
+      slot_sum[0][k] = 0;
+      slot_sum[1][k] = 0;
+    end
   end
 
   function automatic void clear_entry(int e);
-    for (int k = MERGE; k <= REQUEST; k++)
+    for (int k = CHOSEN; k <= REQUEST; k++)
       mark[e][k] = -1;
-    for (int k = 0; k < STEPS; k++)
-      for (int c = 0; c < CAUSES; c++)
-        waits[e][k][c] = 0;
-    merge_refusals[e] = 0;
     allocations[e] = 0;
+  endfunction
+
+  function automatic void clear_slot(int e);
+    slot_start[e] = -1;
+    for (int k = 0; k < SLOT_STEPS; k++)
+      slot_mark[e][k] = -1;
+    slot_replays[e] = 0;
+    slot_aborts[e] = 0;
   endfunction
 
   function automatic bit window_covers(longint at);
@@ -234,31 +310,93 @@ module zc_fill_trace #(
     return girvan_zc_tb.mem_window;
   endfunction
 
-  // why the op in the register is not taken in this cycle
-  function automatic int slot_cause();
-    if (girvan_zc_tb.dut.u_request.stall)
-      return STALL;
-    if (girvan_zc_tb.dut.u_request.bubble_due)
-      return bubble_cause;
-    if (girvan_zc_tb.dut.u_request.skid_valid)
-      return SKID;
-    return PORT;
+  // why a chosen merge of the pair does not win in this cycle
+  function automatic int pair_refusal(int p);
+    if (!girvan_zc_tb.dut.u_fill.merge_want[p])
+      return RETURN_HOLD;
+    if (pair_read[p])
+      return PAIR_READ;
+    if (pair_writeback[p])
+      return PAIR_WRITEBACK;
+    if (pair_write[p])
+      return PAIR_WRITE;
+    return NONE;
   endfunction
 
-  function automatic bit op_held(int e, op_kind_t kind);
-    return girvan_zc_tb.dut.u_fill.op_valid && girvan_zc_tb.dut.u_fill.op_kind == kind
-        && girvan_zc_tb.dut.u_fill.op_entry == e;
+  // why a merge-ready sector of the entry is not taken into its pair's choice register at this edge
+  function automatic int choice_cause(int e);
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [2:0] sector;
+        bit held;
+        bit loads;
+        sector = {1'(h), 2'(p) - girvan_zc_tb.dut.u_fill.tile[e][1:0]};
+        held = girvan_zc_tb.dut.u_fill.merge_valid_q[p] && girvan_zc_tb.dut.u_fill.merge_entry_q[p] == e
+            && girvan_zc_tb.dut.u_fill.merge_half_q[p] == 1'(h);
+        loads = (!girvan_zc_tb.dut.u_fill.merge_valid_q[p] || girvan_zc_tb.dut.u_fill.merge_grant[p])
+             && girvan_zc_tb.dut.u_fill.merge_pick[p] && girvan_zc_tb.dut.u_fill.merge_pick_entry[p] == e
+             && girvan_zc_tb.dut.u_fill.merge_pick_half[p] == 1'(h);
+        if (girvan_zc_tb.dut.u_fill.merge_ready[e][sector] && !held && !loads) begin
+          int refusal;
+          if (!girvan_zc_tb.dut.u_fill.merge_valid_q[p] || girvan_zc_tb.dut.u_fill.merge_grant[p])
+            return PAIR_OTHER;
+          refusal = pair_refusal(p);
+          return refusal == NONE ? PAIR_QUEUED : refusal;
+        end
+      end
+    end
+    return NONE;
   endfunction
 
-  function automatic bit op_loads(int e, op_kind_t kind);
-    return (!girvan_zc_tb.dut.u_fill.op_valid || girvan_zc_tb.dut.u_request.op_take) && girvan_zc_tb.dut.u_fill.op_pick
-        && girvan_zc_tb.dut.u_fill.op_pick_kind == kind && girvan_zc_tb.dut.u_fill.op_pick_entry == e;
+  // why the entry does not hand its tile over at this edge
+  function automatic int hand_over_cause(int e);
+    if (girvan_zc_tb.dut.u_fill.slot_busy[e])
+      return SLOT_BUSY;
+    if (girvan_zc_tb.dut.u_fill.referenced[e])
+      return REFERENCED;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (girvan_zc_tb.dut.u_fill.merge_valid_q[p] && girvan_zc_tb.dut.u_fill.merge_entry_q[p] == e
+          && !girvan_zc_tb.dut.u_fill.merge_grant[p] && !girvan_zc_tb.dut.u_fill.merge_open[p]) begin
+        int refusal;
+        refusal = pair_refusal(p);
+        return refusal == NONE ? UNKNOWN : refusal;
+      end
+    end
+    if (girvan_zc_tb.dut.u_fill.merge_unplaced[e])
+      return choice_cause(e) == NONE ? PAIR_QUEUED : choice_cause(e);
+    return UNKNOWN;
+  endfunction
+
+  // why the request register does not load the entry's request at this edge
+  function automatic int load_cause(int e);
+    if (girvan_zc_tb.dut.u_fill.mem_rd_req_valid)
+      return REQUEST_BUSY;
+    if (girvan_zc_tb.dut.u_fill.issue_pick)
+      return REQUEST_OTHER;
+    return UNKNOWN;
+  endfunction
+
+  // waits of edges first to last, by the causes kept in a history
+  function automatic void add_waits(int step, longint first, longint last, int e);
+    for (longint at_edge = first; at_edge <= last; at_edge++) begin
+      int cause;
+      if (at_edge <= cycle - HISTORY)
+        cause = OLD;
+      else if (e < 0)
+        cause = port_cause[at_edge % HISTORY];
+      else
+        cause = entry_cause[e][at_edge % HISTORY];
+      if (cause == READY_SET)
+        cause = OTHER_REQUESTS;
+      else if (cause >= CAUSES)
+        cause = UNKNOWN;
+      wait_sum[step][cause]++;
+    end
   endfunction
 
   // a fill request of an entry that fetched before closes its turnaround
   function automatic void close_fill(int e, longint at);
     longint ends [STEPS + 1];
-    int merge_waits;
     if (!window_covers(at) || !requested_before[e])
       return;
     window_fills++;
@@ -268,13 +406,17 @@ module zc_fill_trace #(
       first_fill = at;
     last_fill = at;
 
-    // a fill whose entry was freed and allocated again without fetching is counted apart
-    if (allocations[e] != 1 || mark[e][FREE] < 0 || mark[e][RETURN] < 0) begin
+    // a fill whose entry held another tile without fetching in between is counted apart
+    if (allocations[e] != 1 || mark[e][HANDOVER] < 0 || mark[e][CHOSEN] < 0 || mark[e][LOAD] < 0) begin
       other_fills++;
       return;
     end
+    if (mark[e][READY] < mark[e][HANDOVER])
+      ready_early++;
+    if (mark[e][ACCEPT] < mark[e][HANDOVER])
+      accept_early++;
     ends[RETURN] = mark[e][RETURN];
-    for (int k = MERGE; k < REQUEST; k++)
+    for (int k = CHOSEN; k < REQUEST; k++)
       ends[k] = mark[e][k] > ends[k - 1] ? mark[e][k] : ends[k - 1];
     ends[REQUEST] = at;
     for (int k = 0; k < STEPS; k++) begin
@@ -285,26 +427,50 @@ module zc_fill_trace #(
         step_min[k] = length;
       if (length > step_max[k])
         step_max[k] = length;
-      for (int c = 0; c < CAUSES; c++)
-        wait_sum[k][c] += waits[e][k][c];
     end
 
-    // merge waits beyond the four stages, split by the cycles in which the pair refused one
-    merge_waits = int'(ends[MERGE] - ends[RETURN]) - step_floor[0];
-    if (merge_waits > 0) begin
-      int refused;
-      refused = merge_refusals[e] < merge_waits ? merge_refusals[e] : merge_waits;
-      wait_sum[0][PAIR_REFUSED] += refused;
-      wait_sum[0][PAIR_QUEUED] += merge_waits - refused;
+    // the edges of a step beyond its register stages, each with the cause kept for it
+    add_waits(0, ends[RETURN] + step_floor[0], ends[CHOSEN] - 1, e);
+    add_waits(1, ends[CHOSEN] + step_floor[1], ends[HANDOVER] - 1, e);
+    add_waits(2, ends[HANDOVER], ends[READY] - 1, -1);
+    for (longint at_edge = ends[READY] + 1; at_edge < ends[ACCEPT]; at_edge++)
+      wait_sum[3][at_edge <= cycle - HISTORY ? OLD : (accepted[at_edge % HISTORY] ? OTHER_REQUESTS : NO_REQUEST)]++;
+    begin
+      longint stalls;
+      longint extra;
+      stalls = 0;
+      for (longint at_edge = ends[ACCEPT]; at_edge < ends[ALLOCATE]; at_edge++)
+        if (at_edge > cycle - HISTORY && stalled[at_edge % HISTORY])
+          stalls++;
+      extra = ends[ALLOCATE] - ends[ACCEPT] - step_floor[4];
+      if (extra > 0) begin
+        wait_sum[4][STALL] += stalls < extra ? stalls : extra;
+        wait_sum[4][UNKNOWN] += stalls < extra ? extra - stalls : 0;
+      end
     end
-
-    // port waits between the free entry and the rise of req_ready that took its miss
-    for (longint at_edge = ends[FREE] + 1; at_edge < ends[READY]; at_edge++) begin
-      int cause;
-      cause = at_edge > cycle - HISTORY ? port_cause[at_edge % HISTORY] : OTHER_REQUESTS;
-      wait_sum[READY - 1][cause == READY_SET ? OTHER_REQUESTS : cause]++;
-    end
+    add_waits(5, ends[ALLOCATE], ends[LOAD] - 1, e);
+    for (longint at_edge = ends[LOAD] + 1; at_edge < ends[REQUEST]; at_edge++)
+      wait_sum[6][NOT_READY]++;
     fills++;
+  endfunction
+
+  // the completion of a retire slot closes its side line, kept apart for tiles with and without replays
+  function automatic void close_slot(int e, longint at);
+    int replayed;
+    longint from;
+    if (!window_covers(at) || slot_start[e] < 0)
+      return;
+    replayed = slot_replays[e] > 0;
+    slot_tiles[replayed]++;
+    slot_replay_sum += slot_replays[e];
+    slot_abort_sum += slot_aborts[e];
+    from = slot_start[e];
+    if (replayed) begin
+      slot_sum[1][SLOT_REPLAY] += slot_mark[e][SLOT_REPLAY] - from;
+      from = slot_mark[e][SLOT_REPLAY];
+    end
+    slot_sum[replayed][SLOT_COMPLETE] += slot_mark[e][SLOT_COMPLETE] - from;
+    slot_sum[replayed][SLOT_FREE] += at - slot_mark[e][SLOT_COMPLETE];
   endfunction
 
   always @(posedge girvan_zc_tb.dut.u_fill.clk) begin
@@ -316,6 +482,8 @@ module zc_fill_trace #(
       stall = girvan_zc_tb.dut.u_request.stall;
       accept = girvan_zc_tb.dut.u_request.accept;
       skid_valid = girvan_zc_tb.dut.u_request.skid_valid;
+      stalled[cycle % HISTORY] = stall;
+      accepted[cycle % HISTORY] = accept;
 
       // req_ready seen in this cycle was set at the edge before
       if (girvan_zc_tb.dut.u_request.req_ready && !ready_before)
@@ -344,81 +512,80 @@ module zc_fill_trace #(
 
       for (int e = 0; e < ENTRIES; e++) begin
         bit open;
-        open = mark[e][FREE] < 0;
+        logic [7:0] returning;
+        open = mark[e][HANDOVER] < 0;
+        returning = '0;
+        if (girvan_zc_tb.dut.u_fill.return_valid && girvan_zc_tb.dut.u_fill.return_id == ID_W'(e))
+          returning[girvan_zc_tb.dut.u_fill.return_sector] = 1'b1;
+        entry_cause[e][cycle % HISTORY] = NONE;
 
-        // returns and merges
-        if (girvan_zc_tb.dut.u_fill.mem_rd_valid && girvan_zc_tb.dut.u_fill.mem_rd_id == ID_W'(e)) begin
+        // returns, merge choices and the hand-over
+        if (girvan_zc_tb.dut.u_fill.mem_rd_valid && girvan_zc_tb.dut.u_fill.mem_rd_id == ID_W'(e))
           mark[e][RETURN] = cycle;
-          merge_refusals[e] = 0;
-        end
-        for (int p = 0; p < PAIRS; p++) begin
-          if (girvan_zc_tb.dut.u_fill.merge_entry_q[p] == e && open) begin
-            if (girvan_zc_tb.dut.u_fill.merge_grant[p])
-              mark[e][MERGE] = cycle;
-            if (merge_refused[p])
-              merge_refusals[e]++;
+        if (open && girvan_zc_tb.dut.u_fill.state[e] == ENTRY_OWN) begin
+          for (int p = 0; p < PAIRS; p++)
+            if ((!girvan_zc_tb.dut.u_fill.merge_valid_q[p] || girvan_zc_tb.dut.u_fill.merge_grant[p])
+                && girvan_zc_tb.dut.u_fill.merge_pick[p] && girvan_zc_tb.dut.u_fill.merge_pick_entry[p] == e)
+              mark[e][CHOSEN] = cycle;
+          if (girvan_zc_tb.dut.u_fill.hand_over[e])
+            mark[e][HANDOVER] = cycle;
+          else if (girvan_zc_tb.dut.u_fill.wanted[e] == 0 && (girvan_zc_tb.dut.u_fill.requested[e] & ~returning) == 0) begin
+            int cause;
+            cause = choice_cause(e);
+            entry_cause[e][cycle % HISTORY] = cause == NONE ? hand_over_cause(e) : cause;
           end
         end
 
-        // finished, until a park reopens the entry
-        if (girvan_zc_tb.dut.u_fill.state[e] == ENTRY_OWN && open) begin
-          if (!girvan_zc_tb.dut.u_fill.finished_now[e])
-            mark[e][FINISH] = -1;
-          else if (mark[e][FINISH] < 0)
-            mark[e][FINISH] = cycle;
+        // S2 allocation, which takes the stamps of its request
+        if (girvan_zc_tb.dut.u_request.s2_commit && girvan_zc_tb.dut.u_request.s2_alloc
+            && girvan_zc_tb.dut.u_request.s2_entry == e && !open) begin
+          allocations[e]++;
+          mark[e][READY] = rise_s2;
+          mark[e][ACCEPT] = accepted_s2;
+          mark[e][ALLOCATE] = cycle;
         end
 
-        // waits for the replay and the completion
-        if (open && mark[e][FINISH] >= 0 && mark[e][FINISH] < cycle && mark[e][COMPLETE] < 0) begin
-          int step;
-          op_kind_t kind;
-          bit replaying;
-          replaying = mark[e][REPLAY] < 0 && girvan_zc_tb.dut.u_fill.has_waiters[e];
-          step = replaying ? REPLAY - 1 : COMPLETE - 1;
-          kind = replaying ? OP_REPLAY : OP_COMPLETE;
-          if (op_held(e, kind)) begin
-            if (!girvan_zc_tb.dut.u_request.op_take)
-              waits[e][step][slot_cause()]++;
-          end else if (!op_loads(e, kind)) begin
-            if (!replaying && girvan_zc_tb.dut.u_fill.has_waiters[e])
-              waits[e][step][WAITERS]++;
-            else if (girvan_zc_tb.dut.u_fill.op_valid && !girvan_zc_tb.dut.u_request.op_take)
-              waits[e][step][OP_HELD]++;
-            else
-              waits[e][step][OP_PRIORITY]++;
-          end
-        end
+        // request register, and why it does not load the entry's request
+        if (girvan_zc_tb.dut.u_fill.issue_load && girvan_zc_tb.dut.u_fill.issue_pick
+            && girvan_zc_tb.dut.u_fill.issue_pick_entry == e && !open)
+          mark[e][LOAD] = cycle;
+        else if (girvan_zc_tb.dut.u_fill.s2_issue && girvan_zc_tb.dut.u_request.s2_entry == e && !open)
+          mark[e][LOAD] = cycle;
+        else if (!open && mark[e][LOAD] < 0 && (girvan_zc_tb.dut.u_fill.wanted[e] != 0
+                 || (girvan_zc_tb.dut.u_fill.s2_fetch && girvan_zc_tb.dut.u_request.s2_entry == e)))
+          entry_cause[e][cycle % HISTORY] = load_cause(e);
 
-        // internal ops into S0
-        if (girvan_zc_tb.dut.u_request.op_take && girvan_zc_tb.dut.u_fill.op_entry == e && open) begin
-          if (girvan_zc_tb.dut.u_fill.op_kind == OP_REPLAY && mark[e][REPLAY] < 0)
-            mark[e][REPLAY] = cycle;
-          if (girvan_zc_tb.dut.u_fill.op_kind == OP_COMPLETE)
-            mark[e][COMPLETE] = cycle;
-        end
-
-        // S2 decisions
-        if (girvan_zc_tb.dut.u_request.s2_commit && girvan_zc_tb.dut.u_request.s2_entry == e) begin
-          if (girvan_zc_tb.dut.u_request.s2_complete)
-            mark[e][FREE] = cycle;
-          if (girvan_zc_tb.dut.u_request.s2_alloc) begin
-            allocations[e]++;
-            mark[e][READY] = rise_s2;
-            mark[e][ACCEPT] = accepted_s2;
-            mark[e][ALLOCATE] = cycle;
-          end
-        end
-
-        // fill request
-        if (!girvan_zc_tb.dut.u_fill.issue_valid && girvan_zc_tb.dut.u_fill.issue_pick
-            && girvan_zc_tb.dut.u_fill.issue_pick_entry == e)
-          mark[e][ISSUE] = cycle;
         if (girvan_zc_tb.dut.u_fill.mem_rd_req_valid && girvan_zc_tb.dut.u_fill.mem_rd_req_ready
             && girvan_zc_tb.dut.u_fill.mem_rd_req_id == ID_W'(e)) begin
           close_fill(e, cycle);
           clear_entry(e);
           requested_before[e] = 1;
           requested_at[e] = cycle;
+        end
+
+        // retire slot side line
+        if (girvan_zc_tb.dut.u_fill.hand_over[e]) begin
+          clear_slot(e);
+          slot_start[e] = cycle;
+        end
+        if (slot_start[e] >= 0 && slot_start[e] < cycle) begin
+          if (girvan_zc_tb.dut.u_request.op_take && girvan_zc_tb.dut.u_fill.op_entry == e) begin
+            if (girvan_zc_tb.dut.u_fill.op_kind == OP_REPLAY) begin
+              slot_replays[e]++;
+              if (slot_mark[e][SLOT_REPLAY] < 0)
+                slot_mark[e][SLOT_REPLAY] = cycle;
+            end
+            if (girvan_zc_tb.dut.u_fill.op_kind == OP_COMPLETE)
+              slot_mark[e][SLOT_COMPLETE] = cycle;
+          end
+          if (girvan_zc_tb.dut.u_request.s2_commit && girvan_zc_tb.dut.u_request.s2_entry == e) begin
+            if (girvan_zc_tb.dut.u_request.s2_abort)
+              slot_aborts[e]++;
+            if (girvan_zc_tb.dut.u_request.s2_complete) begin
+              close_slot(e, cycle);
+              clear_slot(e);
+            end
+          end
         end
       end
 
@@ -436,16 +603,15 @@ module zc_fill_trace #(
         accepted_skid = cycle;
         rise_skid = ready_rise;
       end
-      if (girvan_zc_tb.dut.u_request.bubble_set)
-        bubble_cause = girvan_zc_tb.dut.u_request.enters_two_half ? SECOND_BEAT : TAG_WRITE;
     end
 
-    // a reset empties every fill, so no turnaround runs across it
+    // a reset empties every fill and slot, so no turnaround runs across it
     if (summary && !girvan_zc_tb.dut.u_fill.rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         clear_entry(e);
         mark[e][RETURN] = -1;
         requested_before[e] = 0;
+        clear_slot(e);
       end
     end
   end
@@ -456,6 +622,12 @@ module zc_fill_trace #(
     while (result.len() < width)
       result = {result, " "};
     return result;
+  endfunction
+
+  function automatic string slot_mean(int replayed, int step);
+    if (slot_tiles[replayed] == 0 || (step == SLOT_REPLAY && !replayed))
+      return "-";
+    return $sformatf("%.2f", real'(slot_sum[replayed][step]) / slot_tiles[replayed]);
   endfunction
 
   final begin
@@ -473,10 +645,20 @@ module zc_fill_trace #(
                    step_max[k], step_floor[k], step_stages[k]);
           for (int c = 0; c < CAUSES; c++)
             if (wait_sum[k][c] > 0)
-              $display("      wait %s %6.2f", padded(cause_names[c], 48), real'(wait_sum[k][c]) / fills);
+              $display("      wait %s %6.2f %5d", padded(cause_names[c], 48), real'(wait_sum[k][c]) / fills,
+                       wait_sum[k][c]);
           total += real'(step_sum[k]) / fills;
         end
         $display("  %s %6.2f", padded("last return to request transferred", 38), total);
+        $display("  req_ready set before the hand-over in %0d fills, and the miss accepted before it in %0d",
+                 ready_early, accept_early);
+        if (slot_tiles[0] + slot_tiles[1] > 0) begin
+          $display("FILL TRACE SLOTS %0d tiles completed, %0d of them with replays, %0d replays and %0d aborted completions",
+                   slot_tiles[0] + slot_tiles[1], slot_tiles[1], slot_replay_sum, slot_abort_sum);
+          $display("  %s with replays  without", padded("step", 38));
+          for (int k = 0; k < SLOT_STEPS; k++)
+            $display("  %s %12s %8s", padded(slot_step_names[k], 38), slot_mean(1, k), slot_mean(0, k));
+        end
         $display("FILL TRACE turnaround %.2f cycles over all %0d fills of the window, %0d of them counted apart",
                  real'(turnaround_sum) / window_fills, window_fills, other_fills);
         $display("FILL TRACE an entry requested every %.2f cycles, %.2f of them from its request to its last return",
