@@ -484,6 +484,24 @@ module zc_fill
     end
   end
 
+  // the same choice by entry, pair and half, which keeps the hand-over's decode off the
+  // choice registers that select the merge data
+  logic [1:0] merge_chosen [FILL_ENTRIES][PAIRS];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (!rst_n) begin
+          merge_chosen[e][p] <= '0;
+        end else if (!merge_valid_q[p] || merge_grant[p]) begin
+          for (int h = 0; h < 2; h++) begin
+            merge_chosen[e][p][h] <= merge_pick[p] && merge_pick_entry[p] == ENTRY_W'(e) && merge_pick_half[p] == 1'(h);
+          end
+        end
+      end
+    end
+  end
+
   // an entry hands its tile to its retire slot at the edge at which its last merge wins
   // its pair, once no request or op in S1 or S2 refers to it. the pair has then taken the
   // merge data into its own register, and the merge row holds until the entry is taken
@@ -500,15 +518,13 @@ module zc_fill
       merge_unplaced[e] = 1'b0;
       merge_waiting[e] = 1'b0;
       for (int p = 0; p < PAIRS; p++) begin
-        logic chosen;
         logic going;
-        chosen = merge_valid_q[p] && merge_entry_q[p] == ENTRY_W'(e);
-        going = chosen && (merge_grant[p] || merge_open[p]);
-        merge_waiting[e] = merge_waiting[e] || (chosen && !going);
+        going = merge_grant[p] || merge_open[p];
+        merge_waiting[e] = merge_waiting[e] || (merge_chosen[e][p] != 2'd0 && !going);
         for (int h = 0; h < 2; h++) begin
           logic [2:0] sector;
           sector = {1'(h), 2'(p) - tile[e][1:0]};
-          if (merge_pending[e][sector] && !(going && merge_half_q[p] == 1'(h))) begin
+          if (merge_pending[e][sector] && !(going && merge_chosen[e][p][h])) begin
             merge_unplaced[e] = 1'b1;
           end
         end
@@ -523,7 +539,17 @@ module zc_fill
     end
   end
 
-  // line buffers, one gated sector register per entry, pair and half
+  // line buffers, one gated sector register per entry, pair and half. the data select needs
+  // only the entry of a parked write: an entry fetches only for waiting reads, and a write
+  // never parks in an entry on which reads wait, so no return meets a parked write of its entry
+  logic [FILL_ENTRIES-1:0] park_to_entry;
+
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      park_to_entry[e] = s2_valid && s2_park_write && s2_entry == ENTRY_W'(e);
+    end
+  end
+
   logic [SECTOR_W-1:0] buffer_data [FILL_ENTRIES][PAIRS][2];
 
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry
@@ -532,7 +558,6 @@ module zc_fill
         logic [2:0]          sector;
         logic                park_write;
         logic                return_write;
-        logic                return_only;
         logic                gated_clk;
         logic [SECTOR_W-1:0] data;
 
@@ -540,9 +565,6 @@ module zc_fill
         // a held S2 writes the same data again, so the stall is left out of the enable
         assign park_write = s2_valid && s2_park_write && s2_entry == ENTRY_W'(e) && s2_write_mask[sector];
         assign return_write = return_valid && return_id == ID_W'(e) && return_sector == sector && !written[e][sector];
-
-        // the data select is kept apart from the gate enable, whose time is shorter
-        assign return_only = return_write && !park_write;
 
         zc_clock_gate u_gate (
           .clk(clk),
@@ -552,7 +574,7 @@ module zc_fill
         );
 
         always_ff @(posedge gated_clk) begin
-          data <= return_only ? return_data : s2_wdata[p*SECTOR_W +: SECTOR_W];
+          data <= park_to_entry[e] ? s2_wdata[p*SECTOR_W +: SECTOR_W] : return_data;
         end
 
         assign buffer_data[e][p][h] = data;

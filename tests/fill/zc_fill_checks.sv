@@ -374,6 +374,13 @@ module zc_fill_checks #(
                              e, other, slot_open[e] ? "open" : "not closed"));
       end
 
+      // the line buffer's data select takes a parked write for its whole entry, so no return may meet
+      // a write parking in the same entry
+      if (return_valid && zc_fill_tb.dut.u_fill.s2_valid && zc_fill_tb.dut.u_fill.s2_park_write &&
+          int'(zc_fill_tb.dut.u_fill.s2_entry) == return_id)
+        fail($sformatf("return of entry %0d sector %0d meets a write parking in the same entry", return_id,
+                       return_sector));
+
       // a closed slot has exactly one entry behind it, or one that S2 places there in this cycle
       for (int e = 0; e < ENTRIES; e++)
         if (slot_busy[e] && slot_closed[e]) begin
