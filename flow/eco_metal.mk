@@ -10,7 +10,7 @@ METAL_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 
 # spare flops that may change clock leaf, from the frozen check's exceptions in the sign-off configuration
 METAL_CONFIG ?= signoff/girvan_zc_eco_metal.toml
-METAL_FROZEN_EXCEPT = $(shell python3 -c 'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]))' $(METAL_CONFIG))
+METAL_FROZEN_EXCEPT = $(shell python3 -c 'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"].get("except", [])))' $(METAL_CONFIG))
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(CONE_DIR)/cone.v flow/eco_metal.tcl flow/eco_common.tcl flow/eco_metal.mk $(METAL_CONFIG)
 	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
