@@ -102,14 +102,23 @@ FF (run so1).
 Memory side
 ===========
 
-``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the enables of the output
-registers of their handshakes, and the controller must present them within the 480 ps budget (432 ps in
+``mem_rd_req_ready`` and ``mem_wr_ready`` are not registered in the block. They feed the valid flop and the
+enables of the output registers of their handshakes, and the controller must present them within the 480 ps budget (432 ps in
 ``girvan_zc_1g25``) like any other north input. They may depend on the block's valid outputs in the same cycle, which come from registers.
 
 Fill requests carry the ids 0 to 3, one for each fill entry, and name only the sectors that the entry still
 needs. The controller returns each requested sector exactly once, one sector per cycle, in any order and
 without backpressure. Four entries keep at most 32 sectors outstanding. At a round trip of 32 cycles, read
-misses of uncompressed tiles return 456 sectors per 1,000 cycles (``test=miss_returns``, run s1).
+misses of uncompressed tiles return 686 sectors per 1,000 cycles (``test=miss_returns``, run b3).
+
+Release 1.3 changes no port and no rule of the handshakes, but the controller sees the ids come back sooner.
+An entry hands its finished tile to a retire slot inside the block and takes its next miss at once, so a new
+request of an id can follow the last return of its previous request by 7 cycles (about 24 in releases 1.0 to
+1.2), and an id may be reused before the block has answered the reads of its previous tile. A controller that
+keeps state per id must free it within that time. Requests still leave at most every other cycle, and
+``mem_rd_req_ready`` now feeds only the valid flop of the request register, within the same 480 ps budget
+(432 ps in ``girvan_zc_1g25``). A stream of reads each followed by a write of one half moves 43.2 tiles per
+1,000 cycles at a round trip of 32 cycles instead of 33.7, with its writebacks in step (run b3).
 
 The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
 write direction of the channel. The bench measures 1,000 sectors per 1,000 cycles for queued victims of

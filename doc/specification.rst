@@ -8,7 +8,7 @@ data macros, finds them through four tag macros, and fills and writes back tiles
 Requests arrive from the depth-test unit on the west edge, read data returns to the depth-test unit on the
 east edge, the memory controller sits on the north edge, and a register ring node on the south edge reads the
 counters. The block is built in ASAP7 as one flat hardened block, ``girvan_zc``, with 12 SRAM macros and,
-at four fill entries, 60,351 standard cells after synthesis (run synth-6).
+at four fill entries, 58,271 standard cells after synthesis (run synth-7).
 
 The main clock runs at 1.125 GHz (888.889 ps). A channel of 72 GB/s carries 36 GB/s in each direction under an
 even read-write mix, which is one 32-byte sector per cycle at 1.125 GHz. The memory side is therefore built
@@ -86,7 +86,16 @@ Total, measured    ``girvan_zc``                           Eight fill entries (s
 Total, measured    ``girvan_zc``                           Four fill entries (synth-4)             18,852  57,886
 Total, planned     ``girvan_zc``                           Four fill entries, full-rate            20,821  60,351
                                                            writeback (synth-6)
+Total, measured    ``girvan_zc``                           Four fill entries with retire slots     21,151  58,271
+                                                           (synth-7, release 1.3)
 =================  ======================================  ======================================  ======  ======
+
+Release 1.3 adds a retire slot to each fill entry (see `Fills`_). Synthesis at 888.9 ps gives 58,271
+cells with 21,151 registers (run synth-7), 2,080 cells fewer and 330 registers more than release 1.2. The
+slots, the waiter flags and the hand-over add the registers and about 1,300 cells, and the line buffer's data
+select, which now depends only on the entry of a parked write, saves about 3,400. The 1.25 GHz grade
+synthesizes to 58,061 cells at 800 ps. The cells of each unit before and after, for both clocks, are in the
+runs' record Retire slots.
 
 The writeback row is not the plan's estimate. It gives the 1,735 flops that synthesis measured in the
 writeback with its four sector slots (run synth-6), and the plan's 1,500 cells raised by the 1,636 cells that
@@ -532,51 +541,49 @@ of sector 5 inverted in every return of the memory model, both runs failed on th
 ===============  =============================  ===========================  ======  ========
 Stream           Run                            Figure per 1,000 cycles      Bound   Measured
 ===============  =============================  ===========================  ======  ========
-Read misses      ``test=miss_returns``          Returns                      1,000   456.0
-Read then write  ``test=miss_read_write``       Memory-side sectors          750     404.6
-Read then write  ``test=miss_read_write``       Tiles                        62.5    33.7
+Read misses      ``test=miss_returns``          Returns                      800     686.0
+Read then write  ``test=miss_read_write``       Memory-side sectors          600     518.6
+Read then write  ``test=miss_read_write``       Tiles                        50.0    43.2
 Dirty evictions  ``test=writeback``             Writeback transfers          1,000   1,000
 ===============  =============================  ===========================  ======  ========
 
-The figures hold at ``R`` = 32 and come from the runs named in the table.
+The figures hold at ``R`` = 32 and come from the runs named in the table, on the RTL of run b3. The bounds
+count the eight return cycles of a fill. The frozen bench still holds the figures against the bounds of
+releases 1.0 to 1.2 for its own checks.
 
 The writeback figure comes from bursts of four queued dirty eight-sector victims sent with ``mem_wr_ready``
 held at 1 (see `Writeback`_), whose round trip does not enter it.
 
-The workload's miss phase moves 490 sectors per 1,000 cycles on the memory side, returns and writeback
-transfers together (run ``test=workload``). Each of its tiles is read and then
-written in both halves, at round trips of 16 to 32 cycles, and its tiles fall in random sets.
+The workload's miss phase moves 600 sectors per 1,000 cycles on the memory side, returns and writeback
+transfers together (run ``test=workload``, 490 in release 1.2). Each of its tiles is read and then written in
+both halves, at round trips of 16 to 32 cycles, and its tiles fall in random sets.
 
-Neither directed figure reaches its bound. In ``test=miss_returns`` an entry fetches every 70.0 cycles on
-average. Of these, 46.4 cycles run from its fill request to its last return, the round trip and about 14
-cycles in which its eight sectors come back one per cycle, shared with the entry that requested at about
-the same time. The other 23.6 cycles run from its last return to its next fill request. In them the last
-sector passes the return register and the line buffer and merges into its pair, the parked read replays
-through the pipeline, the completion frees the entry, the port accepts the next miss, S2 allocates the entry,
-and the request passes the issue and output registers. Four entries therefore move 32 sectors in 70 cycles.
-The bound counts one round trip per fill, and leaves out both the eight return cycles and the turnaround. In
-``test=miss_read_write`` each tile holds its read's entry for about 60 cycles from acceptance to
-completion, and two tiles are in flight, so a tile finishes every 30 cycles.
+In ``test=miss_returns`` an entry fetches every 46.6 cycles on average (70.0 in release 1.2). Of these, 39.3
+cycles run from its fill request to its last return, the round trip and the cycles in which its eight sectors
+come back one per cycle, shared with the other entries, and 7.35 from its last return to its next fill
+request, of which 7 are register stages (see `Turnaround`_). Four entries therefore move 32 sectors in 46.6
+cycles. In ``test=miss_read_write`` the turnaround of a read's entry is 7.22 cycles, and a tile leaves every
+23.1 cycles. The traces are in the runs' record Fill turnaround in the miss runs.
 
-From a round trip of 24 cycles on, an entry of ``test=miss_returns`` spends 32 to 41 cycles a fill beyond
-the round trip, so the figures approach the bounds only at long round trips. The figures below come from
-``test=miss_bandwidth`` in the simulator with ``+round_trip`` set, on the RTL of run b2. The row at 32 cycles is
-also the sign-off bench's.
+The figures below come from ``test=miss_bandwidth`` in the simulator with ``+round_trip`` set, on the RTL of
+run b3, beside those of release 1.2 (run b2). The row at 32 cycles is also the sign-off bench's. Every figure
+is above release 1.2's and below its bound.
 
-==========  ================  ================  ===================  ===================
-``R``       Returns bound     Returns           Read then write,     Read then write,
-                                                sectors (bound)      tiles (bound)
-==========  ================  ================  ===================  ===================
-16          1,000             485.5             533.1 (1,500)        44.4 (125.0)
-24          1,000             575.7             460.9 (1,000)        38.4 (83.3)
-32          1,000             456.0             404.6 (750)          33.7 (62.5)
-48          667               359.2             318.6 (500)          26.5 (41.7)
-64          500               324.9             262.7 (375)          21.9 (31.3)
-128         250               193.5             154.4 (187.5)        12.8 (15.6)
-==========  ================  ================  ===================  ===================
+==========  ================  ====================  ======================  ======================
+``R``       Returns bound     Returns, 1.3 (1.2)    Read then write,        Read then write,
+                                                    sectors, 1.3 (1.2)      tiles, 1.3 (1.2)
+==========  ================  ====================  ======================  ======================
+16          1,000             766.7 (485.5)         695.9 (533.1)           58.1 (44.4)
+24          1,000             785.1 (575.7)         584.1 (460.9)           48.7 (38.4)
+32          800               686.0 (456.0)         518.6 (404.6)           43.2 (33.7)
+48          571               514.8 (359.2)         385.5 (318.6)           32.1 (26.5)
+64          444               409.4 (324.9)         306.4 (262.7)           25.5 (21.9)
+128         235               225.0 (193.5)         168.6 (154.4)           14.0 (12.8)
+==========  ================  ====================  ======================  ======================
 
 At 16 cycles the four entries fall into step and share the return path, so an entry waits longer for its
-returns there than at 24 cycles.
+returns there than at 24 cycles. At 128 cycles an entry's period is 142.1 cycles, R + 14 with its returns
+hardly shared, so the returns reach the figure derived without sharing.
 
 
 Tag state and bypasses
@@ -1727,12 +1734,24 @@ Known weaknesses
   with one set of one way, merges that are never refused and at most four requests, so the wait of a
   hand-over for a slot that still holds an older tile and a handed line in another way are not reached
   there.
-* A write behind waiting reads holds a second fill entry until the first has completed, which halves the
-  tiles in flight for a stream of reads each followed by writes (see `Miss bandwidth`_).
-* A fill entry stays busy for about 24 cycles after its last return, and its eight returns take eight
-  cycles or more. At a round trip of 32 cycles, read misses therefore return 456 sectors per 1,000 cycles
-  against a bound of 1,000, and a read-then-write stream moves 33.7 tiles per 1,000 cycles against 62.5
-  (see `Miss bandwidth`_).
+* A write behind waiting reads holds a second fill entry until the tile ahead has completed, which halves
+  the tiles in flight for a stream of reads each followed by writes (see `Miss bandwidth`_).
+* A fill entry requests its next tile 7 cycles after its last return at the earliest, all of them register
+  stages (see `Turnaround`_). At a round trip of 32 cycles, read misses return 686 sectors per 1,000 cycles
+  against a bound of 800, and a read-then-write stream moves 43.2 tiles per 1,000 cycles against 50 (see
+  `Miss bandwidth`_).
+* Every request to a tile whose fill is in its retire slot takes a new entry behind the slot, even a read
+  of valid sectors, so for a few cycles after each fill such a request waits about as long as the slot's
+  replays and completion, and uses an entry.
+* The completion of a retire slot can no longer abort, so the retry that holds the port after an abort is
+  not reached, and the sign-off's mutant that removes the abort's test survives. The line buffer's data
+  select takes a parked write for the whole entry, which rests on no return ever meeting a parked write of
+  its entry; the fill engine's own bench checks that rule in every run, and no proof covers it.
+* By a reading of the RTL of releases 1.0 to 1.2, an entry behind waiting reads took over the valid bits of
+  the entry ahead without dropping the sectors that a lower code parked in it had dropped, so a later read
+  could return the dropped data instead of the memory's. The frozen bench's reference model treats a dropped
+  sector as undefined. Release 1.3 masks the handed bits, and the fill engine's own bench checks the
+  memory's value (case ``dropped_sector_refetch``). The case was not simulated on the earlier RTL.
 * While the memory holds ``mem_wr_ready`` low, every fill entry can end up waiting for that writeback or for
   an entry ahead of it, and the port then stays refused until the writeback is accepted. Entries placed
   behind reads make this happen with fewer tiles.
