@@ -1117,6 +1117,11 @@ handles.
 
 The findings were settled before the RTL of release 1.3 was committed, and by the runs named here.
 
+- H1 and H3. Not changed. The layouts of commit 3dcfbab time these paths with room at both clocks, and
+  where placement put the fill engine's control was not traced. At the final stage the ``req_ready`` register keeps +80.2 ps at 888.9 ps (run l1) and +44.2 ps at 800 ps (run l2),
+  the slots' S1 match registers +73.5 ps and the slots' clock-gate enables +76.5 ps at 888.9 ps, and
+  neither appears among the 800 ps endpoints within 50 ps. The hand-over reads the pairs' open slot, which
+  depends only on their registers and those of S2, and a copy of the merge choice of its own.
 - H2. The RTL already clears a sector's requested bit at the edge that writes its return into the line
   buffer. The specification now says so (Fills), and the fill engine's own bench checks at every hand-over
   that the return register holds no sector of the entry and that its fill request does not wait in the

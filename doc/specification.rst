@@ -1705,9 +1705,10 @@ Known weaknesses
   twice over. After it, each pair keeps about one cluster's worth beside it (26 spares, two of them flops), so
   a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
   clusters, with longer wires.
-* The frozen check of the metal-only revision excepts by name the four spare flops that change clock leaf
-  on the base of run s1. The script chooses its flops by distance and stops when a flop it would move is
-  not on that list, so a new base can need a new list before the change runs.
+* The frozen check of the metal-only revision excepts by name the spare flops that change clock leaf, four
+  on the base of release 1.1 and none on that of release 1.3. The script chooses its flops by distance and
+  stops when a flop it would move is not on that list, so a new base can need a new list before the change
+  runs.
 * The metal-only change routes again the clock leaf nets that gain or lose a count flop, so those leaves'
   wires differ from the base's, within the frozen check's clock tree, which compares cells, places and
   sinks.

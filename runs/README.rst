@@ -505,6 +505,47 @@ area without macros and fill. Records of the runs that decided something are bes
      - not run
      - as g4
      - grade_estimate.rst
+   * - b3
+     - commit 3dcfbab, the frozen bench's ``test=miss_bandwidth`` at round trips of 16 to 128 cycles, and every
+       entry of the bench list
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - retire_slots.rst, specification (Miss bandwidth)
+   * - synth-7, synth-7g
+     - commit 3dcfbab at 888.9 ps and at 800 ps, flat and by unit (``make unit-cells``)
+     - synthesis
+     - 0 and -47 by synthesis's estimate of the layout
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 21,165.5 and 21,157.2 (with macros)
+     - retire_slots.rst
+   * - l1, l2
+     - commit 3dcfbab, base and grade through the final stage in the working build
+     - routed
+     - +43.0 base, +6.3 grade
+     - 0
+     - +8.1 and +8.0 ps
+     - 25 and 100 gcell edges by one track, free tracks left
+     - 0
+     - see sign-off
+     - retire_slots.rst
+   * - l3, l4
+     - commit 84641ba, the change with new cells and from spare cells on the base of l1
+     - routed
+     - +43.4 with new cells, touched paths +124.7 from spares
+     - 0
+     - +7.8 ps with new cells, touched paths +30.5 ps from spares
+     - as l1
+     - 0
+     - see sign-off
+     - retire_slots.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -512,7 +553,9 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
 
-``release_1_2.rst`` records the release run of release 1.2. ``grade_estimate.rst`` traces the gap between the
+``release_1_2.rst`` records the release run of release 1.2. ``retire_slots.rst`` records the synthesis and
+layout of the retire slots of release 1.3, and ``fill_turnaround.rst`` traces the turnaround of a fill entry in
+both releases. ``grade_estimate.rst`` traces the gap between the
 placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
 ``grade_layout.rst`` the grade's layout runs and its sign-off. ``ci_time.rst`` records the time of each part of
 the checks of every landing.
