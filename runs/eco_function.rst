@@ -131,3 +131,14 @@ merge_forward                              fail (event 5 unseen)   fail (event 5
 In these runs the simulator still exited with 0 after ``BENCH FAIL``, because the testbench raised ``$error``
 only for the review cases, so a failed run showed only in its output. The testbench now ends every failed
 run with ``$fatal``, and ``make eco-sim TEST=merge_forward`` stops with a non-zero status.
+
+On the RTL of release 1.3
+-------------------------
+
+The retire slots of release 1.3 change when a fill entry frees, so the case was run again on the patched RTL
+of commit eca30bf (``make eco-sim TEST=merge_forward``, seed 1). It fails as before: in four rounds an urgent
+merge takes a pair from a depth-test write 4 times and a hit read wins over an urgent merge 182 times, but the
+yield of an urgent merge whose data is forwarded is never seen, and the bench stops at cycle 3261 with that
+message. The slot ahead of the depth-test write is still empty or given to the merge or the writeback read,
+so the change does not make the case reachable, and the row merge_forward stays in ``signoff/pending``. The
+revision's twelve bench runs pass on the same RTL (the revision's sign-off bench, run rec13).
