@@ -852,8 +852,16 @@ module zc_fill
     end
   end
 
+  // the registers stand in each slot's own block, so that the gated clocks drive plain flops
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_slot
-    logic slot_clk;
+    logic              slot_clk;
+    logic [TILE_W-1:0] held_tile;
+    logic [WAY_W-1:0]  held_way;
+    logic              held_has_code;
+    logic [1:0]        held_code;
+    logic [7:0]        held_dirty_keep;
+    logic [7:0]        held_written;
+    logic [7:0]        held_installed;
 
     zc_clock_gate u_gate (
       .clk(clk),
@@ -863,14 +871,22 @@ module zc_fill
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_tile[e] <= tile[e];
-      slot_way[e] <= way[e];
-      slot_has_code[e] <= has_code[e];
-      slot_code[e] <= code[e];
-      slot_dirty_keep[e] <= dirty_keep[e];
-      slot_written[e] <= written[e];
-      slot_installed[e] <= installed[e];
+      held_tile <= tile[e];
+      held_way <= way[e];
+      held_has_code <= has_code[e];
+      held_code <= code[e];
+      held_dirty_keep <= dirty_keep[e];
+      held_written <= written[e];
+      held_installed <= installed[e];
     end
+
+    assign slot_tile[e] = held_tile;
+    assign slot_way[e] = held_way;
+    assign slot_has_code[e] = held_has_code;
+    assign slot_code[e] = held_code;
+    assign slot_dirty_keep[e] = held_dirty_keep;
+    assign slot_written[e] = held_written;
+    assign slot_installed[e] = held_installed;
   end
 
   // the free entry takes every S1 tile, so its load does not wait for the decision
