@@ -102,8 +102,10 @@ which runs the sign-off command's lock, design, bench, coverage and mutant check
 global placement with its layout and floorplan checks (spare cells included), the equivalence proof of the
 placed netlist against the RTL, and the early sign-off of the placed design. For the 1.25 GHz grade
 (`ZC_CONFIG=1g25`) it runs the lock, design and bench checks, the grade's own flow through global placement
-with the same checks, and its early sign-off. The parts run side by side on 15 threads, and `make ci` fails
-when any of them fails (`runs/ci_time.rst` gives their times). `.ci/run` calls it.
+with the same checks, and its early sign-off. It also runs the fill engine's own bench (`make fill-bench`),
+which holds the cases of the retire slots that the frozen bench cannot. The parts run side by side on 15
+threads, and `make ci` fails when any of them fails (`runs/ci_time.rst` gives their times). `.ci/run` calls
+it.
 
 `make signoff` builds the base from synthesis to GDS, runs the whole sign-off of `girvan_zc` and the
 project's own checks (four-state reset check, scan shift with its broken-chain copy, SLVT share, clock
@@ -129,7 +131,9 @@ grade's constraints.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
 `make picture`, `make cell-classes` (cells and area of each stage by class, spares as a class of their
-own), `make sim TEST=random SEED=1`, `make model` (the protocol models, outside CI). Both forms of the
+own), `make unit-cells` (cells and registers of each unit at synthesis), `make sim TEST=random SEED=1`,
+`make fill-bench` (the fill engine's own bench, part of `make ci`), `make fill-trace TRACE_TEST=miss_returns`
+(the turnaround of the fill entries, step by step), `make model` (the protocol models, outside CI). Both forms of the
 change use the base with `eco/girvan_zc_eco.patch`: `make eco-src` builds the patched copy in
 `build/eco/src` with its own `design.json`, `make eco-sim TEST=arbiter SEED=1` runs the bench on it, and
 `make eco-check` fails when the patch no longer applies. `make eco`, `make eco-timing` and `make
@@ -153,7 +157,8 @@ The project needs these, which the machine's image provides unless the table say
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file |
-| `tb/` | testbench, reference model, memory model, and the project's own macro and clock-gate models |
+| `tb/` | testbench, reference model, memory model, and the project's own macro and clock-gate models, frozen as released in 1.1 and 1.2 |
+| `tests/` | the fill engine's own bench (`tests/fill/`), the fill trace (`tests/trace/`) and bad inputs of the own checks |
 | `eco/` | patch of the change order, its cone for the metal-only form, and the make rules that apply the patch |
 | `model/` | Murphi models of the fill, writeback and replay protocol |
 | `constraints/` | SDC of the `func` and `shift` modes, shared by all configurations, and the table of their periods and port budgets |
