@@ -61,6 +61,8 @@ ci11b  1d1679b              base, four in a row                    27.7        p
 ci12   fb6e4e0 and change   base and grade, seven side by side     14.1        fail, grade early sign-off
 ci13   2359bc2 and change   base and grade, seven side by side     14.4        pass
 ci14   0ddebb4              base and grade, seven side by side     15.5        pass, beside run rel12
+ci15   f6dbdf2              base and grade, seven side by side,    13.2        pass, beside run rec13b
+                            and the fill engine's own bench
 =====  ===================  =====================================  ==========  ==============================
 
 Both new runs were a clean clone with an empty build folder, run as ``.ci/run`` with an empty HOME. In
@@ -81,3 +83,12 @@ ci12e was timed with that change.
 
 Run ci14 checked the committed state on a clean clone at the lowest scheduling priority, while the release
 run rel12 held two sign-off runs on 12 threads, and passed in 15.5 minutes.
+
+Release 1.3 adds the fill engine's own bench (``make fill-bench``, 17 cases) as an eighth part. Run ci15
+checked commit f6dbdf2 on a clean clone with an empty HOME, as ``.ci/run``, at scheduling priority 15,
+while the record run rec13b held two layout and sign-off runs on 12 threads. It passed in 13.2 minutes: the
+17 cases of the fill bench, the four sign-off runs at SIGNOFF PARTIAL and the proof EQUIVALENT. The base's
+function groups again ran from the first minute to the last (the mutant group ended at 792 s). In this
+run the lock group of the base's function run found no locked files and was not applicable, because they
+were put in place beside the clone a few seconds after the run had started. The grade's runs, which
+started later, compared them and passed.
