@@ -1395,20 +1395,25 @@ described with the change (see `Checks of the revision`_).
 =========================================  ==================
 Result                                     Value
 =========================================  ==================
-Mutants killed, all modules                28 of 30 (93%)
+Mutants killed, all modules                27 of 30 (90%)
 Mutants killed, control logic              19 of 20 (95%)
 Line coverage                              99.7%
-Branch coverage                            99.5%
+Branch coverage                            99.6%
 =========================================  ==================
 
-The figures come from all eleven entries on the RTL with the full-rate writeback (1,097 of 1,100 lines and
-441 of 443 branches, every line and branch of the writeback covered), in the sign-off of run rel. Six of the
-mutants drawn fell in the writeback, and all six were caught. The three survivors, two in the sample of all
-modules (a pair's merge grant without reset, an address bit of a write to a fill entry's requested bits) and
-one in the sample of control logic (bit 25 of the race-stall counter), are of the kinds explained below. The
-second revision leaves the same three.
+The figures come from all twelve entries on the RTL of release 1.3 (1,166 of 1,169 lines and 459 of 461
+branches), in the function groups of run ci15 on commit f6dbdf2. The lines not covered are the abort of a
+retire slot's completion in the fill engine, which release 1.3 no longer reaches (see `Known weaknesses`_),
+and the branch not covered is a return into a sector that a parked write has written, which cannot occur.
+Release 1.2 gave 28 of 30, 19 of 20, 99.7% and 99.5% (1,097 of 1,100 lines and 441 of 443 branches, run
+rel). The four survivors, three in the sample of all modules (the request pipeline's test of a completion in
+its abort term, a pair's merge grant without reset, an address bit of a write to a fill entry's requested
+bits) and one in the sample of control logic (bit 25 of the race-stall counter), are of the kinds explained
+below. The sign-off of the second revision runs the same groups on its patched RTL.
 
-The surviving mutants either change nothing at the ports or need more events than a run gives. A merge grant
+The surviving mutants either change nothing at the ports or need more events than a run gives. The abort
+term of the request pipeline is true only when a completion finds its entry not ready, which a retire slot's
+completion no longer does, so no run reaches it and the mutant that removes its test changes nothing. A merge grant
 of a pair left without reset writes a macro only during the reset, and no valid bit survives the reset. The
 requested bits of a fill entry reset into the wrong entry are cleared again when the entry is allocated. A
 return taken into a sector that a parked write has written cannot occur, because only reads fetch and a write
