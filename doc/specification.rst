@@ -1295,10 +1295,15 @@ gates from a spare:
 
 #. The pair's two count flops are the free spare flops of its two arbiter clusters nearest to its
    ``grant_write`` register.
-#. Each gate, in order from the inputs to the outputs, takes the free spare of its type in the same two
-   clusters nearest to the mean place of the pins it joins that are already placed: the base's drivers and
-   loads and the spares chosen before it. Spares from farther clusters would put long wires inside the
-   cone, which no repair could buffer.
+#. Each gate, in order from the inputs to the outputs, takes the free spare of its type nearest to the
+   mean place of the pins it joins that are already placed (the base's drivers and loads and the spares
+   chosen before it), from the cluster of the first count flop while that cluster has one of the type,
+   and otherwise from the pair's other cluster. Spares from farther clusters would put long wires inside
+   the cone, which no repair could buffer. Where a pair's two clusters lie apart, a gate taken from the
+   other cluster adds a crossing between them: on the base of release 1.3, whose clusters of pair 3 lie
+   35 um apart, a choice from both clusters by distance alone crossed twice on the path into a count flop
+   and left the touched paths at -13.9 ps on placement wires and +5.6 ps routed, against +108.4 and
+   +124.4 ps with the cluster kept (run rec13b, ``runs/retire_slots.rst``).
 #. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
    and the D pins of ``merge_grant``, ``grant_write`` and ``refused``, at the head of any hold buffers in
    front of them, move to the new next states.
@@ -1316,8 +1321,8 @@ spares used by type, the nets routed again and the layers that changed.
 The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
 tree, the pins, their order and the outline to the base's final database. Its exceptions name the spare
 flops that leave their own clock leaf for the leaf of their pair's ``grant_write``. On the base of run s1
-these are the four count flops of pairs 2 and 3, since the count flops of pairs 0 and 1 are on that leaf
-in the base. The script reads the list from the configuration and stops before it moves any other spare
+these were the four count flops of pairs 2 and 3, since the count flops of pairs 0 and 1 were on that leaf
+in the base. On the base of release 1.3 they are the two count flops of pair 2. The script reads the list from the configuration and stops before it moves any other spare
 flop to a new clock leaf. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
@@ -1711,9 +1716,10 @@ Known weaknesses
   a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
   clusters, with longer wires.
 * The frozen check of the metal-only revision excepts by name the spare flops that change clock leaf, four
-  on the base of release 1.1 and none on that of release 1.3. The script chooses its flops by distance and
+  on the base of release 1.1 and two on that of release 1.3. The script chooses its flops by distance and
   stops when a flop it would move is not on that list, so a new base can need a new list before the change
-  runs.
+  runs. A layout of the 1.3 RTL in the working build (run l4) moved none, and the release's base, laid out
+  after the slot registers were regrouped (commit c5291cb), moves the two of pair 2.
 * The metal-only change routes again the clock leaf nets that gain or lose a count flop, so those leaves'
   wires differ from the base's, within the frozen check's clock tree, which compares cells, places and
   sinks.

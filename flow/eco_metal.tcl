@@ -114,10 +114,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the free spare of a master in the pair's clusters nearest to a place
-proc take_spare {pair master place} {
+# the free spare of a master in the pair's clusters nearest to a place. with a preferred cluster, a
+# spare of that cluster is taken while it has one free, since a cone split between the two clusters of a
+# pair that lie apart crosses between them on every gate that changes cluster
+proc take_spare {pair master place {preferred {}}} {
   set best {}
-  foreach cluster [list arb${pair}a arb${pair}b] {
+  set clusters [list arb${pair}a arb${pair}b]
+  if {$preferred != {} && [dict exists $::spares "$preferred $master"] && [dict get $::spares "$preferred $master"] != {}} {
+    set clusters [list $preferred]
+  }
+  foreach cluster $clusters {
     if {![dict exists $::spares "$cluster $master"]} {
       continue
     }
@@ -181,9 +187,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 
   # count flops nearest to grant_write, on its clock leaf
   # the frozen check of sign-off lets a spare flop change clock leaf only when its except list names it
+  # and the rest of the pair's change from the first flop's cluster while it has the type
   set flops {}
+  set home {}
   foreach bit {0 1} {
-    set flop [take_spare $pair SDFHx1_ASAP7_75t_R [centre $grant_write]]
+    set flop [take_spare $pair SDFHx1_ASAP7_75t_R [centre $grant_write] $home]
     if {[[$flop findITerm CLK] getNet] != $clock} {
       set excepted 0
       foreach pattern $::env(ECO_FROZEN_EXCEPT) {
@@ -196,6 +204,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
       }
     }
     lappend flops $flop
+    if {$bit == 0} {
+      regexp {^spare_([a-z]+[0-9]+[ab])_} [$flop getName] -> home
+    }
     lappend registers_held [list "g_pair\[$pair\].u_pair.merge_refusals\[$bit\]" [$flop getName]]
   }
   dict set new_flops $pair $flops
@@ -230,7 +241,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     if {$place == {}} {
       set place [centre $grant_write]
     }
-    set spare [take_spare $pair $master $place]
+    set spare [take_spare $pair $master $place $home]
     dict for {pin net} $connections {
       connect $spare $pin [dict get $cone_nets $net]
     }
