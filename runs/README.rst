@@ -546,6 +546,57 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0
      - see sign-off
      - retire_slots.rst
+   * - rec13a
+     - commit 2aea7ba, clean clone, ``make signoff SIGNOFF_FLAGS=--record``, stopped after its first checks
+     - RTL check of base and grade fails on the slot registers (``$mem_v2``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - retire_slots.rst
+   * - rec13
+     - commit f6dbdf2, clean clone, ``make signoff SIGNOFF_FLAGS=--record``, cut off with its machine
+     - lost with its build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - retire_slots.rst
+   * - rec13b
+     - commit f6dbdf2, clean clone, ``make signoff SIGNOFF_FLAGS=--record``, four configurations two at a time
+     - GDS and whole sign-off of base, grade and ``girvan_zc_eco``; the metal-only form stops in its script
+       (FLW-0986)
+     - +35.5 base, +41.2 ``girvan_zc_1g25``, +35.5 ``girvan_zc_eco`` (sign-off)
+     - 0
+     - +4.7, +6.6 and +3.8 ps (sign-off)
+     - as l1 and l2
+     - 0 (0 judged markers)
+     - 13,038.7 base, 13,132.3 grade (sign-off)
+     - retire_slots.rst
+   * - rec13c
+     - commit 4895543 in rec13b's clone, ``make signoff-eco-metal SIGNOFF_FLAGS=--record``
+     - metal-only form on rec13b's base, whole sign-off, own checks, proof
+     - +35.5 ps ``girvan_zc_eco_metal`` (sign-off)
+     - 0
+     - +4.6 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - the base's cells
+     - retire_slots.rst
+   * - ci15
+     - commit f6dbdf2, clean clone, ``.ci/run`` with the checks side by side, the fill engine's bench among them
+     - global placement of both configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_time.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
