@@ -90,13 +90,15 @@ side of each boundary runs on the same faster clock. Its constraints are the bas
 entry of the budget table; the handed-off SDC files of each configuration carry their own figures.
 
 Every input has a minimum delay of 0 outside the block. The worst hold slack of each configuration is at a
-``req_wdata`` input (+7.0, +6.5 and +6.0 ps at FF for the base, ``girvan_zc_eco`` and
-``girvan_zc_eco_metal``, run s1, and +5.6 ps for ``girvan_zc_1g25``, run so1), so the parent must not let a
-west input change before the clock edge. This margin is thin: a parent that times the block flat, with the block's SPEF and its own wires and
-variation around it, can read hold inside the block a few picoseconds worse than the block's own sign-off,
-and should judge hold at FF that way as well as against the timing models. On run s1 every port register lies within 19.4 ps of the mean clock arrival at SS and within 18.4 ps
-at FF, in the base and both forms of the change. In the grade they lie within 21.0 ps at SS and 12.8 ps at
-FF (run so1).
+``mem_rd_data`` input into the fill engine's return register (+4.7, +3.8 and +4.6 ps at FF for the
+base, ``girvan_zc_eco`` and ``girvan_zc_eco_metal``, and +6.6 ps for ``girvan_zc_1g25``, runs rec13b and
+rec13c), so the parent must not let a north input change before the clock edge. This margin is thin: a
+parent that times the block flat, with the block's SPEF and its own wires and variation around it, can read
+hold inside the block a few picoseconds worse than the block's own sign-off, and should judge hold at FF
+that way as well as against the timing models. In run rec13b every port register of the base lies within
+19.4 ps of the mean clock arrival at SS and within 17.6 ps at FF; in the grade they lie within 24.4 ps at
+SS and 16.7 ps at FF. In both forms of the change they lie within 19.4 ps at SS and 17.6 ps at FF, as in the base (runs rec13b
+and rec13c).
 
 
 Memory side
@@ -171,8 +173,8 @@ Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1%, at 668 and 669 flops in the base (run s1), so one load takes about
-6.7 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
+registers and are balanced within 1%, at 678 and 679 flops in the base of release 1.3 (run rec13b; 668
+and 669 in releases 1.1 and 1.2), so one load takes about 6.8 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
 The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
 ``scan_out`` low. The routed netlist has them all.
@@ -226,13 +228,14 @@ Power               Supply pins, grid, feed points (``signoff/girvan_zc.sources.
 Scan                32 chains with the same ports and shift rules
 ==================  ============================================================================
 
-``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates),
-moves no cell and changes no clock buffer. ``girvan_zc_eco_metal`` adds, moves and resizes no cell, fill
-included. It connects 80 of the base's spare cells (the eight count flops and 72 gates) by new wires and
-vias on M1 to M7. In both, the eight flops are clocked from the leaves of the clock tree that clock their
-pairs' arbiters and join four scan chains, two flops in each, which then hold 670 flops (chains 11, 14, 15
-and 16). The sign-off of run s1 gives +46.5 ps of setup at SS and +6.5 ps of hold at FF for
-``girvan_zc_eco``, and +63.8 ps and +6.0 ps for ``girvan_zc_eco_metal``. Both are signed off.
+``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and
+44 gates), moves no cell and changes no clock buffer. ``girvan_zc_eco_metal`` adds, moves and resizes
+no cell, fill included. It connects 80 of the base's spare cells (the eight count flops and 72 gates) by new
+wires and vias on M1 to M7. In both, the eight flops are clocked from the leaves of the clock tree that clock
+their pairs' arbiters and join four scan chains, two flops in each: chains 21 to 24 in ``girvan_zc_eco``
+and 22 to 25 in ``girvan_zc_eco_metal``. The sign-off of run
+rec13b gives +35.5 ps of setup at SS and +3.8 ps of hold at FF for ``girvan_zc_eco``, and run rec13c
++35.5 ps and +4.6 ps for ``girvan_zc_eco_metal``. Both are signed off.
 
 
 Hand-off views

@@ -801,10 +801,11 @@ Repair                   The base's margins, 10 ps for setup and 5 ps for hold i
 Hold                     As the base. The period does not enter the hold checks.
 =======================  =====================================================================
 
-The grade's sign-off (run so1) gives +16.8 ps of setup at SS and +5.6 ps of hold at FF, 1.88% and 2.23%
-of static drop, 8.2% SLVT cells, and 122.4 mW on the workload at TT. The worst setup path runs from
-``mem_wr_ready`` to the enable of the writeback's output gate, whose clock arrives about 155 ps ahead of
-the registers.
+The grade's sign-off of release 1.3 (run rec13b) gives +41.2 ps of setup at SS and +6.6 ps of hold at FF,
+1.87% and 2.22% of static drop, 8.7% SLVT cells, and 124.4 mW on the workload at TT. The worst setup path
+at SS runs from a tag macro into a fill entry's tile match. In release 1.2 (run so1) it was +16.8 ps, from
+``mem_wr_ready`` to the enable of the writeback's output gate, whose clock arrives about 155 ps ahead of the
+registers; that path is still the worst at TT and FF.
 
 RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
 location stay as in the base. A path that no setting closes after three different attempts is recorded with
@@ -1330,7 +1331,11 @@ register named after the spare flop that holds it.
 On the base of run s1 the change uses 80 spares: 8 flops, 20 inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3,
 4 NAND2, 4 AND4 and 4 OAI21. It routes 128 nets again. On extracted wires the paths through the spares
 keep +104.5 ps of setup at SS and +32.1 ps of hold at FF, and the paths into the changed data pins went
-from +221.6 and +61.9 ps before the change to +104.5 and +49.4 ps (run m1, ``runs/eco_metal.rst``).
+from +221.6 and +61.9 ps before the change to +104.5 and +49.4 ps (run m1, ``runs/eco_metal.rst``). On
+the base of release 1.3 it uses the same 80 spares by type and routes 122 nets again. The paths through
+the spares keep +108.4 ps of setup on placement wires and +124.4 ps on extracted wires, and +34.4 ps of
+hold, and the paths into the changed data pins went from +243.2 and +47.9 ps to +124.4 and +52.0 ps (run
+rec13c, ``runs/retire_slots.rst``).
 
 
 Verification
@@ -1692,11 +1697,14 @@ Known weaknesses
   sized five new cells to +20.9 ps on estimated wires, and after routing they ended at +16.6 ps, under the
   20 ps margin. On the 1.1 base (run s1) they began at -23.0 ps and ended at +27.0 ps after two cells were
   sized, and sign-off reads the revision's worst setup path, which ends at a count flop of pair 1, at
-  +46.5 ps. These paths
+  +46.5 ps. On the base of release 1.3 (run rec13b) no cell was sized, the touched paths keep +60.6 ps on
+  the flow's extracted wires, and the revision's worst setup path in sign-off is the base's own, +35.5 ps.
+  These paths
   are the revision's tightest, and a larger change of the arbiters would need repair of base cells, which
   the frozen placement forbids.
-* The worst hold slack of the three configurations is +7.0, +6.5 and +6.0 ps at FF (run s1), at a
-  ``req_wdata`` input. A parent
+* The worst hold slack at FF is +4.7 ps in the base, +3.8 ps in ``girvan_zc_eco`` and +4.6 ps in
+  ``girvan_zc_eco_metal`` (runs rec13b and rec13c), each at a ``mem_rd_data`` input into the fill engine's
+  return register. In release 1.2 it was +7.0, +6.5 and +6.0 ps (run s1), at ``req_wdata`` inputs. A parent
   that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
   (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
@@ -1725,10 +1733,13 @@ Known weaknesses
   sinks.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
   estimate. The routed touched paths keep more than 100 ps of setup slack (run m1).
-* The grade's worst setup path runs from ``mem_wr_ready`` to the enable of the writeback's output clock
-  gate, +16.8 ps at SS (run so1). The gate's clock arrives about 155 ps ahead of the registers it feeds,
-  which the enable loses, and moving its registers toward their pins made it worse (run g2).
-* The grade's hold at FF is +5.6 ps (run so1), 1.4 ps below the base's.
+* The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate was its worst
+  in release 1.2, +16.8 ps at SS (run so1). The gate's clock arrives about 113 ps ahead of the mean of the
+  port registers at SS (run rec13b), which the enable loses, and moving its registers toward their pins
+  made it worse (run g2). In release 1.3 it is the worst path at TT and FF, and at SS the sign-off reads
+  +41.2 ps on another path, while the flow's own report of run l2 put it at +6.3 ps; the difference was not
+  traced.
+* The grade's hold at FF is +6.6 ps (run rec13b), at a ``mem_rd_data`` input, 1.9 ps above the base's.
 * The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
   repaired layout does (runs g1 and g1r), because it prices every signal wire at the platform's mean of
   32 ohm/um while these nets are routed on M6 and M7 at about 12 ohm/um (run e1). The path classes at
