@@ -13,8 +13,8 @@ out again for 800 ps in the base's outline, with the base's pins and macro place
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed base of releases 1.1 and 1.2 (run s1), with M6 and M7 drawn over the macros and the
-registers of each unit in its own colour. The fill engine is green, in the north band and down the pair
+The picture shows the routed base of release 1.3 (run rec13b, `make picture`), with M6 and M7 drawn over the
+macros and the registers of each unit in its own colour. The fill engine is green, in the north band and down the pair
 channels. The request pipeline is yellow, in the west zone, and the tag unit red, with the tag column at
 the west end of the macro row. The bank pairs are blue, with the eight data macros in four pair columns,
 the read crossbar magenta, in the east zone, and the writeback dark green, under the north edge. The spare clusters
@@ -22,75 +22,89 @@ are too small to show at this scale. `make picture` draws it.
 
 ## Status
 
-Release 1.2 adds the 1.25 GHz grade. It is commit 09f9859, and all four configurations are signed off. Run
-rel12, a clean checkout of that commit with an empty build folder and an empty HOME, ran `make signoff
-SIGNOFF_FLAGS=--release`, which judged the four two at a time in 165.6 minutes. The sign-off command gave
-SIGNOFF PASS by the release bars for `girvan_zc` (29 checks), `girvan_zc_1g25` (30, frozen among them),
-`girvan_zc_eco` (30) and `girvan_zc_eco_metal` (30), each with the record check matching
-`runs/signoff.csv`. Every own check passed on all four, and both ECO netlists were proved equal to the
-patched RTL. `runs/release_1_2.rst` holds the lines of the run. Later commits change only documents and
-records.
+This commit holds the RTL of release 1.3, which gives each fill entry a retire slot. At its last merge an
+entry hands its tile to the slot, which runs the replays and the completion, and the entry takes the next
+miss (specification, Fills and Turnaround). Run rec13b, a clean clone of commit f6dbdf2 with an empty build
+folder and an empty HOME, ran `make signoff SIGNOFF_FLAGS=--record` in 142.1 minutes. The sign-off command
+gave SIGNOFF PASS for `girvan_zc` (28 checks), `girvan_zc_1g25` (29) and `girvan_zc_eco` (29), with every
+own check and the ECO proof passing. The metal-only form stopped in its script, because a spare flop of
+pair 2 changes clock leaf on this base, and its choice of spares by distance missed the script's timing
+margin. Commit 4895543 mends both, and run rec13c, rec13b's clone moved to that commit, gave
+SIGNOFF PASS (29 checks) for `girvan_zc_eco_metal` with `make signoff-eco-metal SIGNOFF_FLAGS=--record` in 73.9
+minutes (every own check and the proof passing). `runs/retire_slots.rst` holds the lines of both runs, and `runs/signoff.csv` their
+figures.
 
-Before it, run so1 judged the grade alone on commit e75ae56 (`make signoff-1g25 SIGNOFF_FLAGS=--record`):
-SIGNOFF PASS with 29 checks, every own check passing, in 61.8 minutes. The grade's worst setup path at SS
-is the write-ready input to the writeback's output clock gate, +16.8 ps. In run rel12 the final DEFs and
-netlists of the base and of both forms of the change are byte for byte those of release 1.1. The grade's
-record is in `runs/grade_layout.rst`, with the path classes of the base timed at 800 ps in
-`runs/grade_timing.rst`.
+At a round trip of 32 cycles an entry now requests its next tile 7.35 cycles after its last return, against
+23.6 in release 1.2. Read misses return 686.0 sectors per 1,000 cycles (456.0 in 1.2), and the
+read-then-write stream moves 43.2 tiles and 518.6 memory-side sectors (33.7 and 404.6), by the frozen bench
+of releases 1.1 and 1.2, which passes unchanged (run b3 and the sign-off's bench). Synthesis gives 58,259
+cells, 2,080 fewer than release 1.2, and the start utilization falls from 48.78% to 48.10%.
 
-Release 1.1 is commit 5ac4dc7, signed off by runs s1, rel11, rel11-eco and rel11-metal
-(`runs/release_1_1.rst`), and release 1.0 is commit 53bcff2, signed off by runs rel, rel-release-base and
-rel-release-eco (`runs/release_1_0.rst`). Their figures stay in those records and in the READMEs of those
-commits, which build as they did.
+The last release is 1.2, commit 09f9859, signed off by run rel12 (`runs/release_1_2.rst`). Release 1.1 is
+commit 5ac4dc7, signed off by runs s1, rel11, rel11-eco and rel11-metal (`runs/release_1_1.rst`), and
+release 1.0 is commit 53bcff2, signed off by runs rel, rel-release-base and rel-release-eco
+(`runs/release_1_0.rst`). Their figures stay in those records and in the READMEs of those commits, which
+build as they did.
 
-`signoff/pending` lists what is still open, two items that `make signoff` does not judge. The miss
-bandwidth of the directed runs stays below its derived bounds, and the change's stand-alone case
-`merge_forward` fails. The specification's known weaknesses list the rest, among them:
+`signoff/pending` lists what is still open, one item that `make signoff` does not judge: the change's
+stand-alone case `merge_forward` fails. The specification's known weaknesses list the rest, among them:
 
 * hit reads every other cycle on one pair can hold the writeback (50 cycles measured),
-* three mutants survive in each configuration, argued but not proved,
+* four mutants survive in the sign-off's draw of the base, three of 30 and one of 20, argued but not
+  proved; one of them removes the abort test of a completion, which release 1.3 no longer reaches,
 * DRC ran on 103 of 512 windows, the command's default draw,
 * no bench run reaches the case in which an urgent merge yields because its data is forwarded, which
   `make eco-sim TEST=merge_forward` aims at and fails (argued from the RTL in `runs/eco_function.rst`, not
   proved),
-* the hold margin at FF is thin (+5.6 ps in the grade, +6.0 to +7.0 ps in the others), so a parent should
-  also time the block flat (`doc/integration.rst`),
+* the hold margin at FF is thin (+4.7 ps in the base, +3.8 ps in `girvan_zc_eco`, +4.6 ps in `girvan_zc_eco_metal` and +6.6 ps in the grade, runs rec13b and rec13c), so a parent should also time the block flat
+  (`doc/integration.rst`),
+* every request to a tile whose fill is in its retire slot takes a new entry behind the slot, even a read of
+  valid sectors,
+* the line buffer's select takes a parked write for the whole entry, which rests on an invariant that the
+  fill engine's own bench checks in every run and no proof covers,
+* by a reading of the RTL of releases 1.0 to 1.2, a later read could return data that a lower code had
+  dropped; release 1.3 fixes it and its own bench checks it, but the case was not simulated on the earlier
+  RTL,
 * the metal-only change leaves each pair about one cluster of spares beside it,
 * the change order is built on the 1.125 GHz base alone, and the grade's spares have not been timed for it
   at 800 ps (design review, row G5),
-* the grade's worst path, from `mem_wr_ready` to the writeback's output clock gate, keeps +16.8 ps, because
-  the gate's clock arrives about 155 ps ahead of its registers,
-* the placement estimate of the grade's long north nets runs about 100 ps behind the routed and repaired
-  layout, which was not traced (`runs/grade_layout.rst`).
+* the grade's path from `mem_wr_ready` to the writeback's output clock gate, its worst in release 1.2, is still its worst at TT and FF, because the gate's clock arrives about 113 ps ahead of the port registers' mean at SS; the flow put it at +6.3 ps in run l2 and the sign-off at no less than +41.2 ps, a difference that was not traced,
+* the placement estimate of the grade's long north nets runs about 100 ps behind the routed layout, because
+  it prices their wires at the platform's mean resistance; the path classes at global route are therefore
+  also timed on the global routes, which followed the routed figure within 26 ps in run e1 and 46 ps in
+  run l2 (`runs/grade_estimate.rst`, `runs/retire_slots.rst`).
 
 ## Targets and results
 
-Every figure comes from run s1 on commit 486992b, and for the grade from run so1 on commit e75ae56, unless
-the row names another run. The grade's targets are the base's but for its clock, its port budgets, which
-keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and 1.12 mW).
+Every figure comes from run rec13b on commit f6dbdf2, and for `girvan_zc_eco_metal` from run rec13c on
+commit 4895543, unless the row names another run. The bench figures are those of the sign-off's bench runs
+in rec13b, which equal run b3's. The grade's targets are the base's but for its clock, its port budgets,
+which keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and
+1.12 mW).
 
 | target | specification | base `girvan_zc` | `girvan_zc_eco` (new cells) | `girvan_zc_eco_metal` (metal only) | grade `girvan_zc_1g25` |
 |---|---|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +63.8 ps at SS (TT +152.4, FF +200.4) | +46.5 ps, at a count flop that the ECO added | +63.8 ps | +16.8 ps at SS (TT +102.6, FF +149.2), at the enable of the writeback's output gate |
-| hold | met at SS and FF | worst hold slack +7.0 ps at FF, at a `req_wdata` input | +6.5 ps | +6.0 ps | +5.6 ps at FF |
+| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +35.5 ps at SS (TT +158.5, FF +209.6), at the hit counter's carry | +35.5 ps at SS (TT +160.1, FF +210.7), on the base's path | +35.5 ps at SS (TT +160.2, FF +209.8), on the base's path | +41.2 ps at SS (TT +131.1, FF +172.7), from a tag macro into a fill entry's tile match |
+| hold | met at SS and FF | worst hold slack +4.7 ps at FF, at a `mem_rd_data` input | +3.8 ps at FF, at a `mem_rd_data` input | +4.6 ps at FF, at a `mem_rd_data` input | +6.6 ps at FF, at a `mem_rd_data` input |
 | ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | met | met |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 60,339 cells synthesized at `FILL_ENTRIES` = 4 (synth-6), the value nearest 50,000, and 76,746 placed cells after layout, taps and fill aside, 912 of them spares | 60,522 synthesized from the patched RTL, 52 cells added | the base's 76,746 cells, none added, 80 spares used | 60,300 synthesized for 800 ps, 77,430 placed, 912 of them spares |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,259 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (60,339 in release 1.2), and 75,962 placed cells after layout, taps and fill aside, 912 of them spares | 59,451 synthesized from the patched RTL, 52 cells added, 76,014 placed | the base's 75,962 cells, none added, 80 spares used | 58,049 synthesized for 800 ps (60,300), 77,476 placed, 912 of them spares |
 | hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000, with the bench at 800 ps |
 | hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same | the same | the same |
 | writeback rate | one sector per cycle | 1,000 sectors per 1,000 cycles | 1,000 | 1,000 | 1,000 |
-| miss bandwidth | bounds per direction at four entries (specification, Miss bandwidth) | returns 456 against 1,000, read-then-write 404.6 sectors and 33.7 tiles against 750 and 62.5, per 1,000 cycles at a 32-cycle round trip (open) | the same | the same | returns 471.9, read-then-write 404.7 sectors and 33.7 tiles (open) |
-| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.78% at the start of placement, 51.9% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.8% at the start of placement, 52.1% routed |
-| SLVT share | at most 32% of cells | 5.4% of 76,746 cells | 5.4% of 76,798 cells | 5.4% of 76,746 cells | 8.2% of 77,430 cells |
+| miss bandwidth | release 1.3: at a 32-cycle round trip, returns at least 580 and the read-then-write stream at least 40 tiles and 480 sectors per 1,000 cycles, the workload's miss phase and the table of round trips no lower than release 1.2 | returns 686.0, read-then-write 518.6 sectors and 43.2 tiles per 1,000 cycles (456.0, 404.6 and 33.7 in 1.2), workload miss phase 600 sectors (490); every round trip of the specification's table above 1.2 (run b3) | the same | the same | returns 692.8, read-then-write 518.8 sectors and 43.2 tiles, workload miss phase 596 sectors, with the bench at 800 ps |
+| turnaround | release 1.3: at most 8 cycles from an entry's last return to its next fill request | 7.35 cycles in `test=miss_returns` (23.6 in 1.2), 7 of them register stages (`make fill-trace`, `runs/fill_turnaround.rst`) | the same | the same | the same RTL |
+| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.10% at the start of placement (48.78% in 1.2), 51.5% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.09% at the start of placement, 51.7% routed |
+| SLVT share | at most 32% of cells | 4.4% of 75,962 cells | 4.4% of 76,014 cells | 4.4% of 75,962 cells | 8.7% of 77,476 cells |
 | signal layers | M1 to M7, M8 and M9 power only | no signal above M7, no router violation, no open net | the same | the same, with wires changed on M1 to M7 only | no signal above M7, no router violation, no open net |
-| static IR drop | 3% per rail | 1.70% on VDD and 2.01% on VSS | 1.70% and 2.01% | 1.70% and 2.01% | 1.88% and 2.23%, macros at 4.45 and 1.12 mW |
+| static IR drop | 3% per rail | 1.72% on VDD and 2.07% on VSS | 1.72% and 2.07% | 1.72% and 2.07% | 1.87% and 2.22%, macros at 4.45 and 1.12 mW |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw), LVS passes | the same | the same | the same |
-| scan | full scan, 32 chains | 32 chains of up to 669 flops, shift of 7,023 bits passes, the broken copy fails (88 bits wrong) | four chains gain two flops, shift of 7,047 bits passes, the copy with the new scan inputs tied low fails (411 bits wrong) | four chains gain two spare flops, shift of 7,047 bits passes, the copy with the used spares' scan inputs tied low fails (406 bits wrong) | 32 chains of up to 669 flops, shift of 7,023 bits passes, the broken copy fails (105 bits wrong) |
-| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 19.4 ps from the mean | the same | the same | 0 faults, worst register 21.0 ps from the mean |
+| scan | full scan, 32 chains | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (96 bits wrong) | four chains gain two flops, shift of 7,069 bits passes, the copy with the new scan inputs tied low fails (392 bits wrong) | four chains gain two spare flops, shift of 7,069 bits passes, the copy with the used spares' scan inputs tied low fails (378 bits wrong) | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (105 bits wrong) |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 24.4 ps from the mean |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | the same | proved by sign-off on the routed netlist, and at placement in CI |
-| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes, with the clock moves of four count flops excepted by name | not built on the grade in this release |
-| spare cells | (release 1.1 plan) | 38 clusters, 912 cells, 100.8 um2 | the base's, unused | 80 used, 794 left with their 38 tie cells | 38 clusters, as the base's |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% lines, 99.5% branches, 28 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches, 28 of 30 and 19 of 20 | the same as `girvan_zc_eco` | 99.7% lines, 99.5% branches, 28 of 30 and 19 of 20 mutants, with the bench at 800 ps |
-| power | reported | 110.1 mW on the workload at TT: macros 76.9, registers 13.8, logic 14.3, clock network 5.2, of which leakage 1.6 | 110.2 mW | 110.1 mW | 122.4 mW at 1.25 GHz: macros 85.0, registers 15.3, logic 16.3, clock network 5.8, of which leakage 1.6 |
+| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes, with the clock moves of the two count flops of pair 2 excepted by name | not built on the grade in this release |
+| spare cells | (release 1.1 plan) | 38 clusters, 912 cells | the base's, unused | 80 used, each pair's change from the cluster of its first count flop | 38 clusters, as the base's |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 | the same as `girvan_zc_eco` | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants, with the bench at 800 ps |
+| power | reported | 111.6 mW on the workload at TT (110.1 in 1.2): macros 77.0, registers 14.4, logic 14.6, clock network 5.6, of which leakage 1.6 | 111.7 mW | 111.6 mW | 124.4 mW at 1.25 GHz (122.4): macros 85.5, registers 16.0, logic 16.3, clock network 6.6, of which leakage 1.7 |
 
 ## Using the repository
 
