@@ -63,6 +63,7 @@ ci13   2359bc2 and change   base and grade, seven side by side     14.4        p
 ci14   0ddebb4              base and grade, seven side by side     15.5        pass, beside run rel12
 ci15   f6dbdf2              base and grade, seven side by side,    13.2        pass, beside run rec13b
                             and the fill engine's own bench
+ci16   51cb6fe              as ci15                                14.0        pass, beside run rel13
 =====  ===================  =====================================  ==========  ==============================
 
 Both new runs were a clean clone with an empty build folder, run as ``.ci/run`` with an empty HOME. In
@@ -92,3 +93,7 @@ function groups again ran from the first minute to the last (the mutant group en
 run the lock group of the base's function run found no locked files and was not applicable, because they
 were put in place beside the clone a few seconds after the run had started. The grade's runs, which
 started later, compared them and passed.
+
+Run ci16 checked commit 51cb6fe, the state after the record runs, in the same way at scheduling priority 19,
+while the release run rel13 held two layout and sign-off runs on 12 threads. It passed in 14.0 minutes,
+with the lock group passing in every sign-off run.
