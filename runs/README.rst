@@ -597,6 +597,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - n/a
      - n/a
      - ci_time.rst
+   * - rel13
+     - commit 2b4b5d4, clean clone, ``make signoff SIGNOFF_FLAGS=--release``, four configurations two at a time
+     - GDS of all four, whole sign-off of all four by the release bars, own checks, proofs
+     - +35.5 base, +41.2 ``girvan_zc_1g25``, +35.5 ``girvan_zc_eco``, +35.5 ``girvan_zc_eco_metal`` (sign-off)
+     - 0
+     - +4.7, +6.6, +3.8 and +4.6 ps (sign-off)
+     - as rec13b
+     - 0 (0 judged markers)
+     - 13,038.7 base, 13,132.3 grade (sign-off)
+     - release_1_3.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -604,7 +614,7 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
 
-``release_1_2.rst`` records the release run of release 1.2. ``retire_slots.rst`` records the synthesis and
+``release_1_2.rst`` records the release run of release 1.2, and ``release_1_3.rst`` those of release 1.3. ``retire_slots.rst`` records the synthesis and
 layout of the retire slots of release 1.3, and ``fill_turnaround.rst`` traces the turnaround of a fill entry in
 both releases. ``grade_estimate.rst`` traces the gap between the
 placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
