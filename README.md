@@ -22,17 +22,23 @@ are too small to show at this scale. `make picture` draws it.
 
 ## Status
 
-This commit holds the RTL of release 1.3, which gives each fill entry a retire slot. At its last merge an
-entry hands its tile to the slot, which runs the replays and the completion, and the entry takes the next
-miss (specification, Fills and Turnaround). Run rec13b, a clean clone of commit f6dbdf2 with an empty build
-folder and an empty HOME, ran `make signoff SIGNOFF_FLAGS=--record` in 142.1 minutes. The sign-off command
-gave SIGNOFF PASS for `girvan_zc` (28 checks), `girvan_zc_1g25` (29) and `girvan_zc_eco` (29), with every
-own check and the ECO proof passing. The metal-only form stopped in its script, because a spare flop of
-pair 2 changes clock leaf on this base, and its choice of spares by distance missed the script's timing
-margin. Commit 4895543 mends both, and run rec13c, rec13b's clone moved to that commit, gave
-SIGNOFF PASS (29 checks) for `girvan_zc_eco_metal` with `make signoff-eco-metal SIGNOFF_FLAGS=--record` in 73.9
-minutes (every own check and the proof passing). `runs/retire_slots.rst` holds the lines of both runs, and `runs/signoff.csv` their
-figures.
+Release 1.3 gives each fill entry a retire slot. At its last merge an entry hands its tile to the slot,
+which runs the replays and the completion, and the entry takes the next miss (specification, Fills and
+Turnaround). It is commit 2b4b5d4, and all four configurations are signed off. Run rel13, a clean checkout
+of that commit with an empty build folder and an empty HOME, ran `make signoff SIGNOFF_FLAGS=--release`,
+which judged the four two at a time in 161.0 minutes. The sign-off command gave SIGNOFF PASS by the
+release bars for `girvan_zc` (29 checks), `girvan_zc_1g25` (30, frozen among them), `girvan_zc_eco` (30)
+and `girvan_zc_eco_metal` (30), each with the record check matching `runs/signoff.csv`. Every own check
+passed on all four, and both ECO netlists were proved equal to the patched RTL. The final DEFs and netlists of all four are byte for byte those of runs rec13b and rec13c. Run
+rel13-handoff then ran `make -j4 handoff` in the same checkout, which wrote the views of all four in 54 seconds and changed no committed file. `runs/release_1_3.rst`
+holds the lines of both runs. Later commits change only documents and records.
+
+Before it, run rec13b, a clean clone of commit f6dbdf2, recorded the figures of the base, the grade and
+`girvan_zc_eco` with `make signoff SIGNOFF_FLAGS=--record` in 142.1 minutes. The metal-only form stopped
+in its script there, because a spare flop of pair 2 changes clock leaf on this base, and its choice of
+spares by distance missed the script's timing margin. Commit 4895543 mends both, and run rec13c, rec13b's
+clone moved to that commit, recorded `girvan_zc_eco_metal` with `make signoff-eco-metal
+SIGNOFF_FLAGS=--record` in 73.9 minutes (`runs/retire_slots.rst`).
 
 At a round trip of 32 cycles an entry now requests its next tile 7.35 cycles after its last return, against
 23.6 in release 1.2. Read misses return 686.0 sectors per 1,000 cycles (456.0 in 1.2), and the
@@ -40,11 +46,11 @@ read-then-write stream moves 43.2 tiles and 518.6 memory-side sectors (33.7 and 
 of releases 1.1 and 1.2, which passes unchanged (run b3 and the sign-off's bench). Synthesis gives 58,259
 cells, 2,080 fewer than release 1.2, and the start utilization falls from 48.78% to 48.10%.
 
-The last release is 1.2, commit 09f9859, signed off by run rel12 (`runs/release_1_2.rst`). Release 1.1 is
-commit 5ac4dc7, signed off by runs s1, rel11, rel11-eco and rel11-metal (`runs/release_1_1.rst`), and
-release 1.0 is commit 53bcff2, signed off by runs rel, rel-release-base and rel-release-eco
-(`runs/release_1_0.rst`). Their figures stay in those records and in the READMEs of those commits, which
-build as they did.
+Release 1.2 is commit 09f9859, signed off by run rel12 (`runs/release_1_2.rst`). Release 1.1 is commit
+5ac4dc7, signed off by runs s1, rel11, rel11-eco and rel11-metal (`runs/release_1_1.rst`), and release 1.0
+is commit 53bcff2, signed off by runs rel, rel-release-base and rel-release-eco (`runs/release_1_0.rst`).
+Their figures stay in those records and in the READMEs of those commits. Those commits are unchanged,
+and none of them was rebuilt in this release.
 
 `signoff/pending` lists what is still open, one item that `make signoff` does not judge: the change's
 stand-alone case `merge_forward` fails. The specification's known weaknesses list the rest, among them:
@@ -77,7 +83,7 @@ stand-alone case `merge_forward` fails. The specification's known weaknesses lis
 ## Targets and results
 
 Every figure comes from run rec13b on commit f6dbdf2, and for `girvan_zc_eco_metal` from run rec13c on
-commit 4895543, unless the row names another run. The bench figures are those of the sign-off's bench runs
+commit 4895543, unless the row names another run; the release run rel13 gave the same figures. The bench figures are those of the sign-off's bench runs
 in rec13b, which equal run b3's. The grade's targets are the base's but for its clock, its port budgets,
 which keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and
 1.12 mW).
