@@ -319,10 +319,12 @@ Same set
 The tag write buffer and the two bypasses give each request the tag state left by the requests ahead of it.
 Requests to one set in consecutive cycles therefore behave as if they were far apart, and none waits. Two
 misses in one set take different ways. A miss whose set has all four ways pinned waits in its fill entry, not
-in the pipeline. The victim is the least recently used way that is not pinned, in the pseudo-LRU sense. The two
-most recently used tiles of a set are never evicted, whatever the placement of the ways, and this is checked
-at the ports. Which of the other tiles is evicted is not checked, and only the data rules and the memory-side
-rules apply to it.
+in the pipeline. The victim is the least recently used way that is not pinned, in the pseudo-LRU sense. While
+no way of the set is pinned, the two most recently used tiles of a set are never evicted, whatever the
+placement of the ways, and this is checked at the ports. While a way is pinned, the victim can be the second
+most recently used tile, and the most recently used tile is evicted only when every other way is pinned.
+Which of the other tiles is evicted is not checked, and only the data rules and the memory-side rules apply to
+it.
 
 Same bank pair
 --------------

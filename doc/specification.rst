@@ -1396,8 +1396,9 @@ A read must answer at exactly five and six cycles when the bench can prove that 
 passes only when a depth-test write ahead of it and enough competing sector accesses can explain a bank
 conflict. For any other read the bench flags only an answer that comes too early.
 
-The pseudo-LRU keeps the two most recently used tiles of a set whatever the placement of the ways, and
-``test=replacement`` checks this. Which of the other two ways is evicted is not checked.
+The pseudo-LRU keeps the two most recently used tiles of a set while no way of the set is pinned, whatever
+the placement of the ways, and ``test=replacement`` checks this. Which of the other two ways is evicted is not
+checked.
 
 The mutant and coverage checks of sign-off run over all twelve entries. The second revision's cases are
 described with the change (see `Checks of the revision`_).
