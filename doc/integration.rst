@@ -123,7 +123,8 @@ keeps state per id must free it within that time. Requests still leave at most e
 1,000 cycles at a round trip of 32 cycles instead of 33.7, with its writebacks in step (run b3).
 
 The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
-write direction of the channel. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
+write direction of the channel, except that each hit read that refuses one of its sector reads costs two such
+cycles. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
 eight sectors (``test=writeback``, run s1). The transfers of one tile are never interleaved with those of
 another tile, and the next tile may follow in the cycle after the last transfer. The sectors of a tile come
 in any order. ``mem_wr_sector`` names each one, and ``mem_wr_last`` marks the last transfer of the tile rather
