@@ -291,8 +291,10 @@ write was dropped by a recompression, holds what the memory returns, which may b
 returns, for each sector in its ``rsp_mask``, the value at its acceptance. This holds for a read that parked
 in a fill entry as well, and a write accepted after a read never reaches that read.
 
-Hits answer in acceptance order. A parked read answers after its fill, so responses may leave out of
-acceptance order, and the depth-test unit matches them by ``rsp_tile``.
+Hits answer in acceptance order. Reads of one tile that name a live sector also answer in acceptance order,
+parked or not, and a read that names no live sector answers like a hit and can pass them. A parked read answers
+after its fill, so responses may leave out of acceptance order, and the depth-test unit matches them by
+``rsp_tile``.
 
 Same tile
 ---------
@@ -308,7 +310,7 @@ Two writes of one sector                       The later one holds, in the line 
 Read parked on a fill, then a write            The read does not return the write. While the read waits,
                                                the write takes a new fill entry (see `Same fill entry`_).
 Write parked on a fill, then a read            The read parks in the same entry and returns the write.
-Several reads parked on one entry              Each follows the rules above. Their order is free.
+Several reads parked on one entry              Each follows the rules above. They answer in acceptance order.
 Write lowering the code                        Sectors above the new live count are dropped, also in the line
                                                buffer of a fill entry.
 =============================================  ==============================================================
