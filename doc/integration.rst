@@ -47,10 +47,12 @@ clk       1.125 GHz, 1.25 GHz in       100 MHz          Cache, memory side and t
 ring_clk  200 MHz                      100 MHz          Ring node and ring ports
 ========  ===========================  ===============  =======================================
 
-The two clocks are asynchronous, and the block synchronizes all crossings between them. ``clk`` enters at the
-middle of the south edge, and ``ring_clk`` east of it. The ring ports are timed against ``ring_clk`` at the
-block's port. A ring clock derived by division must therefore reach that port as the divided clock itself, or
-as its phase. There is no scan clock port. The tester drives both clock ports in shift.
+The two clocks are asynchronous, and the block synchronizes all crossings between them. The cache and the
+memory side do not need ``ring_clk``, which may stop, or stay off with ``ring_rst_n`` held low, while ``clk``
+runs. ``clk`` enters at the middle of the south edge, and ``ring_clk`` east of it. The ring ports are timed
+against ``ring_clk`` at the block's port. A ring clock derived by division must therefore reach that port as
+the divided clock itself, or as its phase. There is no scan clock port. The tester drives both clock ports
+in shift.
 
 
 Resets
