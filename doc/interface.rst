@@ -466,7 +466,7 @@ old bits and zeros.
 
 ``req_ready`` is 1 from the third rising edge of ``clk`` after ``rst_n`` rises, and the first request can be
 accepted at the fourth. That request is served normally and finds the cache empty. ``mem_rd_valid`` is taken
-from the third edge on, and no return arrives before the block has sent a fill request.
+from the fourth edge on, and no return arrives before the block has sent a fill request.
 
 Reset of ring_clk alone
 -----------------------
