@@ -86,11 +86,11 @@ Every figure comes from run rec13b on commit f6dbdf2, and for `girvan_zc_eco_met
 commit 4895543, unless the row names another run; the release run rel13 gave the same figures. The bench figures are those of the sign-off's bench runs
 in rec13b, which equal run b3's. The grade's targets are the base's but for its clock, its port budgets,
 which keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and
-1.12 mW).
+1.12 mW). The macro model has a typical view only, and every figure that rests on it is marked as an estimate.
 
 | target | specification | base `girvan_zc` | `girvan_zc_eco` (new cells) | `girvan_zc_eco_metal` (metal only) | grade `girvan_zc_1g25` |
 |---|---|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +35.5 ps at SS (TT +158.5, FF +209.6), at the hit counter's carry | +35.5 ps at SS (TT +160.1, FF +210.7), on the base's path | +35.5 ps at SS (TT +160.2, FF +209.8), on the base's path | +41.2 ps at SS (TT +131.1, FF +172.7), from a tag macro into a fill entry's tile match |
+| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +35.5 ps at SS (TT +158.5 and FF +209.6, estimates), at the hit counter's carry | +35.5 ps at SS (TT +160.1 and FF +210.7, estimates), on the base's path | +35.5 ps at SS (TT +160.2 and FF +209.8, estimates), on the base's path | +41.2 ps (estimate) at SS (TT +131.1, FF +172.7), from a tag macro into a fill entry's tile match |
 | hold | met at SS and FF | worst hold slack +4.7 ps at FF, at a `mem_rd_data` input | +3.8 ps at FF, at a `mem_rd_data` input | +4.6 ps at FF, at a `mem_rd_data` input | +6.6 ps at FF, at a `mem_rd_data` input |
 | ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | met | met |
 | size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,259 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (60,339 in release 1.2), and 75,962 placed cells after layout, taps and fill aside, 912 of them spares | 59,451 synthesized from the patched RTL, 52 cells added, 76,014 placed | the base's 75,962 cells, none added, 80 spares used | 58,049 synthesized for 800 ps (60,300), 77,476 placed, 912 of them spares |
@@ -102,7 +102,7 @@ which keep their share of the period (324, 360 and 432 ps), and its macro power 
 | outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.10% at the start of placement (48.78% in 1.2), 51.5% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.09% at the start of placement, 51.7% routed |
 | SLVT share | at most 32% of cells | 4.4% of 75,962 cells | 4.4% of 76,014 cells | 4.4% of 75,962 cells | 8.7% of 77,476 cells |
 | signal layers | M1 to M7, M8 and M9 power only | no signal above M7, no router violation, no open net | the same | the same, with wires changed on M1 to M7 only | no signal above M7, no router violation, no open net |
-| static IR drop | 3% per rail | 1.72% on VDD and 2.07% on VSS | 1.72% and 2.07% | 1.72% and 2.07% | 1.87% and 2.22%, macros at 4.45 and 1.12 mW |
+| static IR drop | 3% per rail | 1.72% on VDD and 2.07% on VSS (estimates) | 1.72% and 2.07% (estimates) | 1.72% and 2.07% (estimates) | 1.87% and 2.22% (estimates), macros at 4.45 and 1.12 mW |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw), LVS passes | the same | the same | the same |
 | scan | full scan, 32 chains | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (96 bits wrong) | four chains gain two flops, shift of 7,069 bits passes, the copy with the new scan inputs tied low fails (392 bits wrong) | four chains gain two spare flops, shift of 7,069 bits passes, the copy with the used spares' scan inputs tied low fails (378 bits wrong) | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (105 bits wrong) |
 | clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 24.4 ps from the mean |
@@ -110,7 +110,7 @@ which keep their share of the period (324, 360 and 432 ps), and its macro power 
 | change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes, with the clock moves of the two count flops of pair 2 excepted by name | not built on the grade in this release |
 | spare cells | (release 1.1 plan) | 38 clusters, 912 cells | the base's, unused | 80 used, each pair's change from the cluster of its first count flop | 38 clusters, as the base's |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 | the same as `girvan_zc_eco` | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants, with the bench at 800 ps |
-| power | reported | 111.6 mW on the workload at TT (110.1 in 1.2): macros 77.0, registers 14.4, logic 14.6, clock network 5.6, of which leakage 1.6 | 111.7 mW | 111.6 mW | 124.4 mW at 1.25 GHz (122.4): macros 85.5, registers 16.0, logic 16.3, clock network 6.6, of which leakage 1.7 |
+| power | reported | 111.6 mW on the workload at TT (110.1 in 1.2), both estimates: macros 77.0 (estimate), registers 14.4, logic 14.6, clock network 5.6, of which leakage 1.6 (estimate) | 111.7 mW (estimate) | 111.6 mW (estimate) | 124.4 mW at 1.25 GHz (122.4), both estimates: macros 85.5 (estimate), registers 16.0, logic 16.3, clock network 6.6, of which leakage 1.7 (estimate) |
 
 ## Using the repository
 
