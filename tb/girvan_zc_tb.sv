@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module girvan_zc_tb;
+module girvan_zc_tb #(
+  parameter int FILL_ENTRIES = 4
+);
   import zc_model_pkg::*;
 
   localparam logic [3:0] NODE_ID = 4'd9;
@@ -52,7 +54,15 @@ module girvan_zc_tb;
   logic [43:0] ring_out_flit;
   logic [31:0] scan_out;
 
+  // a netlist has no parameters and the sign-off bench may not override the design's, so the entry count
+  // reaches the design only in RTL runs that define ZC_RTL_ENTRIES
+`ifdef ZC_RTL_ENTRIES
+  girvan_zc #(
+    .FILL_ENTRIES(FILL_ENTRIES)
+  ) dut (
+`else
   girvan_zc dut (
+`endif
     .clk              (clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),
@@ -1143,8 +1153,6 @@ module girvan_zc_tb;
   endtask
 
   // miss streams at a fixed memory round trip
-  // the bench may not read the top's parameter, so its entry count is stated again here
-  localparam int FILL_ENTRIES = 4;
   localparam int STREAM_WARM = 128;
   localparam int STREAM_MEASURED = 256;
   localparam int STREAM_TAIL = 16;

@@ -155,6 +155,11 @@ module zc_peek #(
     void'($value$plusargs("peek_to=%d", peek_to));
   end
 
+  // the bench's own checks count with its entry count, which a run sets apart from the design's
+  initial
+    if (girvan_zc_tb.FILL_ENTRIES != ENTRIES)
+      fail($sformatf("the bench counts %0d fill entries and the design has %0d", girvan_zc_tb.FILL_ENTRIES, ENTRIES));
+
   function automatic void witness(int kind);
     witness_count[kind]++;
     if (witness_first[kind] < 0)

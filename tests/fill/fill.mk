@@ -15,8 +15,8 @@ fill-bench:
 	@mkdir -p $(FILL_LOGS)
 	@status=0; \
 	for test in $(FILL_CASES); do \
-	  if $(MAKE) --no-print-directory sim BENCH_TOP=zc_fill_tb BENCH_FILES="$(FILL_BENCH_FILES)" \
-	      RTL_CHECKS=$(FILL_CHECKS) SIM_EXTRA= SIM_ARGS="$(FILL_ARGS)" TEST=$$test > $(FILL_LOGS)/$$test.log 2>&1 \
+	  if $(MAKE) --no-print-directory sim BENCH_TOP=zc_fill_tb BENCH_FILES="$(FILL_BENCH_FILES)" BENCH_PARAMETERS= \
+	      BENCH_DEFINES= RTL_CHECKS=$(FILL_CHECKS) SIM_EXTRA= SIM_ARGS="$(FILL_ARGS)" TEST=$$test > $(FILL_LOGS)/$$test.log 2>&1 \
 	    && grep -q '^BENCH PASS' $(FILL_LOGS)/$$test.log; then \
 	    echo "$$test: pass"; \
 	  else \
