@@ -148,8 +148,14 @@ SIM_THREADS ?= 1
 SIM_EXTRA ?=
 SIM_ARGS ?=
 
+# the main bench's entry count, given to the design in RTL runs and matched to the netlist in netlist runs.
+# a bench without that parameter clears both lists.
+BENCH_PARAMETERS ?= FILL_ENTRIES=$(FILL_ENTRIES)
+BENCH_DEFINES ?= ZC_RTL_ENTRIES
+
 sim:
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
+	  $(addprefix -G ,$(BENCH_PARAMETERS)) $(addprefix +define+,$(BENCH_DEFINES)) \
 	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $(RTL_CHECKS) $(SIM_EXTRA) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS)
 
 # the cell models carry no clock gate, so the bench's own model of the kit gate stands in
@@ -159,7 +165,7 @@ $(SYNTH_DIR)/cell_models.v: $(SLOW_CELL_LIBS)
 
 sim-netlist: $(NETLIST) $(SYNTH_DIR)/cell_models.v
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) -nospecify \
-	  $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v $(NETLIST) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
+	  $(addprefix -G ,$(BENCH_PARAMETERS)) $(BENCH_MODELS) $(SYNTH_DIR)/cell_models.v $(NETLIST) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
 
 .PHONY: synth equiv sim sim-netlist tools-always
 synth: $(NETLIST)
