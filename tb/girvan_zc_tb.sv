@@ -218,6 +218,7 @@ module girvan_zc_tb #(
   int writeback_count = 0;
   bit last_wr_valid = 0;
   bit last_wr_transfer = 0;
+  longint writeback_offer_edge = 0;
   realtime sector_times [$];
 
   // figures
@@ -515,8 +516,10 @@ module girvan_zc_tb #(
                          mem_rd_req_tile));
         must_fetch.delete(mem_rd_req_tile);
       end
-      if (mem_wr_valid && (!last_wr_valid || last_wr_transfer))
+      if (mem_wr_valid && (!last_wr_valid || last_wr_transfer)) begin
         note_event(cycle, 1);
+        writeback_offer_edge = cycle - 1;
+      end
       if (mem_wr_valid && !writeback_open) begin
         writeback_open = 1;
         writeback_tile = mem_wr_tile;
@@ -541,7 +544,8 @@ module girvan_zc_tb #(
         if (mem_wr_last) begin
           string why;
           writebacks_of[writeback_tile] = writebacks_of.exists(writeback_tile) ? writebacks_of[writeback_tile] + 1 : 1;
-          why = model.writeback(writeback_tile, writeback_sent, writeback_data, writeback_first_offer);
+          why = model.writeback(writeback_tile, writeback_sent, writeback_data, writeback_first_offer,
+                                writeback_offer_edge);
           if (why != "")
             fail(why);
           accepted_writebacks++;
@@ -612,6 +616,55 @@ module girvan_zc_tb #(
       finish_run();
     end
   end
+
+  // writeback payloads, judged at the falling edge after the rising edge that first offers them, so that
+  // every write of an earlier edge has been taken and the memory model sees the verdict before the transfer
+  typedef struct {
+    tile_t tile;
+    int sector;
+    bit last;
+    longint offered;
+    bit exception;
+  } offer_t;
+
+  bit offer_live = 0;
+  bit offer_taken = 0;
+  bit offer_open = 0;
+  longint offer_first = 0;
+  longint offer_previous = -1;
+
+  always @(negedge clk)
+    if (rst_n && checks_armed) begin
+      if (mem_wr_valid && (!offer_live || offer_taken)) begin
+        offer_t item;
+        string why;
+        if (!offer_open) begin
+          offer_open = 1;
+          offer_first = cycle;
+          offer_previous = -1;
+        end
+        item.tile = mem_wr_tile;
+        item.sector = mem_wr_sector;
+        item.last = mem_wr_last;
+        item.offered = cycle;
+        why = model.offer(mem_wr_tile, mem_wr_sector, mem_wr_last, cycle, offer_first, offer_previous, item.exception);
+        if (why != "")
+          fail(why);
+        u_memory.repeat_allowed = item.exception;
+        if (trace)
+          $display("%0d writeback offer %h sector %0d%s%s", cycle, mem_wr_tile, mem_wr_sector,
+                   mem_wr_last ? " last" : "", item.exception ? " (may end a dropped set)" : "");
+        offer_previous = cycle;
+        if (mem_wr_last)
+          offer_open = 0;
+      end
+      offer_live = mem_wr_valid;
+      offer_taken = mem_wr_valid && mem_wr_ready;
+    end else begin
+      offer_live = 0;
+      offer_taken = 0;
+      offer_open = 0;
+    end
 
   // resets of the clk domain
   task automatic check_clk_outputs_low(string when);

@@ -38,6 +38,10 @@ module zc_memory
   bit [63:0] seed = 1;
   bit armed = 0;
 
+  // set by the bench for the payload on offer when it may repeat a sector of its tile: the last
+  // transfer that ends a writeback whose other sectors were dropped
+  bit repeat_allowed = 0;
+
   typedef struct {
     int id;
     int sector;
@@ -92,6 +96,7 @@ module zc_memory
       outstanding[id] = 0;
     writeback_open = 0;
     writeback_sent = 0;
+    repeat_allowed = 0;
     was_live = 0;
   endfunction
 
@@ -175,10 +180,11 @@ module zc_memory
           if (wr_tile != writeback_tile)
             fail($sformatf("writeback of tile %h starts before tile %h ended with mem_wr_last",
                            wr_tile, writeback_tile));
-          if (writeback_sent[wr_sector])
+          if (writeback_sent[wr_sector] && !repeat_allowed)
             fail($sformatf("writeback of tile %h sends sector %0d twice", wr_tile, wr_sector));
           writeback_sent[wr_sector] = 1;
           writeback_data[wr_sector] = wr_data;
+          repeat_allowed = 0;
           if (wr_last) begin
             for (int sector = 0; sector < 8; sector++)
               if (writeback_sent[sector])

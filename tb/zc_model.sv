@@ -159,12 +159,19 @@ package zc_model_pkg;
     zc_write_record records [$];
   endclass
 
+  // the last writes that dropped or named a sector
+  typedef struct {
+    longint accepted;
+    bit drop;
+  } sector_event_t;
+
   class zc_model;
     bit [1:0] code [tile_t];
     sector_t value [sector_key_t];
     bit dropped [sector_key_t];
     zc_read reads [$];
     zc_tile_history history [tile_t];
+    sector_event_t sector_events [sector_key_t][$];
     int serial;
 
     // metadata store of the depth-test unit
@@ -218,6 +225,11 @@ package zc_model_pkg;
         sector_key_t key = key_of(tile, sector);
         sector_t data = lanes[256 * (sector % 4) +: 256];
         record.data[sector] = data;
+        if (!live_sectors(new_code)[sector] || written[sector]) begin
+          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector]});
+          if (sector_events[key].size() > 4)
+            void'(sector_events[key].pop_front());
+        end
         if (lost[sector]) begin
           dropped[key] = 1;
           value.delete(key);
@@ -323,10 +335,24 @@ package zc_model_pkg;
         end
     endfunction
 
-    // some prefix of the writes since the last writeback must give exactly the sent set and data, and it
-    // must end before the first sector was offered. A write with no live sector in its mask may have had
-    // no effect (tile without a line), so both outcomes of it are kept as possible dirty sets.
-    function string writeback(tile_t tile, bit [7:0] sent, sector_t data [8], longint first_offer);
+    // dirty sets after one more write. A write with no live sector in its mask may have had no effect
+    // (tile without a line), so both outcomes of it are kept.
+    function bit [255:0] dirty_after(bit [255:0] possible, zc_write_record record);
+      bit [255:0] next = 0;
+      for (int dirty = 0; dirty < 256; dirty++)
+        if (possible[dirty]) begin
+          next[(dirty[7:0] & live_sectors(record.code)) | record.written] = 1;
+          if (record.written == 0)
+            next[dirty] = 1;
+        end
+      return next;
+    endfunction
+
+    // The cut-off ends a prefix of the writes since the last writeback, before the first sector was
+    // offered, and fixes the data. Its dirty set is sent, less the sectors that later writes dropped by
+    // the edge that offered the last transfer. With no such write the sent set is exactly the dirty set.
+    function string writeback(tile_t tile, bit [7:0] sent, sector_t data [8], longint first_offer,
+                              longint last_offer = -1);
       zc_tile_history entry;
       bit [255:0] possible;
       sector_t replay_data [8];
@@ -337,24 +363,23 @@ package zc_model_pkg;
       entry = history[tile];
       possible = 256'd1;
       for (int record_index = -1; record_index < entry.records.size(); record_index++) begin
-        bit agrees;
+        bit agrees = 0;
+        bit [7:0] dropped_later = 0;
         if (record_index >= 0) begin
           zc_write_record record = entry.records[record_index];
-          bit [255:0] next = 0;
           if (record.accepted >= first_offer)
             break;
-          for (int dirty = 0; dirty < 256; dirty++)
-            if (possible[dirty]) begin
-              next[(dirty[7:0] & live_sectors(record.code)) | record.written] = 1;
-              if (record.written == 0)
-                next[dirty] = 1;
-            end
-          possible = next;
+          possible = dirty_after(possible, record);
           for (int sector = 0; sector < 8; sector++)
             if (record.written[sector])
               replay_data[sector] = record.data[sector];
         end
-        agrees = possible[sent];
+        for (int later = record_index + 1; later < entry.records.size(); later++)
+          if (last_offer < 0 || entry.records[later].accepted <= last_offer)
+            dropped_later |= ~live_sectors(entry.records[later].code);
+        for (int dirty = 0; dirty < 256; dirty++)
+          if (possible[dirty] && (sent & ~dirty[7:0]) == 0 && (dirty[7:0] & ~sent & ~dropped_later) == 0)
+            agrees = 1;
         for (int sector = 0; sector < 8; sector++)
           if (agrees && sent[sector] && replay_data[sector] != data[sector])
             agrees = 0;
@@ -369,12 +394,62 @@ package zc_model_pkg;
       return "";
     endfunction
 
+    // lowest sector of each dirty set that a cut-off before the first offer can give
+    function bit [7:0] lowest_dirty(tile_t tile, longint first_offer);
+      bit [255:0] possible = 256'd1;
+      bit [7:0] lowest = 0;
+      if (!history.exists(tile))
+        return 0;
+      for (int record_index = -1; record_index < history[tile].records.size(); record_index++) begin
+        if (record_index >= 0) begin
+          if (history[tile].records[record_index].accepted >= first_offer)
+            break;
+          possible = dirty_after(possible, history[tile].records[record_index]);
+        end
+        for (int dirty = 1; dirty < 256; dirty++)
+          if (possible[dirty])
+            lowest |= dirty[7:0] & (~dirty[7:0] + 8'd1);
+      end
+      return lowest;
+    endfunction
+
+    // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
+    // accepted at an earlier edge dropped, unless a later write named it again. The exception is the last
+    // transfer, when it is the only one offered after a write and carries the lowest sector of the dirty
+    // set, which a write that dropped every sector still to be offered leaves as the end of the tile.
+    function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
+                          longint previous_offer, output bit exception);
+      sector_key_t key = key_of(tile, sector);
+      longint dropped_by = -1;
+      bit write_between = 0;
+
+      exception = 0;
+      if (sector_events.exists(key))
+        for (int index = sector_events[key].size() - 1; index >= 0; index--)
+          if (sector_events[key][index].accepted < offered) begin
+            if (sector_events[key][index].drop)
+              dropped_by = sector_events[key][index].accepted;
+            break;
+          end
+      if (last && history.exists(tile)) begin
+        foreach (history[tile].records[index])
+          if (history[tile].records[index].accepted >= previous_offer && history[tile].records[index].accepted < offered)
+            write_between = 1;
+        exception = write_between && lowest_dirty(tile, first_offer)[sector];
+      end
+      if (dropped_by >= 0 && !exception)
+        return $sformatf("writeback of tile %h offers sector %0d from edge %0d, which the write accepted at edge %0d dropped",
+                         tile, sector, offered, dropped_by);
+      return "";
+    endfunction
+
     // clk reset
     function void reset();
       value.delete();
       dropped.delete();
       reads.delete();
       history.delete();
+      sector_events.delete();
     endfunction
   endclass
 
