@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1 +seeds=4",
-      "+test=miss_bandwidth",
+      "+test=miss_bandwidth +hit_stream",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=ring",

@@ -70,10 +70,10 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index f41efee..3369b6d 100644
+index 6f29ca3..404d6d8 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -3130,6 +3130,216 @@ module girvan_zc_tb;
+@@ -3366,6 +3366,216 @@ module girvan_zc_tb #(
      $display("seed %0d", seed + index);
    endtask
  
@@ -290,7 +290,7 @@ index f41efee..3369b6d 100644
    // top sequence
    initial begin
      #0.001;
-@@ -3166,9 +3376,20 @@ module girvan_zc_tb;
+@@ -3405,13 +3615,24 @@ module girvan_zc_tb #(
            next_seed(index);
            run_writeback_random();
          end
@@ -302,6 +302,10 @@ index f41efee..3369b6d 100644
 +      "arbiter": run_arbiter();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
+ 
+     // the cases of hit streams may follow another test, which keeps the bench within twelve runs
+     if ($test$plusargs("hit_stream"))
+       run_hit_stream();
 +
 +    // the arbiter cases may follow another test, which keeps the revision within twelve bench runs
 +    if ($test$plusargs("arbiter"))

@@ -3184,6 +3184,177 @@ module girvan_zc_tb #(
     track_tiles = 0;
   endtask
 
+  // hit reads offered in every cycle and taking all four pairs, against the writeback of a dirty victim and
+  // against the merges of a fill. The stream always runs its full length, so a read that it holds back
+  // shows as a failed check and not as a hang.
+  localparam int HIT_STREAM_CYCLES = 4000;
+  localparam int HIT_STREAM_MISS_AT = 20;
+  localparam int HIT_STREAM_ANSWER_BOUND = 400;
+  localparam int HIT_STREAM_GAP_BOUND = 40;
+
+  tile_t stream_hits [$];
+  tile_t stream_miss = 0;
+  bit stream_miss_watch = 0;
+  int stream_victim_set = -1;
+  tile_t stream_victim = 0;
+  longint stream_miss_accepted = -1;
+  longint stream_miss_answered = -1;
+  int stream_miss_beats = 0;
+  longint stream_last_accept = -1;
+  longint stream_victim_edges [$];
+
+  // sampled between edges, so the handshakes seen here complete at the next edge
+  always @(negedge clk)
+    if (stream_miss_watch && rst_n && checks_armed) begin
+      if (req_valid && req_ready) begin
+        stream_last_accept = cycle + 1;
+        if (!req_write && req_tile == stream_miss && stream_miss_accepted < 0)
+          stream_miss_accepted = cycle + 1;
+      end
+      if (rsp_valid && rsp_tile == stream_miss) begin
+        stream_miss_beats++;
+        stream_miss_answered = cycle;
+      end
+      if (mem_wr_valid && mem_wr_ready && int'(mem_wr_tile[4:0]) == stream_victim_set) begin
+        stream_victim = mem_wr_tile;
+        stream_victim_edges.push_back(cycle + 1);
+      end
+    end
+
+  // each case reports its own outcome, and the run goes on to the next case as the review run does
+  int case_mark = 0;
+
+  task automatic case_begin();
+    keep_going = 1;
+    case_mark = failures;
+    first_failure = "";
+  endtask
+
+  task automatic case_end(string what);
+    if (failures == case_mark)
+      $display("%s: pass", what);
+    else
+      $display("%s: FAIL %0d failures, the first: %s", what, failures - case_mark, first_failure);
+  endtask
+
+  // the four hit tiles share one rotation, so a read of either half takes every pair
+  task automatic hit_stream(string what, int tag, bit dirty_victim);
+    longint start;
+    longint stream_end;
+    longint gap = 0;
+    int sent = 0;
+    int index = 0;
+    bit miss_sent = 0;
+
+    fresh_start();
+    case_begin();
+    u_memory.fixed_delay = round_trip;
+    stream_hits.delete();
+    for (int way = 0; way < 4; way++) begin
+      stream_hits.push_back(tile_at(3 + 8 * way, tag + way));
+      model.set_code(stream_hits[way], 3);
+    end
+    settle_tiles(stream_hits, 8'hff);
+    if (dirty_victim) begin
+      tile_t lines [4];
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = tile_at(6, tag + 10 + way);
+        model.set_code(lines[way], 3);
+        write_tile(lines[way], 3, 8'h0f);
+        write_tile(lines[way], 3, 8'hf0);
+      end
+      drain();
+      foreach (lines[way])
+        read_tile(lines[way], 8'hff);
+      drain();
+      stream_victim_set = 6;
+      stream_miss = tile_at(6, tag + 19);
+    end else begin
+      stream_victim_set = -1;
+      stream_miss = tile_at(5, tag + 19);
+    end
+    model.set_code(stream_miss, 3);
+
+    stream_miss_accepted = -1;
+    stream_miss_answered = -1;
+    stream_miss_beats = 0;
+    stream_victim_edges.delete();
+    stream_miss_watch = 1;
+    start = cycle;
+    while (cycle - start < HIT_STREAM_CYCLES) begin
+      if (requests.size() == 0) begin
+        if (!miss_sent && cycle - start >= HIT_STREAM_MISS_AT) begin
+          read_tile(stream_miss, 8'hff);
+          miss_sent = 1;
+        end else begin
+          read_tile(stream_hits[index % 4], index % 2 == 1 ? 8'h0f : 8'hf0);
+          index++;
+        end
+      end
+      @(negedge clk);
+    end
+    wait_sent();
+    stream_end = stream_last_accept;
+    drain();
+    stream_miss_watch = 0;
+
+    // the miss
+    if (stream_miss_accepted < 0)
+      fail($sformatf("%s: read of tile %h never accepted", what, stream_miss));
+    else if (stream_miss_beats < 2 || stream_miss_answered > stream_end)
+      fail($sformatf("%s: read of tile %h accepted at edge %0d is not answered while the stream runs (to edge %0d)",
+                     what, stream_miss, stream_miss_accepted, stream_end));
+    else if (stream_miss_answered - stream_miss_accepted > HIT_STREAM_ANSWER_BOUND)
+      fail($sformatf("%s: read of tile %h answered %0d cycles after its acceptance, bound %0d", what, stream_miss,
+                     stream_miss_answered - stream_miss_accepted, HIT_STREAM_ANSWER_BOUND));
+    $display("%s: read of tile %h accepted at edge %0d, answered at edge %0d, %0d cycles later, stream of %0d reads from edge %0d to %0d",
+             what, stream_miss, stream_miss_accepted, stream_miss_answered,
+             stream_miss_answered - stream_miss_accepted, index, start + 1, stream_end);
+
+    // the victim's transfers
+    if (dirty_victim) begin
+      foreach (stream_victim_edges[transfer]) begin
+        if (stream_victim_edges[transfer] <= stream_end)
+          sent++;
+        if (transfer > 0 && stream_victim_edges[transfer] - stream_victim_edges[transfer - 1] > gap)
+          gap = stream_victim_edges[transfer] - stream_victim_edges[transfer - 1];
+      end
+      if (stream_victim_edges.size() == 0)
+        $display("%s: no transfer of the victim", what);
+      else
+        $display("%s: victim %h sent %0d of its 8 sectors while the stream runs, from edge %0d to %0d, longest gap %0d cycles",
+                 what, stream_victim, sent, stream_victim_edges[0], stream_victim_edges[stream_victim_edges.size() - 1], gap);
+      if (sent != 8)
+        fail($sformatf("%s: %0d of the victim's 8 sectors transferred while the stream runs (to edge %0d)", what, sent,
+                       stream_end));
+      if (gap > HIT_STREAM_GAP_BOUND)
+        fail($sformatf("%s: %0d cycles between two transfers of the victim, bound %0d", what, gap, HIT_STREAM_GAP_BOUND));
+    end
+
+    // data after the stream
+    read_tile(stream_miss, 8'hff);
+    foreach (stream_hits[way])
+      read_tile(stream_hits[way], 8'hff);
+    drain();
+    stream_victim_set = -1;
+    case_end(what);
+  endtask
+
+  task automatic run_hit_stream_writeback();
+    hit_stream($sformatf("hit stream against a writeback, %0d entries", FILL_ENTRIES), 80000, 1);
+    u_memory.fixed_delay = 0;
+  endtask
+
+  task automatic run_hit_stream_fill();
+    hit_stream($sformatf("hit stream against a fill, %0d entries", FILL_ENTRIES), 80100, 0);
+    u_memory.fixed_delay = 0;
+  endtask
+
+  task automatic run_hit_stream();
+    run_hit_stream_writeback();
+    run_hit_stream_fill();
+  endtask
+
   // +seeds=N runs the seeds from +seed on, one after another behind a reset, to keep the run count down
   task automatic next_seed(int index);
     if (index == 0)
@@ -3225,6 +3396,9 @@ module girvan_zc_tb #(
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "review": run_review();
+      "hit_stream": run_hit_stream();
+      "hit_stream_writeback": run_hit_stream_writeback();
+      "hit_stream_fill": run_hit_stream_fill();
       "writeback": run_writeback();
       "writeback_random":
         for (int index = 0; index < seeds; index++) begin
@@ -3233,6 +3407,10 @@ module girvan_zc_tb #(
         end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // the cases of hit streams may follow another test, which keeps the bench within twelve runs
+    if ($test$plusargs("hit_stream"))
+      run_hit_stream();
     ring_background = 0;
     wait_ring_cycles(4);
     if (model.reads.size() != 0)
