@@ -68,7 +68,7 @@
       "+test=protocol",
       "+test=replacement",
       "+test=writeback",
-      "+test=writeback_random +seed=1 +seeds=4"
+      "+test=writeback_random +seed=1 +seeds=4 +recompress"
     ]
   },
   "spec": "doc/specification.rst",

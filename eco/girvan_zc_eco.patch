@@ -70,10 +70,10 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index 6f29ca3..404d6d8 100644
+index dafa92b..e551e37 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -3366,6 +3366,216 @@ module girvan_zc_tb #(
+@@ -3550,6 +3550,216 @@ module girvan_zc_tb #(
      $display("seed %0d", seed + index);
    endtask
  
@@ -290,7 +290,7 @@ index 6f29ca3..404d6d8 100644
    // top sequence
    initial begin
      #0.001;
-@@ -3405,13 +3615,24 @@ module girvan_zc_tb #(
+@@ -3590,6 +3800,12 @@ module girvan_zc_tb #(
            next_seed(index);
            run_writeback_random();
          end
@@ -303,9 +303,10 @@ index 6f29ca3..404d6d8 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-     // the cases of hit streams may follow another test, which keeps the bench within twelve runs
-     if ($test$plusargs("hit_stream"))
+@@ -3599,7 +3815,12 @@ module girvan_zc_tb #(
        run_hit_stream();
+     if ($test$plusargs("recompress"))
+       run_recompress();
 +
 +    // the arbiter cases may follow another test, which keeps the revision within twelve bench runs
 +    if ($test$plusargs("arbiter"))

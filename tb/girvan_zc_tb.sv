@@ -251,6 +251,7 @@ module girvan_zc_tb #(
   bit review_done = 0;
   longint accept_log [$];
   bit [1023:0] write_lanes [tile_t];
+  longint write_accepted_at [tile_t];
   bit [1023:0] beat_low [tile_t];
   bit [1023:0] beat_high [tile_t];
   int fill_count [tile_t];
@@ -411,6 +412,7 @@ module girvan_zc_tb #(
       accepted_writes++;
       write_at[cycle % 4096] = 1;
       write_lanes[current.tile] = current_data;
+      write_accepted_at[current.tile] = cycle;
       model.write(current.tile, current_code, current_mask, current_data, cycle);
       sure = residency.on_write(current.tile, current_code, written, cycle);
       if (trace)
@@ -632,6 +634,8 @@ module girvan_zc_tb #(
   bit offer_open = 0;
   longint offer_first = 0;
   longint offer_previous = -1;
+  bit offers_kept = 0;
+  offer_t offers [$];
 
   always @(negedge clk)
     if (rst_n && checks_armed) begin
@@ -654,6 +658,8 @@ module girvan_zc_tb #(
         if (trace)
           $display("%0d writeback offer %h sector %0d%s%s", cycle, mem_wr_tile, mem_wr_sector,
                    mem_wr_last ? " last" : "", item.exception ? " (may end a dropped set)" : "");
+        if (offers_kept)
+          offers.push_back(item);
         offer_previous = cycle;
         if (mem_wr_last)
           offer_open = 0;
@@ -3355,6 +3361,184 @@ module girvan_zc_tb #(
     run_hit_stream_fill();
   endtask
 
+  // a victim recompressed by writes after its cut-off, with mem_wr_ready held at 0 from the miss until
+  // cycle 340 and the writes at cycle 40
+  localparam int RECOMPRESS_WRITE_AT = 40;
+  localparam int RECOMPRESS_READY_AT = 340;
+
+  // four resident tiles of a set, dirty in every sector or in all but sector 0
+  task automatic dirty_set(int set, int tag, bit clean_zero, output tile_t tiles [4]);
+    for (int way = 0; way < 4; way++) begin
+      tiles[way] = tile_at(set, tag + way);
+      model.set_code(tiles[way], 3);
+      if (clean_zero)
+        read_tile(tiles[way], 8'hff);
+    end
+    drain();
+    foreach (tiles[way]) begin
+      write_tile(tiles[way], 3, clean_zero ? 8'h0e : 8'h0f);
+      write_tile(tiles[way], 3, 8'hf0);
+    end
+    drain();
+    foreach (tiles[way])
+      read_tile(tiles[way], 8'hff);
+    drain();
+  endtask
+
+  function automatic tile_t victim_of(int set);
+    foreach (offers[index])
+      if (int'(offers[index].tile[4:0]) == set)
+        return offers[index].tile;
+    return 0;
+  endfunction
+
+  // The victim sends the sectors offered by the acceptance of its write, and then the dirty sectors that
+  // stay live. When none stays, the lowest dirty sector alone ends the tile.
+  function automatic void judge_victim(string what, tile_t victim, bit [7:0] dirty, int code, longint written_at);
+    offer_t own [$];
+    bit [7:0] early = 0;
+    bit [7:0] sent = 0;
+    bit [7:0] rest;
+    bit [7:0] expected;
+    int expected_count;
+    bit lasts_right = 1;
+    string order = "";
+
+    foreach (offers[index])
+      if (offers[index].tile == victim)
+        own.push_back(offers[index]);
+    foreach (own[index]) begin
+      sent[own[index].sector] = 1;
+      if (own[index].offered <= written_at)
+        early[own[index].sector] = 1;
+      if (own[index].last != (index == own.size() - 1))
+        lasts_right = 0;
+      order = {order, $sformatf(" %0d%s", own[index].sector, own[index].last ? " (last)" : "")};
+    end
+    rest = dirty & live_sectors(code) & ~early;
+    expected = early | rest;
+    expected_count = count_ones(expected);
+    if (rest == 0 && (dirty & ~early) != 0) begin
+      expected |= dirty & (~dirty + 8'd1);
+      expected_count = count_ones(early) + 1;
+    end
+    $display("%s: victim %h written at edge %0d, offered sectors%s, expected %h in %0d transfers", what, victim,
+             written_at, order, expected, expected_count);
+    if (own.size() == 0)
+      fail($sformatf("%s: no writeback of a victim", what));
+    else if (sent != expected || own.size() != expected_count || !lasts_right)
+      fail($sformatf("%s: victim %h sent sectors%s, expected sectors %h in %0d transfers with mem_wr_last on the final one",
+                     what, victim, order, expected, expected_count));
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // one set of four dirty tiles, a miss in it, and a write of the given code to each tile at cycle 40.
+  // A budget lets that many transfers through, with mem_wr_ready toggling, before the writes.
+  task automatic recompress_victim(string what, int set, int tag, bit clean_zero, int code, int budget);
+    tile_t tiles [4];
+    tile_t newcomer = tile_at(set, tag + 9);
+    tile_t victim;
+    longint start;
+    int waited = 0;
+
+    fresh_start();
+    case_begin();
+    dirty_set(set, tag, clean_zero, tiles);
+    model.set_code(newcomer, 0);
+    offers.delete();
+    offers_kept = 1;
+    if (budget > 0) begin
+      u_memory.write_ready_percent = 50;
+      u_memory.write_budget = budget;
+    end else
+      u_memory.hold_write_ready_low = 1;
+    start = cycle;
+    read_tile(newcomer, 8'h01);
+    wait_until(start + RECOMPRESS_WRITE_AT);
+    while (u_memory.write_budget > 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    foreach (tiles[way])
+      write_tile(tiles[way], code, 8'h01);
+    foreach (tiles[way])
+      read_tile(tiles[way], 8'hff);
+    wait_until(start + RECOMPRESS_READY_AT);
+    u_memory.hold_write_ready_low = 0;
+    u_memory.write_budget = -1;
+    u_memory.write_ready_percent = 100;
+    drain();
+    offers_kept = 0;
+
+    victim = victim_of(set);
+    judge_victim(what, victim, clean_zero ? 8'hfe : 8'hff, code,
+                 write_accepted_at.exists(victim) ? write_accepted_at[victim] : -1);
+    foreach (tiles[way])
+      read_tile(tiles[way], 8'hff);
+    read_tile(newcomer, 8'h01);
+    drain();
+    case_end(what);
+  endtask
+
+  // The first victim has three transfers and then holds the port, after it has read its last sector, so
+  // the victim of the second set is cut off within about 20 cycles and offers nothing before its writes.
+  // Its set then ends with the lowest dirty sector alone.
+  task automatic recompress_queued(string what, int tag);
+    tile_t first [4];
+    tile_t second [4];
+    tile_t victim;
+    longint start;
+
+    fresh_start();
+    case_begin();
+    dirty_set(20, tag, 0, first);
+    dirty_set(21, tag + 10, 1, second);
+    model.set_code(tile_at(20, tag + 9), 0);
+    model.set_code(tile_at(21, tag + 19), 0);
+    offers.delete();
+    offers_kept = 1;
+    u_memory.write_budget = 3;
+    start = cycle;
+    read_tile(tile_at(20, tag + 9), 8'h01);
+    read_tile(tile_at(21, tag + 19), 8'h01);
+    wait_until(start + RECOMPRESS_WRITE_AT);
+    foreach (second[way])
+      write_tile(second[way], 0, 8'h01);
+    foreach (second[way])
+      read_tile(second[way], 8'hff);
+    wait_until(start + RECOMPRESS_READY_AT);
+    u_memory.write_budget = -1;
+    drain();
+    offers_kept = 0;
+
+    victim = victim_of(21);
+    if (offers.size() > 0 && int'(offers[0].tile[4:0]) != 20)
+      fail($sformatf("%s: tile %h offered ahead of the first victim", what, offers[0].tile));
+    judge_victim($sformatf("%s, first victim", what), victim_of(20), 8'hff, 3, -1);
+    judge_victim($sformatf("%s, second victim", what), victim, 8'hfe, 0,
+                 write_accepted_at.exists(victim) ? write_accepted_at[victim] : -1);
+    foreach (first[way])
+      read_tile(first[way], 8'hff);
+    foreach (second[way])
+      read_tile(second[way], 8'hff);
+    drain();
+    case_end(what);
+  endtask
+
+  task automatic run_recompress();
+    recompress_victim("recompress to code 1", 9, 81000, 0, 1, 0);
+    recompress_victim("recompress to code 0", 10, 81100, 0, 0, 0);
+    for (int budget = 1; budget <= 6; budget++)
+      recompress_victim($sformatf("recompress to code %0d after %0d transfers", 2 - budget % 2, budget), 11 + budget,
+                        81200 + 20 * budget, 0, 2 - budget % 2, budget);
+    recompress_victim("recompress of a victim with sector 0 clean", 18, 81400, 1, 0, 0);
+    recompress_queued("recompress of a queued victim with sector 0 clean", 81500);
+  endtask
+
   // +seeds=N runs the seeds from +seed on, one after another behind a reset, to keep the run count down
   task automatic next_seed(int index);
     if (index == 0)
@@ -3399,6 +3583,7 @@ module girvan_zc_tb #(
       "hit_stream": run_hit_stream();
       "hit_stream_writeback": run_hit_stream_writeback();
       "hit_stream_fill": run_hit_stream_fill();
+      "recompress": run_recompress();
       "writeback": run_writeback();
       "writeback_random":
         for (int index = 0; index < seeds; index++) begin
@@ -3408,9 +3593,12 @@ module girvan_zc_tb #(
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // the cases of hit streams may follow another test, which keeps the bench within twelve runs
+    // the cases of hit streams and of recompressed victims may follow another test, which keeps the bench
+    // within twelve runs
     if ($test$plusargs("hit_stream"))
       run_hit_stream();
+    if ($test$plusargs("recompress"))
+      run_recompress();
     ring_background = 0;
     wait_ring_cycles(4);
     if (model.reads.size() != 0)
