@@ -21,6 +21,7 @@ include model/Makefile.inc
 include eco/eco.mk
 include tests/trace/trace.mk
 include tests/fill/fill.mk
+include tests/sizes/sizes.mk
 
 SIGNOFF_CONFIG := signoff/girvan_zc$(CONFIG_SUFFIX).toml
 SIGNOFF_OUT := build/signoff/girvan_zc$(CONFIG_SUFFIX)
@@ -59,7 +60,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -k --output-sync=target SIGNOFF_JOBS=$(CI_THREADS) \
 	  SYNTH_THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS) FUNCTION_JOBS=$(CI_FUNCTION_THREADS) ci-parts
 
-ci-parts: ci-function ci-flow ci-equiv early ci-1g25 fill-bench
+ci-parts: ci-function ci-flow ci-equiv early ci-1g25 fill-bench bench-sizes
 
 ci-function: $(CONFIG_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_GROUPS_$(ZC_CONFIG)) --out build/signoff/function$(CONFIG_SUFFIX) \

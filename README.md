@@ -123,9 +123,10 @@ global placement with its layout and floorplan checks (spare cells included), th
 placed netlist against the RTL, and the early sign-off of the placed design. For the 1.25 GHz grade
 (`ZC_CONFIG=1g25`) it runs the lock, design and bench checks, the grade's own flow through global placement
 with the same checks, and its early sign-off. It also runs the fill engine's own bench (`make fill-bench`),
-which holds the cases of the retire slots that the frozen bench cannot. The parts run side by side on 15
-threads, and `make ci` fails when any of them fails (`runs/ci_time.rst` gives their times). `.ci/run` calls
-it.
+which holds the cases of the retire slots that the frozen bench cannot, and `make bench-sizes`, which runs
+the bench's hit-stream and recompressed-victim cases at 4 and 12 fill entries in both revisions. The parts
+run side by side on 15 threads, and `make ci` fails when any of them fails (`runs/ci_time.rst` gives their
+times). `.ci/run` calls it.
 
 `make signoff` builds the base from synthesis to GDS, runs the whole sign-off of `girvan_zc` and the
 project's own checks (four-state reset check, scan shift with its broken-chain copy, SLVT share, clock
@@ -151,7 +152,8 @@ grade's constraints.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make layout`,
 `make picture`, `make cell-classes` (cells and area of each stage by class, spares as a class of their
-own), `make unit-cells` (cells and registers of each unit at synthesis), `make sim TEST=random SEED=1`,
+own), `make unit-cells` (cells and registers of each unit at synthesis), `make sim TEST=random SEED=1`
+(with `FILL_ENTRIES=12` the bench and the RTL take 12 fill entries),
 `make fill-bench` (the fill engine's own bench, part of `make ci`), `make fill-trace TRACE_TEST=miss_returns`
 (the turnaround of the fill entries, step by step), `make model` (the protocol models, outside CI). Both forms of the
 change use the base with `eco/girvan_zc_eco.patch`: `make eco-src` builds the patched copy in
