@@ -182,6 +182,8 @@ module girvan_zc
   logic [WAY_W-1:0]               wb_line_way;
   logic                           guard_busy;
   logic                           wb_quiet;
+  logic [PAIRS-1:0]               pair_wait;
+  logic [PAIRS-1:0]               pair_served;
   logic                           op_valid;
   op_kind_t                       op_kind;
   logic [ENTRY_W-1:0]                op_entry;
@@ -209,6 +211,8 @@ module girvan_zc
     .req_mask(req_mask),
     .req_wdata(req_wdata),
     .pair_refused(pair_refused),
+    .pair_wait(pair_wait),
+    .pair_served(pair_served),
     .stall(stall),
     .tag_read(tag_read),
     .tag_read_set(tag_read_set),
@@ -470,6 +474,10 @@ module girvan_zc
       .read_data(pair_data[p])
     );
   end
+
+  // writeback reads and merges that the pairs have not yet served
+  assign pair_wait = wb_want | (merge_want & ~merge_grant);
+  assign pair_served = wb_grant | merge_grant;
 
   // read crossbar and east port
   logic rsp_valid_q;

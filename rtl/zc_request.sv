@@ -24,6 +24,10 @@ module zc_request
   input  logic [PAIRS-1:0]               pair_refused,
   output logic                           stall,
 
+  // writeback reads and merges waiting at the pairs
+  input  logic [PAIRS-1:0]               pair_wait,
+  input  logic [PAIRS-1:0]               pair_served,
+
   // tag macro read
   output logic                           tag_read,
   output logic [SET_W-1:0]               tag_read_set,
@@ -158,6 +162,7 @@ module zc_request
 
   logic s0_valid;
   logic s0_hold;
+  logic [1:0] gap_left;
   logic accept;
   logic bubble_due;
 
@@ -166,7 +171,7 @@ module zc_request
   assign s0_valid = port_valid || inner_valid;
   assign s0_hold = stall;
   assign accept = req_valid && req_ready;
-  assign op_take = op_valid && !req_ready && !skid_valid && !bubble_due && !s0_hold;
+  assign op_take = op_valid && !req_ready && !skid_valid && !bubble_due && !s0_hold && gap_left == 2'd0;
 
   // S0 entry
   always_ff @(posedge clk) begin
@@ -585,6 +590,40 @@ module zc_request
                    || (s2_valid && s2_write_line && s2_tile[SET_W-1:0] == guard_set && s2_way == guard_way)
                    || (s3_write && s3_set == guard_set && s3_way == guard_way);
 
+  // hit reads that hold a writeback read or a merge off its pair. at the eighth refusal since the pair
+  // last served one, three slots stay empty, so every pair is free for at least two cycles
+  logic [PAIRS-1:0] pair_held;
+  logic [2:0]       held_count [PAIRS];
+  logic [PAIRS-1:0] held_long;
+  logic             gap_start;
+
+  assign pair_held = pair_wait & s2_pair_read & {PAIRS{!stall}};
+  assign gap_start = held_long != '0 && gap_left == 2'd0;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_held
+    assign held_long[p] = pair_held[p] && held_count[p] == 3'd7;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_count[p] <= '0;
+      end else if (pair_served[p] || gap_start) begin
+        held_count[p] <= '0;
+      end else if (pair_held[p] && held_count[p] != 3'd7) begin
+        held_count[p] <= held_count[p] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_left <= '0;
+    end else if (gap_start) begin
+      gap_left <= 2'd3;
+    end else if (gap_left != 2'd0) begin
+      gap_left <= gap_left - 1'b1;
+    end
+  end
+
   // port ready
   logic              pin_two_half;
   logic              enters_two_half;
@@ -629,7 +668,9 @@ module zc_request
                    && entries_ok
                    && waiters_ok
                    && !hold_port
-                   && !wb_quiet;
+                   && !wb_quiet
+                   && !gap_start
+                   && !gap_left[1];
 
   // req_ready resets from the synchronizer itself, an edge ahead of the unit, so
   // it still rises at the third edge after the reset port

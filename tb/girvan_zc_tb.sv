@@ -3195,8 +3195,12 @@ module girvan_zc_tb #(
   // shows as a failed check and not as a hang.
   localparam int HIT_STREAM_CYCLES = 4000;
   localparam int HIT_STREAM_MISS_AT = 20;
-  localparam int HIT_STREAM_ANSWER_BOUND = 400;
-  localparam int HIT_STREAM_GAP_BOUND = 40;
+  // hit reads hold a writeback read or a merge off its pair for at most 24 cycles (interface, Hits and
+  // latency), which bounds the gap between the victim's transfers. The miss waits for eight sector reads and
+  // two merges on each pair at that bound, the memory's round trip and the fill's own steps.
+  localparam int HIT_HOLD_BOUND = 24;
+  localparam int HIT_STREAM_ANSWER_BOUND = 10 * HIT_HOLD_BOUND + 120;
+  localparam int HIT_STREAM_GAP_BOUND = HIT_HOLD_BOUND;
 
   tile_t stream_hits [$];
   tile_t stream_miss = 0;
