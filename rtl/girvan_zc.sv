@@ -162,6 +162,7 @@ module girvan_zc
   logic [7:0]                     s2_line_valid;
   logic                           s2_park_read;
   logic                           s2_park_write;
+  logic                           s2_narrow;
   logic [7:0]                     s2_need;
   logic [7:0]                     s2_write_mask;
   logic                           s2_claim;
@@ -182,6 +183,8 @@ module girvan_zc
   logic [WAY_W-1:0]               wb_line_way;
   logic                           guard_busy;
   logic                           wb_quiet;
+  logic [1:0][SET_W-1:0]          wb_send_set;
+  logic [1:0]                     wb_send_hold;
   logic [PAIRS-1:0]               pair_wait;
   logic [PAIRS-1:0]               pair_served;
   logic                           op_valid;
@@ -265,6 +268,7 @@ module girvan_zc
     .s2_line_valid(s2_line_valid),
     .s2_park_read(s2_park_read),
     .s2_park_write(s2_park_write),
+    .s2_narrow(s2_narrow),
     .s2_need(s2_need),
     .s2_write_mask(s2_write_mask),
     .s2_claim(s2_claim),
@@ -286,6 +290,8 @@ module girvan_zc
     .guard_way(wb_line_way),
     .guard_busy(guard_busy),
     .wb_quiet(wb_quiet),
+    .send_set(wb_send_set),
+    .send_hold(wb_send_hold),
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_entry(op_entry),
@@ -519,6 +525,12 @@ module girvan_zc
     .dirty_mask(wb_dirty_mask),
     .quiet(wb_quiet),
     .race_wait(wb_race_wait),
+    .narrow_valid(s2_valid && s2_narrow),
+    .narrow_set(s2_tile[SET_W-1:0]),
+    .narrow_way(s2_way),
+    .narrow_code(s2_code),
+    .send_set(wb_send_set),
+    .send_hold(wb_send_hold),
     .cut(wb_cut),
     .cut_entry(wb_cut_entry),
     .accept(wb_accept),

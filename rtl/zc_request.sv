@@ -90,6 +90,7 @@ module zc_request
   output logic [7:0]                     s2_line_valid,
   output logic                           s2_park_read,
   output logic                           s2_park_write,
+  output logic                           s2_narrow,
   output logic [7:0]                     s2_need,
   output logic [7:0]                     s2_write_mask,
   output logic                           s2_claim,
@@ -119,6 +120,8 @@ module zc_request
   input  logic [WAY_W-1:0]               guard_way,
   output logic                           guard_busy,
   input  logic                           wb_quiet,
+  input  logic [1:0][SET_W-1:0]          send_set,
+  output logic [1:0]                     send_hold,
 
   // internal ops
   input  logic                           op_valid,
@@ -460,6 +463,7 @@ module zc_request
       s2_alloc <= 1'b0;
       s2_park_read <= 1'b0;
       s2_park_write <= 1'b0;
+      s2_narrow <= 1'b0;
       s2_claim <= 1'b0;
       s2_claim_retag <= 1'b0;
       s2_claim_evict <= 1'b0;
@@ -472,6 +476,7 @@ module zc_request
       s2_alloc <= 1'b0;
       s2_park_read <= 1'b0;
       s2_park_write <= 1'b0;
+      s2_narrow <= 1'b0;
       s2_claim <= 1'b0;
       s2_claim_retag <= 1'b0;
       s2_claim_evict <= 1'b0;
@@ -487,6 +492,7 @@ module zc_request
       s2_alloc <= s1_valid && alloc;
       s2_park_read <= s1_valid && park_read;
       s2_park_write <= s1_valid && park_write;
+      s2_narrow <= s1_valid && s1_write && tag_hit && line_cut_hit;
       s2_claim <= s1_valid && claim;
       s2_claim_retag <= s1_valid && claim_retag;
       s2_claim_evict <= s1_valid && claim_evict;
@@ -589,6 +595,15 @@ module zc_request
   assign guard_busy = (s1_valid && s1_write && s1_tile[SET_W-1:0] == guard_set)
                    || (s2_valid && s2_write_line && s2_tile[SET_W-1:0] == guard_set && s2_way == guard_way)
                    || (s3_write && s3_set == guard_set && s3_way == guard_way);
+
+  // a write from S0 to S2 may still drop sectors of a tile being written back, so the tile's next
+  // transfer waits while one to its set is on its way
+  for (genvar v = 0; v < 2; v++) begin : g_send_hold
+    assign send_hold[v] = (port_valid && port_write && port_tile[SET_W-1:0] == send_set[v])
+                       || (skid_valid && skid_write && skid_tile[SET_W-1:0] == send_set[v])
+                       || (s1_valid && s1_write && s1_tile[SET_W-1:0] == send_set[v])
+                       || (s2_valid && s2_narrow && s2_tile[SET_W-1:0] == send_set[v]);
+  end
 
   // hit reads that hold a writeback read or a merge off its pair. at the eighth refusal since the pair
   // last served one, three slots stay empty, so every pair is free for at least two cycles

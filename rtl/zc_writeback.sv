@@ -23,6 +23,14 @@ module zc_writeback
   output logic                           quiet,
   output logic                           race_wait,
 
+  // writes to a cut line, and writes in flight to the sets of the tiles being sent
+  input  logic                           narrow_valid,
+  input  logic [SET_W-1:0]               narrow_set,
+  input  logic [WAY_W-1:0]               narrow_way,
+  input  logic [1:0]                     narrow_code,
+  output logic [1:0][SET_W-1:0]          send_set,
+  input  logic [1:0]                     send_hold,
+
   // events for the evicting fill entries
   output logic                           cut,
   output logic [ENTRY_W-1:0]             cut_entry,
@@ -85,6 +93,7 @@ module zc_writeback
   logic                read_select;
   logic [7:0]          remaining;
   logic [TILE_W-1:0]   victim_tile [2];
+  logic [WAY_W-1:0]    victim_way [2];
   logic [ENTRY_W-1:0]  victim_entry [2];
 
   logic                request_valid;
@@ -101,9 +110,11 @@ module zc_writeback
 
   logic [2:0]          reserved;
   logic [2:0]          sent;
+  logic [2:0]          skipped;
   logic [SLOTS-1:0]    slot_full;
   logic [SLOTS-1:0]    slot_select;
   logic [SLOTS-1:0]    slot_last;
+  logic [SLOTS-1:0]    slot_drop;
   logic [2:0]          slot_sector [SLOTS];
   logic [SECTOR_W-1:0] slot_data [SLOTS];
 
@@ -121,7 +132,7 @@ module zc_writeback
   logic       granted;
   logic       refused;
 
-  assign loads = sent + 3'(transfer) + 3'(mem_wr_valid);
+  assign loads = sent + skipped + 3'(transfer) + 3'(mem_wr_valid);
   assign occupancy = reserved - loads;
   assign head_slot = loads[1:0];
   assign granted = asked_valid && wb_grant[asked_pair];
@@ -132,6 +143,8 @@ module zc_writeback
   // being presented now are skipped
   logic [1:0] busy_lane;
   logic [7:0] busy_sectors;
+  logic [7:0] remaining_lowest;
+  logic [7:0] held_back;
   logic [7:0] candidates;
   logic [7:0] lowest;
   logic [2:0] chosen_sector;
@@ -141,7 +154,11 @@ module zc_writeback
 
   assign busy_lane = request_pair - read_set[1:0];
   assign busy_sectors = request_valid ? (8'h11 << busy_lane) : 8'h00;
-  assign candidates = remaining & ~busy_sectors;
+  // the lowest sector of the set is read last, and a later write never drops it, so a transfer
+  // already offered without mem_wr_last always has one to follow it
+  assign remaining_lowest = remaining & (~remaining + 1'b1);
+  assign held_back = (remaining == remaining_lowest) ? 8'd0 : remaining_lowest;
+  assign candidates = remaining & ~busy_sectors & ~held_back;
   assign lowest = candidates & (~candidates + 1'b1);
   assign chosen_last = (remaining & ~lowest) == 8'd0;
   assign reserve = !refused && !occupancy[2] && candidates != 8'd0;
@@ -155,6 +172,19 @@ module zc_writeback
       end
     end
   end
+
+  // writes after the cut-off
+  // a write that parks on a cut line drops the sectors above its code's live count from what is still
+  // to be read, and marks the reserved slots that hold them, which the port then skips
+  logic [1:0] narrow_hit;
+  logic [7:0] narrow_keep;
+
+  for (genvar v = 0; v < 2; v++) begin : g_narrow
+    assign send_set[v] = victim_tile[v][SET_W-1:0];
+    assign narrow_hit[v] = narrow_valid && send_set[v] == narrow_set && victim_way[v] == narrow_way;
+  end
+
+  assign narrow_keep = live_sectors(narrow_code) | remaining_lowest;
 
   // cut-off
   // a victim is cut once the one ahead has reserved its last read and the tile register it will take has
@@ -187,7 +217,9 @@ module zc_writeback
       arrive_valid <= 1'b0;
       reserved <= '0;
       sent <= '0;
+      skipped <= '0;
       slot_full <= '0;
+      slot_drop <= '0;
     end else begin
       if (push) begin
         tail <= (tail == QUEUE_W'(FILL_ENTRIES - 1)) ? '0 : tail + 1'b1;
@@ -200,6 +232,8 @@ module zc_writeback
 
       if (cut) begin
         remaining <= dirty_mask;
+      end else if (narrow_hit[read_select]) begin
+        remaining <= remaining & ~(reserve ? lowest : 8'd0) & narrow_keep;
       end else if (reserve) begin
         remaining <= remaining & ~lowest;
       end
@@ -217,8 +251,15 @@ module zc_writeback
       arrive_valid <= granted;
       reserved <= reserved + 3'(reserve);
       sent <= sent + 3'(transfer);
+      skipped <= skipped + 3'(skip);
+      for (int j = 0; j < SLOTS; j++) begin
+        if (narrow_hit[slot_select[j]] && !slot_last[j] && !narrow_keep[slot_sector[j]]) begin
+          slot_drop[j] <= 1'b1;
+        end
+      end
       if (reserve) begin
         slot_full[reserved[1:0]] <= 1'b0;
+        slot_drop[reserved[1:0]] <= narrow_hit[read_select] && !chosen_last && !narrow_keep[chosen_sector];
       end
       if (arrive_valid) begin
         slot_full[arrive_slot] <= 1'b1;
@@ -231,6 +272,7 @@ module zc_writeback
       read_set <= line_set;
       read_way <= line_way;
       victim_tile[!read_select] <= {cut_tag, line_set};
+      victim_way[!read_select] <= line_way;
       victim_entry[!read_select] <= cut_entry;
     end
     if (cut) begin
@@ -296,14 +338,22 @@ module zc_writeback
   // port register loads the oldest reserved slot, or its data straight from the macros as it arrives
   logic head_ready;
   logic head_select;
+  logic head_drop;
+  logic head_held;
+  logic skip;
   logic out_load;
   logic to_out;
   logic out_clk;
 
+  // a write to the tile's set that is still on its way to S3 may drop the head sector, so the port
+  // waits for it. a dropped slot is skipped once its data is in
   assign head_ready = occupancy != 3'd0 && (slot_full[head_slot] || (arrive_valid && arrive_slot == head_slot));
   assign head_select = slot_select[head_slot];
+  assign head_drop = slot_drop[head_slot];
+  assign head_held = send_hold[head_select];
+  assign skip = head_ready && head_drop;
   assign out_load = !mem_wr_valid || mem_wr_ready;
-  assign to_out = out_load && head_ready;
+  assign to_out = out_load && head_ready && !head_drop && !head_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +361,7 @@ module zc_writeback
       mem_wr_last <= 1'b0;
     end else begin
       if (out_load) begin
-        mem_wr_valid <= head_ready;
+        mem_wr_valid <= to_out;
       end
       if (to_out) begin
         mem_wr_last <= slot_last[head_slot];
@@ -348,17 +398,39 @@ module zc_writeback
     done_entry <= port_entry;
   end
 
-  // held writes to the victim set starve the cut-off, so the port is paused after a while
+  // held writes to the victim set starve the cut-off, and writes to the set of the tile being sent
+  // its next transfer, so the port is paused after a while
+  logic       race_quiet;
+  logic       send_wait;
+  logic [2:0] send_cycles;
+  logic       send_quiet;
+
+  assign send_wait = out_load && head_ready && !head_drop && head_held;
+  assign quiet = race_quiet || send_quiet;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_cycles <= '0;
-      quiet <= 1'b0;
+      race_quiet <= 1'b0;
     end else if (race_wait) begin
       wait_cycles <= wait_cycles + 1'b1;
-      quiet <= quiet || wait_cycles == 3'd7;
+      race_quiet <= race_quiet || wait_cycles == 3'd7;
     end else begin
       wait_cycles <= '0;
-      quiet <= 1'b0;
+      race_quiet <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_cycles <= '0;
+      send_quiet <= 1'b0;
+    end else if (send_wait) begin
+      send_cycles <= send_cycles + 1'b1;
+      send_quiet <= send_quiet || send_cycles == 3'd7;
+    end else begin
+      send_cycles <= '0;
+      send_quiet <= 1'b0;
     end
   end
 
