@@ -8,16 +8,12 @@ METAL_FINAL := $(FLOW_WORK)/eco_metal_final
 METAL_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 METAL_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 
-# spare flops that may change clock leaf, from the frozen check's exceptions in the sign-off configuration
-METAL_CONFIG ?= signoff/girvan_zc_eco_metal.toml
-METAL_FROZEN_EXCEPT = $(shell python3 -c 'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"].get("except", [])))' $(METAL_CONFIG))
-
-$(METAL_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(CONE_DIR)/cone.v flow/eco_metal.tcl flow/eco_common.tcl flow/eco_metal.mk $(METAL_CONFIG)
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(CONE_DIR)/cone.v flow/eco_metal.tcl flow/eco_common.tcl flow/eco_metal.mk
 	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
 	cp $(ECO_BASE_SDC) $(METAL_RESULTS)/6_1_fill.sdc
 	$(call RUN, flow/eco_metal.tcl, FLOW_VARIANT=eco_metal ECO_START=$(abspath $(ECO_BASE)) \
 	  ECO_SDC=$(abspath $(ECO_BASE_SDC)) ECO_CONE=$(abspath $(CONE_DIR)/cone.v) ECO_RECORD=$(METAL_REPORTS)/eco_record.txt \
-	  ECO_SETUP_MARGIN=$(METAL_SETUP_MARGIN) ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) ECO_FROZEN_EXCEPT="$(METAL_FROZEN_EXCEPT)")
+	  ECO_SETUP_MARGIN=$(METAL_SETUP_MARGIN) ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN))
 
 $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc

@@ -114,9 +114,83 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the free spare of a master in the pair's clusters nearest to a place. with a preferred cluster, a
-# spare of that cluster is taken while it has one free, since a cone split between the two clusters of a
-# pair that lie apart crosses between them on every gate that changes cluster
+# spares of each master that one pair's change takes
+set needed [dict create SDFHx1_ASAP7_75t_R 2]
+foreach gate $ordered {
+  dict incr needed [lindex $gate 0]
+}
+
+# inputs of the cone that reach each of its nets
+set reach [dict create]
+foreach gate $ordered {
+  lassign $gate master name connections
+  set sources {}
+  dict for {pin net} $connections {
+    if {$pin == "Y"} {
+      continue
+    }
+    if {[dict exists $reach $net]} {
+      lappend sources {*}[dict get $reach $net]
+    } else {
+      lappend sources $net
+    }
+  }
+  dict set reach [dict get $connections Y] [lsort -unique $sources]
+}
+
+# the cluster that takes a pair's whole change: of those that still hold every spare it needs, the one
+# whose worst path from an input of the change to a register that it drives is least late, counting the
+# input's arrival, the required time at the register and the wire through the cluster. the registers of
+# one arbiter can lie far apart, and a cluster beside one of them then leaves the others a long wire on a
+# spare gate. the wire is taken at 1.1 ps per um, as a spare gate drives it at SS.
+proc home_cluster {pair paths} {
+  set clusters [lsort -unique [lmap key [dict keys $::spares] {lindex $key 0}]]
+  set order [concat [list arb${pair}a arb${pair}b] [lsearch -all -inline -not -regexp $clusters "^arb${pair}\[ab\]\$"]]
+  set best {}
+  foreach cluster $order {
+    set whole 1
+    dict for {master count} $::needed {
+      if {![dict exists $::spares "$cluster $master"] || [llength [dict get $::spares "$cluster $master"]] < $count} {
+        set whole 0
+      }
+    }
+    if {!$whole} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    dict for {key insts} $::spares {
+      if {[lindex $key 0] == $cluster} {
+        foreach inst $insts {
+          lassign [centre $inst] ix iy
+          incr x $ix
+          incr y $iy
+          incr count
+        }
+      }
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set latest -1e9
+    foreach path $paths {
+      lassign $path input arrival output required
+      set length [expr {(abs($x - [lindex $input 0]) + abs($y - [lindex $input 1])
+                         + abs($x - [lindex $output 0]) + abs($y - [lindex $output 1])) / double($::dbu)}]
+      set latest [expr {max($latest, $arrival + 1.1 * $length - $required)}]
+    }
+    if {$best == {} || $latest < [lindex $best 0]} {
+      set best [list $latest $cluster]
+    }
+  }
+  if {$best == {}} {
+    utl::error FLW 982 "no cluster holds the whole change of pair $pair"
+  }
+  return [lindex $best 1]
+}
+
+# the free spare of a master nearest to a place, in the preferred cluster while it has one free and
+# otherwise in the pair's own clusters
 proc take_spare {pair master place {preferred {}}} {
   set best {}
   set clusters [list arb${pair}a arb${pair}b]
@@ -185,28 +259,36 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   dict with nets {}
   set name "eco_metal_pair${pair}"
 
-  # count flops nearest to grant_write, on its clock leaf
-  # the frozen check of sign-off lets a spare flop change clock leaf only when its except list names it
-  # and the rest of the pair's change from the first flop's cluster while it has the type
-  set flops {}
-  set home {}
-  foreach bit {0 1} {
-    set flop [take_spare $pair SDFHx1_ASAP7_75t_R [centre $grant_write] $home]
-    if {[[$flop findITerm CLK] getNet] != $clock} {
-      set excepted 0
-      foreach pattern $::env(ECO_FROZEN_EXCEPT) {
-        if {[string match $pattern [$flop getName]]} {
-          set excepted 1
+  # the cluster of the whole change, from the paths of the base's nets through it to the registers that
+  # it drives, on the base's extracted wires
+  set paths {}
+  foreach {port head} [list merge_wins $merge_head write_wins $write_head refuse $refused_head] {
+    set head_pin [get_pins "[[$head getInst] getName]/[[$head getMTerm] getName]"]
+    set required [get_property $head_pin required_max]
+    foreach input [dict get $reach $port] {
+      if {![info exists $input]} {
+        continue
+      }
+      foreach iterm [[set $input] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set arrival [get_property $driver arrival_max]
+          if {$arrival != {} && $required != {}} {
+            lappend paths [list [centre [$iterm getInst]] $arrival [centre [$head getInst]] $required]
+          }
         }
       }
-      if {!$excepted} {
-        utl::error FLW 986 "spare flop [$flop getName] of pair $pair would move to clock leaf [$clock getName], which the frozen check's except list does not allow"
-      }
     }
+  }
+  set home [home_cluster $pair $paths]
+  puts "eco: pair $pair takes its spares from cluster $home"
+
+  # count flops nearest to grant_write
+  # a spare flop keeps the clock leaf that the base gave it, since the frozen check holds the clock tree
+  set flops {}
+  foreach bit {0 1} {
+    set flop [take_spare $pair SDFHx1_ASAP7_75t_R [centre $grant_write] $home]
     lappend flops $flop
-    if {$bit == 0} {
-      regexp {^spare_([a-z]+[0-9]+[ab])_} [$flop getName] -> home
-    }
     lappend registers_held [list "g_pair\[$pair\].u_pair.merge_refusals\[$bit\]" [$flop getName]]
   }
   dict set new_flops $pair $flops
@@ -249,7 +331,6 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 
   foreach {flop next} [list $count_low count_low_next $count_high count_high_next] {
     connect $flop D [dict get $cone_nets $next]
-    connect $flop CLK $clock
   }
   foreach {head port} [list $merge_head merge_wins $write_head write_wins $refused_head refuse] {
     connect [$head getInst] [[$head getMTerm] getName] [dict get $cone_nets $port]
@@ -267,6 +348,9 @@ estimate_parasitics -placement
 set estimate_setup [touched_slack max slow]
 set estimate_hold [touched_slack min fast]
 puts [format "eco: touched paths at %.1f ps setup (slow) and %.1f ps hold (fast) on placement wires" $estimate_setup $estimate_hold]
+set report $::env(REPORTS_DIR)/eco_paths.placement.txt
+report_checks -path_delay max -corner slow -through $touched -group_path_count 12 -endpoint_path_count 1 -digits 1 > $report
+report_checks -path_delay min -corner fast -through $touched -group_path_count 12 -endpoint_path_count 1 -digits 1 >> $report
 if {$estimate_setup < $::env(ECO_SETUP_MARGIN) || $estimate_hold < $::env(ECO_HOLD_MARGIN)} {
   utl::error FLW 983 "the spares miss the margins of $::env(ECO_SETUP_MARGIN) ps setup and $::env(ECO_HOLD_MARGIN) ps hold"
 }

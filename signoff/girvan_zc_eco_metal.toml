@@ -11,8 +11,6 @@ gds = "build/flow/eco_metal_final/girvan_zc.gds"
 [frozen]
 start = "build/flow/final/girvan_zc.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_arb2a_flop0", "spare_arb2a_flop1"]
-reason = "these spare flops hold the count registers of pair 2 and move from their own clock leaf to the leaf that clocks their pair's grant_write. the count flops of pairs 0, 1 and 3 are on that leaf in the base and keep their clock."
 
 [[goal]]
 figure = "eco_cells_added_moved"
