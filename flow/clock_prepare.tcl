@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 
 # clock wires
-# the tree is routed on M5 and above, so its wires are estimated at M5's resistance
+# the tree is routed on M4 to M7, the flow's clock layers, and reaches its pins on M2 and M3, but all
+# of its wires are estimated at M5's values. M5's resistance lies between that of M4 and those of M6
+# and M7.
 set_wire_rc -clock -layer M5
 
 # macros off the tree
