@@ -74,13 +74,14 @@ eco-equiv: $(ECO_FINAL)/girvan_zc.v $(ECO_SRC)/design.json $(ECO_HINTS)/hints.le
 # hand-off views of the revision, as the base's, one corner a session
 ECO_HANDOFF := $(CURDIR)/build/handoff/girvan_zc_eco
 
-$(ECO_HANDOFF)/girvan_zc_%.sdc: $(HANDOFF)/girvan_zc_%.sdc
+$(ECO_HANDOFF)/girvan_zc_func_%.sdc $(ECO_HANDOFF)/girvan_zc_shift_%.sdc: $(ECO_RESULTS)/6_final.odb flow/handoff_sdc.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(SDC_BUDGETS)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_sdc,eco,$*,$(ECO_HANDOFF))
 
-$(ECO_HANDOFF)/girvan_zc_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl $(ECO_HANDOFF)/girvan_zc_func.sdc
+$(ECO_HANDOFF)/girvan_zc_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl $(ECO_HANDOFF)/girvan_zc_func_%.sdc
 	$(call RUN, flow/views.tcl, FLOW_VARIANT=eco FLOW_CORNER=$* FLOW_VIEWS=$(ECO_HANDOFF) \
-	  FLOW_SDC=$(ECO_HANDOFF)/girvan_zc_func.sdc)
+	  FLOW_SDC=$(ECO_HANDOFF)/girvan_zc_func_$*.sdc)
 
 $(ECO_HANDOFF)/girvan_zc.gds: $(ECO_FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
@@ -88,7 +89,7 @@ $(ECO_HANDOFF)/girvan_zc.gds: $(ECO_FINAL)/girvan_zc.def
 
 .PHONY: eco-handoff
 eco-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/girvan_zc_$(corner).lib) \
-  $(ECO_HANDOFF)/girvan_zc_shift.sdc $(ECO_HANDOFF)/girvan_zc.gds
+  $(call handoff_files,$(ECO_HANDOFF)) $(ECO_HANDOFF)/girvan_zc.gds
 	ls -l $(ECO_HANDOFF)
 
 handoff: eco-handoff

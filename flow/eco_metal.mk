@@ -57,13 +57,14 @@ eco-metal-equiv: $(METAL_FINAL)/girvan_zc.v $(ECO_SRC)/design.json $(METAL_HINTS
 # hand-off views, one corner a session
 METAL_HANDOFF := $(CURDIR)/build/handoff/girvan_zc_eco_metal
 
-$(METAL_HANDOFF)/girvan_zc_%.sdc: $(HANDOFF)/girvan_zc_%.sdc
+$(METAL_HANDOFF)/girvan_zc_func_%.sdc $(METAL_HANDOFF)/girvan_zc_shift_%.sdc: $(METAL_RESULTS)/6_final.odb flow/handoff_sdc.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(SDC_BUDGETS)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_sdc,eco_metal,$*,$(METAL_HANDOFF))
 
-$(METAL_HANDOFF)/girvan_zc_%.lib: $(METAL_RESULTS)/6_final.odb flow/views.tcl $(METAL_HANDOFF)/girvan_zc_func.sdc
+$(METAL_HANDOFF)/girvan_zc_%.lib: $(METAL_RESULTS)/6_final.odb flow/views.tcl $(METAL_HANDOFF)/girvan_zc_func_%.sdc
 	$(call RUN, flow/views.tcl, FLOW_VARIANT=eco_metal FLOW_CORNER=$* FLOW_VIEWS=$(METAL_HANDOFF) \
-	  FLOW_SDC=$(METAL_HANDOFF)/girvan_zc_func.sdc)
+	  FLOW_SDC=$(METAL_HANDOFF)/girvan_zc_func_$*.sdc)
 
 $(METAL_HANDOFF)/girvan_zc.gds: $(METAL_FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
@@ -71,7 +72,7 @@ $(METAL_HANDOFF)/girvan_zc.gds: $(METAL_FINAL)/girvan_zc.def
 
 .PHONY: eco-metal-handoff
 eco-metal-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(METAL_HANDOFF)/girvan_zc_$(corner).lib) \
-  $(METAL_HANDOFF)/girvan_zc_shift.sdc $(METAL_HANDOFF)/girvan_zc.gds
+  $(call handoff_files,$(METAL_HANDOFF)) $(METAL_HANDOFF)/girvan_zc.gds
 	ls -l $(METAL_HANDOFF)
 
 handoff: eco-metal-handoff

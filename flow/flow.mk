@@ -242,29 +242,27 @@ ci-equiv: $(PLACED_NETLIST)
 HANDOFF := $(CURDIR)/build/handoff/girvan_zc$(CONFIG_SUFFIX)
 HANDOFF_CORNERS := ss tt ff
 
-# the handed-off constraints stand alone: the budget table is written into them, with the configuration
-# fixed, and the driving cells of the slow library are left out
-HANDOFF_SDC = awk -v config=$(ZC_CONFIG) -v budgets=$(SDC_BUDGETS) \
-  '$$0 == "source " budgets { print "set ZC_CONFIG " config; while ((getline line < budgets) > 0) print line; next } \
-  !/set_driving_cell/' $(1) > $(2)
+# the handed-off constraints stand alone: each corner's files hold the configuration's budgets and the
+# clock arrivals that its port budgets count from, and leave out the driving cells of the slow library
+handoff_sdc = $(call RUN, flow/handoff_sdc.tcl, FLOW_VARIANT=$(1) FLOW_CORNER=$(2) FLOW_VIEWS=$(3) \
+  FLOW_FUNC_SDC=$(abspath $(FUNC_SDC)) FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)))
 
-$(HANDOFF)/girvan_zc_func.sdc: $(FUNC_SDC) $(SDC_BUDGETS)
+$(HANDOFF)/girvan_zc_func_%.sdc $(HANDOFF)/girvan_zc_shift_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(SDC_BUDGETS)
 	@mkdir -p $(@D)
-	$(call HANDOFF_SDC,$<,$@)
+	$(call handoff_sdc,$(FLOW_VARIANT),$*,$(HANDOFF))
 
-$(HANDOFF)/girvan_zc_shift.sdc: $(SHIFT_SDC) $(SDC_BUDGETS)
-	@mkdir -p $(@D)
-	$(call HANDOFF_SDC,$<,$@)
+$(HANDOFF)/girvan_zc_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(HANDOFF)/girvan_zc_func_%.sdc
+	$(call RUN, flow/views.tcl, FLOW_CORNER=$* FLOW_VIEWS=$(HANDOFF) FLOW_SDC=$(HANDOFF)/girvan_zc_func_$*.sdc)
 
-$(HANDOFF)/girvan_zc_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(HANDOFF)/girvan_zc_func.sdc
-	$(call RUN, flow/views.tcl, FLOW_CORNER=$* FLOW_VIEWS=$(HANDOFF) FLOW_SDC=$(HANDOFF)/girvan_zc_func.sdc)
+handoff_files = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1)/girvan_zc_$(mode)_$(corner).sdc))
 
 $(HANDOFF)/girvan_zc.gds: $(FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/girvan_zc.gds $@
 
 .PHONY: handoff views
-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(HANDOFF)/girvan_zc_shift.sdc \
+views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(call handoff_files,$(HANDOFF)) \
   $(HANDOFF)/girvan_zc.gds
 	ls -l $(HANDOFF)
 

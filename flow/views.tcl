@@ -12,7 +12,6 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # parasitics
