@@ -83,13 +83,16 @@ $(ECO_HANDOFF)/girvan_zc_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl $(ECO_
 	$(call RUN, flow/views.tcl, FLOW_VARIANT=eco FLOW_CORNER=$* FLOW_VIEWS=$(ECO_HANDOFF) \
 	  FLOW_SDC=$(ECO_HANDOFF)/girvan_zc_func_$*.sdc)
 
+$(ECO_REPORTS)/handoff_sdc.txt: $(call handoff_files,$(ECO_HANDOFF)) $(ECO_HANDOFF)/girvan_zc_ss.lib scripts/check_handoff_sdc.tcl
+	$(call check_handoff_sdc,$(ECO_HANDOFF))
+
 $(ECO_HANDOFF)/girvan_zc.gds: $(ECO_FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
 	cp $(ECO_FINAL)/girvan_zc.gds $@
 
 .PHONY: eco-handoff
 eco-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/girvan_zc_$(corner).lib) \
-  $(call handoff_files,$(ECO_HANDOFF)) $(ECO_HANDOFF)/girvan_zc.gds
+  $(call handoff_files,$(ECO_HANDOFF)) $(ECO_HANDOFF)/girvan_zc.gds $(ECO_REPORTS)/handoff_sdc.txt
 	ls -l $(ECO_HANDOFF)
 
 handoff: eco-handoff

@@ -66,13 +66,16 @@ $(METAL_HANDOFF)/girvan_zc_%.lib: $(METAL_RESULTS)/6_final.odb flow/views.tcl $(
 	$(call RUN, flow/views.tcl, FLOW_VARIANT=eco_metal FLOW_CORNER=$* FLOW_VIEWS=$(METAL_HANDOFF) \
 	  FLOW_SDC=$(METAL_HANDOFF)/girvan_zc_func_$*.sdc)
 
+$(METAL_REPORTS)/handoff_sdc.txt: $(call handoff_files,$(METAL_HANDOFF)) $(METAL_HANDOFF)/girvan_zc_ss.lib scripts/check_handoff_sdc.tcl
+	$(call check_handoff_sdc,$(METAL_HANDOFF))
+
 $(METAL_HANDOFF)/girvan_zc.gds: $(METAL_FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
 	cp $(METAL_FINAL)/girvan_zc.gds $@
 
 .PHONY: eco-metal-handoff
 eco-metal-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(METAL_HANDOFF)/girvan_zc_$(corner).lib) \
-  $(call handoff_files,$(METAL_HANDOFF)) $(METAL_HANDOFF)/girvan_zc.gds
+  $(call handoff_files,$(METAL_HANDOFF)) $(METAL_HANDOFF)/girvan_zc.gds $(METAL_REPORTS)/handoff_sdc.txt
 	ls -l $(METAL_HANDOFF)
 
 handoff: eco-metal-handoff

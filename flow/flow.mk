@@ -257,13 +257,38 @@ $(HANDOFF)/girvan_zc_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(HANDOFF)/gir
 
 handoff_files = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1)/girvan_zc_$(mode)_$(corner).sdc))
 
+# each handed-off file in the timer with only the views and the kit's libraries of its corner, in a
+# clean environment. it fails on an error or warning while the file is read, and on a functional file
+# that leaves scan_en free.
+HANDOFF_LIB_CORNER_ss := SS
+HANDOFF_LIB_CORNER_tt := TT
+HANDOFF_LIB_CORNER_ff := FF
+handoff_libs = $(foreach vt,R L SL,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib)) $(MACRO_LIBS)
+
+define check_handoff_sdc
+	@mkdir -p $(@D)
+	@rm -f $@.log
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),env -i PATH="$$PATH" CHECK_VIEWS=$(1) CHECK_MODE=$(mode) \
+	  CHECK_SDC=$(1)/girvan_zc_$(mode)_$(corner).sdc CHECK_LIBS="$(call handoff_libs,$(HANDOFF_LIB_CORNER_$(corner)))" \
+	  sta -no_init -no_splash -exit $(CURDIR)/scripts/check_handoff_sdc.tcl >> $@.log 2>&1 || status=1; )) \
+	grep '^handoff sdc' $@.log; \
+	if [ $$status != 0 ]; then echo "handoff sdc: see $@.log"; exit 1; fi
+	@mv $@.log $@
+endef
+
+$(REPORTS)/handoff_sdc.txt: $(call handoff_files,$(HANDOFF)) $(HANDOFF)/girvan_zc_ss.lib scripts/check_handoff_sdc.tcl
+	$(call check_handoff_sdc,$(HANDOFF))
+
 $(HANDOFF)/girvan_zc.gds: $(FINAL)/girvan_zc.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/girvan_zc.gds $@
 
 .PHONY: handoff views
 views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/girvan_zc_$(corner).lib) $(call handoff_files,$(HANDOFF)) \
-  $(HANDOFF)/girvan_zc.gds
+  $(HANDOFF)/girvan_zc.gds $(REPORTS)/handoff_sdc.txt
 	ls -l $(HANDOFF)
 
 handoff: views
