@@ -221,7 +221,7 @@ Item                Both revisions
 ==================  ============================================================================
 Ports and pins      Names, widths, edges, layers and positions
 Outline             Die, core, macros and the abstract's blockages
-Constraints         The same SDC files of ``func`` and ``shift``, so the same clocks, port
+Constraints         The same constraints of ``func`` and ``shift``, so the same clocks, port
                     budgets and exceptions
 Clocks and resets   Clock ports and periods, reset rules, and the outcome of each reset
 Memory side         The whole contract above, with the writeback at one sector per cycle and
@@ -249,11 +249,18 @@ Hand-off views
 grade's, and ``build/handoff/girvan_zc_eco/`` and ``build/handoff/girvan_zc_eco_metal/`` from the databases
 that the two ECO scripts leave. Each form of the
 change therefore has its GDS, abstract, timing models, netlist and parasitics written from its own layout.
-``make handoff-1g25``, ``make eco-handoff`` and ``make eco-metal-handoff`` build one folder alone. The SDC
-files of the base and the two forms of the change are the same, because the change keeps the constraints.
-The grade's carry its own period and port budgets. Each SDC file holds its budget table, so it stands alone. The GDS of ``girvan_zc_eco_metal`` places the same
-cells as the base's at the same places, which the frozen check's base layers item holds (run s1), so it
-differs from the base's only in its wires and vias.
+``make handoff-1g25``, ``make eco-handoff`` and ``make eco-metal-handoff`` build one folder alone. The GDS
+of ``girvan_zc_eco_metal`` places the same cells as the base's at the same places, which the frozen check's
+base layers item holds (run s1), so it differs from the base's only in its wires and vias.
+
+The SDC files are written from the block's constraints for each mode and corner, and read in a standard
+timer with only the views and the kit's libraries. Each holds its configuration's period and port budgets,
+holds ``scan_en`` at 0 in ``func`` as sign-off does, and propagates the clocks. Each port delay counts from
+the clock arrival at the register nearest the mean arrival at that corner, taken on the configuration's own
+layout with an ideal edge at the clock port, late for maximum delays and early for minimum delays as at
+sign-off. The two forms of the change therefore carry arrivals of their own. ``make handoff`` reads every
+file so in OpenSTA, in a clean environment, and fails on any error or warning, or on a ``func`` file that
+leaves ``scan_en`` free.
 
 =========  ==================================  =================================================
 View       File                                Contents
@@ -268,8 +275,9 @@ Netlist    ``girvan_zc.v``                     Routed netlist with scan chains, 
                                                fill
 SPEF       ``girvan_zc.spef``                  Parasitics of the routed layout. The kit gives one
                                                set of extraction rules, so it serves every corner.
-SDC        ``girvan_zc_func.sdc``,             Block constraints for each mode
-           ``girvan_zc_shift.sdc``
+SDC        ``girvan_zc_func_ss.sdc``,          Block constraints of each mode at SS, TT and FF,
+           ``girvan_zc_shift_ss.sdc``, and     each read with the views of its corner
+           the same for ``tt`` and ``ff``
 =========  ==================================  =================================================
 
 The constraints and the timing models name no driving cell, so the parent's own drivers are not counted
