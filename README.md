@@ -168,6 +168,7 @@ The project needs these, which the machine's image provides unless the table say
 | what | targets |
 |---|---|
 | OpenROAD-flow-scripts with its asap7 platform, OpenROAD, Perl, Python 3 | every layout target, `ci`, `signoff`, `handoff` |
+| OpenSTA (`sta`) | `handoff`, which reads every handed-off SDC file in it |
 | the installed sign-off command `signoff` | `ci`, `early`, `signoff` |
 | the team's synthesis, layout, simulation and equivalence tools, which `tools/` names and describes (`tools/README.rst`) | every target but `model` and `picture` |
 | Verilator | `ci`, `signoff` (the sign-off command runs the bench in it) |
