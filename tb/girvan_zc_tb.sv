@@ -3201,6 +3201,10 @@ module girvan_zc_tb #(
   localparam int HIT_HOLD_BOUND = 24;
   localparam int HIT_STREAM_ANSWER_BOUND = 10 * HIT_HOLD_BOUND + 120;
   localparam int HIT_STREAM_GAP_BOUND = HIT_HOLD_BOUND;
+  // the port pauses for three cycles at the eighth refusal on a pair since it last served one, and the
+  // slots before and during a pause give at most three of those refusals, so two pauses start at least
+  // eleven cycles apart, one less where a drop of req_ready for another cause runs into a pause
+  localparam int HIT_PAUSE_SPACING = 10;
 
   tile_t stream_hits [$];
   tile_t stream_miss = 0;
@@ -3212,6 +3216,8 @@ module girvan_zc_tb #(
   int stream_miss_beats = 0;
   longint stream_last_accept = -1;
   longint stream_victim_edges [$];
+  longint stream_pauses [$];
+  int stream_low_run = 0;
 
   // sampled between edges, so the handshakes seen here complete at the next edge
   always @(negedge clk)
@@ -3221,6 +3227,12 @@ module girvan_zc_tb #(
         if (!req_write && req_tile == stream_miss && stream_miss_accepted < 0)
           stream_miss_accepted = cycle + 1;
       end
+      if (!req_ready) begin
+        stream_low_run++;
+        if (stream_low_run == 3)
+          stream_pauses.push_back(cycle - 2);
+      end else
+        stream_low_run = 0;
       if (rsp_valid && rsp_tile == stream_miss) begin
         stream_miss_beats++;
         stream_miss_answered = cycle;
@@ -3289,6 +3301,8 @@ module girvan_zc_tb #(
     stream_miss_answered = -1;
     stream_miss_beats = 0;
     stream_victim_edges.delete();
+    stream_pauses.delete();
+    stream_low_run = 0;
     stream_miss_watch = 1;
     start = cycle;
     while (cycle - start < HIT_STREAM_CYCLES) begin
@@ -3339,6 +3353,28 @@ module girvan_zc_tb #(
                        stream_end));
       if (gap > HIT_STREAM_GAP_BOUND)
         fail($sformatf("%s: %0d cycles between two transfers of the victim, bound %0d", what, gap, HIT_STREAM_GAP_BOUND));
+    end
+
+    // pauses of the port while the miss waits
+    begin
+      longint window_end = stream_miss_answered;
+      longint previous = -1;
+      longint closest = -1;
+      int pauses = 0;
+      if (dirty_victim && stream_victim_edges.size() > 0)
+        window_end = stream_victim_edges[stream_victim_edges.size() - 1];
+      foreach (stream_pauses[index])
+        if (stream_pauses[index] >= stream_miss_accepted && stream_pauses[index] <= window_end) begin
+          pauses++;
+          if (previous >= 0 && (closest < 0 || stream_pauses[index] - previous < closest))
+            closest = stream_pauses[index] - previous;
+          previous = stream_pauses[index];
+        end
+      $display("%s: %0d pauses of req_ready from edge %0d to %0d, the closest two %0d cycles apart", what, pauses,
+               stream_miss_accepted, window_end, closest);
+      if (closest >= 0 && closest < HIT_PAUSE_SPACING)
+        fail($sformatf("%s: two pauses of req_ready %0d cycles apart, at least %0d expected", what, closest,
+                       HIT_PAUSE_SPACING));
     end
 
     // data after the stream
