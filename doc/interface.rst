@@ -136,7 +136,10 @@ cycle, and the beats leave one cycle later. In the base revision only a writebac
 write. In the second revision a fill merge refused twice in a row can also do so (see `Same bank pair`_). A
 parked read answers after its fill completes, with no fixed bound on its latency. Every accepted read is
 answered, provided the memory returns what is requested and, in the base revision, depth-test writes leave
-the merges of its fill a free cycle on their pairs.
+the merges of its fill a free cycle on their pairs. Hit reads hold a writeback sector read or a fill merge
+off its bank pair for at most 24 cycles in either revision. Once hit reads have refused such an operation
+eight times on one pair since that pair last served one, ``req_ready`` falls for three cycles and no internal
+operation enters, which leaves every pair free for at least two cycles in a row.
 
 After a read that names both halves is accepted, ``req_ready`` is 0 for the next cycle. In a stream of hits
 that change no code or valid bit, with no writeback and no fill pending, ``req_ready`` stays 1 apart from
@@ -151,7 +154,10 @@ those cycles, which gives four sectors per cycle.
 * while the free fill entries, or the free waiter slots, do not exceed the requests that may still claim one,
 * while a refused write holds the pipeline, and for one cycle after it when a request was accepted at the
   stalled edge,
-* while a fill completion is retried, and while a writeback cut-off has waited more than eight cycles,
+* for three cycles once hit reads have refused a writeback sector read or a fill merge eight times on one
+  bank pair since that pair last served one,
+* while a fill completion is retried, while a writeback cut-off has waited more than eight cycles, and while
+  the next writeback transfer has waited more than eight cycles for writes to the set of its tile,
 * during reset.
 
 
@@ -185,7 +191,9 @@ A writeback sends one sector per transfer on ``mem_wr``. The transfers of one ti
 transfer of another tile between them. A writeback is accepted when its last transfer completes. It sends each
 sector in its set exactly once, in any order, and ``mem_wr_sector`` names the sector of each transfer.
 ``mem_wr_last`` marks the last transfer of the tile, which need not carry the highest sector of the set. A
-victim with no dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. The
+victim with no dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. A
+write that drops the whole set after the cut-off still leaves its lowest sector to be sent (see `Writeback
+and refetch`_). The
 block can offer one writeback sector in every cycle, and the next tile may follow the last transfer of a tile
 in the next cycle.
 
@@ -333,8 +341,9 @@ Same bank pair
 
 A pair serves one sector per cycle and grants a hit read, then a writeback read, then a depth-test write, then
 a fill merge. A refused depth-test write waits with the requests behind it. Two hit reads do not meet on a
-pair. In the base revision a fill merge waits for as long as hit reads, writeback reads and depth-test writes
-take its pair in each cycle, and the parked reads of its entry wait with it.
+pair. In the base revision a fill merge waits for as long as writeback reads and depth-test writes take its
+pair in each cycle, and the parked reads of its entry wait with it. Hit reads hold it for a bounded time only
+(see `Hits and latency`_).
 
 The second revision, ``girvan_zc_eco``, bounds that wait. A merge that has been refused in the two cycles
 before ranks between the writeback read and the depth-test write:
@@ -398,14 +407,24 @@ reads may follow the cut-off by any number of cycles, and the line does not chan
 every write that reaches S1 after the cut-off parks. The check at S1 compares the set only, so a write to
 another tile of the same set also delays the cut-off and counts as a race stall.
 
+A write to the victim tile after the cut-off still narrows the set. Every sector above the live count of its
+code leaves the writeback unless it is already offered on ``mem_wr`` when the write is accepted, because an
+offered payload stays until its transfer. The lowest sector of the set is the one exception. It is sent last
+and is never dropped, so a writeback that has offered a transfer always has one left to carry
+``mem_wr_last``, and a write that drops the whole set leaves that sector alone to be sent. A transfer of a
+tile is not offered while a write to the set of the tile is in S0 or S1, or one that parks on the tile is in
+S2.
+
 =============================================  ==============================================================
 Case                                           Outcome
 =============================================  ==============================================================
 Write that reached S1 before the cut-off       It is in the writeback.
 Recompression before the cut-off               The set follows the new code. Dropped sectors are not sent.
-Write or recompression after the cut-off       It parks in a new fill entry and is not in this writeback,
-                                               also when it comes before the first sector read. The set
-                                               and the data sent stay as fixed.
+Write or recompression after the cut-off       It parks in a new fill entry, and its data is not in this
+                                               writeback. The sectors that its code drops are not sent,
+                                               except one already offered when it is accepted and the
+                                               lowest sector of the set. The data of the others stays as
+                                               fixed.
 Write to a clean victim                        It parks in a new fill entry.
 Read of the victim tile before the handover    It hits the old line while the tile has no fill entry.
 Refetch of the victim tile                     The fill entry waits until the writeback is accepted and the

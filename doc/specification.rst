@@ -210,6 +210,16 @@ at that edge goes into the skid buffer. The delay counts as a bank conflict. Two
 pair, because only one request enters per cycle and the second beat of a read has the pairs to itself. The
 later change alters this order (see `Later change`_).
 
+Hit reads rank first and are never refused, so the request unit keeps a stream of them from holding a
+writeback read or a merge without end. For each pair it counts the cycles in which a hit read in S2 takes the
+pair while a writeback read or a merge waits for it, and it clears the count when the pair serves either. At
+the eighth such cycle the port and the internal operations stay out of S0 for three slots, and S2 then holds
+no read for at least two cycles in a row, the first of which may still be the second beat of a read of both
+halves. A writeback read presented in every other cycle meets one of them, and a waiting merge takes the
+other when the writeback read takes the first. A hit read therefore holds a writeback read or a merge for at
+most 24 cycles, in both revisions. A stream with nothing waiting loses no slot, so the hit rate of a
+resident stream stays at four sectors per cycle.
+
 
 Fills
 =====
@@ -356,6 +366,16 @@ of S1 compares the set only, which keeps it off the tag-compare path. The first 
 number of cycles after the cut-off, when a slot and its pair are free. A write that reaches S1 after the
 cut-off finds the line past its cut-off and parks, so the line holds still until its sectors are read.
 
+A write that parks on a line past its cut-off still narrows that victim's set. From S2 it names the set, way
+and code to the writeback, which takes the sectors above the code's live count out of those still to be read
+and marks the reserved slots that hold them. The port skips a marked slot once its data is in, and sends
+nothing for it. The lowest sector of the set is read last and is never taken out, so a transfer already
+offered without ``mem_wr_last`` always has one to follow it. A write that drops every sector of the set
+therefore still leaves that one to be sent. The port register does not load a sector of a victim while a
+write to the victim's set is in S0, in the skid buffer or in S1, or a narrowing write for it is in S2, because
+such a write could still drop that sector. Each write to the set costs the stream up to three port cycles in
+this way, and a wait of more than eight cycles pauses the request port, as for the cut-off.
+
 The cut-off of a victim may be taken in the cycle in which the writeback reserves the last sector read of the
 victim ahead, and it needs a free tile register (see below). A cut-off that has waited more than eight cycles
 for writes pauses the port until it is taken, because a run of writes to the set could otherwise hold it
@@ -385,7 +405,8 @@ In each cycle the read stage loads its request register with one of these, in th
 
 #. the read presented in the cycle before, when its pair refused it, with its own slot,
 #. a new read, when a slot is free and the victim has a sector left on a pair other than the one presented in
-   this cycle, which takes the lowest such sector and the next slot in turn,
+   this cycle, which takes the lowest such sector, leaving the lowest sector of the set for last, and the next
+   slot in turn,
 #. nothing.
 
 The pair arbiter refuses the writeback a pair that it granted to the writeback in the cycle before. The read
@@ -409,7 +430,7 @@ d+4         On the port, and its slot is free for the choice of this cycle
 A slot is held for the choices of four cycles, so four slots sustain one read per cycle. Three would give
 three sectors every four cycles, and without the load of arriving data straight into the port register five
 slots would be needed. The number of reserved slots not yet loaded into the port register is counted from
-registers only, as the reservations less the transfers and the port's own valid bit. ``mem_wr_ready``
+registers only, as the reservations less the transfers, the skipped slots and the port's own valid bit. ``mem_wr_ready``
 therefore feeds only the enables of the port registers and the flops that record a transfer and the last
 transfer, as the north port budget assumes.
 
@@ -960,7 +981,7 @@ Clock tree and scan
 -------------------
 
 The clock enters at the middle of the south edge. A trunk on M7 reaches the centre of the die, and the tree is
-built on M5 and M6 with double width and spacing on the trunk. Register groups load through clock gates behind
+routed on M4 to M7 with double width and spacing on the trunk. Register groups load through clock gates behind
 ``zc_clock_gate``, whose test enable is ``scan_en``.
 
 There are 32 scan chains. Chains 0 to 30 hold the ``clk`` registers and are balanced within 1%. At four
@@ -1294,23 +1315,24 @@ that change. Synthesis maps this module onto the spare gate types alone, with 10
 every output, which gives 18 gates for each pair. The script reads that netlist and builds each of its
 gates from a spare:
 
-#. The pair's two count flops are the free spare flops of its two arbiter clusters nearest to its
-   ``grant_write`` register.
-#. Each gate, in order from the inputs to the outputs, takes the free spare of its type nearest to the
-   mean place of the pins it joins that are already placed (the base's drivers and loads and the spares
-   chosen before it), from the cluster of the first count flop while that cluster has one of the type,
-   and otherwise from the pair's other cluster. Spares from farther clusters would put long wires inside
-   the cone, which no repair could buffer. Where a pair's two clusters lie apart, a gate taken from the
-   other cluster adds a crossing between them: on the base of release 1.3, whose clusters of pair 3 lie
-   35 um apart, a choice from both clusters by distance alone crossed twice on the path into a count flop
-   and left the touched paths at -13.9 ps on placement wires and +5.6 ps routed, against +108.4 and
-   +124.4 ps with the cluster kept (run rec13b, ``runs/retire_slots.rst``).
+#. The pair's whole change comes from one cluster that still holds every spare it needs, among all 38.
+   It is the one whose worst path from an input of the change to a register that the change drives is
+   least late, counted from the input's arrival and the register's required time on the base's extracted
+   wires, with the wire through the cluster at 1.1 ps per um, and the pair's own two clusters come first
+   on a tie. A pair's registers can lie on both sides of the macro row, and a cluster beside one of them
+   then leaves the others a long wire on a spare gate. Spares from several clusters would put long wires
+   inside the cone, which no repair could buffer.
+#. The pair's two count flops are the free spare flops of that cluster nearest to its ``grant_write``
+   register.
+#. Each gate, in order from the inputs to the outputs, takes the free spare of its type in that cluster
+   nearest to the mean place of the pins it joins that are already placed (the base's drivers and loads
+   and the spares chosen before it).
 #. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
    and the D pins of ``merge_grant``, ``grant_write`` and ``refused``, at the head of any hold buffers in
    front of them, move to the new next states.
-#. The count flops take the clock leaf net of the pair's ``grant_write`` and join a scan chain as in the
-   all-layer revision, ahead of the nearest chain flop of a chain that no other pair joins, with that flop's
-   scan enable.
+#. The count flops keep the clock leaf that the base gave them and join a scan chain as in the all-layer
+   revision, ahead of the nearest chain flop of a chain that no other pair joins, with that flop's scan
+   enable.
 
 Before any wire changes, the touched paths are timed on placement wires, and the script stops when they
 miss ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (20 ps and 8 ps), since there is no repair step. The nets
@@ -1320,22 +1342,18 @@ registers are recorded before and after the change. ``eco_record.txt`` in the va
 spares used by type, the nets routed again and the layers that changed.
 
 The frozen check of ``signoff/girvan_zc_eco_metal.toml`` holds the base layers, the placement, the clock
-tree, the pins, their order and the outline to the base's final database. Its exceptions name the spare
-flops that leave their own clock leaf for the leaf of their pair's ``grant_write``. On the base of run s1
-these were the four count flops of pairs 2 and 3, since the count flops of pairs 0 and 1 were on that leaf
-in the base. On the base of release 1.3 they are the two count flops of pair 2. The script reads the list from the configuration and stops before it moves any other spare
-flop to a new clock leaf. The equivalence checker proves the
+tree, the pins, their order and the outline to the base's final database, with no exception, because no
+spare flop changes its clock leaf. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 
-On the base of run s1 the change uses 80 spares: 8 flops, 20 inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3,
-4 NAND2, 4 AND4 and 4 OAI21. It routes 128 nets again. On extracted wires the paths through the spares
-keep +104.5 ps of setup at SS and +32.1 ps of hold at FF, and the paths into the changed data pins went
-from +221.6 and +61.9 ps before the change to +104.5 and +49.4 ps (run m1, ``runs/eco_metal.rst``). On
-the base of release 1.3 it uses the same 80 spares by type and routes 122 nets again. The paths through
-the spares keep +108.4 ps of setup on placement wires and +124.4 ps on extracted wires, and +34.4 ps of
-hold, and the paths into the changed data pins went from +243.2 and +47.9 ps to +124.4 and +52.0 ps (run
-rec13c, ``runs/retire_slots.rst``).
+On the base of this release pairs 0 and 1 take clusters beside their arbiters (``arb0a`` and ``arb0b``),
+and pairs 2 and 3, whose merge and write grants lie about 75 um apart, take the two clusters at the request
+pipeline's control between them (``request0`` and ``request1``). The change uses 80 spares: 8 flops, 20
+inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3, 4 NAND2, 4 AND4 and 4 OAI21. It routes 120 nets again. The
+paths through the spares keep +26.7 ps of setup on placement wires and +49.1 ps on extracted wires, and
++28.7 ps of hold, and the paths into the changed data pins went from +182.2 and +48.8 ps to +49.1 and +50.6 ps (run
+rec14, ``runs/repairs.rst``).
 
 
 Verification
@@ -1675,14 +1693,14 @@ Known weaknesses
 ----------------
 
 * Timing at placement is short of closure (see `Measured at placement`_).
-* Hit reads on all four pairs can starve fill merges and writeback reads, since they rank first. Progress
-  relies on ``req_ready`` falling once the fill entries run out.
-* Hit reads on one pair in every other cycle hold the writeback for as long as they last, because a refused
-  writeback read is presented again exactly two cycles after its refusal and meets the next hit each time.
-  ``test=writeback`` sees the port empty for up to 50 cycles under 24 such reads. Retries spaced two and
-  three cycles apart would end this, but the delayed read would need a second request register beside the
-  retry of the read behind it, so the change was left out.
-* Each hit read that refuses a writeback read costs the stream two port cycles.
+* Each hit read that refuses a writeback read costs the stream two port cycles, and a stream of hits that
+  keeps a writeback read or a merge waiting loses three slots at every eighth refusal.
+* A write that drops every sector of a victim after its cut-off still sends the lowest sector of the set, with
+  ``mem_wr_last``, also when no transfer of the victim was offered yet. The requirement asks for the new set,
+  which is then empty. Only a transfer already offered needs a follower, but a victim taken out of the slots
+  without any transfer would need an acceptance path of its own.
+* A write to the set of a tile that is being written back holds its next transfer for up to three cycles,
+  also when it writes another tile of the set, because the check before S2 compares the set only.
 * While a writeback streams, each four-sector depth-test write is refused once and two-sector writes are
   refused in about half of their cycles (see `Arbitration`_). ``test=writeback`` measures 375 and 500 writes
   per 1,000 cycles, where the port alone takes two requests in three cycles while the victim holds a fill
@@ -1720,18 +1738,12 @@ Known weaknesses
   two apart. ``+test=merge_forward`` fails for this reason (see `Checks of the revision`_).
 * The port checks of the revision's cases do not see the exact count, and a merge that took the pair after
   one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
-* The metal-only revision takes its spares from the pair's own two arbiter clusters, which hold the change
-  twice over. After it, each pair keeps about one cluster's worth beside it (26 spares, two of them flops), so
-  a second metal change of the same arbiter would have to be mapped onto what is left or reach the grid
-  clusters, with longer wires.
-* The frozen check of the metal-only revision excepts by name the spare flops that change clock leaf, four
-  on the base of release 1.1 and two on that of release 1.3. The script chooses its flops by distance and
-  stops when a flop it would move is not on that list, so a new base can need a new list before the change
-  runs. A layout of the 1.3 RTL in the working build (run l4) moved none, and the release's base, laid out
-  after the slot registers were regrouped (commit c5291cb), moves the two of pair 2.
-* The metal-only change routes again the clock leaf nets that gain or lose a count flop, so those leaves'
-  wires differ from the base's, within the frozen check's clock tree, which compares cells, places and
-  sinks.
+* The metal-only revision takes each pair's change from one cluster, which its place estimate chooses
+  before any wire is drawn. On the base of this release it uses both clusters at the request pipeline's
+  control, so a second metal change of pairs 2 and 3 would have to reach the grid clusters, with longer
+  wires.
+* The count flops of the metal-only revision keep the clock leaf of their spare cluster, which is not the
+  leaf of their pair's ``grant_write``, so the count paths see the skew between the two leaves.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
   estimate. The routed touched paths keep more than 100 ps of setup slack (run m1).
 * The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate was its worst
