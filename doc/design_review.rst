@@ -396,11 +396,13 @@ with what the design does about it. Rows W10 to W15 are cases that the plan hand
      - Hit reads on one pair in every other cycle refuse each retry of one writeback read, because a retry
        always follows its refusal by two cycles. The slots fill and the port stays empty while the hits last.
      - Minor
-     - None in the RTL. Retries spaced two and three cycles apart need a second request register to hold the
-       delayed read while the read behind it is retried, which is more than a few gates. The case is listed
-       in the known weaknesses beside the starvation by hit reads on all four pairs.
-     - ``test=writeback`` (24 hit reads every other cycle on each pair and phase: the port waits up to 50
-       cycles, then the victim completes with its data)
+     - The request unit counts the refusals by hit reads on each pair and pauses the port for three cycles at
+       the eighth since the pair last served a writeback read or a merge, which leaves every pair free for
+       two cycles in a row (specification, Arbitration). The same count ends the starvation by hit reads on
+       all four pairs.
+     - ``test=writeback`` (24 hit reads every other cycle on each pair and phase: the longest empty port is
+       0 cycles, and the victim completes with its data), the hit-stream cases of ``+hit_stream`` at 4 and
+       12 entries in both revisions (``make bench-sizes``)
    * - W4
      - The pair rule and retries change the order of the sectors within a tile, so ``mem_wr_last`` is not
        always on the highest sector.

@@ -126,7 +126,7 @@ keeps state per id must free it within that time. Requests still leave at most e
 
 The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
 write direction of the channel, except that each hit read that refuses one of its sector reads costs two such
-cycles. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
+cycles, and each write to the set of the tile being sent can hold its next transfer for up to three. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
 eight sectors (``test=writeback``, run s1). The transfers of one tile are never interleaved with those of
 another tile, and the next tile may follow in the cycle after the last transfer. The sectors of a tile come
 in any order. ``mem_wr_sector`` names each one, and ``mem_wr_last`` marks the last transfer of the tile rather
@@ -261,6 +261,13 @@ layout with an ideal edge at the clock port, late for maximum delays and early f
 sign-off. The two forms of the change therefore carry arrivals of their own. ``make handoff`` reads every
 file so in OpenSTA, in a clean environment, and fails on any error or warning, or on a ``func`` file that
 leaves ``scan_en`` free.
+
+The files set no driving cell, so the parent's own drivers must be timed at the inputs. Sign-off drives each
+input with a BUFx2, and with an ideal input edge the hold at the ``mem_rd_data`` inputs at FF reads -12.7 ps
+in the base. The SPEF view is the flow's own extraction, which sign-off does not use. With the SPEF view and
+the BUFx2 drivers, that hold reads +9.9 ps against +4.7 ps at sign-off, and other port groups differ by up to
+about 27 ps (run h1, ``runs/repairs.rst``). A parent that times hold at the ports against the views must keep
+that difference in hand.
 
 =========  ==================================  =================================================
 View       File                                Contents
