@@ -224,6 +224,50 @@ dict for {group macros} $groups {
 }
 estimate_parasitics -placement
 
+# late clock gates
+# the enable of a gate that a port drives is timed against the port registers' mean clock, while the
+# gate's own clock pin sits at the top of its branch. in the grade the writeback's output gate, whose
+# enable follows mem_wr_ready, sees its clock about 165 ps ahead of that mean at SS, and its registers
+# arrive about 15 ps ahead of it once routed. each gate named in LATE_CLOCK_GATES takes its clock through
+# one BUFx2, which moves it and its registers about 25 ps later at SS and keeps the registers inside the
+# port clock limit of 30 ps.
+proc gated_arrival {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+}
+
+if {[info exists ::env(LATE_CLOCK_GATES)]} {
+  foreach name $::env(LATE_CLOCK_GATES) {
+    set gate [$block findInst $name]
+    if {$gate == "NULL"} {
+      utl::error FLW 990 "no clock gate $name"
+    }
+    set before [gated_arrival $gate]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "$name/CLK"] \
+      -buffer_name late_clock_[regsub -all {[^A-Za-z0-9]+} $name _]_0 -net_name late_clock_net_0]
+    set_dont_touch [$buffer getName]
+    estimate_parasitics -placement
+    puts [format "clock tree: %s takes its clock through %s, its registers at %.1f ps from %.1f ps, against the registers' mean of %.1f ps" \
+      $name [$buffer getName] [gated_arrival $gate] $before $register_arrival]
+  }
+}
+
 # constraints behind the tree
 # the port budgets now count from the registers' mean clock arrival at each corner
 set ::clock_tree_built 1

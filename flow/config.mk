@@ -86,6 +86,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -apply_ndr none -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+ifeq ($(FLOW_VARIANT),1g25)
+export LATE_CLOCK_GATES = u_writeback.u_out_gate.u_cell
+endif
 export CLOCKED_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
