@@ -229,8 +229,8 @@ estimate_parasitics -placement
 # gate's own clock pin sits at the top of its branch. in the grade the writeback's output gate, whose
 # enable follows mem_wr_ready, sees its clock about 165 ps ahead of that mean at SS, and its registers
 # arrive about 15 ps ahead of it once routed. each gate named in LATE_CLOCK_GATES takes its clock through
-# one BUFx2, which moves it and its registers about 25 ps later at SS and keeps the registers inside the
-# port clock limit of 30 ps.
+# one SLVT BUFx2, which moves it and its registers about 20 ps later at SS. an LVT BUFx2 moved them 25 ps
+# and put them 33 ps past the mean, outside the port clock limit of 30 ps.
 proc gated_arrival {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -259,7 +259,7 @@ if {[info exists ::env(LATE_CLOCK_GATES)]} {
       utl::error FLW 990 "no clock gate $name"
     }
     set before [gated_arrival $gate]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "$name/CLK"] \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list "$name/CLK"] \
       -buffer_name late_clock_[regsub -all {[^A-Za-z0-9]+} $name _]_0 -net_name late_clock_net_0]
     set_dont_touch [$buffer getName]
     estimate_parasitics -placement
