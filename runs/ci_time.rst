@@ -97,3 +97,10 @@ started later, compared them and passed.
 Run ci16 checked commit 51cb6fe, the state after the record runs, in the same way at scheduling priority 19,
 while the release run rel13 held two layout and sign-off runs on 12 threads. It passed in 14.0 minutes,
 with the lock group passing in every sign-off run.
+
+The repairs after release 1.3 add ``make bench-sizes`` (the hit-stream and recompression cases at 4 and 12
+fill entries in both revisions, eight simulations) as a ninth part. Run ci1 ran ``make ci`` in the working
+tree in 14.0 minutes and passed. Run ci17 checked commit 47b7d90 on a clean clone with an empty HOME, as
+``.ci/run``, while the grade's record run rec14g held a sign-off on six threads. It passed in 14.3 minutes,
+with the eight cases of ``make bench-sizes``, the 17 of the fill bench, the four sign-off runs at SIGNOFF
+PARTIAL and the proof EQUIVALENT. The mutant group of the base's function run ended at 855 s.
