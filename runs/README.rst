@@ -607,6 +607,77 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 (0 judged markers)
      - 13,038.7 base, 13,132.3 grade (sign-off)
      - release_1_3.rst
+   * - w1
+     - commit d1b30e2 and its flow, working build, 8 threads
+     - routed base and grade, ``girvan_zc_eco``; the metal-only form first stops in its script (FLW-0983)
+     - +42.0 base, -7.5 grade (flow), +33.5 ``girvan_zc_eco`` touched paths
+     - 0 base
+     - +7.8 base, +8.1 grade (flow)
+     - n/a
+     - n/a
+     - n/a
+     - repairs.rst
+   * - w2
+     - commit 47b7d90, working build, the grade's output gate behind an LVT BUFx2
+     - routed grade, sign-off slack group alone
+     - +3.4 (flow), +5.9 (sign-off)
+     - 0
+     - +8.1 (flow), +6.3 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - repairs.rst
+   * - w3
+     - commit fb84187, working build, the buffer in SLVT
+     - routed grade, sign-off slack group alone, port clocks
+     - +9.9 (flow), +18.2 (sign-off)
+     - 0
+     - +7.7 (flow), +2.7 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - repairs.rst
+   * - rec14
+     - commit 2529913, clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS and whole sign-off of base, ``girvan_zc_eco`` and ``girvan_zc_eco_metal``; the grade fails its
+       slack group and is stopped
+     - +57.3 base, +54.5 ``girvan_zc_eco``, +56.0 ``girvan_zc_eco_metal`` (sign-off)
+     - 0
+     - +3.1, +2.3 and +2.3 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 12,946.6 base (sign-off)
+     - repairs.rst
+   * - rec14g
+     - commit 47b7d90, clean clone, ``make signoff-1g25 SIGNOFF_FLAGS=--record``
+     - GDS and whole sign-off of the grade; the own check of the port clocks fails at SS (33.1 ps)
+     - +5.9 (sign-off)
+     - 0
+     - +6.3 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 13,188.6 (sign-off)
+     - repairs.rst
+   * - rec14h
+     - commit fb84187, clean clone, ``make signoff-1g25 SIGNOFF_FLAGS=--record``
+     - GDS and whole sign-off of the grade, own checks
+     - +18.2 (sign-off)
+     - 0
+     - +2.7 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 13,205.9 (sign-off)
+     - repairs.rst
+   * - ci17
+     - commit 47b7d90, clean clone, ``.ci/run``, with ``make bench-sizes`` among the parts
+     - global placement of both configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_time.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -614,7 +685,10 @@ the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its recor
 ``eco_function.rst`` records the bench and coverage runs of the second revision, with the runs of its
 cases on the unpatched RTL and on changed rules.
 
-``release_1_2.rst`` records the release run of release 1.2, and ``release_1_3.rst`` those of release 1.3. ``retire_slots.rst`` records the synthesis and
+``release_1_2.rst`` records the release run of release 1.2, and ``release_1_3.rst`` those of release 1.3.
+``repairs.rst`` records the runs of the repairs after release 1.3: the bench cases of both faults of the RTL,
+the layouts and the choice of spare clusters of the metal-only change, the hand-off constraints and the
+record runs rec14, rec14g and rec14h. ``retire_slots.rst`` records the synthesis and
 layout of the retire slots of release 1.3, and ``fill_turnaround.rst`` traces the turnaround of a fill entry in
 both releases. ``grade_estimate.rst`` traces the gap between the
 placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
