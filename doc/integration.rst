@@ -91,16 +91,15 @@ The grade keeps each functional budget's share of the period (40.5%, 45.0% and 5
 side of each boundary runs on the same faster clock. Its constraints are the base's files with the grade's
 entry of the budget table; the handed-off SDC files of each configuration carry their own figures.
 
-Every input has a minimum delay of 0 outside the block. The worst hold slack of each configuration is at a
-``mem_rd_data`` input into the fill engine's return register (+4.7, +3.8 and +4.6 ps at FF for the
-base, ``girvan_zc_eco`` and ``girvan_zc_eco_metal``, and +6.6 ps for ``girvan_zc_1g25``, runs rec13b and
-rec13c), so the parent must not let a north input change before the clock edge. This margin is thin: a
+Every input has a minimum delay of 0 outside the block. The worst hold slack of the base and both forms of
+the change is at a ``req_wdata`` input into the request unit's skid buffer (+3.1, +2.3 and +2.3 ps at FF
+for the base, ``girvan_zc_eco`` and ``girvan_zc_eco_metal``, run rec14), and that of the grade at a ``req_wdata`` input too (+2.7 ps, run rec14h), so
+the parent must not let an input change before the clock edge. This margin is thin: a
 parent that times the block flat, with the block's SPEF and its own wires and variation around it, can read
 hold inside the block a few picoseconds worse than the block's own sign-off, and should judge hold at FF
-that way as well as against the timing models. In run rec13b every port register of the base lies within
-19.4 ps of the mean clock arrival at SS and within 17.6 ps at FF; in the grade they lie within 24.4 ps at
-SS and 16.7 ps at FF. In both forms of the change they lie within 19.4 ps at SS and 17.6 ps at FF, as in the base (runs rec13b
-and rec13c).
+that way as well as against the timing models. In run rec14 every port register of the base lies within
+20.6 ps of the mean clock arrival at SS and within 11.8 ps at FF, and those of both forms of the change
+within 20.7 and 11.9 ps. In the grade they lie within 22.7 ps at SS and 15.3 ps at FF (run rec14h).
 
 
 Memory side
@@ -165,19 +164,20 @@ bumps to those points belongs to the chip and adds to the drop inside the block.
 drop, from the supply down to the feed points, into the rest of that budget. The data macros are counted at
 4 mW each and the tag macros at 1 mW.
 
-On run s1 the drop is 1.70% on VDD and 2.01% on VSS in all three configurations, both worst at the supply
-pin of the tag macro of way 1 in the west zone, and the block draws 110.1 to 110.2 mW on the workload run at
-TT. Of the base's 110.1 mW the macros draw 76.9, the registers 13.8, the logic 14.3 and the clock network
-5.2, and leakage is 1.6. The power of the macros comes from
-their models alone, so both figures are estimates.
+On run rec14 the drop is 1.72% on VDD and 2.06% on VSS in the base and both forms of the change, both worst
+at the supply pin of the tag macro of way 1 in the west zone, and the block draws 111.5 mW on the workload run
+at TT. Of the base's 111.5 mW the macros draw 77.3, the registers 14.5, the logic 14.4 and the clock network
+5.3, and leakage is 1.6. In the grade (run rec14h) the drop is 1.91% and 2.28%, with the macros counted at 4.45 and 1.12 mW, and the
+block draws 124.5 mW at 1.25 GHz. The power of the macros comes from their models
+alone, so both figures are estimates.
 
 
 Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1%, at 678 and 679 flops in the base of release 1.3 (run rec13b; 668
-and 669 in releases 1.1 and 1.2), so one load takes about 6.8 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
+registers and are balanced within 1%, at 679 and 680 flops in the base (run rec14), so one load takes
+about 6.8 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
 The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
 ``scan_out`` low. The routed netlist has them all.
@@ -231,14 +231,15 @@ Power               Supply pins, grid, feed points (``signoff/girvan_zc.sources.
 Scan                32 chains with the same ports and shift rules
 ==================  ============================================================================
 
-``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and
-44 gates), moves no cell and changes no clock buffer. ``girvan_zc_eco_metal`` adds, moves and resizes
-no cell, fill included. It connects 80 of the base's spare cells (the eight count flops and 72 gates) by new
-wires and vias on M1 to M7. In both, the eight flops are clocked from the leaves of the clock tree that clock
-their pairs' arbiters and join four scan chains, two flops in each: chains 21 to 24 in ``girvan_zc_eco``
-and 22 to 25 in ``girvan_zc_eco_metal``. The sign-off of run
-rec13b gives +35.5 ps of setup at SS and +3.8 ps of hold at FF for ``girvan_zc_eco``, and run rec13c
-+35.5 ps and +4.6 ps for ``girvan_zc_eco_metal``. Both are signed off.
+``girvan_zc_eco`` adds 54 cells beside the arbiters (eight scan flops of the refusal counts, 44 gates
+and two hold buffers), moves no cell and changes no clock buffer. ``girvan_zc_eco_metal``
+adds, moves and resizes no cell, fill included. It connects 80 of the base's spare cells (the eight count
+flops and 72 gates) by new wires and vias on M1 to M7. In ``girvan_zc_eco`` the eight flops are clocked from
+the leaves that clock their pairs' arbiters, and in ``girvan_zc_eco_metal`` they keep the leaves of their
+spare clusters. Both join four scan chains, two flops in each: chains 21 to 24 in ``girvan_zc_eco`` and
+17, 18, 23 and 24 in ``girvan_zc_eco_metal``. The sign-off of run rec14 gives +54.5 ps of setup at SS and
++2.3 ps of hold at FF for ``girvan_zc_eco``, and +56.0 ps and +2.3 ps for ``girvan_zc_eco_metal``. Both are
+signed off.
 
 
 Hand-off views
@@ -265,8 +266,8 @@ leaves ``scan_en`` free.
 The files set no driving cell, so the parent's own drivers must be timed at the inputs. Sign-off drives each
 input with a BUFx2, and with an ideal input edge the hold at the ``mem_rd_data`` inputs at FF reads -12.7 ps
 in the base. The SPEF view is the flow's own extraction, which sign-off does not use. With the SPEF view and
-the BUFx2 drivers, that hold reads +9.9 ps against +4.7 ps at sign-off, and other port groups differ by up to
-about 27 ps (run h1, ``runs/repairs.rst``). A parent that times hold at the ports against the views must keep
+the BUFx2 drivers, that hold read +9.9 ps against +4.7 ps at sign-off on the base of release 1.3, and other
+port groups differed by up to about 27 ps (run h1, ``runs/repairs.rst``). A parent that times hold at the ports against the views must keep
 that difference in hand.
 
 =========  ==================================  =================================================

@@ -802,8 +802,13 @@ registers and its enable from ``mem_wr_ready`` missed by 1.3 ps once routed (run
 without regions, run g1's settings meet 800 ps with +16.4 ps and hold with +8.1 ps (run g1r). The placement
 estimate of the long north nets runs about 100 ps late against the routed and repaired layout, so the global
 route figure alone does not judge the port paths of the grade. The grade's implementation therefore keeps
-every setting of the base. Settings that a grade needs would stand with their stage in ``flow/config.mk``, in a
-block that only its flow variant reads.
+every setting of the base but one. Its writeback output gate takes its clock through one SLVT BUFx2
+(``LATE_CLOCK_GATES``, in a block of ``flow/config.mk`` that only the grade's flow variant reads), because on
+the layout of run rec14 the gate's enable from ``mem_wr_ready`` missed by 7.8 ps at SS with the gate's clock
+165 ps ahead of the registers' mean and its registers 10 to 20 ps ahead of it. The buffer moves the gate and
+its registers about 20 ps later and shares the margin between that enable and the ``mem_wr`` outputs. The
+port clock limit of 30 ps bounds the move from above: an LVT BUFx2, about 25 ps, put the registers 33.1 ps
+past the mean (run rec14g).
 
 =======================  =====================================================================
 Stage                    The grade's implementation
@@ -816,17 +821,17 @@ Threshold mix            Repair chooses thresholds as for the base. SLVT may ris
 Placement                The base's density and timing-driven settings. Regions for the north
                          output registers were tried and dropped (run g2).
 Clock tree               The base's tree of LVT BUFx12 with its skew bounded to 30 ps, clock
-                         gates cloned, and the data macros' early branch.
+                         gates cloned, and the data macros' early branch, with one SLVT BUFx2
+                         in front of the clock pin of the writeback's output gate.
 Repair                   The base's margins, 10 ps for setup and 5 ps for hold in the flow,
                          and 8 ps of hold after routing.
 Hold                     As the base. The period does not enter the hold checks.
 =======================  =====================================================================
 
-The grade's sign-off of release 1.3 (run rec13b) gives +41.2 ps of setup at SS and +6.6 ps of hold at FF,
-1.87% and 2.22% of static drop, 8.7% SLVT cells, and 124.4 mW on the workload at TT. The worst setup path
-at SS runs from a tag macro into a fill entry's tile match. In release 1.2 (run so1) it was +16.8 ps, from
-``mem_wr_ready`` to the enable of the writeback's output gate, whose clock arrives about 155 ps ahead of the
-registers; that path is still the worst at TT and FF.
+The grade's sign-off (run rec14h) gives +18.2 ps of setup at SS, from ``mem_wr_ready`` to the enable of the
+writeback's output gate, and +2.7 ps of hold at FF, 1.91% and 2.28% of static drop, 9.5% SLVT cells and
+124.5 mW on the workload at TT. The gate's 302 registers arrive up to 22.7 ps past the registers' mean at
+SS.
 
 RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
 location stay as in the base. A path that no setting closes after three different attempts is recorded with
@@ -1711,19 +1716,14 @@ Known weaknesses
   eight-sector victims.
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
-* The all-layer ECO's repair may size only the new cells and buffer their own nets. In run rel (release
-  1.0) the touched paths began at -29.5 ps of setup at SS in the flow's timing on extracted wires; repair
-  sized five new cells to +20.9 ps on estimated wires, and after routing they ended at +16.6 ps, under the
-  20 ps margin. On the 1.1 base (run s1) they began at -23.0 ps and ended at +27.0 ps after two cells were
-  sized, and sign-off reads the revision's worst setup path, which ends at a count flop of pair 1, at
-  +46.5 ps. On the base of release 1.3 (run rec13b) no cell was sized, the touched paths keep +60.6 ps on
-  the flow's extracted wires, and the revision's worst setup path in sign-off is the base's own, +35.5 ps.
-  These paths
+* The all-layer ECO's repair may size only the new cells and buffer their own nets. On the base of run
+  rec14 the touched paths began at -9.1 ps of setup at SS in the flow's timing on extracted wires, and
+  repair sized or added five cells, two hold buffers among them, to +33.5 ps. The revision's worst setup
+  path in sign-off is a touched one, +54.5 ps from a fill entry's tile into pair 3's merge grant. These paths
   are the revision's tightest, and a larger change of the arbiters would need repair of base cells, which
   the frozen placement forbids.
-* The worst hold slack at FF is +4.7 ps in the base, +3.8 ps in ``girvan_zc_eco`` and +4.6 ps in
-  ``girvan_zc_eco_metal`` (runs rec13b and rec13c), each at a ``mem_rd_data`` input into the fill engine's
-  return register. In release 1.2 it was +7.0, +6.5 and +6.0 ps (run s1), at ``req_wdata`` inputs. A parent
+* The worst hold slack at FF is +3.1 ps in the base and +2.3 ps in both forms of the change (run rec14),
+  each at a ``req_wdata`` input into the request unit's skid buffer. A parent
   that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
   (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
@@ -1745,14 +1745,13 @@ Known weaknesses
 * The count flops of the metal-only revision keep the clock leaf of their spare cluster, which is not the
   leaf of their pair's ``grant_write``, so the count paths see the skew between the two leaves.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
-  estimate. The routed touched paths keep more than 100 ps of setup slack (run m1).
-* The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate was its worst
-  in release 1.2, +16.8 ps at SS (run so1). The gate's clock arrives about 113 ps ahead of the mean of the
-  port registers at SS (run rec13b), which the enable loses, and moving its registers toward their pins
-  made it worse (run g2). In release 1.3 it is the worst path at TT and FF, and at SS the sign-off reads
-  +41.2 ps on another path, while the flow's own report of run l2 put it at +6.3 ps; the difference was not
-  traced.
-* The grade's hold at FF is +6.6 ps (run rec13b), at a ``mem_rd_data`` input, 1.9 ps above the base's.
+  estimate. The routed touched paths keep +49.1 ps of setup slack on the base of run rec14.
+* The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate takes its
+  margin from the buffer in front of the gate's clock pin, and the ``mem_wr`` outputs give up the same
+  amount. The port clock limit of 30 ps leaves the buffer a window of a few picoseconds: without it the
+  enable missed by 7.8 ps (run rec14), and with an LVT BUFx2 the gate's registers lay 33.1 ps past the
+  mean (run rec14g). A new layout of the grade can move either figure by some picoseconds.
+* The grade's hold at FF is +2.7 ps (run rec14h), at a ``req_wdata`` input, as in the base.
 * The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
   repaired layout does (runs g1 and g1r), because it prices every signal wire at the platform's mean of
   32 ohm/um while these nets are routed on M6 and M7 at about 12 ohm/um (run e1). The path classes at

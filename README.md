@@ -13,57 +13,62 @@ out again for 800 ps in the base's outline, with the base's pins and macro place
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed base of release 1.3 (run rec13b, `make picture`), with M6 and M7 drawn over the
-macros and the registers of each unit in its own colour. The fill engine is green, in the north band and down the pair
-channels. The request pipeline is yellow, in the west zone, and the tag unit red, with the tag column at
-the west end of the macro row. The bank pairs are blue, with the eight data macros in four pair columns,
-the read crossbar magenta, in the east zone, and the writeback dark green, under the north edge. The spare clusters
-are too small to show at this scale. `make picture` draws it.
+The picture shows the routed base of run rec14 (`make picture`), with M6 and M7 drawn over the macros and
+the registers of each unit in its own colour. The fill engine is green, in the north band and down the pair
+channels. The request pipeline is yellow, in the west zone, and the tag unit's registers are red, in the
+south band below the macro row. The bank pairs are blue, with the eight data macros in four pair columns,
+the read crossbar magenta, in the east zone, and the writeback dark green, under the north edge. The spare
+clusters are too small to show at this scale.
 
 ## Status
 
-Release 1.3 gives each fill entry a retire slot. At its last merge an entry hands its tile to the slot,
-which runs the replays and the completion, and the entry takes the next miss (specification, Fills and
-Turnaround). It is commit 2b4b5d4, and all four configurations are signed off. Run rel13, a clean checkout
-of that commit with an empty build folder and an empty HOME, ran `make signoff SIGNOFF_FLAGS=--release`,
-which judged the four two at a time in 161.0 minutes. The sign-off command gave SIGNOFF PASS by the
-release bars for `girvan_zc` (29 checks), `girvan_zc_1g25` (30, frozen among them), `girvan_zc_eco` (30)
-and `girvan_zc_eco_metal` (30), each with the record check matching `runs/signoff.csv`. Every own check
-passed on all four, and both ECO netlists were proved equal to the patched RTL. The final DEFs and netlists of all four are byte for byte those of runs rec13b and rec13c. Run
-rel13-handoff then ran `make -j4 handoff` in the same checkout, which wrote the views of all four in 54 seconds and changed no committed file. `runs/release_1_3.rst`
-holds the lines of both runs. Later commits change only documents and records.
+The current design mends three faults of release 1.3. A stream of hit reads could hold a victim's
+writeback and a fill's merges for as long as it lasted. Now the request port pauses for three cycles once
+hit reads have refused a writeback read or a merge eight times on one pair, so hits hold either for at
+most 24 cycles (specification, Arbitration). A write that recompressed a victim after its cut-off left the
+writeback's set unchanged. Now the writeback drops the sectors that such a write drops and that are not yet
+offered, and sends the lowest sector of the set last (specification, Writeback). The handed-off SDC files
+needed the sign-off command's helper and environment. Now they are written for each mode and corner and
+read in OpenSTA with the views alone (integration notes, Hand-off views). The bench checks both RTL faults
+at 4 and 12 fill entries in both revisions (`make bench-sizes`), and it judges every writeback transfer
+against the writes to its tile (`runs/repairs.rst`).
 
-Before it, run rec13b, a clean clone of commit f6dbdf2, recorded the figures of the base, the grade and
-`girvan_zc_eco` with `make signoff SIGNOFF_FLAGS=--record` in 142.1 minutes. The metal-only form stopped
-in its script there, because a spare flop of pair 2 changes clock leaf on this base, and its choice of
-spares by distance missed the script's timing margin. Commit 4895543 mends both, and run rec13c, rec13b's
-clone moved to that commit, recorded `girvan_zc_eco_metal` with `make signoff-eco-metal
-SIGNOFF_FLAGS=--record` in 73.9 minutes (`runs/retire_slots.rst`).
+All four configurations were laid out again and signed off on clean clones with an empty HOME. Run rec14
+ran `make signoff SIGNOFF_FLAGS=--record` on commit 2529913 and gave SIGNOFF PASS for `girvan_zc` (28
+checks), `girvan_zc_eco` (29) and `girvan_zc_eco_metal` (29), with every own check and both ECO proofs
+passing. The grade's sign-off there read -7.8 ps of setup at SS, from `mem_wr_ready` to the enable of the
+writeback's output clock gate, and was stopped. In the grade alone that gate now takes its clock through
+one SLVT buffer (commits 47b7d90 and fb84187, run rec14g between them). Run rec14h, a clean clone of
+fb84187, ran `make signoff-1g25 SIGNOFF_FLAGS=--record` in 67 minutes and gave SIGNOFF PASS for
+`girvan_zc_1g25` (29 checks), with every own check passing. Its base layout is byte for byte
+that of rec14. `runs/signoff.csv` holds the figures of both runs, and `runs/repairs.rst` their lines. This
+is not a release, and release 1.3 is still the last one.
 
-At a round trip of 32 cycles an entry now requests its next tile 7.35 cycles after its last return, against
-23.6 in release 1.2. Read misses return 686.0 sectors per 1,000 cycles (456.0 in 1.2), and the
-read-then-write stream moves 43.2 tiles and 518.6 memory-side sectors (33.7 and 404.6), by the frozen bench
-of releases 1.1 and 1.2, which passes unchanged (run b3 and the sign-off's bench). Synthesis gives 58,259
-cells, 2,080 fewer than release 1.2, and the start utilization falls from 48.78% to 48.10%.
-
-Release 1.2 is commit 09f9859, signed off by run rel12 (`runs/release_1_2.rst`). Release 1.1 is commit
-5ac4dc7, signed off by runs s1, rel11, rel11-eco and rel11-metal (`runs/release_1_1.rst`), and release 1.0
-is commit 53bcff2, signed off by runs rel, rel-release-base and rel-release-eco (`runs/release_1_0.rst`).
-Their figures stay in those records and in the READMEs of those commits. Those commits are unchanged,
-and none of them was rebuilt in this release.
+Release 1.3 is commit 2b4b5d4, signed off by run rel13 (`runs/release_1_3.rst`). Release 1.2 is commit
+09f9859, signed off by run rel12 (`runs/release_1_2.rst`). Release 1.1 is commit 5ac4dc7, signed off by runs
+s1, rel11, rel11-eco and rel11-metal (`runs/release_1_1.rst`), and release 1.0 is commit 53bcff2, signed
+off by runs rel, rel-release-base and rel-release-eco (`runs/release_1_0.rst`). Their figures stay in those
+records and in the READMEs of those commits. Those commits are unchanged, and none of them was rebuilt
+here.
 
 `signoff/pending` lists what is still open, one item that `make signoff` does not judge: the change's
 stand-alone case `merge_forward` fails. The specification's known weaknesses list the rest, among them:
 
-* hit reads every other cycle on one pair can hold the writeback (50 cycles measured),
-* four mutants survive in the sign-off's draw of the base, three of 30 and one of 20, argued but not
-  proved; one of them removes the abort test of a completion, which release 1.3 no longer reaches,
+* five mutants survive in the sign-off's draw of the base, three of 30 and two of 20, argued but not
+  proved. One of them removes the abort test of a completion, which release 1.3 no longer reaches, and
+  another keeps the request unit's refusal counts through `rst_n`,
 * DRC ran on 103 of 512 windows, the command's default draw,
 * no bench run reaches the case in which an urgent merge yields because its data is forwarded, which
   `make eco-sim TEST=merge_forward` aims at and fails (argued from the RTL in `runs/eco_function.rst`, not
   proved),
-* the hold margin at FF is thin (+4.7 ps in the base, +3.8 ps in `girvan_zc_eco`, +4.6 ps in `girvan_zc_eco_metal` and +6.6 ps in the grade, runs rec13b and rec13c), so a parent should also time the block flat
+* the hold margin at FF is thin (+3.1 ps in the base, +2.3 ps in both forms of the change and +2.7 ps in
+  the grade, runs rec14 and rec14h), so a parent should also time the block flat, with its own drivers
+  at the inputs and with the difference between the SPEF view and sign-off's extraction in mind
   (`doc/integration.rst`),
+* the grade's setup margin at SS (+18.2 ps) rests on its output gate's clock buffer, and the writeback's output gate and the `mem_wr`
+  outputs share the margin that its clock buffer moves between them,
+* a write that drops every dirty sector of a victim after its cut-off still sends the lowest sector of the
+  set, and a write to the set of a tile being sent holds its next transfer for up to three cycles,
 * every request to a tile whose fill is in its retire slot takes a new entry behind the slot, even a read of
   valid sectors,
 * the line buffer's select takes a parked write for the whole entry, which rests on an invariant that the
@@ -71,46 +76,46 @@ stand-alone case `merge_forward` fails. The specification's known weaknesses lis
 * by a reading of the RTL of releases 1.0 to 1.2, a later read could return data that a lower code had
   dropped; release 1.3 fixes it and its own bench checks it, but the case was not simulated on the earlier
   RTL,
-* the metal-only change leaves each pair about one cluster of spares beside it,
+* the metal-only change takes both clusters at the request pipeline's control for pairs 2 and 3, whose
+  registers lie on both sides of the macro row, so a second metal change of those pairs would reach the grid
+  clusters,
 * the change order is built on the 1.125 GHz base alone, and the grade's spares have not been timed for it
   at 800 ps (design review, row G5),
-* the grade's path from `mem_wr_ready` to the writeback's output clock gate, its worst in release 1.2, is still its worst at TT and FF, because the gate's clock arrives about 113 ps ahead of the port registers' mean at SS; the flow put it at +6.3 ps in run l2 and the sign-off at no less than +41.2 ps, a difference that was not traced,
 * the placement estimate of the grade's long north nets runs about 100 ps behind the routed layout, because
   it prices their wires at the platform's mean resistance; the path classes at global route are therefore
-  also timed on the global routes, which followed the routed figure within 26 ps in run e1 and 46 ps in
-  run l2 (`runs/grade_estimate.rst`, `runs/retire_slots.rst`).
+  also timed on the global routes (`runs/grade_estimate.rst`, `runs/retire_slots.rst`).
 
 ## Targets and results
 
-Every figure comes from run rec13b on commit f6dbdf2, and for `girvan_zc_eco_metal` from run rec13c on
-commit 4895543, unless the row names another run; the release run rel13 gave the same figures. The bench figures are those of the sign-off's bench runs
-in rec13b, which equal run b3's. The grade's targets are the base's but for its clock, its port budgets,
+Every figure of the base and both forms of the change comes from run rec14 on commit 2529913, and every
+figure of the grade from run rec14h on commit fb84187, unless the row names another run. The bench figures
+are those of the sign-off's bench runs in those runs. The grade's targets are the base's but for its clock, its port budgets,
 which keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and
 1.12 mW). The macro model has a typical view only, and every figure that rests on it is marked as an estimate.
 
 | target | specification | base `girvan_zc` | `girvan_zc_eco` (new cells) | `girvan_zc_eco_metal` (metal only) | grade `girvan_zc_1g25` |
 |---|---|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +35.5 ps at SS (TT +158.5 and FF +209.6, estimates), at the hit counter's carry | +35.5 ps at SS (TT +160.1 and FF +210.7, estimates), on the base's path | +35.5 ps at SS (TT +160.2 and FF +209.8, estimates), on the base's path | +41.2 ps (estimate) at SS (TT +131.1, FF +172.7), from a tag macro into a fill entry's tile match |
-| hold | met at SS and FF | worst hold slack +4.7 ps at FF, at a `mem_rd_data` input | +3.8 ps at FF, at a `mem_rd_data` input | +4.6 ps at FF, at a `mem_rd_data` input | +6.6 ps at FF, at a `mem_rd_data` input |
+| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +57.3 ps at SS (TT +145.4, FF +187.9), from `mem_wr_ready` to the enable of the writeback's output clock gate, and at FF into a `mem_wr_data` output | +54.5 ps at SS (TT +144.7, FF +188.7), at SS from a fill entry's tile into pair 3's merge grant | +56.0 ps at SS (TT +144.3, FF +188.8), on the base's paths | +18.2 ps at SS (TT +103.1, FF +148.6), from `mem_wr_ready` to the enable of the writeback's output clock gate |
+| hold | met at SS and FF | worst hold slack +3.1 ps at FF, at a `req_wdata` input | +2.3 ps at FF, at a `req_wdata` input | +2.3 ps at FF, at a `req_wdata` input | +2.7 ps at FF, at a `req_wdata` input |
 | ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | met | met |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,259 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (60,339 in release 1.2), and 75,962 placed cells after layout, taps and fill aside, 912 of them spares | 59,451 synthesized from the patched RTL, 52 cells added, 76,014 placed | the base's 75,962 cells, none added, 80 spares used | 58,049 synthesized for 800 ps (60,300), 77,476 placed, 912 of them spares |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 58,561 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (58,259 in release 1.3), and 75,149 placed cells after layout, taps and fill aside, 912 of them spares | 58,454 synthesized from the patched RTL, 54 cells added, 75,203 placed | the base's 75,149 cells, none added, 80 spares used | 58,499 synthesized for 800 ps, 77,163 placed, 912 of them spares |
 | hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000, with the bench at 800 ps |
 | hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same | the same | the same |
-| writeback rate | one sector per cycle | 1,000 sectors per 1,000 cycles | 1,000 | 1,000 | 1,000 |
-| miss bandwidth | release 1.3: at a 32-cycle round trip, returns at least 580 and the read-then-write stream at least 40 tiles and 480 sectors per 1,000 cycles, the workload's miss phase and the table of round trips no lower than release 1.2 | returns 686.0, read-then-write 518.6 sectors and 43.2 tiles per 1,000 cycles (456.0, 404.6 and 33.7 in 1.2), workload miss phase 600 sectors (490); every round trip of the specification's table above 1.2 (run b3) | the same | the same | returns 692.8, read-then-write 518.8 sectors and 43.2 tiles, workload miss phase 596 sectors, with the bench at 800 ps |
+| writeback rate | one sector per cycle | 1,000 sectors per 1,000 cycles, and no empty port cycle under hit reads on one pair every other cycle (50 in 1.3) | 1,000 | 1,000 | 1,000 |
+| miss bandwidth | release 1.3: at a 32-cycle round trip, returns at least 580 and the read-then-write stream at least 40 tiles and 480 sectors per 1,000 cycles, the workload's miss phase and the table of round trips no lower than release 1.2 | returns 686.0, read-then-write 518.6 sectors and 43.2 tiles per 1,000 cycles, workload miss phase 600 sectors, as in 1.3 | the same | the same | as in 1.3, with the bench at 800 ps |
 | turnaround | release 1.3: at most 8 cycles from an entry's last return to its next fill request | 7.35 cycles in `test=miss_returns` (23.6 in 1.2), 7 of them register stages (`make fill-trace`, `runs/fill_turnaround.rst`) | the same | the same | the same RTL |
-| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.10% at the start of placement (48.78% in 1.2), 51.5% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.09% at the start of placement, 51.7% routed |
-| SLVT share | at most 32% of cells | 4.4% of 75,962 cells | 4.4% of 76,014 cells | 4.4% of 75,962 cells | 8.7% of 77,476 cells |
+| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 51.3% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 51.8% routed |
+| SLVT share | at most 32% of cells | 7.3% of 75,149 cells | 7.3% of 75,203 cells | 7.3% of 75,149 cells | 9.5% of 77,163 cells |
 | signal layers | M1 to M7, M8 and M9 power only | no signal above M7, no router violation, no open net | the same | the same, with wires changed on M1 to M7 only | no signal above M7, no router violation, no open net |
-| static IR drop | 3% per rail | 1.72% on VDD and 2.07% on VSS (estimates) | 1.72% and 2.07% (estimates) | 1.72% and 2.07% (estimates) | 1.87% and 2.22% (estimates), macros at 4.45 and 1.12 mW |
+| static IR drop | 3% per rail | 1.72% on VDD and 2.06% on VSS (estimates) | 1.72% and 2.06% (estimates) | 1.72% and 2.06% (estimates) | 1.91% and 2.28% (estimates), macros at 4.45 and 1.12 mW |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw), LVS passes | the same | the same | the same |
-| scan | full scan, 32 chains | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (96 bits wrong) | four chains gain two flops, shift of 7,069 bits passes, the copy with the new scan inputs tied low fails (392 bits wrong) | four chains gain two spare flops, shift of 7,069 bits passes, the copy with the used spares' scan inputs tied low fails (378 bits wrong) | 32 chains of up to 679 flops, shift of 7,013 bits passes, the broken copy fails (105 bits wrong) |
-| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 19.4 ps from the mean | 0 faults, worst register 24.4 ps from the mean |
+| scan | full scan, 32 chains | 32 chains of up to 680 flops, shift of 7,015 bits passes, the broken copy fails (105 bits wrong) | four chains gain two flops, shift of 7,071 bits passes, the copy with the new scan inputs tied low fails (389 bits wrong) | four chains gain two spare flops, shift of 7,071 bits passes, the copy with the used spares' scan inputs tied low fails (189 bits wrong) | 32 chains of up to 680 flops, shift of 7,015 bits passes, the broken copy fails (97 bits wrong) |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 20.6 ps from the mean | 0 faults, worst register 20.7 ps from the mean | 0 faults, worst register 20.7 ps from the mean | 0 faults at SS and FF, worst register 22.7 ps from the mean, with the output gate's clock buffer |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | the same | proved by sign-off on the routed netlist, and at placement in CI |
-| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added (8 flops, 44 gates), 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes, with the clock moves of the two count flops of pair 2 excepted by name | not built on the grade in this release |
-| spare cells | (release 1.1 plan) | 38 clusters, 912 cells | the base's, unused | 80 used, each pair's change from the cluster of its first count flop | 38 clusters, as the base's |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 | the same as `girvan_zc_eco` | 99.7% lines, 99.6% branches, 27 of 30 and 19 of 20 mutants, with the bench at 800 ps |
-| power | reported | 111.6 mW on the workload at TT (110.1 in 1.2), both estimates: macros 77.0 (estimate), registers 14.4, logic 14.6, clock network 5.6, of which leakage 1.6 (estimate) | 111.7 mW (estimate) | 111.6 mW (estimate) | 124.4 mW at 1.25 GHz (122.4), both estimates: macros 85.5 (estimate), registers 16.0, logic 16.3, clock network 6.6, of which leakage 1.7 (estimate) |
+| change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 54 added, 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes with no exception | not built on the grade |
+| spare cells | (release 1.1 plan) | 38 clusters, 912 cells | the base's, unused | 80 used, each pair's change from one cluster chosen by the timing of its paths (pairs 2 and 3 from the clusters at the request pipeline's control) | 38 clusters, as the base's |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 mutants | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 | the same as `girvan_zc_eco` | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 mutants, with the bench at 800 ps |
+| power | reported | 111.5 mW on the workload at TT (111.6 in 1.3), an estimate: macros 77.3 (estimate), registers 14.5, logic 14.4, clock network 5.3, of which leakage 1.6 (estimate) | 111.5 mW (estimate) | 111.5 mW (estimate) | 124.5 mW at 1.25 GHz (124.4 in 1.3), an estimate: macros 85.3 (estimate), registers 16.1, logic 16.4, clock network 6.6, of which leakage 1.7 (estimate) |
 
 ## Using the repository
 
@@ -123,7 +128,7 @@ global placement with its layout and floorplan checks (spare cells included), th
 placed netlist against the RTL, and the early sign-off of the placed design. For the 1.25 GHz grade
 (`ZC_CONFIG=1g25`) it runs the lock, design and bench checks, the grade's own flow through global placement
 with the same checks, and its early sign-off. It also runs the fill engine's own bench (`make fill-bench`),
-which holds the cases of the retire slots that the frozen bench cannot, and `make bench-sizes`, which runs
+which holds the cases of the retire slots, and `make bench-sizes`, which runs
 the bench's hit-stream and recompressed-victim cases at 4 and 12 fill entries in both revisions. The parts
 run side by side on 15 threads, and `make ci` fails when any of them fails (`runs/ci_time.rst` gives their
 times). `.ci/run` calls it.
@@ -139,7 +144,8 @@ time (`SIGNOFF_PARALLEL`, since three side by side ran out of the machine's 47 G
 sign-off on `SIGNOFF_JOBS` = 6 threads. `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` judges them by the release bars. `make signoff-base`, `make signoff-1g25`, `make
 signoff-eco` and `make signoff-eco-metal` judge one. `make handoff` builds the hand-off views of all four
-(GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes) under
+(GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes at each corner, each read
+in OpenSTA with the views alone) under
 `build/handoff/girvan_zc/`, `build/handoff/girvan_zc_1g25/`, `build/handoff/girvan_zc_eco/` and
 `build/handoff/girvan_zc_eco_metal/`. Neither target writes into a committed file. Only `make picture`
 does, into `doc/layout.png`.
@@ -180,8 +186,8 @@ The project needs these, which the machine's image provides unless the table say
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file |
-| `tb/` | testbench, reference model, memory model, and the project's own macro and clock-gate models, frozen as released in 1.1 and 1.2 |
-| `tests/` | the fill engine's own bench (`tests/fill/`), the fill trace (`tests/trace/`) and bad inputs of the own checks |
+| `tb/` | testbench, reference model, memory model, and the project's own macro and clock-gate models |
+| `tests/` | the fill engine's own bench (`tests/fill/`), the fill trace (`tests/trace/`), the bench's runs at 4 and 12 fill entries (`tests/sizes/`) and bad inputs of the own checks |
 | `eco/` | patch of the change order, its cone for the metal-only form, and the make rules that apply the patch |
 | `model/` | Murphi models of the fill, writeback and replay protocol |
 | `constraints/` | SDC of the `func` and `shift` modes, shared by all configurations, and the table of their periods and port budgets |
