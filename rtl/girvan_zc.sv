@@ -183,7 +183,10 @@ module girvan_zc
   logic [WAY_W-1:0]               wb_line_way;
   logic                           guard_busy;
   logic                           wb_quiet;
-  logic [1:0][SET_W-1:0]          wb_send_set;
+  logic [1:0][TILE_W-1:0]         wb_send_tile;
+  logic [1:0][7:0]                wb_send_open;
+  logic [7:0]                     tile_need;
+  logic [7:0]                     s2_narrow_keep;
   logic [1:0]                     wb_send_hold;
   logic [PAIRS-1:0]               pair_wait;
   logic [PAIRS-1:0]               pair_served;
@@ -246,6 +249,7 @@ module girvan_zc
     .line_cut(line_cut),
     .line_evictor(line_evictor),
     .entry_way(entry_way),
+    .tile_need(tile_need),
     .entry_complete_ok(entry_complete_ok),
     .entry_handoff(entry_handoff),
     .s1_commit(s1_commit),
@@ -269,6 +273,7 @@ module girvan_zc
     .s2_park_read(s2_park_read),
     .s2_park_write(s2_park_write),
     .s2_narrow(s2_narrow),
+    .s2_narrow_keep(s2_narrow_keep),
     .s2_need(s2_need),
     .s2_write_mask(s2_write_mask),
     .s2_claim(s2_claim),
@@ -290,7 +295,8 @@ module girvan_zc
     .guard_way(wb_line_way),
     .guard_busy(guard_busy),
     .wb_quiet(wb_quiet),
-    .send_set(wb_send_set),
+    .send_tile(wb_send_tile),
+    .send_open(wb_send_open),
     .send_hold(wb_send_hold),
     .op_valid(op_valid),
     .op_kind(op_kind),
@@ -378,6 +384,7 @@ module girvan_zc
     .s1_match_entry(match_entry),
     .s1_match_slot(match_slot),
     .s1_match_busy(match_busy),
+    .s1_tile_need(tile_need),
     .free_valid(free_valid),
     .free_entry(free_entry),
     .free_entries(free_entries),
@@ -528,8 +535,9 @@ module girvan_zc
     .narrow_valid(s2_valid && s2_narrow),
     .narrow_set(s2_tile[SET_W-1:0]),
     .narrow_way(s2_way),
-    .narrow_code(s2_code),
-    .send_set(wb_send_set),
+    .narrow_keep(s2_narrow_keep),
+    .send_tile(wb_send_tile),
+    .send_open(wb_send_open),
     .send_hold(wb_send_hold),
     .cut(wb_cut),
     .cut_entry(wb_cut_entry),

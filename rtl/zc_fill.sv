@@ -26,6 +26,7 @@ module zc_fill
   output logic [ENTRY_W-1:0]                 s1_match_entry,
   output logic                            s1_match_slot,
   output logic                            s1_match_busy,
+  output logic [7:0]                      s1_tile_need,
   output logic                            free_valid,
   output logic [ENTRY_W-1:0]                 free_entry,
   output logic [ENTRY_W:0]                   free_entries,
@@ -784,6 +785,27 @@ module zc_fill
 
   assign s1_match_busy = (s2_valid && s2_park_read && shadow_tile == s1_tile)
                       || (!shadow_alloc_hit && (s1_match_q & reads_waiting) != '0);
+
+  // sectors that reads parked on the S1 tile, in any of its entries or in S2, still take from the memory.
+  // a free entry wants nothing, so the tile compare needs no state
+  logic [FILL_ENTRIES-1:0] s1_tile_q;
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int e = 0; e < FILL_ENTRIES; e++) begin
+        s1_tile_q[e] <= tile[e] == port_tile;
+      end
+    end
+  end
+
+  always_comb begin
+    s1_tile_need = (s2_valid && s2_park_read && shadow_tile == s1_tile) ? s2_need : 8'd0;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (s1_tile_q[e]) begin
+        s1_tile_need = s1_tile_need | wanted[e] | requested[e];
+      end
+    end
+  end
 
   // tile match and address, set and cleared in the cycle S1 commits. a write
   // behind waiting reads closes the matched entry

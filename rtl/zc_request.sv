@@ -64,6 +64,7 @@ module zc_request
   input  logic [WAYS-1:0]                line_cut,
   input  logic [WAYS-1:0][ENTRY_W-1:0]      line_evictor,
   input  logic [WAY_W-1:0]               entry_way,
+  input  logic [7:0]                     tile_need,
   input  logic                           entry_complete_ok,
   input  logic                           entry_handoff,
 
@@ -91,6 +92,7 @@ module zc_request
   output logic                           s2_park_read,
   output logic                           s2_park_write,
   output logic                           s2_narrow,
+  output logic [7:0]                     s2_narrow_keep,
   output logic [7:0]                     s2_need,
   output logic [7:0]                     s2_write_mask,
   output logic                           s2_claim,
@@ -120,7 +122,8 @@ module zc_request
   input  logic [WAY_W-1:0]               guard_way,
   output logic                           guard_busy,
   input  logic                           wb_quiet,
-  input  logic [1:0][SET_W-1:0]          send_set,
+  input  logic [1:0][TILE_W-1:0]         send_tile,
+  input  logic [1:0][7:0]                send_open,
   output logic [1:0]                     send_hold,
 
   // internal ops
@@ -492,7 +495,7 @@ module zc_request
       s2_alloc <= s1_valid && alloc;
       s2_park_read <= s1_valid && park_read;
       s2_park_write <= s1_valid && park_write;
-      s2_narrow <= s1_valid && s1_write && tag_hit && line_cut_hit;
+      s2_narrow <= s1_valid && park_write && tag_hit && line_victim_hit;
       s2_claim <= s1_valid && claim;
       s2_claim_retag <= s1_valid && claim_retag;
       s2_claim_evict <= s1_valid && claim_evict;
@@ -518,6 +521,7 @@ module zc_request
       s2_line_valid <= tag_hit_valid;
       s2_need <= alloc_present ? s1_missing : s1_need_all;
       s2_write_mask <= s1_need_all;
+      s2_narrow_keep <= live_sectors(s1_code) | tile_need;
       s2_half <= beats ? !s1_low_half : s1_write_half;
       s2_beat_mask <= s1_low_half ? {4'd0, s1_need_all[3:0]} : {s1_need_all[7:4], 4'd0};
       s2_second_pairs <= data_read ? s1_read_high : 4'd0;
@@ -596,13 +600,19 @@ module zc_request
                    || (s2_valid && s2_write_line && s2_tile[SET_W-1:0] == guard_set && s2_way == guard_way)
                    || (s3_write && s3_set == guard_set && s3_way == guard_way);
 
-  // a write from S0 to S2 may still drop sectors of a tile being written back, so the tile's next
-  // transfer waits while one to its set is on its way
+  // a write to a tile being written back whose code drops a sector still to be sent holds the tile's
+  // next transfer until it has passed S1. the writeback checks S2 against the keep mask itself
   for (genvar v = 0; v < 2; v++) begin : g_send_hold
-    assign send_hold[v] = (port_valid && port_write && port_tile[SET_W-1:0] == send_set[v])
-                       || (skid_valid && skid_write && skid_tile[SET_W-1:0] == send_set[v])
-                       || (s1_valid && s1_write && s1_tile[SET_W-1:0] == send_set[v])
-                       || (s2_valid && s2_narrow && s2_tile[SET_W-1:0] == send_set[v]);
+    logic port_drops;
+    logic skid_drops;
+    logic s1_drops;
+
+    assign port_drops = (send_open[v] & ~live_sectors(port_code)) != 8'd0;
+    assign skid_drops = (send_open[v] & ~live_sectors(skid_code)) != 8'd0;
+    assign s1_drops = (send_open[v] & ~live_sectors(s1_code)) != 8'd0;
+    assign send_hold[v] = (port_valid && port_write && port_drops && port_tile == send_tile[v])
+                       || (skid_valid && skid_write && skid_drops && skid_tile == send_tile[v])
+                       || (s1_valid && s1_write && s1_drops && s1_tile == send_tile[v]);
   end
 
   // hit reads that hold a writeback read or a merge off its pair. at the eighth refusal since the pair

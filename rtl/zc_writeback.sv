@@ -23,12 +23,13 @@ module zc_writeback
   output logic                           quiet,
   output logic                           race_wait,
 
-  // writes to a cut line, and writes in flight to the sets of the tiles being sent
+  // parked writes to a victim, and writes in flight to the tiles being sent
   input  logic                           narrow_valid,
   input  logic [SET_W-1:0]               narrow_set,
   input  logic [WAY_W-1:0]               narrow_way,
-  input  logic [1:0]                     narrow_code,
-  output logic [1:0][SET_W-1:0]          send_set,
+  input  logic [7:0]                     narrow_keep,
+  output logic [1:0][TILE_W-1:0]         send_tile,
+  output logic [1:0][7:0]                send_open,
   input  logic [1:0]                     send_hold,
 
   // events for the evicting fill entries
@@ -74,6 +75,19 @@ module zc_writeback
     end
   end
 
+  // sectors that parked writes leave in a queued victim's set
+  logic [7:0] queue_keep [FILL_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FILL_ENTRIES; i++) begin
+      if (push && tail == QUEUE_W'(i)) begin
+        queue_keep[i] <= '1;
+      end else if (narrow_valid && queue_set[i] == narrow_set && queue_way[i] == narrow_way) begin
+        queue_keep[i] <= queue_keep[i] & narrow_keep;
+      end
+    end
+  end
+
   // cut stage: the next victim, copied from the queue head
   logic             cut_loaded;
   logic [TAG_W-1:0] cut_tag;
@@ -113,7 +127,6 @@ module zc_writeback
   logic [2:0]          skipped;
   logic [SLOTS-1:0]    slot_full;
   logic [SLOTS-1:0]    slot_select;
-  logic [SLOTS-1:0]    slot_last;
   logic [SLOTS-1:0]    slot_drop;
   logic [2:0]          slot_sector [SLOTS];
   logic [SECTOR_W-1:0] slot_data [SLOTS];
@@ -137,6 +150,45 @@ module zc_writeback
   assign head_slot = loads[1:0];
   assign granted = asked_valid && wb_grant[asked_pair];
   assign refused = asked_valid && !wb_grant[asked_pair];
+
+  // slots in sending order, and the sectors that each victim still has to send
+  logic [SLOTS-1:0] slot_kept;
+  logic [1:0]       fresh;
+  logic [1:0]       final_remaining;
+  logic [1:0]       has_kept;
+  logic [1:0][1:0]  youngest_kept;
+  logic             head_more;
+
+  for (genvar v = 0; v < 2; v++) begin : g_open
+    assign final_remaining[v] = read_select == 1'(v) && remaining != 8'd0;
+  end
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_kept
+    logic [1:0] offset;
+
+    assign offset = 2'(j) - head_slot;
+    assign slot_kept[j] = {1'b0, offset} < occupancy && !slot_drop[j];
+  end
+
+  always_comb begin
+    send_open[0] = final_remaining[0] ? remaining : 8'd0;
+    send_open[1] = final_remaining[1] ? remaining : 8'd0;
+    has_kept = '0;
+    youngest_kept = '0;
+    head_more = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [1:0] j;
+      j = head_slot + 2'(k);
+      if (slot_kept[j]) begin
+        send_open[slot_select[j]][slot_sector[j]] = 1'b1;
+        has_kept[slot_select[j]] = 1'b1;
+        youngest_kept[slot_select[j]] = j;
+        if (k != 0 && slot_select[j] == slot_select[head_slot]) begin
+          head_more = 1'b1;
+        end
+      end
+    end
+  end
 
   // read choice
   // the arbiter refuses a pair granted to the writeback in the cycle before, so the sectors of the pair
@@ -174,34 +226,59 @@ module zc_writeback
   end
 
   // writes after the cut-off
-  // a write that parks on a cut line drops the sectors above its code's live count from what is still
-  // to be read, and marks the reserved slots that hold them, which the port then skips
-  logic [1:0] narrow_hit;
-  logic [7:0] narrow_keep;
+  // a parked write drops the sectors outside its keep mask from what is still to be read, and marks the
+  // reserved slots that hold them, which the port then skips. once a victim has offered a transfer, the
+  // sector that will carry mem_wr_last stays: the held-back lowest one, or else its youngest kept slot
+  logic [1:0]       narrow_hit;
+  logic [7:0]       keep_remaining;
+  logic [SLOTS-1:0] slot_final;
 
   for (genvar v = 0; v < 2; v++) begin : g_narrow
-    assign send_set[v] = victim_tile[v][SET_W-1:0];
-    assign narrow_hit[v] = narrow_valid && send_set[v] == narrow_set && victim_way[v] == narrow_way;
+    assign send_tile[v] = victim_tile[v];
+    assign narrow_hit[v] = narrow_valid && victim_tile[v][SET_W-1:0] == narrow_set && victim_way[v] == narrow_way;
   end
 
-  assign narrow_keep = live_sectors(narrow_code) | remaining_lowest;
+  assign keep_remaining = narrow_keep | (fresh[read_select] ? 8'd0 : remaining_lowest);
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_final
+    assign slot_final[j] = !fresh[slot_select[j]] && !final_remaining[slot_select[j]]
+                        && has_kept[slot_select[j]] && youngest_kept[slot_select[j]] == 2'(j);
+  end
 
   // cut-off
   // a victim is cut once the one ahead has reserved its last read and the tile register it will take has
   // left the slots
-  logic register_free;
-  logic cut_ready;
-  logic dirty_cut;
+  logic       register_free;
+  logic       cut_ready;
+  logic       narrow_head;
+  logic [7:0] cut_mask;
+  logic       dirty_cut;
 
-  assign register_free = occupancy == 3'd0 || slot_select[head_slot] == read_select;
+  assign register_free = (occupancy == 3'd0 || slot_select[head_slot] == read_select) && !fresh[!read_select];
   assign cut_ready = cut_loaded && read_free && !clean_pending && register_free;
   assign cut = cut_ready && !guard_busy;
   assign race_wait = cut_ready && guard_busy;
-  assign dirty_cut = cut && dirty_mask != 8'd0;
+  assign narrow_head = narrow_valid && line_set == narrow_set && line_way == narrow_way;
+  assign cut_mask = dirty_mask & queue_keep[head] & (narrow_head ? narrow_keep : 8'hff);
+  assign dirty_cut = cut && cut_mask != 8'd0;
+
+  // a victim whose whole set was dropped before it offered a transfer is accepted without one
+  logic [1:0]         empty;
+  logic               empty_fire;
+  logic               empty_select;
+  logic               empty_pending;
+  logic [ENTRY_W-1:0] empty_entry;
+
+  for (genvar v = 0; v < 2; v++) begin : g_empty
+    assign empty[v] = fresh[v] && !final_remaining[v] && !has_kept[v];
+  end
+
+  assign empty_fire = empty != 2'd0 && !empty_pending;
+  assign empty_select = !empty[0];
 
   // acceptance
-  assign accept = done || clean_pending;
-  assign accept_entry = done ? done_entry : clean_entry;
+  assign accept = done || clean_pending || empty_pending;
+  assign accept_entry = done ? done_entry : (clean_pending ? clean_entry : empty_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,6 +297,8 @@ module zc_writeback
       skipped <= '0;
       slot_full <= '0;
       slot_drop <= '0;
+      empty_pending <= 1'b0;
+      fresh <= '0;
     end else begin
       if (push) begin
         tail <= (tail == QUEUE_W'(FILL_ENTRIES - 1)) ? '0 : tail + 1'b1;
@@ -231,9 +310,9 @@ module zc_writeback
       cut_loaded <= cut_loaded ? !cut : count != '0;
 
       if (cut) begin
-        remaining <= dirty_mask;
+        remaining <= cut_mask;
       end else if (narrow_hit[read_select]) begin
-        remaining <= remaining & ~(reserve ? lowest : 8'd0) & narrow_keep;
+        remaining <= remaining & ~(reserve ? lowest : 8'd0) & keep_remaining;
       end else if (reserve) begin
         remaining <= remaining & ~lowest;
       end
@@ -241,9 +320,21 @@ module zc_writeback
         read_select <= !read_select;
       end
       if (cut) begin
-        clean_pending <= dirty_mask == 8'd0;
+        clean_pending <= cut_mask == 8'd0;
       end else if (!done) begin
         clean_pending <= 1'b0;
+      end
+      if (empty_fire) begin
+        empty_pending <= 1'b1;
+      end else if (!done && !clean_pending) begin
+        empty_pending <= 1'b0;
+      end
+      for (int v = 0; v < 2; v++) begin
+        if (dirty_cut && read_select != 1'(v)) begin
+          fresh[v] <= 1'b1;
+        end else if ((to_out && head_select == 1'(v)) || (empty_fire && empty_select == 1'(v))) begin
+          fresh[v] <= 1'b0;
+        end
       end
 
       request_valid <= refused || reserve;
@@ -253,13 +344,13 @@ module zc_writeback
       sent <= sent + 3'(transfer);
       skipped <= skipped + 3'(skip);
       for (int j = 0; j < SLOTS; j++) begin
-        if (narrow_hit[slot_select[j]] && !slot_last[j] && !narrow_keep[slot_sector[j]]) begin
+        if (narrow_hit[slot_select[j]] && !slot_final[j] && !narrow_keep[slot_sector[j]]) begin
           slot_drop[j] <= 1'b1;
         end
       end
       if (reserve) begin
         slot_full[reserved[1:0]] <= 1'b0;
-        slot_drop[reserved[1:0]] <= narrow_hit[read_select] && !chosen_last && !narrow_keep[chosen_sector];
+        slot_drop[reserved[1:0]] <= narrow_hit[read_select] && !keep_remaining[chosen_sector];
       end
       if (arrive_valid) begin
         slot_full[arrive_slot] <= 1'b1;
@@ -277,6 +368,9 @@ module zc_writeback
     end
     if (cut) begin
       clean_entry <= cut_entry;
+    end
+    if (empty_fire) begin
+      empty_entry <= victim_entry[empty_select];
     end
 
     // a refused read is presented again at once, with its own slot
@@ -298,7 +392,6 @@ module zc_writeback
     if (reserve) begin
       slot_select[reserved[1:0]] <= read_select;
       slot_sector[reserved[1:0]] <= chosen_sector;
-      slot_last[reserved[1:0]] <= chosen_last;
     end
   end
 
@@ -350,7 +443,7 @@ module zc_writeback
   assign head_ready = occupancy != 3'd0 && (slot_full[head_slot] || (arrive_valid && arrive_slot == head_slot));
   assign head_select = slot_select[head_slot];
   assign head_drop = slot_drop[head_slot];
-  assign head_held = send_hold[head_select];
+  assign head_held = send_hold[head_select] || (narrow_hit[head_select] && (send_open[head_select] & ~narrow_keep) != 8'd0);
   assign skip = head_ready && head_drop;
   assign out_load = !mem_wr_valid || mem_wr_ready;
   assign to_out = out_load && head_ready && !head_drop && !head_held;
@@ -364,7 +457,7 @@ module zc_writeback
         mem_wr_valid <= to_out;
       end
       if (to_out) begin
-        mem_wr_last <= slot_last[head_slot];
+        mem_wr_last <= !head_more && !final_remaining[head_select];
       end
     end
   end
