@@ -414,14 +414,16 @@ package zc_model_pkg;
     endfunction
 
     // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
-    // accepted at an earlier edge dropped, unless a later write named it again. The exception is the last
-    // transfer, when it is the only one offered after a write and carries the lowest sector of the dirty
-    // set, which a write that dropped every sector still to be offered leaves as the end of the tile.
+    // accepted at an earlier edge dropped, unless a later write named it again, or a read of the tile
+    // accepted before that write and still unanswered names it live, since such a read takes it from the
+    // memory after the writeback. The exception is the last transfer, when it carries the lowest sector of
+    // the dirty set and the write that dropped it came after the first transfer was offered, since that
+    // sector then ends the tile.
     function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
                           longint previous_offer, output bit exception);
       sector_key_t key = key_of(tile, sector);
       longint dropped_by = -1;
-      bit write_between = 0;
+      bit read_needs = 0;
 
       exception = 0;
       if (sector_events.exists(key))
@@ -431,13 +433,12 @@ package zc_model_pkg;
               dropped_by = sector_events[key][index].accepted;
             break;
           end
-      if (last && history.exists(tile)) begin
-        foreach (history[tile].records[index])
-          if (history[tile].records[index].accepted >= previous_offer && history[tile].records[index].accepted < offered)
-            write_between = 1;
-        exception = write_between && lowest_dirty(tile, first_offer)[sector];
-      end
-      if (dropped_by >= 0 && !exception)
+      if (last && dropped_by >= first_offer)
+        exception = lowest_dirty(tile, first_offer)[sector];
+      foreach (reads[index])
+        if (reads[index].tile == tile && reads[index].accepted < dropped_by && reads[index].live_named[sector])
+          read_needs = 1;
+      if (dropped_by >= 0 && !exception && !read_needs)
         return $sformatf("writeback of tile %h offers sector %0d from edge %0d, which the write accepted at edge %0d dropped",
                          tile, sector, offered, dropped_by);
       return "";
