@@ -152,6 +152,7 @@ module zc_writeback
   assign refused = asked_valid && !wb_grant[asked_pair];
 
   // slots in sending order, and the sectors that each victim still has to send
+  logic [1:0][7:0]  open_now;
   logic [SLOTS-1:0] slot_kept;
   logic [1:0]       fresh;
   logic [1:0]       final_remaining;
@@ -171,8 +172,8 @@ module zc_writeback
   end
 
   always_comb begin
-    send_open[0] = final_remaining[0] ? remaining : 8'd0;
-    send_open[1] = final_remaining[1] ? remaining : 8'd0;
+    open_now[0] = final_remaining[0] ? remaining : 8'd0;
+    open_now[1] = final_remaining[1] ? remaining : 8'd0;
     has_kept = '0;
     youngest_kept = '0;
     head_more = 1'b0;
@@ -180,13 +181,23 @@ module zc_writeback
       logic [1:0] j;
       j = head_slot + 2'(k);
       if (slot_kept[j]) begin
-        send_open[slot_select[j]][slot_sector[j]] = 1'b1;
+        open_now[slot_select[j]][slot_sector[j]] = 1'b1;
         has_kept[slot_select[j]] = 1'b1;
         youngest_kept[slot_select[j]] = j;
         if (k != 0 && slot_select[j] == slot_select[head_slot]) begin
           head_more = 1'b1;
         end
       end
+    end
+  end
+
+  // the transfer holds read these sectors a cycle late, which only widens them, because a victim only
+  // loses sectors after its cut-off and offers none within three cycles of it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_open <= '0;
+    end else begin
+      send_open <= open_now;
     end
   end
 
