@@ -273,8 +273,10 @@ module zc_writeback
   assign cut_mask = dirty_mask & queue_keep[head] & (narrow_head ? narrow_keep : 8'hff);
   assign dirty_cut = cut && cut_mask != 8'd0;
 
-  // a victim whose whole set was dropped before it offered a transfer is accepted without one
+  // a victim whose whole set was dropped before it offered a transfer is accepted without one. it gains no
+  // sector after its cut-off, so it stays empty, and the acceptance is taken from a register
   logic [1:0]         empty;
+  logic [1:0]         empty_seen;
   logic               empty_fire;
   logic               empty_select;
   logic               empty_pending;
@@ -284,8 +286,8 @@ module zc_writeback
     assign empty[v] = fresh[v] && !final_remaining[v] && !has_kept[v];
   end
 
-  assign empty_fire = empty != 2'd0 && !empty_pending;
-  assign empty_select = !empty[0];
+  assign empty_fire = empty_seen != 2'd0 && !empty_pending;
+  assign empty_select = !empty_seen[0];
 
   // acceptance
   assign accept = done || clean_pending || empty_pending;
@@ -309,6 +311,7 @@ module zc_writeback
       slot_full <= '0;
       slot_drop <= '0;
       empty_pending <= 1'b0;
+      empty_seen <= '0;
       fresh <= '0;
     end else begin
       if (push) begin
@@ -339,6 +342,9 @@ module zc_writeback
         empty_pending <= 1'b1;
       end else if (!done && !clean_pending) begin
         empty_pending <= 1'b0;
+      end
+      for (int v = 0; v < 2; v++) begin
+        empty_seen[v] <= empty[v] && !(empty_fire && empty_select == 1'(v));
       end
       for (int v = 0; v < 2; v++) begin
         if (dirty_cut && read_select != 1'(v)) begin
