@@ -3433,7 +3433,8 @@ module girvan_zc_tb #(
   endfunction
 
   // The victim sends the sectors offered by the acceptance of its write, and then the dirty sectors that
-  // stay live. When none stays, the lowest dirty sector alone ends the tile.
+  // stay live. When none stays, the lowest dirty sector ends the tile if a transfer was offered by then,
+  // and otherwise the victim sends nothing.
   function automatic void judge_victim(string what, tile_t victim, bit [7:0] dirty, int code, longint written_at);
     offer_t own [$];
     bit [7:0] early = 0;
@@ -3458,14 +3459,16 @@ module girvan_zc_tb #(
     rest = dirty & live_sectors(code) & ~early;
     expected = early | rest;
     expected_count = count_ones(expected);
-    if (rest == 0 && (dirty & ~early) != 0) begin
+    if (rest == 0 && early != 0 && (dirty & ~early) != 0) begin
       expected |= dirty & (~dirty + 8'd1);
       expected_count = count_ones(early) + 1;
     end
     $display("%s: victim %h written at edge %0d, offered sectors%s, expected %h in %0d transfers", what, victim,
-             written_at, order, expected, expected_count);
-    if (own.size() == 0)
+             written_at, own.size() == 0 ? " none" : order, expected, expected_count);
+    if (own.size() == 0 && expected != 0)
       fail($sformatf("%s: no writeback of a victim", what));
+    else if (expected == 0 && own.size() != 0)
+      fail($sformatf("%s: victim %h sent sectors%s, expected no transfer", what, victim, order));
     else if (sent != expected || own.size() != expected_count || !lasts_right)
       fail($sformatf("%s: victim %h sent sectors%s, expected sectors %h in %0d transfers with mem_wr_last on the final one",
                      what, victim, order, expected, expected_count));
@@ -3526,7 +3529,7 @@ module girvan_zc_tb #(
 
   // The first victim has three transfers and then holds the port, after it has read its last sector, so
   // the victim of the second set is cut off within about 20 cycles and offers nothing before its writes.
-  // Its set then ends with the lowest dirty sector alone.
+  // Its set is then empty, and it sends nothing.
   task automatic recompress_queued(string what, int tag);
     tile_t first [4];
     tile_t second [4];

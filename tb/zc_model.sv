@@ -415,8 +415,9 @@ package zc_model_pkg;
 
     // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
     // accepted at an earlier edge dropped, unless a later write named it again. The exception is the last
-    // transfer, when it is the only one offered after a write and carries the lowest sector of the dirty
-    // set, which a write that dropped every sector still to be offered leaves as the end of the tile.
+    // transfer of a tile that offered a transfer before the write, when it is the only one offered after
+    // the write and carries the lowest sector of the dirty set, which such a write leaves as the end of the
+    // tile.
     function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
                           longint previous_offer, output bit exception);
       sector_key_t key = key_of(tile, sector);
@@ -431,7 +432,7 @@ package zc_model_pkg;
               dropped_by = sector_events[key][index].accepted;
             break;
           end
-      if (last && history.exists(tile)) begin
+      if (last && previous_offer >= 0 && history.exists(tile)) begin
         foreach (history[tile].records[index])
           if (history[tile].records[index].accepted >= previous_offer && history[tile].records[index].accepted < offered)
             write_between = 1;
