@@ -159,10 +159,11 @@ package zc_model_pkg;
     zc_write_record records [$];
   endclass
 
-  // the last writes that dropped or named a sector
+  // the last writes that dropped or named a sector, and whether a waiting read named a dropped one
   typedef struct {
     longint accepted;
     bit drop;
+    bit wanted;
   } sector_event_t;
 
   class zc_model;
@@ -226,7 +227,12 @@ package zc_model_pkg;
         sector_t data = lanes[256 * (sector % 4) +: 256];
         record.data[sector] = data;
         if (!live_sectors(new_code)[sector] || written[sector]) begin
-          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector]});
+          bit wanted = 0;
+          foreach (reads[index])
+            if (reads[index].tile == tile && !reads[index].sure && reads[index].live_named[sector] &&
+                !reads[index].done[sector / 4])
+              wanted = 1;
+          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector], wanted: wanted});
           if (sector_events[key].size() > 4)
             void'(sector_events[key].pop_front());
         end
@@ -414,10 +420,11 @@ package zc_model_pkg;
     endfunction
 
     // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
-    // accepted at an earlier edge dropped, unless a later write named it again. The exception is the last
-    // transfer of a tile that offered a transfer before the write, when it is the only one offered after
-    // the write and carries the lowest sector of the dirty set, which such a write leaves as the end of the
-    // tile.
+    // accepted at an earlier edge dropped, unless a later write named it again, or a read that still waited
+    // when the write was accepted names it, since that read finds the sector in the memory. The exception
+    // is the last transfer of a tile that offered a transfer before the write, when it is the only one
+    // offered after the write and carries the lowest sector of the dirty set, which such a write leaves as
+    // the end of the tile.
     function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
                           longint previous_offer, output bit exception);
       sector_key_t key = key_of(tile, sector);
@@ -428,7 +435,7 @@ package zc_model_pkg;
       if (sector_events.exists(key))
         for (int index = sector_events[key].size() - 1; index >= 0; index--)
           if (sector_events[key][index].accepted < offered) begin
-            if (sector_events[key][index].drop)
+            if (sector_events[key][index].drop && !sector_events[key][index].wanted)
               dropped_by = sector_events[key][index].accepted;
             break;
           end
