@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 50df100..697518c 100644
+index fed99ec..206ec6d 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,7 @@
@@ -12,10 +12,10 @@ index 50df100..697518c 100644
        "+test=replacement",
        "+test=writeback",
 diff --git a/rtl/zc_bank_pair.sv b/rtl/zc_bank_pair.sv
-index 70fb5ee..0091a81 100644
+index 9f22c2d..f198a3d 100644
 --- a/rtl/zc_bank_pair.sv
 +++ b/rtl/zc_bank_pair.sv
-@@ -51,18 +51,38 @@ module zc_bank_pair
+@@ -52,18 +52,38 @@ module zc_bank_pair
      end
    end
  
@@ -56,7 +56,7 @@ index 70fb5ee..0091a81 100644
  
    // merge data, registered in the channel while a merge waits and held through its
    // grant. a write parking into the merged sector at the winning edge puts its data
-@@ -103,10 +123,10 @@ module zc_bank_pair
+@@ -104,10 +124,10 @@ module zc_bank_pair
        refused <= 1'b0;
      end else begin
        grant_read <= next_read;
@@ -70,10 +70,10 @@ index 70fb5ee..0091a81 100644
    end
  
 diff --git a/tb/girvan_zc_tb.sv b/tb/girvan_zc_tb.sv
-index dafa92b..e551e37 100644
+index a429b87..d1ed0a8 100644
 --- a/tb/girvan_zc_tb.sv
 +++ b/tb/girvan_zc_tb.sv
-@@ -3550,6 +3550,216 @@ module girvan_zc_tb #(
+@@ -3905,6 +3905,216 @@ module girvan_zc_tb #(
      $display("seed %0d", seed + index);
    endtask
  
@@ -290,7 +290,7 @@ index dafa92b..e551e37 100644
    // top sequence
    initial begin
      #0.001;
-@@ -3590,6 +3800,12 @@ module girvan_zc_tb #(
+@@ -3950,6 +4160,12 @@ module girvan_zc_tb #(
            next_seed(index);
            run_writeback_random();
          end
@@ -303,10 +303,10 @@ index dafa92b..e551e37 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3599,7 +3815,12 @@ module girvan_zc_tb #(
-       run_hit_stream();
-     if ($test$plusargs("recompress"))
+@@ -3961,7 +4177,12 @@ module girvan_zc_tb #(
        run_recompress();
+     if ($test$plusargs("narrowing"))
+       run_narrowing();
 +
 +    // the arbiter cases may follow another test, which keeps the revision within twelve bench runs
 +    if ($test$plusargs("arbiter"))
@@ -530,7 +530,7 @@ index 0000000..dd784da
 +
 +bind girvan_zc zc_arbiter_judge u_arbiter_judge ();
 diff --git a/tb/zc_model.sv b/tb/zc_model.sv
-index 198d7e8..2eb36bf 100644
+index c9ef4d6..35b9b82 100644
 --- a/tb/zc_model.sv
 +++ b/tb/zc_model.sv
 @@ -48,6 +48,11 @@ package zc_model_pkg;
@@ -546,7 +546,7 @@ index 198d7e8..2eb36bf 100644
    sector_t memory_store [sector_key_t];
  
 diff --git a/tb/zc_peek.sv b/tb/zc_peek.sv
-index 64bf042..1325d95 100644
+index 84d53cd..8ad906e 100644
 --- a/tb/zc_peek.sv
 +++ b/tb/zc_peek.sv
 @@ -144,7 +144,7 @@ module zc_peek #(
@@ -558,7 +558,7 @@ index 64bf042..1325d95 100644
    int busy_entries_peak = 0;
    int busy_waiters_peak = 0;
    longint peek_from = -1;
-@@ -225,14 +225,16 @@ module zc_peek #(
+@@ -230,14 +230,16 @@ module zc_peek #(
            s1_tile == girvan_zc_tb.dut.u_writeback.victim_tile[girvan_zc_tb.dut.u_writeback.read_select])
          witness(9);
  

@@ -3582,6 +3582,318 @@ module girvan_zc_tb #(
     recompress_queued("recompress of a queued victim with sector 0 clean", 81500);
   endtask
 
+  // writes that narrow a victim's writeback against reads and writes of the same tile or set
+
+  // mem_wr_ready, held at 0, rises this many cycles after the last request is taken or has waited as long
+  localparam int NARROW_RELEASE = 40;
+  // cycle after the misses at which the requests of the queued cases start
+  localparam int NARROW_WRITE_AT = 40;
+
+  int rate_set = -1;
+  bit rate_started = 0;
+  bit rate_finished = 0;
+  tile_t rate_victim = 0;
+  longint rate_first = -1;
+  longint rate_last = -1;
+  int rate_sectors = 0;
+  int rate_empty = 0;
+
+  // the victim of the watched set, from its first offer to its transfer with mem_wr_last
+  always @(negedge clk)
+    if (rate_set >= 0 && rst_n && checks_armed && !rate_finished) begin
+      if (!rate_started && mem_wr_valid && int'(mem_wr_tile[4:0]) == rate_set) begin
+        rate_started = 1;
+        rate_victim = mem_wr_tile;
+        rate_first = cycle + 1;
+      end
+      if (rate_started) begin
+        if (mem_wr_ready && !mem_wr_valid)
+          rate_empty++;
+        if (mem_wr_valid && mem_wr_ready) begin
+          rate_sectors++;
+          if (mem_wr_last) begin
+            rate_finished = 1;
+            rate_last = cycle + 1;
+          end
+        end
+      end
+    end
+
+  function automatic string offered_sectors(tile_t tile);
+    string text = "";
+    foreach (offers[index])
+      if (offers[index].tile == tile)
+        text = {text, $sformatf(" %0d%s", offers[index].sector, offers[index].last ? " (last)" : "")};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string accepted_edges(int base, int count);
+    string text = "";
+    for (int index = 1; index < count && base + index < accept_log.size(); index++)
+      text = {text, $sformatf(" +%0d", accept_log[base + index] - accept_log[base])};
+    return text;
+  endfunction
+
+  // four resident tiles of a set, each written with the given codes and masks in turn, then read in order,
+  // so that the first tile is the least recently used
+  task automatic written_set(int set, int tag, int codes [$], bit [7:0] masks [$], bit [7:0] read_mask,
+                             output tile_t tiles [4]);
+    for (int way = 0; way < 4; way++) begin
+      tiles[way] = tile_at(set, tag + way);
+      model.set_code(tiles[way], codes[0]);
+    end
+    foreach (tiles[way])
+      foreach (masks[index])
+        write_tile(tiles[way], codes[index], masks[index]);
+    drain();
+    foreach (tiles[way])
+      read_tile(tiles[way], read_mask);
+    drain();
+  endtask
+
+  // A miss cuts victim X of a set of four dirty tiles at once. A write of X's upper half then parks on the
+  // refetch, a read of all of X parks behind it, and a write of a lower code follows. The read must return
+  // the sectors that X held at its acceptance, so they must reach the memory ahead of the refetch.
+  task automatic stale_read(string what, int set, int tag, int code, int delay, bit held);
+    tile_t tiles [4];
+    tile_t newcomer = tile_at(set, tag + 9);
+    tile_t victim;
+    int base;
+
+    fresh_start();
+    case_begin();
+    dirty_set(set, tag, 0, tiles);
+    model.set_code(newcomer, 0);
+    offers.delete();
+    offers_kept = 1;
+    u_memory.hold_write_ready_low = held;
+    base = accept_log.size();
+    read_tile(newcomer, 8'h01);
+    write_tile(tiles[0], 3, 8'hf0, delay - 1);
+    read_tile(tiles[0], 8'hff);
+    write_tile(tiles[0], code, 8'h01);
+    wait_sent(2000);
+    if (held) begin
+      wait_cycles(NARROW_RELEASE);
+      u_memory.hold_write_ready_low = 0;
+    end
+    drain();
+    offers_kept = 0;
+
+    victim = victim_of(set);
+    $display("%s: requests accepted at edges +0%s, victim %h offered sectors%s", what,
+             accepted_edges(base, 4), victim, offered_sectors(victim));
+    if (victim != tiles[0])
+      fail($sformatf("%s: victim %h is not the least recently used tile %h", what, victim, tiles[0]));
+    foreach (tiles[way])
+      read_tile(tiles[way], 8'hff);
+    read_tile(newcomer, 8'h01);
+    drain();
+    case_end(what);
+  endtask
+
+  // Victim A holds the port with its first sector while victim B, cut behind it, offers nothing. Writes
+  // that drop sectors 4 to 7 of every tile of B then empty B's set, so B sends nothing.
+  task automatic whole_set_dropped(string what, int tag);
+    tile_t first [4];
+    tile_t second [4];
+    tile_t seen [$];
+    longint start;
+    int base;
+
+    fresh_start();
+    case_begin();
+    written_set(22, tag, '{1}, '{8'h03}, 8'h03, first);
+    written_set(23, tag + 10, '{3}, '{8'hf0}, 8'hf0, second);
+    model.set_code(tile_at(22, tag + 9), 0);
+    model.set_code(tile_at(23, tag + 19), 0);
+    offers.delete();
+    offers_kept = 1;
+    u_memory.hold_write_ready_low = 1;
+    base = accept_log.size();
+    read_tile(tile_at(22, tag + 9), 8'h01);
+    read_tile(tile_at(23, tag + 19), 8'h01);
+    wait_sent(2000);
+    start = accept_log[base];
+    wait_until(start + NARROW_WRITE_AT);
+    foreach (second[way])
+      write_tile(second[way], 2, 8'h10);
+    wait_sent(NARROW_RELEASE);
+    wait_cycles(NARROW_RELEASE);
+    u_memory.hold_write_ready_low = 0;
+    drain();
+    offers_kept = 0;
+
+    foreach (offers[index])
+      if (int'(offers[index].tile[4:0]) == 23 && !(offers[index].tile inside {seen}))
+        seen.push_back(offers[index].tile);
+    $display("%s: requests accepted at edges +0%s, victim %h of the first set offered sectors%s, the second set offered%s",
+             what, accepted_edges(base, 6), victim_of(22), offered_sectors(victim_of(22)),
+             seen.size() == 0 ? " nothing" : offered_sectors(seen[0]));
+    if (offers.size() > 0 && int'(offers[0].tile[4:0]) != 22)
+      fail($sformatf("%s: tile %h offered ahead of the first victim", what, offers[0].tile));
+    foreach (seen[index])
+      fail($sformatf("%s: victim %h sent sectors%s after writes dropped its whole set before any of it was offered, expected no transfer",
+                     what, seen[index], offered_sectors(seen[index])));
+    foreach (first[way])
+      read_tile(first[way], 8'hff);
+    foreach (second[way])
+      read_tile(second[way], 8'hff);
+    read_tile(tile_at(22, tag + 9), 8'h01);
+    read_tile(tile_at(23, tag + 19), 8'h01);
+    drain();
+    case_end(what);
+  endtask
+
+  // Victim A with eight sectors holds the queue, so victim B is chosen but not cut. A read of an invalid
+  // sector parks on B's refetch and a write of code 2 parks behind it, both before the cut-off, so the
+  // write's recompression takes sectors 4 to 7 out of B's set.
+  task automatic parked_before_cut(string what, int tag);
+    tile_t first [4];
+    tile_t second [4];
+    tile_t victim;
+    longint start;
+    int base;
+
+    fresh_start();
+    case_begin();
+    dirty_set(24, tag, 0, first);
+    written_set(25, tag + 10, '{0, 3}, '{8'h01, 8'hf0}, 8'hf1, second);
+    model.set_code(tile_at(24, tag + 9), 0);
+    model.set_code(tile_at(25, tag + 19), 0);
+    offers.delete();
+    offers_kept = 1;
+    u_memory.hold_write_ready_low = 1;
+    base = accept_log.size();
+    read_tile(tile_at(24, tag + 9), 8'h01);
+    read_tile(tile_at(25, tag + 19), 8'h01);
+    wait_sent(2000);
+    start = accept_log[base];
+    wait_until(start + NARROW_WRITE_AT);
+    for (int way = 0; way < 2; way++) begin
+      read_tile(second[way], 8'h02);
+      write_tile(second[way], 2, 8'h04);
+    end
+    wait_sent(NARROW_RELEASE);
+    wait_cycles(NARROW_RELEASE);
+    u_memory.hold_write_ready_low = 0;
+    drain();
+    offers_kept = 0;
+
+    victim = victim_of(25);
+    $display("%s: requests accepted at edges +0%s, victim %h offered sectors%s", what, accepted_edges(base, 6),
+             victim, offered_sectors(victim));
+    if (victim != second[0] && victim != second[1])
+      fail($sformatf("%s: victim %h is not among the two least recently used tiles", what, victim));
+    judge_victim(what, victim, 8'hf1, 2, -1);
+    foreach (first[way])
+      read_tile(first[way], 8'hff);
+    foreach (second[way])
+      read_tile(second[way], 8'hff);
+    drain();
+    case_end(what);
+  endtask
+
+  // Six victims, each of eight dirty sectors in a set of its own, with a write offered in every cycle from
+  // the miss on, either to the two most recently used tiles of the set (code 3, halves in turn) or to the
+  // victim itself. No write drops a sector, so each victim must send one sector in every cycle.
+  task automatic writes_to_set(string what, string figure, int tag, bit to_victim);
+    tile_t tiles [6][4];
+    longint sectors = 0;
+    longint cycles = 0;
+    longint empty = 0;
+
+    fresh_start();
+    case_begin();
+    for (int round = 0; round < 6; round++) begin
+      tile_t set_tiles [4];
+      dirty_set(26 + round, tag + 10 * round, 0, set_tiles);
+      tiles[round] = set_tiles;
+      model.set_code(tile_at(26 + round, tag + 10 * round + 9), 0);
+    end
+    offers.delete();
+    offers_kept = 1;
+    for (int round = 0; round < 6; round++) begin
+      int index = 0;
+      longint start = cycle;
+      rate_started = 0;
+      rate_finished = 0;
+      rate_sectors = 0;
+      rate_empty = 0;
+      rate_set = 26 + round;
+      read_tile(tile_at(26 + round, tag + 10 * round + 9), 8'h01);
+      while (!rate_finished && cycle - start < 2000) begin
+        while (requests.size() < 2) begin
+          tile_t target = to_victim ? tiles[round][0] : tiles[round][2 + index % 2];
+          write_tile(target, 3, index % 2 == 0 ? 8'h0f : 8'hf0);
+          index++;
+        end
+        @(negedge clk);
+      end
+      rate_set = -1;
+      wait_sent(2000);
+      drain();
+      $display("%s: victim %h of set %0d sent %0d sectors from edge %0d to %0d, %0d of those cycles with mem_wr_ready at 1 and nothing offered, %0d writes",
+               what, rate_victim, 26 + round, rate_sectors, rate_first, rate_last, rate_empty, index);
+      if (!rate_finished)
+        fail($sformatf("%s: victim of set %0d not written back within 2000 cycles", what, 26 + round));
+      else if (to_victim && rate_victim != tiles[round][0])
+        fail($sformatf("%s: victim %h is not the least recently used tile %h", what, rate_victim, tiles[round][0]));
+      else if (rate_victim == tiles[round][2] || rate_victim == tiles[round][3])
+        fail($sformatf("%s: victim %h is among the two most recently used tiles of set %0d", what, rate_victim,
+                       26 + round));
+      sectors += rate_sectors;
+      cycles += rate_last - rate_first + 1;
+      empty += rate_empty;
+    end
+    offers_kept = 0;
+    $display("%s: %0d sectors in %0d cycles, %0d cycles with mem_wr_ready at 1 and nothing offered, expected 0",
+             what, sectors, cycles, empty);
+    $display("FIGURE %s_empty_cycles %0d", figure, empty);
+    $display("FIGURE %s_sectors_per_kcycle %0d", figure, cycles > 0 ? sectors * 1000 / cycles : 0);
+    if (sectors != 48)
+      fail($sformatf("%s: the six victims sent %0d sectors, expected 48", what, sectors));
+    if (empty != 0)
+      fail($sformatf("%s: %0d cycles with mem_wr_ready at 1 and no sector offered between a victim's first offer and its last transfer, expected none",
+                     what, empty));
+    for (int round = 0; round < 6; round++)
+      for (int way = 0; way < 4; way++)
+        read_tile(tiles[round][way], 8'hff);
+    drain();
+    case_end(what);
+  endtask
+
+  task automatic run_stale_read();
+    int codes [3] = '{1, 0, 2};
+    foreach (codes[index])
+      for (int delay = 4; delay <= 5; delay++)
+        stale_read($sformatf("stale read, third write of code %0d, %0d cycles after the miss", codes[index], delay),
+                   12, 82000 + 100 * index + 10 * delay, codes[index], delay, 0);
+    for (int delay = 4; delay <= 5; delay++)
+      stale_read($sformatf("stale read, third write of code 1, %0d cycles after the miss, mem_wr_ready held at 0", delay),
+                 13, 82400 + 10 * delay, 1, delay, 1);
+  endtask
+
+  task automatic run_whole_set_dropped();
+    whole_set_dropped("whole set dropped before any of it was offered", 82500);
+  endtask
+
+  task automatic run_parked_before_cut();
+    parked_before_cut("write parked behind a read before the cut-off", 82600);
+  endtask
+
+  task automatic run_set_writes();
+    writes_to_set("writes to other tiles of the victim's set", "set_writes", 82700, 0);
+    writes_to_set("writes to the victim tile", "victim_writes", 82800, 1);
+  endtask
+
+  task automatic run_narrowing();
+    run_stale_read();
+    run_whole_set_dropped();
+    run_parked_before_cut();
+    run_set_writes();
+  endtask
+
   // +seeds=N runs the seeds from +seed on, one after another behind a reset, to keep the run count down
   task automatic next_seed(int index);
     if (index == 0)
@@ -3627,6 +3939,11 @@ module girvan_zc_tb #(
       "hit_stream_writeback": run_hit_stream_writeback();
       "hit_stream_fill": run_hit_stream_fill();
       "recompress": run_recompress();
+      "narrowing": run_narrowing();
+      "stale_read": run_stale_read();
+      "whole_set_dropped": run_whole_set_dropped();
+      "parked_before_cut": run_parked_before_cut();
+      "set_writes": run_set_writes();
       "writeback": run_writeback();
       "writeback_random":
         for (int index = 0; index < seeds; index++) begin
@@ -3636,12 +3953,14 @@ module girvan_zc_tb #(
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // the cases of hit streams and of recompressed victims may follow another test, which keeps the bench
-    // within twelve runs
+    // the cases of hit streams, of recompressed victims and of narrowed writebacks may follow another test,
+    // which keeps the bench within twelve runs
     if ($test$plusargs("hit_stream"))
       run_hit_stream();
     if ($test$plusargs("recompress"))
       run_recompress();
+    if ($test$plusargs("narrowing"))
+      run_narrowing();
     ring_background = 0;
     wait_ring_cycles(4);
     if (model.reads.size() != 0)
