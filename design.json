@@ -67,7 +67,7 @@
       "+test=full_read",
       "+test=protocol",
       "+test=replacement",
-      "+test=writeback",
+      "+test=writeback +narrowing",
       "+test=writeback_random +seed=1 +seeds=4 +recompress"
     ]
   },

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index fed99ec..206ec6d 100644
+index 4743b87..b250ded 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,7 @@
@@ -10,7 +10,7 @@ index fed99ec..206ec6d 100644
 +      "+test=full_read +arbiter",
        "+test=protocol",
        "+test=replacement",
-       "+test=writeback",
+       "+test=writeback +narrowing",
 diff --git a/rtl/zc_bank_pair.sv b/rtl/zc_bank_pair.sv
 index 9f22c2d..f198a3d 100644
 --- a/rtl/zc_bank_pair.sv

@@ -1,6 +1,6 @@
-# the bench's cases of hit streams and of recompressed victims, at the smallest and the largest entry count
-# and in both revisions, one simulation each through the simulation targets
-SIZE_CASES := hit_stream recompress
+# the bench's cases of hit streams, of recompressed victims and of narrowed writebacks, at the smallest and
+# the largest entry count and in both revisions, one simulation each through the simulation targets
+SIZE_CASES := hit_stream recompress narrowing
 SIZE_ENTRIES := 4 12
 SIZE_LOGS := build/sizes
 SIZE_TARGET_base := sim

@@ -128,8 +128,8 @@ global placement with its layout and floorplan checks (spare cells included), th
 placed netlist against the RTL, and the early sign-off of the placed design. For the 1.25 GHz grade
 (`ZC_CONFIG=1g25`) it runs the lock, design and bench checks, the grade's own flow through global placement
 with the same checks, and its early sign-off. It also runs the fill engine's own bench (`make fill-bench`),
-which holds the cases of the retire slots, and `make bench-sizes`, which runs
-the bench's hit-stream and recompressed-victim cases at 4 and 12 fill entries in both revisions. The parts
+which holds the cases of the retire slots, and `make bench-sizes`, which runs the bench's hit-stream,
+recompressed-victim and narrowed-writeback cases at 4 and 12 fill entries in both revisions. The parts
 run side by side on 15 threads, and `make ci` fails when any of them fails (`runs/ci_time.rst` gives their
 times). `.ci/run` calls it.
 
