@@ -159,10 +159,11 @@ package zc_model_pkg;
     zc_write_record records [$];
   endclass
 
-  // the last writes that dropped or named a sector
+  // the last writes that dropped or named a sector, and whether a waiting read named a dropped one
   typedef struct {
     longint accepted;
     bit drop;
+    bit wanted;
   } sector_event_t;
 
   class zc_model;
@@ -226,7 +227,12 @@ package zc_model_pkg;
         sector_t data = lanes[256 * (sector % 4) +: 256];
         record.data[sector] = data;
         if (!live_sectors(new_code)[sector] || written[sector]) begin
-          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector]});
+          bit wanted = 0;
+          foreach (reads[index])
+            if (reads[index].tile == tile && !reads[index].sure && reads[index].live_named[sector] &&
+                !reads[index].done[sector / 4])
+              wanted = 1;
+          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector], wanted: wanted});
           if (sector_events[key].size() > 4)
             void'(sector_events[key].pop_front());
         end
@@ -414,31 +420,26 @@ package zc_model_pkg;
     endfunction
 
     // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
-    // accepted at an earlier edge dropped, unless a later write named it again, or a read of the tile
-    // accepted before that write and still unanswered names it live, since such a read takes it from the
-    // memory after the writeback. The exception is the last transfer, when it carries the lowest sector of
-    // the dirty set and the write that dropped it came after the first transfer was offered, since that
-    // sector then ends the tile.
+    // accepted at an earlier edge dropped, unless a later write named it again, or a read that still waited
+    // when the write was accepted names it, since that read finds the sector in the memory. The exception
+    // is the last transfer, when it carries the lowest sector of the dirty set and the write that dropped it
+    // came after the first transfer was offered, since that sector then ends the tile.
     function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
                           longint previous_offer, output bit exception);
       sector_key_t key = key_of(tile, sector);
       longint dropped_by = -1;
-      bit read_needs = 0;
 
       exception = 0;
       if (sector_events.exists(key))
         for (int index = sector_events[key].size() - 1; index >= 0; index--)
           if (sector_events[key][index].accepted < offered) begin
-            if (sector_events[key][index].drop)
+            if (sector_events[key][index].drop && !sector_events[key][index].wanted)
               dropped_by = sector_events[key][index].accepted;
             break;
           end
       if (last && dropped_by >= first_offer)
         exception = lowest_dirty(tile, first_offer)[sector];
-      foreach (reads[index])
-        if (reads[index].tile == tile && reads[index].accepted < dropped_by && reads[index].live_named[sector])
-          read_needs = 1;
-      if (dropped_by >= 0 && !exception && !read_needs)
+      if (dropped_by >= 0 && !exception)
         return $sformatf("writeback of tile %h offers sector %0d from edge %0d, which the write accepted at edge %0d dropped",
                          tile, sector, offered, dropped_by);
       return "";
