@@ -3558,9 +3558,14 @@ module girvan_zc_tb #(
     drain();
     offers_kept = 0;
 
-    victim = victim_of(21);
+    // the second set's least recently used tile is its victim. the reads after the writes evict other tiles
+    // of that set, which hold only sector 0 by then, so no other sector of the set may leave
+    victim = second[0];
     if (offers.size() > 0 && int'(offers[0].tile[4:0]) != 20)
       fail($sformatf("%s: tile %h offered ahead of the first victim", what, offers[0].tile));
+    foreach (offers[index])
+      if (int'(offers[index].tile[4:0]) == 21 && offers[index].tile != victim && offers[index].sector != 0)
+        fail($sformatf("%s: tile %h of the second set sent sector %0d", what, offers[index].tile, offers[index].sector));
     judge_victim($sformatf("%s, first victim", what), victim_of(20), 8'hff, 3, -1);
     judge_victim($sformatf("%s, second victim", what), victim, 8'hfe, 0,
                  write_accepted_at.exists(victim) ? write_accepted_at[victim] : -1);
