@@ -125,12 +125,16 @@ keeps state per id must free it within that time. Requests still leave at most e
 
 The writeback sends one sector in every cycle in which ``mem_wr_ready`` is 1, which is the full rate of the
 write direction of the channel, except that each hit read that refuses one of its sector reads costs two such
-cycles, and each write to the set of the tile being sent can hold its next transfer for up to three. The bench measures 1,000 sectors per 1,000 cycles for queued victims of
-eight sectors (``test=writeback``, run s1). The transfers of one tile are never interleaved with those of
-another tile, and the next tile may follow in the cycle after the last transfer. The sectors of a tile come
-in any order. ``mem_wr_sector`` names each one, and ``mem_wr_last`` marks the last transfer of the tile rather
-than its highest sector. A writeback is accepted when the transfer with ``mem_wr_last`` completes, and the
-controller must order a later fill request of that tile after it.
+cycles. A write to the tile being sent whose code drops one of its unsent sectors also holds the next
+transfer until it has passed S2, because it could still take that sector out of the writeback. That takes
+three cycles, unless a refused write stalls the pipeline. Writes to other tiles, and writes that drop nothing
+still to be sent, hold nothing. The bench measures 1,000 sectors per 1,000 cycles for queued victims of eight sectors (``test=writeback``, run s1).
+
+The transfers of one tile are never interleaved with those of another tile, and the next tile may follow in
+the cycle after the last transfer. The sectors of a tile come in any order. ``mem_wr_sector`` names each one,
+and ``mem_wr_last`` marks the last transfer of the tile rather than its highest sector. A writeback is
+accepted when the transfer with ``mem_wr_last`` completes, and the controller must order a later fill request
+of that tile after it. A victim whose writes drop every sector before its first transfer sends nothing.
 
 
 Pins

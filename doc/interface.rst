@@ -102,7 +102,8 @@ effective mask is ``req_mask`` restricted to the live sectors of ``req_code``, a
 written. A write sets the stored code of the tile to ``req_code``. A write that goes into the line sets it at
 once, and a write that parks in a fill entry sets it through that entry (see `Hits and latency`_). When the
 new code has fewer live sectors than the stored one, the sectors above the new live count are dropped. They
-become invalid and clean and are not written back. A write gets no response.
+become invalid and clean and are not written back, apart from the cases of a victim listed in `Writeback and
+refetch`_. A write gets no response.
 
 A write with an empty effective mask follows the same rule, with one exception. To a tile that has neither a
 line nor a fill entry it has no effect, and no fill entry is taken for it.
@@ -157,7 +158,7 @@ those cycles, which gives four sectors per cycle.
 * for three cycles once hit reads have refused a writeback sector read or a fill merge eight times on one
   bank pair since that pair last served one,
 * while a fill completion is retried, while a writeback cut-off has waited more than eight cycles, and while
-  the next writeback transfer has waited more than eight cycles for writes to the set of its tile,
+  the next writeback transfer has waited more than eight cycles for writes to its tile,
 * during reset.
 
 
@@ -191,10 +192,8 @@ A writeback sends one sector per transfer on ``mem_wr``. The transfers of one ti
 transfer of another tile between them. A writeback is accepted when its last transfer completes. It sends each
 sector in its set exactly once, in any order, and ``mem_wr_sector`` names the sector of each transfer.
 ``mem_wr_last`` marks the last transfer of the tile, which need not carry the highest sector of the set. A
-victim with no dirty live sector, or whose set is empty at the cut-off, is replaced without a writeback. A
-write that drops the whole set after the cut-off still leaves its lowest sector to be sent (see `Writeback
-and refetch`_). The
-block can offer one writeback sector in every cycle, and the next tile may follow the last transfer of a tile
+victim with no dirty live sector, or whose set becomes empty before it has offered a transfer, is replaced
+without a writeback (see `Writeback and refetch`_). The block can offer one writeback sector in every cycle, and the next tile may follow the last transfer of a tile
 in the next cycle.
 
 Rules for the memory controller
@@ -402,35 +401,46 @@ Writeback and refetch
 
 The cut-off of a writeback is the cycle in which the writeback takes the victim from its queue. It waits
 while a write to the set of the victim is in S1 or a write to the line is between S2 and E4, and it fixes the
-set to send, which holds the sectors that are dirty and live at that moment, with their values. The sector
+set to send, which holds the sectors that are dirty and live at that moment, with their values, less those
+that writes parked on the tile before it have dropped. The sector
 reads may follow the cut-off by any number of cycles, and the line does not change in between, because
 every write that reaches S1 after the cut-off parks. The check at S1 compares the set only, so a write to
 another tile of the same set also delays the cut-off and counts as a race stall.
 
-A write to the victim tile after the cut-off still narrows the set. Every sector above the live count of its
-code leaves the writeback unless it is already offered on ``mem_wr`` when the write is accepted, because an
-offered payload stays until its transfer. The lowest sector of the set is the one exception. It is sent last
-and is never dropped, so a writeback that has offered a transfer always has one left to carry
-``mem_wr_last``, and a write that drops the whole set leaves that sector alone to be sent. A transfer of a
-tile is not offered while a write to the set of the tile is in S0 or S1, or one that parks on the tile is in
-S2.
+A write that parks on the victim tile narrows the set, before or after the cut-off. Every sector above the
+live count of its code leaves the writeback, with three exceptions:
+
+* a sector already offered on ``mem_wr`` when the write is accepted, because an offered payload stays until
+  its transfer,
+* a sector that a read of the tile, accepted before the write and parked in a fill entry, names as live and
+  that its entry does not already hold from a parked write, because that read takes it from the memory after
+  the writeback and returns the value at its acceptance,
+* once the victim has offered a transfer, the sector that is to carry ``mem_wr_last``, so that a transfer
+  offered without it always has one to follow. That is the lowest sector of the set, unless a write before
+  the first transfer has dropped it.
+
+A victim whose set becomes empty before it has offered a transfer is accepted without one. A transfer of a
+tile is not offered while a write to the tile whose code drops a sector that the tile still has to send is in
+S0 or S1, or a parked write in S2 drops one.
 
 =============================================  ==============================================================
 Case                                           Outcome
 =============================================  ==============================================================
-Write that reached S1 before the cut-off       It is in the writeback.
-Recompression before the cut-off               The set follows the new code. Dropped sectors are not sent.
+Write that reached S1 before the cut-off       It is in the writeback, unless it parks behind a read of the
+                                               tile. It is then merged into the refetched line.
+Recompression before the cut-off               The set follows the new code. Dropped sectors are not sent,
+                                               except those that a read accepted before it still takes
+                                               from the memory.
 Write or recompression after the cut-off       It parks in a new fill entry, and its data is not in this
                                                writeback. The sectors that its code drops are not sent,
-                                               except one already offered when it is accepted and the
-                                               lowest sector of the set. The data of the others stays as
+                                               except those listed above. The data of the others stays as
                                                fixed.
+Whole set dropped before the first transfer    The victim is replaced without a writeback.
 Write to a clean victim                        It parks in a new fill entry.
 Read of the victim tile before the handover    It hits the old line while the tile has no fill entry.
 Refetch of the victim tile                     The fill entry waits until the writeback is accepted and the
                                                old line has been retagged. No fill request for the tile is
-                                               sent from the cut-off until the transfer with
-                                               ``mem_wr_last``.
+                                               sent from the cut-off until the writeback is accepted.
 Request that saw the old tag                   It finishes with the line before the new tile's merges start.
 =============================================  ==============================================================
 

@@ -361,26 +361,44 @@ Victims wait in a queue of ``FILL_ENTRIES`` places. A victim with dirty live sec
 pinned, while its writeback runs. The cut-off of a victim is the cycle in which the writeback takes it from
 the queue (``wb_cut`` to the fill engine). The cut-off waits while a write to the set of the victim is in S1
 or a write to the line is in S2 or S3 (the window from S1 to E4, in the cycle of the cut-off), and it fixes
-the set of dirty live sectors to send. A recompression before the cut-off therefore changes the set. The check
+the set of dirty live sectors to send. A recompression before the cut-off therefore changes the set, also
+when the write parks (see below). The check
 of S1 compares the set only, which keeps it off the tag-compare path. The first sector read may come any
 number of cycles after the cut-off, when a slot and its pair are free. A write that reaches S1 after the
 cut-off finds the line past its cut-off and parks, so the line holds still until its sectors are read.
 
-A write that parks on a line past its cut-off still narrows that victim's set. From S2 it names the set, way
-and code to the writeback, which takes the sectors above the code's live count out of those still to be read
-and marks the reserved slots that hold them. The port skips a marked slot once its data is in, and sends
-nothing for it. The lowest sector of the set is read last and is never taken out, so a transfer already
-offered without ``mem_wr_last`` always has one to follow it. A write that drops every sector of the set
-therefore still leaves that one to be sent. The port register does not load a sector of a victim while a
-write to the victim's set is in S0, in the skid buffer or in S1, or a narrowing write for it is in S2, because
-such a write could still drop that sector. Each write to the set costs the stream up to three port cycles in
-this way, and a wait of more than eight cycles pauses the request port, as for the cut-off.
+A write that parks on a victim narrows its set, before or after the cut-off. From S2 it names the set and
+way, with a keep mask, to the writeback. The mask holds the live sectors of the write's code and the sectors
+that reads parked on the tile still take from the memory. The fill engine finds the latter in S1, as the
+wanted and requested sectors of every entry of the tile and the need of a read parking in S2, because such a
+read was accepted before the write, waits for the refetch and must return the value at its acceptance.
+Before the cut-off the mask narrows the victim's place in the queue, and the cut-off takes the dirty set
+under it, so a set that becomes empty there is replaced without a writeback. After the cut-off the
+writeback takes the sectors outside the mask out of those still to be read and marks the reserved slots
+that hold them. The port skips a marked slot once its data is in, and sends nothing for it.
+
+``mem_wr_last`` is decided when a sector enters the port register, as the absence of a further kept slot or
+sector still to be read of the same victim. Once a victim has offered a transfer, the sector that will carry
+``mem_wr_last`` is never taken out, so a transfer offered without it always has one to follow. That is the
+lowest sector still to be read, which is read last, or once all are reserved the youngest kept slot of the
+victim. Before its first transfer a victim can lose every sector, and it is then accepted without a transfer,
+through a pending acceptance of its own that waits behind a transfer's and a clean victim's. A tile register
+whose victim has not offered a transfer is not free for the next cut-off until that acceptance is taken.
+
+The port register does not load a sector of a victim while a write to the victim's tile whose code drops a
+sector that the victim still has to send is in S0, in the skid buffer or in S1, or while a parked write in S2
+drops one under its keep mask, because such a write could still drop that sector. A write to another tile,
+or one whose code keeps every sector still to be sent, holds nothing. Each write that can drop a sector costs
+the stream up to three port cycles in this way, and a wait of more than eight cycles pauses the request
+port, as for the cut-off.
 
 The cut-off of a victim may be taken in the cycle in which the writeback reserves the last sector read of the
 victim ahead, and it needs a free tile register (see below). A cut-off that has waited more than eight cycles
 for writes pauses the port until it is taken, because a run of writes to the set could otherwise hold it
 without end. A wait for the victim ahead is not counted. A write to the tile after the cut-off, or to a clean
-victim, parks in a new fill entry. That entry waits until the writeback is accepted and the old line has been
+victim, parks in a new fill entry. A write to the tile before the cut-off parks as well when a read of the
+tile is parked ahead of it. Its data is then not in the writeback and is merged into the refetched line. Such
+an entry waits until the writeback is accepted and the old line has been
 retagged before it takes a line or fetches anything. The memory controller orders a read after an accepted
 write of the same tile, and the refetch therefore returns the data just written back.
 
@@ -449,18 +467,19 @@ sectors of the victim then leave in their reserved order.
 ========================  =====  ===========================================================================
 Registers                 Flops  Contents
 ========================  =====  ===========================================================================
-Victim queue              187    Fill entry, set, way and tag of each victim, with its pointers
+Victim queue              219    Fill entry, set, way, tag and keep mask of each victim, with its pointers
 Cut stage                 46     Next victim and its flag, whose set and way drive the cut-off window check
                                  and the dirty-set lookup
 Read stage                102    Set, way and remaining sectors of the victim being read, the select of its
                                  tile register, and two tile registers of 43 bits
 Request, grant, arrival   31     Slot, pair and row of the read presented, of the one whose grant is seen,
                                  and the slot and pair of the one arriving
-Slots                     1,048  Four slots of 256 data bits, sector, last, register select and full flag
+Slots                     1,048  Four slots of 256 data bits, sector, drop mark, register select and full flag
 Port                      304    Valid, tile, sector, last, data and fill entry on the port
-Counts and acceptance     17     Reservations, transfers, transfer and last-transfer flags, accepted
-                                 entry, clean victim waiting with its entry, cut-off wait count and port
-                                 pause
+Counts and acceptance     29     Reservations, transfers, skipped slots, transfer and last-transfer flags,
+                                 accepted entry, clean and emptied victims waiting with their entries, the
+                                 two victims' no-transfer-yet flags, and the wait counts and port pauses of
+                                 the cut-off and of the held transfer
 ========================  =====  ===========================================================================
 
 Miss bandwidth
@@ -1700,12 +1719,11 @@ Known weaknesses
 * Timing at placement is short of closure (see `Measured at placement`_).
 * Each hit read that refuses a writeback read costs the stream two port cycles, and a stream of hits that
   keeps a writeback read or a merge waiting loses three slots at every eighth refusal.
-* A write that drops every sector of a victim after its cut-off still sends the lowest sector of the set, with
-  ``mem_wr_last``, also when no transfer of the victim was offered yet. The requirement asks for the new set,
-  which is then empty. Only a transfer already offered needs a follower, but a victim taken out of the slots
-  without any transfer would need an acceptance path of its own.
-* A write to the set of a tile that is being written back holds its next transfer for up to three cycles,
-  also when it writes another tile of the set, because the check before S2 compares the set only.
+* Once a victim has offered a transfer, a write that drops the sector which is to end the tile leaves it to be
+  sent, with ``mem_wr_last``, because a transfer offered without ``mem_wr_last`` needs one to follow.
+* The keep mask of a parked write holds every sector that a read parked on the tile names and its entry does
+  not hold. A read parked in an entry behind another may later find such a sector in the line it inherits,
+  so the writeback can send a sector that no read takes from the memory.
 * While a writeback streams, each four-sector depth-test write is refused once and two-sector writes are
   refused in about half of their cycles (see `Arbitration`_). ``test=writeback`` measures 375 and 500 writes
   per 1,000 cycles, where the port alone takes two requests in three cycles while the victim holds a fill
