@@ -250,6 +250,57 @@ proc mean_place {nets} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# the first copy of a signal that repair passed through buffers or pairs of inverters, which lies where the
+# signal is made and is its earliest arrival. a copy farther on can sit beside a far register
+proc earliest_copy {net} {
+  while {1} {
+    set driver [single_driver $net]
+    if {$driver == {}} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[regexp {^(BUF|HB)} [$master getName]] && [load_count $input] == 1} {
+      set net $input
+      continue
+    }
+    if {![regexp {^INV} [$master getName]] || [load_count $input] != 1} {
+      return $net
+    }
+    set first [single_driver $input]
+    if {$first == {} || ![regexp {^INV} [[[$first getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$first getInst] findITerm A] getNet]
+  }
+}
+
+proc single_driver {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver == {} || [[$driver getInst] findITerm A] == "NULL"} {
+    return {}
+  }
+  return $driver
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # each pair's change from its own two clusters
 set used {}
 set new_flops [dict create]
@@ -258,6 +309,13 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   set nets [pair_nets $pair]
   dict with nets {}
   set name "eco_metal_pair${pair}"
+  foreach port {forward read_next waiting in_reset} {
+    set copy [earliest_copy [set $port]]
+    if {$copy != [set $port]} {
+      puts "eco: pair $pair takes $port from [$copy getName], ahead of [[set $port] getName]"
+      set $port $copy
+    }
+  }
 
   # the cluster of the whole change, from the paths of the base's nets through it to the registers that
   # it drives, on the base's extracted wires
