@@ -3753,7 +3753,10 @@ module girvan_zc_tb #(
   // Victim A with eight sectors holds the queue, so victim B is chosen but not cut. A read of an invalid
   // sector parks on B's refetch and a write of code 2 parks behind it, both before the cut-off, so the
   // write's recompression takes sectors 4 to 7 out of B's set.
-  task automatic parked_before_cut(string what, int tag);
+  // With whole set, the lines of the second set hold sectors 4 to 7 dirty alone, so the parked write empties
+  // the victim's set before its cut-off, and the victim is replaced without a transfer. The refetches then
+  // evict the other tiles of the set, and the two that the writes reached must send nothing either.
+  task automatic parked_before_cut(string what, int tag, bit whole);
     tile_t first [4];
     tile_t second [4];
     tile_t victim;
@@ -3763,7 +3766,10 @@ module girvan_zc_tb #(
     fresh_start();
     case_begin();
     dirty_set(24, tag, 0, first);
-    written_set(25, tag + 10, '{0, 3}, '{8'h01, 8'hf0}, 8'hf1, second);
+    if (whole)
+      written_set(25, tag + 10, '{3}, '{8'hf0}, 8'hf0, second);
+    else
+      written_set(25, tag + 10, '{0, 3}, '{8'h01, 8'hf0}, 8'hf1, second);
     model.set_code(tile_at(24, tag + 9), 0);
     model.set_code(tile_at(25, tag + 19), 0);
     offers.delete();
@@ -3786,11 +3792,22 @@ module girvan_zc_tb #(
     offers_kept = 0;
 
     victim = victim_of(25);
-    $display("%s: requests accepted at edges +0%s, victim %h offered sectors%s", what, accepted_edges(base, 6),
-             victim, offered_sectors(victim));
-    if (victim != second[0] && victim != second[1])
-      fail($sformatf("%s: victim %h is not among the two least recently used tiles", what, victim));
-    judge_victim(what, victim, 8'hf1, 2, -1);
+    if (whole)
+      $display("%s: requests accepted at edges +0%s, tiles %h and %h offered sectors%s and%s", what,
+               accepted_edges(base, 6), second[0], second[1], offered_sectors(second[0]), offered_sectors(second[1]));
+    else
+      $display("%s: requests accepted at edges +0%s, victim %h offered sectors%s", what, accepted_edges(base, 6),
+               victim, offered_sectors(victim));
+    if (whole) begin
+      for (int way = 0; way < 2; way++)
+        if (offered_sectors(second[way]) != " none")
+          fail($sformatf("%s: tile %h sent sectors%s, expected no transfer", what, second[way],
+                         offered_sectors(second[way])));
+    end else begin
+      if (victim != second[0] && victim != second[1])
+        fail($sformatf("%s: victim %h is not among the two least recently used tiles", what, victim));
+      judge_victim(what, victim, 8'hf1, 2, -1);
+    end
     foreach (first[way])
       read_tile(first[way], 8'hff);
     foreach (second[way])
@@ -3884,7 +3901,8 @@ module girvan_zc_tb #(
   endtask
 
   task automatic run_parked_before_cut();
-    parked_before_cut("write parked behind a read before the cut-off", 82600);
+    parked_before_cut("write parked behind a read before the cut-off", 82600, 0);
+    parked_before_cut("write parked behind a read before the cut-off, whole set dropped", 82650, 1);
   endtask
 
   task automatic run_set_writes();
