@@ -678,6 +678,46 @@ area without macros and fill. Records of the runs that decided something are bes
      - n/a
      - n/a
      - ci_time.rst
+   * - l2
+     - commit bf92946, working build, ``make layout``, ``make ZC_CONFIG=1g25 layout``, ``make eco eco-metal``
+     - GDS of base and grade, ``girvan_zc_eco``; the metal-only form stops in its script (FLW-0983)
+     - +37.9 base, +14.2 grade (sign-off slack group), -33.8 touched paths of the metal-only form
+     - 0
+     - +6.5 and +7.1 ps (sign-off slack group)
+     - 0
+     - 0
+     - n/a
+     - narrowing_repairs.rst
+   * - l4
+     - commit 22620cc, working build, the same targets
+     - GDS of all four configurations
+     - +33.8 base, ``girvan_zc_eco`` and metal-only form, +30.4 grade (sign-off slack group)
+     - 0
+     - +6.7, +6.8, +6.8 and +6.1 ps (sign-off slack group)
+     - 0
+     - 0
+     - n/a
+     - narrowing_repairs.rst
+   * - rec15
+     - commit 7eb93eb, clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS and whole sign-off of all four configurations, own checks, ECO proofs
+     - +33.8 base, +30.4 grade, +33.8 ``girvan_zc_eco``, +33.8 metal-only form (sign-off)
+     - 0
+     - +6.7, +6.1, +6.8 and +6.8 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 13,090.8 base (sign-off)
+     - narrowing_repairs.rst
+   * - ci18
+     - commit 7eb93eb, clean clone, ``.ci/run``
+     - global placement of both configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_time.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -688,7 +728,9 @@ cases on the unpatched RTL and on changed rules.
 ``release_1_2.rst`` records the release run of release 1.2, and ``release_1_3.rst`` those of release 1.3.
 ``repairs.rst`` records the runs of the repairs after release 1.3: the bench cases of both faults of the RTL,
 the layouts and the choice of spare clusters of the metal-only change, the hand-off constraints and the
-record runs rec14, rec14g and rec14h. ``retire_slots.rst`` records the synthesis and
+record runs rec14, rec14g and rec14h. ``narrowing_repairs.rst`` records the repairs of the writeback's narrowing: the bench
+cases and random runs on the RTL before and after, the layouts, the placement of the merge grants and the
+inputs of the metal-only change, and the record run rec15. ``retire_slots.rst`` records the synthesis and
 layout of the retire slots of release 1.3, and ``fill_turnaround.rst`` traces the turnaround of a fill entry in
 both releases. ``grade_estimate.rst`` traces the gap between the
 placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and

@@ -1,115 +1,131 @@
 name,figure,value
-girvan_zc,bench_cycles,11730
+girvan_zc,bench_cycles,11747
 girvan_zc,bench_evict_stream_sectors_per_kcycle,838
 girvan_zc,bench_hit_sectors_per_kcycle,4000
-girvan_zc,bench_mem_sectors_per_kcycle,600
+girvan_zc,bench_mem_sectors_per_kcycle,596
 girvan_zc,bench_miss_read_write_sectors_per_kcycle,518.6
 girvan_zc,bench_miss_read_write_tiles_per_kcycle,43.2
 girvan_zc,bench_miss_returns_per_kcycle,686
+girvan_zc,bench_set_writes_empty_cycles,0
+girvan_zc,bench_set_writes_sectors_per_kcycle,1000
+girvan_zc,bench_victim_writes_empty_cycles,0
+girvan_zc,bench_victim_writes_sectors_per_kcycle,1000
 girvan_zc,bench_workload_hit_from_ns,1836
 girvan_zc,bench_workload_hit_to_ns,5435
 girvan_zc,bench_workload_miss_from_ns,5435
-girvan_zc,bench_workload_miss_to_ns,10328
+girvan_zc,bench_workload_miss_to_ns,10348
 girvan_zc,bench_writeback_hit_stream_gap_cycles,0
 girvan_zc,bench_writeback_sectors_per_kcycle,1000
 girvan_zc,bench_writeback_stream_writes2_per_kcycle,500
 girvan_zc,bench_writeback_stream_writes4_per_kcycle,375
-girvan_zc,cell_area_um2,12946.6
+girvan_zc,cell_area_um2,13090.8
 girvan_zc,core_area_um2,48037.5
 girvan_zc,die_area_um2,49045.8
 girvan_zc,excepted_endpoints,680
 girvan_zc,exceptions,15
-girvan_zc,hold_slack_ns,0.003108
+girvan_zc,hold_slack_ns,0.006668
 girvan_zc,max_delays_ns,15.8889
 girvan_zc,period_ns,0.888889
-girvan_zc,power_mw,111.5
-girvan_zc,setup_slack_ns,0.057308
-girvan_zc,synth_cells,58561
-girvan_zc,timed_endpoints,90478
-girvan_zc,wire_length_um,1.18583e+06
-girvan_zc_1g25,bench_cycles,11727
+girvan_zc,power_mw,111.615
+girvan_zc,setup_slack_ns,0.0338
+girvan_zc,synth_cells,59149
+girvan_zc,timed_endpoints,90730
+girvan_zc,wire_length_um,1.18989e+06
+girvan_zc_1g25,bench_cycles,11758
 girvan_zc_1g25,bench_evict_stream_sectors_per_kcycle,838
 girvan_zc_1g25,bench_hit_sectors_per_kcycle,4000
-girvan_zc_1g25,bench_mem_sectors_per_kcycle,601
+girvan_zc_1g25,bench_mem_sectors_per_kcycle,594
 girvan_zc_1g25,bench_miss_read_write_sectors_per_kcycle,518.8
 girvan_zc_1g25,bench_miss_read_write_tiles_per_kcycle,43.2
 girvan_zc_1g25,bench_miss_returns_per_kcycle,692.8
+girvan_zc_1g25,bench_set_writes_empty_cycles,0
+girvan_zc_1g25,bench_set_writes_sectors_per_kcycle,1000
+girvan_zc_1g25,bench_victim_writes_empty_cycles,0
+girvan_zc_1g25,bench_victim_writes_sectors_per_kcycle,1000
 girvan_zc_1g25,bench_workload_hit_from_ns,1642
 girvan_zc_1g25,bench_workload_hit_to_ns,4885
 girvan_zc_1g25,bench_workload_miss_from_ns,4885
-girvan_zc_1g25,bench_workload_miss_to_ns,9304
+girvan_zc_1g25,bench_workload_miss_to_ns,9332
 girvan_zc_1g25,bench_writeback_hit_stream_gap_cycles,0
 girvan_zc_1g25,bench_writeback_sectors_per_kcycle,1000
 girvan_zc_1g25,bench_writeback_stream_writes2_per_kcycle,500
 girvan_zc_1g25,bench_writeback_stream_writes4_per_kcycle,375
-girvan_zc_1g25,cell_area_um2,13205.9
+girvan_zc_1g25,cell_area_um2,13309.7
 girvan_zc_1g25,core_area_um2,48037.5
 girvan_zc_1g25,die_area_um2,49045.8
 girvan_zc_1g25,excepted_endpoints,680
 girvan_zc_1g25,exceptions,15
-girvan_zc_1g25,hold_slack_ns,0.002724
+girvan_zc_1g25,hold_slack_ns,0.006122
 girvan_zc_1g25,max_delays_ns,15.8
 girvan_zc_1g25,period_ns,0.8
-girvan_zc_1g25,power_mw,124.465
-girvan_zc_1g25,setup_slack_ns,0.018196
-girvan_zc_1g25,synth_cells,58499
-girvan_zc_1g25,timed_endpoints,90478
-girvan_zc_1g25,wire_length_um,1.195e+06
-girvan_zc_eco,bench_cycles,11730
+girvan_zc_1g25,power_mw,124.725
+girvan_zc_1g25,setup_slack_ns,0.030375
+girvan_zc_1g25,synth_cells,59563
+girvan_zc_1g25,timed_endpoints,90730
+girvan_zc_1g25,wire_length_um,1.19174e+06
+girvan_zc_eco,bench_cycles,11747
 girvan_zc_eco,bench_evict_stream_sectors_per_kcycle,838
 girvan_zc_eco,bench_hit_sectors_per_kcycle,4000
-girvan_zc_eco,bench_mem_sectors_per_kcycle,600
+girvan_zc_eco,bench_mem_sectors_per_kcycle,596
 girvan_zc_eco,bench_miss_read_write_sectors_per_kcycle,518.6
 girvan_zc_eco,bench_miss_read_write_tiles_per_kcycle,43.2
 girvan_zc_eco,bench_miss_returns_per_kcycle,686
+girvan_zc_eco,bench_set_writes_empty_cycles,0
+girvan_zc_eco,bench_set_writes_sectors_per_kcycle,1000
+girvan_zc_eco,bench_victim_writes_empty_cycles,0
+girvan_zc_eco,bench_victim_writes_sectors_per_kcycle,1000
 girvan_zc_eco,bench_workload_hit_from_ns,1836
 girvan_zc_eco,bench_workload_hit_to_ns,5435
 girvan_zc_eco,bench_workload_miss_from_ns,5435
-girvan_zc_eco,bench_workload_miss_to_ns,10328
+girvan_zc_eco,bench_workload_miss_to_ns,10348
 girvan_zc_eco,bench_writeback_hit_stream_gap_cycles,0
 girvan_zc_eco,bench_writeback_sectors_per_kcycle,1000
 girvan_zc_eco,bench_writeback_stream_writes2_per_kcycle,500
 girvan_zc_eco,bench_writeback_stream_writes4_per_kcycle,375
-girvan_zc_eco,cell_area_um2,12953.9
+girvan_zc_eco,cell_area_um2,13098.1
 girvan_zc_eco,core_area_um2,48037.5
 girvan_zc_eco,die_area_um2,49045.8
-girvan_zc_eco,eco_cells_added_moved,54
+girvan_zc_eco,eco_cells_added_moved,52
 girvan_zc_eco,excepted_endpoints,680
 girvan_zc_eco,exceptions,15
-girvan_zc_eco,hold_slack_ns,0.002345
+girvan_zc_eco,hold_slack_ns,0.00681
 girvan_zc_eco,max_delays_ns,15.8889
 girvan_zc_eco,period_ns,0.888889
-girvan_zc_eco,power_mw,111.535
-girvan_zc_eco,setup_slack_ns,0.054481
-girvan_zc_eco,synth_cells,58454
-girvan_zc_eco,timed_endpoints,90510
-girvan_zc_eco,wire_length_um,1.18655e+06
-girvan_zc_eco_metal,bench_cycles,11730
+girvan_zc_eco,power_mw,111.641
+girvan_zc_eco,setup_slack_ns,0.0338
+girvan_zc_eco,synth_cells,59276
+girvan_zc_eco,timed_endpoints,90762
+girvan_zc_eco,wire_length_um,1.1906e+06
+girvan_zc_eco_metal,bench_cycles,11747
 girvan_zc_eco_metal,bench_evict_stream_sectors_per_kcycle,838
 girvan_zc_eco_metal,bench_hit_sectors_per_kcycle,4000
-girvan_zc_eco_metal,bench_mem_sectors_per_kcycle,600
+girvan_zc_eco_metal,bench_mem_sectors_per_kcycle,596
 girvan_zc_eco_metal,bench_miss_read_write_sectors_per_kcycle,518.6
 girvan_zc_eco_metal,bench_miss_read_write_tiles_per_kcycle,43.2
 girvan_zc_eco_metal,bench_miss_returns_per_kcycle,686
+girvan_zc_eco_metal,bench_set_writes_empty_cycles,0
+girvan_zc_eco_metal,bench_set_writes_sectors_per_kcycle,1000
+girvan_zc_eco_metal,bench_victim_writes_empty_cycles,0
+girvan_zc_eco_metal,bench_victim_writes_sectors_per_kcycle,1000
 girvan_zc_eco_metal,bench_workload_hit_from_ns,1836
 girvan_zc_eco_metal,bench_workload_hit_to_ns,5435
 girvan_zc_eco_metal,bench_workload_miss_from_ns,5435
-girvan_zc_eco_metal,bench_workload_miss_to_ns,10328
+girvan_zc_eco_metal,bench_workload_miss_to_ns,10348
 girvan_zc_eco_metal,bench_writeback_hit_stream_gap_cycles,0
 girvan_zc_eco_metal,bench_writeback_sectors_per_kcycle,1000
 girvan_zc_eco_metal,bench_writeback_stream_writes2_per_kcycle,500
 girvan_zc_eco_metal,bench_writeback_stream_writes4_per_kcycle,375
-girvan_zc_eco_metal,cell_area_um2,12946.6
+girvan_zc_eco_metal,cell_area_um2,13090.8
 girvan_zc_eco_metal,core_area_um2,48037.5
 girvan_zc_eco_metal,die_area_um2,49045.8
 girvan_zc_eco_metal,eco_cells_added_moved,0
 girvan_zc_eco_metal,excepted_endpoints,680
 girvan_zc_eco_metal,exceptions,15
-girvan_zc_eco_metal,hold_slack_ns,0.002312
+girvan_zc_eco_metal,hold_slack_ns,0.006817
 girvan_zc_eco_metal,max_delays_ns,15.8889
 girvan_zc_eco_metal,period_ns,0.888889
-girvan_zc_eco_metal,power_mw,111.529
-girvan_zc_eco_metal,setup_slack_ns,0.05601
-girvan_zc_eco_metal,synth_cells,58454
-girvan_zc_eco_metal,timed_endpoints,90510
-girvan_zc_eco_metal,wire_length_um,1.18675e+06
+girvan_zc_eco_metal,power_mw,111.634
+girvan_zc_eco_metal,setup_slack_ns,0.033804
+girvan_zc_eco_metal,synth_cells,59276
+girvan_zc_eco_metal,timed_endpoints,90762
+girvan_zc_eco_metal,wire_length_um,1.19043e+06
