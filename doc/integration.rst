@@ -91,15 +91,16 @@ The grade keeps each functional budget's share of the period (40.5%, 45.0% and 5
 side of each boundary runs on the same faster clock. Its constraints are the base's files with the grade's
 entry of the budget table; the handed-off SDC files of each configuration carry their own figures.
 
-Every input has a minimum delay of 0 outside the block. The worst hold slack of the base and both forms of
-the change is at a ``req_wdata`` input into the request unit's skid buffer (+3.1, +2.3 and +2.3 ps at FF
-for the base, ``girvan_zc_eco`` and ``girvan_zc_eco_metal``, run rec14), and that of the grade at a ``req_wdata`` input too (+2.7 ps, run rec14h), so
-the parent must not let an input change before the clock edge. This margin is thin: a
+Every input has a minimum delay of 0 outside the block. The worst hold slack of the base is at a
+``req_wdata`` input into the request unit's skid buffer (+6.7 ps at FF, run rec15), and that of the grade at
+a ``req_wdata`` input too (+6.1 ps). Both forms of the change read +6.8 ps, on a scan link inside the fill
+engine, with their worst input at the same ``req_wdata`` inputs as the base. The parent must not let an
+input change before the clock edge. This margin is thin: a
 parent that times the block flat, with the block's SPEF and its own wires and variation around it, can read
 hold inside the block a few picoseconds worse than the block's own sign-off, and should judge hold at FF
-that way as well as against the timing models. In run rec14 every port register of the base lies within
-20.6 ps of the mean clock arrival at SS and within 11.8 ps at FF, and those of both forms of the change
-within 20.7 and 11.9 ps. In the grade they lie within 22.7 ps at SS and 15.3 ps at FF (run rec14h).
+that way as well as against the timing models. In run rec15 every port register of the base and of both
+forms of the change lies within 24.5 ps of the mean clock arrival at SS and within 16.0 ps at FF. In the
+grade they lie within 20.4 ps at SS and 15.7 ps at FF.
 
 
 Memory side
@@ -168,11 +169,11 @@ bumps to those points belongs to the chip and adds to the drop inside the block.
 drop, from the supply down to the feed points, into the rest of that budget. The data macros are counted at
 4 mW each and the tag macros at 1 mW.
 
-On run rec14 the drop is 1.72% on VDD and 2.06% on VSS in the base and both forms of the change, both worst
-at the supply pin of the tag macro of way 1 in the west zone, and the block draws 111.5 mW on the workload run
-at TT. Of the base's 111.5 mW the macros draw 77.3, the registers 14.5, the logic 14.4 and the clock network
-5.3, and leakage is 1.6. In the grade (run rec14h) the drop is 1.91% and 2.28%, with the macros counted at 4.45 and 1.12 mW, and the
-block draws 124.5 mW at 1.25 GHz. The power of the macros comes from their models
+On run rec15 the drop is 1.72% on VDD and 2.06% on VSS in the base and both forms of the change, both worst
+at the supply pin of the tag macro of way 1 in the west zone, and the block draws 111.6 mW on the workload run
+at TT. Of the base's 111.6 mW the macros draw 77.1, the registers 14.5, the logic 14.7 and the clock network
+5.2, and leakage is 1.6. In the grade the drop is 1.93% and 2.32%, with the macros counted at 4.45 and 1.12
+mW, and the block draws 124.7 mW at 1.25 GHz. The power of the macros comes from their models
 alone, so both figures are estimates.
 
 
@@ -180,7 +181,7 @@ Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1%, at 679 and 680 flops in the base (run rec14), so one load takes
+registers and are balanced within 1%, at 681 and 682 flops in the base (run rec15), so one load takes
 about 6.8 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
 The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
@@ -235,14 +236,13 @@ Power               Supply pins, grid, feed points (``signoff/girvan_zc.sources.
 Scan                32 chains with the same ports and shift rules
 ==================  ============================================================================
 
-``girvan_zc_eco`` adds 54 cells beside the arbiters (eight scan flops of the refusal counts, 44 gates
-and two hold buffers), moves no cell and changes no clock buffer. ``girvan_zc_eco_metal``
+``girvan_zc_eco`` adds 52 cells beside the arbiters (eight scan flops of the refusal counts and 44 gates),
+moves no cell and changes no clock buffer. ``girvan_zc_eco_metal``
 adds, moves and resizes no cell, fill included. It connects 80 of the base's spare cells (the eight count
 flops and 72 gates) by new wires and vias on M1 to M7. In ``girvan_zc_eco`` the eight flops are clocked from
 the leaves that clock their pairs' arbiters, and in ``girvan_zc_eco_metal`` they keep the leaves of their
-spare clusters. Both join four scan chains, two flops in each: chains 21 to 24 in ``girvan_zc_eco`` and
-17, 18, 23 and 24 in ``girvan_zc_eco_metal``. The sign-off of run rec14 gives +54.5 ps of setup at SS and
-+2.3 ps of hold at FF for ``girvan_zc_eco``, and +56.0 ps and +2.3 ps for ``girvan_zc_eco_metal``. Both are
+spare clusters. Both join four scan chains, two flops in each, chains 22 to 25. The sign-off of run rec15
+gives +33.8 ps of setup at SS and +6.8 ps of hold at FF for both, on the base's worst setup path. Both are
 signed off.
 
 

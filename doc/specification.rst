@@ -587,15 +587,16 @@ Read then write  ``test=miss_read_write``       Tiles                        50.
 Dirty evictions  ``test=writeback``             Writeback transfers          1,000   1,000
 ===============  =============================  ===========================  ======  ========
 
-The figures hold at ``R`` = 32 and come from the runs named in the table, on the RTL of run b3. The bounds
+The figures hold at ``R`` = 32 and come from the runs named in the table, on the RTL of run b3, and run b5
+gives the same on the RTL with the narrowing repaired. The bounds
 count the eight return cycles of a fill. The frozen bench still holds the figures against the bounds of
 releases 1.0 to 1.2 for its own checks.
 
 The writeback figure comes from bursts of four queued dirty eight-sector victims sent with ``mem_wr_ready``
 held at 1 (see `Writeback`_), whose round trip does not enter it.
 
-The workload's miss phase moves 600 sectors per 1,000 cycles on the memory side, returns and writeback
-transfers together (run ``test=workload``, 490 in release 1.2). Each of its tiles is read and then written in
+The workload's miss phase moves 596 sectors per 1,000 cycles on the memory side, returns and writeback
+transfers together (run ``test=workload``, 600 before the narrowing was repaired and 490 in release 1.2). Each of its tiles is read and then written in
 both halves, at round trips of 16 to 32 cycles, and its tiles fall in random sets.
 
 In ``test=miss_returns`` an entry fetches every 46.6 cycles on average (70.0 in release 1.2). Of these, 39.3
@@ -606,15 +607,15 @@ cycles. In ``test=miss_read_write`` the turnaround of a read's entry is 7.22 cyc
 23.1 cycles. The traces are in the runs' record Fill turnaround in the miss runs.
 
 The figures below come from ``test=miss_bandwidth`` in the simulator with ``+round_trip`` set, on the RTL of
-run b3, beside those of release 1.2 (run b2). The row at 32 cycles is also the sign-off bench's. Every figure
+run b5 (the narrowing repaired), beside those of release 1.2 (run b2). The row at 32 cycles is also the sign-off bench's. Every figure
 is above release 1.2's and below its bound.
 
 ==========  ================  ====================  ======================  ======================
-``R``       Returns bound     Returns, 1.3 (1.2)    Read then write,        Read then write,
-                                                    sectors, 1.3 (1.2)      tiles, 1.3 (1.2)
+``R``       Returns bound     Returns (1.2)         Read then write,        Read then write,
+                                                    sectors (1.2)           tiles (1.2)
 ==========  ================  ====================  ======================  ======================
-16          1,000             766.7 (485.5)         695.9 (533.1)           58.1 (44.4)
-24          1,000             785.1 (575.7)         584.1 (460.9)           48.7 (38.4)
+16          1,000             766.7 (485.5)         694.6 (533.1)           57.9 (44.4)
+24          1,000             785.1 (575.7)         584.0 (460.9)           48.7 (38.4)
 32          800               686.0 (456.0)         518.6 (404.6)           43.2 (33.7)
 48          571               514.8 (359.2)         385.5 (318.6)           32.1 (26.5)
 64          444               409.4 (324.9)         306.4 (262.7)           25.5 (21.9)
@@ -836,7 +837,7 @@ Synthesis                The same script and sources, for the grade's 800 ps. Sy
                          the three thresholds, as for the base, and its estimate meets 800 ps
                          with 1 ps to spare at 60,312 cells (run g1).
 Threshold mix            Repair chooses thresholds as for the base. SLVT may rise to 32% of the
-                         cells (own check), against 5.4% in the base.
+                         cells (own check), against 5.8% in the base (run rec15).
 Placement                The base's density and timing-driven settings. Regions for the north
                          output registers were tried and dropped (run g2).
 Clock tree               The base's tree of LVT BUFx12 with its skew bounded to 30 ps, clock
@@ -847,10 +848,9 @@ Repair                   The base's margins, 10 ps for setup and 5 ps for hold i
 Hold                     As the base. The period does not enter the hold checks.
 =======================  =====================================================================
 
-The grade's sign-off (run rec14h) gives +18.2 ps of setup at SS, from ``mem_wr_ready`` to the enable of the
-writeback's output gate, and +2.7 ps of hold at FF, 1.91% and 2.28% of static drop, 9.5% SLVT cells and
-124.5 mW on the workload at TT. The gate's 302 registers arrive up to 22.7 ps past the registers' mean at
-SS.
+The grade's sign-off (run rec15) gives +30.4 ps of setup at SS, into a ``mem_wr_data`` output, and +6.1 ps
+of hold at FF, 1.93% and 2.32% of static drop, 8.5% SLVT cells and 124.7 mW on the workload at TT. Its port
+registers lie within 20.4 ps of the registers' mean at SS.
 
 RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
 location stay as in the base. A path that no setting closes after three different attempts is recorded with
@@ -1028,9 +1028,9 @@ and 2.01% on VSS, scaled by the same 1.11 for macros and logic alike, comes to a
 the 3% per rail. The workload's power at TT rises from 110.1 mW to about 122 mW, of which leakage is about
 1.6 mW plus what more SLVT cells add.
 
-Where global placement leaves a pair's ``grant_write`` and ``merge_grant`` more than 20 um apart, as in the
-grade, each of the pair's two spare clusters goes beside one of them instead of both between them. The base's
-pairs lie closer, so their clusters stay where they were.
+Global placement leaves the ``merge_grant`` registers of pairs 1 to 3 beside their macros, about 95 um west
+of the arbiters' other registers, in the base and the grade alike. Each ``merge_grant`` is therefore moved
+beside its pair's ``grant_write`` before the spares go in (see `Spare cells`_).
 
 
 Spare cells
@@ -1038,7 +1038,10 @@ Spare cells
 
 The base carries spare cells, so that a change approved after its front-end layers are made can go in by
 metal alone. ``flow/spares.tcl`` adds them right after global placement, ahead of the scan stitch, which
-leaves them out, and the detailed placer legalizes them with the rest of the design. They sit in clusters of the same 23 spares and
+leaves them out, and the detailed placer legalizes them with the rest of the design. Just before, each
+pair's ``merge_grant`` register is moved beside its ``grant_write``, because the change order rewrites both
+from the same late inputs, and a cluster can serve both only when they stand together. Repair then drives
+the long wire from ``merge_grant`` to its pair's macros. They sit in clusters of the same 23 spares and
 one tie cell.
 
 ==================  ======================  =======  ==================================================
@@ -1351,6 +1354,10 @@ gates from a spare:
 #. Each gate, in order from the inputs to the outputs, takes the free spare of its type in that cluster
    nearest to the mean place of the pins it joins that are already placed (the base's drivers and loads
    and the spares chosen before it).
+#. The cone's pure inputs (the forwarded merge data, the read grant's next state, the merge data gate's
+   enable and the pair's reset) are taken from the first copy of each signal, back through buffers and
+   inverter pairs that repair put on its way to a far register, since that copy arrives first and lies
+   where the signal is made.
 #. The chosen spares' inputs leave their tie nets and join the cone's nets, their outputs drive new nets,
    and the D pins of ``merge_grant``, ``grant_write`` and ``refused``, at the head of any hold buffers in
    front of them, move to the new next states.
@@ -1371,13 +1378,13 @@ spare flop changes its clock leaf. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 
-On the base of this release pairs 0 and 1 take clusters beside their arbiters (``arb0a`` and ``arb0b``),
-and pairs 2 and 3, whose merge and write grants lie about 75 um apart, take the two clusters at the request
-pipeline's control between them (``request0`` and ``request1``). The change uses 80 spares: 8 flops, 20
-inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3, 4 NAND2, 4 AND4 and 4 OAI21. It routes 120 nets again. The
-paths through the spares keep +26.7 ps of setup on placement wires and +49.1 ps on extracted wires, and
-+28.7 ps of hold, and the paths into the changed data pins went from +182.2 and +48.8 ps to +49.1 and +50.6 ps (run
-rec14, ``runs/repairs.rst``).
+On the base of this release pairs 0 and 3 take the two clusters at the request pipeline's control
+(``request0`` and ``request1``), pair 1 takes ``arb0b`` and pair 2 takes ``arb2b``, all beside the arbiters. Pairs 1
+and 3 take the forwarded merge data ahead of an inverter pair, and pair 1 also the merge data gate's enable.
+The change uses 80 spares: 8 flops, 20 inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3, 4 NAND2, 4 AND4 and 4
+OAI21. It routes 120 nets again. The paths through the spares keep +107.5 ps of setup on placement wires and
++124.7 ps on extracted wires, and +28.3 ps of hold, and the paths into the changed data pins went from +257.6
+and +42.6 ps to +124.7 and +40.6 ps (run rec15, ``runs/narrowing_repairs.rst``).
 
 
 Verification
@@ -1735,13 +1742,12 @@ Known weaknesses
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
 * The all-layer ECO's repair may size only the new cells and buffer their own nets. On the base of run
-  rec14 the touched paths began at -9.1 ps of setup at SS in the flow's timing on extracted wires, and
-  repair sized or added five cells, two hold buffers among them, to +33.5 ps. The revision's worst setup
-  path in sign-off is a touched one, +54.5 ps from a fill entry's tile into pair 3's merge grant. These paths
-  are the revision's tightest, and a larger change of the arbiters would need repair of base cells, which
-  the frozen placement forbids.
-* The worst hold slack at FF is +3.1 ps in the base and +2.3 ps in both forms of the change (run rec14),
-  each at a ``req_wdata`` input into the request unit's skid buffer. A parent
+  rec15 the touched paths began at -81.6 ps of setup at SS in the flow's timing on extracted wires, and
+  repair sized or added 15 cells to +17.0 ps. In sign-off the revision's worst setup path is the base's
+  (+33.8 ps). A larger change of the arbiters would need repair of base cells, which the frozen placement
+  forbids.
+* The worst hold slack at FF is +6.7 ps in the base, at a ``req_wdata`` input into the request unit's skid
+  buffer, and +6.8 ps in both forms of the change, on a scan link in the fill engine (run rec15). A parent
   that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
   (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
@@ -1758,18 +1764,18 @@ Known weaknesses
   one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
 * The metal-only revision takes each pair's change from one cluster, which its place estimate chooses
   before any wire is drawn. On the base of this release it uses both clusters at the request pipeline's
-  control, so a second metal change of pairs 2 and 3 would have to reach the grid clusters, with longer
-  wires.
+  control and one of pair 0's, so a second metal change of pairs 0, 1 and 3 would draw on the other arbiter
+  clusters, which stand beside the same registers.
 * The count flops of the metal-only revision keep the clock leaf of their spare cluster, which is not the
   leaf of their pair's ``grant_write``, so the count paths see the skew between the two leaves.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
-  estimate. The routed touched paths keep +49.1 ps of setup slack on the base of run rec14.
+  estimate. The routed touched paths keep +124.7 ps of setup slack on the base of run rec15.
 * The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate takes its
   margin from the buffer in front of the gate's clock pin, and the ``mem_wr`` outputs give up the same
   amount. The port clock limit of 30 ps leaves the buffer a window of a few picoseconds: without it the
   enable missed by 7.8 ps (run rec14), and with an LVT BUFx2 the gate's registers lay 33.1 ps past the
   mean (run rec14g). A new layout of the grade can move either figure by some picoseconds.
-* The grade's hold at FF is +2.7 ps (run rec14h), at a ``req_wdata`` input, as in the base.
+* The grade's hold at FF is +6.1 ps (run rec15), at a ``req_wdata`` input, as in the base.
 * The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
   repaired layout does (runs g1 and g1r), because it prices every signal wire at the platform's mean of
   32 ohm/um while these nets are routed on M6 and M7 at about 12 ohm/um (run e1). The path classes at
