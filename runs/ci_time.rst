@@ -104,3 +104,10 @@ tree in 14.0 minutes and passed. Run ci17 checked commit 47b7d90 on a clean clon
 ``.ci/run``, while the grade's record run rec14g held a sign-off on six threads. It passed in 14.3 minutes,
 with the eight cases of ``make bench-sizes``, the 17 of the fill bench, the four sign-off runs at SIGNOFF
 PARTIAL and the proof EQUIVALENT. The mutant group of the base's function run ended at 855 s.
+
+The repairs of the narrowing add the narrowing cases to ``make bench-sizes`` (twelve simulations) and join
+them to a sign-off bench run. Run ci18 checked commit 7eb93eb on a clean clone with an empty HOME, as
+``.ci/run``, after the record run rec15 had ended, with nothing else running. It passed in 25.7 minutes,
+with the twelve cases of ``make bench-sizes``, the 17 of the fill bench, the four sign-off runs at SIGNOFF
+PARTIAL and the proof EQUIVALENT. The mutant group of the base's function run ended at 1,538 s, against 855
+s in ci17, and it is now the part that sets the time. Its bench builds took 706 s of that.
