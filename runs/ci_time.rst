@@ -110,4 +110,4 @@ them to a sign-off bench run. Run ci18 checked commit 7eb93eb on a clean clone w
 ``.ci/run``, after the record run rec15 had ended, with nothing else running. It passed in 25.7 minutes,
 with the twelve cases of ``make bench-sizes``, the 17 of the fill bench, the four sign-off runs at SIGNOFF
 PARTIAL and the proof EQUIVALENT. The mutant group of the base's function run ended at 1,538 s, against 855
-s in ci17, and it is now the part that sets the time. Its bench builds took 706 s of that.
+s in ci17, and it is now the part that sets the time.
