@@ -139,6 +139,10 @@ module zc_fill
   logic [7:0]                dirty_keep [FILL_ENTRIES];
   logic [7:0]                merged [FILL_ENTRIES];
   logic [7:0]                line_valid [FILL_ENTRIES];
+  // line that an entry behind another inherits: the valid bits that the tile ahead installs
+  logic [7:0]                inherit [FILL_ENTRIES];
+  logic [7:0]                will_install [FILL_ENTRIES];
+  logic [7:0]                ahead_line;
 
   // valid bits that a tile installs at its completion
   logic [7:0]                installed [FILL_ENTRIES];
@@ -798,11 +802,39 @@ module zc_fill
     end
   end
 
+  // an entry behind another takes from the memory only the wanted sectors that the line it inherits
+  // lacks. a read parking in S2 adds what its entry will not hold otherwise
+  logic [7:0] entry_need [FILL_ENTRIES];
+  logic [7:0] entry_cover [FILL_ENTRIES];
+  logic [7:0] s2_read_cover;
+
   always_comb begin
-    s1_tile_need = (s2_valid && s2_park_read && shadow_tile == s1_tile) ? s2_need : 8'd0;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (state[e] == ENTRY_BEHIND) begin
+        entry_need[e] = wanted[e] & ~(inherit[e] & dirty_keep[e]);
+        entry_cover[e] = written[e] | (inherit[e] & dirty_keep[e]);
+      end else begin
+        entry_need[e] = wanted[e] | requested[e];
+        entry_cover[e] = written[e] | fetched[e] | (line_valid[e] & keep[e]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (s2_alloc && shadow_behind) begin
+      s2_read_cover = ahead_line;
+    end else if (s2_alloc) begin
+      s2_read_cover = s2_alloc_present ? s2_line_valid : 8'd0;
+    end else begin
+      s2_read_cover = entry_cover[s2_entry];
+    end
+  end
+
+  always_comb begin
+    s1_tile_need = (s2_valid && s2_park_read && shadow_tile == s1_tile) ? s2_need & ~s2_read_cover : 8'd0;
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (s1_tile_q[e]) begin
-        s1_tile_need = s1_tile_need | wanted[e] | requested[e];
+        s1_tile_need = s1_tile_need | entry_need[e];
       end
     end
   end
@@ -940,6 +972,7 @@ module zc_fill
   logic [7:0]              dirty_keep_next [FILL_ENTRIES];
   logic [7:0]              merged_next [FILL_ENTRIES];
   logic [7:0]              line_valid_next [FILL_ENTRIES];
+  logic [7:0]              inherit_next [FILL_ENTRIES];
 
   logic [7:0] s2_live;
 
@@ -952,6 +985,20 @@ module zc_fill
       installed[e] = ((line_valid[e] | fetched[e]) & keep[e]) | written[e];
     end
   end
+
+  // valid bits that an entry will install, fixed once a request behind it has closed it: its
+  // wanted and requested sectors are fetched, and an entry still behind another inherits its line.
+  // the line of a request that S2 allocates behind a tile is the slot's, or the entry's will
+  always_comb begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      will_install[e] = ((line_valid[e] | fetched[e] | requested[e] | wanted[e]) & keep[e]) | written[e];
+      if (state[e] == ENTRY_BEHIND) begin
+        will_install[e] = will_install[e] | (inherit[e] & dirty_keep[e]);
+      end
+    end
+  end
+
+  assign ahead_line = shadow_ahead_slot ? slot_installed[shadow_ahead] : will_install[shadow_ahead];
 
   always_comb begin
     for (int e = 0; e < FILL_ENTRIES; e++) begin
@@ -980,6 +1027,7 @@ module zc_fill
       dirty_keep_next[e] = dirty_keep[e];
       merged_next[e] = merged[e];
       line_valid_next[e] = line_valid[e];
+      inherit_next[e] = inherit[e];
 
       // allocation. an entry behind another keeps the index of the one ahead in wait_entry,
       // and wait_slot once the tile ahead is in its retire slot
@@ -1008,6 +1056,7 @@ module zc_fill
         dirty_keep_next[e] = '1;
         merged_next[e] = '0;
         line_valid_next[e] = s2_alloc_present ? s2_line_valid : 8'd0;
+        inherit_next[e] = ahead_line;
       end
 
       // fill request loaded into the port register
@@ -1169,6 +1218,7 @@ module zc_fill
       keep[e] <= keep_next[e];
       dirty_keep[e] <= dirty_keep_next[e];
       line_valid[e] <= line_valid_next[e];
+      inherit[e] <= inherit_next[e];
     end
   end
 
