@@ -3885,6 +3885,66 @@ module girvan_zc_tb #(
     case_end(what);
   endtask
 
+  // A miss cuts victim X of a set of four dirty tiles at once, and its first transfer waits on mem_wr_ready.
+  // A write of X's upper half parks on the refetch, a read of the lower half parks there too, a write of
+  // sector 0 goes behind that read into a second entry, and a read of the upper half parks on the second
+  // entry, which finds those sectors in the line that it inherits. A write of code 2 then drops the upper
+  // half. No read takes it from the memory, so X sends sectors 0 to 3 alone.
+  // With chained twice, a read of sector 1 parks on the second entry, a write of sector 2 goes behind it into
+  // a third entry, and the read of the upper half parks there, two lines down the chain from the write
+  // that gave those sectors. The write that drops them then takes a fifth entry, so the case needs five.
+  task automatic chained_read(string what, int set, int tag, bit twice);
+    tile_t tiles [4];
+    tile_t newcomer = tile_at(set, tag + 9);
+    tile_t victim;
+    bit [7:0] sent = 0;
+    int base;
+
+    fresh_start();
+    case_begin();
+    dirty_set(set, tag, 0, tiles);
+    model.set_code(newcomer, 0);
+    offers.delete();
+    offers_kept = 1;
+    u_memory.hold_write_ready_low = 1;
+    base = accept_log.size();
+    read_tile(newcomer, 8'h01);
+    write_tile(tiles[0], 3, 8'hf0, 10);
+    read_tile(tiles[0], 8'h0f);
+    write_tile(tiles[0], 3, 8'h01);
+    if (twice) begin
+      read_tile(tiles[0], 8'h02);
+      write_tile(tiles[0], 3, 8'h04);
+    end
+    read_tile(tiles[0], 8'hf0);
+    write_tile(tiles[0], 2, twice ? 8'h08 : 8'h02);
+    wait_sent(2000);
+    wait_cycles(NARROW_RELEASE);
+    u_memory.hold_write_ready_low = 0;
+    drain();
+    offers_kept = 0;
+
+    victim = victim_of(set);
+    $display("%s: requests accepted at edges +0%s, victim %h offered sectors%s", what,
+             accepted_edges(base, twice ? 8 : 6), victim, offered_sectors(victim));
+    if (victim != tiles[0])
+      fail($sformatf("%s: victim %h is not the least recently used tile %h", what, victim, tiles[0]));
+    foreach (offers[index])
+      if (offers[index].tile == victim) begin
+        sent[offers[index].sector] = 1;
+        if (offers[index].sector >= 4)
+          fail($sformatf("%s: victim %h sent sector %0d, which the write of code 2 dropped and no read takes from the memory",
+                         what, victim, offers[index].sector));
+      end
+    if (sent[3:0] != 4'hf)
+      fail($sformatf("%s: victim %h sent sectors%s, expected sectors 0 to 3", what, victim, offered_sectors(victim)));
+    foreach (tiles[way])
+      read_tile(tiles[way], 8'hff);
+    read_tile(newcomer, 8'h01);
+    drain();
+    case_end(what);
+  endtask
+
   task automatic run_stale_read();
     int codes [3] = '{1, 0, 2};
     foreach (codes[index])
@@ -3894,6 +3954,15 @@ module girvan_zc_tb #(
     for (int delay = 4; delay <= 5; delay++)
       stale_read($sformatf("stale read, third write of code 1, %0d cycles after the miss, mem_wr_ready held at 0", delay),
                  13, 82400 + 10 * delay, 1, delay, 1);
+  endtask
+
+  task automatic run_chained_read();
+    chained_read("read parked on an entry behind another, upper half dropped", 14, 82460, 0);
+    if (FILL_ENTRIES >= 5)
+      chained_read("read parked two entries down the chain, upper half dropped", 15, 82480, 1);
+    else
+      $display("read parked two entries down the chain: not run, it needs five fill entries and the bench has %0d",
+               FILL_ENTRIES);
   endtask
 
   task automatic run_whole_set_dropped();
@@ -3912,6 +3981,7 @@ module girvan_zc_tb #(
 
   task automatic run_narrowing();
     run_stale_read();
+    run_chained_read();
     run_whole_set_dropped();
     run_parked_before_cut();
     run_set_writes();
@@ -3964,6 +4034,7 @@ module girvan_zc_tb #(
       "recompress": run_recompress();
       "narrowing": run_narrowing();
       "stale_read": run_stale_read();
+      "chained_read": run_chained_read();
       "whole_set_dropped": run_whole_set_dropped();
       "parked_before_cut": run_parked_before_cut();
       "set_writes": run_set_writes();

@@ -126,9 +126,11 @@ package zc_model_pkg;
     bit crowded;
     longint episode_start;
 
-    // view at acceptance
+    // view at acceptance, and the edge at which the write that gave each sector's value was accepted,
+    // -1 where the value is the memory's (never written, or dropped)
     bit known [8];
     sector_t value [8];
+    longint written_at [8];
 
     function bit finished();
       return (!named[0] || done[0]) && (!named[1] || done[1]);
@@ -159,16 +161,21 @@ package zc_model_pkg;
     zc_write_record records [$];
   endclass
 
-  // the last writes that dropped or named a sector, and whether a waiting read named a dropped one
+  // the last writes that dropped or named a sector. wanted_from is the earliest edge at which the write
+  // that a read still waiting then sees for a dropped sector was accepted, -1 where such a read sees the
+  // memory's value, and NOT_WANTED where no waiting read names the sector
+  localparam longint NOT_WANTED = 64'h7fff_ffff_ffff_ffff;
+
   typedef struct {
     longint accepted;
     bit drop;
-    bit wanted;
+    longint wanted_from;
   } sector_event_t;
 
   class zc_model;
     bit [1:0] code [tile_t];
     sector_t value [sector_key_t];
+    longint value_at [sector_key_t];
     bit dropped [sector_key_t];
     zc_read reads [$];
     zc_tile_history history [tile_t];
@@ -227,22 +234,25 @@ package zc_model_pkg;
         sector_t data = lanes[256 * (sector % 4) +: 256];
         record.data[sector] = data;
         if (!live_sectors(new_code)[sector] || written[sector]) begin
-          bit wanted = 0;
+          longint wanted_from = NOT_WANTED;
           foreach (reads[index])
             if (reads[index].tile == tile && !reads[index].sure && reads[index].live_named[sector] &&
-                !reads[index].done[sector / 4])
-              wanted = 1;
-          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector], wanted: wanted});
+                !reads[index].done[sector / 4] && reads[index].written_at[sector] < wanted_from)
+              wanted_from = reads[index].written_at[sector];
+          sector_events[key].push_back('{accepted: cycle, drop: !live_sectors(new_code)[sector],
+                                         wanted_from: wanted_from});
           if (sector_events[key].size() > 4)
             void'(sector_events[key].pop_front());
         end
         if (lost[sector]) begin
           dropped[key] = 1;
           value.delete(key);
+          value_at.delete(key);
         end
         if (written[sector]) begin
           dropped.delete(key);
           value[key] = data;
+          value_at[key] = cycle;
         end
       end
       code[tile] = new_code;
@@ -264,8 +274,11 @@ package zc_model_pkg;
         entry.named[half] = mask[4 * half +: 4] != 0;
         entry.expected_mask[half] = entry.live_named & (half == 0 ? 8'h0f : 8'hf0);
       end
-      for (int sector = 0; sector < 8; sector++)
+      for (int sector = 0; sector < 8; sector++) begin
+        sector_key_t key = key_of(tile, sector);
         view(tile, sector, entry.known[sector], entry.value[sector]);
+        entry.written_at[sector] = value_at.exists(key) ? value_at[key] : -1;
+      end
       if (!entry.finished())
         reads.push_back(entry);
       return entry;
@@ -421,9 +434,12 @@ package zc_model_pkg;
 
     // A writeback transfer whose payload is first offered at edge `offered` carries no sector that a write
     // accepted at an earlier edge dropped, unless a later write named it again, or a read that still waited
-    // when the write was accepted names it, since that read finds the sector in the memory. The exception
-    // is the last transfer, when it carries the lowest sector of the dirty set and the write that dropped it
-    // came after the first transfer was offered, since that sector then ends the tile.
+    // when the write was accepted names it and may take it from the memory. Such a read sees the memory's
+    // value, or the value of a write accepted before the writeback's first offer, which may be in the
+    // writeback. A write accepted from the first offer on came after the cut-off and parked, so the read
+    // finds its value in the fill entries. The exception is the last transfer, when it carries the lowest
+    // sector of the dirty set and the write that dropped it came after the first transfer was offered,
+    // since that sector then ends the tile.
     function string offer(tile_t tile, int sector, bit last, longint offered, longint first_offer,
                           longint previous_offer, output bit exception);
       sector_key_t key = key_of(tile, sector);
@@ -433,7 +449,7 @@ package zc_model_pkg;
       if (sector_events.exists(key))
         for (int index = sector_events[key].size() - 1; index >= 0; index--)
           if (sector_events[key][index].accepted < offered) begin
-            if (sector_events[key][index].drop && !sector_events[key][index].wanted)
+            if (sector_events[key][index].drop && sector_events[key][index].wanted_from >= first_offer)
               dropped_by = sector_events[key][index].accepted;
             break;
           end
@@ -448,6 +464,7 @@ package zc_model_pkg;
     // clk reset
     function void reset();
       value.delete();
+      value_at.delete();
       dropped.delete();
       reads.delete();
       history.delete();

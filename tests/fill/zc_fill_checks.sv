@@ -393,6 +393,16 @@ module zc_fill_checks #(
                            followers));
         end
 
+      // an entry behind a retire slot takes over the line that it was to inherit, on which the sectors it
+      // counts as taken from the memory rest
+      if (s2_commit && s2_complete)
+        for (int e = 0; e < ENTRIES; e++)
+          if (state[e] == ENTRY_BEHIND && wait_slot[e] && wait_entry[e] == s2_entry &&
+              zc_fill_tb.dut.u_fill.inherit[e] != zc_fill_tb.dut.u_fill.slot_installed[s2_entry])
+            fail($sformatf("entry %0d behind retire slot %0d of tile %h takes over sectors %h, expected to inherit %h",
+                           e, s2_entry, slot_tile[s2_entry], zc_fill_tb.dut.u_fill.slot_installed[s2_entry],
+                           zc_fill_tb.dut.u_fill.inherit[e]));
+
       // one owner per line among entries and slots
       for (int first = 0; first < 2 * ENTRIES; first++)
         for (int second = first + 1; second < 2 * ENTRIES; second++) begin
