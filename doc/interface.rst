@@ -412,9 +412,10 @@ live count of its code leaves the writeback, with three exceptions:
 
 * a sector already offered on ``mem_wr`` when the write is accepted, because an offered payload stays until
   its transfer,
-* a sector that a read of the tile, accepted before the write and parked in a fill entry, names as live and
-  that its entry does not already hold from a parked write, because that read takes it from the memory after
-  the writeback and returns the value at its acceptance,
+* a sector that a read of the tile accepted before the write takes from the memory, because that read waits
+  for the refetch and returns the value at its acceptance. A parked read takes from the memory the sectors
+  that it names as live and that neither a parked write of its entry nor the line that its entry inherits
+  from an earlier entry of the tile gives it,
 * once the victim has offered a transfer, the sector that is to carry ``mem_wr_last``, so that a transfer
   offered without it always has one to follow. That is the lowest sector of the set, unless a write before
   the first transfer has dropped it.

@@ -284,20 +284,24 @@ line.
 
 A read must not return a write accepted after it, so a write does not park in an entry on which reads wait.
 Reads count as waiting from the cycle in which they park at S2 until their replay has left S0. Such a write
-takes a new entry for the same tile, placed behind the old one, and the old entry is closed. Only open
-entries and retire slots take part in the tile match, so later requests to the tile park in the new entry.
-The entry behind holds the write's sectors and code in its line buffer and takes the requests that follow,
-but it fetches and merges nothing until the completion of the tile ahead hands it the line, also while that
-tile is already in its retire slot. The entry ahead finishes as usual, with its
-own fetch, merges and hand-over to its retire slot, and the entry behind then waits on that slot. The slot's
-completion installs the line as above but leaves it pinned and hands it to the entry behind, which takes the
-same way and drops from its fetch the sectors that the completion made valid, except those that a lower
-code parked in it has dropped, which hold what the memory returns. That completion counts as the
-retag of the entry behind, which therefore merges only after it has passed E4, later than every replay of
-the tile ahead. A write that follows a waiting read of the entry behind closes it in
-turn, so the entries of one tile can form a chain in which each waits only on the one ahead. Every request
-that may still reach S1 is already counted as a possible claimer of an entry (see `Request slots`_), and a
-write placed behind takes one entry like a miss.
+takes a new entry for the same tile, placed behind the old one, and the old entry is closed. Only open entries
+and retire slots take part in the tile match, so later requests to the tile park in the new entry. The entry
+behind holds the write's sectors and code in its line buffer and takes the requests that follow, but it
+fetches and merges nothing until the completion of the tile ahead hands it the line, also while that tile is
+already in its retire slot. At its allocation it records the valid bits that the tile ahead will install:
+those of the retire slot, or, for an entry, its valid, returned, requested and wanted sectors under its keep
+mask, its written sectors and the line that it inherits in turn. Once closed, the entry ahead takes no
+request, so the record holds until the line is handed on, and the fill engine's bench checks at each
+completion that hands a line on that the record equals the slot's valid bits. The entry ahead finishes as
+usual, with its own fetch, merges and hand-over to its retire slot, and the entry behind then waits on that
+slot. The slot's completion installs the line as above but leaves it pinned and hands it to the entry behind,
+which takes the same way and drops from its fetch the sectors that the completion made valid, except those
+that a lower code parked in it has dropped, which hold what the memory returns. That completion counts as the
+retag of the entry behind, which therefore merges only after it has passed E4, later than every replay of the
+tile ahead. A write that follows a waiting read of the entry behind closes it in turn, so the entries of one
+tile can form a chain in which each waits only on the one ahead. Every request that may still reach S1 is
+already counted as a possible claimer of an entry (see `Request slots`_), and a write placed behind takes one
+entry like a miss.
 
 Fill entry states
 -----------------
@@ -369,9 +373,11 @@ cut-off finds the line past its cut-off and parks, so the line holds still until
 
 A write that parks on a victim narrows its set, before or after the cut-off. From S2 it names the set and
 way, with a keep mask, to the writeback. The mask holds the live sectors of the write's code and the sectors
-that reads parked on the tile still take from the memory. The fill engine finds the latter in S1, as the
-wanted and requested sectors of every entry of the tile and the need of a read parking in S2, because such a
-read was accepted before the write, waits for the refetch and must return the value at its acceptance.
+that reads parked on the tile still take from the memory, because such a read was accepted before the write,
+waits for the refetch and must return the value at its acceptance. The fill engine finds the latter in S1:
+the wanted and requested sectors of each entry of the tile, less, for an entry still behind another, those
+that it will find in the line it inherits, and the sectors that a read parking in S2 names and its entry will
+not hold otherwise, from a parked write, a return, its line or the line it inherits.
 Before the cut-off the mask narrows the victim's place in the queue, and the cut-off takes the dirty set
 under it, so a set that becomes empty there is replaced without a writeback. After the cut-off the
 writeback takes the sectors outside the mask out of those still to be read and marks the reserved slots
@@ -1728,9 +1734,6 @@ Known weaknesses
   keeps a writeback read or a merge waiting loses three slots at every eighth refusal.
 * Once a victim has offered a transfer, a write that drops the sector which is to end the tile leaves it to be
   sent, with ``mem_wr_last``, because a transfer offered without ``mem_wr_last`` needs one to follow.
-* The keep mask of a parked write holds every sector that a read parked on the tile names and its entry does
-  not hold. A read parked in an entry behind another may later find such a sector in the line it inherits,
-  so the writeback can send a sector that no read takes from the memory.
 * While a writeback streams, each four-sector depth-test write is refused once and two-sector writes are
   refused in about half of their cycles (see `Arbitration`_). ``test=writeback`` measures 375 and 500 writes
   per 1,000 cycles, where the port alone takes two requests in three cycles while the victim holds a fill
