@@ -718,6 +718,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - n/a
      - n/a
      - ci_time.rst
+   * - rec16
+     - commit bf90b29, clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS and whole sign-off of all four configurations, own checks, ECO proofs
+     - +47.1 base, +19.3 grade, +43.7 ``girvan_zc_eco``, +46.9 metal-only form (sign-off)
+     - 0
+     - +5.7, +5.6, +5.0 and +5.9 ps (sign-off)
+     - n/a
+     - 0 (0 judged markers)
+     - 13,198.9 base (sign-off)
+     - chained_narrowing.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.
@@ -730,7 +740,9 @@ cases on the unpatched RTL and on changed rules.
 the layouts and the choice of spare clusters of the metal-only change, the hand-off constraints and the
 record runs rec14, rec14g and rec14h. ``narrowing_repairs.rst`` records the repairs of the writeback's narrowing: the bench
 cases and random runs on the RTL before and after, the layouts, the placement of the merge grants and the
-inputs of the metal-only change, and the record run rec15. ``retire_slots.rst`` records the synthesis and
+inputs of the metal-only change, and the record run rec15. ``chained_narrowing.rst`` records the narrowing
+by the sectors that reads behind another fill entry take from the memory: the bench case on the RTL before
+and after, the random and round-trip runs, and the record run rec16. ``retire_slots.rst`` records the synthesis and
 layout of the retire slots of release 1.3, and ``fill_turnaround.rst`` traces the turnaround of a fill entry in
 both releases. ``grade_estimate.rst`` traces the gap between the
 placement estimate and the routed timing of the grade's north nets (run e1). ``grade_timing.rst`` records the base's layout timed at the 1.25 GHz grade's period, and
