@@ -92,15 +92,16 @@ side of each boundary runs on the same faster clock. Its constraints are the bas
 entry of the budget table; the handed-off SDC files of each configuration carry their own figures.
 
 Every input has a minimum delay of 0 outside the block. The worst hold slack of the base is at a
-``req_wdata`` input into the request unit's skid buffer (+6.7 ps at FF, run rec15), and that of the grade at
-a ``req_wdata`` input too (+6.1 ps). Both forms of the change read +6.8 ps, on a scan link inside the fill
-engine, with their worst input at the same ``req_wdata`` inputs as the base. The parent must not let an
+``req_wdata`` input into the request unit's skid buffer (+5.7 ps at FF, run rec16), and that of the grade at
+a ``mem_rd_data`` input into the fill engine's return register (+5.6 ps). ``girvan_zc_eco`` reads +5.0 ps,
+on the scan link into one of its new count flops, and the metal-only form +5.9 ps, at a ``req_wdata`` input.
+The worst input of both forms is a ``req_wdata`` input, as in the base. The parent must not let an
 input change before the clock edge. This margin is thin: a
 parent that times the block flat, with the block's SPEF and its own wires and variation around it, can read
 hold inside the block a few picoseconds worse than the block's own sign-off, and should judge hold at FF
-that way as well as against the timing models. In run rec15 every port register of the base and of both
-forms of the change lies within 24.5 ps of the mean clock arrival at SS and within 16.0 ps at FF. In the
-grade they lie within 20.4 ps at SS and 15.7 ps at FF.
+that way as well as against the timing models. In run rec16 every port register of the base and of both
+forms of the change lies within 15.8 ps of the mean clock arrival at SS and within 10.9 ps at FF. In the
+grade they lie within 24.8 ps at SS and 14.2 ps at FF.
 
 
 Memory side
@@ -169,11 +170,10 @@ bumps to those points belongs to the chip and adds to the drop inside the block.
 drop, from the supply down to the feed points, into the rest of that budget. The data macros are counted at
 4 mW each and the tag macros at 1 mW.
 
-On run rec15 the drop is 1.72% on VDD and 2.06% on VSS in the base and both forms of the change, both worst
-at the supply pin of the tag macro of way 1 in the west zone, and the block draws 111.6 mW on the workload run
-at TT. Of the base's 111.6 mW the macros draw 77.1, the registers 14.5, the logic 14.7 and the clock network
-5.2, and leakage is 1.6. In the grade the drop is 1.93% and 2.32%, with the macros counted at 4.45 and 1.12
-mW, and the block draws 124.7 mW at 1.25 GHz. The power of the macros comes from their models
+On run rec16 the drop is 1.72% on VDD and 2.07% on VSS in the base and both forms of the change, and the
+block draws 112.1 mW on the workload run at TT. Of the base's 112.1 mW the macros draw 77.1, the registers
+14.6, the logic 14.5 and the clock network 5.9, and leakage is 1.6. In the grade the drop is 1.91% and 2.29%,
+with the macros counted at 4.45 and 1.12 mW, and the block draws 124.0 mW at 1.25 GHz. The power of the macros comes from their models
 alone, so both figures are estimates.
 
 
@@ -181,7 +181,7 @@ Scan
 ====
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold the ``clk``
-registers and are balanced within 1%, at 681 and 682 flops in the base (run rec15), so one load takes
+registers and are balanced within 1%, at 682 and 683 flops in the base (run rec16), so one load takes
 about 6.8 us at 100 MHz. Chain 31 holds the 104 flops of the ring node. In shift mode ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz, all clock gates are open, and the reset ports drive the logic directly.
 The chains are stitched during the layout. The synthesized netlist therefore has none and the RTL ties
@@ -241,9 +241,9 @@ moves no cell and changes no clock buffer. ``girvan_zc_eco_metal``
 adds, moves and resizes no cell, fill included. It connects 80 of the base's spare cells (the eight count
 flops and 72 gates) by new wires and vias on M1 to M7. In ``girvan_zc_eco`` the eight flops are clocked from
 the leaves that clock their pairs' arbiters, and in ``girvan_zc_eco_metal`` they keep the leaves of their
-spare clusters. Both join four scan chains, two flops in each, chains 22 to 25. The sign-off of run rec15
-gives +33.8 ps of setup at SS and +6.8 ps of hold at FF for both, on the base's worst setup path. Both are
-signed off.
+spare clusters. Both join four scan chains, two flops in each. The sign-off of run rec16 gives +43.7 ps of
+setup at SS and +5.0 ps of hold at FF for ``girvan_zc_eco``, and +46.9 ps and +5.9 ps, on the base's worst
+setup path, for the metal-only form. Both are signed off.
 
 
 Hand-off views

@@ -593,8 +593,8 @@ Read then write  ``test=miss_read_write``       Tiles                        50.
 Dirty evictions  ``test=writeback``             Writeback transfers          1,000   1,000
 ===============  =============================  ===========================  ======  ========
 
-The figures hold at ``R`` = 32 and come from the runs named in the table, on the RTL of run b3, and run b5
-gives the same on the RTL with the narrowing repaired. The bounds
+The figures hold at ``R`` = 32 and come from the runs named in the table, on the RTL of run b3, and runs b5
+and b7 give the same on the later RTL. The bounds
 count the eight return cycles of a fill. The frozen bench still holds the figures against the bounds of
 releases 1.0 to 1.2 for its own checks.
 
@@ -613,7 +613,7 @@ cycles. In ``test=miss_read_write`` the turnaround of a read's entry is 7.22 cyc
 23.1 cycles. The traces are in the runs' record Fill turnaround in the miss runs.
 
 The figures below come from ``test=miss_bandwidth`` in the simulator with ``+round_trip`` set, on the RTL of
-run b5 (the narrowing repaired), beside those of release 1.2 (run b2). The row at 32 cycles is also the sign-off bench's. Every figure
+run b7 (the current RTL), beside those of release 1.2 (run b2). The row at 32 cycles is also the sign-off bench's. Every figure
 is above release 1.2's and below its bound.
 
 ==========  ================  ====================  ======================  ======================
@@ -843,7 +843,7 @@ Synthesis                The same script and sources, for the grade's 800 ps. Sy
                          the three thresholds, as for the base, and its estimate meets 800 ps
                          with 1 ps to spare at 60,312 cells (run g1).
 Threshold mix            Repair chooses thresholds as for the base. SLVT may rise to 32% of the
-                         cells (own check), against 5.8% in the base (run rec15).
+                         cells (own check), against 7.0% in the base (run rec16).
 Placement                The base's density and timing-driven settings. Regions for the north
                          output registers were tried and dropped (run g2).
 Clock tree               The base's tree of LVT BUFx12 with its skew bounded to 30 ps, clock
@@ -854,9 +854,10 @@ Repair                   The base's margins, 10 ps for setup and 5 ps for hold i
 Hold                     As the base. The period does not enter the hold checks.
 =======================  =====================================================================
 
-The grade's sign-off (run rec15) gives +30.4 ps of setup at SS, into a ``mem_wr_data`` output, and +6.1 ps
-of hold at FF, 1.93% and 2.32% of static drop, 8.5% SLVT cells and 124.7 mW on the workload at TT. Its port
-registers lie within 20.4 ps of the registers' mean at SS.
+The grade's sign-off (run rec16) gives +19.3 ps of setup at SS, from a tag macro's read data into S2 (an
+estimate, since the macro's timing view is typical only), and +5.6 ps of hold at FF, 1.91% and 2.29% of
+static drop, 8.6% SLVT cells and 124.0 mW on the workload at TT. Its port registers lie within 24.8 ps of the
+registers' mean at SS.
 
 RTL, outline, pins, macro places, power grid, spare clusters, the 32 scan chains and their stitch by
 location stay as in the base. A path that no setting closes after three different attempts is recorded with
@@ -1384,13 +1385,12 @@ spare flop changes its clock leaf. The equivalence checker proves the
 changed netlist equal to the patched RTL, guided like the all-layer revision's proof, with each count
 register named after the spare flop that holds it.
 
-On the base of this release pairs 0 and 3 take the two clusters at the request pipeline's control
-(``request0`` and ``request1``), pair 1 takes ``arb0b`` and pair 2 takes ``arb2b``, all beside the arbiters. Pairs 1
-and 3 take the forwarded merge data ahead of an inverter pair, and pair 1 also the merge data gate's enable.
+On the base of run rec16 pair 0 takes ``arb0a``, pair 1 ``arb1b``, pair 2 ``arb1a`` and pair 3 the cluster
+``request1`` at the request pipeline's control. Pair 1 takes its ``waiting`` input ahead of a buffer.
 The change uses 80 spares: 8 flops, 20 inverters, 12 AND2, 12 AOI21, 8 NOR2, 8 NOR3, 4 NAND2, 4 AND4 and 4
-OAI21. It routes 120 nets again. The paths through the spares keep +107.5 ps of setup on placement wires and
-+124.7 ps on extracted wires, and +28.3 ps of hold, and the paths into the changed data pins went from +257.6
-and +42.6 ps to +124.7 and +40.6 ps (run rec15, ``runs/narrowing_repairs.rst``).
+OAI21. It routes 118 nets again. The paths through the spares keep +92.3 ps of setup on placement wires and
++111.9 ps on extracted wires, and +31.5 ps of hold, and the paths into the changed data pins went from +185.2
+and +50.0 ps to +111.9 and +50.2 ps (run rec16, ``runs/chained_narrowing.rst``).
 
 
 Verification
@@ -1745,12 +1745,13 @@ Known weaknesses
 * With four fill entries the eviction stream is bounded by the request side, not by the writeback.
   ``test=writeback`` measures 728 sectors per 1,000 cycles for write misses over dirty eight-sector victims.
 * The all-layer ECO's repair may size only the new cells and buffer their own nets. On the base of run
-  rec15 the touched paths began at -81.6 ps of setup at SS in the flow's timing on extracted wires, and
-  repair sized or added 15 cells to +17.0 ps. In sign-off the revision's worst setup path is the base's
-  (+33.8 ps). A larger change of the arbiters would need repair of base cells, which the frozen placement
-  forbids.
-* The worst hold slack at FF is +6.7 ps in the base, at a ``req_wdata`` input into the request unit's skid
-  buffer, and +6.8 ps in both forms of the change, on a scan link in the fill engine (run rec15). A parent
+  rec16 the touched paths began at -14.6 ps of setup at SS in the flow's timing on extracted wires, and
+  repair sized or added 2 cells to +37.6 ps. In sign-off the revision's worst setup path runs into the enable
+  of pair 1's merge data gate (+43.7 ps). A larger change of the arbiters would need repair of base cells,
+  which the frozen placement forbids.
+* The worst hold slack at FF is +5.7 ps in the base, at a ``req_wdata`` input into the request unit's skid
+  buffer, +5.0 ps in ``girvan_zc_eco``, on the scan link into a new count flop, and +5.9 ps in the metal-only
+  form, at a ``req_wdata`` input (run rec16). A parent
   that times the block flat can read hold inside it a few picoseconds worse than the block's own sign-off
   (see the integration notes).
 * No bench run reaches the case in which an urgent merge yields because its data is forwarded (see `Pair
@@ -1766,19 +1767,19 @@ Known weaknesses
 * The port checks of the revision's cases do not see the exact count, and a merge that took the pair after
   one or three refusals passes them. Only the RTL checker of the pairs holds the count exactly.
 * The metal-only revision takes each pair's change from one cluster, which its place estimate chooses
-  before any wire is drawn. On the base of this release it uses both clusters at the request pipeline's
-  control and one of pair 0's, so a second metal change of pairs 0, 1 and 3 would draw on the other arbiter
-  clusters, which stand beside the same registers.
+  before any wire is drawn. On the base of run rec16 pair 2 takes ``arb1a``, one of pair 1's clusters, and
+  pair 1 the other, so a second metal change of pair 1 would draw on clusters farther from its registers.
 * The count flops of the metal-only revision keep the clock leaf of their spare cluster, which is not the
   leaf of their pair's ``grant_write``, so the count paths see the skew between the two leaves.
 * The change's cone as synthesized onto the spare types misses its 100 ps budget by 0.3% by synthesis's
-  estimate. The routed touched paths keep +124.7 ps of setup slack on the base of run rec15.
+  estimate. The routed touched paths keep +111.9 ps of setup slack on the base of run rec16.
 * The grade's path from ``mem_wr_ready`` to the enable of the writeback's output clock gate takes its
   margin from the buffer in front of the gate's clock pin, and the ``mem_wr`` outputs give up the same
   amount. The port clock limit of 30 ps leaves the buffer a window of a few picoseconds: without it the
   enable missed by 7.8 ps (run rec14), and with an LVT BUFx2 the gate's registers lay 33.1 ps past the
   mean (run rec14g). A new layout of the grade can move either figure by some picoseconds.
-* The grade's hold at FF is +6.1 ps (run rec15), at a ``req_wdata`` input, as in the base.
+* The grade's hold at FF is +5.6 ps (run rec16), at a ``mem_rd_data`` input into the fill engine's return
+  register.
 * The placement estimate puts the grade's long north output nets about 100 ps later than the routed and
   repaired layout does (runs g1 and g1r), because it prices every signal wire at the platform's mean of
   32 ohm/um while these nets are routed on M6 and M7 at about 12 ohm/um (run e1). The path classes at

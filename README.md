@@ -13,7 +13,7 @@ out again for 800 ps in the base's outline, with the base's pins and macro place
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed base of run rec15 (`make picture`), with M6 and M7 drawn over the macros and
+The picture shows the routed base of run rec16 (`make picture`), with M6 and M7 drawn over the macros and
 the registers of each unit in its own colour. The fill engine is green, in the north band and down the pair
 channels. The request pipeline is yellow, in the west zone, and the tag unit's registers are red, in the
 south band below the macro row. The bank pairs are blue, with the eight data macros in four pair columns,
@@ -22,29 +22,32 @@ clusters are too small to show at this scale.
 
 ## Status
 
-The current design mends three faults of release 1.3 and three of the writeback's narrowing added after
+The current design mends three faults of release 1.3 and four of the writeback's narrowing added after
 it. A stream of hit reads could hold a victim's writeback and a fill's merges for as long as it lasted. Now
 the request port pauses for three cycles once hit reads have refused a writeback read or a merge eight times
 on one pair, so hits hold either for at most 24 cycles (specification, Arbitration). A write that parks on a
 victim now narrows its set, before or after the cut-off, to the live sectors of its code and the sectors that
-reads parked on the tile still take from the memory, so no waiting read returns stale data. A victim whose
+reads parked on the tile still take from the memory, so no waiting read returns stale data. A read parked in
+an entry behind another entry of the tile counts only the sectors that the line it inherits lacks, so the
+victim sends no sector that the write dropped and no read takes from the memory. A victim whose
 set becomes empty before its first transfer sends nothing, and only a write to the tile being sent that can
 drop one of its unsent sectors holds its next transfer (specification, Writeback). The handed-off SDC files
 are written for each mode and corner and read in OpenSTA with the views alone (integration notes, Hand-off
 views). The bench checks the hit streams, the recompressed victims and the narrowing at 4 and 12 fill
 entries in both revisions (`make bench-sizes`), and it judges every writeback transfer against the writes to
-its tile (`runs/repairs.rst`, `runs/narrowing_repairs.rst`).
+its tile (`runs/repairs.rst`, `runs/narrowing_repairs.rst`, `runs/chained_narrowing.rst`).
 
-For the metal-only form of the change, each pair's `merge_grant` register now stands beside its
-`grant_write` from global placement on, and the change takes its inputs from the first copy of each signal.
-Without both it missed its margin on the new base by 53.8 ps (`runs/narrowing_repairs.rst`).
+For the metal-only form of the change, each pair's `merge_grant` register stands beside its `grant_write`
+from global placement on, and the change takes its inputs from the first copy of each signal
+(`runs/narrowing_repairs.rst`). Both ECO scripts ran unchanged on the new base, and the new layout needed no
+patch of its own.
 
-All four configurations were laid out again and signed off on a clean clone with an empty HOME. Run rec15
-ran `make signoff SIGNOFF_FLAGS=--record` on commit 7eb93eb and ended with status 0 after 172 minutes. It gave
+All four configurations were laid out again and signed off on a clean clone with an empty HOME. Run rec16
+ran `make signoff SIGNOFF_FLAGS=--record` on commit bf90b29 and ended with status 0 after 178 minutes. It gave
 SIGNOFF PASS for `girvan_zc` (28 checks), `girvan_zc_1g25` (29), `girvan_zc_eco` (29) and
 `girvan_zc_eco_metal` (29), and every own check and both ECO proofs passed. In the same clone, `make -j4
-handoff` (run rec15-handoff) ended with status 0 in 108 seconds, and all 24 SDC files passed their check.
-`runs/signoff.csv` holds the figures of rec15, and `runs/narrowing_repairs.rst` their lines. Later commits
+handoff` (run rec16-handoff) ended with status 0 in 120 seconds, and all 24 SDC files passed their check.
+`runs/signoff.csv` holds the figures of rec16, and `runs/chained_narrowing.rst` their lines. Later commits
 change documents, records and the picture alone. This is not a release, and release 1.3 is still the last
 one.
 
@@ -65,15 +68,16 @@ stand-alone case `merge_forward` fails. The specification's known weaknesses lis
 * no bench run reaches the case in which an urgent merge yields because its data is forwarded, which
   `make eco-sim TEST=merge_forward` aims at and fails (argued from the RTL in `runs/eco_function.rst`, not
   proved),
-* the hold margin at FF is thin (+6.7 ps in the base, +6.8 ps in both forms of the change and +6.1 ps in
-  the grade, run rec15), so a parent should also time the block flat, with its own drivers
-  at the inputs and with the difference between the SPEF view and sign-off's extraction in mind
-  (`doc/integration.rst`),
-* in the grade, the enable of the writeback's output gate and the `mem_wr` outputs (+30.4 ps at SS, the
-  grade's worst) share the margin that the gate's clock buffer moves between them,
+* the hold margin at FF is thin (+5.7 ps in the base, +5.0 ps in `girvan_zc_eco`, +5.9 ps in the
+  metal-only form and +5.6 ps in the grade, run rec16), so a parent should also time the block flat, with
+  its own drivers at the inputs and with the difference between the SPEF view and sign-off's extraction in
+  mind (`doc/integration.rst`),
+* the grade's worst setup path (+19.3 ps at SS) starts at a tag macro's read data, whose timing view is
+  typical only, so that margin is an estimate,
+* in the grade, the enable of the writeback's output gate (+38.6 ps at SS) and the `mem_wr` outputs
+  (+59.5 ps) share the margin that the gate's clock buffer moves between them,
 * once a victim has offered a transfer, a write that drops the sector that is to end the tile still leaves
-  it to be sent, with `mem_wr_last`, and a write parked behind reads of the tile keeps every sector that
-  they name and their entries lack, also one that a later entry would find in the line it inherits,
+  it to be sent, with `mem_wr_last`,
 * every request to a tile whose fill is in its retire slot takes a new entry behind the slot, even a read of
   valid sectors,
 * the line buffer's select takes a parked write for the whole entry, which rests on an invariant that the
@@ -81,9 +85,9 @@ stand-alone case `merge_forward` fails. The specification's known weaknesses lis
 * by a reading of the RTL of releases 1.0 to 1.2, a later read could return data that a lower code had
   dropped; release 1.3 fixes it and its own bench checks it, but the case was not simulated on the earlier
   RTL,
-* the metal-only change takes both clusters at the request pipeline's control and one of pair 0's, so a
-  second metal change of pairs 0, 1 and 3 would draw on the other arbiter clusters, which stand beside the
-  same registers,
+* the metal-only change takes pair 3's spares from the cluster `request1` at the request pipeline's
+  control and pair 2's from `arb1a`, one of pair 1's clusters, beside `arb0a` for pair 0 and `arb1b` for
+  pair 1, so a second metal change of pair 1 would draw on clusters farther from its registers,
 * the change order is built on the 1.125 GHz base alone, and the grade's spares have not been timed for it
   at 800 ps (design review, row G5),
 * the placement estimate of the grade's long north nets runs about 100 ps behind the routed layout, because
@@ -92,34 +96,34 @@ stand-alone case `merge_forward` fails. The specification's known weaknesses lis
 
 ## Targets and results
 
-Every figure comes from run rec15 on commit 7eb93eb, unless the row names another run. The bench figures
+Every figure comes from run rec16 on commit bf90b29, unless the row names another run. The bench figures
 are those of the sign-off's bench runs in those runs. The grade's targets are the base's but for its clock, its port budgets,
 which keep their share of the period (324, 360 and 432 ps), and its macro power for the drop (4.45 and
 1.12 mW). The macro model has a typical view only, and every figure that rests on it is marked as an estimate.
 
 | target | specification | base `girvan_zc` | `girvan_zc_eco` (new cells) | `girvan_zc_eco_metal` (metal only) | grade `girvan_zc_1g25` |
 |---|---|---|---|---|---|
-| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +33.8 ps at SS (TT +149.7, FF +199.8), at SS inside the writeback, from its transfer count to a slot's drop mark, at TT and FF from `mem_wr_ready` to the enable of its output clock gate | +33.8 ps at SS (TT +150.7, FF +201.2), on the base's path | +33.8 ps at SS (TT +149.8, FF +200.1), on the base's path | +30.4 ps at SS (TT +114.1, FF +159.1), into a `mem_wr_data` output |
-| hold | met at SS and FF | worst hold slack +6.7 ps at FF, at a `req_wdata` input | +6.8 ps at FF, on a scan link in the fill engine | +6.8 ps at FF, on the same scan link | +6.1 ps at FF, at a `req_wdata` input |
+| main clock | 1.125 GHz (888.889 ps), the grade 1.25 GHz (800 ps), at SS, 5% OCV | worst setup slack +47.1 ps at SS (TT +141.3, FF +190.1), at SS from a `req_mask` input into the request port's `req_ready` and bubble registers, at TT and FF from `mem_wr_ready` to the enable of the writeback's output clock gate | +43.7 ps at SS (TT +141.8, FF +190.1), from the fill engine's written mask to the enable of pair 1's merge data gate | +46.9 ps at SS (TT +141.7, FF +190.2), on the base's path | +19.3 ps at SS (TT +121.0, FF +165.0), from a tag macro's read data into S2 (an estimate) |
+| hold | met at SS and FF | worst hold slack +5.7 ps at FF, at a `req_wdata` input | +5.0 ps at FF, on the scan link into a new refusal count flop of pair 2 | +5.9 ps at FF, at a `req_wdata` input | +5.6 ps at FF, at a `mem_rd_data` input |
 | ring and shift clocks | 200 MHz, 100 MHz | met in both modes at SS, TT and FF | met | met | met |
-| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 59,149 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (58,561 before this repair, 58,259 in release 1.3), and 76,168 placed cells after layout, taps and fill aside, 912 of them spares | 59,276 synthesized from the patched RTL, 52 cells added, 76,220 placed | the base's 76,168 cells, none added, 80 spares used | 59,563 synthesized for 800 ps, 77,937 placed, 912 of them spares |
+| size | about 50,000 cells, `FILL_ENTRIES` 4 to 12 | 59,836 cells synthesized at `FILL_ENTRIES` = 4, the value nearest 50,000 (59,149 before this repair, 58,259 in release 1.3), and 77,237 placed cells after layout, taps and fill aside, 912 of them spares | 60,079 synthesized from the patched RTL, 52 cells added, 77,289 placed | the base's 77,237 cells, none added, 80 spares used | 59,832 synthesized for 800 ps, 78,592 placed, 912 of them spares |
 | hit throughput | at least 3,960 sectors per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000, with the bench at 800 ps |
 | hit latency | at most six cycles absent a bank conflict | first beat 5, second beat 6 (bench assertion) | the same | the same | the same |
-| writeback rate | one sector per cycle | 1,000 sectors per 1,000 cycles, no empty port cycle under hit reads on one pair every other cycle, and none under a write in every cycle to the victim's set or to the victim itself (132 and 144 empty cycles before this repair, run t3) | 1,000 | 1,000 | 1,000 |
-| miss bandwidth | release 1.3: at a 32-cycle round trip, returns at least 580 and the read-then-write stream at least 40 tiles and 480 sectors per 1,000 cycles, the workload's miss phase and the table of round trips no lower than release 1.2 | returns 686.0, read-then-write 518.6 sectors and 43.2 tiles per 1,000 cycles, workload miss phase 596 sectors (490 in 1.2), every round trip above 1.2 (run b5) | the same | the same | the same RTL, with the bench at 800 ps |
+| writeback rate | one sector per cycle | 1,000 sectors per 1,000 cycles, no empty port cycle under hit reads on one pair every other cycle, and none under a write in every cycle to the victim's set or to the victim itself | 1,000 | 1,000 | 1,000 |
+| miss bandwidth | release 1.3: at a 32-cycle round trip, returns at least 580 and the read-then-write stream at least 40 tiles and 480 sectors per 1,000 cycles, the workload's miss phase and the table of round trips no lower than release 1.2 | returns 686.0, read-then-write 518.6 sectors and 43.2 tiles per 1,000 cycles, workload miss phase 596 sectors (490 in 1.2), every round trip above 1.2 (run b7) | the same | the same | the same RTL, with the bench at 800 ps |
 | turnaround | release 1.3: at most 8 cycles from an entry's last return to its next fill request | 7.35 cycles in `test=miss_returns` (23.6 in 1.2), 7 of them register stages (`make fill-trace`, `runs/fill_turnaround.rst`) | the same | the same | the same RTL |
-| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.36% at the start of placement, 51.6% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.43% at the start of placement, 52.1% routed |
-| SLVT share | at most 32% of cells | 5.8% of 76,168 cells | 5.9% of 76,220 cells | 5.8% of 76,168 cells | 8.5% of 77,937 cells |
+| outline | frozen 311.58 x 157.41 um (at most 49,100 um2), 48% at the start of placement | 49,046 um2, 48.49% at the start of placement, 51.8% routed | the base's outline and pins, frozen | the base's outline, pins and cells, frozen | the base's outline, pins and pin order, frozen, 48.51% at the start of placement, 52.1% routed |
+| SLVT share | at most 32% of cells | 7.0% of 77,237 cells | 6.9% of 77,289 cells | 7.0% of 77,237 cells | 8.6% of 78,592 cells |
 | signal layers | M1 to M7, M8 and M9 power only | no signal above M7, no router violation, no open net | the same | the same, with wires changed on M1 to M7 only | no signal above M7, no router violation, no open net |
-| static IR drop | 3% per rail | 1.72% on VDD and 2.06% on VSS (estimates) | 1.72% and 2.06% (estimates) | 1.72% and 2.06% (estimates) | 1.93% and 2.32% (estimates), macros at 4.45 and 1.12 mW |
+| static IR drop | 3% per rail | 1.72% on VDD and 2.07% on VSS (estimates) | 1.72% and 2.07% (estimates) | 1.72% and 2.07% (estimates) | 1.91% and 2.29% (estimates), macros at 4.45 and 1.12 mW |
 | DRC, LVS | rule deck of the kit | no judged marker (103 of 512 windows, the command's default draw), LVS passes | the same | the same | the same |
-| scan | full scan, 32 chains | 32 chains of up to 682 flops, shift of 7,016 bits passes, the broken copy fails (104 bits wrong) | four chains gain two flops, shift of 7,072 bits passes, the copy with the new scan inputs tied low fails (397 bits wrong) | four chains gain two spare flops, shift of 7,072 bits passes, the copy with the used spares' scan inputs tied low fails (206 bits wrong) | 32 chains of up to 682 flops, shift of 7,016 bits passes, the broken copy fails (114 bits wrong) |
-| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 24.5 ps from the mean | 0 faults, worst register 24.5 ps from the mean | 0 faults, worst register 24.5 ps from the mean | 0 faults at SS and FF, worst register 20.4 ps from the mean, with the output gate's clock buffer |
+| scan | full scan, 32 chains | 32 chains of up to 683 flops, shift of 7,020 bits passes, the broken copy fails (97 bits wrong) | four chains gain two flops, shift of 7,076 bits passes, the copy with the new scan inputs tied low fails (381 bits wrong) | four chains gain two spare flops, shift of 7,076 bits passes, the copy with the used spares' scan inputs tied low fails (302 bits wrong) | 32 chains of up to 683 flops, shift of 7,020 bits passes, the broken copy fails (104 bits wrong) |
+| clock at port registers | within the port budgets | 0 faults at SS and FF, worst register 15.8 ps from the mean | 0 faults, worst register 15.8 ps from the mean | 0 faults, worst register 15.8 ps from the mean | 0 faults at SS and FF, worst register 24.8 ps from the mean, with the output gate's clock buffer |
 | equivalence | netlists equal to the RTL | proved at placement and by sign-off on the routed netlist | ECO netlist proved equal to the patched RTL by the equivalence tool and by sign-off | the same | proved by sign-off on the routed netlist, and at placement in CI |
 | change order | at most 500 cells added or moved, macros and clock tree frozen | not applicable | 52 added, 0 moved, 0 resized, and the frozen check passes | 0 added, moved, removed or resized, and the frozen check of base layers, placement, clock tree, pins and outline passes with no exception | not built on the grade |
-| spare cells | (release 1.1 plan) | 38 clusters, 912 cells, each pair's `merge_grant` beside its `grant_write` | the base's, unused | 80 used, each pair's change from one cluster chosen by the timing of its paths (pairs 0 and 3 from the clusters at the request pipeline's control, pairs 1 and 2 from arbiter clusters), touched paths +124.7 ps routed | 38 clusters, as the base's |
+| spare cells | (release 1.1 plan) | 38 clusters, 912 cells, each pair's `merge_grant` beside its `grant_write` | the base's, unused | 80 used, each pair's change from one cluster chosen by the timing of its paths (pairs 0, 1 and 2 from arbiter clusters, pair 3 from a cluster at the request pipeline's control), touched paths +111.9 ps routed | 38 clusters, as the base's |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 mutants | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 | the same as `girvan_zc_eco` | 99.8% lines, 99.6% branches, 27 of 30 and 18 of 20 mutants, with the bench at 800 ps |
-| power | reported | 111.6 mW on the workload at TT (111.5 before this repair), an estimate: macros 77.1 (estimate), registers 14.5, logic 14.7, clock network 5.2, of which leakage 1.6 (estimate) | 111.6 mW (estimate) | 111.6 mW (estimate) | 124.7 mW at 1.25 GHz (124.5 before this repair), an estimate: macros 85.2 (estimate), registers 16.2, logic 16.5, clock network 6.8, of which leakage 1.6 (estimate) |
+| power | reported | 112.1 mW on the workload at TT (111.6 before this repair), an estimate: macros 77.1 (estimate), registers 14.6, logic 14.5, clock network 5.9, of which leakage 1.6 (estimate) | 112.1 mW (estimate) | 112.1 mW (estimate) | 124.0 mW at 1.25 GHz (124.7 before this repair), an estimate: macros 85.4 (estimate), registers 16.2, logic 15.7, clock network 6.6, of which leakage 1.6 (estimate) |
 
 ## Using the repository
 
