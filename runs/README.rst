@@ -728,6 +728,16 @@ area without macros and fill. Records of the runs that decided something are bes
      - 0 (0 judged markers)
      - 13,198.9 base (sign-off)
      - chained_narrowing.rst
+   * - ci19
+     - commit 7c5f7ed, clean clone, ``.ci/run``
+     - global placement of both configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_time.rst
 
 ``runs/signoff.csv`` holds the main figures of the last recorded run of each revision and is written by
 the sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``). Its record check compares every later run with it.

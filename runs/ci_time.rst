@@ -111,3 +111,9 @@ them to a sign-off bench run. Run ci18 checked commit 7eb93eb on a clean clone w
 with the twelve cases of ``make bench-sizes``, the 17 of the fill bench, the four sign-off runs at SIGNOFF
 PARTIAL and the proof EQUIVALENT. The mutant group of the base's function run ended at 1,538 s, against 855
 s in ci17, and it is now the part that sets the time.
+
+The case of a read parked behind a chained entry joins the narrowing group. Run ci19 checked commit 7c5f7ed
+on a clean clone with an empty HOME, as ``.ci/run``, after the record run rec16 had ended, with only short
+simulations beside it. It passed in 29.1 minutes, with the twelve cases of ``make bench-sizes``, the 17 of
+the fill bench, the four sign-off runs at SIGNOFF PARTIAL and the proof EQUIVALENT. The mutant group of the
+base's function run ended at 1,741 s and again set the time.
